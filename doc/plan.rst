@@ -17,7 +17,7 @@ partition output is clamped in the top, so that the board can turn VDD_MSK off
 when the pipes encode without perceptual rate control.
 
 This document is the specification. Ports and registers are in the interface
-specification (``doc/interface.rst``).
+specification.
 
 Function
 ========
@@ -145,23 +145,23 @@ Slot numbers count from the tile's first slot (t = 0 for row 0). Rows at or
 beyond the end of a band are *virtual*: they are processed on the schedule so
 that the band's last rows are finished, but carry no data of their own.
 
-=====================================================  ================
-work                                                   slot t
-=====================================================  ================
-``G0`` row i enters                                    i
-``G1`` row m made by ``pme_reduce0``                   2m + 2
-``L0`` row i made (oldest ``G0`` row in the line word) i + 4
-octave 1: ``G1`` row m read-modify-write,              2m + 2
-``G2`` row (m - 2)/2 made for even m >= 2,             (m up to R/2 + 3)
+=======================================================  ====================
+work                                                     slot t
+=======================================================  ====================
+``G0`` row i enters                                      i
+``G1`` row m made by ``pme_reduce0``                     2m + 2
+``L0`` row i made (oldest ``G0`` row in the line word)   i + 4
+octave 1: ``G1`` row m read-modify-write,                2m + 2
+``G2`` row (m - 2)/2 made for even m >= 2,               (m up to R/2 + 3)
 ``L1`` row m - 4 made
-octave 2: ``G2`` row n read-modify-write,              4n + 7
-``G3`` row (n - 2)/2 made for even n >= 2,             (n up to R/4 + 3)
+octave 2: ``G2`` row n read-modify-write,                4n + 7
+``G3`` row (n - 2)/2 made for even n >= 2,               (n up to R/4 + 3)
 ``L2`` row n - 4 made
-octave 3: ``G3`` row p, ``L3`` row p                   8p + 15 or 8p + 17
-``N0`` row i, ``N1`` row m, ``N2`` row n, ``N3`` row p i + 4, 2m + 10, 4n + 23, by 8p + 18
-threshold and pooling of pixel row i                   i + 24
-block row b leaves                                     8b + 31
-=====================================================  ================
+octave 3: ``G3`` row p, ``L3`` row p                     8p + 15 or 8p + 17
+``N0`` row i, ``N1`` row m, ``N2`` row n, ``N3`` row p   i + 4, 2m + 10, 4n + 23, by 8p + 18
+threshold and pooling of pixel row i                     i + 24
+block row b leaves                                       8b + 31
+=======================================================  ====================
 
 Because R is a multiple of 8 and tiles start on phase 0, the octave slots of
 one tile's flush and of the next tile's first rows fall on the same slots, and
@@ -196,24 +196,24 @@ write requests, asserts that they never meet in one cycle, and registers the
 read data beside the macro. A line update is a read and a later write of the
 same word.
 
-======  ==============  ======  ==================================================
-SRAM    macro           words   contents
-======  ==============  ======  ==================================================
-``E``   fakeram_256x64  144     even column 2j: ``G0`` rows t-4..t-1 (40 bits),
-                                ``G1`` rows at column j for the ``L0`` expand
-                                (20 bits)
-``O``   fakeram_256x64  144     odd column 2j+1: ``G0`` rows t-4..t-1
-``K``   fakeram_256x64  252     ``G1`` column j (0-143): 4 ``G1`` rows and 2 ``G2``
-                                rows; ``G2`` column j (144-215): 4 ``G2`` rows and
-                                2 ``G3`` rows; ``G3`` column j (216-251): W-1
-                                rows of ``L3`` magnitude
-``A``   fakeram_256x128 144     ``L0`` magnitude history, W-1 rows of two
-                                columns a word
-``B``   fakeram_256x128 252     ``L1`` history (72), ``L2`` history (36), ``N0``
-                                ring rows 16-19 (64), ``N1`` ring (64), ``N2``
-                                ring (8), ``N3`` ring (8)
-``C``   fakeram_256x128 256     ``N0`` ring rows 0-15, 16 pixels a word
-======  ==============  ======  ==================================================
+======  ===============  ======  ==================================================
+SRAM    macro            words   contents
+======  ===============  ======  ==================================================
+``E``   fakeram_256x64   144     even column 2j: ``G0`` rows t-4..t-1 (40 bits),
+                                 ``G1`` rows at column j for the ``L0`` expand
+                                 (20 bits)
+``O``   fakeram_256x64   144     odd column 2j+1: ``G0`` rows t-4..t-1
+``K``   fakeram_256x64   252     ``G1`` column j (0-143): 4 ``G1`` rows and 2 ``G2``
+                                 rows; ``G2`` column j (144-215): 4 ``G2`` rows and
+                                 2 ``G3`` rows; ``G3`` column j (216-251): W-1
+                                 rows of ``L3`` magnitude
+``A``   fakeram_256x128  144     ``L0`` magnitude history, W-1 rows of two
+                                 columns a word
+``B``   fakeram_256x128  252     ``L1`` history (72), ``L2`` history (36), ``N0``
+                                 ring rows 16-19 (64), ``N1`` ring (64), ``N2``
+                                 ring (8), ``N3`` ring (8)
+``C``   fakeram_256x128  256     ``N0`` ring rows 0-15, 16 pixels a word
+======  ===============  ======  ==================================================
 
 The line history of every energy window is held in SRAM words, not in
 flip-flops. At a tile's first row the window history of a column is written
@@ -307,3 +307,549 @@ band    written at (slot ``w`` of the octave work)  read for pixel row i in slot
 Slot numbers here are the full count; ``slot_count`` modulo 160 gives every
 one of these positions. ``N3`` needs four positions because its row is read
 until 16 slots after it is written.
+
+Top
+===
+
+The top holds what the eight pipes share and everything that must stay on VDD
+while the partitions are off. It is small (about 10,000 cells, an estimate),
+and its units are spread over the channels and margins of the floorplan, each
+beside the pins and partition edges that it serves.
+
+==================  =====  ===========  ==============================================
+module              count  clock        job and place
+==================  =====  ===========  ==============================================
+``pme_pix_port``    8      ``clk``      port register, two-entry skid buffer and port
+                                        enable at the pipe's pins, transport stage
+                                        beside the partition's pixel edge
+``pme_iso_clamp``   8      none         AND gates on VDD on every output of one
+                                        partition, at the partition's two pin edges
+``pme_qp_map``      1      ``clk``      capture register beside each partition's
+                                        channel edge, transport, round-robin arbiter,
+                                        log2, QP table, transport and output register
+                                        for each pipe
+``pme_csr_port``    1      ``csr_clk``  four-phase handshake, holding registers and
+                                        synchronizers, in the east margin
+``pme_csr_regs``    1      ``clk``      register file beside the mapper, and beside
+                                        each partition a copy of ``MSK_CTRL`` and
+                                        ``NORM_CONST`` that drives its ``rst_n``,
+                                        ``cfg_norm_const`` and clamps
+==================  =====  ===========  ==============================================
+
+The copies in ``pme_csr_regs`` are written in the same cycle as the register
+itself, so software sees one register. They exist because one register cannot
+reach every partition and clamp within a cycle (see Timing budgets).
+
+QP path
+-------
+
+A block energy leaves the partition's pooled-energy register (``blk_valid``)
+and reaches the QP pins exactly 7 cycles later when no other partition
+contends. Three of the stages only carry the signal across the die:
+
+=====  ===============  =========================================  ============
+cycle  register         place                                      wire before
+                                                                   it (longest)
+=====  ===============  =========================================  ============
+0      ``blk_valid``    partition, at its channel edge
+1      capture          after the clamp, beside the partition pin  under 10 um
+2      transport        mapper input, at the notch's inner corner  352 um
+3      arbitration      mapper                                     local
+4      log2             mapper                                     local
+5      table            mapper                                     local
+6      transport        central channel or west margin             303 um
+7      output           beside the QP pin                          303 um
+=====  ===============  =========================================  ============
+
+The longest inbound wire is from ``u_part4``, whose channel-edge pin is at
+(64, 190) um, to the notch's inner corner at (404, 202) um: 340 + 12 = 352 um.
+On the way out, the farthest QP pin is at a corner of the west edge, 404 + 202 =
+606 um from the inner corner, and the stage-6 register stands halfway along
+that route, so neither outbound stage has more than 303 um. The QP wires of
+pipes 0 to 3 turn south from the central channel and cross their partitions
+on M7 (about 200 um). Their stage-6 register stands in the channel at the
+turn, so they stay under 303 um as well. Taking the mapper at the inner corner
+overstates every distance, since the mapper region lies west of it.
+
+Each stage gets the period less the register overheads, with the
+clock-to-output and setup of a scan flop (``SDFHx1_ASAP7_75t_R``) from the
+kit's slow Liberty:
+
+=======================================  ======
+item                                     ps
+=======================================  ======
+period                                   943
+clock to output (estimate, with load)    70
+setup                                    40
+uncertainty                              28
+left for wire and logic                  805
+=======================================  ======
+
+Buffered wire on M4 to M7 in ASAP7 at the slow corner costs about 100 to
+150 ps per 100 um (an estimate). With the slower figure and 5% OCV on the
+wire, the margins are:
+
+==========================  ======  ==============  ======================
+stage                       wire    wire delay      margin (150 ps/100 um)
+==========================  ======  ==============  ======================
+2, transport in             352 um  352 to 528 ps   805 - 554 = 251 ps
+6 and 7, transport out      303 um  303 to 455 ps   805 - 477 = 328 ps
+==========================  ======  ==============  ======================
+
+Stage 1 is bounded by the partition's output budget instead (424 ps left to
+the top, of which the clamp takes about 20 ps and setup 40 ps), and the
+output register is bounded by the QP port budget (943 - 420 - 28 = 495 ps
+for clock to output and the pin buffer). The arbiter (8 requests and a 15-bit
+select), the leading-one search over 14 bits and the 64-entry table read are
+each far shorter than a cycle.
+
+Pixel path
+----------
+
+Each pipe's pixels pass the port register at the pins and the transport stage
+beside the partition's pixel edge, then the partition's own input register.
+Pipes 0 to 3 enter right under their partitions and pipe 4 within about
+150 um of ``u_part4``. Pipes 5 to 7 run along the north margin, at most about
+400 um (600 ps at 150 ps per 100 um, 630 ps with OCV), so one cycle carries
+them with 175 ps to spare.
+
+Floorplan
+=========
+
+Every figure in this section is computed from the size estimates. It is
+recomputed from the first placed partition and will be updated with measured
+values.
+
+Partition outline
+-----------------
+
+The partition's outline is set by its 52% utilization, counted as in the
+sign-off figure (standard cells and macros over the core):
+
+==================================  ==========================================
+item                                value
+==================================  ==========================================
+standard cells                      22,000 x 0.15 um2 = 3,300 um2 (estimate)
+SRAM                                3 x 16.72 x 42 + 3 x 16.72 x 84 =
+                                    2,107 + 4,213 = 6,320 um2
+core at 52%                         (3,300 + 6,320) / 0.52 = 18,500 um2
+height                              5 + 42 + 42 + 84 + 5 = 178 um
+width                               18,500 / 178 = 104 um
+utilization of 104 x 178 um         9,620 / 18,512 = 52.0%
+==================================  ==========================================
+
+The height is one column of SRAMs (42 + 42 + 84 = 168 um) with 5 um at each
+end for the rows and pins along the short edges. The 0.15 um2 average cell
+area is replaced by the synthesized average once there is one.
+
+Every SRAM pin is on one long edge of the macro (M4). The six macros have
+3 x 42 + 3 x 84 = 378 um of pin edge, and the two columns along the long
+sides of the partition have 2 x 168 = 336 um, so one 256x128 must stand in
+the logic area (review item R7). We keep the first arrangement of the
+architecture, counted from the pixel edge:
+
+==============  ==============================================  ============  ==============
+place           SRAMs (plan name)                               orientation   pins face
+==============  ==============================================  ============  ==============
+west column     ``E`` (y 5-47), ``K`` (47-89), ``A`` (89-173)   FN            east
+east column     ``O`` (y 5-47), ``B`` (89-173)                  N             west
+centre line     ``C`` (x 43.6-60.4, y 89-173)                   N             west
+==============  ==============================================  ============  ==============
+
+Coordinates are in um from the partition's south-west corner in orientation N.
+The octave-0 SRAMs ``E`` and ``O`` face each other across the reduce logic at
+the pixel end, ``K`` sits beside ``E`` for the coarse pipe, and the three
+256x128 macros hold the histories and result rings at the channel end, next to
+the energy and combine logic and the block-energy pins. The lane between ``A``
+and ``C`` holds the ``L0`` energy, which reads ``A`` and writes the ``N0``
+ring in ``C``. The combine reads ``C`` and ``B``, whose pins face the two
+lanes beside ``C``, and each read is registered at the macro before it
+crosses ``C`` on M5 and M6. The 42 um of the east column between ``O`` and
+``B`` is logic area.
+
+Signal pins are on M5 on the two short edges only. The long edges carry the
+SRAM columns, and the supply pins are on M6 at the via-stack columns (see
+Power).
+
+=====================  =====  ======================================================
+edge (orientation N)   pins   ports
+=====================  =====  ======================================================
+south, pixel edge      14     ``pix_valid``, ``pix_data[9:0]``, ``pix_sot``,
+                              ``pix_eot``, ``pix_ready``
+north, channel edge    39     ``clk`` (in the middle), ``rst_n``, ``blk_valid``,
+                              ``blk_energy[13:0]``, ``sts_frame_err``,
+                              ``cfg_norm_const[15:0]``, ``scan_en``,
+                              ``scan_in[1:0]``, ``scan_out[1:0]``
+east, west             0
+=====================  =====  ======================================================
+
+Top outline
+-----------
+
+The outline is a 3:2 rectangle with a notch of W/3 by H/2 at its north-east
+corner, so with s = H/2 it is five s-by-s squares. The south row of five
+partitions runs under the notch, so it sets s:
+
+==================================  ==========================================
+item                                value
+==================================  ==========================================
+s                                   12 (south margin) + 178 + 12 (under the
+                                    notch) = 202 um
+W, H                                3s = 606 um, 2s = 404 um
+notch                               202 x 202 um
+area                                606 x 404 - 202 x 202 = 204,020 um2
+south row                           12 + 5 x 104 + 4 x 12 = 580 um, leaving
+                                    a 26 um east margin
+north row                           12 + 3 x 104 + 2 x 12 = 348 um, leaving
+                                    56 um to the notch
+north margin                        404 - (202 + 178) = 24 um
+partitions' share of the outline    8 x 18,512 / 204,020 = 73%
+==================================  ==========================================
+
+Channels between partitions are 12 um, and so are the south and west margins
+and the strip between the south row and the notch. The 56 um between
+``u_part7`` and the notch hold a 12 um channel beside ``u_part7`` and the 44 um
+region (x 360 to 404 um) that holds the QP mapper and the register file,
+with its south-east corner at the notch's inner corner.
+
+==============  ============  ==================  ===========
+instance        row           lower-left (um)     orientation
+==============  ============  ==================  ===========
+``u_part4``     south         (12, 12)            N
+``u_part0``     south         (128, 12)           N
+``u_part1``     south         (244, 12)           N
+``u_part2``     south         (360, 12)           N
+``u_part3``     south         (476, 12)           N
+``u_part5``     north         (12, 202)           FS
+``u_part6``     north         (128, 202)          FS
+``u_part7``     north         (244, 202)          FS
+==============  ============  ==================  ===========
+
+With FS the north row's channel edges face south, so every channel-edge pin
+meets the central channel (y 190 to 202 um), which runs the whole width
+between the west and east edges. It carries the clock trunk, the clamps and
+capture registers of the channel-edge outputs, the copies of the control
+registers, and the buses between the partitions and the mapper. At its busiest
+cut, just west of the mapper, about 190 wires (96 block-energy and status
+bits, 42 QP bits, the configuration bus and the scan wires) cross it, against
+about 430 horizontal tracks on M4 and M6 (an estimate).
+
+===================  ==========================  ================================================
+region               extent (um)                 holds
+===================  ==========================  ================================================
+central channel      y 190-202                   clock trunk, channel-edge clamps and capture
+                                                 registers, control copies, buses
+mapper region        x 360-404, y 202-404        ``pme_qp_map`` core, ``pme_csr_regs``
+south margin         y 0-12                      pixel ports and QP output registers of pipes
+                                                 0 to 3, transport stage of pipe 4
+west margin          x 0-12                      pin registers of pipes 4 to 7
+north margin         y 380-404                   transport stages and clamps of pipes 5 to 7
+east margin          x 580-606, y 0-202          ``pme_csr_port``, clock entry
+channels in a row    12 um wide                  clock branches and wires between the central
+                                                 channel and the margins
+===================  ==========================  ================================================
+
+Top pins:
+
+==========================  =====  ==============================================
+edge                        pins   ports
+==========================  =====  ==============================================
+south (M5)                  84     pipes 0 to 3, 21 each, under ``u_part0`` to
+                                   ``u_part3``
+west (M4)                   84     pipe 4 in the lower half, pipes 5 to 7 in the
+                                   upper half
+east, below the notch (M4)  117    ``clk``, ``csr_clk``, ``rst_n``, ``csr_rst_n``,
+                                   the register port (75), ``test_mode``,
+                                   ``scan_en``, ``scan_in[17:0]``,
+                                   ``scan_out[17:0]``
+north, notch edges          0
+==========================  =====  ==============================================
+
+A pipe's 21 pins are its 14 pixel pins and its 7 QP pins. ``clk`` enters at the
+east end of the central channel (y about 196 um).
+
+Clocking
+========
+
+==================  ===========  ========  ===================================
+clock (SDC name)    port         period    modes
+==================  ===========  ========  ===================================
+``clk``             ``clk``      943 ps    ``func``, ``iso``
+``csr_clk``         ``csr_clk``  5.0 ns    ``func``, ``iso``
+``shift_clk``       ``clk``      10 ns     ``shift``
+``shift_csr_clk``   ``csr_clk``  10 ns     ``shift``
+==================  ===========  ========  ===================================
+
+``clk`` enters on the east edge at the end of the central channel and runs
+west along the channel as one trunk. It branches at the x of each partition
+pair (64, 180 and 296 um) and of ``u_part2`` and ``u_part3`` (412 and
+528 um) to the partition's clock pin, which is in the middle of its channel
+edge, and to the top's registers near that partition, reaching the margins
+through the channels between partitions. The farthest top register, at the
+north-west corner, is about 810 um of tree from the pin.
+
+Inside the partition one tree runs from the clock pin over the whole
+partition. The SRAM clock pins are left off the tree while it is built and
+are then hung on the register tree, beside the registers that catch their read
+data, because a separate macro tree spreads the macros' arrivals away from
+the registers and costs hold buffers.
+
+The top's tree is balanced against each partition's own insertion delay,
+taken from the partition's timing view, so that a partition's registers and
+the top's registers see the same arrival. The top therefore reaches a
+partition's clock pin earlier than its own registers by that insertion delay
+(about 150 ps inside the partition against about 300 ps to the top's farthest
+registers, both estimates). Port budgets count from the mean arrival, so
+at each level the registers at the ports hang at the depth of the mean.
+
+``csr_clk`` enters beside ``clk`` and clocks only ``pme_csr_port`` in the east
+margin. In shift both pins carry the 10 ns shift clocks through the same
+trees, with ``test_mode`` high.
+
+=============================  ==============================================
+item                           value
+=============================  ==============================================
+uncertainty                    28 ps setup, 8 ps hold, on every clock
+OCV                            5% early and late on cells and nets, with
+                               clock reconvergence pessimism removed
+SRAM instances                 10% (typical-only view)
+corners                        SS 0.63 V 100 C and FF 0.77 V 0 C, both for
+                               setup and hold
+=============================  ==============================================
+
+``clk`` and ``csr_clk`` are asynchronous. No clock group is declared between
+them, because it would drop the bound on the crossings. Every path between
+the two clocks, and from ``rst_n`` and ``csr_rst_n`` to their synchronizers,
+gets ``set_max_delay -ignore_clock_latency`` of 943 ps and a
+``set_false_path -hold``. The address, write data and read data are launched
+no later than the request or acknowledge that qualifies them, and are used at
+least one cycle after that signal leaves its two-flop synchronizer, so 943 ps
+is enough in either direction. The request and data cross from the east
+margin to the register file (about 350 um) well within it.
+
+Power
+=====
+
+====================  ============================  ===========================================
+net                   supplies                      grid
+====================  ============================  ===========================================
+VDD (0.7 V)           the top's cells: pixel        M1 and M2 rails in the channels and margins,
+                      ports, clamps, QP mapper,     narrow M8 and M9 straps, via stacks only
+                      register port and file,       outside the partitions
+                      top clock tree
+VDD_MSK (0.7 V)       the eight partitions with     partition grid M1 to M6 with pins on M6;
+                      their SRAMs and trees, off    top M8 and M9 with via stacks to the pins
+                      when the board switches it
+VSS                   both                          as each supply, joined in metal through
+                                                    the via stacks
+====================  ============================  ===========================================
+
+Bumps
+-----
+
+Bump sites are on a 50 um grid over the outline outside the notch, with
+centres at x = 25 + 50i and y = 25 + 50j um. That gives 12 columns and
+8 rows, 96 sites, of which the 16 with x and y above 404 and 202 um fall in
+the notch:
+
+==========  =====  ==============================================
+rail        sites  rule
+==========  =====  ==============================================
+all         80     96 - 16
+VSS         40     alternate sites (i + j even)
+VDD         20     the other sites of each row, alternating with
+                   VDD_MSK
+VDD_MSK     20
+==========  =====  ==============================================
+
+The map and the phase that we assume are in the integration notes. Each bump
+is given to signoff as source points on every M9 strap of its net that
+crosses a 20 x 20 um square centred on the site, the landing pad assumed
+until the package drawing gives it. The platform gives M8 and M9 no
+resistance, so the flow sets them to the extraction rules' values before any
+drop analysis.
+
+Peak power and drop
+-------------------
+
+Peak power is the workload with all eight pipes on a noise-textured source.
+The SRAM figures are the statement's. The logic figure is an estimate for
+22,000 cells at 1.06 GHz and 0.7 V, built from the kit's typical Liberty:
+
+==========================  ==================================================  =======
+part                        basis                                               mW
+==========================  ==================================================  =======
+SRAM                        3 x 2.0 + 3 x 3.0                                   15.0
+flop clock pins             4,400 flops (20% of the cells) x 0.75 fJ of         3.5
+                            internal energy a cycle (``SDFHx1``)
+clock net                   about 3.6 pF (4,400 x 0.48 fF of pin and 1.5 pF     1.9
+                            of wire) x 0.7^2 V^2 x 1.06 GHz
+clock buffers               internal energy                                     0.3
+other cells                 17,600 cells x 10% toggling a cycle x 1.5 fJ        2.8
+partition, total                                                                23.5
+==========================  ==================================================  =======
+
+Eight partitions draw 8 x 23.5 = 188 mW, which is 269 mA on VDD_MSK at 0.7 V
+(34 mA a partition) and 13.4 mA for each of the 20 VDD_MSK bumps, 16.8 mA at
+1.25 times peak. The top draws about 4 mW on VDD at the same rate per cell
+(6 mA, well under 1 mA a bump). All of these are estimates until signoff's
+power check runs on the workload.
+
+Drop is linear in current, so the limit of 3% at 1.25 times peak power is
+3% / 1.25 = 2.4% at peak, which is what signoff measures. The two levels'
+drops add, and we share the limit between them:
+
+=================================================  =====  =======
+part                                               share  mV
+=================================================  =====  =======
+limit at 1.25 x peak                               3.0%   21.0
+limit at peak                                      2.4%   16.8
+partition: M6 pin columns to the M1 rails          0.4%   2.8
+top grid: bumps to the partition pins and cells    2.0%   14.0
+=================================================  =====  =======
+
+VDD_MSK carries almost all the current, so it gets most of the M8 and M9
+metal that VSS leaves, and VDD gets narrow straps. The widths come from an
+early ``analyze_power_grid`` run on the first top floorplan, with the bump
+sites as sources and each partition as a sink of 34 mA (review item R8).
+
+Via-stack columns
+-----------------
+
+The via stacks from the top's M8 down to the partitions' M6 stand in two
+columns per partition, each a VDD_MSK stack beside a VSS stack, at x = 26 and
+78 um from the partition's west edge. FS leaves x unchanged, so the columns
+are the same in both rows (x = 38, 90, 154, 206, 270, 322, 386, 438, 502 and
+554 um on the die). The partition draws its VDD_MSK and VSS pins on its M6
+straps only at these columns, so its own check feeds it where the top does and
+the M6 run between columns (at most 26 um) counts in its 0.4% (review item
+R9). Between the columns the M7 tracks are free, in corridors of about 45 um
+inside a partition and 60 um across a channel, and the QP wires of pipes 0 to
+3 cross the south row in them.
+
+Timing budgets
+==============
+
+Every boundary path between the levels starts and ends at a register, so each
+level times its own part against a port budget. The partition's budgets are
+its own configuration:
+
+===================  ====================  =============================  ============================
+partition ports      budget                left inside the partition      left to the top
+===================  ====================  =============================  ============================
+inputs (func)        35%, 330 ps           943 - 330 - 28 = 585 ps        330 ps: clock to output
+                                                                          and wire
+outputs (func)       45%, 424 ps           943 - 424 - 28 = 491 ps        424 ps: clamp, wire, setup
+all (shift)          30% of 10 ns, 3 ns
+===================  ====================  =============================  ============================
+
+Three rules for the top follow from these figures at 150 ps per 100 um:
+
+* Into a partition, 330 ps less 70 ps of clock to output leaves 260 ps of
+  wire, about 170 um. So every partition input is driven by a top register
+  within 170 um of its pin: the pixel transport stage, and the copies of
+  ``MSK_CTRL.PART_RST`` (as the partition's ``rst_n``) and ``NORM_CONST``
+  beside the channel edge.
+* Out of a partition, 424 ps less the clamp (about 20 ps) and setup (40 ps)
+  leaves about 360 ps of wire, about 240 um. The QP capture register and a
+  register for ``sts_frame_err`` stand beside the pins, ahead of the trip to
+  the mapper and the register file (up to 352 um). ``pix_ready`` of pipe 7 has up to about 400 um to the skid
+  buffer at the west pins, so the transport stage takes the clamped
+  ``pix_ready`` beside the partition and passes it on registered. Since its
+  own ready to the pin side is then a register, the transport stage holds
+  two entries, like the skid buffer at the pins.
+* One ``MSK_CTRL.ISO`` register beside the mapper would reach the farthest
+  clamp (``u_part4``'s pixel edge, about 520 um) in about 945 ps including
+  the clamp, setup and uncertainty, against 943 ps. The copy beside each
+  partition drives that partition's clamps instead.
+
+The top's port budgets are locked:
+
+====================  ======================  =========================================
+top ports             budget                  left inside the top
+====================  ======================  =========================================
+``pix_*`` inputs      380 ps                  943 - 380 - 28 = 535 ps to the port
+                                              register
+``pix_ready``         380 ps                  535 ps from the port register
+``qp_*``              420 ps                  943 - 420 - 28 = 495 ps
+``csr_*``             2.5 ns each way         5,000 - 2,500 - 28 = 2,472 ps
+all ports (shift)     30% of 10 ns each way   7,000 - 28 = 6,972 ps
+====================  ======================  =========================================
+
+Every top port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF, and
+has its register beside the pin.
+
+The SRAM views are typical only, with a clock-to-output time of 218 ps that is
+derated by 10% to 240 ps at every corner. The SRAM read paths, the hold
+repair on the 636 SRAM inputs of a partition and every figure that rests on
+them are therefore estimates, and are marked as such where they are
+reported.
+
+Signoff times each level against its own budgets and reads a partition as its
+timing view at the top. Flat timing across both levels is checked by the
+project's own script, which reads the final netlist and parasitics of each
+level (the partition's once for each of the eight instances) and times
+``func``, ``iso`` and ``shift`` at both corners. Hold inside a partition can
+read a few picoseconds worse flat than alone, so the partition is repaired
+with at least 6 ps of hold margin.
+
+Resets
+======
+
+Three resets act on the design, two from pins and the partitions' own, which
+the top makes. Each can be asserted alone, at any time, and none of them lets
+a port accept a transfer while the logic behind it is in reset.
+
+=====================  ===========  ====================  ==================================================
+reset                  clock        minimum low time      reason for the length
+=====================  ===========  ====================  ==================================================
+``rst_n`` (pin)        ``clk``      32 ``clk`` cycles     its own synchronizer (2 ``clk``), its synchronizer
+                                    (30.2 ns)             into ``csr_clk`` (2 ``csr_clk``) and one more
+                                                          ``csr_clk`` cycle, so that the front end sees it
+                                                          for at least three ``csr_clk`` cycles
+``csr_rst_n`` (pin)    ``csr_clk``  6 ``csr_clk`` cycles  its synchronizer into ``clk``
+                                    (30 ns)
+partition ``rst_n``    ``clk``      8 ``clk`` cycles      the partition's input register, its own reset
+                                                          distribution and an SRAM read in flight
+=====================  ===========  ====================  ==================================================
+
+The two pin resets are those of the interface specification. The partition's
+``rst_n`` is low while the core is in reset or ``MSK_CTRL.PART_RST`` is set,
+through the register copy beside the partition. The top always holds it longer
+than 8 cycles, because the core reset lasts at least 32 cycles and setting and
+clearing ``PART_RST`` takes two register-port accesses, each several
+``csr_clk`` cycles long.
+
+A core reset alone clears the pixel ports, the QP mapper (blocks in flight
+are lost), the register file and its copies (so the partitions come out of it
+clamped and in reset, with ``MSK_CTRL`` = 0x3) and the core half of the
+register-port handshake. Through its synchronizer into ``csr_clk`` it also
+holds the front end quiet.
+
+A register-port reset alone clears the front end and, through its synchronizer
+into ``clk``, the core half of the handshake. The register file keeps its
+contents and the pipes run on. An access that the core has already done stays
+done without an acknowledge, and a request that is still high when the reset
+ends starts a new access.
+
+A partition reset alone (``PART_RST`` set with the core running) resets all
+eight partitions. The pixel ports drop their tiles, and blocks that have
+already left a partition's pooled-energy register still leave as QP offsets.
+The register port works on.
+
+=========================================  =================  ===================  ==================
+port                                       core reset         register-port reset  partition reset
+=========================================  =================  ===================  ==================
+``pix_ready[7:0]``                         low                unchanged            low
+``qp_valid[7:0]``                          low                unchanged            blocks in flight
+                                                                                   only
+``csr_ack``                                low, request       low, request         unchanged
+                                           dropped            ignored
+partition outputs                          low                unchanged            low
+=========================================  =================  ===================  ==================
+
+``qp_offset`` and ``csr_rdata`` are data, meaningful only with ``qp_valid`` and
+``csr_ack``, and the register port's holding registers are not reset. The
+partition's outputs are low from the second clock edge that samples its
+``rst_n`` low until it leaves reset. Pixels offered to a port in reset are not
+taken.

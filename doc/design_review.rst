@@ -1,0 +1,165 @@
+=============
+Design review
+=============
+
+The plan was reviewed once before design work, by readings that had only the
+statement of work and the plan. Each finding below was shown with a concrete
+case worked through the plan, and the plan was then fixed. A finding is
+serious when the plan as written would miss a requirement, and minor when it
+would cost area or mislead a simulation.
+
+Each row names the test or run that covers the fix. Its status is "written"
+when the test exists and has not yet been seen to pass, "planned" when it does
+not exist yet, and becomes the measured result once it has run. Where the plan
+departs from the architecture, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 22 8
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Octave 1 makes 144 samples in the 288 cycles of every second row, a
+       read and a write each, which fills the coarse SRAM's port. A row that
+       also finishes an octave-2 and an octave-3 row needs 504 accesses in
+       288 cycles, so the input stalls and a pipe falls to about
+       0.82 Gpixel/s.
+     - serious
+     - Every SRAM has a slot table over eight rows. Octave 1 takes every step
+       of the even slots, octave 2 slots 3 and 7, octave 3 slot 1 or 7, in
+       all 1,512 of 2,304 steps. Queues of 72 ``G2`` and 36 ``G3`` samples,
+       with a one-entry skid for the two mirrored samples at a row end, hold
+       the coarse work for its slots. Departure from the architecture: the
+       ``G1`` rows that the ``L0`` expand needs stay in the spare bits of
+       SRAM ``E``, and the last 36 words of ``K`` hold the ``L3`` magnitude
+       history in place of ``G3`` lines, since nothing is reduced from
+       ``G3``.
+     - The SRAM wrapper's assertion (no read and write request in one cycle)
+       in every bench run. ``pme_part_tb +test=workload``: ``pix_ready`` never
+       low after reset over back-to-back 32-row tiles, queue high-water marks,
+       and ``pipe_mpixels_per_s`` of at least 940.
+     - written
+   * - R2
+     - At a window of 5 each band needs four lines of history over its
+       columns, about 18,500 flip-flops for the three fine bands, 84% of the
+       planned partition.
+     - minor
+     - The history of every window is held in SRAM words: ``L0`` in ``A``,
+       ``L1`` and ``L2`` in ``B``, ``L3`` in ``K``. Departures from the
+       architecture: the window trails in the row direction (W rows ending at
+       the sample's row), because the 256x128 SRAMs hold about 20 rows of
+       results and a centred window would add 8h rows of latency at octave 3
+       (16 rows at a window of 5). The three 256x128 SRAMs therefore hold
+       result rings (``N0`` to ``N3``) and line histories, not delayed fine
+       bands.
+     - Cell counts of the first synthesis at ``ENERGY_WIN`` 3, 5 and 7,
+       recorded in runs/.
+     - planned
+   * - R3
+     - The kit's fakeram models write ``wd_in | mem`` and drive X a cycle
+       after ``ce_in`` falls. The project's own Icarus runs on the netlist
+       (the isolated simulation) would see line words gather ones.
+     - minor
+     - The SRAM wrapper carries an overwrite model that the project's own
+       simulations use, and read data is used only in the cycle after a read.
+     - Netlist simulation that writes ones and then zeros to one word and
+       reads it back. The isolated netlist simulation compares the block
+       energies after the restore with the model.
+     - planned
+   * - R4
+     - Pipe 3 streams mid-row when ``ISO`` and ``PART_RST`` are set. The
+       skid buffer and transport stage keep pixels n to n+2, and after the
+       restart the partition's first pixels are the tail of the cut tile,
+       without ``pix_sot``.
+     - serious
+     - A registered port enable (core out of reset, ``ISO`` and ``PART_RST``
+       clear) holds ``pix_ready`` low at the pins and ``pix_valid`` low
+       toward the partition and empties both stages. A cut tile is dropped
+       whole, the partition discards until ``pix_sot``, and the pipe
+       restarts the tile.
+     - ``pme_top_tb +test=isolation``: ``PART_RST`` alone and ``ISO`` with
+       ``PART_RST``, at many offsets in a row and in both release orders,
+       next tile against the model and no pixel taken while the enable is
+       low. The same sequence in the isolated netlist simulation.
+     - written (bench), planned (netlist)
+   * - R5
+     - A write is done in ``clk`` and ``rst_n`` falls just after. The
+       register returns to its reset value while the acknowledge, already in
+       the ``csr_clk`` synchronizer, rises 5 to 10 ns into the core reset, so
+       the master sees a lost write completed, and a read may return 0.
+     - serious
+     - Each reset is also synchronized into the other clock. During a core
+       reset the front end holds ``csr_ack`` low and drops the request, and a
+       request still high afterwards starts a new access. The register-port
+       reset clears the core half in the same way. The holding registers are
+       not reset. ``rst_n`` lasts at least 32 ``clk`` cycles.
+     - ``pme_top_tb +test=reset_core``, ``+test=reset_port`` and
+       ``+test=reset_both``: each reset at each ``clk`` cycle across a write
+       and a read at several ``csr_clk`` phases, ``csr_ack`` low through the
+       reset, register and read data checked afterwards.
+     - written
+   * - R6
+     - With s = 196 um the south row's top edge comes within 6 um of the
+       notch and the east margin is 8 um, and the clock and register port
+       reach the partitions only through that strip.
+     - serious
+     - s is set by the south row: s = 12 + 178 + 12 = 202 um, giving
+       606 x 404 um and about 204,000 um2.
+     - ``scripts/check_floorplan`` in CI measures every gap between
+       partitions and to the outline, the notch edges included.
+     - planned
+   * - R7
+     - Each 256x128 is 84 um tall with all its pins on one long edge. The
+       channel half has 2 x 89 um of column, so only two fit there, and the
+       six SRAMs need 378 um of edge against 2 x 168 = 336 um.
+     - serious
+     - One arrangement is fixed: ``C`` stands on the centre line of the
+       channel half, facing ``A`` across a logic lane. Departure from the
+       architecture: with the plan's memory map, ``A`` holds the ``L0``
+       history, ``B`` the coarse histories and rings, and ``C`` the ``N0``
+       ring. The arrangement stands, since the ``L0`` energy works between
+       ``A`` and ``C`` and the combine reads ``C`` and ``B`` from the lanes
+       on both sides of ``C``, each read registered at its macro.
+     - The macro placement script on the floorplan. ``scripts/check_floorplan``
+       (macros inside, no overlap, orientation and pins toward the core), and
+       signoff's macro check. The combine read paths timed at global route.
+     - planned
+   * - R8
+     - About 20 VDD_MSK bumps carry about 270 mA at peak, 14 mA each. Scaled
+       with narrow straps, the top grid would drop 3 to 5% against its share
+       of 2.0%.
+     - serious
+     - VDD_MSK takes most of the M8 and M9 metal that VSS leaves, and VDD
+       narrow straps, with widths from an early analysis. The split stays
+       0.4% in the partition and 2.0% in the top.
+     - Early ``analyze_power_grid`` on the first top floorplan, with the bump
+       sites as sources and each partition as a sink at its peak power, then
+       signoff's ``ir`` at the top.
+     - planned
+   * - R9
+     - The partition's check feeds its whole M6 pins and the top's grid stops
+       at the via stacks, so the drop along M6 between via-stack columns
+       (about 0.2% at 52 um spacing) is counted at neither level.
+     - serious
+     - The via-stack columns stand at fixed x (26 and 78 um from the
+       partition's west edge), and the partition draws its supply pins only
+       there, so the M6 run is in the partition's share.
+     - The partition's ``ir`` check with those pins, and a flat grid analysis
+       of one partition inside the top compared with the sum of the two
+       levels.
+     - planned
+   * - R10
+     - Hold buffers on the 636 SRAM inputs and repair add several thousand
+       cells, so a partition of 22,000 cells at synthesis places at 25,000 to
+       30,000, and the statement counts cells as placed.
+     - minor
+     - ``ENERGY_WIN`` is chosen from the first synthesis and confirmed on the
+       first placed count.
+     - ``placed_cells`` and utilization of the first placed partition against
+       the counts at each window, in runs/.
+     - planned
