@@ -177,16 +177,16 @@ to fall before it drops ``csr_ack``. The master holds address and data
 stable while ``csr_req`` is high and may not raise ``csr_req`` again until
 ``csr_ack`` is low. Unused addresses read 0 and ignore writes.
 
-======  ==============  ======  ==========  ================================================
-addr    register        access  reset       fields
-======  ==============  ======  ==========  ================================================
-0x00    ``ID``          RO      0x504D4531  design identifier
-0x01    ``MSK_CTRL``    RW      0x3         bit 0 ``ISO`` (clamps on), bit 1 ``PART_RST``
-                                            (partitions in reset)
-0x02    ``NORM_CONST``  RW      0x40        bits 15:0, the constant C of every partition
-0x03    ``STATUS``      RW1C    0x0         bit k: framing error seen on pipe k
-0x40-7F ``QP_TABLE``    RW      see plan    one entry a word, bits 5:0, two's complement
-======  ==============  ======  ==========  ================================================
+=======  ==============  ======  ==========  ================================================
+addr     register        access  reset       fields
+=======  ==============  ======  ==========  ================================================
+0x00     ``ID``          RO      0x504D4531  design identifier
+0x01     ``MSK_CTRL``    RW      0x3         bit 0 ``ISO`` (clamps on), bit 1 ``PART_RST``
+                                             (partitions in reset)
+0x02     ``NORM_CONST``  RW      0x40        bits 15:0, the constant C of every partition
+0x03     ``STATUS``      RW1C    0x0         bit k: framing error seen on pipe k
+0x40-7F  ``QP_TABLE``    RW      see plan    one entry a word, bits 5:0, two's complement
+=======  ==============  ======  ==========  ================================================
 
 Requests that meet:
 
