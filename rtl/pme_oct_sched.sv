@@ -1,0 +1,34 @@
+// Coarse line store grant: octave 1, else octave 2, else octave 3
+//
+// Requests and line addresses come from registers, so the grant, the address select and
+// the SRAM address pin form one short path.
+module pme_oct_sched (
+  input  logic       clk,
+  input  logic       step,
+  input  logic       octave1_request,
+  input  logic [7:0] octave1_address,
+  input  logic       octave2_request,
+  input  logic [7:0] octave2_address,
+  input  logic       octave3_request,
+  input  logic [7:0] octave3_address,
+  output logic       read_enable,
+  output logic [7:0] read_address
+);
+  logic grant2;
+  logic grant3;
+
+  assign grant2 = octave2_request && !octave1_request;
+  assign grant3 = octave3_request && !octave1_request && !octave2_request;
+
+  assign read_enable = step && (octave1_request || octave2_request || octave3_request);
+  assign read_address = ({8{octave1_request}} & octave1_address)
+                      | ({8{grant2}} & octave2_address)
+                      | ({8{grant3}} & octave3_address);
+
+  // The octave sweeps are timed to leave each other's steps free, so a refusal is a fault.
+  always_ff @(posedge clk)
+    assert (!(step && octave1_request && (octave2_request || octave3_request)));
+
+  always_ff @(posedge clk)
+    assert (!(step && octave2_request && octave3_request));
+endmodule

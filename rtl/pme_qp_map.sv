@@ -1,0 +1,156 @@
+// QP mapper shared by the eight pipes
+//
+// Each partition's block energy is caught after its clamp and carried to the
+// mapper, where a round-robin arbiter takes one block a cycle. The energy's
+// leading one and the two bits below it give a table index, and the table
+// gives the signed QP offset, which is carried back to the pipe's pins. Seven
+// register stages separate a partition's blk_valid register from qp_valid.
+module pme_qp_map (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0]       blk_valid,
+  input  logic [7:0][13:0] blk_energy,
+  input  logic             table_write,
+  input  logic [5:0]       table_write_index,
+  input  logic [5:0]       table_write_offset,
+  input  logic [5:0]       table_read_index,
+  output logic [5:0]       table_read_offset,
+  output logic [7:0]       qp_valid,
+  output logic [7:0][5:0]  qp_offset
+);
+
+  // Table index of a block energy: 0 for no energy, else 4p + f + 1
+  function automatic logic [5:0] energy_index(input logic [13:0] energy);
+    logic [15:0] padded;
+    logic [5:0]  index;
+    padded = {energy, 2'b00};
+    index = 6'd0;
+    for (int p = 0; p < 14; p++) begin
+      if (energy[p]) begin
+        index = {p[3:0], padded[p+1], padded[p]} + 6'd1;
+      end
+    end
+    return index;
+  endfunction
+
+  logic [7:0]       capture_valid;
+  logic [7:0][13:0] capture_energy;
+  logic [7:0]       carry_valid;
+  logic [7:0][13:0] carry_energy;
+  logic [7:0]       pending_valid;
+  logic [7:0][13:0] pending_energy;
+  logic [7:0]       priority_mask;
+
+  logic [7:0]       request;
+  logic [7:0][13:0] request_energy;
+  logic [7:0]       masked;
+  logic [7:0]       candidates;
+  logic [7:0]       grant;
+  logic [2:0]       grant_pipe;
+  logic [13:0]      grant_energy;
+
+  logic             granted_valid;
+  logic [2:0]       granted_pipe;
+  logic [13:0]      granted_energy;
+  logic             index_valid;
+  logic [2:0]       index_pipe;
+  logic [5:0]       index;
+  logic [7:0]       offset_valid;
+  logic [5:0]       offset;
+  logic [7:0]       return_valid;
+  logic [7:0][5:0]  return_offset;
+  logic [7:0]       out_valid;
+  logic [7:0][5:0]  out_offset;
+
+  logic [5:0]       table_offset [64];
+
+  // Capture after the clamps, then transport to the mapper
+  always_ff @(posedge clk) begin
+    capture_valid <= blk_valid;
+    capture_energy <= blk_energy;
+    carry_valid <= capture_valid;
+    carry_energy <= capture_energy;
+  end
+
+  // Requests
+  // A block that loses arbitration waits in its pending register. It is
+  // granted within seven cycles, before its partition can send the next one.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      request[k] = carry_valid[k] | pending_valid[k];
+      request_energy[k] = pending_valid[k] ? pending_energy[k] : carry_energy[k];
+    end
+  end
+
+  // Round-robin grant, lowest pipe first from the mask
+  assign masked = request & priority_mask;
+  assign candidates = (masked != 8'd0) ? masked : request;
+  assign grant = candidates & (~candidates + 8'd1);
+
+  always_comb begin
+    grant_pipe = 3'd0;
+    grant_energy = 14'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (grant[k]) begin
+        grant_pipe = 3'(k);
+        grant_energy = request_energy[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_energy <= request_energy;
+    if (!rst_n) begin
+      pending_valid <= 8'd0;
+      priority_mask <= 8'd0;
+    end else begin
+      pending_valid <= request & ~grant;
+      if (request != 8'd0) begin
+        priority_mask <= ~(grant | (grant - 8'd1));
+      end
+    end
+  end
+
+  // Arbitration, index and table stages
+  always_ff @(posedge clk) begin
+    granted_valid <= request != 8'd0;
+    granted_pipe <= grant_pipe;
+    granted_energy <= grant_energy;
+    index_valid <= granted_valid;
+    index_pipe <= granted_pipe;
+    index <= energy_index(granted_energy);
+    for (int k = 0; k < 8; k++) begin
+      offset_valid[k] <= index_valid & (index_pipe == 3'(k));
+    end
+    offset <= table_offset[index];
+  end
+
+  // Offset table, written through the register port
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 64; n++) begin
+      if (!rst_n) begin
+        table_offset[n] <= 6'((n >> 2) - 8);
+      end else if (table_write & (table_write_index == 6'(n))) begin
+        table_offset[n] <= table_write_offset;
+      end
+    end
+  end
+
+  assign table_read_offset = table_offset[table_read_index];
+
+  // Transport back to each pipe, then the output registers at the pins
+  always_ff @(posedge clk) begin
+    return_valid <= offset_valid;
+    for (int k = 0; k < 8; k++) begin
+      if (offset_valid[k]) begin
+        return_offset[k] <= offset;
+      end
+    end
+    out_valid <= rst_n ? return_valid : 8'd0;
+    out_offset <= return_offset;
+  end
+
+  assign qp_valid = out_valid;
+  assign qp_offset = out_offset;
+
+endmodule

@@ -1,0 +1,38 @@
+// Single-port 256x128 SRAM with registered read data
+module pme_sram_256x128 (
+  input  logic          clk,
+  input  logic          read_enable,
+  input  logic [7:0]    read_address,
+  input  logic          write_enable,
+  input  logic [7:0]    write_address,
+  input  logic [127:0]  write_data,
+  output logic [127:0]  read_data
+);
+  logic [7:0]  macro_address;
+  logic        macro_enable;
+  logic [127:0] macro_data;
+  logic        read_pending;
+
+  assign macro_address = write_enable ? write_address : read_address;
+  assign macro_enable = read_enable | write_enable;
+
+  fakeram_256x128 u_macro (
+    .rd_out (macro_data),
+    .addr_in(macro_address),
+    .we_in  (write_enable),
+    .wd_in  (write_data),
+    .clk    (clk),
+    .ce_in  (macro_enable)
+  );
+
+  // The macro output is caught in the cycle after its read, step or not.
+  always_ff @(posedge clk) begin
+    read_pending <= read_enable;
+    if (read_pending)
+      read_data <= macro_data;
+  end
+
+  // one access a cycle
+  always_ff @(posedge clk)
+    assert (!(read_enable && write_enable));
+endmodule
