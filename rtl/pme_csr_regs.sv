@@ -9,8 +9,8 @@ module pme_csr_regs (
   output logic [31:0]      read_data,
   input  logic [7:0]       frame_error,
   output logic             iso,
-  output logic             part_rst,
   output logic             part_rst_n,
+  output logic             pipe_enable,
   output logic [15:0]      norm_const,
   output logic             table_write,
   output logic [5:0]       table_index,
@@ -27,6 +27,7 @@ module pme_csr_regs (
   logic [7:0]  error_capture;
   logic [7:0]  error_carry;
   logic        partition_rst_n;
+  logic        pipes_running;
   logic [15:0] partition_norm;
 
   logic        write;
@@ -85,18 +86,20 @@ module pme_csr_regs (
     end
   end
 
-  // Partition reset and constant. The constant is copied only while the
-  // partitions are in reset, so it never changes under a running partition.
+  // Partition reset, pixel port enable and constant. The constant is copied
+  // only while the partitions are in reset, so it never changes under a
+  // running partition.
   always_ff @(posedge clk) begin
     partition_rst_n <= rst_n & ~msk_part_rst;
+    pipes_running <= rst_n & ~msk_iso & ~msk_part_rst;
     if (!rst_n | msk_part_rst) begin
       partition_norm <= norm_value;
     end
   end
 
   assign iso = msk_iso;
-  assign part_rst = msk_part_rst;
   assign part_rst_n = partition_rst_n;
+  assign pipe_enable = pipes_running;
   assign norm_const = partition_norm;
   assign table_write = write & table_address;
   assign table_index = access_address[5:0];

@@ -33,6 +33,17 @@ module pme_qp_map (
     return index;
   endfunction
 
+  function automatic logic [7:0] lowest_one(input logic [7:0] bits);
+    logic [7:0] lowest;
+    logic       seen;
+    seen = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      lowest[k] = bits[k] & ~seen;
+      seen = seen | bits[k];
+    end
+    return lowest;
+  endfunction
+
   logic [7:0]       capture_valid;
   logic [7:0][13:0] capture_energy;
   logic [7:0]       carry_valid;
@@ -44,16 +55,11 @@ module pme_qp_map (
   logic [7:0]       request;
   logic [7:0][13:0] request_energy;
   logic [7:0]       masked;
-  logic [7:0]       candidates;
   logic [7:0]       grant;
-  logic [2:0]       grant_pipe;
-  logic [13:0]      grant_energy;
 
-  logic             granted_valid;
-  logic [2:0]       granted_pipe;
+  logic [7:0]       granted;
   logic [13:0]      granted_energy;
-  logic             index_valid;
-  logic [2:0]       index_pipe;
+  logic [7:0]       index_pipe;
   logic [5:0]       index;
   logic [7:0]       offset_valid;
   logic [5:0]       offset;
@@ -82,21 +88,10 @@ module pme_qp_map (
     end
   end
 
-  // Round-robin grant, lowest pipe first from the mask
+  // Round-robin grant: the lowest request at or above the mask, else the
+  // lowest request. Both searches run side by side to keep the path short.
   assign masked = request & priority_mask;
-  assign candidates = (masked != 8'd0) ? masked : request;
-  assign grant = candidates & (~candidates + 8'd1);
-
-  always_comb begin
-    grant_pipe = 3'd0;
-    grant_energy = 14'd0;
-    for (int k = 0; k < 8; k++) begin
-      if (grant[k]) begin
-        grant_pipe = 3'(k);
-        grant_energy = request_energy[k];
-      end
-    end
-  end
+  assign grant = (masked != 8'd0) ? lowest_one(masked) : lowest_one(request);
 
   always_ff @(posedge clk) begin
     pending_energy <= request_energy;
@@ -112,16 +107,21 @@ module pme_qp_map (
   end
 
   // Arbitration, index and table stages
-  always_ff @(posedge clk) begin
-    granted_valid <= request != 8'd0;
-    granted_pipe <= grant_pipe;
-    granted_energy <= grant_energy;
-    index_valid <= granted_valid;
-    index_pipe <= granted_pipe;
-    index <= energy_index(granted_energy);
+  // The arbitration register keeps only the grant. The granted energy is
+  // taken in the next cycle from the pending registers, which load every
+  // request's energy in every cycle, so the energy mux leaves the grant path.
+  always_comb begin
+    granted_energy = 14'd0;
     for (int k = 0; k < 8; k++) begin
-      offset_valid[k] <= index_valid & (index_pipe == 3'(k));
+      granted_energy = granted_energy | (pending_energy[k] & {14{granted[k]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    granted <= grant;
+    index_pipe <= granted;
+    index <= energy_index(granted_energy);
+    offset_valid <= index_pipe;
     offset <= table_offset[index];
   end
 

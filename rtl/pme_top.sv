@@ -36,11 +36,10 @@ module pme_top (
   logic [31:0]      read_data;
 
   logic             iso;
-  logic             part_rst;
   logic             part_rst_n;
   logic [15:0]      norm_const;
   logic             iso_clamp;
-  logic             pipe_run;
+  logic             pipe_enable;
 
   logic             table_write;
   logic [5:0]       table_index;
@@ -119,8 +118,8 @@ module pme_top (
     .read_data         (read_data),
     .frame_error       (frame_error),
     .iso               (iso),
-    .part_rst          (part_rst),
     .part_rst_n        (part_rst_n),
+    .pipe_enable       (pipe_enable),
     .norm_const        (norm_const),
     .table_write       (table_write),
     .table_index       (table_index),
@@ -130,13 +129,12 @@ module pme_top (
 
   // Clamps stay open in test mode, so scan shifts through the partitions
   assign iso_clamp = iso & ~test_mode;
-  assign pipe_run = core_rst_n & ~iso & ~part_rst;
 
   // Pixel ports and clamps
   for (genvar k = 0; k < 8; k++) begin : g_pipe
     pme_pix_port u_pix_port (
       .clk            (clk),
-      .run            (pipe_run),
+      .run            (pipe_enable),
       .pix_valid      (pix_valid[k]),
       .pix_data       (pix_data[10*k +: 10]),
       .pix_sot        (pix_sot[k]),

@@ -1,5 +1,5 @@
 // Unit testbench of pme_csr_regs: register map, reset values, partition
-// reset and constant copy, and STATUS write-one-to-clear against errors
+// reset, port enable and constant copy, and STATUS write-one-to-clear against errors
 `timescale 1ns/1ps
 module csr_regs_tb;
 
@@ -12,8 +12,8 @@ module csr_regs_tb;
   logic [31:0] read_data;
   logic [7:0]  frame_error;
   logic        iso;
-  logic        part_rst;
   logic        part_rst_n;
+  logic        pipe_enable;
   logic [15:0] norm_const;
   logic        table_write;
   logic [5:0]  table_index;
@@ -39,6 +39,7 @@ module csr_regs_tb;
   logic [15:0] m_norm;
   logic [15:0] m_copy;
   logic        m_part_rst_n;
+  logic        m_pipe_enable;
   logic [7:0]  m_status;
   logic [7:0]  m_error [3];
   logic [31:0] m_read;
@@ -65,7 +66,8 @@ module csr_regs_tb;
     cycle <= cycle + 1;
     if (m_read_valid && read_data !== m_read) fail($sformatf("read data %h, expected %h", read_data, m_read));
     if (cycle > 2) begin
-      if (iso !== m_iso || part_rst !== m_part_rst) fail("MSK_CTRL outputs differ");
+      if (iso !== m_iso) fail("ISO output differs");
+      if (pipe_enable !== m_pipe_enable) fail("pixel port enable differs");
       if (part_rst_n !== m_part_rst_n) fail("partition reset differs");
       if (norm_const !== m_copy) fail($sformatf("partition constant %h, expected %h", norm_const, m_copy));
       if (dut.status !== m_status) fail($sformatf("STATUS %h, expected %h", dut.status, m_status));
@@ -74,6 +76,7 @@ module csr_regs_tb;
     if (table_write && (table_index !== access_address[5:0] || table_offset !== access_data[5:0])) fail("table write fields");
     // next state
     m_part_rst_n <= rst_n & ~m_part_rst;
+    m_pipe_enable <= rst_n & ~m_iso & ~m_part_rst;
     if (!rst_n || m_part_rst) m_copy <= m_norm;
     clear = 8'd0;
     if (access) begin

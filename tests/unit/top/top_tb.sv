@@ -177,7 +177,7 @@ module top_tb;
 
   always @(negedge clk) begin
     if (clk_edges_core >= 3) begin
-      if (pix_ready !== 8'd0) fail("pix_ready high during the core reset");
+      if (clk_edges_core >= 4 && pix_ready !== 8'd0) fail("pix_ready high during the core reset");
       if (qp_valid !== 8'd0) fail("qp_valid high during the core reset");
       if (dut.part_rst_n !== 1'b0) fail("partition out of reset during the core reset");
     end
