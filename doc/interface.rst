@@ -99,6 +99,8 @@ event                                                    outcome
 ``pix_eot`` anywhere else inside a tile                  error; the pixel is taken, the tile is padded
 ``pix_sot`` and ``pix_eot`` on one pixel                 error, handled as ``pix_eot`` inside a tile
 a pixel without ``pix_sot`` outside a tile               error; the pixel is taken and dropped
+``pix_sot`` on the first pixel of a row after a legal    error; the pixel is not taken; the tile ends there
+row count, without a ``pix_eot`` before it               and the pixel starts the next tile
 =======================================================  ===================================================
 
 Pad pixels are zero. A padded tile gives its blocks as usual, computed on the

@@ -131,12 +131,13 @@ current slot.
 
 The pyramid looks ahead, so the last rows of a tile are finished during the
 24 slots after it. These *flush* slots are the next tile's first rows when
-tiles come back to back. When no tile is waiting at a slot of phase 0 inside
-the flush, the ingress runs 8 bubble slots (``pix_ready`` low, zero data)
-and looks again at the next phase-0 slot. After 24 slots with no tile the
-pipeline is empty and the ingress waits with no steps. A tile that arrives
-one cycle after a phase-0 slot boundary inside a flush therefore waits up to
-2,304 cycles; a tile that follows back to back never waits.
+tiles come back to back. When no tile is held in the skid buffer at a slot of
+phase 0 inside the flush, the ingress runs 8 bubble slots (``pix_ready`` low,
+zero data) and looks again at the next phase-0 slot. After 24 slots with no
+tile the pipeline is empty and the ingress waits with no steps. Since
+``pix_ready`` is low through bubble slots, a tile that misses the boundary at
+the end of the previous tile usually waits for the rest of the flush, at most
+24 slots (6,912 cycles). A tile that follows back to back never waits.
 
 Schedule
 --------

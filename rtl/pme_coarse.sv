@@ -97,6 +97,10 @@ module pme_coarse #(
   logic [7:0] address_b;
   logic [1:0] octave_c;
   logic [7:0] index_c;
+  logic       left_edge;
+  logic       right_edge;
+  logic       expand_left;
+  logic       expand_right;
 
   logic        write_enable;
   logic [63:0] write_word;
@@ -117,8 +121,6 @@ module pme_coarse #(
   logic [9:0]  vertical_center;
   logic [13:0] vertical [5];
 
-  logic        left_edge;
-  logic        right_edge;
   logic [13:0] tap_left_2;
   logic [13:0] tap_left_1;
   logic [13:0] tap_right_2;
@@ -135,6 +137,10 @@ module pme_coarse #(
   logic        g2_pop;
   logic        g3_push;
   logic        g3_pop;
+  logic        g2_push_next;
+  logic        g2_pop_next;
+  logic        g3_push_next;
+  logic        g3_pop_next;
 
   logic [7:0]              expand_mag;
   logic                    band_sample;
@@ -268,7 +274,7 @@ module pme_coarse #(
     .read_address   (read_address)
   );
 
-  // stage tags
+  // Stage tags, with the edge selects of stage b decoded from stage a.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       octave_a <= 2'd0;
@@ -292,6 +298,10 @@ module pme_coarse #(
       index_b <= index_a;
       address_b <= address_a;
       index_c <= index_b;
+      left_edge <= index_a == 8'd2;
+      right_edge <= octave_a[1] ? index_a == 8'd72 : index_a == 8'd144;
+      expand_left <= index_a == 8'd6;
+      expand_right <= octave_a[1] ? index_a >= 8'd76 : index_a >= 8'd148;
     end
   end
 
@@ -364,8 +374,6 @@ module pme_coarse #(
   end
 
   // horizontal filter, one sample every second word
-  assign left_edge = index_b == 8'd2;
-  assign right_edge = octave_b[1] ? index_b == 8'd72 : index_b == 8'd144;
   assign tap_left_2 = left_edge ? vertical[1] : vertical[4];
   assign tap_left_1 = left_edge ? vertical[2] : vertical[3];
   assign tap_right_2 = right_edge ? vertical[1] : vertical[0];
@@ -387,14 +395,30 @@ module pme_coarse #(
 
   assign next_magnitude = next_sample[9:8] != 2'd0 ? 8'd255 : next_sample[7:0];
 
-  // queues of the next octave's row
-  assign g2_push = tick && octave_c == 2'd1 && made1 && !index_c[0] && index_c >= 8'd2 && index_c <= 8'd144;
-  assign g2_pop = tick && octave_a == 2'd2 && index_a < 8'(G2_QUEUE);
-  assign g3_push = tick && octave_c == 2'd2 && made2 && !index_c[0] && index_c >= 8'd2 && index_c <= 8'd72;
-  assign g3_pop = tick && octave_a == 2'd3;
+  // Queues of the next octave's row. The stage tags hold still from an odd step to the next
+  // even one, so the shift of each queue is decided in the odd step and only gated by step,
+  // because its enable reaches hundreds of flops.
+  assign g2_push_next = octave_c == 2'd1 && made1 && !index_c[0] && index_c >= 8'd2 && index_c <= 8'd144;
+  assign g2_pop_next = octave_a == 2'd2 && index_a < 8'(G2_QUEUE);
+  assign g3_push_next = octave_c == 2'd2 && made2 && !index_c[0] && index_c >= 8'd2 && index_c <= 8'd72;
+  assign g3_pop_next = octave_a == 2'd3;
 
   always_ff @(posedge clk) begin
-    if (g2_push || g2_pop) begin
+    if (!rst_n) begin
+      g2_push <= 1'b0;
+      g2_pop <= 1'b0;
+      g3_push <= 1'b0;
+      g3_pop <= 1'b0;
+    end else if (step) begin
+      g2_push <= step_col[0] && g2_push_next;
+      g2_pop <= step_col[0] && g2_pop_next;
+      g3_push <= step_col[0] && g3_push_next;
+      g3_pop <= step_col[0] && g3_pop_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step && (g2_push || g2_pop)) begin
       g2_queue[0] <= next_sample;
       for (int i = 1; i < G2_QUEUE; i++)
         g2_queue[i] <= g2_queue[i - 1];
@@ -402,7 +426,7 @@ module pme_coarse #(
   end
 
   always_ff @(posedge clk) begin
-    if (g3_push || g3_pop) begin
+    if (step && (g3_push || g3_pop)) begin
       g3_queue[0] <= next_magnitude;
       for (int i = 1; i < G3_QUEUE; i++)
         g3_queue[i] <= g3_queue[i - 1];
@@ -411,8 +435,8 @@ module pme_coarse #(
 
   // A queue is filled by one sweep and emptied by a later one, never both in one step.
   always_ff @(posedge clk) begin
-    assert (!(g2_push && g2_pop));
-    assert (!(g3_push && g3_pop));
+    assert (g2_push !== 1'b1 || g2_pop !== 1'b1);
+    assert (g3_push !== 1'b1 || g3_pop !== 1'b1);
   end
 
   // L1 and L2 expand
@@ -429,8 +453,8 @@ module pme_coarse #(
     .y_bottom (expand_bottom_a),
     .x_load   (!step_col[0]),
     .x_odd    (index_b[0]),
-    .x_left   (index_b == 8'd6),
-    .x_right  (octave_b[1] ? index_b >= 8'd76 : index_b >= 8'd148),
+    .x_left   (expand_left),
+    .x_right  (expand_right),
     .x_fine   (fine_delay[FINE_DELAY - 1]),
     .mag      (expand_mag)
   );
@@ -441,7 +465,7 @@ module pme_coarse #(
                     && index_c <= (octave_c[1] ? OCTAVE2_LAST : OCTAVE1_LAST);
 
   always_ff @(posedge clk) begin
-    assert (!(tick && octave_a == 2'd3 && band_sample));
+    assert (tick !== 1'b1 || octave_a !== 2'd3 || band_sample !== 1'b1);
   end
 
   always_ff @(posedge clk) begin

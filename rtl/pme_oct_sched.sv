@@ -27,8 +27,8 @@ module pme_oct_sched (
 
   // The octave sweeps are timed to leave each other's steps free, so a refusal is a fault.
   always_ff @(posedge clk)
-    assert (!(step && octave1_request && (octave2_request || octave3_request)));
+    assert (step !== 1'b1 || octave1_request !== 1'b1 || (octave2_request !== 1'b1 && octave3_request !== 1'b1));
 
   always_ff @(posedge clk)
-    assert (!(step && octave2_request && octave3_request));
+    assert (step !== 1'b1 || octave2_request !== 1'b1 || octave3_request !== 1'b1);
 endmodule

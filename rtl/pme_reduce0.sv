@@ -64,6 +64,8 @@ module pme_reduce0 (
 
   logic        left_edge;
   logic        right_edge;
+  logic        expand_left;
+  logic        expand_right;
   logic [13:0] tap_left_2;
   logic [13:0] tap_left_1;
   logic [13:0] tap_right_2;
@@ -195,9 +197,17 @@ module pme_reduce0 (
     end
   end
 
+  // Edge selects are decoded a step early so that a flop drives each mirror select.
+  always_ff @(posedge clk) begin
+    if (step) begin
+      left_edge <= step_col == 9'd5;
+      right_edge <= step_col == 9'd3;
+      expand_left <= step_col == 9'd11;
+      expand_right <= step_col == 9'd9 || step_col == 9'd10;
+    end
+  end
+
   // horizontal filter on even steps, mirrored at columns 0 and 287
-  assign left_edge = step_col == 9'd6;
-  assign right_edge = step_col == 9'd4;
   assign tap_left_2 = left_edge ? vertical[1] : vertical[4];
   assign tap_left_1 = left_edge ? vertical[2] : vertical[3];
   assign tap_right_2 = right_edge ? vertical[1] : vertical[0];
@@ -231,8 +241,8 @@ module pme_reduce0 (
     .y_bottom (expand_bottom),
     .x_load   (1'b1),
     .x_odd    (step_col[0]),
-    .x_left   (step_col == 9'd12),
-    .x_right  (step_col == 9'd10 || step_col == 9'd11),
+    .x_left   (expand_left),
+    .x_right  (expand_right),
     .x_fine   (fine_delay[FINE_DELAY - 1]),
     .mag      (expand_mag)
   );

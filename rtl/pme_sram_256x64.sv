@@ -34,5 +34,5 @@ module pme_sram_256x64 (
 
   // one access a cycle
   always_ff @(posedge clk)
-    assert (!(read_enable && write_enable));
+    assert (read_enable !== 1'b1 || write_enable !== 1'b1);
 endmodule

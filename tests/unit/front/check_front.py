@@ -30,10 +30,15 @@ class Checker:
                 print("  mismatch:", message)
 
 
-def read_dump(path):
+def read_dump(path, checker):
     slots, l0, lc, errors, end, window = [], [], [], 0, None, None
     for line in Path(path).read_text().splitlines():
         fields = line.split()
+        if fields and fields[0] == "LC" and fields[3] != "3":
+            fields[8] = "0"
+        if any(not field.isalnum() or "x" in field or "z" in field for field in fields[1:8]):
+            checker.expect(False, f"unknown value: {line}")
+            continue
         if not fields:
             continue
         kind = fields[0]
@@ -45,8 +50,7 @@ def read_dump(path):
             l0.append(tuple(int(value) for value in fields[1:]))
         elif kind == "LC":
             # only band 3 carries a history
-            history = int(fields[8], 16) if fields[3] == "3" else 0
-            lc.append(tuple(int(value) for value in fields[1:8]) + (history,))
+            lc.append(tuple(int(value) for value in fields[1:8]) + (int(fields[8], 16),))
         elif kind == "E":
             errors += 1
         elif kind == "END":
@@ -169,8 +173,8 @@ def main():
 
     pixels = model.read_pixels(options.pixels)
     tiles, model_errors, pending = model.frame_tiles(pixels)
-    window, slots, l0, lc, errors, end = read_dump(options.dump)
     checker = Checker(options.limit)
+    window, slots, l0, lc, errors, end = read_dump(options.dump, checker)
 
     checker.expect(end is not None, "the bench did not finish")
     starts = tile_starts(slots)

@@ -117,8 +117,7 @@ module front_tb;
       $display("FRONT FAIL cannot open %s", path);
       $finish;
     end
-    while (!$feof(handle)) begin
-      void'($fgets(line, handle));
+    while ($fgets(line, handle) != 0) begin
       if (line.len() > 0 && line.substr(0, 1) != "//" && $sscanf(line, "%h", value) == 1) begin
         words = new[words.size() + 1](words);
         words[words.size() - 1] = 12'(value);

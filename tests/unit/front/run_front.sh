@@ -14,6 +14,13 @@ verilator --binary --timing --assert -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
   $rtl/pme_oct_sched.sv $rtl/pme_expand.sv $rtl/pme_sram_256x64.sv tb/models/fakeram_256x64.v \
   > "$out/build.log" 2>&1 || { echo "FRONT FAIL build, see $out/build.log"; exit 1; }
 
+iverilog -g2012 -P front_tb.ENERGY_WIN="$window" -s front_tb -o "$out/front_tb.vvp" \
+  tests/unit/front/front_tb.sv $rtl/pme_ingress.sv $rtl/pme_reduce0.sv $rtl/pme_coarse.sv \
+  $rtl/pme_oct_sched.sv $rtl/pme_expand.sv $rtl/pme_sram_256x64.sv tb/models/fakeram_256x64.v \
+  > "$out/icarus_build.log" 2>&1 || { echo "FRONT FAIL Icarus build, see $out/icarus_build.log"; exit 1; }
+
+python3 tests/unit/front/gen_front_cases.py "$out/cases" || { echo "FRONT FAIL case generator"; exit 1; }
+
 status=0
 
 # name, case, bench options, checker options
@@ -24,17 +31,23 @@ run() {
   bench=$1
   checks=$2
   log="$out/$name.log"
-  if ! timeout 300 "$out/obj/front_tb" +pix=tests/cases/$case.pix.hex +dump="$out/$name.txt" $bench > "$log" 2>&1; then
+  simulator="$out/obj/front_tb"
+  case $name in
+    icarus_*) simulator="vvp -n $out/front_tb.vvp" ;;
+  esac
+  pixels=tests/cases/$case.pix.hex
+  [ -f "$pixels" ] || pixels=$out/cases/$case.pix.hex
+  if ! timeout 300 $simulator +pix=$pixels +dump="$out/$name.txt" $bench > "$log" 2>&1; then
     echo "$name: FRONT FAIL bench crashed, see $log"
     status=1
     return
   fi
-  if grep -q -e "FRONT FAIL" -e "Assertion failed" -e "%Error" "$log"; then
+  if grep -q -e "FRONT FAIL" -e "Assertion failed" -e "%Error" -e "^ERROR" "$log"; then
     echo "$name: FRONT FAIL in bench, see $log"
     status=1
     return
   fi
-  python3 tests/unit/front/check_front.py tests/cases/$case.pix.hex "$out/$name.txt" $checks | tee -a "$log" | tail -2 | tr '\n' ' '
+  python3 tests/unit/front/check_front.py $pixels "$out/$name.txt" $checks | tee -a "$log" | tail -2 | tr '\n' ' '
   echo
   grep -q "^FRONT PASS" "$log" || status=1
 }
@@ -48,6 +61,11 @@ run frame_err frame_err "+gaps=10 +seed=7" ""
 run noise_idle noise "+pause=9000 +seed=9" ""
 run flat_pause flat "+pause=300 +gaps=5 +seed=11" ""
 run sparse sparse "" ""
+run corners corners "+gaps=15 +seed=13" ""
+
+# four-state runs: nothing unknown in the streams, no assertion on unknown inputs before reset
+run icarus_b2b b2b "+gaps=20 +seed=4" ""
+run icarus_frame_err frame_err "+gaps=5 +seed=2" ""
 
 [ $status -eq 0 ] && echo "FRONT ALL PASS (window $window)" || echo "FRONT SOME FAILED (window $window)"
 exit $status
