@@ -204,10 +204,10 @@ SRAM    macro            words   contents
                                  ``G1`` rows at column j for the ``L0`` expand
                                  (20 bits)
 ``O``   fakeram_256x64   144     odd column 2j+1: ``G0`` rows t-4..t-1
-``K``   fakeram_256x64   252     ``G1`` column j (0-143): 4 ``G1`` rows and 2 ``G2``
+``K``   fakeram_256x64   256     ``G1`` column j (0-143): 4 ``G1`` rows and 2 ``G2``
                                  rows; ``G2`` column j (144-215): 4 ``G2`` rows and
                                  2 ``G3`` rows; ``G3`` column j (216-251): W-1
-                                 rows of ``L3`` magnitude
+                                 rows of ``L3`` magnitude; 252-255 spare pairs
 ``A``   fakeram_256x128  144     ``L0`` magnitude history, W-1 rows of two
                                  columns a word
 ``B``   fakeram_256x128  252     ``L1`` history (72), ``L2`` history (36), ``N0``
@@ -226,23 +226,33 @@ Slot tables over one slot of 288 steps:
 ======  ==============================================================
 SRAM    accesses
 ======  ==============================================================
-``E``   read at even columns, write (of the column 7 steps back) at odd
+``E``   read at even columns, write (of the column 3 steps back) at odd
 ``O``   read at odd columns, write at even
-``K``   octave 1 in even slots: a read and a write for each of 144
-        ``G1`` samples (all 288 steps); octave 2 in slots 3 and 7 of
-        every 8: 144; octave 3 in slot 1 (or 7): 72. Over eight input rows
-        1,512 of 2,304 steps.
+``K``   octave 1 in even slots: one word every two steps from column 6
+        to column 16 of the next slot (a read and a write for each of 144
+        ``G1`` columns, plus the two spare words); octave 2 in slots 3 and
+        7 of every 8 from column 18; octave 3 in slot 7 from column 180.
+        Over eight input rows 1,536 of 2,304 steps.
 ``A``   read at even columns, write at odd, every slot
-``B``   ``L1`` 144 in even slots, ``L2`` 72, ``L3`` none (its history is in
-        ``K``), ring traffic 2 a row of 16 pixels
+``B``   by step phase (step count mod 4): coarse history reads in phase 0,
+        history writes in phase 1, ring reads in phase 2, ring writes in
+        phase 3
 ``C``   ``N0`` ring: 16 writes and 16 reads a slot
 ======  ==============================================================
 
-``pme_oct_sched`` grants octave 1 first, then the octave-2 queue, then the
-octave-3 queue, and drives the granted octave's line address straight to the
-SRAM. Octave 1 fills every step of its slots, so octaves 2 and 3 use the odd
-slots. The queues hold one ``G2`` row (72 samples) and one ``G3`` row (36)
-with a one-entry skid for the two samples that mirroring makes at a row end.
+A new ``G1`` sample is ready 8 steps after its column's ``E`` read, so ``E``
+word j carries the ``G1`` pair of column j-3, and words 0 to 2 the last three
+columns of the previous row. In ``K`` the ``G2`` pair for the ``L1`` expand
+sits two words ahead of its column, and the last two columns of each octave
+use the spare words 252 to 255.
+
+``pme_oct_sched`` grants octave 1 first, then octave 2, then octave 3, and
+drives the granted octave's line address straight to the SRAM pin. The sweeps
+run on the fixed timing above, so no request is ever refused, which an
+assertion checks. The queues hold one ``G2`` row (72 samples) and one ``G3``
+row (36). The last sample of a row is made on a virtual column four steps
+after the one before it, so two samples never arrive back to back and no skid
+entry is needed.
 
 Internal streams
 ----------------

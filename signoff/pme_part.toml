@@ -20,3 +20,27 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# implementation
+[files]
+synth = "build/flow/pme_part/results/asap7/pme_part/base/1_2_yosys.v"
+odb = "build/flow/pme_part/results/asap7/pme_part/base/6_final.odb"
+gds = "build/flow/pme_part/results/asap7/pme_part/base/6_final.gds"
+
+# modes, chosen in the SDC by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_part.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# port budgets of the partition: 35% of the period in, 45% out
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 35.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

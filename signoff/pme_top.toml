@@ -11,6 +11,7 @@ reason = "scan chains are stitched after placement, so the RTL ties scan_out low
 # activity while every pipe streams at full rate
 [power]
 workload = "test=workload"
+mode = "func"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
@@ -20,3 +21,30 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# modes, chosen in the SDC by TOP_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_top.sdc"]
+vars = { TOP_MODE = "func" }
+
+[[mode]]
+name = "iso"
+sdc = ["constraints/pme_top.sdc"]
+vars = { TOP_MODE = "iso" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_top.sdc"]
+vars = { TOP_MODE = "shift" }
+
+# the hardened partition, by its early abstract until it is routed
+[[macro]]
+name = "pme_part"
+lef = "build/flow/pme_top/abstract/pme_part.lef"
+lib = { slow = "build/flow/pme_top/abstract/pme_part_slow.lib", typical = "build/flow/pme_top/abstract/pme_part_typical.lib", fast = "build/flow/pme_top/abstract/pme_part_fast.lib" }
+
+[files]
+synth = "build/flow/pme_top/results/asap7/pme_top/base/1_2_yosys.v"
+odb = "build/flow/pme_top/results/asap7/pme_top/base/6_final.odb"
+gds = "build/flow/pme_top/results/asap7/pme_top/base/6_final.gds"

@@ -136,6 +136,7 @@ module pme_top_tb;
   int pipe_frame_errors[PIPES] = '{default: 0};
   int stray_pixels[PIPES] = '{default: 0};
   int expect_as[PIPES] = '{default: -1};
+  int tile_pause[PIPES] = '{default: 0};
   bit ready_always = 0;
   bit ports_off = 0;
 
@@ -259,10 +260,13 @@ module pme_top_tb;
         last_accept_time = $realtime;
         pipe_pixels[k]++;
         pipe_index[k]++;
-        if (pipe_index[k] == segment_pixels[pipe_segment[k]])
-          pipe_segment[k] = -1;
         if (gap_percent[k] > 0 && random_below(random_state, 100) < gap_percent[k])
           pipe_gap[k] = 1 + random_below(random_state, gap_max[k]);
+        if (pipe_index[k] == segment_pixels[pipe_segment[k]]) begin
+          pipe_segment[k] = -1;
+          if (tile_pause[k] > 0)
+            pipe_gap[k] = tile_pause[k];
+        end
       end else if (pipe_gap[k] > 0) begin
         pipe_gap[k]--;
       end
@@ -816,7 +820,7 @@ module pme_top_tb;
   task automatic test_registers();
     logic [31:0] words[64];
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = 220000;
     fork
       core_reset(CORE_RESET_CYCLES);
       csr_port_reset(CSR_RESET_CYCLES);
@@ -896,6 +900,21 @@ module pme_top_tb;
     end
     open_ports();
     drain(17000, "NORM_CONST after a partition reset");
+
+    // the extremes of the divisor: C = 0, with empty and clamped bands, and
+    // C = 1
+    csr_write(ADDR_NORM_CONST, 0);
+    close_ports(2'b10);
+    for (int k = 0; k < PIPES; k++)
+      queue_case(k, k % 2 == 0 ? "sparse" : "norm_c0");
+    open_ports();
+    drain(17000, "NORM_CONST of 0");
+    csr_write(ADDR_NORM_CONST, 1);
+    close_ports(2'b10);
+    for (int k = 0; k < PIPES; k++)
+      queue_case(k, "norm_c1");
+    open_ports();
+    drain(17000, "NORM_CONST of 1");
 
     // STATUS: pixels without pix_sot outside a tile are framing errors
     stray_pixels[2] = 3;
@@ -985,14 +1004,23 @@ module pme_top_tb;
     logic [31:0] status;
     logic [31:0] expected;
 
-    watchdog_cycles = 120000;
+    int clean[$];
+
+    // The clean pipes pause between tiles, so that their partitions stop
+    // them for bubble slots with pixels already in the ports.
+    watchdog_cycles = 150000;
     power_up();
+    foreach (segment_case[i])
+      if (segment_errors[i] == 0 && segment_norm[i] == NORM_CONST_RESET)
+        clean.push_back(i);
     for (int k = 0; k < PIPES; k++)
-      if (k == 1 || k == 6)
+      if (k == 1 || k == 6) begin
         queue_case(k, "frame_err");
-      else
+      end else begin
         for (int t = 0; t < 6; t++)
-          pipe_queue[k].push_back(tile_of(t % 2 == 0 ? "noise" : "b2b", (k + t) % 3));
+          pipe_queue[k].push_back(clean[(2 * k + t) % clean.size()]);
+        tile_pause[k] = 1 + (k * 977) % 3000;
+      end
     open_ports();
     drain(17000, "frame_err");
     expected = '0;
