@@ -820,14 +820,15 @@ reset                  clock        minimum low time      reason for the length
                                                           for at least three ``csr_clk`` cycles
 ``csr_rst_n`` (pin)    ``csr_clk``  6 ``csr_clk`` cycles  its synchronizer into ``clk``
                                     (30 ns)
-partition ``rst_n``    ``clk``      8 ``clk`` cycles      the partition's input register, its own reset
-                                                          distribution and an SRAM read in flight
+partition ``rst_n``    ``clk``      1 ``clk`` cycle       the ingress takes it directly, and the other
+                                                          units through the input register before the
+                                                          ingress can send them a step
 =====================  ===========  ====================  ==================================================
 
 The two pin resets are those of the interface specification. The partition's
 ``rst_n`` is low while the core is in reset or ``MSK_CTRL.PART_RST`` is set,
-through the register copy beside the partition. The top always holds it longer
-than 8 cycles, because the core reset lasts at least 32 cycles and setting and
+through the register copy beside the partition. The top always holds it for
+many cycles, because the core reset lasts at least 32 cycles and setting and
 clearing ``PART_RST`` takes two register-port accesses, each several
 ``csr_clk`` cycles long.
 
@@ -860,7 +861,14 @@ partition outputs                          low                unchanged         
 =========================================  =================  ===================  ==================
 
 ``qp_offset`` and ``csr_rdata`` are data, meaningful only with ``qp_valid`` and
-``csr_ack``, and the register port's holding registers are not reset. The
-partition's outputs are low from the second clock edge that samples its
-``rst_n`` low until it leaves reset. Pixels offered to a port in reset are not
-taken.
+``csr_ack``, and the register port's holding registers are not reset.
+Pixels offered to a port in reset are not taken.
+
+Inside the partition the ingress takes ``rst_n`` directly, so ``pix_ready``
+and ``sts_frame_err`` are low from the first clock edge that samples it low,
+and a pixel offered at an edge where ``rst_n`` is low is dropped with the skid
+buffer. The other units take ``rst_n`` through the partition's input register
+one edge later, so ``blk_valid`` and ``blk_energy`` are low from that edge
+until one cycle after ``rst_n`` rises, and a block may still leave in the cycle
+after the first edge. No pixel is taken at an edge where any unit is in reset,
+and a tile offered in the first cycle after a one-cycle reset is taken whole.

@@ -78,9 +78,12 @@ module pme_part #(
     norm_const <= cfg_norm_const;
   end
 
+  // The ingress takes the reset pin itself, so pix_ready drops at the first edge of a reset
+  // and no pixel is taken at the edge where the other units see reset_n. They are reset
+  // before the ingress can send them a step.
   pme_ingress u_ingress (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (rst_n),
     .pix_valid    (pix_valid),
     .pix_data     (pix_data),
     .pix_sot      (pix_sot),
