@@ -49,7 +49,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/pme_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": ["fakeram_256x64", "fakeram_256x128", "pme_part"],
   "platform": "asap7",
   "flow": {"config": "flow/pme_top/config.mk", "sdc": ["constraints/pme_top.sdc"]},
   "goal": {"figure": "bench_pipe_mpixels_per_s", "claimed": null},

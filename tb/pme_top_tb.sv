@@ -905,8 +905,10 @@ module pme_top_tb;
     // C = 1
     csr_write(ADDR_NORM_CONST, 0);
     close_ports(2'b10);
-    for (int k = 0; k < PIPES; k++)
-      queue_case(k, k % 2 == 0 ? "sparse" : "norm_c0");
+    for (int k = 0; k < PIPES; k++) begin
+      queue_case(k, "sparse");
+      queue_case(k, "norm_c0");
+    end
     open_ports();
     drain(17000, "NORM_CONST of 0");
     csr_write(ADDR_NORM_CONST, 1);
