@@ -1,4 +1,4 @@
-include = "signoff/pme_top.limits.toml"
+include = ["signoff/pme_top.limits.toml", "signoff/pme_top.sources.toml"]
 design = "designs/pme_top.json"
 
 # scan is stitched after placement

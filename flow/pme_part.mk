@@ -1,0 +1,62 @@
+# Partition pme_part through OpenROAD-flow-scripts; outputs under build/flow/pme_part
+
+PART_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PART_WORK    := $(PART_ROOT)/build/flow/pme_part
+PART_RESULTS := $(PART_WORK)/results/asap7/pme_part/base
+PART_CORES   ?= 4
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command line.
+# DFFHQx4 is barred because it has no scan twin.
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+PART_MAKE = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PART_ROOT)/flow/pme_part/config.mk \
+  WORK_HOME=$(PART_WORK) \
+  NUM_CORES=$(PART_CORES) \
+  'DONT_USE_CELLS=$(PART_DONT_USE)' \
+  $(if $(PART_RTL),PART_RTL='$(PART_RTL)')
+
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-check part-early part-image part-clean part-timing part-flow part-run
+
+part-synth:
+	$(PART_MAKE) synth
+
+part-floorplan:
+	$(PART_MAKE) floorplan
+
+part-place:
+	$(PART_MAKE) place
+
+part-cts:
+	$(PART_MAKE) cts
+
+part-grt:
+	$(PART_MAKE) $(PART_RESULTS)/5_1_grt.odb
+
+part-check:
+	openroad -python -exit $(PART_ROOT)/scripts/check_floorplan.py \
+	  --odb $(PART_RESULTS)/3_place.odb \
+	  --config $(PART_ROOT)/flow/pme_part/config.mk
+
+part-early:
+	cd $(PART_ROOT) && signoff run signoff/pme_part.toml --early $(PART_RESULTS)/3_place.odb \
+	  --out build/signoff_runs/part_early
+
+part-image:
+	cd $(PART_WORK) && QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(PART_WORK)/pme_part_place.png \
+	  openroad -exit -no_init -db $(PART_RESULTS)/3_place.odb $(PART_ROOT)/flow/scripts/layout_image.tcl
+
+part-clean:
+	rm -rf $(PART_WORK)/results $(PART_WORK)/logs $(PART_WORK)/reports $(PART_WORK)/objects
+
+# worst paths at the slow corner with their depth (TIMING_STAGE=4_cts and so on)
+# any ORFS target, e.g. FLOW_TARGET=clean_cts to restart from the placed database
+part-flow:
+	$(PART_MAKE) $(FLOW_TARGET)
+
+# an own script in the flow's environment
+part-run:
+	$(PART_MAKE) run RUN_SCRIPT=$(RUN_SCRIPT)
+
+part-timing:
+	$(PART_MAKE) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/place_timing.tcl

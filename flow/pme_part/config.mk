@@ -1,0 +1,78 @@
+# Masking partition pme_part on ASAP7
+
+export PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PART_FLOW_DIR   := $(PROJECT_DIR)/flow/pme_part
+export FLOW_SCRIPTS    := $(PROJECT_DIR)/flow/scripts
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = pme_part
+export DESIGN_NICKNAME  = pme_part
+
+# sources and constraints
+PART_RTL               ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_DIR)/designs/pme_part.json))
+export VERILOG_FILES    = $(PART_RTL)
+export SDC_FILE         = $(PROJECT_DIR)/constraints/pme_part.sdc
+export PART_SDC_FILE    = $(SDC_FILE)
+
+# SRAMs
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND   = slang
+export SYNTH_SCRIPT         = $(FLOW_SCRIPTS)/synth.tcl
+export ASAP7_USE_VT         = LVT RVT SLVT
+export ADDER_MAP_FILE      :=
+export SYNTH_ARGS           = -noabc
+export ABC_AREA             = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# floorplan
+export DIE_AREA         = 0 0 114 178
+export CORE_AREA        = 1.08 1.08 112.92 176.85
+export FOOTPRINT_TCL    = $(FLOW_SCRIPTS)/pin_placement.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_placement.tcl
+export MACRO_PLACE_HALO = 2 4
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 4
+export IO_PLACER_H      = M4
+export IO_PLACER_V      = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# power grid
+export PDN_TCL          = $(FLOW_SCRIPTS)/power_grid.tcl
+export POST_PDN_TCL     = $(FLOW_SCRIPTS)/supply_pins.tcl
+export SUPPLY_COLUMN_OFFSET = 31
+export SUPPLY_COLUMN_PITCH  = 52
+export SUPPLY_COLUMN_WIDTH  = 1.0
+
+# placement
+export PLACE_DENSITY    = 0.45
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS      = 2
+
+# clock tree
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL     = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
+                          -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export CLOCK_WIRE_LAYER = M5
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20

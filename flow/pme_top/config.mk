@@ -1,0 +1,62 @@
+# Enargite-PME top pme_top on ASAP7, with pme_part as a hardened block
+
+export PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW_DIR    := $(PROJECT_DIR)/flow/pme_top
+export FLOW_SCRIPTS    := $(PROJECT_DIR)/flow/scripts
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = pme_top
+export DESIGN_NICKNAME  = pme_top
+
+# sources and constraints
+# The partition's own sources are left out, so that pme_part is the black box
+# that its Liberty view describes.
+export VERILOG_FILES    = $(shell python3 -c 'import json,sys; top, part = (json.load(open(name))["files"] for name in sys.argv[2:]); print(" ".join(sys.argv[1] + "/" + name for name in top if name not in part))' $(PROJECT_DIR) $(PROJECT_DIR)/designs/pme_top.json $(PROJECT_DIR)/designs/pme_part.json)
+export SDC_FILE         = $(PROJECT_DIR)/constraints/pme_top.sdc
+export TOP_SDC_FILE     = $(SDC_FILE)
+
+# partition views, an early abstract of the placed partition until it is routed
+PART_VIEWS             ?= $(PROJECT_DIR)/build/flow/pme_top/abstract
+export ADDITIONAL_LEFS  = $(PART_VIEWS)/pme_part.lef
+export ADDITIONAL_LIBS  = $(PART_VIEWS)/pme_part_slow.lib
+
+# corners
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/pme_part_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/pme_part_fast.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT     = LVT RVT SLVT
+export ADDER_MAP_FILE  :=
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# floorplan
+# Five squares of s = 219 um: the 657 x 438 um rectangle less its north-east
+# corner (219 x 219 um), held as a rectilinear die. The south row of 114 um
+# partitions sets s: 12 + 5 x 114 + 4 x 12 + 26 = 656 um <= 3s, which leaves
+# an east margin of 27 um.
+export DIE_AREA         = 0 0 657 0 657 219 438 219 438 438 0 438
+export CORE_AREA        = 1.08 1.08 655.884 1.08 655.884 217.89 436.914 217.89 436.914 436.86 1.08 436.86
+export FOOTPRINT_TCL    = $(FLOW_SCRIPTS)/top_pin_placement.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macro_placement.tcl
+export PART_CHANNEL     = 12
+export PART_MARGIN      = 12
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# power grid
+export PDN_TCL          = $(FLOW_SCRIPTS)/top_power_grid.tcl
+export MESH_TCL         = $(TOP_FLOW_DIR)/mesh.tcl
+
+# placement
+export PLACE_DENSITY    = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release.tcl
+export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
