@@ -1,0 +1,48 @@
+# Enargite-PME: model, benches, flows and sign-off
+#
+# 'make ci' is the test command that CI runs. The flow targets come from
+# flow/pme_part.mk and flow/pme_top/top.mk.
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/pme_part.mk
+include flow/pme_top/top.mk
+
+SIGNOFF_CORES ?= 4
+
+.PHONY: cases model-test bench-part bench-top mutants-part mutants-top early-top ci signoff
+
+# model and vectors
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# benches on the RTL
+bench-part:
+	signoff run signoff/pme_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_runs/part_bench
+
+bench-top:
+	signoff run signoff/pme_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_runs/top_bench
+
+mutants-part:
+	signoff run signoff/pme_part.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff_runs/part_mutants
+
+mutants-top:
+	signoff run signoff/pme_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff_runs/top_mutants
+
+# the top's constraints on its synthesized netlist
+early-top: top-synth
+	signoff run signoff/pme_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff_runs/top_early
+
+# CI: model, benches, the partition through global placement, the floorplan
+# check and the early constraint runs of both levels
+ci:
+	bash scripts/ci.sh
+
+# whole sign-off of both levels from a clean checkout
+signoff:
+	bash scripts/signoff_all.sh
