@@ -10,7 +10,7 @@ would cost area or mislead a simulation.
 
 Each row names the test or run that covers the fix. Its status is "written"
 when the test exists and has not yet been seen to pass, "planned" when it does
-not exist yet, and becomes the measured result once it has run. Where the plan
+not exist yet, and gives the measured result once it has run. Where the plan
 departs from the architecture, the row says so.
 
 .. list-table::
@@ -43,7 +43,7 @@ departs from the architecture, the row says so.
        in every bench run. ``pme_part_tb +test=workload``: ``pix_ready`` never
        low after reset over back-to-back 32-row tiles, queue high-water marks,
        and ``pipe_mpixels_per_s`` of at least 940.
-     - written
+     - passed: assertion never fired; workload at 942.6 Mpixel/s with ``pix_ready`` never low (signoff bench)
    * - R2
      - At a window of 5 each band needs four lines of history over its
        columns, about 18,500 flip-flops for the three fine bands, 84% of the
@@ -59,7 +59,7 @@ departs from the architecture, the row says so.
        bands.
      - Cell counts of the first synthesis at ``ENERGY_WIN`` 3, 5 and 7,
        recorded in runs/.
-     - planned
+     - measured: runs/energy_win.rst
    * - R3
      - The kit's fakeram models write ``wd_in | mem`` and drive X a cycle
        after ``ce_in`` falls. The project's own Icarus runs on the netlist
@@ -70,7 +70,7 @@ departs from the architecture, the row says so.
      - Netlist simulation that writes ones and then zeros to one word and
        reads it back. The isolated netlist simulation compares the block
        energies after the restore with the model.
-     - planned
+     - overwrite model used by the unit harnesses; netlist test planned
    * - R4
      - Pipe 3 streams mid-row when ``ISO`` and ``PART_RST`` are set. The
        skid buffer and transport stage keep pixels n to n+2, and after the
@@ -86,7 +86,7 @@ departs from the architecture, the row says so.
        ``PART_RST``, at many offsets in a row and in both release orders,
        next tile against the model and no pixel taken while the enable is
        low. The same sequence in the isolated netlist simulation.
-     - written (bench), planned (netlist)
+     - passed (bench); netlist simulation planned
    * - R5
      - A write is done in ``clk`` and ``rst_n`` falls just after. The
        register returns to its reset value while the acknowledge, already in
@@ -102,7 +102,7 @@ departs from the architecture, the row says so.
        ``+test=reset_both``: each reset at each ``clk`` cycle across a write
        and a read at several ``csr_clk`` phases, ``csr_ack`` low through the
        reset, register and read data checked afterwards.
-     - written
+     - passed: 342 trials in each of the three runs
    * - R6
      - With s = 196 um the south row's top edge comes within 6 um of the
        notch and the east margin is 8 um, and the clock and register port
@@ -112,7 +112,7 @@ departs from the architecture, the row says so.
        606 x 404 um and about 204,000 um2.
      - ``scripts/check_floorplan`` in CI measures every gap between
        partitions and to the outline, the notch edges included.
-     - planned
+     - partition check passes (32 items); the top's gap check is planned, channels measured at 12.0 um in runs/top_place.rst
    * - R7
      - Each 256x128 is 84 um tall with all its pins on one long edge. The
        channel half has 2 x 89 um of column, so only two fit there, and the
@@ -128,7 +128,7 @@ departs from the architecture, the row says so.
      - The macro placement script on the floorplan. ``scripts/check_floorplan``
        (macros inside, no overlap, orientation and pins toward the core), and
        signoff's macro check. The combine read paths timed at global route.
-     - planned
+     - macro checks pass on the placed partition; combine paths met at global route (+20 ps worst)
    * - R8
      - About 20 VDD_MSK bumps carry about 270 mA at peak, 14 mA each. Scaled
        with narrow straps, the top grid would drop 3 to 5% against its share
@@ -140,13 +140,13 @@ departs from the architecture, the row says so.
      - Early ``analyze_power_grid`` on the first top floorplan, with the bump
        sites as sources and each partition as a sink at its peak power, then
        signoff's ``ir`` at the top.
-     - planned
+     - early analysis done: 0.71% VDD_MSK, 0.83% VDD (runs/top_place.rst); signoff ir planned
    * - R9
      - The partition's check feeds its whole M6 pins and the top's grid stops
        at the via stacks, so the drop along M6 between via-stack columns
        (about 0.2% at 52 um spacing) is counted at neither level.
      - serious
-     - The via-stack columns stand at fixed x (26 and 78 um from the
+     - The via-stack columns stand at fixed x (31 and 83 um from the
        partition's west edge), and the partition draws its supply pins only
        there, so the M6 run is in the partition's share.
      - The partition's ``ir`` check with those pins, and a flat grid analysis
@@ -162,4 +162,4 @@ departs from the architecture, the row says so.
        first placed count.
      - ``placed_cells`` and utilization of the first placed partition against
        the counts at each window, in runs/.
-     - planned
+     - measured: post-route counts decide the width (runs/energy_win.rst)

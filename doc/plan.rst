@@ -427,9 +427,24 @@ them with 175 ps to spare.
 Floorplan
 =========
 
-Every figure in this section is computed from the size estimates. It is
-recomputed from the first placed partition and will be updated with measured
-values.
+The derivation below starts from the size estimates. The first placed
+partition changed two of its results, and the flow uses the measured ones:
+
+==============================  ====================  ==========================
+figure                          from the estimates    as built
+==============================  ====================  ==========================
+partition outline               104 x 178 um          114 x 178 um
+s (side of the notch square)    202 um                219 um
+top outline                     606 x 404 um          657 x 438 um
+outline area                    204,020 um2           about 239,800 um2
+supply columns of a partition   26 and 78 um          31 and 83 um
+==============================  ====================  ==========================
+
+At 104 um the placed partition already stood at 54.8%, and the clock tree and
+hold repair add about 2.5 points, so the width grew to 114 um (50.4% at
+placement, 53.2% after global route at a window of 7). The south row then
+sets s = (12 + 5 x 114 + 4 x 12 + 26) / 3, rounded up to 219 um. Channels stay
+at 12 um. The tables below keep the first derivation for reference.
 
 Partition outline
 -----------------

@@ -17,7 +17,7 @@ MAGNITUDE_MAX = 255
 BLOCK_ENERGY_BITS = 14
 
 # The window width is a build parameter of the partition (3, 5 or 7).
-ENERGY_WIN = 7
+ENERGY_WIN = 3
 NORM_CONST_RESET = 0x40
 
 QP_TABLE_SIZE = 64

@@ -8,7 +8,7 @@
 // history port in phase 0 and odd columns in phase 2, and it shifts empty entries into the line
 // to finish a row whose successor is late.
 module pme_energy #(
-  parameter int ENERGY_WIN = 7,
+  parameter int ENERGY_WIN = 3,
   parameter bit COARSE = 1'b0,
   parameter int TAG_BITS = 8
 ) (

@@ -1,6 +1,6 @@
 // Masking partition: pixels in, one masking energy per 8x8 block out
 module pme_part #(
-  parameter int ENERGY_WIN = 7
+  parameter int ENERGY_WIN = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -12,8 +12,8 @@ package pme_tb_pkg;
   // blk_valid, at one pixel a cycle. The partition bench measures and checks
   // it, and the top bench adds the pixel port and the QP mapper to it. The
   // block row leaves in slot 31 of the tile; the cycle inside the slot follows
-  // the energy window's pipeline, so this value holds for ENERGY_WIN = 7.
-  localparam int PART_FIRST_BLOCK_CYCLES = 8958;
+  // the energy window's pipeline, so this value holds for ENERGY_WIN = 3.
+  localparam int PART_FIRST_BLOCK_CYCLES = 8956;
 
   // Pixel port latency at the top: port register, then transport stage
   localparam int PORT_CYCLES = 2;
