@@ -3,26 +3,29 @@ Choice of ENERGY_WIN from the placed count
 ==========================================
 
 The statement counts the partition's cells as placed (taps and fill aside)
-against an estimate of 22,000. The first synthesis and placement ran at a
-window of 5. Counts are from ``3_place.odb`` of each run; the synthesized
-counts are from a plain Yosys mapping of the partition (RVT, SS), with the
-SRAMs as black boxes, and from the flow's synthesis.
+against an estimate of 22,000. The window was first set to 7 from the counts
+at placement, which was the wrong stage: the clock tree and the hold buffers
+on the SRAM inputs add about 4,000 cells after placement (review item R10).
+Counts are from the flow's databases; the plain synthesized counts are a
+Yosys mapping of the partition (RVT, SS) with the SRAMs as black boxes.
 
-==========  ===================  ===============  ============  ==========  ===========
-window      synthesized (plain)  flow synthesis   placed cells  slack (ps)  SLVT share
-==========  ===================  ===============  ============  ==========  ===========
-3           24,805               not run          not run       not run     not run
-5           26,443               20,437           19,327        +108.5      8.1%
-7           27,915               20,701           20,716        +58.0       8.6%
-==========  ===================  ===============  ============  ==========  ===========
+==========  ===================  ===============  ============  ============  ==========================
+window      synthesized (plain)  flow synthesis   at placement  after global  setup slack (ps) at
+                                                                route         placement / global route
+==========  ===================  ===============  ============  ============  ==========================
+3           24,805               18,694           18,675        22,763        +76.8 / +10.9
+5           26,443               20,437           19,327        23,419        +53.2 / +14.0
+7           27,915               20,701           20,716        25,325        +58.0 / +20.3
+==========  ===================  ===============  ============  ============  ==========================
 
-The window moves the energy units only (about 700 cells a step); the rest of
-the partition does not depend on it. Seven is the nearest to 22,000, so
-``ENERGY_WIN`` is 7 in the model and the RTL, and the vectors were generated
-again at 7. The partition stays 1,284 cells under the estimate at 7, and the
-function is neither cut nor padded to close that gap.
+Three is the width nearest 22,000 after global route (22,763), so
+``ENERGY_WIN`` is 3 in the model and the RTL, and the vectors are generated at
+3. The window moves the energy units only; the rest of the partition does not
+depend on it. The function is neither cut nor padded.
 
-At both widths the worst path starts at the combine's step-phase register
-(``phase[0]``); at window 5 it ends at the block energy register (14 levels),
-at window 7 at the combine's coarse-band delay chain. The slack at 7 is
-50 ps lower and still positive.
+At window 3 global route has no overflow (10.15% of the routing resource,
+150,082 um of wire), no hold violation at the slow corner, and SLVT is 6.3%
+of the cells. The worst placement path runs from the combine's step-phase
+register (``phase[0]``) through a 7-stage add into its coarse-band delay
+chain; after the tree the worst paths move into the coarse octave pipe and
+the ``L0`` expand, at depth 21 to 22.

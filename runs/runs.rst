@@ -12,11 +12,17 @@ are not committed.
 run                    stage        WNS (ps)  TNS (ps)  hold (ps)  overflow    cells        note
 =====================  ===========  ========  ========  =========  ==========  ===========  ===========================================
 part_place_w5          placement    +108.5    0         n/a        n/a         19,327       ENERGY_WIN = 5, utilization 49.4%
-part_place_w7          placement    +58.0     0         n/a        n/a         20,716       ENERGY_WIN = 7, the chosen width
+part_place_w7          placement    +58.0     0         n/a        n/a         20,716       ENERGY_WIN = 7
+part_grt_w7            GR           +20.3     0         +11.2      0           25,325       after tree and hold repair
+part_grt_w5            GR           +14.0     0         n/a        0           23,419
+part_grt_w3            GR           +10.9     0         no miss    0           22,763       ENERGY_WIN = 3, the chosen width
 top_place              placement    -2.5      -4.8      +16 (1)    n/a         see record   abstract of part_place_w5
+top_place_w7           placement    -4.3      -13.9     +18.3 (1)  n/a         7,389        abstract of part_place_w7
 =====================  ===========  ========  ========  =========  ==========  ===========  ===========================================
 
-(1) ideal clocks.
+(1) ideal clocks. GR is global route, after the clock tree and hold repair.
+The window-5 placement row is of an earlier RTL; the same RTL at HEAD of that
+window placed at +53.2 ps.
 
 Function runs (``signoff run --only``):
 
@@ -30,4 +36,6 @@ coverage, window 5                  partition 100% lines, 100% branches;
 mutants, partition, window 5        27 of 30, 17 of 20 in control
 mutants, partition, window 7        25 of 30 (bar 26): see mutants.rst
 mutants, top, window 7              28 of 30, 16 of 20 in control
+bench, both levels, window 3        PASS, 942.6 Mpixel/s
+mutants, partition, window 3        27 of 30, 17 of 20 in control (PASS)
 ==================================  ==============================================

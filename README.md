@@ -11,25 +11,26 @@ the slow corner, with six SRAMs in each partition.
 
 ![placed top](runs/pme_top_place.png)
 
-The design is not signed off. Both levels are placed; clock tree, routing,
-GDS and the whole sign-off runs are still to come (see Status).
+The design is not signed off. The partition is placed and globally routed and
+the top is placed; detailed routing, GDS and the whole sign-off runs are still
+to come (see Status).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | new pixels per pipe | at least 940 Mpixel/s | 942.6 Mpixel/s (both levels) | signoff bench, workload run |
-| core clock, partition | 943 ps at SS with OCV | +58 ps worst setup slack at placement (estimate: no tree, placement parasitics) | runs/part_place_w7.rst |
-| core clock, top | 943 ps at SS with OCV | -2.5 ps worst setup slack at placement, func and iso, on an abstract of the placed partition at window 5 (estimate) | runs/top_place.rst |
-| partition size | about 22,000 cells as placed | 20,716 placed cells at ENERGY_WIN = 7 (19,327 at 5) | runs/part_place_w7.rst |
-| partition utilization | 52% | 49.4% at placement (window 5), before tree and hold repair | runs/part_place_w5.rst |
-| SLVT share | at most 32% of cells | 8.6% of placed partition cells | runs/part_place_w7.rst |
+| core clock, partition | 943 ps at SS with OCV | +10.9 ps worst setup slack at global route, after the clock tree and hold repair; no hold miss at SS (estimate: global-route parasitics) | runs/energy_win.rst |
+| core clock, top | 943 ps at SS with OCV | -4.3 ps (func) and -4.2 ps (iso) worst setup slack at placement, on an abstract of the partition placed at window 7 (estimate) | runs/top_place.rst |
+| partition size | about 22,000 cells as placed | 22,763 cells after global route at ENERGY_WIN = 3 (23,419 at 5, 25,325 at 7) | runs/energy_win.rst |
+| partition utilization | 52% | 50.4% at placement and 53.2% after global route (window 7, 114 x 178 um) | runs/energy_win.rst |
+| SLVT share | at most 32% of cells | partition 6.3%; top 32.2% (over, open) | runs/energy_win.rst, runs/top_place.rst |
 | channels between partitions | at most 12 um | 12.0 um | runs/top_place.rst |
 | static IR drop, top share | 2.0% at peak (3% at 1.25 x peak, shared with 0.4% in the partition) | VDD_MSK 0.71%, VDD 0.83%, VSS 0.57% (early analysis, estimated peak power) | runs/top_place.rst |
 | QP latency | at most 7 cycles after the pooled-energy register | exactly 7 cycles on every pipe without contention | pme_top_tb +test=qp_latency |
-| octave scheduler | grant and line address in one cycle | combinational grant to the SRAM address pin, met at placement | runs/part_place_w7.rst |
-| coverage | 90% lines and branches | partition 100% / 100%, top 100% / 99.6% (window 5) | signoff --only coverage |
-| mutants | 26 of 30, 14 of 20 in control | see runs/runs.rst | signoff --only mutants |
+| octave scheduler | grant and line address in one cycle | combinational grant to the SRAM address pin, met at global route | runs/energy_win.rst |
+| coverage | 90% lines and branches | partition 100% / 100%, top 100% / 99.6% (window 5; not rerun at 3) | signoff --only coverage |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 / 17 at window 3; top 28 / 16 at window 7 | runs/mutants.rst |
 
 Figures marked as estimates rest on placement parasitics, an unrouted clock,
 or the typical-only SRAM views (218 ps clock-to-output, derated by 10%).
@@ -70,11 +71,14 @@ read_slang, Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 ## Status
 
 Closed: specification and interface, reference model and vectors, RTL of both
-levels with ENERGY_WIN = 7, benches of both levels passing, both levels placed
+levels with ENERGY_WIN = 3, benches of both levels passing, both levels placed
 on designed floorplans with timing within 5% of the period at the slow
 corner.
 
-Open: clock tree, routing and GDS of both levels, whole sign-off runs in every
-mode, the project's own netlist scripts (clamp check, four-state isolated
-simulation, scan shift, flat timing), and RTL freeze. runs/runs.rst lists each
-run and what it left open.
+Open: the top's SLVT share (32.2%) and its placement on an abstract of the
+window-3 partition, the clock trees' checks against signoff's rules, detailed
+routing and GDS of both levels, whole sign-off runs in every mode, the
+project's own netlist scripts (clamp check, four-state isolated simulation,
+scan shift, flat timing), the partition's own IR drop, coverage at window 3,
+and RTL freeze. runs/runs.rst lists each run and what it left open; the
+partition after global route is in runs/pme_part_grt.png.
