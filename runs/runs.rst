@@ -18,6 +18,7 @@ part_grt_w5            GR           +14.0     0         n/a        0           2
 part_grt_w3            GR           +10.9     0         no miss    0           22,763       ENERGY_WIN = 3, the chosen width
 top_place              placement    -2.5      -4.8      +16 (1)    n/a         see record   abstract of part_place_w5
 top_place_w7           placement    -4.3      -13.9     +18.3 (1)  n/a         7,389        abstract of part_place_w7
+top_place_w3           placement    -30.1     -545.8    not read   n/a         7,431        window-3 abstract, no SLVT
 =====================  ===========  ========  ========  =========  ==========  ===========  ===========================================
 
 (1) ideal clocks. GR is global route, after the clock tree and hold repair.

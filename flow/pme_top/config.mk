@@ -28,7 +28,7 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/pme_part_fast.lib
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
-export ASAP7_USE_VT     = LVT RVT SLVT
+export ASAP7_USE_VT     = LVT RVT
 export ADDER_MAP_FILE  :=
 export ABC_CLOCK_PERIOD_IN_PS = 943
 

@@ -21,10 +21,10 @@ to come (see Status).
 |---|---|---|---|
 | new pixels per pipe | at least 940 Mpixel/s | 942.6 Mpixel/s (both levels) | signoff bench, workload run |
 | core clock, partition | 943 ps at SS with OCV | +10.9 ps worst setup slack at global route, after the clock tree and hold repair; no hold miss at SS (estimate: global-route parasitics) | runs/energy_win.rst |
-| core clock, top | 943 ps at SS with OCV | -4.3 ps (func) and -4.2 ps (iso) worst setup slack at placement, on an abstract of the partition placed at window 7 (estimate) | runs/top_place.rst |
+| core clock, top | 943 ps at SS with OCV | -30.1 ps (func) and -18.4 ps (iso) worst setup slack at placement, LVT and RVT only, on an abstract of the placed window-3 partition (estimate) | runs/top_place.rst |
 | partition size | about 22,000 cells as placed | 22,763 cells after global route at ENERGY_WIN = 3 (23,419 at 5, 25,325 at 7) | runs/energy_win.rst |
 | partition utilization | 52% | 50.4% at placement and 53.2% after global route (window 7, 114 x 178 um) | runs/energy_win.rst |
-| SLVT share | at most 32% of cells | partition 6.3%; top 32.2% (over, open) | runs/energy_win.rst, runs/top_place.rst |
+| SLVT share | at most 32% of cells | partition 6.3%; top 0% (32.2% when SLVT was allowed) | runs/energy_win.rst, runs/top_place.rst |
 | channels between partitions | at most 12 um | 12.0 um | runs/top_place.rst |
 | static IR drop, top share | 2.0% at peak (3% at 1.25 x peak, shared with 0.4% in the partition) | VDD_MSK 0.71%, VDD 0.83%, VSS 0.57% (early analysis, estimated peak power) | runs/top_place.rst |
 | QP latency | at most 7 cycles after the pooled-energy register | exactly 7 cycles on every pipe without contention | pme_top_tb +test=qp_latency |
@@ -75,8 +75,7 @@ levels with ENERGY_WIN = 3, benches of both levels passing, both levels placed
 on designed floorplans with timing within 5% of the period at the slow
 corner.
 
-Open: the top's SLVT share (32.2%) and its placement on an abstract of the
-window-3 partition, the clock trees' checks against signoff's rules, detailed
+Open: the top's pixel-port ready path (-30.1 ps at placement), the clock trees' checks against signoff's rules, detailed
 routing and GDS of both levels, whole sign-off runs in every mode, the
 project's own netlist scripts (clamp check, four-state isolated simulation,
 scan shift, flat timing), the partition's own IR drop, coverage at window 3,
