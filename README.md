@@ -30,7 +30,7 @@ to come (see Status).
 | QP latency | at most 7 cycles after the pooled-energy register | exactly 7 cycles on every pipe without contention | pme_top_tb +test=qp_latency |
 | octave scheduler | grant and line address in one cycle | combinational grant to the SRAM address pin, met at global route | runs/energy_win.rst |
 | coverage | 90% lines and branches | partition 100% / 100%, top 100% / 99.6% (window 5; not rerun at 3) | signoff --only coverage |
-| mutants | 26 of 30, 14 of 20 in control | partition 27 / 17 at window 3; top 28 / 16 at window 7 | runs/mutants.rst |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 / 17, top 27 / 16 (90% and 80%), both at window 3 | runs/mutants.rst, CI |
 
 Figures marked as estimates rest on placement parasitics, an unrouted clock,
 or the typical-only SRAM views (218 ps clock-to-output, derated by 10%).
