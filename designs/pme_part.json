@@ -32,7 +32,8 @@
       "+test=norm",
       "+test=frame_err",
       "+test=reset",
-      "+test=idle"
+      "+test=idle",
+      "+test=long"
     ]
   },
   "spec": "doc/plan.rst",

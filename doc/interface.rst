@@ -62,6 +62,7 @@ port                   dir  width   meaning
 ``pix_ready``          out  1       the partition takes the pixel this cycle
 ``blk_valid``          out  1       one block energy, for one cycle
 ``blk_energy``         out  14      sum of the block's 64 thresholds
+``blk_sot``            out  1       first block of a tile, valid with ``blk_valid``
 ``cfg_norm_const``     in   16      normalization constant C, static
 ``sts_frame_err``      out  1       a framing error, one cycle per error
 ``scan_en``            in   1       scan enable
@@ -79,7 +80,9 @@ A pixel is taken in each cycle in which ``pix_valid`` and ``pix_ready`` are
 both high. ``pix_ready`` is high whenever the partition is out of reset and
 not running bubble or pad rows, so back-to-back tiles stream at one pixel a
 cycle with ``pix_ready`` never low. Gaps in ``pix_valid`` inside a tile are
-allowed and pause the pipeline.
+allowed and pause the pipeline. ``pix_ready`` is a register, so it falls in the
+cycle after the first clock edge at which ``rst_n`` is low, and a pixel
+offered at that edge is discarded.
 
 Framing
 -------
@@ -113,6 +116,13 @@ Block energies
 ``blk_valid`` pulses once for each block, in raster order within the tile and
 tile after tile, with at least 8 cycles between pulses. ``blk_energy`` holds
 its value until the next pulse.
+
+``blk_sot`` is high with ``blk_valid`` on block 0 of every tile (block row 0,
+first block column) and low on every other block, padded tiles included. It
+changes only with ``blk_valid``, holds its value until the next pulse and is
+low after reset. The partition derives it from its slot tags, so it marks
+back-to-back tiles, a tile after bubble slots and tiles of every legal height
+alike. The top uses it to mark the first QP offset of each tile.
 
 Top ``pme_top``
 ===============

@@ -213,6 +213,10 @@ def main():
     impulses = np.random.default_rng(7600)
     sparse = [sparse_tile(impulses, 60, 40), sparse_tile(impulses, 200, 9)]
     write_case("sparse", "sparse small impulses on black with C = 0", tiles_stream(sparse), norm_const=0)
+
+    long_rng = np.random.default_rng(7700)
+    long_tiles = [noise_texture(long_rng, rows) for rows in (64, 72, 64)]
+    write_case("long", "back-to-back noise tiles of 64, 72 and 64 rows", tiles_stream(long_tiles))
     return 0
 
 

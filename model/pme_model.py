@@ -223,6 +223,15 @@ def frame_tiles(pixels):
     return tiles, errors, pending
 
 
+def block_starts(tiles):
+    """blk_sot of every block of a tile sequence: high on the first block of each tile."""
+    flags = []
+    for tile in tiles:
+        count = tile.shape[0] // BLOCK * (NEW_COLUMNS // BLOCK)
+        flags.extend([1] + [0] * (count - 1))
+    return flags
+
+
 def partition_stream(pixels, norm_const=NORM_CONST_RESET, energy_win=ENERGY_WIN):
     """Block energies of a pixel stream, in output order, and the framing error count."""
     tiles, errors, _ = frame_tiles(pixels)

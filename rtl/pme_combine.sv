@@ -13,6 +13,7 @@ module pme_combine (
   input  logic [8:0]   step_col,
   input  logic [7:0]   slot_count,
   input  logic         slot_real,
+  input  logic         slot_first,
   input  logic         n0_valid,
   input  logic [8:0]   n0_col,
   input  logic [7:0]   n0_value,
@@ -29,7 +30,8 @@ module pme_combine (
   input  logic [127:0] hist_write_data,
   output logic [127:0] hist_read_data,
   output logic         blk_valid,
-  output logic [13:0]  blk_energy
+  output logic [13:0]  blk_energy,
+  output logic         blk_sot
 );
   // B map: N0 ring rows 16-19 at 0, N1 ring at 64, L1 history at 128, L2 history at 200,
   // N2 ring at 240, N3 ring at 248.
@@ -67,6 +69,7 @@ module pme_combine (
   logic [1:0]   position3;
   logic [2:0]   row_phase;
   logic [3:0]   real_groups;
+  logic [3:0]   first_groups;
   logic [7:0]   offset1;
   logic [7:0]   offset2;
   logic [7:0]   offset3;
@@ -107,6 +110,7 @@ module pme_combine (
   logic [13:0]  current;
   logic [13:0]  blocks [32];
   logic         emit;
+  logic         emit_first;
 
   // N0 words
   logic [4:0]   write_row;
@@ -179,10 +183,13 @@ module pme_combine (
 
   // Tiles and bubbles come in groups of eight slots, so one tag a group is enough.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       real_groups <= '0;
-    else if (step && column == 9'd0 && slot_count[2:0] == 3'd0)
+      first_groups <= '0;
+    end else if (step && column == 9'd0 && slot_count[2:0] == 3'd0) begin
       real_groups <= {real_groups[2:0], slot_real};
+      first_groups <= {first_groups[2:0], slot_first};
+    end
   end
 
   // ring reads, two steps before each word is needed
@@ -252,6 +259,7 @@ module pme_combine (
   assign block_base = row_phase == 3'd0 ? 14'd0 : blocks[0];
   assign block_sum = (block_start ? block_base : current) + 14'(threshold);
   assign emit = step && pooling && block_end && row_phase == 3'd7 && real_groups[3];
+  assign emit_first = first_groups[3] && column == 9'd25;
 
   always_ff @(posedge clk) begin
     if (step && pooling) begin
@@ -268,10 +276,13 @@ module pme_combine (
     if (!rst_n) begin
       blk_valid <= 1'b0;
       blk_energy <= '0;
+      blk_sot <= 1'b0;
     end else begin
       blk_valid <= emit;
-      if (emit)
+      if (emit) begin
         blk_energy <= block_sum;
+        blk_sot <= emit_first;
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module pme_part #(
   output logic        pix_ready,
   output logic        blk_valid,
   output logic [13:0] blk_energy,
+  output logic        blk_sot,
   input  logic [15:0] cfg_norm_const,
   output logic        sts_frame_err,
   input  logic        scan_en,
@@ -209,6 +210,7 @@ module pme_part #(
     .step_col          (step_col),
     .slot_count        (slot_count),
     .slot_real         (slot_real),
+    .slot_first        (slot_first),
     .n0_valid          (n0_valid),
     .n0_col            (n0_col),
     .n0_value          (n0_value),
@@ -225,6 +227,7 @@ module pme_part #(
     .hist_write_data   (b_hist_write_data),
     .hist_read_data    (b_hist_read_data),
     .blk_valid         (blk_valid),
-    .blk_energy        (blk_energy)
+    .blk_energy        (blk_energy),
+    .blk_sot           (blk_sot)
   );
 endmodule

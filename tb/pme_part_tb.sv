@@ -27,6 +27,7 @@ module pme_part_tb;
   logic pix_ready;
   logic blk_valid;
   logic [13:0] blk_energy;
+  logic blk_sot;
   logic [15:0] cfg_norm_const = 16'(NORM_CONST_RESET);
   logic sts_frame_err;
   logic scan_en = 1'b0;
@@ -43,6 +44,7 @@ module pme_part_tb;
     .pix_ready     (pix_ready),
     .blk_valid     (blk_valid),
     .blk_energy    (blk_energy),
+    .blk_sot       (blk_sot),
     .cfg_norm_const(cfg_norm_const),
     .sts_frame_err (sts_frame_err),
     .scan_en       (scan_en),
@@ -97,6 +99,18 @@ module pme_part_tb;
   bit ready_always = 0;
   longint first_block_latency = -1;
   int late_block_slack = 0;
+  int tiles_marked = 0;
+  int reset_edges_ago = -1;
+  logic held_sot = 1'b0;
+  logic [13:0] held_energy = '0;
+
+  function automatic void check_sot(int index, int segment);
+    if (blk_sot !== block_sot[index])
+      fail($sformatf("block %0d of %s: blk_sot %b, expected %b", index - segment_first_block[segment],
+                     segment_case[segment], blk_sot, block_sot[index]));
+    if (block_sot[index])
+      tiles_marked++;
+  endfunction
 
   function automatic void check_block();
     int index;
@@ -114,6 +128,7 @@ module pme_part_tb;
     if (blk_energy !== 14'(block_energy[index]))
       fail($sformatf("block %0d of %s: energy %0d, expected %0d", index - segment_first_block[segment],
                      segment_case[segment], blk_energy, block_energy[index]));
+    check_sot(index, segment);
     blocks_checked++;
 
     // block row b leaves in slot 8b + 31 of its tile
@@ -142,6 +157,7 @@ module pme_part_tb;
     if (blk_energy !== 14'(block_energy[index]))
       fail($sformatf("block %0d of %s, just after a reset: energy %0d, expected %0d",
                      index - segment_first_block[segment], segment_case[segment], blk_energy, block_energy[index]));
+    check_sot(index, segment);
     blocks_checked++;
   endfunction
 
@@ -186,6 +202,23 @@ module pme_part_tb;
       fail("pix_ready low while tiles stream back to back");
     if (rst_n && in_tile && !pix_ready)
       fail($sformatf("pix_ready low inside tile %s at pixel %0d", segment_case[drive_segment], drive_index));
+
+    // The reset is synchronous, so pix_ready falls one cycle after the first
+    // edge that sees rst_n low and stays low until the edge that sees it high.
+    if (reset_edges_ago == 0 && pix_ready !== 1'b0)
+      fail("pix_ready high in reset");
+
+    // Block outputs hold between pulses. The partition resets them one cycle
+    // after its pin, so the first two cycles after a reset edge are not judged.
+    if (reset_edges_ago >= 2 && !blk_valid && (blk_sot !== held_sot || blk_energy !== held_energy))
+      fail($sformatf("block outputs changed without blk_valid: sot %b to %b, energy %0d to %0d", held_sot,
+                     blk_sot, held_energy, blk_energy));
+    held_sot = blk_sot;
+    held_energy = blk_energy;
+    if (!rst_n)
+      reset_edges_ago = 0;
+    else if (reset_edges_ago >= 0 && reset_edges_ago < 2)
+      reset_edges_ago++;
 
     // A reset cuts the tile in flight and every block still to come, though a
     // block of the old tile may leave in the cycle after the reset edge. A
@@ -331,8 +364,8 @@ module pme_part_tb;
   task automatic finish_bench();
     if (frame_errors_seen != frame_errors_expected)
       fail($sformatf("%0d framing error pulses, expected %0d", frame_errors_seen, frame_errors_expected));
-    $display("test %s: %0d tiles started, %0d pixels taken, %0d blocks checked, %0d framing errors",
-             test_name, segments_started, pixels_accepted, blocks_checked, frame_errors_seen);
+    $display("test %s: %0d tiles started, %0d pixels taken, %0d blocks checked, %0d tile starts marked, %0d framing errors",
+             test_name, segments_started, pixels_accepted, blocks_checked, tiles_marked, frame_errors_seen);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -360,6 +393,8 @@ module pme_part_tb;
     span = last_accept_cycle - first_accept_cycle + 1;
     mpixels = real'(pixels_accepted) * NEW_COLUMNS / TILE_COLUMNS / (real'(span) * period_ns) * 1000.0;
     $display("workload: %0d pixels in %0d cycles at %0.3f ns", pixels_accepted, span, period_ns);
+    if (span != pixels_accepted)
+      fail($sformatf("%0d pixels in %0d cycles, not one a cycle", pixels_accepted, span));
     $display("FIGURE pipe_mpixels_per_s %0.1f", mpixels);
     $display("FIGURE stream_start_ns %0.1f", first_accept_time);
     $display("FIGURE stream_end_ns %0.1f", last_accept_time);
@@ -471,6 +506,28 @@ module pme_part_tb;
       fail($sformatf("%0d blocks after the last reset, expected 256", blocks_checked - cut_index));
   endtask
 
+  // Tiles of 64 rows and more back to back take one pixel a cycle with
+  // pix_ready never low, and the last one drains through the flush alone.
+  task automatic test_long();
+    longint span;
+
+    watchdog_cycles = 80000;
+    check_schedule = 1;
+    ready_always = 1;
+    queue_case("long");
+    reset_now(4);
+    wait_stream_done();
+    ready_always = 0;
+
+    span = last_accept_cycle - first_accept_cycle + 1;
+    $display("long tiles: %0d pixels in %0d cycles", pixels_accepted, span);
+    if (span != pixels_accepted)
+      fail($sformatf("%0d pixels in %0d cycles, not one a cycle", pixels_accepted, span));
+    drain(24 * 288 + 2000, "long");
+    if (tiles_marked != 3)
+      fail($sformatf("blk_sot marked %0d tiles, expected 3", tiles_marked));
+  endtask
+
   // A lone tile flushes through bubble slots, and later tiles arrive on an
   // empty pipeline, one cycle after a tile ends, and mid-flush.
   task automatic test_idle();
@@ -510,8 +567,8 @@ module pme_part_tb;
   endtask
 
   initial begin
-    string cases[12] = '{"noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
-                         "norm_c0", "norm_c65535", "sparse"};
+    string cases[13] = '{"noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
+                         "norm_c0", "norm_c65535", "sparse", "long"};
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -532,6 +589,7 @@ module pme_part_tb;
       "frame_err": test_frame_err();
       "reset": test_reset();
       "idle": test_idle();
+      "long": test_long();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();

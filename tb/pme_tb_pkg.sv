@@ -24,6 +24,7 @@ package pme_tb_pkg;
   // tile of a clean case, or the whole of a case with framing errors.
   int unsigned pixel_word[$];
   int unsigned block_energy[$];
+  bit block_sot[$];
   int unsigned block_qp[$];
   int segment_first_pixel[$];
   int segment_pixels[$];
@@ -100,6 +101,57 @@ package pme_tb_pkg;
     return 0;
   endfunction
 
+  // Reads a list of decimal numbers from one field of a case's .info file.
+  function automatic bit read_info_list(string path, string key, output int values[$]);
+    int fd;
+    int code;
+    string line;
+    string prefix;
+    string rest;
+    int value;
+    int start;
+
+    values = {};
+    prefix = {key, ":"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      load_error = {"cannot open ", path};
+      return 0;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      code = $fgets(line, fd);
+      if (code == 0)
+        break;
+      if (line.len() > prefix.len() && line.substr(0, prefix.len() - 1) == prefix) begin
+        $fclose(fd);
+        rest = {line.substr(prefix.len(), line.len() - 1), " "};
+        start = -1;
+        for (int i = 0; i < rest.len(); i++) begin
+          if (rest[i] >= "0" && rest[i] <= "9") begin
+            if (start < 0)
+              start = i;
+          end else if (rest[i] == " " || rest[i] == "\t" || rest[i] == "\n" || rest[i] == "\r") begin
+            if (start >= 0) begin
+              code = $sscanf(rest.substr(start, i - 1), "%d", value);
+              values.push_back(value);
+              start = -1;
+            end
+          end else begin
+            load_error = {"bad ", key, " list in ", path};
+            return 0;
+          end
+        end
+        if (values.size() == 0)
+          load_error = {"empty ", key, " list in ", path};
+        return values.size() > 0;
+      end
+    end
+    $fclose(fd);
+    load_error = {"no ", key, " in ", path};
+    return 0;
+  endfunction
+
   function automatic bit word_sot(int unsigned word);
     return word[11];
   endfunction
@@ -134,6 +186,8 @@ package pme_tb_pkg;
     int unsigned offsets[$];
     int norm;
     int errors;
+    int tile_rows[$];
+    int tile_blocks;
     int first_segment;
     int pixel_base;
     int block_base;
@@ -151,10 +205,24 @@ package pme_tb_pkg;
       return -1;
     if (!read_info({CASE_DIR, "/", name, ".info"}, "frame_errors", errors))
       return -1;
+    if (!read_info_list({CASE_DIR, "/", name, ".info"}, "rows", tile_rows))
+      return -1;
     if (pixels.size() == 0 || blocks.size() == 0 || offsets.size() != blocks.size()) begin
       load_error = {"case ", name, " is empty or its QP file does not match its blocks"};
       return -1;
     end
+
+    // Tiles as the model framed them, padded ones included, mark their first block.
+    tile_blocks = 0;
+    foreach (tile_rows[i])
+      tile_blocks += tile_rows[i] / 8 * BLOCKS_PER_ROW;
+    if (tile_blocks != blocks.size()) begin
+      load_error = {"case ", name, ": the tile rows do not match the block count"};
+      return -1;
+    end
+    foreach (tile_rows[i])
+      for (int b = 0; b < tile_rows[i] / 8 * BLOCKS_PER_ROW; b++)
+        block_sot.push_back(b == 0);
 
     pixel_base = pixel_word.size();
     block_base = block_energy.size();

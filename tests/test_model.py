@@ -365,6 +365,24 @@ def test_stream_concatenates_tiles():
     assert len(blocks) == 32 * 4 + 32 * 5
 
 
+def test_block_starts_mark_each_tile():
+    first, second = random_tile(64), random_tile(65, 40)
+    pixels = stream(first) + stream(second)
+    tiles, _, _ = model.frame_tiles(pixels)
+    flags = model.block_starts(tiles)
+    blocks, _ = model.partition_stream(pixels)
+    assert len(flags) == len(blocks)
+    assert [index for index, flag in enumerate(flags) if flag] == [0, 32 * 4]
+
+
+def test_block_starts_of_padded_tiles():
+    # a short tile is padded to 32 rows and still gives one start
+    pixels = stream(random_tile(66))[:1000] + stream(random_tile(67))
+    tiles, errors, _ = model.frame_tiles(pixels)
+    assert errors == 1
+    assert [index for index, flag in enumerate(model.block_starts(tiles)) if flag] == [0, 128]
+
+
 # Generated cases
 
 def test_cases_present():
@@ -387,5 +405,10 @@ def test_case_files_match_model(case):
     assert blocks == model.read_hex(model.CASES_DIR / f"{case}.blk.hex")
     assert errors == int(info["frame_errors"])
     assert len(blocks) == int(info["blocks"])
+
+    # the benches take blk_sot from the tile rows
+    tiles, _, _ = model.frame_tiles(pixels)
+    assert [tile.shape[0] for tile in tiles] == [int(rows) for rows in info["rows"].split()]
+    assert sum(model.block_starts(tiles)) == int(info["tiles"])
     offsets = [model.signed_offset(field) for field in model.read_hex(model.CASES_DIR / f"{case}.qp.hex")]
     assert offsets == model.qp_offsets(blocks)

@@ -13,6 +13,7 @@ module combine_tb;
   logic [8:0]   step_col = '0;
   logic [7:0]   slot_count = '0;
   logic         slot_real = 1'b0;
+  logic         slot_first = 1'b0;
   logic         n0_valid = 1'b0;
   logic [8:0]   n0_col = '0;
   logic [7:0]   n0_value = '0;
@@ -30,6 +31,7 @@ module combine_tb;
   logic [127:0] hist_read_data;
   logic         blk_valid;
   logic [13:0]  blk_energy;
+  logic         blk_sot;
   logic         hist_read_wanted = 1'b0;
   logic         hist_write_wanted = 1'b0;
 
@@ -212,6 +214,7 @@ module combine_tb;
     step_col <= 9'(col);
     slot_count <= 8'(slot % 160);
     slot_real <= slot_tile[slot] >= 0;
+    slot_first <= slot_tile[slot] >= 0 && slot_row[slot] == 0;
 
     // N0 of row i leaves in slot i + 4, 'lag' steps behind its column
     source = step_index - lag - 4 * 288;
@@ -243,6 +246,17 @@ module combine_tb;
     if (step && cn_valid)
       coarse_driven++;
 
+  function automatic bit tile_start(int block);
+    int first;
+    first = 0;
+    for (int tile = 0; tile < tiles; tile++) begin
+      if (block == first)
+        return 1;
+      first += 32 * tile_rows[tile] / 8;
+    end
+    return 0;
+  endfunction
+
   // block energies
   always @(posedge clk) begin
     if (rst_n && blk_valid) begin
@@ -253,6 +267,8 @@ module combine_tb;
         fail("block beyond the expected count");
       else if (int'(blk_energy) != int'(blocks[blocks_seen]))
         fail($sformatf("block %0d: got %0d, want %0d", blocks_seen, blk_energy, blocks[blocks_seen]));
+      if (blk_sot !== tile_start(blocks_seen))
+        fail($sformatf("block %0d: blk_sot %b", blocks_seen, blk_sot));
       blocks_seen++;
     end
   end

@@ -15,6 +15,7 @@ module part_tb;
   logic        pix_ready;
   logic        blk_valid;
   logic [13:0] blk_energy;
+  logic        blk_sot;
   logic [15:0] cfg_norm_const = '0;
   logic        sts_frame_err;
   logic        scan_en = 1'b0;
@@ -56,11 +57,8 @@ module part_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $readmemh({data_dir, "/meta.hex"}, meta);
-    // The committed cases are made at a window of 5; other windows use the model's blocks.
-    if (ENERGY_WIN == 5)
-      $readmemh({"tests/cases/", case_name, ".blk.hex"}, blocks);
-    else
-      $readmemh({data_dir, "/blocks.hex"}, blocks);
+    // The committed cases hold one window's blocks, so every window uses the model's.
+    $readmemh({data_dir, "/blocks.hex"}, blocks);
     $readmemh({"tests/cases/", case_name, ".pix.hex"}, pixels);
     $readmemh({data_dir, "/pixels.hex"}, pixel_total);
     pixel_count = int'(pixel_total[0]);
@@ -105,8 +103,19 @@ module part_tb;
 
   // No output is unknown once the reset has acted (seen in four-state simulators).
   always @(posedge clk)
-    if (cycle > 48 && ^{pix_ready, blk_valid, blk_energy, sts_frame_err, scan_out} === 1'bx)
+    if (cycle > 48 && ^{pix_ready, blk_valid, blk_energy, blk_sot, sts_frame_err, scan_out} === 1'bx)
       fail("unknown output after reset");
+
+  function automatic bit tile_start(int block);
+    int first;
+    first = 0;
+    for (int tile = 0; tile < int'(meta[0]); tile++) begin
+      if (block == first)
+        return 1;
+      first += 4 * int'(meta[2 + tile]);
+    end
+    return 0;
+  endfunction
 
   // Outputs are judged once the reset has acted.
   always @(posedge clk) begin
@@ -118,6 +127,8 @@ module part_tb;
         fail("block beyond the expected count");
       else if (int'(blk_energy) != int'(blocks[blocks_seen]))
         fail($sformatf("block %0d: got %0d, want %0d", blocks_seen, blk_energy, blocks[blocks_seen]));
+      if (blk_sot !== tile_start(blocks_seen))
+        fail($sformatf("block %0d: blk_sot %b", blocks_seen, blk_sot));
       blocks_seen++;
     end
   end

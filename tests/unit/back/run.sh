@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 build_dir=${BUILD_DIR:-build/back/unit}
 windows=(${WINDOWS:-3 5 7})
-cases=(${CASES:-b2b edge flat frame_err min noise norm_c0 norm_c1 norm_c4000 norm_c65535 sparse tall})
+cases=(${CASES:-b2b edge flat frame_err long min noise norm_c0 norm_c1 norm_c4000 norm_c65535 sparse tall})
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
   benches=(energy combine part)
