@@ -70,7 +70,7 @@ set core_outside [at_mean_arrival $core_clock]
 set port_outside [at_mean_arrival $port_clock]
 
 set pixel_inputs [get_ports {pix_valid[*] pix_data[*] pix_sot[*] pix_eot[*]}]
-set qp_outputs [get_ports {qp_valid[*] qp_offset[*]}]
+set qp_outputs [get_ports {qp_valid[*] qp_offset[*] qp_sot[*]}]
 set csr_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
 set csr_outputs [get_ports {csr_ack csr_rdata[*]}]
 set core_scan_inputs {}

@@ -163,3 +163,81 @@ departs from the architecture, the row says so.
      - ``placed_cells`` and utilization of the first placed partition against
        the counts at each window, in runs/.
      - measured: post-route counts decide the width (runs/energy_win.rst)
+
+Second review
+=============
+
+A second reading of the plan against the statement of work raised four more
+cases. Two had been settled by the schedule already and now have a directed
+test each. Two were real faults in the top and were fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 22 8
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The pyramid looks ahead, so a tile's last rows are finished well after
+       its last pixel. A pipeline that advances only on accepted pixels never
+       drains the last tile before a pause, and mirrored rows inserted after
+       every tile would halve the rate.
+     - serious
+     - Already in the plan: the 24 flush slots after a tile are the next
+       tile's first rows when tiles come back to back, and bubble slots
+       otherwise (Steps and slots). Edge handling follows the slot tags of
+       each tile in every unit.
+     - ``pme_part_tb +test=idle`` (a lone 32-row tile, every block due within
+       24 x 288 + 2,000 cycles of its last pixel) and ``+test=long`` (tiles of
+       64, 72 and 64 rows back to back).
+     - passed: 57,600 pixels in 57,600 cycles with ``pix_ready`` never low (signoff bench)
+   * - S2
+     - Band-delay memories with one word a column need a read and a write a
+       sample, about 4,096 accesses over eight rows against 2,304 slots.
+     - serious
+     - Already in the plan: magnitudes are 8 bits, the window trails in the
+       row direction, result rings hold 16 pixels a word, and every SRAM has a
+       slot table (Memories).
+     - The SRAM wrappers' assertion that a read and a write never meet, live
+       in every bench run (a forced collision on ``B`` stops the run).
+     - passed: assertion never fired (signoff bench)
+   * - S3
+     - After a tile is cut by isolation, partition reset or core reset, the
+       pipe cannot tell which QP offsets belong to which tile, so every later
+       offset is applied to the wrong block with no error shown.
+     - serious
+     - The partition marks the first block of a tile (``blk_sot``) and the
+       mapper carries it beside the offset to a new output ``qp_sot``, with
+       the same 7 cycles. The pipe realigns on it. Departure from the
+       architecture: one more output per pipe.
+     - ``pme_top_tb +test=qp_latency`` (cuts by ``ISO``, ``PART_RST``, both
+       and ``rst_n`` after 1 to 111 offsets, then a new tile checked whole),
+       and the ``qp_sot`` check on every offset of every run.
+     - passed: 8 of 8 realignment trials on all pipes (signoff bench)
+   * - S4
+     - ``ISO`` set and cleared with ``PART_RST`` left at 0 leaves the
+       partition with its old row and column counts, so the next tile is
+       taken as the rest of the cut one. With VDD_MSK off in between, the
+       partition starts from a random state behind open clamps.
+     - serious
+     - ``ISO`` also holds the partition reset, and software keeps ``ISO`` set
+       for 32 ``clk`` cycles after VDD_MSK returns (interface specification,
+       Power-down and restart).
+     - ``pme_top_tb +test=isolation`` (ten ISO-alone cuts held 0 to 400
+       cycles, each new tile checked exactly, ``STATUS`` 0).
+     - passed (signoff bench); with the supply switched, not simulated
+   * - S5
+     - At the first top placement the worst path (-30.1 ps) ran from a
+       partition's ``pix_ready`` through the clamp into the skid buffer's
+       control at the pins.
+     - serious
+     - A two-entry transport buffer beside the partition registers the
+       clamped ``pix_ready`` and decides on registers only, with latency and
+       rate unchanged.
+     - ``pme_top_tb +test=workload`` (942.6 Mpixel/s) and the top's timing
+       after placement and routing.
+     - bench passed; timing in runs/

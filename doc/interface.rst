@@ -144,6 +144,7 @@ port                   dir  width   meaning
 ``pix_ready``          out  8       pixel taken
 ``qp_valid``           out  8       one QP offset, for one cycle
 ``qp_offset``          out  48      signed QP offsets
+``qp_sot``             out  8       first offset of a tile, with ``qp_valid``
 ``csr_req``            in   1       register request (four-phase)
 ``csr_we``             in   1       write when high, read when low
 ``csr_addr``           in   8       register address
@@ -159,12 +160,17 @@ port                   dir  width   meaning
 Pixel ports
 -----------
 
-Each pipe has a port register and a two-entry skid buffer at its pins and a
-transport stage toward its partition. The port has a registered enable, high
-only when the core is out of reset and both ``MSK_CTRL.ISO`` and
-``MSK_CTRL.PART_RST`` are clear. While the enable is low the port holds
-``pix_ready`` low at the pins, holds ``pix_valid`` low toward the partition
-and empties its skid buffer and transport stage. A tile cut by isolation or
+Each pipe has a port register and a two-entry skid buffer at its pins, and a
+two-entry transport buffer beside its partition. The transport buffer
+registers the partition's ``pix_ready`` and drives the partition from its two
+entries, so no path runs from a partition pin through the clamp into the skid
+buffer's control. A pixel reaches the partition two cycles after it is taken
+at the pins, and the port streams one pixel a cycle whenever the partition is
+ready. The port has a registered enable, high only when the core is out of
+reset and both ``MSK_CTRL.ISO`` and ``MSK_CTRL.PART_RST`` are clear. While the
+enable is low the port holds ``pix_ready`` low at the pins, holds
+``pix_valid`` low toward the partition and empties both buffers, from the
+cycle after the enable falls. A tile cut by isolation or
 partition reset is therefore dropped whole. The partition takes no pixel
 until the next ``pix_sot`` once its enable returns, and the pipe must restart
 the cut tile.
@@ -173,7 +179,13 @@ QP offsets
 ----------
 
 ``qp_valid[k]`` pulses for one cycle with ``qp_offset[6k+5:6k]`` for every
-block energy of partition k, in the partition's order. When no other partition
+block energy of partition k, in the partition's order. ``qp_sot[k]`` is
+high with ``qp_valid[k]`` on the first offset of every tile of partition k and
+low in every other cycle. It comes from the partition's ``blk_sot`` with the
+same latency as ``qp_offset``. After a tile is cut, offsets of blocks already
+past the pooled-energy register can still leave, so the pipe counts offsets
+from each ``qp_sot`` and takes the next ``qp_sot`` as the first offset of its
+restarted tile. When no other partition
 contends, the offset reaches the pins exactly 7 cycles after the partition's
 ``blk_valid`` register. The mapper takes one block a cycle, granting the
 partitions round robin, so contention adds at most 7 cycles and never loses a
@@ -193,8 +205,8 @@ stable while ``csr_req`` is high and may not raise ``csr_req`` again until
 addr     register        access  reset       fields
 =======  ==============  ======  ==========  ================================================
 0x00     ``ID``          RO      0x504D4531  design identifier
-0x01     ``MSK_CTRL``    RW      0x3         bit 0 ``ISO`` (clamps on), bit 1 ``PART_RST``
-                                             (partitions in reset)
+0x01     ``MSK_CTRL``    RW      0x3         bit 0 ``ISO`` (clamps on, partitions in reset),
+                                             bit 1 ``PART_RST`` (partitions in reset)
 0x02     ``NORM_CONST``  RW      0x40        bits 15:0, the constant C of every partition
 0x03     ``STATUS``      RW1C    0x0         bit k: framing error seen on pipe k
 0x40-7F  ``QP_TABLE``    RW      see plan    one entry a word, bits 5:0, two's complement
@@ -203,24 +215,33 @@ addr     register        access  reset       fields
 Requests that meet:
 
 * A write to ``NORM_CONST`` takes effect in a partition at its next reset; it
-  is copied only while ``PART_RST`` is set or the core is in reset.
+  is copied only while ``PART_RST`` is set or the core is in reset. ``ISO``
+  alone does not copy it.
 * ``STATUS``: a framing error in the same cycle as a write of 1 to its bit
   leaves the bit set.
 * ``QP_TABLE``: a write in the same cycle as a table read by the mapper gives
   the mapper the old entry.
 * ``MSK_CTRL``: ISO and PART_RST can be set and cleared in any order and at
-  any time. The partitions restart by their reset; the clamps act within one
-  cycle of the write.
+  any time. The partitions are held in reset while either bit is set or the
+  core is in reset, so they restart from reset whenever their clamps open. The
+  clamps act within one cycle of the write, and the partitions leave reset one
+  cycle after the write that clears the last of the two bits.
 
 Power-down and restart
 ----------------------
 
-1. Write ``MSK_CTRL = 0x3`` (clamps on, partitions in reset). The pixel ports
-   drop any tile in flight.
+1. Write ``MSK_CTRL = 0x1`` or ``0x3`` (clamps on, partitions in reset). The
+   pixel ports drop any tile in flight.
 2. The board turns VDD_MSK off, and later on again.
-3. Write ``MSK_CTRL = 0x1`` (reset released, clamps still on). Wait at least
-   32 ``clk`` cycles.
-4. Write ``MSK_CTRL = 0x0``. The pipes restart with a new tile.
+3. Keep ``ISO`` set for at least 32 ``clk`` cycles after VDD_MSK is back in
+   range, so that the partitions are clocked in reset before their clamps
+   open.
+4. Write ``MSK_CTRL = 0x0``. The clamps open and the reset is released by this
+   one write, and the pipes restart with a new tile. Their QP offsets start
+   with ``qp_sot``.
+
+The hardware does not measure step 3. Software keeps it, since the design has
+no view of the supply.
 
 Clearing ISO before PART_RST is also legal. The partition then stays in reset
 behind open clamps until PART_RST clears, and its outputs in reset are low.

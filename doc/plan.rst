@@ -841,8 +841,12 @@ partition ``rst_n``    ``clk``      1 ``clk`` cycle       the ingress takes it d
 =====================  ===========  ====================  ==================================================
 
 The two pin resets are those of the interface specification. The partition's
-``rst_n`` is low while the core is in reset or ``MSK_CTRL.PART_RST`` is set,
-through the register copy beside the partition. The top always holds it for
+``rst_n`` is low while the core is in reset or either ``MSK_CTRL.ISO`` or
+``MSK_CTRL.PART_RST`` is set, through the register copy beside the partition.
+Isolation resets the partition too, because a partition that kept its row and
+column counts across a cut would take the next tile as the rest of the old
+one, and after VDD_MSK has been off its state is random. A partition therefore
+always leaves reset when its clamps open, never before with stale state. The top always holds it for
 many cycles, because the core reset lasts at least 32 cycles and setting and
 clearing ``PART_RST`` takes two register-port accesses, each several
 ``csr_clk`` cycles long.
@@ -859,10 +863,12 @@ contents and the pipes run on. An access that the core has already done stays
 done without an acknowledge, and a request that is still high when the reset
 ends starts a new access.
 
-A partition reset alone (``PART_RST`` set with the core running) resets all
-eight partitions. The pixel ports drop their tiles, and blocks that have
+A partition reset alone (``PART_RST`` or ``ISO`` set with the core running)
+resets all eight partitions. The pixel ports drop their tiles, and blocks that have
 already left a partition's pooled-energy register still leave as QP offsets.
-The register port works on.
+The register port works on. The pipe finds the first offset of its restarted
+tile by ``qp_sot``, which the mapper carries from the partition's ``blk_sot``
+beside the offset.
 
 =========================================  =================  ===================  ==================
 port                                       core reset         register-port reset  partition reset

@@ -26,8 +26,7 @@ module pme_csr_regs (
   logic [7:0]  status;
   logic [7:0]  error_capture;
   logic [7:0]  error_carry;
-  logic        partition_rst_n;
-  logic        pipes_running;
+  logic        partitions_running;
   logic [15:0] partition_norm;
 
   logic        write;
@@ -86,20 +85,21 @@ module pme_csr_regs (
     end
   end
 
-  // Partition reset, pixel port enable and constant. The constant is copied
-  // only while the partitions are in reset, so it never changes under a
-  // running partition.
+  // Partition reset and pixel port enable, one register for both. ISO holds
+  // the partitions in reset too, so a partition whose tile was cut, or whose
+  // supply was off, always restarts from reset when its clamps open. The
+  // constant is copied only under PART_RST or the core reset, so it never
+  // changes under a running partition.
   always_ff @(posedge clk) begin
-    partition_rst_n <= rst_n & ~msk_part_rst;
-    pipes_running <= rst_n & ~msk_iso & ~msk_part_rst;
+    partitions_running <= rst_n & ~msk_iso & ~msk_part_rst;
     if (!rst_n | msk_part_rst) begin
       partition_norm <= norm_value;
     end
   end
 
   assign iso = msk_iso;
-  assign part_rst_n = partition_rst_n;
-  assign pipe_enable = pipes_running;
+  assign part_rst_n = partitions_running;
+  assign pipe_enable = partitions_running;
   assign norm_const = partition_norm;
   assign table_write = write & table_address;
   assign table_index = access_address[5:0];

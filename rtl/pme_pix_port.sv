@@ -2,9 +2,12 @@
 //
 // The pins are caught in a port register, and a two-entry skid buffer takes
 // what is in flight when the partition stops, so pix_ready can come from a
-// register. The transport register drives the partition and holds its pixel
-// until pix_ready. We stop the port with a registered enable: while it is low
-// the port refuses pixels and empties itself, so a cut tile is dropped whole.
+// register. Beside the partition a two-entry transport buffer drives the
+// partition's inputs. It registers the partition's pix_ready and learns one
+// cycle late whether its pixel was taken, so every decision of the port rests
+// on registers and no partition pin reaches the skid control in one cycle.
+// We stop the port with a registered enable: while it is low the port refuses
+// pixels and empties itself, so a cut tile is dropped whole.
 module pme_pix_port (
   input  logic       clk,
   input  logic       run,
@@ -27,33 +30,54 @@ module pme_pix_port (
   logic [1:0]  skid_count;
   logic [11:0] skid_head;
   logic [11:0] skid_tail;
-  logic        out_valid;
-  logic [11:0] out_word;
 
-  logic        out_free;
+  logic [11:0] carry_word [2];
+  logic        carry_head;
+  logic        carry_some;
+  logic        carry_full;
+  logic        offered;
+  logic        part_ready;
+
+  logic        taken;
+  logic        head;
+  logic        some;
+  logic        full;
+  logic        room;
+  logic        load;
+  logic        load_slot;
+  logic [11:0] load_word;
+
   logic        skid_busy;
   logic        pop;
   logic        push;
   logic [1:0]  push_slot;
   logic [1:0]  count_next;
-  logic        room;
+  logic        pin_room;
+
+  // Transport occupancy after last cycle's transfer, which the registered
+  // ready reveals only now. A pixel offered in the cycle before stays held
+  // while taken is low.
+  assign taken = offered & part_ready;
+  assign head = carry_head ^ taken;
+  assign full = carry_full & ~taken;
+  assign some = carry_full | (carry_some & ~taken);
+  assign room = ~full;
 
   // Skid control
-  assign out_free = ~out_valid | part_pix_ready;
   assign skid_busy = skid_count != 2'd0;
-  assign pop = enable & out_free & skid_busy;
-  assign push = enable & port_valid & ~(out_free & ~skid_busy);
+  assign pop = enable & room & skid_busy;
+  assign push = enable & port_valid & ~(room & ~skid_busy);
   assign push_slot = skid_count - {1'b0, pop};
   assign count_next = enable ? skid_count + {1'b0, push} - {1'b0, pop} : 2'd0;
 
   // Ready at the pins promises room for the pixel in the port register and
-  // for one more behind it, since the partition may stop in any cycle.
-  assign room = (count_next == 2'd0) | (count_next == 2'd1 & ~ready);
+  // for one more behind it, since the transport may stop in any cycle.
+  assign pin_room = (count_next == 2'd0) | (count_next == 2'd1 & ~ready);
 
   // Enable and pin registers
   always_ff @(posedge clk) begin
     enable <= run;
-    ready <= run & room;
+    ready <= run & pin_room;
     port_valid <= pix_valid & ready;
     port_word <= {pix_eot, pix_sot, pix_data};
   end
@@ -72,18 +96,35 @@ module pme_pix_port (
     end
   end
 
-  // Transport to the partition
+  // Transport buffer
+  // The free entry is written in every cycle with room, pixel or not, and
+  // only a load counts it.
+  assign load = enable & room & (skid_busy | port_valid);
+  assign load_slot = head ^ some;
+  assign load_word = skid_busy ? skid_head : port_word;
+
   always_ff @(posedge clk) begin
-    out_valid <= run & enable & ((out_valid & ~part_pix_ready) | skid_busy | port_valid);
-    if (out_free) begin
-      out_word <= skid_busy ? skid_head : port_word;
+    if (room) begin
+      carry_word[load_slot] <= load_word;
+    end
+    part_ready <= part_pix_ready;
+    if (!run) begin
+      carry_head <= 1'b0;
+      carry_some <= 1'b0;
+      carry_full <= 1'b0;
+      offered <= 1'b0;
+    end else begin
+      carry_head <= head;
+      carry_some <= some | load;
+      carry_full <= full | (some & load);
+      offered <= some;
     end
   end
 
   assign pix_ready = ready;
-  assign part_pix_valid = out_valid;
-  assign part_pix_data = out_word[9:0];
-  assign part_pix_sot = out_word[10];
-  assign part_pix_eot = out_word[11];
+  assign part_pix_valid = some;
+  assign part_pix_data = carry_word[head][9:0];
+  assign part_pix_sot = carry_word[head][10];
+  assign part_pix_eot = carry_word[head][11];
 
 endmodule

@@ -5,18 +5,22 @@
 // leading one and the two bits below it give a table index, and the table
 // gives the signed QP offset, which is carried back to the pipe's pins. Seven
 // register stages separate a partition's blk_valid register from qp_valid.
+// The partition's start-of-tile mark rides with its block to qp_sot, so the
+// pipe can find the first offset of each tile after a cut one.
 module pme_qp_map (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [7:0]       blk_valid,
   input  logic [7:0][13:0] blk_energy,
+  input  logic [7:0]       blk_sot,
   input  logic             table_write,
   input  logic [5:0]       table_write_index,
   input  logic [5:0]       table_write_offset,
   input  logic [5:0]       table_read_index,
   output logic [5:0]       table_read_offset,
   output logic [7:0]       qp_valid,
-  output logic [7:0][5:0]  qp_offset
+  output logic [7:0][5:0]  qp_offset,
+  output logic [7:0]       qp_sot
 );
 
   // Table index of a block energy: 0 for no energy, else 4p + f + 1
@@ -46,36 +50,48 @@ module pme_qp_map (
 
   logic [7:0]       capture_valid;
   logic [7:0][13:0] capture_energy;
+  logic [7:0]       capture_sot;
   logic [7:0]       carry_valid;
   logic [7:0][13:0] carry_energy;
+  logic [7:0]       carry_sot;
   logic [7:0]       pending_valid;
   logic [7:0][13:0] pending_energy;
+  logic [7:0]       pending_sot;
   logic [7:0]       priority_mask;
 
   logic [7:0]       request;
   logic [7:0][13:0] request_energy;
+  logic [7:0]       request_sot;
   logic [7:0]       masked;
   logic [7:0]       grant;
 
   logic [7:0]       granted;
   logic [13:0]      granted_energy;
+  logic             granted_sot;
   logic [7:0]       index_pipe;
   logic [5:0]       index;
+  logic             index_sot;
   logic [7:0]       offset_valid;
   logic [5:0]       offset;
+  logic             offset_sot;
   logic [7:0]       return_valid;
   logic [7:0][5:0]  return_offset;
+  logic [7:0]       return_sot;
   logic [7:0]       out_valid;
   logic [7:0][5:0]  out_offset;
+  logic [7:0]       out_sot;
 
   logic [5:0]       table_offset [64];
 
-  // Capture after the clamps, then transport to the mapper
+  // Capture after the clamps, then transport to the mapper. The partition
+  // holds blk_sot between blocks, so it is taken only with blk_valid.
   always_ff @(posedge clk) begin
     capture_valid <= blk_valid;
     capture_energy <= blk_energy;
+    capture_sot <= blk_sot & blk_valid;
     carry_valid <= capture_valid;
     carry_energy <= capture_energy;
+    carry_sot <= capture_sot;
   end
 
   // Requests
@@ -85,6 +101,7 @@ module pme_qp_map (
     for (int k = 0; k < 8; k++) begin
       request[k] = carry_valid[k] | pending_valid[k];
       request_energy[k] = pending_valid[k] ? pending_energy[k] : carry_energy[k];
+      request_sot[k] = pending_valid[k] ? pending_sot[k] : carry_sot[k];
     end
   end
 
@@ -95,6 +112,7 @@ module pme_qp_map (
 
   always_ff @(posedge clk) begin
     pending_energy <= request_energy;
+    pending_sot <= request_sot;
     if (!rst_n) begin
       pending_valid <= 8'd0;
       priority_mask <= 8'd0;
@@ -117,12 +135,16 @@ module pme_qp_map (
     end
   end
 
+  assign granted_sot = (pending_sot & granted) != 8'd0;
+
   always_ff @(posedge clk) begin
     granted <= grant;
     index_pipe <= granted;
     index <= energy_index(granted_energy);
+    index_sot <= granted_sot;
     offset_valid <= index_pipe;
     offset <= table_offset[index];
+    offset_sot <= index_sot;
   end
 
   // Offset table, written through the register port
@@ -141,16 +163,19 @@ module pme_qp_map (
   // Transport back to each pipe, then the output registers at the pins
   always_ff @(posedge clk) begin
     return_valid <= offset_valid;
+    return_sot <= offset_valid & {8{offset_sot}};
     for (int k = 0; k < 8; k++) begin
       if (offset_valid[k]) begin
         return_offset[k] <= offset;
       end
     end
     out_valid <= rst_n ? return_valid : 8'd0;
+    out_sot <= rst_n ? return_sot : 8'd0;
     out_offset <= return_offset;
   end
 
   assign qp_valid = out_valid;
   assign qp_offset = out_offset;
+  assign qp_sot = out_sot;
 
 endmodule

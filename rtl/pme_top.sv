@@ -12,6 +12,7 @@ module pme_top (
   output logic [7:0]  pix_ready,
   output logic [7:0]  qp_valid,
   output logic [47:0] qp_offset,
+  output logic [7:0]  qp_sot,
   input  logic        csr_req,
   input  logic        csr_we,
   input  logic [7:0]  csr_addr,
@@ -53,12 +54,14 @@ module pme_top (
   logic [7:0]       part_pix_ready;
   logic [7:0]       blk_valid;
   logic [7:0][13:0] blk_energy;
+  logic [7:0]       blk_sot;
   logic [7:0]       frame_error;
   logic [7:0][1:0]  part_scan_out;
 
   logic [7:0]       raw_pix_ready;
   logic [7:0]       raw_blk_valid;
   logic [7:0][13:0] raw_blk_energy;
+  logic [7:0]       raw_blk_sot;
   logic [7:0]       raw_frame_error;
   logic [7:0][1:0]  raw_scan_out;
 
@@ -152,11 +155,13 @@ module pme_top (
       .part_pix_ready   (raw_pix_ready[k]),
       .part_blk_valid   (raw_blk_valid[k]),
       .part_blk_energy  (raw_blk_energy[k]),
+      .part_blk_sot     (raw_blk_sot[k]),
       .part_frame_error (raw_frame_error[k]),
       .part_scan_out    (raw_scan_out[k]),
       .pix_ready        (part_pix_ready[k]),
       .blk_valid        (blk_valid[k]),
       .blk_energy       (blk_energy[k]),
+      .blk_sot          (blk_sot[k]),
       .frame_error      (frame_error[k]),
       .scan_out         (part_scan_out[k])
     );
@@ -179,6 +184,7 @@ module pme_top (
     .pix_ready      (raw_pix_ready[0]),
     .blk_valid      (raw_blk_valid[0]),
     .blk_energy     (raw_blk_energy[0]),
+    .blk_sot        (raw_blk_sot[0]),
     .cfg_norm_const (norm_const),
     .sts_frame_err  (raw_frame_error[0]),
     .scan_en        (scan_en),
@@ -196,6 +202,7 @@ module pme_top (
     .pix_ready      (raw_pix_ready[1]),
     .blk_valid      (raw_blk_valid[1]),
     .blk_energy     (raw_blk_energy[1]),
+    .blk_sot        (raw_blk_sot[1]),
     .cfg_norm_const (norm_const),
     .sts_frame_err  (raw_frame_error[1]),
     .scan_en        (scan_en),
@@ -213,6 +220,7 @@ module pme_top (
     .pix_ready      (raw_pix_ready[2]),
     .blk_valid      (raw_blk_valid[2]),
     .blk_energy     (raw_blk_energy[2]),
+    .blk_sot        (raw_blk_sot[2]),
     .cfg_norm_const (norm_const),
     .sts_frame_err  (raw_frame_error[2]),
     .scan_en        (scan_en),
@@ -230,6 +238,7 @@ module pme_top (
     .pix_ready      (raw_pix_ready[3]),
     .blk_valid      (raw_blk_valid[3]),
     .blk_energy     (raw_blk_energy[3]),
+    .blk_sot        (raw_blk_sot[3]),
     .cfg_norm_const (norm_const),
     .sts_frame_err  (raw_frame_error[3]),
     .scan_en        (scan_en),
@@ -247,6 +256,7 @@ module pme_top (
     .pix_ready      (raw_pix_ready[4]),
     .blk_valid      (raw_blk_valid[4]),
     .blk_energy     (raw_blk_energy[4]),
+    .blk_sot        (raw_blk_sot[4]),
     .cfg_norm_const (norm_const),
     .sts_frame_err  (raw_frame_error[4]),
     .scan_en        (scan_en),
@@ -264,6 +274,7 @@ module pme_top (
     .pix_ready      (raw_pix_ready[5]),
     .blk_valid      (raw_blk_valid[5]),
     .blk_energy     (raw_blk_energy[5]),
+    .blk_sot        (raw_blk_sot[5]),
     .cfg_norm_const (norm_const),
     .sts_frame_err  (raw_frame_error[5]),
     .scan_en        (scan_en),
@@ -281,6 +292,7 @@ module pme_top (
     .pix_ready      (raw_pix_ready[6]),
     .blk_valid      (raw_blk_valid[6]),
     .blk_energy     (raw_blk_energy[6]),
+    .blk_sot        (raw_blk_sot[6]),
     .cfg_norm_const (norm_const),
     .sts_frame_err  (raw_frame_error[6]),
     .scan_en        (scan_en),
@@ -298,6 +310,7 @@ module pme_top (
     .pix_ready      (raw_pix_ready[7]),
     .blk_valid      (raw_blk_valid[7]),
     .blk_energy     (raw_blk_energy[7]),
+    .blk_sot        (raw_blk_sot[7]),
     .cfg_norm_const (norm_const),
     .sts_frame_err  (raw_frame_error[7]),
     .scan_en        (scan_en),
@@ -311,13 +324,15 @@ module pme_top (
     .rst_n              (core_rst_n),
     .blk_valid          (blk_valid),
     .blk_energy         (blk_energy),
+    .blk_sot            (blk_sot),
     .table_write        (table_write),
     .table_write_index  (table_index),
     .table_write_offset (table_offset),
     .table_read_index   (access_address[5:0]),
     .table_read_offset  (table_read_offset),
     .qp_valid           (qp_valid),
-    .qp_offset          (qp_offset)
+    .qp_offset          (qp_offset),
+    .qp_sot             (qp_sot)
   );
 
 endmodule

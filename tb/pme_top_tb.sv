@@ -60,6 +60,7 @@ module pme_top_tb;
   logic [7:0] pix_ready;
   logic [7:0] qp_valid;
   logic [47:0] qp_offset;
+  logic [7:0] qp_sot;
   logic csr_req = 1'b0;
   logic csr_we = 1'b0;
   logic [7:0] csr_addr = '0;
@@ -83,6 +84,7 @@ module pme_top_tb;
     .pix_ready (pix_ready),
     .qp_valid  (qp_valid),
     .qp_offset (qp_offset),
+    .qp_sot    (qp_sot),
     .csr_req   (csr_req),
     .csr_we    (csr_we),
     .csr_addr  (csr_addr),
@@ -141,12 +143,22 @@ module pme_top_tb;
   bit ports_off = 0;
 
   // expected offsets
+  // The pipe's view: every offset belongs to the tile that the last qp_sot
+  // began. A tile that was cut may stop early, and its offsets may leave only
+  // until its cut deadline; the next qp_sot closes it.
   int expect_block[PIPES][$];
   longint expect_start[PIPES][$];
   bit expect_last[PIPES][$];
-  longint drop_at[PIPES] = '{default: -1};
+  bit expect_first[PIPES][$];
+  int expect_tile[PIPES][$];
+  int tile_serial = 0;
+  longint cut_deadline[int];
+  int live_blocks = 0;
   int offsets_checked[PIPES] = '{default: 0};
   int tiles_checked[PIPES] = '{default: 0};
+  int tile_offsets[PIPES] = '{default: 0};
+  int realigned[PIPES] = '{default: 0};
+  int first_offsets[PIPES] = '{default: 0};
   bit record_latency = 0;
   int latency[PIPES][$];
 
@@ -162,25 +174,75 @@ module pme_top_tb;
     return qp_table[index];
   endfunction
 
-  function automatic void check_offset(int pipe, logic [5:0] offset);
+  function automatic bit head_cut(int pipe);
+    return expect_block[pipe].size() > 0 && cut_deadline.exists(expect_tile[pipe][0]);
+  endfunction
+
+  function automatic void drop_head(int pipe);
+    if (!head_cut(pipe))
+      live_blocks--;
+    void'(expect_block[pipe].pop_front());
+    void'(expect_start[pipe].pop_front());
+    void'(expect_last[pipe].pop_front());
+    void'(expect_first[pipe].pop_front());
+    void'(expect_tile[pipe].pop_front());
+  endfunction
+
+  function automatic void check_offset(int pipe, logic [5:0] offset, logic sot);
     int block;
+    int tile;
     logic [5:0] expected;
     logic [5:0] old_expected;
 
-    if (expect_block[pipe].size() == 0) begin
-      fail($sformatf("pipe %0d: qp_valid with offset %0d but no block expected", pipe, $signed(offset)));
+    if (sot !== 1'b0 && sot !== 1'b1) begin
+      fail($sformatf("pipe %0d: qp_sot is unknown", pipe));
       return;
     end
-    block = expect_block[pipe].pop_front();
+
+    // realign on qp_sot
+    if (sot) begin
+      if (expect_block[pipe].size() > 0 && !expect_first[pipe][0]) begin
+        if (!head_cut(pipe))
+          fail($sformatf("pipe %0d: qp_sot after %0d offsets of a tile that was not cut", pipe, tile_offsets[pipe]));
+        realigned[pipe]++;
+      end
+      while (expect_block[pipe].size() > 0 && !expect_first[pipe][0])
+        drop_head(pipe);
+      tile_offsets[pipe] = 0;
+      first_offsets[pipe]++;
+    end
+
+    // cut tiles that gave nothing before their deadline
+    while (head_cut(pipe) && expect_first[pipe][0] && cycle > cut_deadline[expect_tile[pipe][0]]) begin
+      tile = expect_tile[pipe][0];
+      drop_head(pipe);
+      while (expect_block[pipe].size() > 0 && !expect_first[pipe][0] && expect_tile[pipe][0] == tile)
+        drop_head(pipe);
+    end
+
+    if (expect_block[pipe].size() == 0) begin
+      fail($sformatf("pipe %0d: qp_valid with offset %0d (qp_sot %b) but no block expected", pipe, $signed(offset),
+                     sot));
+      return;
+    end
+    if (head_cut(pipe) && cycle > cut_deadline[expect_tile[pipe][0]])
+      fail($sformatf("pipe %0d: offset of a cut tile %0d cycles after its deadline", pipe,
+                     cycle - cut_deadline[expect_tile[pipe][0]]));
+    if (sot != expect_first[pipe][0])
+      fail($sformatf("pipe %0d: qp_sot %b on offset %0d of a tile, expected %b", pipe, sot, tile_offsets[pipe],
+                     expect_first[pipe][0]));
+
+    block = expect_block[pipe][0];
     expected = expected_offset(block, old_expected);
     if (offset !== expected && offset !== old_expected)
       fail($sformatf("pipe %0d: offset %0d for block energy %0d, expected %0d", pipe, $signed(offset),
                      block_energy[block], $signed(expected)));
     if (record_latency)
       latency[pipe].push_back(int'(cycle - expect_start[pipe][0]));
-    void'(expect_start[pipe].pop_front());
-    if (expect_last[pipe].pop_front())
+    if (expect_last[pipe][0])
       tiles_checked[pipe]++;
+    drop_head(pipe);
+    tile_offsets[pipe]++;
     offsets_checked[pipe]++;
   endfunction
 
@@ -192,10 +254,14 @@ module pme_top_tb;
       expect_as[pipe] = -1;
     end
     pipe_frame_errors[pipe] += segment_errors[segment];
+    tile_serial++;
     for (int i = 0; i < segment_blocks[segment]; i++) begin
       expect_block[pipe].push_back(segment_first_block[segment] + i);
       expect_start[pipe].push_back(cycle);
       expect_last[pipe].push_back(i == segment_blocks[segment] - 1);
+      expect_first[pipe].push_back(block_sot[segment_first_block[segment] + i]);
+      expect_tile[pipe].push_back(tile_serial);
+      live_blocks++;
     end
   endfunction
 
@@ -209,11 +275,14 @@ module pme_top_tb;
     end
   endfunction
 
-  // Offsets of blocks that were still inside the partitions are lost from
-  // the given cycle on.
+  // Every tile begun so far is cut: offsets of blocks that were still inside
+  // the partitions are lost from the given cycle on.
   function automatic void lose_blocks(longint from_cycle);
     for (int k = 0; k < PIPES; k++)
-      drop_at[k] = from_cycle;
+      foreach (expect_tile[k][i])
+        if (!cut_deadline.exists(expect_tile[k][i]))
+          cut_deadline[expect_tile[k][i]] = from_cycle;
+    live_blocks = 0;
   endfunction
 
   always @(posedge clk) begin
@@ -225,16 +294,12 @@ module pme_top_tb;
 
       // Offsets are not judged during a core reset, since it cuts every
       // tile and the first edges may come before the reset has acted.
-      if (qp_valid[k] && !rst_n && cycle - core_fall_cycle >= RESET_SEEN_EDGES)
-        fail($sformatf("pipe %0d: qp_valid during the core reset", k));
+      if ((qp_valid[k] || qp_sot[k]) && !rst_n && cycle - core_fall_cycle >= RESET_SEEN_EDGES)
+        fail($sformatf("pipe %0d: qp_valid or qp_sot during the core reset", k));
+      if (qp_sot[k] && !qp_valid[k] && rst_n)
+        fail($sformatf("pipe %0d: qp_sot without qp_valid", k));
       if (qp_valid[k] && rst_n)
-        check_offset(k, qp_offset[6 * k +: 6]);
-      if (drop_at[k] >= 0 && cycle >= drop_at[k]) begin
-        expect_block[k].delete();
-        expect_start[k].delete();
-        expect_last[k].delete();
-        drop_at[k] = -1;
-      end
+        check_offset(k, qp_offset[6 * k +: 6], qp_sot[k]);
 
       // ready
       if (ports_off && pix_ready[k])
@@ -423,11 +488,7 @@ module pme_top_tb;
   endfunction
 
   function automatic int offsets_pending();
-    int count;
-    count = 0;
-    for (int k = 0; k < PIPES; k++)
-      count += expect_block[k].size();
-    return count;
+    return live_blocks;
   endfunction
 
   task automatic drain(int limit, string what);
@@ -514,7 +575,8 @@ module pme_top_tb;
     total = 0;
     for (int k = 0; k < PIPES; k++)
       total += offsets_checked[k];
-    $display("test %s: %0d offsets checked, %0d tiles complete on pipe 0", test_name, total, tiles_checked[0]);
+    $display("test %s: %0d offsets checked, %0d tiles complete on pipe 0, %0d tiles begun on qp_sot, %0d cut tiles closed by qp_sot",
+             test_name, total, tiles_checked[0], first_offsets.sum(), realigned.sum());
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -636,6 +698,145 @@ module pme_top_tb;
     csr_read(ADDR_STATUS, status);
     if (status != 0)
       fail($sformatf("STATUS 0x%02h after the restarts: a cut tile reached a partition", status));
+  endtask
+
+  // ISO alone set and cleared mid-tile, with PART_RST left clear. ISO holds
+  // the partitions in reset, so each restarts clean: no framing error, and
+  // the next tile's offsets are exact.
+  task automatic test_iso_alone();
+    logic [31:0] status;
+    int trials;
+
+    trials = 10;
+    watchdog_cycles = cycle + 420000;
+    power_up();
+    for (int k = 0; k < PIPES; k++) begin
+      pipe_refill[k] = 1;
+      pipe_refill_next[k] = (k + 2) % 4;
+      gap_percent[k] = k == 5 ? 10 : 0;
+      gap_max[k] = 3;
+    end
+    open_ports();
+
+    for (int trial = 0; trial < trials; trial++) begin
+      int column;
+      int hold;
+      int done_before[PIPES];
+      longint target;
+
+      // Odd trials cut the second tile after the restart, while the first
+      // one's offsets leave, and require that first one whole.
+      foreach (done_before[k])
+        done_before[k] = tiles_checked[k];
+      column = (trial * 53 + random_below(random_state, 53)) % TILE_COLUMNS;
+      if (trial % 2 == 1)
+        while (slowest_pipe_pixels() < 60 * TILE_COLUMNS)
+          @(negedge clk);
+      target = (pipe_pixels[0] / TILE_COLUMNS + 1 + random_below(random_state, 3)) * TILE_COLUMNS + column;
+      while (pipe_pixels[0] < target)
+        @(negedge clk);
+
+      hold = trial % 3 == 0 ? 0 : (trial % 3 == 1 ? CORE_RESET_CYCLES : random_below(random_state, 400));
+      close_ports(2'b01);
+      idle(hold);
+      $display("iso_alone trial %0d: ISO alone from pixel %0d of a row, held %0d cycles past the write", trial, column,
+               hold);
+      if (trial % 2 == 1)
+        for (int k = 0; k < PIPES; k++)
+          if (tiles_checked[k] == done_before[k])
+            fail($sformatf("pipe %0d: no tile finished between the restarts of ISO trial %0d", k, trial));
+      open_ports();
+      for (int k = 0; k < PIPES; k++)
+        pipe_pixels[k] = 0;
+    end
+
+    // one last ISO cut, then a tile of another case on every pipe, checked whole
+    while (slowest_pipe_pixels() < 3 * TILE_COLUMNS + 17)
+      @(negedge clk);
+    for (int k = 0; k < PIPES; k++) begin
+      pipe_refill[k] = 0;
+      gap_percent[k] = 0;
+    end
+    close_ports(2'b01);
+    for (int k = 0; k < PIPES; k++)
+      pipe_queue[k].push_back(k % 2 == 0 ? tile_of("tall", 0) : tile_of("edge", 0));
+    open_ports();
+    drain(17000, "ISO alone");
+    csr_read(ADDR_STATUS, status);
+    if (status != 0)
+      fail($sformatf("STATUS 0x%02h after ISO alone: a partition kept a cut tile", status));
+  endtask
+
+  // Tiles cut while their offsets leave, by ISO, PART_RST, both and the core
+  // reset. The pipe model closes the cut tile on the next qp_sot, and the new
+  // tile of another case must then come out whole and exact.
+  task automatic test_qp_realign();
+    string kinds[4] = '{"ISO", "PART_RST", "ISO and PART_RST", "rst_n"};
+    string restart_cases[4] = '{"tall", "edge", "flat", "min"};
+    int partial_cuts;
+
+    partial_cuts = 0;
+    record_latency = 0;
+    foreach (restart_cases[i])
+      if (segment_norm[tile_of(restart_cases[i], 0)] != NORM_CONST_RESET)
+        fail($sformatf("case %s needs another NORM_CONST", restart_cases[i]));
+    watchdog_cycles = cycle + 520000;
+    power_up();
+    open_ports();
+
+    for (int trial = 0; trial < 8; trial++) begin
+      int kind;
+      int cut_after;
+      int firsts_before;
+      int realigned_before[PIPES];
+      int done_before[PIPES];
+
+      kind = trial % 4;
+      cut_after = trial < 4 ? 1 + 13 * trial : 60 + 17 * (trial - 4);
+      firsts_before = first_offsets[0];
+      foreach (realigned_before[k]) begin
+        realigned_before[k] = realigned[k];
+        done_before[k] = tiles_checked[k];
+      end
+
+      // two back-to-back tiles, cut while the first one's offsets leave
+      for (int k = 0; k < PIPES; k++) begin
+        pipe_queue[k].push_back(tile_of("noise", (k + trial) % 4));
+        pipe_queue[k].push_back(tile_of("noise", (k + trial + 1) % 4));
+      end
+      while (first_offsets[0] == firsts_before || tile_offsets[0] < cut_after)
+        @(negedge clk);
+      step = $sformatf("realign trial %0d: %s after %0d offsets", trial, kinds[kind], tile_offsets[0]);
+      case (kind)
+        0: close_ports(2'b01);
+        1: close_ports(2'b10);
+        2: close_ports(2'b11);
+        default: begin
+          run_pipes(0);
+          lose_blocks(cycle + RESET_SEEN_EDGES + 2);
+          core_reset(CORE_RESET_CYCLES);
+          idle(8);
+          csr_write(ADDR_MSK_CTRL, 1);
+        end
+      endcase
+      idle(random_below(random_state, 60));
+
+      for (int k = 0; k < PIPES; k++)
+        pipe_queue[k].push_back(tile_of(restart_cases[(k + trial) % 4], 0));
+      open_ports();
+      drain(17000, step);
+
+      if (realigned[0] == realigned_before[0])
+        fail("pipe 0 saw no cut tile closed by qp_sot");
+      for (int k = 0; k < PIPES; k++) begin
+        partial_cuts += realigned[k] - realigned_before[k];
+        if (tiles_checked[k] == done_before[k])
+          fail($sformatf("pipe %0d: no tile finished after the restart", k));
+      end
+      $display("%s: %0d pipes realigned on qp_sot", step, partial_cuts);
+      partial_cuts = 0;
+    end
+    step = "";
   endtask
 
   // rst_n, csr_rst_n or both, at each clk cycle across a write and a read
@@ -1059,12 +1260,20 @@ module pme_top_tb;
 
     case (test_name)
       "workload": test_workload();
-      "isolation": test_isolation();
+      "isolation": begin
+        test_isolation();
+        test_iso_alone();
+      end
+      "iso_alone": test_iso_alone();
+      "qp_realign": test_qp_realign();
       "reset_core": test_reset(1, 0);
       "reset_port": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
       "registers": test_registers();
-      "qp_latency": test_qp_latency();
+      "qp_latency": begin
+        test_qp_latency();
+        test_qp_realign();
+      end
       "frame_err": test_frame_err();
       default: fail({"unknown test ", test_name});
     endcase

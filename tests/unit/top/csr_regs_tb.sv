@@ -75,7 +75,7 @@ module csr_regs_tb;
     if (table_write !== (access && access_write && access_address[7:6] == 2'b01)) fail("table write strobe");
     if (table_write && (table_index !== access_address[5:0] || table_offset !== access_data[5:0])) fail("table write fields");
     // next state
-    m_part_rst_n <= rst_n & ~m_part_rst;
+    m_part_rst_n <= rst_n & ~m_iso & ~m_part_rst;
     m_pipe_enable <= rst_n & ~m_iso & ~m_part_rst;
     if (!rst_n || m_part_rst) m_copy <= m_norm;
     clear = 8'd0;

@@ -1,5 +1,6 @@
 // Unit testbench of pme_qp_map: latency, round robin under contention,
-// index formula, offset table and its register-port access
+// index formula, offset table and its register-port access, and the
+// start-of-tile mark carried with each block
 `timescale 1ns/1ps
 module qp_map_tb;
 
@@ -7,6 +8,7 @@ module qp_map_tb;
   logic             rst_n;
   logic [7:0]       blk_valid;
   logic [7:0][13:0] blk_energy;
+  logic [7:0]       blk_sot;
   logic             table_write;
   logic [5:0]       table_write_index;
   logic [5:0]       table_write_offset;
@@ -14,6 +16,7 @@ module qp_map_tb;
   logic [5:0]       table_read_offset;
   logic [7:0]       qp_valid;
   logic [7:0][5:0]  qp_offset;
+  logic [7:0]       qp_sot;
 
   pme_qp_map dut (.*);
 
@@ -28,15 +31,19 @@ module qp_map_tb;
   int               last_emit [8];
   int               queue_energy [8][$];
   int               queue_born [8][$];
+  bit               queue_sot [8][$];
   int               pointer;
   bit               read_due [int];
   int               read_pipe [int];
   int               read_index [int];
   int               read_born [int];
+  bit               read_sot [int];
   bit               out_due [int];
   int               out_pipe [int];
   int               out_offset [int];
   int               out_born [int];
+  bit               out_sot [int];
+  int               sot_checked;
   logic [5:0]       last_offset [8];
   bit               seen_offset [8];
   string            test;
@@ -69,6 +76,7 @@ module qp_map_tb;
       out_pipe[e + 3] = read_pipe[e];
       out_offset[e + 3] = int'(model_table[read_index[e]]);
       out_born[e + 3] = read_born[e];
+      out_sot[e + 3] = read_sot[e];
       read_due.delete(e);
     end
     // register-port read sees the table of this cycle
@@ -92,6 +100,7 @@ module qp_map_tb;
       read_pipe[e + 2] = pick;
       read_index[e + 2] = model_index(queue_energy[pick][0]);
       read_born[e + 2] = queue_born[pick][0];
+      read_sot[e + 2] = queue_sot[pick].pop_front();
       void'(queue_energy[pick].pop_front());
       void'(queue_born[pick].pop_front());
     end
@@ -104,6 +113,10 @@ module qp_map_tb;
       if (qp_valid[k] !== due) begin
         fail($sformatf("pipe %0d qp_valid %b, expected %b", k, qp_valid[k], due));
       end
+      if (qp_sot[k] !== (due && out_sot[e])) begin
+        fail($sformatf("pipe %0d qp_sot %b, expected %b", k, qp_sot[k], due && out_sot[e]));
+      end
+      if (due && out_sot[e]) sot_checked++;
       if (due) begin
         int latency;
         latency = e - out_born[e];
@@ -132,6 +145,8 @@ module qp_map_tb;
   task automatic drive(int n);
     blk_valid <= 8'd0;
     for (int k = 0; k < 8; k++) blk_energy[k] <= 14'($urandom);
+    // blk_sot is random between blocks, where the mapper must ignore it
+    blk_sot <= 8'($urandom);
     table_write <= 1'b0;
     table_write_index <= 6'($urandom);
     table_write_offset <= 6'($urandom);
@@ -147,6 +162,8 @@ module qp_map_tb;
           k = scripted_pipe.pop_front();
           blk_valid[k] <= 1'b1;
           blk_energy[k] <= 14'(scripted_energy[0]);
+          blk_sot[k] <= scripted_energy.size() % 3 == 0;
+          queue_sot[k].push_back(scripted_energy.size() % 3 == 0);
           queue_energy[k].push_back(scripted_energy.pop_front());
           queue_born[k].push_back(n);
           last_emit[k] = n;
@@ -161,6 +178,8 @@ module qp_map_tb;
             energy = $urandom_range(16383);
             blk_valid[k] <= 1'b1;
             blk_energy[k] <= 14'(energy);
+            blk_sot[k] <= energy[0];
+            queue_sot[k].push_back(energy[0]);
             queue_energy[k].push_back(energy);
             queue_born[k].push_back(n);
             last_emit[k] = n;
@@ -172,9 +191,13 @@ module qp_map_tb;
         for (int k = 0; k < 8; k++) begin
           if (n - last_emit[k] >= 8 && $urandom_range(99) < 40) begin
             int energy;
+            bit first;
             energy = ($urandom_range(3) == 0) ? 0 : ($urandom_range(16383) >> $urandom_range(13));
+            first = $urandom_range(3) == 0;
             blk_valid[k] <= 1'b1;
             blk_energy[k] <= 14'(energy);
+            blk_sot[k] <= first;
+            queue_sot[k].push_back(first);
             queue_energy[k].push_back(energy);
             queue_born[k].push_back(n);
             last_emit[k] = n;
@@ -195,6 +218,7 @@ module qp_map_tb;
   initial begin
     errors = 0;
     checked = 0;
+    sot_checked = 0;
     max_latency = 0;
     collisions = 0;
     pointer = 0;
@@ -240,6 +264,7 @@ module qp_map_tb;
   initial begin
     rst_n = 1'b0;
     blk_valid = 8'd0;
+    blk_sot = 8'd0;
     table_write = 1'b0;
     table_read_index = 6'd0;
     cycle = 0;
@@ -269,7 +294,9 @@ module qp_map_tb;
     if (out_due.size() != 0 || read_due.size() != 0) fail("blocks still in flight at the end");
     if (mode == 0 && max_latency != 7) fail($sformatf("isolated latency reached %0d", max_latency));
     if (mode == 0 && checked != 8 * 57 + 2) fail($sformatf("%0d isolated blocks seen", checked));
-    $display("qp_map %s: %0d blocks, max latency %0d, %0d table write collisions", test, checked, max_latency, collisions);
+    $display("qp_map %s: %0d blocks, %0d with qp_sot, max latency %0d, %0d table write collisions", test, checked,
+             sot_checked, max_latency, collisions);
+    if (sot_checked == 0 || sot_checked == checked) fail("qp_sot was not seen both high and low");
     if (errors == 0 && checked > 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;

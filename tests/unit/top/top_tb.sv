@@ -14,6 +14,7 @@ module top_tb;
   logic [7:0]  pix_ready;
   logic [7:0]  qp_valid;
   logic [47:0] qp_offset;
+  logic [7:0]  qp_sot;
   logic        csr_req;
   logic        csr_we;
   logic [7:0]  csr_addr;
@@ -274,7 +275,9 @@ module top_tb;
   // ------------------------------------------------------------------
   logic [5:0] model_table [64];
   int         block_energy [8][$];
+  bit         block_first [8][$];
   realtime    block_time [8][$];
+  int         first_blocks_out;
   int         blocks_out;
   int         max_latency;
   bit         exact_latency;
@@ -291,14 +294,17 @@ module top_tb;
     if (!dut.core_rst_n) begin
       for (int k = 0; k < 8; k++) begin
         block_energy[k].delete();
+        block_first[k].delete();
         block_time[k].delete();
       end
     end
     if (armed) for (int k = 0; k < 8; k++) begin
       if (rst_n && dut.blk_valid[k]) begin
         block_energy[k].push_back(int'(dut.blk_energy[k]));
+        block_first[k].push_back(dut.blk_sot[k]);
         block_time[k].push_back($realtime);
       end
+      if (qp_sot[k] && !qp_valid[k]) fail($sformatf("pipe %0d: qp_sot without qp_valid", k));
       if (qp_valid[k]) begin
         if (block_energy[k].size() == 0) begin
           fail($sformatf("pipe %0d: qp_valid with no block", k));
@@ -308,10 +314,13 @@ module top_tb;
           latency = int'(($realtime - block_time[k][0]) / (2 * ClkHalf));
           expected = model_table[energy_index(block_energy[k][0])];
           if (qp_offset[6*k +: 6] !== expected) fail($sformatf("pipe %0d: offset %0d, expected %0d", k, qp_offset[6*k +: 6], expected));
+          if (qp_sot[k] !== block_first[k][0]) fail($sformatf("pipe %0d: qp_sot %b, expected %b", k, qp_sot[k], block_first[k][0]));
+          if (qp_sot[k]) first_blocks_out++;
           if (latency < 7 || latency > 14 || (exact_latency && latency != 7)) fail($sformatf("pipe %0d: latency %0d", k, latency));
           if (latency > max_latency) max_latency = latency;
           blocks_out++;
           void'(block_energy[k].pop_front());
+          void'(block_first[k].pop_front());
           void'(block_time[k].pop_front());
         end
       end
@@ -385,6 +394,13 @@ module top_tb;
     if (dut.u_part5.rst_n !== 1'b0) fail("PART_RST does not reset the partitions");
     if (dut.u_part5.cfg_norm_const !== 16'h0777) fail("constant not copied on PART_RST");
     csr_write(8'h01, 32'h0);
+    // ISO alone holds the partitions in reset but does not copy the constant
+    csr_write(8'h02, 32'h0000_0999);
+    csr_write(8'h01, 32'h1);
+    if (dut.u_part5.rst_n !== 1'b0) fail("ISO does not reset the partitions");
+    if (dut.u_part5.cfg_norm_const !== 16'h0777) fail("constant copied under ISO alone");
+    csr_write(8'h01, 32'h0);
+    if (dut.u_part5.rst_n !== 1'b1) fail("partition still in reset after ISO");
     // STATUS: framing errors are sticky and cleared by writing one
     for (int k = 0; k < 8; k += 3) begin
       start_tiles(k, 1, 1);
@@ -437,6 +453,7 @@ module top_tb;
     for (int k = 0; k < 8; k++) start_tiles(k, 8, 200);
     wait_pipes_idle();
     if (max_latency != 14) fail($sformatf("contention latency reached %0d, expected 14", max_latency));
+    if (first_blocks_out == 0) fail("no offset came with qp_sot");
   endtask
 
   task automatic test_enable();
@@ -612,6 +629,7 @@ module top_tb;
     restarted = 0;
     acked_before = 0;
     blocks_out = 0;
+    first_blocks_out = 0;
     max_latency = 0;
     exact_latency = 0;
     ack_low_checks = 0;
