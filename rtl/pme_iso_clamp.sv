@@ -1,4 +1,7 @@
 // Isolation clamp on the outputs of one partition
+// Kept as its own module through synthesis, so that every clamp stays a gate of
+// its own that the clamp check can find on the netlist.
+(* keep_hierarchy *)
 module pme_iso_clamp (
   input  logic        iso_clamp,
   input  logic        part_pix_ready,
