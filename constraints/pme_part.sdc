@@ -1,11 +1,14 @@
 # Masking partition pme_part, modes func and shift (SIGNOFF_MODE)
 
 set mode func
+set mode_named 0
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
+  set mode_named 1
 }
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
+  set mode_named 1
 }
 
 # clocks
@@ -33,8 +36,14 @@ foreach sram {fakeram_256x64 fakeram_256x128} {
 }
 
 # Scan shift is timed alone in its own mode, so scan enable is held high there.
+# The flow reads this file with no mode named and leaves scan enable free, so
+# that both the functional and the shift paths get hold repair. A named func
+# mode holds it low, as the chip does outside test.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode_named} {
+  # functional mode, scan enable low
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # port electrical

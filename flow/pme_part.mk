@@ -16,7 +16,7 @@ PART_MAKE = $(MAKE) -C $(FLOW_HOME) \
   'DONT_USE_CELLS=$(PART_DONT_USE)' \
   $(if $(PART_RTL),PART_RTL='$(PART_RTL)')
 
-.PHONY: part-synth part-floorplan part-place part-cts part-grt part-check part-early part-image part-clean part-timing part-flow part-run
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-eco part-final part-check part-early part-image part-image-final part-clean part-timing part-flow part-run
 
 part-synth:
 	$(PART_MAKE) synth
@@ -33,6 +33,20 @@ part-cts:
 part-grt:
 	$(PART_MAKE) $(PART_RESULTS)/5_1_grt.odb
 
+part-route:
+	$(PART_MAKE) $(PART_RESULTS)/5_2_route.odb
+
+# Hold and setup ECO on the routed database, then fill, final report and GDS again.
+# The ECO keeps the flow's routed database as 5_2_route_pre_eco.odb and starts from it.
+ECO_HOLD_MARGIN  ?= 8
+ECO_SETUP_MARGIN ?= 5
+part-eco:
+	$(PART_MAKE) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(PART_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+part-final: part-route part-eco
+
 part-check:
 	openroad -python -exit $(PART_ROOT)/scripts/check_floorplan.py \
 	  --odb $(PART_RESULTS)/3_place.odb \
@@ -45,6 +59,11 @@ part-early:
 part-image:
 	cd $(PART_WORK) && QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(PART_WORK)/pme_part_place.png \
 	  openroad -exit -no_init -db $(PART_RESULTS)/3_place.odb $(PART_ROOT)/flow/scripts/layout_image.tcl
+
+# the routed partition, signal wires shown
+part-image-final:
+	cd $(PART_WORK) && QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(PART_WORK)/pme_part_final.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.15 \
+	  openroad -exit -no_init -db $(PART_RESULTS)/6_final.odb $(PART_ROOT)/flow/scripts/layout_image.tcl
 
 part-clean:
 	rm -rf $(PART_WORK)/results $(PART_WORK)/logs $(PART_WORK)/reports $(PART_WORK)/objects

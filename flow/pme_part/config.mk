@@ -46,6 +46,7 @@ export FOOTPRINT_TCL    = $(FLOW_SCRIPTS)/pin_placement.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_placement.tcl
 export MACRO_PLACE_HALO = 2 4
+export MACRO_STACK_GAP  = 1.08
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 4
 export IO_PLACER_H      = M4
@@ -64,6 +65,7 @@ export SUPPLY_COLUMN_WIDTH  = 1.0
 export PLACE_DENSITY    = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS      = 2
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/cts_setup.tcl
@@ -74,5 +76,5 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export CLOCK_WIRE_LAYER = M5
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 20

@@ -13,7 +13,9 @@ set centre_x [expr {double([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 # The macros' pins all lie on their west edge in R0. MY turns them east.
 # Columns: west (pins east), east (pins west), centre (on the centre line, pins west
 # toward band delay A). Rows: south and north are flush with the core edge, since
-# the rows beside them would be too short for taps; "above ROLE" stacks on ROLE.
+# the rows beside them would be too short for taps; "above ROLE" stacks on ROLE
+# with a gap, because a wire from the upper macro's lowest pin broke M4 spacing
+# against the lower macro's obstruction when the two abutted.
 set arrangement {
   {even   fakeram_256x64  {even}     west   MY south}
   {coarse fakeram_256x64  {coarse}   west   MY {above even}}
@@ -53,7 +55,7 @@ foreach entry $arrangement {
   switch -glob $row {
     south { set y $core_bottom }
     north { set y [expr {$core_top - $height}] }
-    above* { set y $top([lindex $row 1]) }
+    above* { set y [expr {$top([lindex $row 1]) + $::env(MACRO_STACK_GAP)}] }
   }
   set top($role) [expr {$y + $height}]
 

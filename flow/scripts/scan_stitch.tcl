@@ -79,10 +79,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # The port (or its buffer) leaves the tie that synthesis gave it.
-  lassign [port_sink [$block findBTerm "scan_out\[$chain\]"]] sink old_net
+  # The port (or its buffer) leaves the tie that synthesis gave it. A port that
+  # synthesis tied directly gets a buffer of its own, so that the last flop's
+  # functional loads never drive the pin.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  lassign [port_sink $port] sink old_net
   $sink disconnect
-  $sink connect $previous
+  if {$sink eq $port} {
+    set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+  } else {
+    $sink connect $previous
+  }
   foreach iterm [$old_net getITerms] {
     set tie [$iterm getInst]
     if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
@@ -94,3 +108,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   puts "Scan chain $chain: [llength $order] flops in $strips strips, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+global_connect

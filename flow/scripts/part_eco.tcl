@@ -1,0 +1,92 @@
+# Timing ECO on the routed partition, before fill
+
+# The stage reads the detailed-route database that the flow wrote and keeps it
+# as 5_2_route_pre_eco.odb, so that a second run starts from the same point.
+source $::env(SCRIPTS_DIR)/load.tcl
+set results $::env(RESULTS_DIR)
+set routed $results/5_2_route.odb
+set start $results/5_2_route_pre_eco.odb
+if {![file exists $start]} {
+  file copy $routed $start
+}
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics for both corners
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+extract_routed 5_2_route_pre_eco
+
+puts "ECO: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# The database holds wires but no global route, and an incremental route needs
+# one in the session. Without it the detailed router saw every net unguided.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -congestion_iterations 30
+global_route -start_incremental
+
+proc cell_signature {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    lappend cells "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return [lsort $cells]
+}
+set block [ord::get_db_block]
+set before [cell_signature $block]
+
+# The hold margin covers the few picoseconds that flat timing reads worse than
+# the partition alone.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+detailed_placement
+check_placement
+if {[cell_signature $block] eq $before} {
+  puts "ECO: no cell changed, the routed database stands"
+  file copy -force $start $routed
+  exit
+}
+
+# The detailed router does not take the old wires as its own, so a partial
+# rip-up left them as obstacles and gave some 180,000 violations. Every signal
+# wire goes, and the nets are routed again along the new global route.
+set count 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+}
+puts "ECO: $count signal wires removed"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO: design has unrouted nets"
+}
+global_connect
+
+extract_routed 5_2_route_eco
+puts "ECO: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+orfs_write_db $routed
