@@ -52,10 +52,12 @@ if {$mode ne "shift"} {
 
 # isolation
 # In iso the register bit MSK_CTRL.ISO (flop u_csr_regs.iso, named after the
-# net it drives) is held at 1, so with test_mode low every clamp output is 0 and
-# no path leaves a partition, whose supply is off.
+# net it drives) and its copy beside each partition (iso_held) are held at 1,
+# so with test_mode low every clamp output is 0 and no path leaves a partition,
+# whose supply is off.
 if {$mode eq "iso"} {
-  foreach pin [get_pins -of_objects [get_cells u_csr_regs.iso*] -filter "direction == output"] {
+  set iso_flops [concat [get_cells u_csr_regs.iso*] [get_cells -hierarchical *iso_held*]]
+  foreach pin [get_pins -of_objects $iso_flops -filter "direction == output"] {
     set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 0 : 1}] $pin
   }
 }
@@ -111,7 +113,8 @@ set_output_delay {*}$port_outside -min 0 $csr_outputs
 # scan ports
 # In shift, chains 0 to 16 run on the core clock and chain 17 on the register
 # port clock. Outside shift nothing samples the scan outputs, and the
-# specification gives them no budget there, so a core cycle bounds them.
+# specification gives them no budget there, so a core cycle from the registers'
+# mean clock arrival bounds them.
 if {$mode eq "shift"} {
   set core_in [expr {0.30 * $core_period}]
   set core_out [expr {0.30 * $core_period}]
@@ -124,8 +127,8 @@ if {$mode eq "shift"} {
   set_output_delay {*}$port_outside -max $csr_out [get_ports {scan_out[17]}]
   set_output_delay {*}$port_outside -min 0 [get_ports {scan_out[17]}]
 } else {
-  set_output_delay 0 -clock $core_clock [get_ports {scan_out[*]}]
-  set_max_delay $core_period -to [get_ports {scan_out[*]}]
+  set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 }
 
 # asynchronous resets

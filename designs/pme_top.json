@@ -15,6 +15,7 @@
     "rtl/pme_reset_sync.sv",
     "rtl/pme_pix_port.sv",
     "rtl/pme_iso_clamp.sv",
+    "rtl/pme_part_feed.sv",
     "rtl/pme_qp_map.sv",
     "rtl/pme_csr_port.sv",
     "rtl/pme_csr_regs.sv",

@@ -224,8 +224,9 @@ Requests that meet:
 * ``MSK_CTRL``: ISO and PART_RST can be set and cleared in any order and at
   any time. The partitions are held in reset while either bit is set or the
   core is in reset, so they restart from reset whenever their clamps open. The
-  clamps act within one cycle of the write, and the partitions leave reset one
-  cycle after the write that clears the last of the two bits.
+  clamps act within two cycles of the write, and the partitions leave reset
+  two cycles after the write that clears the last of the two bits, since each
+  partition takes both through a register copy beside it.
 
 Power-down and restart
 ----------------------

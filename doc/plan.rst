@@ -341,15 +341,16 @@ module              count  clock        job and place
                                         for each pipe
 ``pme_csr_port``    1      ``csr_clk``  four-phase handshake, holding registers and
                                         synchronizers, in the east margin
-``pme_csr_regs``    1      ``clk``      register file beside the mapper, and beside
-                                        each partition a copy of ``MSK_CTRL`` and
-                                        ``NORM_CONST`` that drives its ``rst_n``,
-                                        ``cfg_norm_const`` and clamps
+``pme_csr_regs``    1      ``clk``      register file beside the mapper
+``pme_part_feed``   8      ``clk``      beside each partition's channel edge, copies
+                                        of ``MSK_CTRL`` and ``NORM_CONST`` that drive
+                                        its ``rst_n``, ``cfg_norm_const`` and clamps
 ==================  =====  ===========  ==============================================
 
-The copies in ``pme_csr_regs`` are written in the same cycle as the register
-itself, so software sees one register. They exist because one register cannot
-reach every partition and clamp within a cycle (see Timing budgets).
+The copies in ``pme_part_feed`` follow the register file one cycle later.
+Software cannot see the extra cycle, since its write reaches the core through
+the register port's synchronizers. They exist because one register cannot reach
+every partition and clamp within a cycle (see Timing budgets).
 
 QP path
 -------
@@ -787,7 +788,11 @@ Three rules for the top follow from these figures at 150 ps per 100 um:
 * One ``MSK_CTRL.ISO`` register beside the mapper would reach the farthest
   clamp (``u_part4``'s pixel edge, about 520 um) in about 945 ps including
   the clamp, setup and uncertainty, against 943 ps. The copy beside each
-  partition drives that partition's clamps instead.
+  partition drives that partition's clamps instead. The copies of ``ISO``,
+  the partition reset and ``NORM_CONST`` sit in ``pme_part_feed``, one
+  instance a partition, which synthesis keeps whole so that the copies are
+  not merged back into one register (the first top netlists had one flop
+  for all eight, and the global route of the trial top read -188 ps on it).
 
 The top's port budgets are locked:
 

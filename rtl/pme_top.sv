@@ -39,7 +39,9 @@ module pme_top (
   logic             iso;
   logic             part_rst_n;
   logic [15:0]      norm_const;
-  logic             iso_clamp;
+  logic [7:0]       iso_clamp;
+  logic [7:0]       feed_rst_n;
+  logic [15:0]      feed_norm_const [8];
   logic             pipe_enable;
 
   logic             table_write;
@@ -130,11 +132,21 @@ module pme_top (
     .table_read_offset (table_read_offset)
   );
 
-  // Clamps stay open in test mode, so scan shifts through the partitions
-  assign iso_clamp = iso & ~test_mode;
 
   // Pixel ports and clamps
   for (genvar k = 0; k < 8; k++) begin : g_pipe
+    pme_part_feed u_feed (
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .iso             (iso),
+      .test_mode       (test_mode),
+      .run             (part_rst_n),
+      .norm_const      (norm_const),
+      .iso_clamp       (iso_clamp[k]),
+      .part_rst_n      (feed_rst_n[k]),
+      .part_norm_const (feed_norm_const[k])
+    );
+
     pme_pix_port u_pix_port (
       .clk            (clk),
       .run            (pipe_enable),
@@ -151,7 +163,7 @@ module pme_top (
     );
 
     pme_iso_clamp u_iso_clamp (
-      .iso_clamp        (iso_clamp),
+      .iso_clamp        (iso_clamp[k]),
       .part_pix_ready   (raw_pix_ready[k]),
       .part_blk_valid   (raw_blk_valid[k]),
       .part_blk_energy  (raw_blk_energy[k]),
@@ -176,7 +188,7 @@ module pme_top (
   // Partitions
   pme_part u_part0 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (feed_rst_n[0]),
     .pix_valid      (part_pix_valid[0]),
     .pix_data       (part_pix_data[0]),
     .pix_sot        (part_pix_sot[0]),
@@ -185,7 +197,7 @@ module pme_top (
     .blk_valid      (raw_blk_valid[0]),
     .blk_energy     (raw_blk_energy[0]),
     .blk_sot        (raw_blk_sot[0]),
-    .cfg_norm_const (norm_const),
+    .cfg_norm_const (feed_norm_const[0]),
     .sts_frame_err  (raw_frame_error[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[1:0]),
@@ -194,7 +206,7 @@ module pme_top (
 
   pme_part u_part1 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (feed_rst_n[1]),
     .pix_valid      (part_pix_valid[1]),
     .pix_data       (part_pix_data[1]),
     .pix_sot        (part_pix_sot[1]),
@@ -203,7 +215,7 @@ module pme_top (
     .blk_valid      (raw_blk_valid[1]),
     .blk_energy     (raw_blk_energy[1]),
     .blk_sot        (raw_blk_sot[1]),
-    .cfg_norm_const (norm_const),
+    .cfg_norm_const (feed_norm_const[1]),
     .sts_frame_err  (raw_frame_error[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:2]),
@@ -212,7 +224,7 @@ module pme_top (
 
   pme_part u_part2 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (feed_rst_n[2]),
     .pix_valid      (part_pix_valid[2]),
     .pix_data       (part_pix_data[2]),
     .pix_sot        (part_pix_sot[2]),
@@ -221,7 +233,7 @@ module pme_top (
     .blk_valid      (raw_blk_valid[2]),
     .blk_energy     (raw_blk_energy[2]),
     .blk_sot        (raw_blk_sot[2]),
-    .cfg_norm_const (norm_const),
+    .cfg_norm_const (feed_norm_const[2]),
     .sts_frame_err  (raw_frame_error[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[5:4]),
@@ -230,7 +242,7 @@ module pme_top (
 
   pme_part u_part3 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (feed_rst_n[3]),
     .pix_valid      (part_pix_valid[3]),
     .pix_data       (part_pix_data[3]),
     .pix_sot        (part_pix_sot[3]),
@@ -239,7 +251,7 @@ module pme_top (
     .blk_valid      (raw_blk_valid[3]),
     .blk_energy     (raw_blk_energy[3]),
     .blk_sot        (raw_blk_sot[3]),
-    .cfg_norm_const (norm_const),
+    .cfg_norm_const (feed_norm_const[3]),
     .sts_frame_err  (raw_frame_error[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:6]),
@@ -248,7 +260,7 @@ module pme_top (
 
   pme_part u_part4 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (feed_rst_n[4]),
     .pix_valid      (part_pix_valid[4]),
     .pix_data       (part_pix_data[4]),
     .pix_sot        (part_pix_sot[4]),
@@ -257,7 +269,7 @@ module pme_top (
     .blk_valid      (raw_blk_valid[4]),
     .blk_energy     (raw_blk_energy[4]),
     .blk_sot        (raw_blk_sot[4]),
-    .cfg_norm_const (norm_const),
+    .cfg_norm_const (feed_norm_const[4]),
     .sts_frame_err  (raw_frame_error[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[9:8]),
@@ -266,7 +278,7 @@ module pme_top (
 
   pme_part u_part5 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (feed_rst_n[5]),
     .pix_valid      (part_pix_valid[5]),
     .pix_data       (part_pix_data[5]),
     .pix_sot        (part_pix_sot[5]),
@@ -275,7 +287,7 @@ module pme_top (
     .blk_valid      (raw_blk_valid[5]),
     .blk_energy     (raw_blk_energy[5]),
     .blk_sot        (raw_blk_sot[5]),
-    .cfg_norm_const (norm_const),
+    .cfg_norm_const (feed_norm_const[5]),
     .sts_frame_err  (raw_frame_error[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:10]),
@@ -284,7 +296,7 @@ module pme_top (
 
   pme_part u_part6 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (feed_rst_n[6]),
     .pix_valid      (part_pix_valid[6]),
     .pix_data       (part_pix_data[6]),
     .pix_sot        (part_pix_sot[6]),
@@ -293,7 +305,7 @@ module pme_top (
     .blk_valid      (raw_blk_valid[6]),
     .blk_energy     (raw_blk_energy[6]),
     .blk_sot        (raw_blk_sot[6]),
-    .cfg_norm_const (norm_const),
+    .cfg_norm_const (feed_norm_const[6]),
     .sts_frame_err  (raw_frame_error[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[13:12]),
@@ -302,7 +314,7 @@ module pme_top (
 
   pme_part u_part7 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (feed_rst_n[7]),
     .pix_valid      (part_pix_valid[7]),
     .pix_data       (part_pix_data[7]),
     .pix_sot        (part_pix_sot[7]),
@@ -311,7 +323,7 @@ module pme_top (
     .blk_valid      (raw_blk_valid[7]),
     .blk_energy     (raw_blk_energy[7]),
     .blk_sot        (raw_blk_sot[7]),
-    .cfg_norm_const (norm_const),
+    .cfg_norm_const (feed_norm_const[7]),
     .sts_frame_err  (raw_frame_error[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:14]),
