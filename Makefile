@@ -24,10 +24,10 @@ model-test:
 
 # benches on the RTL
 bench-part:
-	signoff run signoff/pme_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_runs/part_bench
+	signoff run signoff/pme_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff_runs/part_bench
 
 bench-top:
-	signoff run signoff/pme_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_runs/top_bench
+	signoff run signoff/pme_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff_runs/top_bench
 
 mutants-part:
 	signoff run signoff/pme_part.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff_runs/part_mutants

@@ -23,7 +23,7 @@ step() {
     fi
 }
 
-# model and benches
+# model, benches with coverage, and mutants
 step model-test make model-test
 step bench-part make bench-part
 step bench-top make bench-top
@@ -38,6 +38,12 @@ step part-early make part-early
 # top constraints on its synthesized netlist, with the placed partition's views
 step top-abstract make top-abstract
 step top-early make early-top
+
+# own checks that need no routed layout, each on a good and a bad input
+step upf-check make upf-check-demo
+step clamp-check make clamp-check-demo \
+    TOP_NETLIST=build/flow/pme_top/results/asap7/pme_top/base/1_2_yosys.v \
+    PART_NETLIST=build/flow/pme_part/results/asap7/pme_part/base/1_2_yosys.v
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

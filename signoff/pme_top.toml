@@ -38,11 +38,12 @@ name = "shift"
 sdc = ["constraints/pme_top.sdc"]
 vars = { TOP_MODE = "shift" }
 
-# the hardened partition, by its early abstract until it is routed
+# the hardened partition, by the views of its routed database (make part-views)
 [[macro]]
 name = "pme_part"
-lef = "build/flow/pme_top/abstract/pme_part.lef"
-lib = { slow = "build/flow/pme_top/abstract/pme_part_slow.lib", typical = "build/flow/pme_top/abstract/pme_part_typical.lib", fast = "build/flow/pme_top/abstract/pme_part_fast.lib" }
+lef = "build/flow/pme_part_views/pme_part.lef"
+gds = "build/flow/pme_part_views/pme_part.gds"
+lib = { slow = "build/flow/pme_part_views/pme_part_slow.lib", typical = "build/flow/pme_part_views/pme_part_typical.lib", fast = "build/flow/pme_part_views/pme_part_fast.lib" }
 
 [files]
 synth = "build/flow/pme_top/results/asap7/pme_top/base/1_2_yosys.v"

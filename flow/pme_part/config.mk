@@ -57,8 +57,8 @@ export MAX_ROUTING_LAYER = M6
 # power grid
 export PDN_TCL          = $(FLOW_SCRIPTS)/power_grid.tcl
 export POST_PDN_TCL     = $(FLOW_SCRIPTS)/supply_pins.tcl
-export SUPPLY_COLUMN_OFFSET = 31
-export SUPPLY_COLUMN_PITCH  = 52
+export SUPPLY_COLUMN_OFFSET = 5
+export SUPPLY_COLUMN_PITCH  = 26
 export SUPPLY_COLUMN_WIDTH  = 1.0
 
 # placement

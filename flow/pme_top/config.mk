@@ -19,6 +19,7 @@ export TOP_SDC_FILE     = $(SDC_FILE)
 PART_VIEWS             ?= $(PROJECT_DIR)/build/flow/pme_top/abstract
 export ADDITIONAL_LEFS  = $(PART_VIEWS)/pme_part.lef
 export ADDITIONAL_LIBS  = $(PART_VIEWS)/pme_part_slow.lib
+export ADDITIONAL_GDS   = $(PART_VIEWS)/pme_part.gds
 
 # corners
 export CORNER           = WC
@@ -57,6 +58,20 @@ export PLACE_DENSITY    = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/top_cts_setup.tcl
+export POST_CTS_TCL     = $(FLOW_SCRIPTS)/top_cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_MAX_WIRE_LENGTH = 80
+export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export PARTITION_CLOCK_TOLERANCE = 12
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

@@ -1,7 +1,8 @@
 # Top pme_top through OpenROAD-flow-scripts; outputs under build/flow/pme_top
 
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_WORK    := $(TOP_ROOT)/build/flow/pme_top
+TOP_WORK    ?= $(TOP_ROOT)/build/flow/pme_top
+override TOP_WORK := $(abspath $(TOP_WORK))
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pme_top/base
 # placed and repaired for setup, the database that later steps read
 TOP_PLACED  := $(TOP_RESULTS)/3_6_place_repair_timing.odb
@@ -9,16 +10,52 @@ TOP_CORES   ?= 4
 PART_PLACED ?= $(TOP_ROOT)/build/flow/pme_part/results/asap7/pme_part/base/3_place.odb
 TOP_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# partition views: the routed hand-off once part-views has written it, else the
+# early abstract of the placed partition
+PART_FINAL_DIR ?= $(TOP_ROOT)/build/flow/pme_part/results/asap7/pme_part/base
+PART_VIEWS_DIR ?= $(TOP_ROOT)/build/flow/pme_part_views
+override PART_FINAL_DIR := $(abspath $(PART_FINAL_DIR))
+override PART_VIEWS_DIR := $(abspath $(PART_VIEWS_DIR))
+TOP_PART_VIEWS ?= $(if $(wildcard $(PART_VIEWS_DIR)/pme_part.gds),$(PART_VIEWS_DIR),$(TOP_WORK)/abstract)
+override TOP_PART_VIEWS := $(abspath $(TOP_PART_VIEWS))
+
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# TOP_RTL and TOP_SDC take the place of the tree's top sources, for a run on a
+# partition built from other sources than those in the tree.
+TOP_SDC ?= $(TOP_ROOT)/constraints/pme_top.sdc
+override TOP_SDC := $(abspath $(TOP_SDC))
 
 TOP_MAKE = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/pme_top/config.mk \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_CORES) \
-  'DONT_USE_CELLS=$(TOP_DONT_USE)'
+  PART_VIEWS=$(TOP_PART_VIEWS) \
+  SDC_FILE=$(TOP_SDC) \
+  'DONT_USE_CELLS=$(TOP_DONT_USE)' \
+  $(if $(TOP_RTL),VERILOG_FILES='$(TOP_RTL)')
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-timing top-ir top-image top-early top-clean
+.PHONY: part-views top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-ir top-image top-early top-clean
+
+# hand-off views of the routed partition, one session for each corner
+part-views:
+	mkdir -p $(PART_VIEWS_DIR)
+	rm -f $(PART_VIEWS_DIR)/pme_part.spef
+	if [ -f $(PART_FINAL_DIR)/6_final.spef ]; then cp $(PART_FINAL_DIR)/6_final.spef $(PART_VIEWS_DIR)/pme_part.spef; fi
+	for corner in slow:SS typical:TT fast:FF; do \
+	  name=$${corner%%:*}; kit=$${corner##*:}; \
+	  VIEWS_CORNER=$$name VIEWS_DIR=$(PART_VIEWS_DIR) VIEWS_ODB=$(PART_FINAL_DIR)/6_final.odb \
+	  VIEWS_SPEF=$(PART_VIEWS_DIR)/pme_part.spef RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  VIEWS_LIBS="$$(ls $(TOP_LIB_DIR)/asap7sc7p5t_*_*VT_$${kit}_nldm_2*.lib*) $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeram_256x128.lib" \
+	  PART_SDC_FILE=$(TOP_ROOT)/constraints/pme_part.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -threads $(TOP_CORES) -exit $(TOP_ROOT)/flow/scripts/part_views.tcl \
+	    > $(PART_VIEWS_DIR)/views_$$name.log 2>&1 || exit 1; \
+	done
+	python3 $(TOP_ROOT)/flow/scripts/abstract_obs.py $(PART_VIEWS_DIR)/pme_part.lef
+	cp $(PART_FINAL_DIR)/6_final.gds $(PART_VIEWS_DIR)/pme_part.gds
+	cp $(PART_FINAL_DIR)/6_final.v $(PART_VIEWS_DIR)/pme_part.v
+	grep -h "^Insertion" $(PART_VIEWS_DIR)/views_*.log
 
 # one session for each corner of the partition's views
 top-abstract:
@@ -42,15 +79,43 @@ top-floorplan:
 top-place:
 	$(TOP_MAKE) place place_repair_timing
 
-# slow corner at placement, each mode in a session of its own
+# clock tree against the partitions' insertion, repair at both corners
+top-cts:
+	$(TOP_MAKE) cts
+
+# judged here before detailed routing
+top-grt:
+	$(TOP_MAKE) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route:
+	$(TOP_MAKE) route
+
+# final report and GDS, merged with the partition's
+top-final:
+	$(TOP_MAKE) finish
+
+# each mode and corner in a session of its own, at a stage (TIMING_STAGE =
+# place, cts, grt or final)
+TIMING_STAGE ?= place
+TIMING_ODB_place := $(TOP_PLACED)
+TIMING_ODB_cts   := $(TOP_RESULTS)/4_cts.odb
+TIMING_ODB_grt   := $(TOP_RESULTS)/5_1_grt.odb
+TIMING_ODB_final := $(TOP_RESULTS)/6_final.odb
+TIMING_CORNERS ?= $(if $(filter place,$(TIMING_STAGE)),slow,slow fast)
+
 top-timing:
-	for mode in func iso shift; do \
-	  TOP_MODE=$$mode TIMING_ODB=$(TOP_PLACED) TOP_SDC_FILE=$(TOP_ROOT)/constraints/pme_top.sdc \
-	  TIMING_LIBS="$$(ls $(TOP_LIB_DIR)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*) $(TOP_WORK)/abstract/pme_part_slow.lib" \
+	mkdir -p $(TOP_WORK)/timing
+	for mode in func iso shift; do for corner in $(TIMING_CORNERS); do \
+	  kit=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+	  TOP_MODE=$$mode TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$$corner \
+	  TIMING_ODB=$(TIMING_ODB_$(TIMING_STAGE)) TOP_SDC_FILE=$(TOP_SDC) \
+	  TIMING_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  TIMING_LIBS="$$(ls $(TOP_LIB_DIR)/asap7sc7p5t_*_*VT_$${kit}_nldm_2*.lib*) $(TOP_PART_VIEWS)/pme_part_$$corner.lib" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -no_init -threads $(TOP_CORES) -exit $(TOP_ROOT)/flow/scripts/top_place_timing.tcl \
-	    > $(TOP_WORK)/timing_$$mode.log 2>&1 || exit 1; \
-	done
+	  openroad -no_init -threads $(TOP_CORES) -exit $(TOP_ROOT)/flow/scripts/top_timing.tcl \
+	    > $(TOP_WORK)/timing/$(TIMING_STAGE)_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	grep -H "^wns\|^tns\|^hold\|^setup_" $(TOP_WORK)/timing/$(TIMING_STAGE)_*.log
 
 # bump list for signoff, and the early drop of the grid with it
 top-ir:

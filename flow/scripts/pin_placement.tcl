@@ -10,7 +10,8 @@ set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 set pin_layer M5
 set track_offset 0.012
 set track_pitch 0.048
-set pin_size {0.048 0.48}
+# M5 widths must be odd multiples of 0.024 um (deck rule M5.W.3).
+set pin_size {0.024 0.48}
 
 # Each group spreads its pins evenly over a span of the edge, given as fractions
 # of the width. The blocks energy stays over the combine logic between band delays

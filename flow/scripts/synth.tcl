@@ -25,6 +25,11 @@ yosys rename -wire t:*DFF*
 clockgate -pos {*}$::env(CLOCK_GATE_CELL) -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:[lindex $::env(CLOCK_GATE_CELL) 0]
 
+# clockgate rebuilds every gated flop as a new cell, which loses its name, so the
+# flops are named again. Without this about 1,700 registers of the partition had
+# no name that signoff's RTL comparison could match.
+yosys rename -wire t:*DFF*
+
 # cell mapping
 if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {
   techmap -map $::env(LATCH_MAP_FILE)

@@ -18,17 +18,37 @@ set part_width [expr {double([$master getWidth]) / $dbu}]
 set track_offset 0.012
 set track_pitch 0.048
 
-proc pipe_pins {k} {
-  set bits {}
-  for {set b 0} {$b < 10} {incr b} {
-    lappend bits "pix_data\[[expr {10 * $k + $b}]\]"
+# A pipe's pins are every pix_* and qp_* port bit whose bus splits evenly into
+# eight pipes, inputs first, then its two scan chains. Buses are found in the
+# netlist, so a new pipe port needs no edit here.
+set pipe_buses {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^((?:pix|qp)_[a-z_]+)\[([0-9]+)\]$} [$bterm getName] -> bus bit]} {
+    dict lappend pipe_buses $bus $bit
   }
-  set offsets {}
-  for {set b 0} {$b < 6} {incr b} {
-    lappend offsets "qp_offset\[[expr {6 * $k + $b}]\]"
+}
+
+proc pipe_pins {k pipe_buses} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set outputs {}
+  foreach bus [lsort [dict keys $pipe_buses]] {
+    set bits [lsort -integer [dict get $pipe_buses $bus]]
+    set width [llength $bits]
+    if {$width % 8} {
+      utl::error FLW 952 "Pipe bus $bus has $width bits, not a multiple of 8"
+    }
+    set lanes [expr {$width / 8}]
+    for {set b 0} {$b < $lanes} {incr b} {
+      set name "$bus\[[expr {$lanes * $k + $b}]\]"
+      if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
+        lappend inputs $name
+      } else {
+        lappend outputs $name
+      }
+    }
   }
-  return [list "pix_valid\[$k\]" "pix_sot\[$k\]" "pix_eot\[$k\]" {*}$bits "pix_ready\[$k\]" \
-            "qp_valid\[$k\]" {*}$offsets \
+  return [list {*}$inputs {*}$outputs \
             "scan_in\[[expr {2 * $k}]\]" "scan_in\[[expr {2 * $k + 1}]\]" \
             "scan_out\[[expr {2 * $k}]\]" "scan_out\[[expr {2 * $k + 1}]\]"]
 }
@@ -39,17 +59,17 @@ set groups {}
 # pipes 0 to 3: south edge, under the middle of their partitions
 foreach k {0 1 2 3} {
   set x [lindex [dict get $places u_part$k] 0]
-  lappend groups [list south [expr {$x + 0.2 * $part_width}] [expr {$x + 0.8 * $part_width}] [pipe_pins $k]]
+  lappend groups [list south [expr {$x + 0.2 * $part_width}] [expr {$x + 0.8 * $part_width}] [pipe_pins $k $pipe_buses]]
 }
 
 # pipe 4 on the west edge's lower half, beside u_part4; pipes 7, 6 and 5 on its
 # upper half from the north margin down, so that the pipe whose partition lies
 # furthest east has the shortest way along the margin
 set lower [expr {$margin + 2.0}]
-lappend groups [list west $lower [expr {$lower + 60.0}] [pipe_pins 4]]
+lappend groups [list west $lower [expr {$lower + 60.0}] [pipe_pins 4 $pipe_buses]]
 set upper [expr {$die_height - $margin}]
 foreach k {7 6 5} {
-  lappend groups [list west $upper [expr {$upper - 56.0}] [pipe_pins $k]]
+  lappend groups [list west $upper [expr {$upper - 56.0}] [pipe_pins $k $pipe_buses]]
   set upper [expr {$upper - 60.0}]
 }
 
@@ -77,10 +97,11 @@ foreach group $groups {
     }
     set along [expr {$from + $index * $step}]
     set along [expr {$track_offset + round(($along - $track_offset) / $track_pitch) * $track_pitch}]
+    # pin widths are odd multiples of the layer's minimum width, as the deck wants
     switch $edge {
-      south { place_pin -pin_name $name -layer M5 -location [list $along 0] -pin_size {0.048 0.48} }
-      west  { place_pin -pin_name $name -layer M4 -location [list 0 $along] -pin_size {0.48 0.048} }
-      east  { place_pin -pin_name $name -layer M4 -location [list $die_width $along] -pin_size {0.48 0.048} }
+      south { place_pin -pin_name $name -layer M5 -location [list $along 0] -pin_size {0.024 0.48} }
+      west  { place_pin -pin_name $name -layer M4 -location [list 0 $along] -pin_size {0.48 0.024} }
+      east  { place_pin -pin_name $name -layer M4 -location [list $die_width $along] -pin_size {0.48 0.024} }
     }
     lappend placed $name
     incr index

@@ -34,7 +34,9 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch 
   -offset $m9_offset -nets $m9_nets -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# V5 to V7 arrays at the default pitch break the deck's cut spacing (V6 wants
+# 45 nm between cuts), so every stack above M5 gets a 78 nm cut pitch.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 # The default V8 array breaks the GDS check of the kit's M9 cuts.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -83,4 +85,4 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells pme_part -h
 add_pdn_stripe -grid partitions -layer M7 -width $strap_width -spacing $strap_space \
   -pitch [expr {double($column_pitch) / $dbu}] -offset $strap_offset -nets {VDD_MSK VSS}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.078 0.078}
