@@ -146,13 +146,14 @@ departs from the architecture, the row says so.
        at the via stacks, so the drop along M6 between via-stack columns
        (about 0.2% at 52 um spacing) is counted at neither level.
      - serious
-     - The via-stack columns stand at fixed x (31 and 83 um from the
-       partition's west edge), and the partition draws its supply pins only
-       there, so the M6 run is in the partition's share.
+     - The via-stack columns stand at fixed x (5, 31, 57, 83 and 109 um from
+       the partition's west edge), and the partition draws its supply pins
+       only there, so the M6 run is in the partition's share.
      - The partition's ``ir`` check with those pins, and a flat grid analysis
        of one partition inside the top compared with the sum of the two
        levels.
-     - planned
+     - partition ir passed: 0.25% VDD, 0.20% VSS (runs/part_route.rst); with
+       two columns it read 3.2%; flat analysis not run
    * - R10
      - Hold buffers on the 636 SRAM inputs and repair add several thousand
        cells, so a partition of 22,000 cells at synthesis places at 25,000 to

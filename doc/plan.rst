@@ -438,14 +438,18 @@ partition outline               104 x 178 um          114 x 178 um
 s (side of the notch square)    202 um                219 um
 top outline                     606 x 404 um          657 x 438 um
 outline area                    204,020 um2           about 239,800 um2
-supply columns of a partition   26 and 78 um          31 and 83 um
+supply columns of a partition   26 and 78 um          5, 31, 57, 83, 109 um
 ==============================  ====================  ==========================
 
 At 104 um the placed partition already stood at 54.8%, and the clock tree and
 hold repair add about 2.5 points, so the width grew to 114 um (50.4% at
 placement, 53.2% after global route at a window of 7). The south row then
 sets s = (12 + 5 x 114 + 4 x 12 + 26) / 3, rounded up to 219 um. Channels stay
-at 12 um. The tables below keep the first derivation for reference.
+at 12 um. The supply columns first stood at 31 and 83 um. The first routed
+partition then read 3.2% of drop at signoff against its 0.4%, mostly in the
+M6 straps that carried current up to 31 um sideways, so the columns are now
+26 um apart and the partition's M5 and M6 straps are denser and wider (see
+Power). The tables below keep the first derivation for reference.
 
 Partition outline
 -----------------
@@ -743,16 +747,19 @@ sites as sources and each partition as a sink of 34 mA (review item R8).
 Via-stack columns
 -----------------
 
-The via stacks from the top's M8 down to the partitions' M6 stand in two
-columns per partition, each a VDD_MSK stack beside a VSS stack, at x = 26 and
-78 um from the partition's west edge. FS leaves x unchanged, so the columns
-are the same in both rows (x = 38, 90, 154, 206, 270, 322, 386, 438, 502 and
-554 um on the die). The partition draws its VDD_MSK and VSS pins on its M6
-straps only at these columns, so its own check feeds it where the top does and
-the M6 run between columns (at most 26 um) counts in its 0.4% (review item
-R9). Between the columns the M7 tracks are free, in corridors of about 45 um
-inside a partition and 60 um across a channel, and the QP wires of pipes 0 to
-3 cross the south row in them.
+The via stacks from the top's M8 down to the partitions' M6 stand in five
+columns per partition, each a VDD_MSK stack beside a VSS stack, at x = 5, 31,
+57, 83 and 109 um from the partition's west edge, 26 um apart. The columns are
+symmetric about the partition's centre, so they land at the same die x
+whatever the orientation. The partition draws its VDD_MSK and VSS pins on its
+M6 straps only at these columns, so its own check feeds it where the top does
+and the M6 run between columns (at most 13 um to the nearer one) counts in its
+0.4% (review item R9). Inside the partition, M6 straps of 0.544 um and M5
+straps of 0.216 um every 2.7 um carry the current to the rails. The first
+grid, with two columns 52 um apart and 0.288 um M6 straps every 5.4 um, read
+3.2% at signoff. This one reads 0.25% on VDD and 0.20% on VSS (runs/part_route.rst).
+Between the columns the M7 tracks are free, in corridors of about 25 um inside
+a partition and 35 um across a channel.
 
 Timing budgets
 ==============
