@@ -113,8 +113,8 @@ set_output_delay {*}$port_outside -min 0 $csr_outputs
 # scan ports
 # In shift, chains 0 to 16 run on the core clock and chain 17 on the register
 # port clock. Outside shift nothing samples the scan outputs, and the
-# specification gives them no budget there, so a core cycle from the registers'
-# mean clock arrival bounds them.
+# specification gives them no budget there, so they are bounded by a core cycle
+# from the registers' mean clock arrival, less a nominal 10% outside.
 if {$mode eq "shift"} {
   set core_in [expr {0.30 * $core_period}]
   set core_out [expr {0.30 * $core_period}]
@@ -127,7 +127,7 @@ if {$mode eq "shift"} {
   set_output_delay {*}$port_outside -max $csr_out [get_ports {scan_out[17]}]
   set_output_delay {*}$port_outside -min 0 [get_ports {scan_out[17]}]
 } else {
-  set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core_outside -max [expr {0.10 * $core_period}] [get_ports {scan_out[*]}]
   set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 }
 

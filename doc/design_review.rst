@@ -241,4 +241,4 @@ test each. Two were real faults in the top and were fixed in the RTL.
        rate unchanged.
      - ``pme_top_tb +test=workload`` (942.6 Mpixel/s) and the top's timing
        after placement and routing.
-     - bench passed; timing in runs/
+     - passed: bench; routed top +50.5 ps setup at signoff (runs/top_route.rst)

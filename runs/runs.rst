@@ -19,9 +19,17 @@ part_grt_w3            GR           +10.9     0         no miss    0           2
 top_place              placement    -2.5      -4.8      +16 (1)    n/a         see record   abstract of part_place_w5
 top_place_w7           placement    -4.3      -13.9     +18.3 (1)  n/a         7,389        abstract of part_place_w7
 top_place_w3           placement    -30.1     -545.8    not read   n/a         7,431        window-3 abstract, no SLVT
+part_trial             routed       +23.9     0         -6.0 (2)   0           22,763       RTL before blk_sot; runs/part_route.rst
+part_r3                routed       +14.0     0         +17.4 (2)  0           25,965 (3)   IR 3.2%, see runs/part_route.rst
+pme_part (r4)          routed       +37.5     0         +17.3 (2)  0           25,507 (3)   final partition, signoff below
+top_trial              GR           -188.1    -19,692   +5.0       0           9,116        detailed route stopped
+pme_top                GR           -11.4     -48.0     +10.1      0           10,090       final views; runs/top_route.rst
+pme_top                routed       +50.5     0         +0.6 (2)   n/a         10,090       signoff slack, 484 EOL keep-outs
 =====================  ===========  ========  ========  =========  ==========  ===========  ===========================================
 
 (1) ideal clocks. GR is global route, after the clock tree and hold repair.
+(2) signoff's slack check on extracted parasitics, worst over modes and
+corners. (3) after global route.
 The window-5 placement row is of an earlier RTL; the same RTL at HEAD of that
 window placed at +53.2 ps.
 
@@ -40,3 +48,21 @@ mutants, top, window 7              28 of 30, 16 of 20 in control
 bench, both levels, window 3        PASS, 942.6 Mpixel/s
 mutants, partition, window 3        27 of 30, 17 of 20 in control (PASS)
 ==================================  ==============================================
+
+Whole signoff runs (``signoff run signoff/NAME.toml``, results in
+``build/signoff/``, figures in runs/signoff.csv):
+
+=========  ==========================================================================
+run        result
+=========  ==========================================================================
+pme_part   FAIL: 27 passed, rtl failed (signoff/pending)
+pme_top    TOPRESULT
+=========  ==========================================================================
+
+Own checks on the final netlists (``make own-checks``): clamp check PASS (160
+bits on 8 partitions), isolated simulation PASS (no unknown output while
+isolated, 128 of 128 offsets on every pipe after the restore), scan shift PASS
+(two chains of 2,703 flops), UPF check PASS (39 checks), design report PASS
+(partition 52.2% utilization, SLVT 5.9% of all cells, channels 12.0 um, QP
+latency 7 cycles on every pipe), flat timing FLATRESULT.
+

@@ -38,6 +38,11 @@ def load(variable):
     return chip.getBlock()
 
 
+def inst_rect(inst):
+    box = inst.getBBox()
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
 def area_um2(block, rect):
     scale = block.getDbUnitsPerMicron()
     return rect.dx() * rect.dy() / float(scale * scale)
@@ -101,7 +106,7 @@ if top is not None:
     if cells == 0 or core == 0:
         unread.append("top: no cells or no core area")
     else:
-        block_area = sum(area_um2(top, inst.getBBox().getBox()) for inst in partitions)
+        block_area = sum(area_um2(top, inst_rect(inst)) for inst in partitions)
         free = core - block_area
         report("top core utilization    %.1f%% of the core outside the partitions (%.0f um2 of cells in %.0f um2)"
                % (100 * cell_area / free, cell_area, free))
@@ -120,7 +125,7 @@ if top is not None:
     # across a free strip, in x where their y spans overlap and in y where
     # their x spans overlap.
     scale = top.getDbUnitsPerMicron()
-    boxes = {inst.getName(): inst.getBBox().getBox() for inst in partitions}
+    boxes = {inst.getName(): inst_rect(inst) for inst in partitions}
     channels = []
     for first in sorted(boxes):
         for second in sorted(boxes):

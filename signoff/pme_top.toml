@@ -49,3 +49,60 @@ lib = { slow = "build/flow/pme_part_views/pme_part_slow.lib", typical = "build/f
 synth = "build/flow/pme_top/results/asap7/pme_top/base/1_2_yosys.v"
 odb = "build/flow/pme_top/results/asap7/pme_top/base/6_final.odb"
 gds = "build/flow/pme_top/results/asap7/pme_top/base/6_final.gds"
+
+# register bits that no register holds
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[17]", "csr_rdata[20]", "csr_rdata[21]", "csr_rdata[23]", "csr_rdata[24]", "csr_rdata[25]", "csr_rdata[26]", "csr_rdata[27]", "csr_rdata[29]", "csr_rdata[31]"]
+reason = "bits 16 to 31 come only from the ID register, and these are 0 in 0x504D4531; every other register is 16 bits or narrower"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no writable register is wider than 16 bits, so the upper write data is ignored, as the register map says"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[16]", "scan_in[17]"]
+reason = "the top's own two chains are not stitched yet; their inputs are unread and their outputs tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[16]", "scan_out[17]"]
+reason = "the top's own two chains are not stitched yet; their outputs are tied low"
+
+# Outside shift nothing samples the scan outputs, so the SDC bounds them by one
+# core cycle from the registers' mean clock arrival, less a nominal 10% outside.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "iso"]
+output_ns = [0.0, 0.094]
+
+# clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.core_ack", "u_csr_port.request"]
+reason = "the four-phase request level into clk and the acknowledge into csr_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+to = ["u_port_reset_core_sync.meta", "u_port_reset_sync.meta"]
+reason = "register-port reset, synchronized into csr_clk and into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_csr_sync.meta", "u_core_reset_sync.meta"]
+reason = "core reset, synchronized into clk and into csr_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.access_data", "u_csr_port.access_write", "u_csr_port.access_address"]
+reason = "held in csr_clk while the request is high; clk uses them only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_regs.read_data"]
+to = ["u_csr_port.csr_rdata"]
+reason = "held in clk from the access until the next one; csr_clk takes it only after the acknowledge synchronizer"

@@ -92,7 +92,9 @@ top-route:
 
 # final report and GDS, merged with the partition's
 top-final:
-	$(TOP_MAKE) finish
+	$(TOP_MAKE) $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_final_outputs.tcl RUN_LOG_NAME_STEM=6_outputs
+	$(TOP_MAKE) do-gds
 
 # each mode and corner in a session of its own, at a stage (TIMING_STAGE =
 # place, cts, grt or final)
