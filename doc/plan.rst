@@ -905,3 +905,14 @@ one edge later, so ``blk_valid`` and ``blk_energy`` are low from that edge
 until one cycle after ``rst_n`` rises, and a block may still leave in the cycle
 after the first edge. No pixel is taken at an edge where any unit is in reset,
 and a tile offered in the first cycle after a one-cycle reset is taken whole.
+
+RTL freeze
+==========
+
+The RTL is frozen at the state that both routed levels were built from. The
+outline is the L-shaped top of 657 x 438 um less its 219 um north-east notch,
+239,805 um2, holding eight partitions of 114 x 178 um (20,292 um2 each) with
+12 um channels. A later change to the RTL needs a reason from a report, a
+review or a failing test. The one reason waiting is the partition's RTL
+comparison at signoff, where the names of the unpacked shift arrays after
+synthesis do not match the RTL's; packed arrays would remove it.
