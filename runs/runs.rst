@@ -64,5 +64,6 @@ bits on 8 partitions), isolated simulation PASS (no unknown output while
 isolated, 128 of 128 offsets on every pipe after the restore), scan shift PASS
 (two chains of 2,703 flops), UPF check PASS (39 checks), design report PASS
 (partition 52.2% utilization, SLVT 5.9% of all cells, channels 12.0 um, QP
-latency 7 cycles on every pipe), flat timing FLATRESULT.
+latency 7 cycles on every pipe), flat timing setup met in every mode and
+hold missed at FF (-9.6 ps in func and iso, -1.6 ps in shift).
 

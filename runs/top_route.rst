@@ -85,9 +85,11 @@ gatesim        an immediate assertion of the partition RTL fires at time 0 from
 =============  ====================================================================
 
 With the first three mended in the configuration and the SDC, ``--only
-structure,crossings,sdc,slack`` passed all four: setup +50.5 ps and hold
-+0.6 ps at signoff. The second whole run, on the same layout, is in the run
-table.
+structure,crossings,sdc`` and then ``--only sdc,slack`` passed: setup +50.5 ps
+and hold +0.6 ps at signoff. A second whole run on the mended configuration
+passed structure, crossings, sdc and slack again and failed gatesim,
+electrical and clocks as the first did; it was stopped during its DRC, which
+on the top takes over half an hour, so that the session could land.
 
 Flat timing (``make flat-timing``, both netlists and SPEFs, the partition's
 read once for each instance) met setup in every mode (+40.9 ps in ``func`` at
