@@ -56,7 +56,9 @@ Whole signoff runs (``signoff run signoff/NAME.toml``, results in
 run        result
 =========  ==========================================================================
 pme_part   FAIL: 27 passed, rtl failed (signoff/pending)
-pme_top    TOPRESULT
+pme_top    FAIL: 20 passed; failed gatesim, structure, crossings, routing, drc,
+           clocks, electrical, sdc, levels; structure, crossings and sdc pass
+           on the mended configuration (--only)
 =========  ==========================================================================
 
 Own checks on the final netlists (``make own-checks``): clamp check PASS (160

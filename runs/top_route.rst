@@ -82,7 +82,14 @@ electrical     up to 1.0 ns of slew on the nets from the register file to the
                eight ``pme_part_feed`` copies (signoff/pending)
 gatesim        an immediate assertion of the partition RTL fires at time 0 from
                random starts, before the partition reset arrives (signoff/pending)
+drc            in 581 of 2,904 windows: 15,727 markers of M4.W.3 (M4 width an even
+               multiple of the minimum) and 697 of M6.W.2 (M6 wider than 640 nm
+               where the via stacks land on the partitions' supply pins); the
+               check took 46 minutes (signoff/pending)
+levels         the partition's own run fails its rtl check
 =============  ====================================================================
+
+The run's verdict: SIGNOFF FAIL, 20 checks passed.
 
 With the first three mended in the configuration and the SDC, ``--only
 structure,crossings,sdc`` and then ``--only sdc,slack`` passed: setup +50.5 ps

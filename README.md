@@ -13,8 +13,8 @@ the slow corner, with six SRAMs in each partition.
 
 The design is not signed off. Both levels are routed and streamed to GDS and
 have whole signoff runs. The partition passes every check but the RTL
-comparison, and the top misses routing, clocks, electrical, gatesim and levels
-(signoff/pending lists each with its cause). RTL is frozen (see RTL freeze).
+comparison, and the top misses routing, drc, clocks, electrical, gatesim and
+levels (signoff/pending lists each with its cause). RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -109,6 +109,9 @@ Open, each in signoff/pending with its cause:
 * top electrical: unbuffered nets to the eight feed copies (1.0 ns of slew);
 * top gatesim: an assertion in the partition RTL fires at time 0 from random
   starts;
+* top drc: M4 widths that are even multiples of the minimum (15,727 markers in
+  the sampled windows) and M6 over 640 nm where the via stacks land on the
+  partitions' supply pins (697);
 * flat hold: -9.6 ps at FF on pixel inputs (see runs/top_route.rst).
 
 Not done: the top's own registers are not on scan chains (their two chains are
