@@ -37,3 +37,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_pipe_mpixels_per_s"
 min = 940.0
+
+# outline at RTL freeze: 114 x 178 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20292.0

@@ -72,3 +72,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pipe_mpixels_per_s"
 min = 940.0
+
+# outline at RTL freeze: 657 x 438 um bounding box of the notched outline
+[[goal]]
+figure = "die_area_um2"
+max = 287766.0
