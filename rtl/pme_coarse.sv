@@ -131,8 +131,8 @@ module pme_coarse #(
   logic [9:0]  next_sample;
   logic [7:0]  next_magnitude;
 
-  logic [9:0]  g2_queue [G2_QUEUE];
-  logic [7:0]  g3_queue [G3_QUEUE];
+  logic [G2_QUEUE-1:0][9:0] g2_queue;
+  logic [G3_QUEUE-1:0][7:0] g3_queue;
   logic        g2_push;
   logic        g2_pop;
   logic        g3_push;
@@ -263,6 +263,7 @@ module pme_coarse #(
 
   pme_oct_sched u_sched (
     .clk            (clk),
+    .rst_n          (rst_n),
     .step           (step),
     .octave1_request(request1),
     .octave1_address(request1_address),
@@ -310,6 +311,7 @@ module pme_coarse #(
 
   pme_sram_256x64 u_lines (
     .clk          (clk),
+    .rst_n        (rst_n),
     .read_enable  (read_enable),
     .read_address (read_address),
     .write_enable (write_enable),
@@ -433,11 +435,19 @@ module pme_coarse #(
     end
   end
 
+  // Checks start at the first reset, as every register starts at random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   // A queue is filled by one sweep and emptied by a later one, never both in one step.
-  always_ff @(posedge clk) begin
-    assert (g2_push !== 1'b1 || g2_pop !== 1'b1);
-    assert (g3_push !== 1'b1 || g3_pop !== 1'b1);
-  end
+  always_ff @(posedge clk)
+    if (checking && rst_n) begin
+      assert (g2_push !== 1'b1 || g2_pop !== 1'b1);
+      assert (g3_push !== 1'b1 || g3_pop !== 1'b1);
+    end
 
   // L1 and L2 expand
   pme_expand u_expand (
@@ -464,9 +474,9 @@ module pme_coarse #(
                     && index_c >= 8'd6
                     && index_c <= (octave_c[1] ? OCTAVE2_LAST : OCTAVE1_LAST);
 
-  always_ff @(posedge clk) begin
-    assert (tick !== 1'b1 || octave_a !== 2'd3 || band_sample !== 1'b1);
-  end
+  always_ff @(posedge clk)
+    if (checking && rst_n)
+      assert (tick !== 1'b1 || octave_a !== 2'd3 || band_sample !== 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

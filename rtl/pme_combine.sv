@@ -108,7 +108,7 @@ module pme_combine (
   logic [13:0]  block_base;
   logic [13:0]  block_sum;
   logic [13:0]  current;
-  logic [13:0]  blocks [32];
+  logic [31:0][13:0] blocks;
   logic         emit;
   logic         emit_first;
 
@@ -357,6 +357,7 @@ module pme_combine (
 
   pme_sram_256x128 u_sram_b (
     .clk          (clk),
+    .rst_n        (rst_n),
     .read_enable  (b_read),
     .read_address (b_read_address),
     .write_enable (b_write),
@@ -367,6 +368,7 @@ module pme_combine (
 
   pme_sram_256x128 u_sram_c (
     .clk          (clk),
+    .rst_n        (rst_n),
     .read_enable  (c_read),
     .read_address (c_read_address),
     .write_enable (c_write),
@@ -375,9 +377,16 @@ module pme_combine (
     .read_data    (c_read_data)
   );
 
+  // Checks start at the first reset, as every register starts at random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   // port phases
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!hist_read || phase == 2'd0);
       assert (!hist_write || phase == 2'd1);
       assert (!n0_word || phase == 2'd3);

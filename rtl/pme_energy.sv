@@ -128,11 +128,18 @@ module pme_energy #(
   logic [7:0]              mag6;
   logic [16:0]             divisor;
   logic                    divisor_zero;
-  logic                    stage_valid [BITS];
-  logic                    stage_start [BITS];
-  logic [15:0]             stage_rest [BITS];
-  logic [15:0]             stage_divisor [BITS];
-  logic [BITS-1:0]         stage_quotient [BITS];
+  logic [BITS-1:0]         stage_valid;
+  logic [BITS-1:0]         stage_start;
+  logic [BITS-1:0][15:0]   stage_rest;
+  logic [BITS-1:0][15:0]   stage_divisor;
+  logic [BITS-1:0][BITS-1:0] stage_quotient;
+
+  // Checks start at the first reset, as every register starts at random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
 
   // input
   generate
@@ -213,7 +220,7 @@ module pme_energy #(
 
       // Samples arrive at least two steps apart, so two entries never overflow.
       always_ff @(posedge clk)
-        if (rst_n && step && in_valid)
+        if (checking && rst_n && step && in_valid)
           assert (!(entry_valid[1] && !issue));
     end else begin : g_direct
       always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@
 // the SRAM address pin form one short path.
 module pme_oct_sched (
   input  logic       clk,
+  input  logic       rst_n,
   input  logic       step,
   input  logic       octave1_request,
   input  logic [7:0] octave1_address,
@@ -26,9 +27,16 @@ module pme_oct_sched (
                       | ({8{grant3}} & octave3_address);
 
   // The octave sweeps are timed to leave each other's steps free, so a refusal is a fault.
-  always_ff @(posedge clk)
-    assert (step !== 1'b1 || octave1_request !== 1'b1 || (octave2_request !== 1'b1 && octave3_request !== 1'b1));
+  // Checks start at the first reset, as every register starts at random.
+  logic checking = 1'b0;
 
   always_ff @(posedge clk)
-    assert (step !== 1'b1 || octave2_request !== 1'b1 || octave3_request !== 1'b1);
+    if (!rst_n)
+      checking <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (checking && rst_n) begin
+      assert (step !== 1'b1 || octave1_request !== 1'b1 || (octave2_request !== 1'b1 && octave3_request !== 1'b1));
+      assert (step !== 1'b1 || octave2_request !== 1'b1 || octave3_request !== 1'b1);
+    end
 endmodule

@@ -166,6 +166,7 @@ module pme_part #(
 
   pme_sram_256x128 u_sram_a (
     .clk          (clk),
+    .rst_n        (reset_n),
     .read_enable  (a_read),
     .read_address (a_read_address),
     .write_enable (a_write),

@@ -126,6 +126,7 @@ module pme_reduce0 (
 
   pme_sram_256x64 u_even (
     .clk          (clk),
+    .rst_n        (rst_n),
     .read_enable  (even_read),
     .read_address (step_col[8:1]),
     .write_enable (even_write),
@@ -136,6 +137,7 @@ module pme_reduce0 (
 
   pme_sram_256x64 u_odd (
     .clk          (clk),
+    .rst_n        (rst_n),
     .read_enable  (odd_read),
     .read_address (step_col[8:1]),
     .write_enable (odd_write),

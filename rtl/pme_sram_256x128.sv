@@ -1,6 +1,7 @@
 // Single-port 256x128 SRAM with registered read data
 module pme_sram_256x128 (
   input  logic          clk,
+  input  logic          rst_n,
   input  logic          read_enable,
   input  logic [7:0]    read_address,
   input  logic          write_enable,
@@ -33,6 +34,14 @@ module pme_sram_256x128 (
   end
 
   // one access a cycle
+  // Checks start at the first reset, as every register starts at random.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk)
-    assert (read_enable !== 1'b1 || write_enable !== 1'b1);
+    if (!rst_n)
+      checking <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (checking && rst_n)
+      assert (read_enable !== 1'b1 || write_enable !== 1'b1);
 endmodule
