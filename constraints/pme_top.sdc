@@ -1,11 +1,14 @@
 # Enargite-PME top pme_top, modes func, iso and shift (TOP_MODE)
 
 set mode func
+set mode_named 0
 if {[info exists ::env(TOP_MODE)]} {
   set mode $::env(TOP_MODE)
+  set mode_named 1
 }
 if {[info exists ::TOP_MODE]} {
   set mode $::TOP_MODE
+  set mode_named 1
 }
 if {$mode ni {func iso shift}} {
   error "TOP_MODE $mode is none of func, iso and shift"
@@ -35,18 +38,21 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# Scan enable and test mode are static in every mode, so each mode holds them.
+# Scan enable and test mode are static in every mode, so each named mode holds
+# them. The flow reads this file with no mode named and leaves them and the
+# scan inputs free, so that their nets get port buffers and slew repair (the
+# timer gives a held net no slew) and shift paths get hold repair.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$mode_named} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
 
 # Outside shift the scan inputs carry nothing, so they are held at 0, which
 # also stops the partitions' scan arcs. Scan ports are timed only in shift.
-if {$mode ne "shift"} {
+if {$mode ne "shift" && $mode_named} {
   set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
@@ -129,6 +135,14 @@ if {$mode eq "shift"} {
 } else {
   set_output_delay {*}$core_outside -max [expr {0.10 * $core_period}] [get_ports {scan_out[*]}]
   set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+}
+
+# In the flow the free scan inputs take the shift budget on the functional clocks.
+if {!$mode_named} {
+  set_input_delay {*}$core_outside -max [expr {0.30 * $core_period}] $core_scan_inputs
+  set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+  set_input_delay {*}$port_outside -max $csr_in [get_ports {scan_in[17]}]
+  set_input_delay {*}$port_outside -min 0 [get_ports {scan_in[17]}]
 }
 
 # asynchronous resets

@@ -60,6 +60,7 @@ export POST_PDN_TCL     = $(FLOW_SCRIPTS)/supply_pins.tcl
 export SUPPLY_COLUMN_OFFSET = 5
 export SUPPLY_COLUMN_PITCH  = 26
 export SUPPLY_COLUMN_WIDTH  = 1.0
+export VIA_PAD_LAYERS      = M4
 
 # placement
 export PLACE_DENSITY    = 0.45

@@ -7,10 +7,50 @@ The top never routes through a partition below M5, so those layers become one
 rectangle over the whole block. M5 and M6 keep their shapes, because the signal
 pins sit on M5 at the block's edges and must stay reachable. Implant and well
 layers are dropped, since the router does not read them.
+
+An obstruction that overlaps a signal pin on the pin's layer is the pin's own
+stub in the layout. Left as an obstruction it breaks the end-of-line keep-out of
+every top wire that lands on the pin, so it is folded into the pin's port.
 """
 import argparse
 import re
 import sys
+
+
+def overlaps(first, second):
+    return (first[0] <= second[2] and second[0] <= first[2]
+            and first[1] <= second[3] and second[1] <= first[3])
+
+
+def rect_of(line):
+    return tuple(float(value) for value in line.split()[1:5])
+
+
+def signal_pins(text):
+    """Layer and rectangles of each signal pin, with the line that ends its last port."""
+    pins = {}
+    name = None
+    signal = False
+    layer = None
+    for index, line in enumerate(text):
+        stripped = line.strip()
+        match = re.match(r"PIN\s+(\S+)", stripped)
+        if match and line.startswith("  PIN"):
+            name, signal, layer = match.group(1), False, None
+            continue
+        if name is None:
+            continue
+        if stripped.startswith("USE SIGNAL"):
+            signal = True
+        elif stripped.startswith("LAYER"):
+            layer = stripped.split()[1]
+        elif stripped.startswith("RECT") and signal:
+            pins.setdefault(name, {"rects": [], "end": None})["rects"].append((layer, rect_of(stripped)))
+        elif stripped == "END" and signal:
+            pins[name]["end"] = index
+        elif stripped == f"END {name}":
+            name = None
+    return pins
 
 
 def main():
@@ -31,8 +71,13 @@ def main():
             break
     if size is None:
         sys.exit(f"{args.lef}: no SIZE line")
+    pins = signal_pins(text)
+    if not pins:
+        sys.exit(f"{args.lef}: no signal pin")
 
-    out = []
+    # obstructions: merged, kept, or folded into a pin
+    obs = []
+    folded = {}
     in_obs = False
     layer = None
     dropped = 0
@@ -40,38 +85,69 @@ def main():
     for line in text:
         stripped = line.strip()
         if not in_obs:
-            out.append(line)
             if stripped == "OBS":
                 in_obs = True
                 for name in merge:
-                    out.append(f"      LAYER {name} ;")
-                    out.append(f"        RECT 0 0 {size[0]} {size[1]} ;")
+                    obs.append(f"      LAYER {name} ;")
+                    obs.append(f"        RECT 0 0 {size[0]} {size[1]} ;")
             continue
         if stripped == "END":
             in_obs = False
-            out.append(line)
             continue
         match = re.match(r"LAYER\s+(\S+)\s*;", stripped)
         if match:
             layer = match.group(1)
             if layer in keep:
-                out.append(line)
+                obs.append(line)
             continue
+        if stripped.startswith("RECT") and layer in keep:
+            rect = rect_of(stripped)
+            owner = [name for name, pin in pins.items()
+                     if any(pin_layer == layer and overlaps(rect, pin_rect)
+                            for pin_layer, pin_rect in pin["rects"])]
+            if len(owner) > 1:
+                sys.exit(f"{args.lef}: obstruction {rect} on {layer} touches pins {owner}")
+            if owner:
+                folded.setdefault(owner[0], []).append((layer, stripped))
+                continue
         if stripped.startswith(("RECT", "POLYGON")):
             if layer in keep:
-                out.append(line)
+                obs.append(line)
                 kept += 1
             else:
                 dropped += 1
             continue
         sys.exit(f"{args.lef}: unread line in OBS: {stripped}")
-
     if in_obs:
         sys.exit(f"{args.lef}: OBS without END")
     if dropped == 0:
         sys.exit(f"{args.lef}: no obstruction to merge")
+
+    # stubs join the pin's last port
+    stubs = {}
+    for name, shapes in folded.items():
+        lines = []
+        for layer, rect in shapes:
+            lines += [f"      LAYER {layer} ;", f"        {rect}"]
+        stubs[pins[name]["end"]] = lines
+    out = []
+    in_obs = False
+    for index, line in enumerate(text):
+        stripped = line.strip()
+        if in_obs:
+            if stripped == "END":
+                in_obs = False
+                out.append(line)
+            continue
+        out += stubs.get(index, [])
+        out.append(line)
+        if stripped == "OBS":
+            in_obs = True
+            out += obs
+
     open(args.lef, "w").write("\n".join(out) + "\n")
-    print(f"{args.lef}: {dropped} shapes merged into {len(merge)} rectangles, {kept} kept on {sorted(keep)}")
+    print(f"{args.lef}: {dropped} shapes merged into {len(merge)} rectangles, {kept} kept on {sorted(keep)}, "
+          f"{sum(len(shapes) for shapes in folded.values())} stubs folded into {len(folded)} pins")
 
 
 if __name__ == "__main__":

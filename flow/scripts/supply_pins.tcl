@@ -45,3 +45,5 @@ foreach net_name {VDD VSS} {
   }
   puts "$net_name: $pins pins on M6 at x = [lmap x $columns {expr {double($x) / $dbu}}] um"
 }
+
+source $::env(FLOW_SCRIPTS)/via_pads.tcl

@@ -35,8 +35,10 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # V5 to V7 arrays at the default pitch break the deck's cut spacing (V6 wants
-# 45 nm between cuts), so every stack above M5 gets a 78 nm cut pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# 45 nm between cuts), so every stack above M5 gets a 78 nm cut pitch. Under a
+# 1.8 um M8 strap a full stack leaves an M6 pad 1.77 um tall, over the deck's
+# 640 nm (M6.W.2), so a stack has at most eight rows: a 600 nm pad.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 # The default V8 array breaks the GDS check of the kit's M9 cuts.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
