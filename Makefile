@@ -18,6 +18,7 @@ SIGNOFF_CORES ?= 4
 # model and vectors
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_top_cases.py
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

@@ -34,3 +34,100 @@ from reading the RTL and one instrumented simulation, not from a proof. The
 edge terms of mutants 1 and 12 compute results that the combine discards,
 which is logic that serves no output: a change of the coarse energy unit is
 the open item, and the draw is kept as it is.
+
+Top mutants after the partition feed registers
+==============================================
+
+With ``pme_part_feed`` in the top, the run top_mutants_feed caught 26 of 30
+mutants over all modules (the bar) and 16 of 20 in control logic. Three of
+the eight survivors showed a real gap in the top bench:
+
+=======  =================================================  ============================================
+mutant   change                                             what the bench missed
+=======  =================================================  ============================================
+9        ``pme_part.sv:77`` bit 5 of ``u_part1``'s copy of  the bench wrote only C = 64, 4000, 0 and 1;
+         ``cfg_norm_const`` stuck at 0                      at 4000 the lost 32 moves no offset, so
+                                                            bits 1 to 5, 7, 8 and 12 to 15 went unchecked
+17       ``pme_part_feed.sv:37`` clamp of pipe 5 driven     the clamp is the only thing between a
+         by ``test_mode`` instead of its inverse            partition and the mapper in the two cycles
+                                                            before the partition reset acts, and the
+                                                            bench allowed offsets up to 16 cycles after
+                                                            the acknowledge
+22 (21)  ``pix_eot`` lost when written into the second      no case put a ``pix_eot`` right behind a
+         skid entry of ``u_part1``'s ingress                rejected ``pix_sot``, the one way an eot
+                                                            reaches that entry
+=======  =================================================  ============================================
+
+The bench now covers them as follows.
+
+* ``+test=registers`` also runs the first noise tile at C = 28, 426 and
+  65535 on every pipe. From the model, clearing any set bit of these
+  constants moves between 13 and 128 of the tile's 128 offsets.
+* ``+test=isolation`` ends with ISO cuts timed against the block rows. The
+  pipes start one cycle apart, so every offset leaves exactly 7 cycles after
+  its ``blk_valid``. The clamps must act within two cycles of the write,
+  which is the cycle in which ``pix_ready`` falls on every pipe, so no offset
+  may leave 7 or more cycles after that fall. Before each cut all pipes pause
+  for up to 7 cycles, so that a chosen pipe has a block due in the first two
+  clamped cycles. The trials repeat until every pipe has been covered, with
+  MSK_CTRL written as 0x1 and 0x3 in turn. In top_bench_mut that took 5
+  trials.
+* ``+test=frame_err`` first runs the new case ``frame_eot`` on every pipe. It
+  has a ``pix_sot`` inside a tile with ``pix_eot`` on the next pixel, and
+  STATUS must read 0xFF afterwards.
+
+The new cases ``norm_c28``, ``norm_c426`` and ``frame_eot`` are written by
+tests/cases/gen_top_cases.py from the reference model. Before the mutant
+run, each check was tried against the top_mutants_feed mutant build. It
+failed on its mutant, as shown below, and passed with no mutant (mutant 22
+is numbered 21 in top_mutants_s3):
+
+::
+
+    registers, mutant 9:   pipe 1: offset -2 for block energy 1500, expected -1
+    isolation, mutant 17:  clamp trial 4: pipe 5: offset 8 cycles after pix_ready fell, past the clamp
+    frame_err, mutant 22:  frame_eot: 224 offsets still missing 30000 cycles after the last pixel
+
+The bench run top_bench_mut passed all eight runs in 28.8 s of RTL
+simulation (28.1 s in top_bench_feed). The simulated time of isolation grew
+from 381 to 426 us, registers from 108 to 160 us and frame_err from 100 to
+126 us. The mutant run top_mutants_s3 used the partition RTL with packed
+arrays and reset-qualified assertions. That change redrew a few partition
+mutants: the old control survivor 99 (a ``stage_valid`` reset value in
+``pme_energy``) and the old equivalent 28 were replaced by mutants that the
+bench catches.
+
+===========================  ===========================  ===========================
+run                          all modules                  control logic
+===========================  ===========================  ===========================
+top_mutants_feed (before)    26 of 30 (86.7%), bar 26     16 of 20 (80%), bar 14
+top_mutants_s3 (after)       29 of 30 (96.7%)             17 of 20 (85%)
+===========================  ===========================  ===========================
+
+Four survivors remain. signoff could not settle any of them in its time.
+
+=======  ===========================================  ============================================
+mutant   change                                       why it stays
+=======  ===========================================  ============================================
+5        ``pme_ingress.sv:81`` no pad step in the     the padding starts one cycle later and ends
+         cycle of a ``pix_sot`` inside a tile         one cycle later, with the same pad steps, so
+                                                      only the timing of the later blocks moves.
+                                                      The specification does not fix the cycle in
+                                                      which padding starts, so no check was added
+91       ``pme_combine.sv:175`` ``position1``         equivalent: it is read only at columns 10 to
+         loaded on every step                         234, and ``slot_count`` stays the same from
+                                                      column 0 to past 284, because the column lags
+                                                      ``step_col`` by at most 3
+105      ``pme_energy.sv:339`` dummy events without   equivalent: ``row_closed`` is set only by a
+         ``centre_live``                              sample at the row's last column, which also
+                                                      sets ``centre_live``. ``centre_live`` clears
+                                                      only on a sample of a new row, which also
+                                                      clears ``row_closed``
+110      ``pme_coarse.sv:191`` ``expand_bottom2``     equivalent: the slot tags change only at
+         loaded on every tick except the sweep's      column 287, and the octave-2 sweep that reads
+         own                                          the flag stays within its slot, so every load
+                                                      gives the value of column 18
+=======  ===========================================  ============================================
+
+These reasons come from reading the RTL, not from a proof. Coverage and gate
+simulation were not run with the new bench.

@@ -142,6 +142,12 @@ module pme_top_tb;
   bit ready_always = 0;
   bit ports_off = 0;
 
+  // staggered starts and the last cycles seen at the pins
+  bit hold_start[PIPES] = '{default: 0};
+  int start_delay[PIPES] = '{default: 0};
+  longint ready_cycle[PIPES] = '{default: -1};
+  longint offset_cycle[PIPES] = '{default: -1};
+
   // expected offsets
   // The pipe's view: every offset belongs to the tile that the last qp_sot
   // began. A tile that was cut may stop early, and its offsets may leave only
@@ -298,8 +304,12 @@ module pme_top_tb;
         fail($sformatf("pipe %0d: qp_valid or qp_sot during the core reset", k));
       if (qp_sot[k] && !qp_valid[k] && rst_n)
         fail($sformatf("pipe %0d: qp_sot without qp_valid", k));
-      if (qp_valid[k] && rst_n)
+      if (qp_valid[k] && rst_n) begin
         check_offset(k, qp_offset[6 * k +: 6], qp_sot[k]);
+        offset_cycle[k] = cycle;
+      end
+      if (pix_ready[k])
+        ready_cycle[k] = cycle;
 
       // ready
       if (ports_off && pix_ready[k])
@@ -348,13 +358,19 @@ module pme_top_tb;
         end
       end
 
+      // A held pipe starts its tile start_delay cycles after its port opens.
+      if (hold_start[k] && pix_ready[k]) begin
+        hold_start[k] = 0;
+        pipe_gap[k] = start_delay[k];
+      end
+
       // pins
       if (stray_pixels[k] > 0) begin
         pix_valid[k] <= 1'b1;
         pix_data[10 * k +: 10] <= 10'(random_below(random_state, 1024));
         pix_sot[k] <= 1'b0;
         pix_eot[k] <= 1'b0;
-      end else if (pipe_segment[k] >= 0 && pipe_gap[k] == 0) begin
+      end else if (pipe_segment[k] >= 0 && pipe_gap[k] == 0 && !hold_start[k]) begin
         int unsigned word;
         word = pixel_word[segment_first_pixel[pipe_segment[k]] + pipe_index[k]];
         pix_valid[k] <= 1'b1;
@@ -767,6 +783,92 @@ module pme_top_tb;
       fail($sformatf("STATUS 0x%02h after ISO alone: a partition kept a cut tile", status));
   endtask
 
+  // ISO cuts timed against the block rows. The pipes start one cycle apart,
+  // so no block waits at the mapper and each offset leaves exactly QP_CYCLES
+  // after its blk_valid. The clamps act within two cycles of the write, by
+  // the cycle in which pix_ready falls, so no offset may leave QP_CYCLES or
+  // more cycles after that. The trials go on until every pipe has had a
+  // block fall due in one of the first two clamped cycles.
+  task automatic test_clamp_edge();
+    bit [PIPES-1:0] probed;
+    int lead;
+    int trial;
+    int target;
+    longint chosen_cycle;
+    longint port_off;
+
+    probed = '0;
+    lead = 0;
+    watchdog_cycles = cycle + 160000;
+    power_up();
+    for (trial = 0; trial < 12 && probed != '1; trial++) begin
+      int firsts_before;
+      int pause;
+
+      // new tiles, one cycle apart
+      firsts_before = first_offsets[0];
+      for (int k = 0; k < PIPES; k++) begin
+        pipe_queue[k].push_back(tile_of("noise", (k + trial) % 4));
+        hold_start[k] = 1;
+        start_delay[k] = k;
+      end
+      open_ports();
+      while (first_offsets[0] == firsts_before || tile_offsets[0] < 3)
+        @(negedge clk);
+
+      // Every pipe pauses so that the next block of the first pipe not yet
+      // probed falls due in the second clamped cycle, as predicted from the
+      // longest lead seen. A lead one cycle shorter puts it in the first.
+      run_pipes(0);
+      @(negedge csr_clk);
+      chosen_cycle = cycle;
+      target = -1;
+      for (int k = PIPES - 1; k >= 0; k--)
+        if (!probed[k] && lead > 0)
+          target = k;
+      if (target >= 0) begin
+        pause = int'((chosen_cycle + lead - offset_cycle[target] + 7) % 8);
+        for (int k = 0; k < PIPES; k++)
+          pipe_gap[k] = pause;
+      end
+      step = $sformatf("clamp trial %0d", trial);
+      csr_write(ADDR_MSK_CTRL, trial % 2 == 0 ? 32'h1 : 32'h3);
+      @(posedge clk);
+      ports_off = 1;
+
+      // the cycle in which pix_ready fell on every pipe
+      port_off = 0;
+      for (int k = 0; k < PIPES; k++)
+        if (ready_cycle[k] + 1 > port_off)
+          port_off = ready_cycle[k] + 1;
+      for (int k = 0; k < PIPES; k++)
+        if (ready_cycle[k] != port_off - 1)
+          fail($sformatf("pipe %0d: pix_ready low %0d cycles before the port closed", k,
+                         port_off - 1 - ready_cycle[k]));
+      if (port_off - chosen_cycle > lead)
+        lead = int'(port_off - chosen_cycle);
+
+      for (int k = 0; k < PIPES; k++) begin
+        if (offset_cycle[k] >= port_off + QP_CYCLES)
+          fail($sformatf("pipe %0d: offset %0d cycles after pix_ready fell, past the clamp", k,
+                         offset_cycle[k] - port_off));
+        if ((offset_cycle[k] == port_off - 1 || offset_cycle[k] == port_off) &&
+            tile_offsets[k] % BLOCKS_PER_ROW != 0)
+          probed[k] = 1;
+      end
+      lose_blocks(port_off + QP_CYCLES - 1);
+      cut_tiles();
+      $display("clamp trial %0d: MSK_CTRL 0x%0h aimed at pipe %0d, pix_ready fell %0d cycles after the edge, probed %b",
+               trial, trial % 2 == 0 ? 1 : 3, target, port_off - chosen_cycle, probed);
+      idle(random_below(random_state, 40));
+    end
+    step = "";
+    if (probed != '1)
+      fail($sformatf("clamp trials probed only pipes %b", probed));
+    drain(17000, "clamp edge");
+    csr_expect(ADDR_STATUS, 0, "STATUS after the clamp trials");
+  endtask
+
   // Tiles cut while their offsets leave, by ISO, PART_RST, both and the core
   // reset. The pipe model closes the cut tile on the next qp_sot, and the new
   // tile of another case must then come out whole and exact.
@@ -1020,8 +1122,9 @@ module pme_top_tb;
   // every register, and the table through the offsets
   task automatic test_registers();
     logic [31:0] words[64];
+    int constants[3] = '{28, 426, 65535};
 
-    watchdog_cycles = 220000;
+    watchdog_cycles = 260000;
     fork
       core_reset(CORE_RESET_CYCLES);
       csr_port_reset(CSR_RESET_CYCLES);
@@ -1119,6 +1222,17 @@ module pme_top_tb;
     open_ports();
     drain(17000, "NORM_CONST of 1");
 
+    // Constants whose set bits each move many offsets when lost: 28 for bits
+    // 2 to 4, 426 for bits 1, 3, 5, 7 and 8, 65535 for bits 12 to 15.
+    foreach (constants[i]) begin
+      csr_write(ADDR_NORM_CONST, 32'(constants[i]));
+      close_ports(2'b10);
+      for (int k = 0; k < PIPES; k++)
+        queue_case(k, $sformatf("norm_c%0d", constants[i]));
+      open_ports();
+      drain(17000, $sformatf("NORM_CONST of %0d", constants[i]));
+    end
+
     // STATUS: pixels without pix_sot outside a tile are framing errors
     stray_pixels[2] = 3;
     stray_pixels[5] = 1;
@@ -1209,10 +1323,23 @@ module pme_top_tb;
 
     int clean[$];
 
+    watchdog_cycles = 190000;
+    power_up();
+
+    // A rejected sot with an eot right behind it, on every pipe
+    for (int k = 0; k < PIPES; k++)
+      queue_case(k, "frame_eot");
+    open_ports();
+    drain(30000, "frame_eot");
+    csr_expect(ADDR_STATUS, 32'hFF, "STATUS after a sot and eot in a row on every pipe");
+    csr_write(ADDR_STATUS, 32'hFF);
+    csr_expect(ADDR_STATUS, 0, "STATUS after clearing");
+    for (int k = 0; k < PIPES; k++)
+      pipe_frame_errors[k] = 0;
+
     // The clean pipes pause between tiles, so that their partitions stop
     // them for bubble slots with pixels already in the ports.
-    watchdog_cycles = 150000;
-    power_up();
+    close_ports(2'b10);
     foreach (segment_case[i])
       if (segment_errors[i] == 0 && segment_norm[i] == NORM_CONST_RESET)
         clean.push_back(i);
@@ -1237,8 +1364,8 @@ module pme_top_tb;
   endtask
 
   initial begin
-    string cases[12] = '{"noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
-                         "norm_c0", "norm_c65535", "sparse"};
+    string cases[15] = '{"noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
+                         "norm_c0", "norm_c65535", "sparse", "norm_c28", "norm_c426", "frame_eot"};
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1263,7 +1390,9 @@ module pme_top_tb;
       "isolation": begin
         test_isolation();
         test_iso_alone();
+        test_clamp_edge();
       end
+      "clamp_edge": test_clamp_edge();
       "iso_alone": test_iso_alone();
       "qp_realign": test_qp_realign();
       "reset_core": test_reset(1, 0);
