@@ -77,7 +77,7 @@ The bench now covers them as follows.
   STATUS must read 0xFF afterwards.
 
 The new cases ``norm_c28``, ``norm_c426`` and ``frame_eot`` are written by
-tests/cases/gen_top_cases.py from the reference model. Before the mutant
+model/gen_top_cases.py from the reference model. Before the mutant
 run, each check was tried against the top_mutants_feed mutant build. It
 failed on its mutant, as shown below, and passed with no mutant (mutant 22
 is numbered 21 in top_mutants_s3):
