@@ -41,7 +41,9 @@ set_timing_derate -late 1.05 -net_delay
 # Scan enable and test mode are static in every mode, so each named mode holds
 # them. The flow reads this file with no mode named and leaves them and the
 # scan inputs free, so that their nets get port buffers and slew repair (the
-# timer gives a held net no slew) and shift paths get hold repair.
+# timer gives a held net no slew) and the shift paths between registers get
+# hold repair. The scan inputs have no delay there, since the shift budget on
+# the functional clock would ask for 10 ns paths in 943 ps.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
@@ -120,7 +122,8 @@ set_output_delay {*}$port_outside -min 0 $csr_outputs
 # In shift, chains 0 to 16 run on the core clock and chain 17 on the register
 # port clock. Outside shift nothing samples the scan outputs, and the
 # specification gives them no budget there, so they are bounded by a core cycle
-# from the registers' mean clock arrival, less a nominal 10% outside.
+# from the registers' mean clock arrival, less a nominal 10% outside. Chain 17
+# counts from the register port clock there too, as its last register does.
 if {$mode eq "shift"} {
   set core_in [expr {0.30 * $core_period}]
   set core_out [expr {0.30 * $core_period}]
@@ -133,17 +136,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$port_outside -max $csr_out [get_ports {scan_out[17]}]
   set_output_delay {*}$port_outside -min 0 [get_ports {scan_out[17]}]
 } else {
-  set_output_delay {*}$core_outside -max [expr {0.10 * $core_period}] [get_ports {scan_out[*]}]
-  set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core_outside -max [expr {0.10 * $core_period}] $core_scan_outputs
+  set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+  set_output_delay {*}$port_outside -max [expr {0.10 * $core_period}] [get_ports {scan_out[17]}]
+  set_output_delay {*}$port_outside -min 0 [get_ports {scan_out[17]}]
 }
 
-# In the flow the free scan inputs take the shift budget on the functional clocks.
-if {!$mode_named} {
-  set_input_delay {*}$core_outside -max [expr {0.30 * $core_period}] $core_scan_inputs
-  set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-  set_input_delay {*}$port_outside -max $csr_in [get_ports {scan_in[17]}]
-  set_input_delay {*}$port_outside -min 0 [get_ports {scan_in[17]}]
-}
 
 # asynchronous resets
 # rst_n and csr_rst_n are asynchronous, and each enters only two-flop

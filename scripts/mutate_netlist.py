@@ -15,7 +15,7 @@ def arguments():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--part-netlist", help="definition of pme_part (bypass-clamp)")
+    parser.add_argument("--part-netlist", help="definition of pme_part")
     parser.add_argument("--instance", default="u_part3", help="partition whose clamp is bypassed")
     parser.add_argument("--pin", default="blk_valid", help="partition output whose clamp is bypassed")
     parser.add_argument("--chain", type=int, default=0, help="chain that is broken")
@@ -103,7 +103,10 @@ def bypass_clamp(args, text, modules):
 def break_chain(args, text, modules):
     library = reader.read_liberty(reader.liberty_files() + reader.macro_liberty_files(
         ["fakeram_256x64", "fakeram_256x128"]))
-    design = reader.Design(reader.flatten(modules, args.top), library, {})
+    definitions = {}
+    if args.part_netlist:
+        definitions["pme_part"] = reader.read_modules(args.part_netlist)["pme_part"]
+    design = reader.Design(reader.flatten(modules, args.top, keep=tuple(definitions)), library, definitions)
     flops, inversions = scan_chains.trace(design, args.chain)
     if args.position >= len(flops):
         raise reader.NetlistError("chain %d has only %d flops" % (args.chain, len(flops)))

@@ -17,7 +17,13 @@ def arguments():
     parser.add_argument("--macros", nargs="*", default=["fakeram_256x64", "fakeram_256x128"])
     parser.add_argument("--blackbox", action="append", default=[],
                         help="FILE:MODULE of a block read for its pin directions only")
-    parser.add_argument("--stitch-log", help="flow log with the 'Scan chain N: M flops' lines")
+    parser.add_argument("--block", action="append", default=[],
+                        help="netlist whose modules are flattened into the top, such as a hardened block's")
+    parser.add_argument("--hold", action="append", default=[],
+                        help="PORT=VALUE held through the shift, such as test_mode=1")
+    parser.add_argument("--stitch-log", action="append", default=[],
+                        help="flow log with the 'Scan chain N: M flops' lines; FILE:OFFSET,.. "
+                             "expects its chain N at each OFFSET + N")
     parser.add_argument("--plusargs", help="write the chain lengths and inversions for the testbench")
     return parser.parse_args()
 
@@ -27,8 +33,90 @@ def single_output(entry):
     return outputs[0] if len(outputs) == 1 else None
 
 
-def trace(design, chain):
+TREES = {}
+
+
+def function_tree(text):
+    if text not in TREES:
+        TREES[text] = reader.parse_function(text)
+    return TREES[text]
+
+
+def level(bit):
+    """0 or 1 for a constant of the netlist, None for anything else."""
+    if isinstance(bit, tuple):
+        return int(bit[1]) if bit[1] in ("0", "1") else None
+    return None
+
+
+def held_constants(design, holds):
+    """Nets that the tie cells, the netlist's constants and the held ports fix,
+    through the combinational cells."""
+    values = {net: int(value) for net, value in design.constants.items() if value in ("0", "1")}
+    for port, value in holds.items():
+        net = design.net_of(port)
+        if ("<port>", port) not in design.drivers.get(net, []):
+            raise reader.NetlistError("no input port %s to hold" % port)
+        values[net] = value
+
+    def settle(name):
+        cell, pins = design.cells[name]
+        entry = design.library.lookup(cell)
+        if entry is None or entry["state"] is not None:
+            return []
+        inputs = {}
+        for pin, data in entry["pins"].items():
+            if data["direction"] == "input":
+                bit = pins.get(pin)
+                inputs[pin] = level(bit) if isinstance(bit, tuple) else values.get(bit)
+        settled = []
+        for output, data in entry["pins"].items():
+            if data["direction"] != "output" or not data["function"] or output not in pins:
+                continue
+            result = reader.evaluate(function_tree(data["function"]), inputs)
+            if result is not None and pins[output] not in values:
+                values[pins[output]] = result
+                settled.append(pins[output])
+        return settled
+
+    pending = []
+    for name in design.cells:
+        pending.extend(settle(name))
+    pending.extend(values)
+    while pending:
+        net = pending.pop()
+        for name, pin in design.loads.get(net, []):
+            if name != "<port>":
+                pending.extend(settle(name))
+    return values
+
+
+def passes(entry, pins, pin, constants):
+    """The output and parity through which a cell passes its input pin, if the
+    other inputs are held; None otherwise."""
+    output = single_output(entry)
+    if output is None or not entry["pins"][output]["function"] or output not in pins:
+        return None
+    values = {}
+    for other, data in entry["pins"].items():
+        if data["direction"] == "input" and other != pin:
+            bit = pins.get(other)
+            values[other] = level(bit) if isinstance(bit, tuple) else constants.get(bit)
+            if values[other] is None:
+                return None
+    tree = function_tree(entry["pins"][output]["function"])
+    results = [reader.evaluate(tree, dict(values, **{pin: a})) for a in (0, 1)]
+    if results == [0, 1]:
+        return pins[output], 0
+    if results == [1, 0]:
+        return pins[output], 1
+    return None
+
+
+def trace(design, chain, constants=None):
     """Returns (flop names, inversion count) from scan_in[chain] to scan_out[chain]."""
+    if constants is None:
+        constants = held_constants(design, {})
     start = design.net_of("scan_in[%d]" % chain)
     end_port = "scan_out[%d]" % chain
     flops = []
@@ -36,7 +124,8 @@ def trace(design, chain):
     net = start
     visited = set()
     while True:
-        # Walk buffers and inverters to the next scan input or the chain's port.
+        # Walk buffers, inverters and gates whose other inputs are held to the
+        # next scan input or the chain's port.
         frontier = [(net, 0)]
         reached = []
         seen = set()
@@ -60,16 +149,9 @@ def trace(design, chain):
                     if pin == "SI":
                         reached.append(("flop", name, parity))
                     continue
-                output = single_output(entry)
-                inputs = [p for p, data in entry["pins"].items() if data["direction"] == "input"]
-                if output is None or len(inputs) != 1 or not entry["pins"][output]["function"]:
-                    continue
-                tree = reader.parse_function(entry["pins"][output]["function"])
-                values = [reader.evaluate(tree, {inputs[0]: a}) for a in (0, 1)]
-                if values == [0, 1]:
-                    frontier.append((pins[output], parity))
-                elif values == [1, 0]:
-                    frontier.append((pins[output], parity + 1))
+                passed = passes(entry, pins, pin, constants)
+                if passed:
+                    frontier.append((passed[0], parity + passed[1]))
         if len(reached) != 1:
             where = "scan_in[%d]" % chain if not flops else flops[-1]
             if not reached:
@@ -105,7 +187,10 @@ def main():
     args = arguments()
     try:
         library = reader.read_liberty(reader.liberty_files() + reader.macro_liberty_files(args.macros))
-        modules = reader.read_modules(args.netlist)
+        modules = {}
+        for path in args.block:
+            modules.update(reader.read_modules(path))
+        modules.update(reader.read_modules(args.netlist))
         if args.top not in modules:
             raise reader.NetlistError("%s has no module %s" % (args.netlist, args.top))
         definitions = {}
@@ -117,15 +202,28 @@ def main():
             definitions[name] = found[name]
         top = reader.flatten(modules, args.top, keep=tuple(definitions))
         design = reader.Design(top, library, definitions)
+        holds = {}
+        for item in args.hold:
+            port, value = item.split("=")
+            holds[port] = int(value)
+        constants = held_constants(design, holds)
         expected = {}
-        if args.stitch_log:
-            with open(args.stitch_log) as handle:
+        for item in args.stitch_log:
+            path, offsets = item, [0]
+            if re.search(r":[\d,]+$", item):
+                path, text = item.rsplit(":", 1)
+                offsets = [int(offset) for offset in text.split(",")]
+            found = {}
+            with open(path) as handle:
                 for line in handle:
                     match = re.search(r"Scan chain (\d+): (\d+) flops", line)
                     if match:
-                        expected[int(match.group(1))] = int(match.group(2))
-            if not expected:
-                raise reader.NetlistError("no 'Scan chain' line in %s" % args.stitch_log)
+                        found[int(match.group(1))] = int(match.group(2))
+            if not found:
+                raise reader.NetlistError("no 'Scan chain' line in %s" % path)
+            for offset in offsets:
+                for chain, length in found.items():
+                    expected[offset + chain] = length
     except (reader.NetlistError, OSError, ValueError) as error:
         print("SCAN CHAINS ERROR: %s" % error)
         return 2
@@ -139,7 +237,7 @@ def main():
     for index in range(args.chains):
         chain = args.first_chain + index
         try:
-            flops, inversions = trace(design, chain)
+            flops, inversions = trace(design, chain, constants)
         except reader.NetlistError as error:
             failed.append(str(error))
             print("%-6d %s" % (chain, error))
@@ -153,6 +251,9 @@ def main():
             failed.append("chain %d holds no flop" % chain)
         plusargs.append("+length%d=%d" % (index, len(flops)))
         plusargs.append("+invert%d=%d" % (index, inversions % 2))
+    missing = sorted(set(range(args.first_chain, args.first_chain + args.chains)) - set(expected))
+    if args.stitch_log and missing:
+        failed.append("no stitch log gives the length of chain %s" % ", ".join(str(chain) for chain in missing))
     if not failed and in_chains != scan_flops:
         failed.append("%d scan flops in the netlist, %d in the chains" % (scan_flops, in_chains))
     if failed:

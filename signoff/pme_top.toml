@@ -61,16 +61,6 @@ what = "unread_input"
 names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "no writable register is wider than 16 bits, so the upper write data is ignored, as the register map says"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in[16]", "scan_in[17]"]
-reason = "the top's own two chains are not stitched yet; their inputs are unread and their outputs tied low"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out[16]", "scan_out[17]"]
-reason = "the top's own two chains are not stitched yet; their outputs are tied low"
-
 # Outside shift nothing samples the scan outputs, so the SDC bounds them by one
 # core cycle from the registers' mean clock arrival, less a nominal 10% outside.
 [[timing.port]]

@@ -38,6 +38,7 @@ export ABC_AREA             = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 export CLOCK_GATE_MIN_FLOPS = 4
+export CLOCK_GATE_EXCLUDE   = u_ingress.entry_*
 
 # floorplan
 export DIE_AREA         = 0 0 114 178
@@ -77,5 +78,16 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export CLOCK_WIRE_LAYER = M5
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_MAX_WIRE_LENGTH = 80
+export PORT_CLOCKS      = clk
+export PORT_CLOCK_SKIP  = scan_*
+export PORT_CLOCK_TOLERANCE = 15
+export PORT_CLOCK_CLUSTER = 40
+export PORT_CLOCK_WIRE_DELAY = 1.0
+export PORT_CLOCK_PASSES = 4
+export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export PORT_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_SLEW_TARGET = 68
+export CLOCK_SLEW_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 20

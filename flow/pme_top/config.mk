@@ -70,8 +70,30 @@ export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_MAX_WIRE_LENGTH = 80
 export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PARTITION_CLOCK_TOLERANCE = 12
+export PORT_CLOCKS      = clk
+export PORT_CLOCK_SKIP  = scan_* test_mode
+export PORT_CLOCK_TOLERANCE = 15
+export PORT_CLOCK_CLUSTER = 40
+export PORT_CLOCK_WIRE_DELAY = 1.0
+export PORT_CLOCK_PASSES = 4
+export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export PORT_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_SLEW_TARGET = 68
+export CLOCK_SLEW_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+
+# scan
+# Chain 16 takes the clk registers and chain 17 the csr_clk ones. Synchronizer
+# first stages stay plain flops off the chains, and second stages never end one.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_PLAIN       = *_sync.meta*
+export SCAN_INNER       = *_sync.q* *_sync.rst_sync_n*
+export SCAN_CHAINS      = 2
+export SCAN_FIRST_CHAIN = 16
+export SCAN_CLOCKS      = clk csr_clk
+export SCAN_ORDER       = nearest
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R

@@ -36,7 +36,7 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) \
   'DONT_USE_CELLS=$(TOP_DONT_USE)' \
   $(if $(TOP_RTL),VERILOG_FILES='$(TOP_RTL)')
 
-.PHONY: part-views top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-ir top-image top-early top-clean
+.PHONY: part-views top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-timing top-ir top-image top-early top-clean
 
 # hand-off views of the routed partition, one session for each corner
 part-views:
@@ -89,6 +89,15 @@ top-grt:
 
 top-route:
 	$(TOP_MAKE) route
+
+# Hold and setup ECO on the routed top, as for the partition; it keeps the
+# flow's routed database as 5_2_route_pre_eco.odb and starts from it.
+TOP_ECO_HOLD_MARGIN  ?= 5
+TOP_ECO_SETUP_MARGIN ?= 5
+top-eco:
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  ECO_SDC_FILE=$(TOP_SDC) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report and GDS, merged with the partition's
 top-final:

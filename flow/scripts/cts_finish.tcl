@@ -101,6 +101,7 @@ global_connect
 
 read_sdc $::env(PART_SDC_FILE)
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/port_taps.tcl
 foreach iterm $::sram_clock_pins {
   puts [format "Clock: %s arrives at %.1f ps" [$iterm getName] \
     [get_property [get_pins [$iterm getName]] arrival_max_rise]]

@@ -1,4 +1,4 @@
-# Timing ECO on the routed partition, before fill
+# Timing ECO on a routed level, before fill
 
 # The stage reads the detailed-route database that the flow wrote and keeps it
 # as 5_2_route_pre_eco.odb, so that a second run starts from the same point.
@@ -12,7 +12,7 @@ if {![file exists $start]} {
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 
 set ::clock_tree_built 1
-read_sdc $::env(PART_SDC_FILE)
+read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # extracted parasitics for both corners

@@ -4,6 +4,33 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 
+# chain numbering, clock domains, ends and order
+# A level with a second clock lists one clock port for each chain in
+# SCAN_CLOCKS, and the chains of one clock share its flops. Flops that
+# SCAN_INNER names never start or end a chain.
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+  set first_chain $::env(SCAN_FIRST_CHAIN)
+}
+set chain_clocks {}
+if {[info exists ::env(SCAN_CLOCKS)]} {
+  set chain_clocks $::env(SCAN_CLOCKS)
+}
+set inner_patterns {}
+if {[info exists ::env(SCAN_INNER)]} {
+  set inner_patterns $::env(SCAN_INNER)
+}
+set order_style strips
+if {[info exists ::env(SCAN_ORDER)]} {
+  set order_style $::env(SCAN_ORDER)
+}
+if {[llength $chain_clocks] && [llength $chain_clocks] != $chain_count} {
+  utl::error FLW 941 "SCAN_CLOCKS names [llength $chain_clocks] clocks for $chain_count chains"
+}
+if {$order_style ni {strips nearest}} {
+  utl::error FLW 942 "SCAN_ORDER $order_style is neither strips nor nearest"
+}
+
 proc flop_x {inst} { lindex [$inst getLocation] 0 }
 proc flop_y {inst} { lindex [$inst getLocation] 1 }
 
@@ -28,26 +55,45 @@ proc port_sink {bterm} {
   }
 }
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    lappend flops $inst
+# Walks back from a flop's clock pin through buffers and inverters to its port.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
   }
-}
-if {[llength $flops] < $chain_count} {
-  utl::error FLW 940 "Only [llength $flops] scan flops for $chain_count chains"
+  return ""
 }
 
-# Chains take equal shares of the flops from west to east. Each chain snakes
-# through an even number of vertical strips, down the first and up the next, so
-# that it starts and ends at the north edge where its scan pins are.
-set flops [lsort -command {apply {{a b} {expr {[flop_x $a] - [flop_x $b]}}}} $flops]
-set total [llength $flops]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set members [lrange $flops $first $last]
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
+# Each chain snakes through an even number of vertical strips, down the first
+# and up the next, so that it starts and ends at the north edge where the
+# partition's scan pins are.
+proc strip_order {members dbu} {
   set left [flop_x [lindex $members 0]]
   set right [flop_x [lindex $members end]]
   set strips [expr {2 * max(1, int(ceil(double($right - $left) / $dbu / 20.0)))}]
@@ -66,9 +112,147 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend order {*}$in_strip
   }
+  return [list $order "in $strips strips"]
+}
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+# Each next flop is the nearest one left, from the scan input pin on. The top's
+# registers lie in clusters far apart (pin registers, channel copies, the
+# mapper), where strips would cross the die once for every strip.
+proc nearest_order {members x y} {
+  set pending {}
+  foreach inst $members {
+    lappend pending [list $inst {*}[$inst getLocation]]
+  }
+  set order {}
+  while {[llength $pending]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $pending {
+      lassign $entry inst flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $pending $best] inst x y
+    lappend order $inst
+    set pending [lreplace $pending $best $best]
+  }
+  return [list $order "nearest first"]
+}
+
+proc is_inner {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A flop that may not end the chain trades places with the nearest one inside
+# that may.
+proc keep_inner {order patterns} {
+  foreach end {first last} {
+    set position [expr {$end eq "first" ? 0 : [llength $order] - 1}]
+    set step [expr {$end eq "first" ? 1 : -1}]
+    if {![is_inner [lindex $order $position] $patterns]} {
+      continue
+    }
+    set other $position
+    while {$other >= 0 && $other < [llength $order] && [is_inner [lindex $order $other] $patterns]} {
+      incr other $step
+    }
+    if {$other < 0 || $other >= [llength $order]} {
+      utl::error FLW 943 "Every flop of a chain is one that may not end it"
+    }
+    set swap [lindex $order $other]
+    lset order $other [lindex $order $position]
+    lset order $position $swap
+  }
+  return $order
+}
+
+proc hop {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+if {[llength $flops] < $chain_count} {
+  utl::error FLW 940 "Only [llength $flops] scan flops for $chain_count chains"
+}
+foreach pattern $inner_patterns {
+  if {![llength [lsearch -all -inline -glob [lmap inst $flops {$inst getName}] $pattern]]} {
+    utl::error FLW 947 "SCAN_INNER pattern $pattern matches no scan flop"
+  }
+}
+
+# flops by clock domain
+set domains [dict create]
+if {[llength $chain_clocks]} {
+  foreach clock $chain_clocks {
+    dict set domains $clock {}
+  }
+  foreach inst $flops {
+    set clock [clock_port $inst]
+    if {![dict exists $domains $clock]} {
+      utl::error FLW 944 "[$inst getName] is clocked from '$clock', which no chain takes"
+    }
+    dict lappend domains $clock $inst
+  }
+} else {
+  set chain_clocks [lrepeat $chain_count all]
+  dict set domains all $flops
+}
+
+# Chains of a domain take equal shares of its flops from west to east.
+set members_of [dict create]
+dict for {clock domain_flops} $domains {
+  set chains [lsearch -all $chain_clocks $clock]
+  set domain_flops [lsort -command {apply {{a b} {expr {[flop_x $a] - [flop_x $b]}}}} $domain_flops]
+  set total [llength $domain_flops]
+  if {$total < [llength $chains]} {
+    utl::error FLW 945 "Only $total scan flops on $clock for [llength $chains] chains"
+  }
+  set share 0
+  foreach index $chains {
+    set first [expr {$share * $total / [llength $chains]}]
+    set last [expr {($share + 1) * $total / [llength $chains] - 1}]
+    dict set members_of $index [lrange $domain_flops $first $last]
+    incr share
+  }
+}
+
+for {set index 0} {$index < $chain_count} {incr index} {
+  set chain [expr {$first_chain + $index}]
+  set members [dict get $members_of $index]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $port eq "NULL"} {
+    utl::error FLW 946 "No scan_in or scan_out port for chain $chain"
+  }
+
+  if {$order_style eq "strips"} {
+    lassign [strip_order $members $dbu] order how
+  } else {
+    lassign [nearest_order $members {*}[pin_centre $scan_in]] order how
+  }
+  set order [keep_inner $order $inner_patterns]
+
+  set previous [$scan_in getNet]
+  set wire [hop [pin_centre $scan_in] [[lindex $order 0] getLocation]]
+  set location [[lindex $order 0] getLocation]
   foreach inst $order {
+    set wire [expr {$wire + [hop $location [$inst getLocation]]}]
+    set location [$inst getLocation]
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
@@ -78,11 +262,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$inst findITerm QN] connect $previous
     }
   }
+  set wire [expr {$wire + [hop $location [pin_centre $port]]}]
 
   # The port (or its buffer) leaves the tie that synthesis gave it. A port that
   # synthesis tied directly gets a buffer of its own, so that the last flop's
   # functional loads never drive the pin.
-  set port [$block findBTerm "scan_out\[$chain\]"]
   lassign [port_sink $port] sink old_net
   $sink disconnect
   if {$sink eq $port} {
@@ -106,6 +290,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
-  puts "Scan chain $chain: [llength $order] flops in $strips strips, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  puts [format "Scan chain %d: %d flops %s, %s to %s, about %.0f um of wire" $chain [llength $order] \
+          $how [[lindex $order 0] getName] [[lindex $order end] getName] [expr {double($wire) / $dbu}]]
 }
 global_connect

@@ -22,6 +22,11 @@ yosys rename -wire t:*DFF*
 
 # Each group of registers with a common enable gets one clock gate. The test enable
 # is tied low here and joined to scan_en by the scan insertion after floorplan.
+# Registers that CLOCK_GATE_EXCLUDE names keep a mux enable, so that the tree
+# can give them a tap of their own (the pin registers, held to the mean arrival).
+foreach pattern [env_var_or_empty CLOCK_GATE_EXCLUDE] {
+  dffunmap -ce-only c:$pattern
+}
 clockgate -pos {*}$::env(CLOCK_GATE_CELL) -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:[lindex $::env(CLOCK_GATE_CELL) 0]
 

@@ -234,6 +234,8 @@ dict for {pin offset} $offsets {
 }
 puts "Clock: $added delay buffers added"
 
+source $::env(FLOW_SCRIPTS)/port_taps.tcl
+
 # the new buffers are legalized with the repair below
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement

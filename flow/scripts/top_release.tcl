@@ -9,3 +9,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Released $released guide registers"
+
+# scan chains 16 and 17
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
