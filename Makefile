@@ -10,6 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/pme_part.mk
 include flow/pme_top/top.mk
 include scripts/own_checks.mk
+include flow/views.mk
 
 SIGNOFF_CORES ?= 4
 

@@ -3,84 +3,286 @@ Enargite-PME integration notes
 ==============================
 
 Enargite-PME is delivered as one hardened block, ``pme_top``, with its eight
-masking partitions (``pme_part``) placed inside it. It occupies a 606 x 404 um
-outline with its north-east corner (202 x 202 um) left free for the entropy
-coding cluster. The block runs on two supplies, VDD for the top and VDD_MSK
-for the partitions, and the chip may turn VDD_MSK off when the pipes encode
-without perceptual rate control. Figures marked as estimates are replaced by
-measured ones as the routed views come in.
+masking partitions (``pme_part``) placed inside it. The outline is
+657 x 438 um with its north-east corner (219 x 219 um) left free for the
+entropy-coding cluster. The top runs on VDD and the partitions on VDD_MSK,
+which the chip may turn off when the pipes encode without perceptual rate
+control. The design is not signed off (see the README), so these notes and
+their figures describe the best routed databases. Every figure names the run
+that made it. A signoff run named ``pme_part`` or ``pme_top`` is the whole
+``signoff run signoff/NAME.toml`` on that level's routed database, with its
+results in ``build/signoff/NAME``.
 
 Views
 =====
 
-The Makefile builds every view from the routed databases of both levels.
+``make views`` writes every view of both levels from the routed databases, one
+folder a level (``build/views/pme_top`` and ``build/views/pme_part``). The
+partition's views are written first, because the top's timing views read the
+partition's Liberty.
 
-============  ==============================================================
-view          contents
-============  ==============================================================
-GDS           the top with the eight partitions merged
-LEF           abstract of ``pme_top``: the L-shaped outline with the notch
-              left free, pins, and obstructions on M1 to M7 (signals) and on
-              M8 and M9 (supply grid)
-Liberty       one file a corner: SS 0.63 V 100 C, TT 0.7 V 25 C and FF
-              0.77 V 0 C, each written in a session with that corner alone
-              and from constraints without a driving cell
-netlist       final Verilog of ``pme_top`` and of ``pme_part``
-SPEF          one for each level; the partition's is read once for each of
-              ``u_part0`` to ``u_part7``
-SDC           one for each mode: ``func``, ``iso`` (VDD_MSK off, clamps on)
-              and ``shift``
-UPF           both power domains, their supply nets and the clamps
-============  ==============================================================
+==========  ===========================  ===================================================
+view        files (``pme_top``, and the  how it is made
+            same for ``pme_part``)
+==========  ===========================  ===================================================
+GDS         ``pme_top.gds``              the flow's final GDS; the top's has the
+                                         partitions' GDS merged in
+LEF         ``pme_top.lef``              ``write_abstract_lef -bloat_factor 2`` in the slow
+                                         session; the partition's M1 to M4 obstructions are
+                                         then merged into one rectangle a layer
+                                         (``abstract_obs.py``); the top keeps its shapes,
+                                         and its obstructions over the notch are cut
+                                         back to the outline (``views_notch.py``)
+Liberty     ``pme_top_slow.lib``,        ``write_timing_model`` on the routed netlist and its
+            ``_typical``, ``_fast``      SPEF, one session a corner (SS 0.63 V 100 C,
+                                         TT 0.7 V 25 C, FF 0.77 V 0 C), with
+                                         ``set_driving_cell`` dropped from the SDC so that
+                                         the clock port's driver is not counted into
+                                         every arc
+netlist     ``pme_top.v``,               ``write_verilog`` without and with
+            ``pme_top_pg.v``             (``-include_pwr_gnd``) the supply pins
+SPEF        ``pme_top.spef``             the flow's extraction; the kit has one set of
+                                         extraction rules (``rcx_patterns.rules``), so there
+                                         is one SPEF a level, read at every corner
+SDC         ``pme_top_func.sdc``,        ``write_sdc`` after reading the project's SDC with
+            ``_iso``, ``_shift``         the mode named (``TOP_MODE``, and ``SIGNOFF_MODE``
+                                         for the partition's ``func`` and ``shift``)
+UPF         ``pme_top.upf``              the project's power intent, top only; the
+                                         partition has one supply and no UPF of its own
+==========  ===========================  ===================================================
 
-The SRAM views of the kit are typical only. Timing arcs that pass through an
-SRAM's read or its input setup and hold, and the Liberty figures built on
-them, are estimates.
+Each Liberty session also prints the mean register clock arrival
+(``Insertion:`` in its log), which the partition's ``.insertion`` files keep.
+The SRAM views of the kit are typical only, so timing arcs through an SRAM
+read or its setup and hold, and the Liberty figures built on them, are
+estimates.
+
+Checks on the views
+-------------------
+
+Signoff judges each level on its own database. What it does not judge, and
+was checked here:
+
+* The partition's Liberty against its own routed netlist (``make
+  views-check``). Each side runs in its own OpenSTA session at the slow and the
+  fast corner, with the same written ``func`` SDC less its driving cells: the
+  netlist with its SPEF and propagated clocks, and the model inside a wrapper
+  with the same ports. The worst boundary paths are compared in the table
+  below.
+* The sum of both levels' drop along each supply path, against the
+  specification's 3% at 1.25 times peak power (``make ir-table``, results under
+  Supplies).
+* The current through each via-stack column (below), which signoff leaves
+  unjudged.
+
+Boundary slack in ps of the partition (``func``; netlist of the signoff run
+``pme_part``'s database, model ``pme_part_CORNER.lib`` of ``make views``):
+
+=======  ============  =======  =====  ===============================================
+corner   path          netlist  model  worst endpoint (netlist; model where different)
+=======  ============  =======  =====  ===============================================
+slow     input setup   211.2    233.2  ``pix_data[6]`` into the ingress skid buffer;
+                                       ``pix_valid``
+slow     input hold    62.3     96.0   ``rst_n`` into its input register
+slow     output setup  240.4    185.1  ``sts_frame_err``
+slow     output hold   56.2     81.0   ``scan_out[0]``
+fast     input setup   361.0    402.7  ``rst_n``
+fast     input hold    28.7     50.0   ``pix_valid`` into the skid buffer count
+fast     output setup  341.4    311.9  ``sts_frame_err``
+fast     output hold   22.5     32.2   ``scan_out[0]``
+=======  ============  =======  =====  ===============================================
+
+The model is 10 to 55 ps off the netlist at its boundary, pessimistic for
+output setup and optimistic everywhere else, most for input hold (21 ps at
+the fast corner, 34 ps at the slow one). Part of it is the comparison itself:
+the written SDC counts the port delays from the clock pin of the register at
+the mean arrival (``-reference_pin``), which the model does not have, so the
+model's delays count from the clock port with the corner's mean arrival
+added to the inputs and taken from the outputs. Hold at the partition inputs,
+as the top sees it through the model, can therefore read up to about 34 ps
+better than it is. The project's flat timing, which reads the partition's
+netlist for each instance, is the check to trust there (it reads -9.6 ps of
+hold at FF on pixel inputs, see the README).
+
+The written SDCs share that form. A port delay of the partition names an
+internal register pin (``b_hist_read_data[36]$_DFFE_PP_/CLK`` in ``func``),
+so the partition's SDC applies to its own netlist only. The top's SDCs are for
+the top's netlist with the partition's Liberty.
+
+The top's abstract came out of ``write_abstract_lef`` with one obstruction
+over the whole notch on every layer, from M1 to M9 and the implant and well
+layers, which would have kept the chip out of it. ``flow/scripts/views_notch.py``
+cuts every obstruction back to the outline (22 rectangles), and no shape of
+the abstract lies in the notch afterwards.
 
 Supplies
 ========
 
-=========  =======  ==========================================  ==============================
-rail       voltage  supplies                                    peak current (estimate)
-=========  =======  ==========================================  ==============================
-VDD        0.7 V    the top: pixel ports, clamps, QP mapper,    about 6 mA
+=========  =======  ==========================================  ===========================
+rail       voltage  supplies                                    peak current
+=========  =======  ==========================================  ===========================
+VDD        0.7 V    the top: pixel ports, clamps, QP mapper,    10.5 mA (7.4 mW)
                     register port and register file
-VDD_MSK    0.7 V    the eight partitions and their SRAMs        269 mA (34 mA a partition)
+VDD_MSK    0.7 V    the eight partitions and their SRAMs        505 mA (353.4 mW), 63 mA a
+                                                                partition
 VSS        0 V      both
-=========  =======  ==========================================  ==============================
+=========  =======  ==========================================  ===========================
+
+The currents are the signoff run ``pme_top`` on the workload with every pipe
+streaming (TT), which counts each partition at its own run's 44.17 mW. They
+include the specification's fixed SRAM figures (see the power section of the
+plan).
 
 VDD must be on whenever VDD_MSK is on, because the clamps and the register
 file that controls them are on VDD. VDD_MSK is turned off and on again only by
 the sequence in the interface specification (section "Power-down and
 restart"), which sets the clamps and the partitions' reset before the supply
-goes and releases them after it returns. ``test_mode`` opens the clamps, so it
-must be low while VDD_MSK is off. Scan shift runs with both rails on.
+goes and releases them after it returns. At power-up ``MSK_CTRL`` resets to
+0x3, so the partitions come up clamped and in reset. ``test_mode`` opens the
+clamps, so it must be low while VDD_MSK is off, and scan shift runs with both
+rails on.
 
-At power-up ``MSK_CTRL`` resets to 0x3, so the partitions come up clamped and
-in reset, and software releases them with the last two steps of that
-sequence.
+Bumps
+-----
+
+The bump sites stand on a 50 um grid, centred on the outline, at
+x = 28.5 + 50i and y = 19 + 50j um (i = 0 to 12, j = 0 to 8). A site is used
+where its whole 20 um landing pad lies inside the outline, which leaves 92
+sites. VSS takes the sites with i + j even. The others alternate in pairs of
+columns along each row, VDD in columns 0, 1, 4, 5, 8, 9 and 12 and VDD_MSK in
+columns 2, 3, 6, 7, 10 and 11. That gives 46 VSS, 24 VDD and 22 VDD_MSK
+bumps. The map, from the north row down (S = VSS, M = VDD_MSK, D = VDD,
+. = no site)::
+
+    y (um)  x = 28.5  78.5 128.5 178.5 228.5 278.5 328.5 378.5 428.5 478.5 528.5 578.5 628.5
+     419          S     D     S     M     S     D     S     M     .     .     .     .     .
+     369          D     S     M     S     D     S     M     S     .     .     .     .     .
+     319          S     D     S     M     S     D     S     M     .     .     .     .     .
+     269          D     S     M     S     D     S     M     S     .     .     .     .     .
+     219          S     D     S     M     S     D     S     M     .     .     .     .     .
+     169          D     S     M     S     D     S     M     S     D     S     M     S     D
+     119          S     D     S     M     S     D     S     M     S     D     S     M     S
+      69          D     S     M     S     D     S     M     S     D     S     M     S     D
+      19          S     D     S     M     S     D     S     M     S     D     S     M     S
+
+The package fixes the assignment, and this phase is our assumption until its
+drawing is in hand. Each bump feeds the drop analysis as points every 2 um on
+the M9 straps of its net under an assumed 20 x 20 um landing pad
+(``signoff/pme_top.sources.toml``, generated by ``flow/pme_top/bumps.py``). At
+peak each VDD_MSK bump carries 23 mA on average (29 mA at 1.25 times peak),
+and each VDD bump under 0.5 mA. A smaller pad raises the drop on the thin M9,
+so the package's pad size must be confirmed.
+
+Drop
+----
+
+The specification allows 3% (21 mV) on VDD and on VDD_MSK at 1.25 times peak
+power, which is 2.4% at peak, shared as 0.4% inside the partition and 2.0% in
+the top grid. The worst drops of the two levels add along each path
+(``make ir-table`` on the signoff runs ``pme_part`` and ``pme_top``):
+
+===========  ==========  ===============  ==========================
+rail         top         partition        sum at 1.25 x peak
+===========  ==========  ===============  ==========================
+VDD_MSK      7.06 mV     1.95 mV (VDD)    11.26 mV, 1.61%
+VDD          6.93 mV                      8.66 mV, 1.24%
+VSS          6.71 mV     1.87 mV          10.72 mV, 1.53%
+===========  ==========  ===============  ==========================
+
+Every rail is within 3%. Each level is also within its share at peak (top
+1.01% on VDD_MSK against 2.0%, partition 0.28% against 0.4%).
+
+Drop maps of the top's two supplies and of the partition are in runs/ir.rst.
+
+Via-stack columns
+-----------------
+
+Each partition takes VDD_MSK and VSS only at five columns of via stacks from
+the top's M8 down to its M6 pins, at x = 5, 31, 57, 83 and 109 um from the
+partition's west edge, a VDD_MSK stack beside a VSS stack. The columns are
+symmetric about the partition's centre, so they land at the same die x in
+both rows:
+
+==========================  ============================================
+partitions                  column x on the die (um)
+==========================  ============================================
+``u_part4``, ``u_part5``    17, 43, 69, 95, 121
+``u_part0``, ``u_part6``    143, 169, 195, 221, 247
+``u_part1``, ``u_part7``    269, 295, 321, 347, 373
+``u_part2``                 395, 421, 447, 473, 499
+``u_part3``                 521, 547, 573, 599, 625
+==========================  ============================================
+
+A partition draws 63 mA at peak, 12.6 mA a column if the five shared it
+evenly. The top's solve in the signoff run ``pme_top`` sees each partition as
+one sink and puts between 0.1 and 58 mA through a single column (the most
+through the east columns of ``u_part4`` and ``u_part5``, at the west edge of
+the die), as summed from its ``VDD_MSK.current.csv`` over the M6 to M7 vias.
+Current density is not judged by signoff, so the via stacks at those columns
+have not been checked against the kit's current limits.
+
+Pins
+====
+
+The top's signal pins are on three edges, as the abstract of ``make views``
+has them. No pin is on the north edge or on the edges of the notch.
+
+==========================  =====  =====  ============================================
+edge                        layer  pins   ports
+==========================  =====  =====  ============================================
+south                       M5     104    pipes 0 to 3, each under its own partition,
+                                          and the scan ports of chains 0 to 7
+west                        M4     104    pipe 4 in the lower half, pipes 5 to 7 in
+                                          the upper half, and the scan ports of
+                                          chains 8 to 15
+east, below the notch       M4     85     ``clk``, ``csr_clk``, ``rst_n``,
+                                          ``csr_rst_n``, the register port (75),
+                                          ``test_mode``, ``scan_en`` and the scan
+                                          ports of chains 16 and 17
+==========================  =====  =====  ============================================
+
+A pipe's 22 pins are its 14 pixel pins and ``qp_valid``, ``qp_sot`` and its
+six ``qp_offset`` bits. The scan input and output of chains 2k and 2k+1 stand
+beside pipe k's pins. ``clk`` enters at the east end of the central channel.
+The supply pins are the M8 and M9 straps of VDD, VDD_MSK and VSS.
 
 Clocks and resets
 =================
 
-Both clock pins and both reset pins are on the east edge below the notch.
-
-=============  ========  =====================================================
+=============  ========  ===============================================================
 pin            period    note
-=============  ========  =====================================================
+=============  ========  ===============================================================
 ``clk``        943 ps    core clock, 1.06 GHz; 10 ns shift clock in ``shift``
-``csr_clk``    5.0 ns    register port, asynchronous to ``clk``; 10 ns in
-                         ``shift``
+``csr_clk``    5.0 ns    register port, asynchronous to ``clk``; 10 ns in ``shift``
 ``rst_n``      none      core reset, asynchronous, active low
 ``csr_rst_n``  none      register port reset, asynchronous, active low
-=============  ========  =====================================================
+=============  ========  ===============================================================
 
-The minimum reset lengths and what each port does in reset are in the
-interface specification (section "Clocks and resets"). The clock insertion
-delay from ``clk`` to the block's registers is in the Liberty views (about
-300 ps, an estimate), and the chip's tree should balance the block's clock
-pin against it. The port budgets count from the mean clock arrival at the
-block's port registers.
+The mean clock arrival at the block's registers, from the Liberty sessions of
+``make views`` on the routed databases:
+
+=========  ==============  ================  ===============
+corner     ``clk``, top    ``csr_clk``, top  ``clk``, inside
+                                             a partition
+=========  ==============  ================  ===============
+slow       761.1 ps        156.1 ps          330.9 ps
+typical    578.8 ps        118.5 ps          246.6 ps
+fast       473.8 ps        97.2 ps           197.8 ps
+=========  ==============  ================  ===============
+
+The top's figures are the mean arrival at its registers, the measure that
+signoff also reports (770 ps at SS in the run ``pme_top``, on the earlier
+partition's Liberty). The partition's are from its own routed database and
+count from its clock pin.
+
+The chip's tree should balance the block's clock pins against these
+arrivals. The port budgets count from the mean arrival at the block's port
+registers, and the timing models carry the arrivals in their arcs. The minimum
+reset lengths (32 ``clk`` cycles for ``rst_n``, 6 ``csr_clk`` cycles for
+``csr_rst_n``) and what each port does while its logic is in reset are in the
+interface specification (section "Clocks and resets"). The power-down and
+restart order of ``MSK_CTRL`` and VDD_MSK is in its section "Power-down and
+restart".
 
 Scan
 ====
@@ -89,59 +291,38 @@ The block has 18 chains. Shift runs with ``test_mode`` and ``scan_en`` high,
 both rails on and the 10 ns shift clock on both clock pins. Each chain's
 input and output have 30% of the shift period (3 ns) outside the block.
 
-==========  ===========================================  ===========
-chain       flops                                        clock pin
-==========  ===========================================  ===========
-2k, 2k+1    partition k (``u_partk``), k = 0 to 7        ``clk``
-16          the top's core flops                         ``clk``
-17          the register port's flops                    ``csr_clk``
-==========  ===========================================  ===========
+==========  =============================================  ===========  ===========================
+chain       flops                                          clock pin    length (flops)
+==========  =============================================  ===========  ===========================
+2k, 2k+1    partition k (``u_partk``, ``scan_in[1:0]`` to  ``clk``      2,703 each
+            ``scan_out[1:0]`` of the partition), k = 0
+            to 7
+16          the top's ``clk`` registers                    ``clk``      to be filled from the
+                                                                        closing run
+17          the register port's ``csr_clk`` registers      ``csr_clk``  to be filled from the
+                                                                        closing run
+==========  =============================================  ===========  ===========================
 
-A partition's scan outputs pass its clamps, which ``test_mode`` opens. No
-chain starts or ends on the first stage of a synchronizer. Chain lengths are
-known after stitching and are listed with the netlist.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` of the top. A partition's
+two chains hold its 5,406 scan flops, stitched by location after placement
+(``make scan-sim`` on the routed partition). The top's chains are stitched in
+the same way, with one chain for each clock. The first stage of every reset
+and handshake synchronizer stays a plain flop off the chains, and no chain ends
+on a second stage. A partition's scan outputs pass its clamps, which
+``test_mode`` opens.
 
-Pins
-====
+Keep-outs
+=========
 
-==========================  =====  ==============================================
-edge                        pins   ports
-==========================  =====  ==============================================
-south                       84     pipes 0 to 3 (14 pixel and 7 QP pins each),
-                                   each under its own partition
-west                        84     pipe 4 in the lower half, pipes 5 to 7 in the
-                                   upper half
-east, below the notch       117    clocks, resets, register port, ``test_mode``,
-                                   ``scan_en``, ``scan_in[17:0]``,
-                                   ``scan_out[17:0]``
-north and the notch edges   0
-==========================  =====  ==============================================
+The chip must respect these around and over the block:
 
-Bumps
-=====
-
-Bumps stand on a 50 um grid over the outline outside the notch, at
-x = 25 + 50i and y = 25 + 50j um (i = 0 to 11, j = 0 to 7), which gives 80
-sites. VSS takes the sites with i + j even. The others alternate between
-VDD_MSK and VDD along each row, starting from the west with VDD_MSK in even
-rows and VDD in odd rows. Each rail has 20 bumps, and each VDD_MSK bump
-carries about 13.4 mA at peak (16.8 mA at 1.25 times peak, estimates).
-
-The package fixes the assignment, and the phase above is our assumption until
-its drawing is in hand. The map, from the north row down (S = VSS,
-M = VDD_MSK, D = VDD, . = notch)::
-
-    y (um)  x = 25  75 125 175 225 275 325 375 425 475 525 575
-    375         D   S   M   S   D   S   M   S   .   .   .   .
-    325         S   M   S   D   S   M   S   D   .   .   .   .
-    275         D   S   M   S   D   S   M   S   .   .   .   .
-    225         S   M   S   D   S   M   S   D   .   .   .   .
-    175         D   S   M   S   D   S   M   S   D   S   M   S
-    125         S   M   S   D   S   M   S   D   S   M   S   D
-     75         D   S   M   S   D   S   M   S   D   S   M   S
-     25         S   M   S   D   S   M   S   D   S   M   S   D
-
-The IR-drop analysis feeds each bump as source points on the M9 straps of its
-net under an assumed landing pad of 20 x 20 um centred on the site. The
-package's pad size must be confirmed, since a smaller pad raises the drop on
-the thin M9.
+* No chip wire crosses the outline on any layer. M1 to M7 carry the block's
+  signals and M8 and M9 its supply mesh, which the abstract's obstructions
+  cover.
+* The notch (x 438 to 657 um, y 219 to 438 um) holds no shape of the block on
+  any layer and is free for the entropy-coding cluster.
+* Signal pins are reached from outside the outline only, on M5 (south) and M4
+  (west and east). The chip must leave routing room on those layers beside the
+  pin edges.
+* The bump sites of the map above belong to the block's supplies. No other
+  net may use them.

@@ -726,6 +726,35 @@ Eight partitions draw 8 x 23.5 = 188 mW, which is 269 mA on VDD_MSK at 0.7 V
 (6 mA, well under 1 mA a bump). All of these are estimates until signoff's
 power check runs on the workload.
 
+The routed partition draws 44.1 mW on the workload, almost twice the
+estimate. We split signoff's instance report (``power/instances.tsv`` of the
+whole ``pme_part`` run on the routed partition, 44.15 mW, TT) by instance
+name and cell: clock tree is the tree's buffers, loads and delay buffers
+(``clkbuf*``, ``clkload*``, ``delaybuf*``) and the clock gates (``ICG*``),
+hold buffers are the repair's ``hold*`` instances, registers are the scan
+flops, and logic is every other cell.
+
+==================  ========  ========  ===================================================
+group               plan mW   run mW    note
+==================  ========  ========  ===================================================
+clock tree          2.2       3.88      1,380 cells; the plan's clock net and buffers
+hold buffers        0         0.56      6,378 cells, not in the plan
+SRAM                15.0      33.01     15.0 counted by the specification plus 18.0 from
+                                        the macros' own Liberty
+registers           3.5       4.46      5,406 scan flops
+logic               2.8       2.23
+partition, total    23.5      44.15
+==================  ========  ========  ===================================================
+
+Almost all of the difference is the SRAMs. Signoff adds the specification's
+2.0 and 3.0 mW to the power that the kit's SRAM Liberty already states (about
+3.0 mW a macro at this rate), where the estimate counted the specification's
+figure alone. The rest of the partition draws 11.1 mW against 8.5 mW planned,
+mostly in the clock tree. The top run counts each partition at its own run's
+figure, so VDD_MSK carries 8 x 44.17 = 353.4 mW (505 mA, 23 mA for each of the
+22 VDD_MSK bumps as built) and VDD 7.4 mW (10.5 mA), both from the whole
+``pme_top`` run.
+
 Drop is linear in current, so the limit of 3% at 1.25 times peak power is
 3% / 1.25 = 2.4% at peak, which is what signoff measures. The two levels'
 drops add, and we share the limit between them:

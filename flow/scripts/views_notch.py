@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Clear the obstructions that write_abstract_lef puts over the notch of an L-shaped block.
+
+The abstract writer fills the part of the bounding box outside the die polygon
+with an obstruction on every layer, which would keep the chip out of the
+notch. Each obstruction rectangle is cut back to the part outside the notch.
+"""
+import argparse
+import re
+from pathlib import Path
+
+
+def notch_of(config):
+    match = re.search(r"^export DIE_AREA\s*=\s*(.+)$", Path(config).read_text(), re.M)
+    numbers = [float(value) for value in match[1].split()]
+    points = list(zip(numbers[0::2], numbers[1::2]))
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    left, bottom, right, top = min(xs), min(ys), max(xs), max(ys)
+    inner = [(x, y) for x, y in points if left < x < right and bottom < y < top]
+    if len(inner) != 1 or len(points) != 6:
+        raise SystemExit(f"DIE_AREA of {config} is not an L shape")
+    x, y = inner[0]
+    # the bounding box corner that the polygon leaves out
+    corners = [(cx, cy) for cx in (left, right) for cy in (bottom, top)]
+    missing = [corner for corner in corners if corner not in points]
+    cx, cy = missing[0]
+    return min(x, cx), min(y, cy), max(x, cx), max(y, cy)
+
+
+def outside(rect, notch):
+    """Parts of rect that lie outside notch, as up to four rectangles."""
+    x0, y0, x1, y1 = rect
+    nx0, ny0, nx1, ny1 = notch
+    if x1 <= nx0 or x0 >= nx1 or y1 <= ny0 or y0 >= ny1:
+        return [rect]
+    parts = []
+    if x0 < nx0:
+        parts.append((x0, y0, nx0, y1))
+    if x1 > nx1:
+        parts.append((nx1, y0, x1, y1))
+    middle_x0, middle_x1 = max(x0, nx0), min(x1, nx1)
+    if y0 < ny0:
+        parts.append((middle_x0, y0, middle_x1, ny0))
+    if y1 > ny1:
+        parts.append((middle_x0, ny1, middle_x1, y1))
+    return parts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("lef")
+    parser.add_argument("--config", required=True, help="flow configuration with the DIE_AREA polygon")
+    args = parser.parse_args()
+
+    notch = notch_of(args.config)
+    lines = Path(args.lef).read_text().splitlines()
+    rect = re.compile(r"^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
+    output = []
+    in_obs = False
+    cut = 0
+    for line in lines:
+        stripped = line.strip()
+        if stripped == "OBS":
+            in_obs = True
+        elif stripped == "END" and in_obs:
+            in_obs = False
+        match = rect.match(line) if in_obs else None
+        if match:
+            box = tuple(float(value) for value in match.groups()[1:])
+            parts = outside(box, notch)
+            if parts != [box]:
+                cut += 1
+                output.extend(f"{match[1]}RECT {x0:g} {y0:g} {x1:g} {y1:g} ;" for x0, y0, x1, y1 in parts)
+                continue
+        output.append(line)
+    Path(args.lef).write_text("\n".join(output) + "\n")
+    print(f"{args.lef}: notch {notch[0]:g} {notch[1]:g} {notch[2]:g} {notch[3]:g}, {cut} obstructions cut back")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,133 @@
+# Hand-off views of both routed levels, one folder a level under build/views
+
+VIEWS_ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VIEWS_OUT          ?= $(VIEWS_ROOT)/build/views
+VIEWS_PART_RESULTS ?= $(VIEWS_ROOT)/build/flow/pme_part/results/asap7/pme_part/base
+VIEWS_TOP_RESULTS  ?= $(VIEWS_ROOT)/build/flow/pme_top/results/asap7/pme_top/base
+VIEWS_PART_ODB     ?= $(VIEWS_PART_RESULTS)/6_final.odb
+VIEWS_TOP_ODB      ?= $(VIEWS_TOP_RESULTS)/6_final.odb
+VIEWS_CORES        ?= 4
+VIEWS_PLATFORM     := $(FLOW_HOME)/platforms/asap7
+VIEWS_LIB_DIR      := $(VIEWS_PLATFORM)/lib/NLDM
+VIEWS_SRAM_LIBS    := $(VIEWS_LIB_DIR)/fakeram_256x64.lib $(VIEWS_LIB_DIR)/fakeram_256x128.lib
+VIEWS_PART         := $(VIEWS_OUT)/pme_part
+VIEWS_TOP          := $(VIEWS_OUT)/pme_top
+VIEWS_TT_LIBS      := $(wildcard $(VIEWS_LIB_DIR)/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*)
+
+.PHONY: views views-part views-top views-check
+
+views: views-part views-top
+	ls -l $(VIEWS_PART) $(VIEWS_TOP)
+
+# partition
+# The kit has one set of extraction rules, so each level has one SPEF, the
+# flow's own, which every corner reads.
+views-part:
+	mkdir -p $(VIEWS_PART)
+	cp $(VIEWS_PART_RESULTS)/6_final.gds $(VIEWS_PART)/pme_part.gds
+	cp $(VIEWS_PART_RESULTS)/6_final.spef $(VIEWS_PART)/pme_part.spef
+	for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%%:*}; kit=$${pair##*:}; \
+	  VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_PART) VIEWS_ODB=$(VIEWS_PART_ODB) \
+	  VIEWS_SPEF=$(VIEWS_PART)/pme_part.spef RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
+	  VIEWS_LIBS="$$(ls $(VIEWS_LIB_DIR)/asap7sc7p5t_*_*VT_$${kit}_nldm_2*.lib*) $(VIEWS_SRAM_LIBS)" \
+	  PART_SDC_FILE=$(VIEWS_ROOT)/constraints/pme_part.sdc PLATFORM_DIR=$(VIEWS_PLATFORM) \
+	  openroad -no_init -threads $(VIEWS_CORES) -exit $(VIEWS_ROOT)/flow/scripts/part_views.tcl \
+	    > $(VIEWS_PART)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_PART)/views_$$corner.log; exit 1; }; \
+	done
+	python3 $(VIEWS_ROOT)/flow/scripts/abstract_obs.py $(VIEWS_PART)/pme_part.lef
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode VIEWS_SDC_FILE=$(VIEWS_ROOT)/constraints/pme_part.sdc VIEWS_SDC_OUT=$(VIEWS_PART)/pme_part_$$mode.sdc \
+	  VIEWS_ODB=$(VIEWS_PART_ODB) VIEWS_LIBS="$(VIEWS_TT_LIBS) $(VIEWS_SRAM_LIBS)" \
+	  VIEWS_NETLIST=$$(test $$mode = func && echo $(VIEWS_PART)/pme_part) \
+	  openroad -no_init -threads $(VIEWS_CORES) -exit $(VIEWS_ROOT)/flow/scripts/views_sdc.tcl \
+	    > $(VIEWS_PART)/sdc_$$mode.log 2>&1 || { tail -5 $(VIEWS_PART)/sdc_$$mode.log; exit 1; }; \
+	done
+	grep -h "^Insertion" $(VIEWS_PART)/views_*.log
+
+# top, on the partition's timing views just written
+views-top:
+	mkdir -p $(VIEWS_TOP)
+	test -f $(VIEWS_PART)/pme_part_slow.lib || { echo "no partition views in $(VIEWS_PART): make views-part"; exit 1; }
+	cp $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_TOP)/pme_top.gds
+	cp $(VIEWS_TOP_RESULTS)/6_final.spef $(VIEWS_TOP)/pme_top.spef
+	cp $(VIEWS_ROOT)/upf/pme_top.upf $(VIEWS_TOP)/pme_top.upf
+	for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%%:*}; kit=$${pair##*:}; \
+	  VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_TOP) VIEWS_ODB=$(VIEWS_TOP_ODB) \
+	  VIEWS_SPEF=$(VIEWS_TOP)/pme_top.spef TOP_SDC_FILE=$(VIEWS_ROOT)/constraints/pme_top.sdc \
+	  VIEWS_LIBS="$$(ls $(VIEWS_LIB_DIR)/asap7sc7p5t_*_*VT_$${kit}_nldm_2*.lib*) $(VIEWS_PART)/pme_part_$$corner.lib" \
+	  openroad -no_init -threads $(VIEWS_CORES) -exit $(VIEWS_ROOT)/flow/scripts/views_top.tcl \
+	    > $(VIEWS_TOP)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_TOP)/views_$$corner.log; exit 1; }; \
+	done
+	python3 $(VIEWS_ROOT)/flow/scripts/views_notch.py $(VIEWS_TOP)/pme_top.lef --config $(VIEWS_ROOT)/flow/pme_top/config.mk
+	for mode in func iso shift; do \
+	  TOP_MODE=$$mode VIEWS_SDC_FILE=$(VIEWS_ROOT)/constraints/pme_top.sdc VIEWS_SDC_OUT=$(VIEWS_TOP)/pme_top_$$mode.sdc \
+	  VIEWS_ODB=$(VIEWS_TOP_ODB) VIEWS_LIBS="$(VIEWS_TT_LIBS) $(VIEWS_PART)/pme_part_typical.lib" \
+	  VIEWS_NETLIST=$$(test $$mode = func && echo $(VIEWS_TOP)/pme_top) \
+	  openroad -no_init -threads $(VIEWS_CORES) -exit $(VIEWS_ROOT)/flow/scripts/views_sdc.tcl \
+	    > $(VIEWS_TOP)/sdc_$$mode.log 2>&1 || { tail -5 $(VIEWS_TOP)/sdc_$$mode.log; exit 1; }; \
+	done
+	grep -h "^Insertion" $(VIEWS_TOP)/views_*.log
+
+# drop maps
+# Each net is solved again on the database and instance power of a signoff run,
+# with the bump sources of signoff/pme_top.sources.toml at the top, and drawn
+# as a heat map of one layer with its worst terminal marked.
+IR_MAPS      ?= $(VIEWS_ROOT)/build/ir_maps
+IR_PART_RUN  ?= $(VIEWS_ROOT)/build/signoff/pme_part
+IR_TOP_RUN   ?= $(VIEWS_ROOT)/build/signoff/pme_top
+IR_TOP_ODB   ?= $(VIEWS_TOP_ODB)
+IR_PART_ODB  ?= $(IR_PART_RUN)/layout/final.odb
+IR_SRAM_MW   := fakeram_256x64 2.0 fakeram_256x128 3.0
+
+# net, database, signoff run, layer, grid (um), sources
+define ir_map
+	IR_ODB=$(2) IR_NET=$(1) IR_OUT=$(IR_MAPS)/$(3) IR_POWER=$(4)/power/instances.tsv \
+	IR_MACRO_MW="$(IR_SRAM_MW)" IR_BLOCK_MW="$(if $(7),pme_part $$(python3 $(VIEWS_ROOT)/flow/scripts/ir_map.py block-mw $(4) pme_part))" IR_LAYER=$(5) IR_GRID=$(6) \
+	IR_SOURCES=$(7) QT_QPA_PLATFORM=offscreen \
+	  timeout 3600 openroad -gui -no_init -threads 1 $(VIEWS_ROOT)/flow/scripts/ir_map.tcl \
+	  < /dev/null > $(IR_MAPS)/$(3).log 2>&1 || { tail -5 $(IR_MAPS)/$(3).log; exit 1; }
+	python3 $(VIEWS_ROOT)/flow/scripts/ir_map.py draw --heat $(IR_MAPS)/$(3).heat.csv --outline $(IR_MAPS)/$(3).outline \
+	  --voltage $(IR_MAPS)/$(3).voltage.csv --supply $(if $(filter VSS,$(1)),0,0.7) --pixels-per-um $(8) $(IR_MAPS)/$(3).png
+endef
+
+.PHONY: ir-maps ir-map-part ir-map-top-vdd ir-map-top-vdd-msk
+
+ir-maps: ir-map-part ir-map-top-vdd ir-map-top-vdd-msk
+	cp $(IR_MAPS)/part_vdd.png $(VIEWS_ROOT)/runs/ir_part.png
+	cp $(IR_MAPS)/top_vdd.png $(VIEWS_ROOT)/runs/ir_top_vdd.png
+	cp $(IR_MAPS)/top_vdd_msk.png $(VIEWS_ROOT)/runs/ir_top_vdd_msk.png
+
+# The partition's own supply net is VDD; it is VDD_MSK in the top.
+ir-map-part:
+	mkdir -p $(IR_MAPS)
+	$(call ir_map,VDD,$(IR_PART_ODB),part_vdd,$(IR_PART_RUN),M1,1,,5)
+
+$(IR_MAPS)/sources.tcl: $(VIEWS_ROOT)/signoff/pme_top.sources.toml
+	mkdir -p $(IR_MAPS)
+	python3 $(VIEWS_ROOT)/flow/scripts/ir_map.py sources $< $@
+
+ir-map-top-vdd: $(IR_MAPS)/sources.tcl
+	$(call ir_map,VDD,$(IR_TOP_ODB),top_vdd,$(IR_TOP_RUN),M1,3,$(IR_MAPS)/sources.tcl,1.2)
+
+ir-map-top-vdd-msk: $(IR_MAPS)/sources.tcl
+	$(call ir_map,VDD_MSK,$(IR_TOP_ODB),top_vdd_msk,$(IR_TOP_RUN),M8,3,$(IR_MAPS)/sources.tcl,1.2)
+
+# The partition's Liberty against its routed netlist: worst boundary paths at
+# the slow and fast corners, each side in a session of its own.
+views-check:
+	mkdir -p $(VIEWS_PART)/check
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%%:*}; kit=$${pair##*:}; \
+	  for side in netlist model; do \
+	    VIEWS_CHECK_SIDE=$$side VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_PART)/pme_part.v \
+	    VIEWS_SPEF=$(VIEWS_PART)/pme_part.spef VIEWS_SDC=$(VIEWS_PART)/pme_part_func.sdc \
+	    VIEWS_MODEL=$(VIEWS_PART)/pme_part_$$corner.lib VIEWS_INSERTION=$(VIEWS_PART)/pme_part_$$corner.insertion VIEWS_WRAPPER=$(VIEWS_PART)/check/pme_part_wrapper.v \
+	    VIEWS_LIBS="$$(ls $(VIEWS_LIB_DIR)/asap7sc7p5t_*_*VT_$${kit}_nldm_2*.lib*) $(VIEWS_SRAM_LIBS)" \
+	      sta -no_init -exit $(VIEWS_ROOT)/flow/scripts/views_check.tcl > $(VIEWS_PART)/check/$${side}_$$corner.log 2>&1; \
+	    grep -q "^CHECK done" $(VIEWS_PART)/check/$${side}_$$corner.log || { tail -5 $(VIEWS_PART)/check/$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	  paste <(grep "^CHECK [a-z]*_" $(VIEWS_PART)/check/netlist_$$corner.log | awk '{print "'$$corner'", $$2, $$3}') \
+	        <(grep "^CHECK [a-z]*_" $(VIEWS_PART)/check/model_$$corner.log | awk '{print $$3}'); \
+	done
