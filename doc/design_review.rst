@@ -230,7 +230,11 @@ test each. Two were real faults in the top and were fixed in the RTL.
        Power-down and restart).
      - ``pme_top_tb +test=isolation`` (ten ISO-alone cuts held 0 to 400
        cycles, each new tile checked exactly, ``STATUS`` 0).
-     - passed (signoff bench); with the supply switched, not simulated
+     - passed (signoff bench). Final netlists with VDD_MSK switched
+       (``make iso-sim``): every flop unknown at the return, reset held 32
+       cycles, all 128 offsets of each pipe exact. Fails only on
+       ``scan_out[15:0]``, unknown after each partition reset
+       (runs/iso_sim.rst)
    * - S5
      - At the first top placement the worst path (-30.1 ps) ran from a
        partition's ``pix_ready`` through the clamp into the skid buffer's

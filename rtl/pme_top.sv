@@ -178,11 +178,13 @@ module pme_top (
       .scan_out         (part_scan_out[k])
     );
 
-    assign scan_out[2*k +: 2] = part_scan_out[k];
+    // The last register of a chain has no reset, so outside test the scan
+    // outputs are held at 0 and never leave the block unknown.
+    assign scan_out[2*k +: 2] = part_scan_out[k] & {2{test_mode}};
   end
 
   // Chains 16 and 17 run through the top's own flops once they are stitched
-  // after placement.
+  // after placement, each through an AND with test_mode at its port.
   assign scan_out[17:16] = 2'b00;
 
   // Partitions

@@ -30,7 +30,7 @@ OWN_SRAM_MODELS := $(OWN_ROOT)/tb/models/fakeram_256x64.v $(OWN_ROOT)/tb/models/
 .PHONY: own-checks clamp-check clamp-check-demo scan-sim scan-sim-demo iso-sim iso-sim-demo \
         flat-timing upf-check upf-check-demo design-report odb-netlist
 
-own-checks: clamp-check iso-sim scan-sim flat-timing upf-check design-report
+own-checks: clamp-check iso-sim scan-sim flat-timing upf-check design-report assert-check
 
 # cell models
 # The kit ships RVT models only; the LVT and SLVT cells behave alike, so their
@@ -68,46 +68,77 @@ clamp-check-demo:
 	test $$status -eq 1
 
 # isolated simulation
-# The partitions run as RTL behind a wrapper that makes their outputs unknown
-# while the domain is off. The wrapper takes the name pme_part, so the RTL
-# module is compiled under another name.
+# The partition behind the switched-supply wrapper is its final netlist
+# (ISO_PART=netlist), or its RTL (ISO_PART=rtl). The wrapper takes the name
+# pme_part, so the core is compiled under another name.
+ISO_PART ?= netlist
+ISO_NETLIST ?= $(TOP_NETLIST)
+ISO_TIMEOUT ?= 9000
+
 $(OWN_BUILD)/iso/pme_part_core.sv: $(OWN_ROOT)/rtl/pme_part.sv
 	mkdir -p $(dir $@)
 	sed 's/^module pme_part\b/module pme_part_core/' $< > $@
 
+$(OWN_BUILD)/iso/pme_part_core.v: $(PART_NETLIST)
+	mkdir -p $(dir $@)
+	sed 's/^module pme_part\b/module pme_part_core/' $< > $@.tmp && mv $@.tmp $@
+
+# loss of every stored bit of the netlist when the supply goes and returns
+$(OWN_BUILD)/iso/pme_part_state.svh: $(PART_NETLIST) $(OWN_BUILD)/cells/asap7_cells.v $(OWN_ROOT)/tb/gate/part_state.py
+	mkdir -p $(dir $@)
+	python3 $(OWN_ROOT)/tb/gate/part_state.py $(PART_NETLIST) $(OWN_BUILD)/cells/asap7_cells.v $@
+
+ISO_PART_SOURCE = $(if $(filter netlist,$(ISO_PART)),$(PART_NETLIST),$(OWN_ROOT)/rtl/pme_part.sv)
+ISO_PART_FILES = $(if $(filter netlist,$(ISO_PART)),\
+  $(OWN_BUILD)/iso/pme_part_core.v $(OWN_BUILD)/iso/pme_part_state.svh,\
+  $(OWN_PART_RTL) $(OWN_BUILD)/iso/pme_part_core.sv)
 ISO_DEFINES = $(if $(shell grep -l 'qp_sot' $(ISO_NETLIST) 2>/dev/null),-DTOP_QP_SOT) \
-              $(if $(shell grep -l 'blk_sot' $(OWN_ROOT)/rtl/pme_part.sv),-DPART_BLK_SOT)
-ISO_NETLIST ?= $(TOP_NETLIST)
+              $(if $(shell grep -l 'blk_sot' $(ISO_PART_SOURCE) 2>/dev/null),-DPART_BLK_SOT) \
+              $(if $(filter netlist,$(ISO_PART)),-DPART_NETLIST)
 ISO_CASE_ARGS = +case=$(ISO_CASE) \
   +pixels=$(shell sed -n 's/^pixels: *//p' $(OWN_ROOT)/tests/cases/$(ISO_CASE).info) \
   +blocks=$(shell sed -n 's/^blocks: *//p' $(OWN_ROOT)/tests/cases/$(ISO_CASE).info)
 
 define run_iso
 	test -f $(abspath $(1)) || { echo "ISO FAIL: no netlist at $(1)"; exit 2; }
+	case "$(ISO_PART)" in netlist|rtl) ;; *) echo "ISO FAIL: ISO_PART must be netlist or rtl"; exit 2;; esac
 	mkdir -p $(dir $(2))
-	iverilog -g2012 $(ISO_DEFINES) -o $(2).vvp -s pme_top_iso_tb \
+	iverilog -g2012 $(ISO_DEFINES) -I$(OWN_BUILD)/iso -o $(2).vvp -s pme_top_iso_tb \
 	  $(OWN_ROOT)/tb/gate/pme_top_iso_tb.sv $(OWN_ROOT)/tb/gate/pme_part_switched.sv \
-	  $(abspath $(1)) $(OWN_BUILD)/cells/asap7_cells.v $(OWN_PART_RTL) $(OWN_BUILD)/iso/pme_part_core.sv $(OWN_SRAM_MODELS) \
+	  $(abspath $(1)) $(OWN_BUILD)/cells/asap7_cells.v $(filter-out %.svh,$(ISO_PART_FILES)) $(OWN_SRAM_MODELS) \
 	  > $(2).compile.log 2>&1 || { tail -20 $(2).compile.log; exit 2; }
-	cd $(OWN_ROOT) && timeout $(SIM_TIMEOUT) vvp -n $(2).vvp $(ISO_CASE_ARGS) > $(2) 2>&1; echo "exit $$?" >> $(2)
-	tail -14 $(2)
+	cd $(OWN_ROOT) && start=$$(date +%s) && { timeout $(ISO_TIMEOUT) vvp -n $(2).vvp $(ISO_CASE_ARGS) > $(2) 2>&1; \
+	  status=$$?; echo "exit $$status after $$(( $$(date +%s) - start )) s, partitions as $(ISO_PART)" >> $(2); }
+	tail -24 $(2)
 endef
 
-iso-sim: $(OWN_BUILD)/cells/asap7_cells.v $(OWN_BUILD)/iso/pme_part_core.sv
+iso-sim: $(OWN_BUILD)/cells/asap7_cells.v $(ISO_PART_FILES)
 	$(call run_iso,$(ISO_NETLIST),$(ISO_LOG))
 	grep -q '^ISO PASS' $(ISO_LOG)
 
-# One clamp bypassed: the simulation must fail.
-iso-sim-demo: $(OWN_BUILD)/cells/asap7_cells.v $(OWN_BUILD)/iso/pme_part_core.sv
+# The blk_valid clamp of u_part3 bypassed: the simulation must fail, and on
+# qp_valid, which the good netlist keeps known. The final top netlist is flat
+# (clamp gates named like \g_pipe[3].u_iso_clamp/_22_), so the gate is
+# rewired here by its nets.
+iso-sim-demo: $(OWN_BUILD)/cells/asap7_cells.v $(ISO_PART_FILES)
 	mkdir -p $(OWN_BUILD)/demo
-	python3 $(OWN_ROOT)/scripts/mutate_netlist.py bypass-clamp $(ISO_NETLIST) $(OWN_BUILD)/demo/top_bypass.v \
-	  --top pme_top --part-netlist $(PART_NETLIST)
+	perl -0pe '$$count = s/(\.[AB]\(\\raw_blk_valid\[3\] \),\s*\.Y\()\\blk_valid\[3\] \)\);/$$1));\n assign \\blk_valid[3] = \\raw_blk_valid[3] ;/g; END { exit($$count == 1 ? 0 : 1) }' \
+	  $(ISO_NETLIST) > $(OWN_BUILD)/demo/top_bypass.v \
+	  || { echo "ISO DEMO ERROR: the blk_valid[3] clamp was not found exactly once"; exit 2; }
 	$(call run_iso,$(OWN_BUILD)/demo/top_bypass.v,$(OWN_BUILD)/demo/iso_bypass.log)
-	grep -q '^ISO FAIL' $(OWN_BUILD)/demo/iso_bypass.log
+	grep '^ISO FAIL' $(OWN_BUILD)/demo/iso_bypass.log
+	grep ' ns: qp_valid unknown' $(OWN_BUILD)/demo/iso_bypass.log
 
 # scan shift
+# The partition alone, then the top with its eight partitions. Chains 2k and
+# 2k+1 of the top run through partition k, so they take the partition's lengths.
 SCAN_NETLIST ?= $(PART_NETLIST)
+SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
+TOP_STITCH_LOG ?= $(OWN_ROOT)/build/flow/pme_top/logs/asap7/pme_top/base/3_3_place_gp.log
+SCAN_PART_CHAINS := 0,2,4,6,8,10,12,14
 SCAN_DEFINES = $(if $(shell grep -l 'blk_sot' $(SCAN_NETLIST) 2>/dev/null),-DPART_BLK_SOT)
+SCAN_TOP_TRACE = python3 $(OWN_ROOT)/scripts/scan_chains.py --top pme_top --chains 18 \
+  --block $(SCAN_NETLIST) --hold test_mode=1
 
 define run_scan
 	mkdir -p $(dir $(2))
@@ -117,15 +148,29 @@ define run_scan
 	tail -6 $(2)
 endef
 
+define run_top_scan
+	mkdir -p $(dir $(2))
+	iverilog -g2012 -o $(2).vvp -s pme_top_scan_tb $(OWN_ROOT)/tb/gate/pme_top_scan_tb.sv \
+	  $(abspath $(1)) $(abspath $(SCAN_NETLIST)) $(OWN_BUILD)/cells/asap7_cells.v $(OWN_SRAM_MODELS) \
+	  > $(2).compile.log 2>&1 || { tail -20 $(2).compile.log; exit 2; }
+	timeout $(SIM_TIMEOUT) vvp -n $(2).vvp $$(cat $(3)) > $(2) 2>&1; echo "exit $$?" >> $(2)
+	tail -22 $(2)
+endef
+
 scan-sim: $(OWN_BUILD)/cells/asap7_cells.v
 	mkdir -p $(OWN_BUILD)/scan
 	python3 $(OWN_ROOT)/scripts/scan_chains.py $(SCAN_NETLIST) --top pme_part --chains 2 \
 	  $(if $(wildcard $(PART_STITCH_LOG)),--stitch-log $(PART_STITCH_LOG)) --plusargs $(OWN_BUILD)/scan/chains.args
 	$(call run_scan,$(SCAN_NETLIST),$(OWN_BUILD)/scan/scan.log,$(OWN_BUILD)/scan/chains.args)
 	grep -q '^SCAN PASS' $(OWN_BUILD)/scan/scan.log
+	$(SCAN_TOP_TRACE) $(SCAN_TOP_NETLIST) --stitch-log $(PART_STITCH_LOG):$(SCAN_PART_CHAINS) \
+	  --stitch-log $(TOP_STITCH_LOG) --plusargs $(OWN_BUILD)/scan/top_chains.args
+	$(call run_top_scan,$(SCAN_TOP_NETLIST),$(OWN_BUILD)/scan/top_scan.log,$(OWN_BUILD)/scan/top_chains.args)
+	grep -q '^SCAN PASS' $(OWN_BUILD)/scan/top_scan.log
 
-# A chain cut in the middle: the tracer and the simulation, with the good
-# netlist's chain lengths, must both fail.
+# A chain cut in the middle, of the partition and then of the top's own chain
+# 16: the tracer and the simulation, with the good netlist's chain lengths, must
+# both fail.
 scan-sim-demo: $(OWN_BUILD)/cells/asap7_cells.v
 	mkdir -p $(OWN_BUILD)/demo
 	python3 $(OWN_ROOT)/scripts/scan_chains.py $(SCAN_NETLIST) --top pme_part --chains 2 \
@@ -135,6 +180,12 @@ scan-sim-demo: $(OWN_BUILD)/cells/asap7_cells.v
 	  || status=$$?; test $$status -eq 1
 	$(call run_scan,$(OWN_BUILD)/demo/part_broken.v,$(OWN_BUILD)/demo/scan_broken.log,$(OWN_BUILD)/demo/chains.args)
 	grep -q '^SCAN FAIL' $(OWN_BUILD)/demo/scan_broken.log
+	$(SCAN_TOP_TRACE) $(SCAN_TOP_NETLIST) --plusargs $(OWN_BUILD)/demo/top_chains.args
+	python3 $(OWN_ROOT)/scripts/mutate_netlist.py break-chain $(SCAN_TOP_NETLIST) $(OWN_BUILD)/demo/top_broken.v \
+	  --top pme_top --part-netlist $(SCAN_NETLIST) --chain 16 --position 500
+	status=0; $(SCAN_TOP_TRACE) $(OWN_BUILD)/demo/top_broken.v || status=$$?; test $$status -eq 1
+	$(call run_top_scan,$(OWN_BUILD)/demo/top_broken.v,$(OWN_BUILD)/demo/top_scan_broken.log,$(OWN_BUILD)/demo/top_chains.args)
+	grep -q '^SCAN FAIL' $(OWN_BUILD)/demo/top_scan_broken.log
 
 # flat timing, each mode and corner in a session of its own
 flat-timing:
@@ -176,3 +227,41 @@ design-report:
 	mkdir -p $(OWN_BUILD)
 	PART_ODB=$(PART_ODB) TOP_ODB=$(TOP_ODB) ISO_LOG=$(ISO_LOG) REPORT=$(OWN_BUILD)/design_report.txt \
 	  openroad -python -no_init -threads 1 -exit $(OWN_ROOT)/scripts/design_report.py
+
+# The scheduler's grant check stays quiet from a random start until the first
+# reset, and stops a conflict after it (Verilator, as the netlist simulations).
+assert-check:
+	mkdir -p $(OWN_BUILD)/assert
+	verilator --binary --assert --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint \
+	  --Mdir $(OWN_BUILD)/assert/obj --top-module pme_oct_sched_check_tb -o check \
+	  $(OWN_ROOT)/tb/unit/pme_oct_sched_check_tb.sv $(OWN_ROOT)/rtl/pme_oct_sched.sv > $(OWN_BUILD)/assert/build.log 2>&1
+	for seed in 1 2 3; do \
+	  $(OWN_BUILD)/assert/obj/check +verilator+seed+$$seed +verilator+rand+reset+2 > $(OWN_BUILD)/assert/quiet_$$seed.log 2>&1 || exit 1; \
+	  grep -q '^PASS' $(OWN_BUILD)/assert/quiet_$$seed.log || exit 1; \
+	done
+	status=0; $(OWN_BUILD)/assert/obj/check +verilator+rand+reset+2 +conflict > $(OWN_BUILD)/assert/conflict.log 2>&1 || status=$$?; \
+	  grep 'Assertion failed' $(OWN_BUILD)/assert/conflict.log && test $$status -ne 0
+	@echo "assert-check: PASS (quiet before reset from three random starts, a conflict after reset stops the run)"
+
+# drop along each supply path, both levels added, against the specification's limit
+IR_PART_REPORT ?= $(OWN_ROOT)/build/signoff/pme_part/report.json
+IR_TOP_REPORT  ?= $(OWN_ROOT)/build/signoff/pme_top/report.json
+IR_BUILD       := $(OWN_ROOT)/build/own_checks_ir
+
+.PHONY: ir-table ir-table-demo
+
+ir-table:
+	mkdir -p $(IR_BUILD)
+	python3 $(OWN_ROOT)/scripts/ir_table.py --part $(IR_PART_REPORT) --top $(IR_TOP_REPORT) | tee $(IR_BUILD)/ir_table.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The top's report with its VDD_MSK drop taken out must fail as a missing figure.
+ir-table-demo:
+	mkdir -p $(IR_BUILD)/demo
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  items = report["checks"]["ir"]["items"]; items[:] = [item for item in items if item["name"] != "drop/VDD_MSK"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(IR_TOP_REPORT) $(IR_BUILD)/demo/top_no_vdd_msk.json
+	status=0; python3 $(OWN_ROOT)/scripts/ir_table.py --part $(IR_PART_REPORT) --top $(IR_BUILD)/demo/top_no_vdd_msk.json \
+	  > $(IR_BUILD)/demo/ir_table_missing.txt || status=$$?; \
+	cat $(IR_BUILD)/demo/ir_table_missing.txt; \
+	test $$status -eq 2

@@ -31,12 +31,27 @@ step top-route make top-route TOP_CORES="$cores"
 step top-eco make top-eco TOP_CORES="$cores"
 step top-final make top-final TOP_CORES="$cores"
 
+# The own checks on the final netlists take about 45 minutes (the isolated
+# simulation), single-threaded each, so they run beside the signoff runs.
+mkdir -p build
+make -k -j 6 own-checks > build/own_checks.log 2>&1 &
+own_checks=$!
+
 # signoff, the partition first since the top's levels check reads its run
 step signoff-part signoff run signoff/pme_part.toml -j "$cores"
 step signoff-top signoff run signoff/pme_top.toml -j "$cores"
 
-# own checks on the final netlists
-step own-checks make -k own-checks
+own_start=$SECONDS
+if wait $own_checks; then
+  echo "== own-checks: done (log build/own_checks.log), $((SECONDS - own_start)) s after signoff"
+else
+  echo "== own-checks: FAILED (log build/own_checks.log)"
+  failed+=(own-checks)
+fi
+grep -h "PASS\|FAIL\|met\|ERROR" build/own_checks.log | grep -v "^make" | tail -40
+
+# drop along each supply path, from both signoff reports
+step ir-table make ir-table
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "signoff_all: failed: ${failed[*]}"

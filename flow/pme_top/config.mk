@@ -97,3 +97,5 @@ export SCAN_FIRST_CHAIN = 16
 export SCAN_CLOCKS      = clk csr_clk
 export SCAN_ORDER       = nearest
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export SCAN_PORT_ENABLE = test_mode
+export SCAN_PORT_GATE   = AND2x2_ASAP7_75t_R

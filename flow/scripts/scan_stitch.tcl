@@ -266,16 +266,31 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
   # The port (or its buffer) leaves the tie that synthesis gave it. A port that
   # synthesis tied directly gets a buffer of its own, so that the last flop's
-  # functional loads never drive the pin.
+  # functional loads never drive the pin. With SCAN_PORT_ENABLE that driver is
+  # an AND with the enable port, which holds the output at 0 outside test.
   lassign [port_sink $port] sink old_net
   $sink disconnect
   if {$sink eq $port} {
-    set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    set enable ""
+    if {[info exists ::env(SCAN_PORT_ENABLE)] && $::env(SCAN_PORT_ENABLE) ne ""} {
+      set enable [$block findBTerm $::env(SCAN_PORT_ENABLE)]
+      if {$enable eq "NULL"} {
+        utl::error FLW 947 "No port $::env(SCAN_PORT_ENABLE) to enable the scan outputs"
+      }
+      set master [[ord::get_db] findMaster $::env(SCAN_PORT_GATE)]
+    } else {
+      set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    }
     set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
     $buffer setLocation {*}[[lindex $order end] getLocation]
     $buffer setPlacementStatus PLACED
     set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
-    [$buffer findITerm A] connect $previous
+    if {$enable ne ""} {
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm B] connect [$enable getNet]
+    } else {
+      [$buffer findITerm A] connect $previous
+    }
     [$buffer findITerm Y] connect $port_net
     $port connect $port_net
   } else {

@@ -1,4 +1,4 @@
-// Four-state isolated simulation of the top netlist with the partitions as RTL
+// Four-state isolated simulation of the top netlist with switched partitions
 `timescale 1ns/1ps
 module pme_top_iso_tb;
 
@@ -14,6 +14,7 @@ module pme_top_iso_tb;
   localparam int MAX_BLOCKS = 4096;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int STAGGER_CYCLES = 288;
+  localparam int RESET_CYCLES = 32;
 
   logic         clk = 1'b0;
   logic         csr_clk = 1'b0;
@@ -72,8 +73,10 @@ module pme_top_iso_tb;
   always #(CLK_PERIOD / 2) clk = ~clk;
   always #(CSR_PERIOD / 2) csr_clk = ~csr_clk;
 
-  // Every partition output reads unknown while the domain is off.
+  // Every partition output, and in the netlist every stored bit, reads
+  // unknown while the domain is off.
   bit domain_off = 1'b0;
+  bit isolated = 1'b0;
 
   task automatic power_off();
     domain_off = 1'b1;
@@ -85,10 +88,30 @@ module pme_top_iso_tb;
 
   int errors = 0;
 
+  // clock edges, and the cycle in which a register request is first seen
+  longint cycle = 0;
+  realtime clk_rise_time = 0;
+  realtime clk_period_sim = CLK_PERIOD;
+  bit request_seen = 1'b1;
+  longint request_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > 1)
+      clk_period_sim = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+    if (csr_req === 1'b1 && !request_seen) begin
+      request_seen = 1'b1;
+      request_cycle = cycle;
+    end
+  end
+
   task automatic fail(string message);
     errors++;
-    if (errors <= 20)
+    if (errors <= 20) begin
       $display("%0.3f ns: %s", $realtime, message);
+      $fflush();
+    end
   endtask
 
   // register port
@@ -100,6 +123,7 @@ module pme_top_iso_tb;
     csr_wdata = data;
     @(negedge csr_clk);
     csr_req = 1'b1;
+    request_seen = 1'b0;
     wait_cycles = 0;
     do begin
       @(posedge csr_clk);
@@ -131,19 +155,45 @@ module pme_top_iso_tb;
 
   // X on the block outputs
   // Control outputs must always be known. A data bit that was unknown before
-  // the domain went off (a holding register without reset) is left out of the
-  // check until it first becomes known.
+  // it was first written (a holding register without reset) is left out of
+  // the check until it first becomes known. Each control output reports its
+  // first unknown cycle at once, and every unknown cycle is added to the
+  // errors at the end, so that it does not crowd out other messages.
+  localparam int CONTROLS = 5;
+
+  function automatic string control_name(int index);
+    case (index)
+      0: return "pix_ready";
+      1: return "qp_valid";
+      2: return "qp_sot";
+      3: return "csr_ack";
+      default: return "scan_out";
+    endcase
+  endfunction
+
   bit watching = 1'b0;
   logic [7:0] iso_ready_seen = '0;
   logic [47:0] offset_known = '0;
   logic [31:0] rdata_known = '0;
-  int isolated_samples = 0;
+  int unknown_cycles [CONTROLS];
+  realtime first_unknown [CONTROLS];
 
   always @(negedge clk) begin
     if (watching) begin
-      if ((^{pix_ready, qp_valid, qp_sot, csr_ack, scan_out}) === 1'bx)
-        fail($sformatf("unknown control output: pix_ready %b qp_valid %b qp_sot %b csr_ack %b scan_out %b",
-                       pix_ready, qp_valid, qp_sot, csr_ack, scan_out));
+      logic [CONTROLS-1:0] unknown;
+      unknown = {(^scan_out) === 1'bx, (^csr_ack) === 1'bx, (^qp_sot) === 1'bx, (^qp_valid) === 1'bx,
+                 (^pix_ready) === 1'bx};
+      for (int i = 0; i < CONTROLS; i++) begin
+        if (unknown[i]) begin
+          if (unknown_cycles[i] == 0) begin
+            first_unknown[i] = $realtime;
+            $display("%0.3f ns: %s unknown: pix_ready %b qp_valid %b qp_sot %b csr_ack %b scan_out %b", $realtime,
+                     control_name(i), pix_ready, qp_valid, qp_sot, csr_ack, scan_out);
+            $fflush();
+          end
+          unknown_cycles[i]++;
+        end
+      end
       for (int b = 0; b < 48; b++) begin
         if (offset_known[b] && qp_offset[b] === 1'bx)
           fail($sformatf("qp_offset[%0d] unknown", b));
@@ -170,13 +220,10 @@ module pme_top_iso_tb;
   longint stream_start = 0;
   int taken [PIPES];
   int received [PIPES];
-  longint cycle = 0;
   longint block_time [PIPES][MAX_BLOCKS];
   int stamps [PIPES];
   int latency_low [PIPES];
   int latency_high [PIPES];
-
-  always @(posedge clk) cycle++;
 
   task automatic stamp(int pipe);
     if (stamps[pipe] < MAX_BLOCKS)
@@ -258,16 +305,48 @@ module pme_top_iso_tb;
 `endif
           received[k]++;
         end
-        if (watching && !streaming && pix_ready[k] !== 1'b0)
+        if (isolated && pix_ready[k] !== 1'b0)
           iso_ready_seen[k] = 1'b1;
       end
     end
   end
 
+  // partition reset release, seen on the falling edge
+  longint release_cycle = 0;
+
+  always @(negedge clk)
+    if (dut.u_part0.rst_n !== 1'b1)
+      release_cycle = cycle + 1;
+
+  // A netlist partition must come back with every flop unknown, and its
+  // reset must last exactly RESET_CYCLES cycles.
+  task automatic restart_report(int part, int state_cells, int latch_cells, int unknown_at_return,
+                                int latches_at_return, int reset_cycles, realtime reset_time, int unknown_at_release);
+    int flops;
+    int unknown_flops;
+    flops = state_cells - latch_cells;
+    unknown_flops = unknown_at_return - latches_at_return;
+    if (state_cells > 0)
+      $display("partition %0d: supply back with %0d of %0d flops and %0d of %0d clock-gate latches unknown", part,
+               unknown_flops, flops, latches_at_return, latch_cells);
+    $display("partition %0d: reset held %0d cycles (%0.3f ns) after the supply returned, %0d state cells unknown at release",
+             part, reset_cycles, reset_time, unknown_at_release);
+    if (state_cells > 0 && unknown_flops != flops)
+      fail($sformatf("partition %0d: %0d of %0d flops unknown at supply return", part, unknown_flops, flops));
+    if (reset_cycles != RESET_CYCLES || reset_time < RESET_CYCLES * CLK_PERIOD)
+      fail($sformatf("partition %0d: reset held %0d cycles (%0.3f ns) after the supply returned, %0d needed", part,
+                     reset_cycles, reset_time, RESET_CYCLES));
+  endtask
+
   initial begin
     string name;
     int cycles;
     bit done;
+    int release_lead;
+    realtime write_time;
+    realtime request_time;
+    realtime request_rise;
+    realtime return_time;
 
     if (!$value$plusargs("case=%s", name))
       name = "min";
@@ -293,15 +372,32 @@ module pme_top_iso_tb;
     rst_n = 1'b1;
     csr_rst_n = 1'b1;
     repeat (20) @(posedge clk);
+    watching = 1'b1;
     csr_expect(ADDR_ID, ID_VALUE);
     csr_expect(ADDR_MSK_CTRL, 32'h3);
 
-    // VDD_MSK off: every partition output unknown, traffic and register
-    // accesses at the pins
+    // partitions released with both rails on
+    // This write also gives the cycles from the first clk edge that sees
+    // csr_req to the partition's reset release, used to place the restore.
+    csr_write(ADDR_MSK_CTRL, 32'h0);
+    repeat (4) @(posedge clk);
+    if (dut.u_part0.rst_n !== 1'b1) begin
+      $display("ISO FAIL: partition 0 not out of reset after MSK_CTRL = 0");
+      $finish;
+    end
+    release_lead = release_cycle - request_cycle;
+    $display("power-up: partitions released %0d cycles after the request reached clk", release_lead);
+    repeat (100) @(posedge clk);
+
+    // clamps on and partitions in reset, then VDD_MSK off with traffic and
+    // register accesses at the pins
+    csr_write(ADDR_MSK_CTRL, 32'h3);
+    repeat (4) @(posedge clk);
+    isolated = 1'b1;
+    @(negedge clk);
     power_off();
-    watching = 1'b1;
     noise = 1'b1;
-    $display("isolated: partition outputs forced unknown, %0d cycles", ISOLATED_CYCLES);
+    $display("isolated: VDD_MSK off for %0d cycles, partition state and outputs unknown", ISOLATED_CYCLES);
     fork
       repeat (ISOLATED_CYCLES) @(posedge clk);
       begin
@@ -312,19 +408,61 @@ module pme_top_iso_tb;
         end
       end
     join
+
+    // ISO alone holds the partitions in reset from here on
+    csr_write(ADDR_MSK_CTRL, 32'h1);
+    csr_expect(ADDR_MSK_CTRL, 32'h1);
+
+    // VDD_MSK back exactly RESET_CYCLES cycles (and a quarter) before the
+    // write of MSK_CTRL = 0 releases the partitions
+    @(negedge csr_clk);
+    write_time = $realtime + 8 * CSR_PERIOD;
+    request_time = write_time + CSR_PERIOD;
+    request_rise = clk_rise_time + $ceil((request_time - clk_rise_time) / clk_period_sim) * clk_period_sim;
+    return_time = request_rise + (release_lead - RESET_CYCLES - 0.25) * clk_period_sim;
+    if (return_time <= $realtime + 1.0) begin
+      $display("ISO FAIL: release lead of %0d cycles leaves no room for the supply return", release_lead);
+      $finish;
+    end
+    #(return_time - $realtime);
+    power_on();
+    $display("supply back at %0.3f ns", $realtime);
+    #(write_time - 1.0 - $realtime);
+    noise = 1'b0;
+    isolated = 1'b0;
+    csr_write(ADDR_MSK_CTRL, 32'h0);
+    csr_expect(ADDR_MSK_CTRL, 32'h0);
     if (iso_ready_seen)
       fail($sformatf("pix_ready not low while isolated (pipes %b)", iso_ready_seen));
 
-    // VDD_MSK back: partitions released from reset behind the clamps, then
-    // the clamps open
-    noise = 1'b0;
-    repeat (4) @(negedge clk);
-    power_on();
-    csr_write(ADDR_MSK_CTRL, 32'h1);
-    repeat (32) @(posedge clk);
-    csr_write(ADDR_MSK_CTRL, 32'h0);
-    csr_expect(ADDR_MSK_CTRL, 32'h0);
+    // restart of each partition
+    restart_report(0, dut.u_part0.STATE_CELLS, dut.u_part0.LATCH_CELLS, dut.u_part0.unknown_at_return,
+                   dut.u_part0.latches_at_return, dut.u_part0.reset_cycles, dut.u_part0.reset_time,
+                   dut.u_part0.unknown_at_release);
+    restart_report(1, dut.u_part1.STATE_CELLS, dut.u_part1.LATCH_CELLS, dut.u_part1.unknown_at_return,
+                   dut.u_part1.latches_at_return, dut.u_part1.reset_cycles, dut.u_part1.reset_time,
+                   dut.u_part1.unknown_at_release);
+    restart_report(2, dut.u_part2.STATE_CELLS, dut.u_part2.LATCH_CELLS, dut.u_part2.unknown_at_return,
+                   dut.u_part2.latches_at_return, dut.u_part2.reset_cycles, dut.u_part2.reset_time,
+                   dut.u_part2.unknown_at_release);
+    restart_report(3, dut.u_part3.STATE_CELLS, dut.u_part3.LATCH_CELLS, dut.u_part3.unknown_at_return,
+                   dut.u_part3.latches_at_return, dut.u_part3.reset_cycles, dut.u_part3.reset_time,
+                   dut.u_part3.unknown_at_release);
+    restart_report(4, dut.u_part4.STATE_CELLS, dut.u_part4.LATCH_CELLS, dut.u_part4.unknown_at_return,
+                   dut.u_part4.latches_at_return, dut.u_part4.reset_cycles, dut.u_part4.reset_time,
+                   dut.u_part4.unknown_at_release);
+    restart_report(5, dut.u_part5.STATE_CELLS, dut.u_part5.LATCH_CELLS, dut.u_part5.unknown_at_return,
+                   dut.u_part5.latches_at_return, dut.u_part5.reset_cycles, dut.u_part5.reset_time,
+                   dut.u_part5.unknown_at_release);
+    restart_report(6, dut.u_part6.STATE_CELLS, dut.u_part6.LATCH_CELLS, dut.u_part6.unknown_at_return,
+                   dut.u_part6.latches_at_return, dut.u_part6.reset_cycles, dut.u_part6.reset_time,
+                   dut.u_part6.unknown_at_release);
+    restart_report(7, dut.u_part7.STATE_CELLS, dut.u_part7.LATCH_CELLS, dut.u_part7.unknown_at_return,
+                   dut.u_part7.latches_at_return, dut.u_part7.reset_cycles, dut.u_part7.reset_time,
+                   dut.u_part7.unknown_at_release);
+
     $display("restored: streaming case %s (%0d pixels, %0d blocks) on every pipe", name, pixel_count, block_count);
+    $fflush();
     stream_start = cycle;
     streaming = 1'b1;
 
@@ -347,6 +485,16 @@ module pme_top_iso_tb;
       if (received[k] != block_count)
         fail($sformatf("pipe %0d: %0d offsets, expected %0d", k, received[k], block_count));
     end
+    for (int i = 0; i < CONTROLS; i++) begin
+      if (unknown_cycles[i] > 0)
+        $display("%s unknown in %0d cycles after reset, first at %0.3f ns", control_name(i), unknown_cycles[i],
+                 first_unknown[i]);
+      else
+        $display("%s known in every cycle after reset", control_name(i));
+      errors += unknown_cycles[i];
+    end
+    $display("data bits never known since reset: qp_offset %0d of 48, csr_rdata %0d of 32", 48 - $countones(offset_known),
+             32 - $countones(rdata_known));
     if (errors)
       $display("ISO FAIL: %0d errors", errors);
     else

@@ -1,0 +1,133 @@
+====================================================
+Isolated four-state simulation on the final netlists
+====================================================
+
+``make iso-sim`` now runs the routed top netlist with the routed partition
+netlist in all eight places, in Icarus Verilog with four-state values and no
+delays. Both netlists come from the layouts built at commit 9fda4fe. The cell
+models are the kit's, built by the own checks' recipe, and the SRAMs use the
+overwrite models of ``tb/models``.
+
+Each partition sits in a wrapper (``tb/gate/pme_part_switched.sv``) that
+stands for VDD_MSK. While the supply is off, the wrapper drives every
+partition output and the partition's clock pin unknown. When the supply goes,
+and again when it returns, every flop and clock-gate latch of the netlist is
+made unknown through its cell's notifier, and every SRAM word and read
+register is set unknown. ``tb/gate/part_state.py`` lists these from the
+netlist: 5,406 flops, 53 clock-gate latches and 6 SRAMs. The wrapper also
+delays every signal across the partition boundary by 1 ps, because a zero-delay
+netlist would otherwise let a bit launched on one side reach a flop on the
+other side before that flop's deeper clock edge. With ``ISO_PART=rtl`` the
+same bench runs the partition RTL in the wrapper instead, without the state
+loss.
+
+Sequence
+========
+
+====  ===============================================  ==================================================
+step  bench                                            checked
+====  ===============================================  ==================================================
+1     both rails on, ``rst_n`` released after 40       ``ID`` and ``MSK_CTRL`` (0x3) read back
+      cycles
+2     ``MSK_CTRL = 0`` with both rails on              cycles from the first ``clk`` edge that sees
+                                                       ``csr_req`` to the partition reset release (12)
+3     ``MSK_CTRL = 3``, then VDD_MSK off for 2,000     ``pix_ready`` low, no ``qp_valid``, 12 register
+      cycles, random pixels on every pipe              reads
+4     ``MSK_CTRL = 1`` with VDD_MSK still off          ``ISO`` alone holds the partition reset
+5     VDD_MSK back 32.25 cycles before the edge at     every flop unknown at the return; partition
+      which the write of ``MSK_CTRL = 0`` releases     ``rst_n`` low for exactly 32 cycles; partition
+      the partitions                                   ``pix_ready``, ``blk_valid``, ``blk_sot`` and
+                                                       ``sts_frame_err`` low at the release
+6     case ``min`` (one 32-row tile, 9,216 pixels,     every block energy at the partition pins and
+      128 blocks) on every pipe, pipe k starting       every QP offset and ``qp_sot`` at the top pins
+      288k cycles after the release                    against the model, QP latency, ``STATUS`` 0
+====  ===============================================  ==================================================
+
+From step 1 on, no control output of the top (``pix_ready``, ``qp_valid``,
+``qp_sot``, ``csr_ack``, ``scan_out``) may be unknown in any cycle. A data bit
+(``qp_offset``, ``csr_rdata``) may be unknown only until it is first written.
+
+Results
+=======
+
+The netlist run passes everything but one check. After the supply returned,
+every flop of the eight partitions was unknown, the reset held for exactly
+32 cycles, and each pipe then took its 9,216 pixels and returned all 128
+block energies and QP offsets exactly, 7 cycles after the pooled-energy
+register. It fails because ``scan_out[15:0]`` is unknown after every
+partition reset::
+
+    176.528 ns: scan_out unknown: pix_ready 00000000 qp_valid 00000000 qp_sot 00000000 csr_ack 0 scan_out 00xxxxxxxxxxxxxxxx
+    power-up: partitions released 12 cycles after the request reached clk
+    isolated: VDD_MSK off for 2000 cycles, partition state and outputs unknown
+    supply back at 2376.284 ns
+    partition 0: supply back with 5406 of 5406 flops and 52 of 53 clock-gate latches unknown
+    partition 0: reset held 32 cycles (30.444 ns) after the supply returned, 5189 state cells unknown at release
+    pipe 0: 9216 pixels taken, 128 of 128 offsets, QP latency 7 to 7 cycles
+    pix_ready known in every cycle after reset
+    qp_valid known in every cycle after reset
+    qp_sot known in every cycle after reset
+    csr_ack known in every cycle after reset
+    scan_out unknown in 5237 cycles after reset, first at 176.528 ns
+    data bits never known since reset: qp_offset 0 of 48, csr_rdata 0 of 32
+    ISO FAIL: 5237 errors
+    exit 0 after 2728 s, partitions as netlist
+
+The other seven partitions and pipes print the same lines. All 5,237 errors
+are cycles of unknown ``scan_out``. The latch that stays known at the return
+is a clock gate that is transparent while its clock is low and follows a
+known enable.
+
+Each partition's two chains end on flops of the combine unit that have no
+reset (``u_combine.gather0[118]`` and ``u_combine.pending_word[123]``,
+through ``scan_out_buffer_0`` and ``scan_out_buffer_1``). With the clamps
+open in functional mode these flops reach ``scan_out[2k+1:2k]`` at the top
+pins, and they stay unknown from the partition reset until the combine first
+writes them. The RTL ties ``scan_out`` low, since the chains are stitched
+after placement, so the RTL run cannot see this. Nothing was changed in the
+design. Ending each chain on a flop with a reset, or holding the top's
+``scan_out`` low outside ``test_mode``, would remove it.
+
+=================================  ==========================  =============================  ============
+run                                partitions                  result                         run time
+=================================  ==========================  =============================  ============
+``make iso-sim`` (before)          RTL, outputs unknown only   ISO PASS                       about 150 s
+``make iso-sim ISO_PART=rtl``      RTL at commit d61a868       ISO PASS                       144 s
+``make iso-sim``                   final netlist               ISO FAIL, 5,237 errors, all    2,728 s
+                                                               on ``scan_out``
+``make iso-sim-demo``              final netlist, one clamp    ISO FAIL, as required          2,999 s
+                                   bypassed
+=================================  ==========================  =============================  ============
+
+The netlist run simulates 19.85 us (about 21,000 cycles) in 45.5 minutes on
+one thread, plus 20 s to compile, so it stays on the full case. Most of the
+time goes into the traffic. The isolated phase is quick, because the
+partition's clock pin is held unknown and its logic stops moving.
+
+Demonstration
+=============
+
+``make iso-sim-demo`` rewires the clamp of ``u_part3``'s ``blk_valid`` so that
+the partition pin drives the QP mapper directly, and must fail on
+``qp_valid``. It failed as intended, early in the isolated phase::
+
+    368.160 ns: qp_valid unknown: pix_ready 00000000 qp_valid 0000x000 qp_sot 00000000 csr_ack 0 scan_out 000000000000000000
+    369.104 ns: qp_sot unknown: pix_ready 00000000 qp_valid 0000x000 qp_sot 0000x000 csr_ack 0 scan_out 000000000000000000
+    qp_valid unknown in 62500 cycles after reset, first at 368.160 ns
+    ISO FAIL: 130244 errors
+
+The unknown ``blk_valid`` also reached the mapper's arbiter, so no pipe
+returned an offset after the restore.
+
+Open
+====
+
+* ``make iso-sim`` fails on ``scan_out[15:0]`` until the chain ends or the
+  top's scan outputs change, as above.
+* One case (``min``) was run, with ``ISO`` held exactly the specified
+  32 cycles. Shorter holds, and clearing ``ISO`` before ``PART_RST`` with the
+  supply switched, were not simulated.
+* The simulation has no delays, and the 1 ps at the partition boundary is a
+  bench choice. Timing is left to signoff and the flat timing check.
+* The netlists predate commits d61a868 and 14bca41, so the RTL and netlist
+  rows above ran different partition RTL.
