@@ -633,6 +633,27 @@ partition's clock pin earlier than its own registers by that insertion delay
 registers, both estimates). Port budgets count from the mean arrival, so
 at each level the registers at the ports hang at the depth of the mean.
 
+The tree builder does not do that by itself. On the first routed top the
+pixel-port registers in the die's margins, 100 to 200 um from the nearest
+trunk, arrived up to 137 ps after the mean at SS. After the tree is built, each
+cluster of port registers that is off the mean therefore gets a buffer of its
+own, fed from the trunk net whose arrival plus the wire to the cluster comes in
+just early, and then delay buffers until the cluster's midpoint is within
+15 ps of the mean at SS. A feed buffer beside the trunk's driver carries the
+long wire, so that the trunk keeps its load and the other registers their
+arrival. A tap never crosses a clock gate, and the partition's ingress skid
+registers keep a mux enable rather than a gate so that they can be moved.
+
+Flat timing reads the same SDC on the flattened design, so its port budgets
+count from the mean arrival over every register of the top and of the eight
+partitions. The top's tree places each partition's mean within the partition
+tolerance (12 ps) of the top's own mean, so the flat mean is within a few
+picoseconds of the one that signoff uses at the top. We count from the mean
+rather than from a pin because that is what the chip's budgets assume: a
+register at the port that is late against the mean loses exactly that much
+from the outside budget, which the flat hold misses at FF on the first routed
+top showed (-9.6 ps on 14 pixel-input registers that arrived 95 ps late).
+
 ``csr_clk`` enters beside ``clk`` and clocks only ``pme_csr_port`` in the east
 margin. In shift both pins carry the 10 ns shift clocks through the same
 trees, with ``test_mode`` high.

@@ -40,6 +40,7 @@ step top-abstract make top-abstract
 step top-early make early-top
 
 # own checks that need no routed layout, each on a good and a bad input
+step assert-check make assert-check
 step upf-check make upf-check-demo
 step clamp-check make clamp-check-demo \
     TOP_NETLIST=build/flow/pme_top/results/asap7/pme_top/base/1_2_yosys.v \
