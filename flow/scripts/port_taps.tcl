@@ -217,26 +217,42 @@ proc fix_clock_slew {} {
       if {[get_property $pin slew_max] > $::env(CLOCK_SLEW_TARGET)} {
         set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
         if {$driver ne "NULL"} {
-          dict set slow_pins [[$driver getInst] getName] [get_full_name $pin]
+          dict lappend slow_pins [[$driver getInst] getName] [sta::sta_to_db_pin $pin]
         }
       }
     }
     if {![dict size $slow_pins]} {
       break
     }
-    dict for {driver pin} $slow_pins {
+
+    # A driver at the largest size gets a buffer for the pins over the target,
+    # placed among them, so that the long part of the wire is driven afresh.
+    dict for {driver iterms} $slow_pins {
       set master [[[$block findInst $driver] getMaster] getName]
       set next [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]
-      if {[lsearch $sizes $master] < 0 || $next eq ""} {
-        utl::warn FLW 1013 "$pin is over [format %.0f $::env(CLOCK_SLEW_TARGET)] ps of slew behind $driver ($master), which has no stronger size"
+      if {[lsearch $sizes $master] >= 0 && $next ne ""} {
+        replace_cell [get_cells $driver] $next
+        incr resized
         continue
       }
-      replace_cell [get_cells $driver] $next
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set count [llength $iterms]
+      insert_buffer -buffer_cell [lindex $sizes end-1] -load_pins [lmap iterm $iterms {get_pins [$iterm getName]}] \
+        -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+        -buffer_name clkslew_$round -net_name clkslew_${round}_net
+      puts "Clock slew: $count pins behind $driver ($master) split onto a buffer of their own"
       incr resized
     }
     estimate_parasitics -placement
   }
-  puts "Clock slew: $resized leaf drivers resized"
+  puts "Clock slew: $resized leaf drivers resized or split"
 }
 fix_clock_slew
 
