@@ -247,7 +247,22 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   set order [keep_inner $order $inner_patterns]
 
+  # An input that synthesis left unread gets its port buffer here, as the
+  # flow buffered the ports before the chains existed.
   set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_port_$chain"]
+    $scan_in connect $previous
+  }
+  if {![llength [$previous getITerms]]} {
+    set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+    $buffer setLocation {*}[pin_centre $scan_in]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_net_$chain"]
+    [$buffer findITerm Y] connect $previous
+  }
   set wire [hop [pin_centre $scan_in] [[lindex $order 0] getLocation]]
   set location [[lindex $order 0] getLocation]
   foreach inst $order {
@@ -266,35 +281,36 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
   # The port (or its buffer) leaves the tie that synthesis gave it. A port that
   # synthesis tied directly gets a buffer of its own, so that the last flop's
-  # functional loads never drive the pin. With SCAN_PORT_ENABLE that driver is
-  # an AND with the enable port, which holds the output at 0 outside test.
+  # functional loads never drive the pin. With SCAN_PORT_ENABLE the chain's
+  # end first passes an AND with the enable port, which holds the output at 0
+  # outside test.
   lassign [port_sink $port] sink old_net
   $sink disconnect
-  if {$sink eq $port} {
-    set enable ""
-    if {[info exists ::env(SCAN_PORT_ENABLE)] && $::env(SCAN_PORT_ENABLE) ne ""} {
-      set enable [$block findBTerm $::env(SCAN_PORT_ENABLE)]
-      if {$enable eq "NULL"} {
-        utl::error FLW 947 "No port $::env(SCAN_PORT_ENABLE) to enable the scan outputs"
-      }
-      set master [[ord::get_db] findMaster $::env(SCAN_PORT_GATE)]
-    } else {
-      set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set tail $previous
+  if {[info exists ::env(SCAN_PORT_ENABLE)] && $::env(SCAN_PORT_ENABLE) ne ""} {
+    set enable [$block findBTerm $::env(SCAN_PORT_ENABLE)]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      utl::error FLW 947 "No port $::env(SCAN_PORT_ENABLE) to enable the scan outputs"
     }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_GATE)] "scan_out_gate_$chain"]
+    $gate setLocation {*}[[lindex $order end] getLocation]
+    $gate setPlacementStatus PLACED
+    set tail [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [$enable getNet]
+    [$gate findITerm Y] connect $tail
+  }
+  if {$sink eq $port} {
+    set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
     set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
     $buffer setLocation {*}[[lindex $order end] getLocation]
     $buffer setPlacementStatus PLACED
     set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
-    if {$enable ne ""} {
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm B] connect [$enable getNet]
-    } else {
-      [$buffer findITerm A] connect $previous
-    }
+    [$buffer findITerm A] connect $tail
     [$buffer findITerm Y] connect $port_net
     $port connect $port_net
   } else {
-    $sink connect $previous
+    $sink connect $tail
   }
   foreach iterm [$old_net getITerms] {
     set tie [$iterm getInst]
