@@ -70,7 +70,10 @@ departs from the architecture, the row says so.
      - Netlist simulation that writes ones and then zeros to one word and
        reads it back. The isolated netlist simulation compares the block
        energies after the restore with the model.
-     - overwrite model used by the unit harnesses; netlist test planned
+     - the isolated netlist simulation (``make iso-sim``, overwrite models)
+       compares all 128 block energies of every pipe after the restore with
+       the model and matches (runs/iso_sim.rst); the ones-then-zeros word
+       test was not written
    * - R4
      - Pipe 3 streams mid-row when ``ISO`` and ``PART_RST`` are set. The
        skid buffer and transport stage keep pixels n to n+2, and after the
@@ -86,7 +89,9 @@ departs from the architecture, the row says so.
        ``PART_RST``, at many offsets in a row and in both release orders,
        next tile against the model and no pixel taken while the enable is
        low. The same sequence in the isolated netlist simulation.
-     - passed (bench); netlist simulation planned
+     - passed (bench); the isolated netlist simulation runs one cut with
+       the supply switched (runs/iso_sim.rst), not the cut-at-offsets
+       sequence
    * - R5
      - A write is done in ``clk`` and ``rst_n`` falls just after. The
        register returns to its reset value while the acknowledge, already in
@@ -112,7 +117,9 @@ departs from the architecture, the row says so.
        606 x 404 um and about 204,000 um2.
      - ``scripts/check_floorplan`` in CI measures every gap between
        partitions and to the outline, the notch edges included.
-     - partition check passes (32 items); the top's gap check is planned, channels measured at 12.0 um in runs/top_place.rst
+     - partition check passes (32 items); the top's channels are measured by
+       ``make design-report`` on the routed top (12.0 um); the top's own gap
+       check in CI was not written
    * - R7
      - Each 256x128 is 84 um tall with all its pins on one long edge. The
        channel half has 2 x 89 um of column, so only two fit there, and the
