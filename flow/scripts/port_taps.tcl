@@ -203,7 +203,10 @@ proc drop_delay {name} {
 
 # clock pin slew
 # signoff holds clock pins to 60 ps at the typical corner, about 75 at the slow
-# one, so a leaf whose pins pass the target at slow gets a stronger driver.
+# one, so a leaf whose pins pass the target at slow gets a stronger driver. The
+# routed wires read slower than the placement estimate here (a partition whose
+# pins met 68 ps at SS here had four at 70.8 ps at TT after routing), so the
+# target lies well below 75.
 proc fix_clock_slew {} {
   set block [ord::get_db_block]
   set sizes $::env(CLOCK_SLEW_BUFFERS)
@@ -311,6 +314,9 @@ foreach clock $::env(PORT_CLOCKS) {
     foreach cluster $clusters {
       lassign $cluster seed_x seed_y members gate
       set name porttap_${clock}_$index
+      while {[$block findInst $name] ne "NULL" && ![dict exists $taps $name]} {
+        append name _next
+      }
       incr index
       lassign [tap_span $members $clock] early late
       set centre [expr {($early + $late) / 2}]
