@@ -14,7 +14,7 @@ include flow/views.mk
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: cases model-test bench-part bench-top mutants-part mutants-top early-top ci signoff record-figures
+.PHONY: cases model-test bench-part bench-top mutants-part mutants-top early-top ci signoff
 
 # model and vectors
 cases:
@@ -49,8 +49,3 @@ ci:
 # whole sign-off of both levels from a clean checkout
 signoff:
 	bash scripts/signoff_all.sh
-
-# figures and verdicts of the two whole signoff runs, for runs/signoff.csv
-record-figures:
-	python3 scripts/record_figures.py build/signoff/pme_part/report.json build/signoff/pme_top/report.json \
-	  --out runs/signoff.csv
