@@ -67,7 +67,6 @@ export VIA_PAD_LAYERS      = M4
 export PLACE_DENSITY    = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS      = 2
-export SCAN_ENDS_UNGATED = 1
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree

@@ -332,6 +332,11 @@ foreach clock $::env(PORT_CLOCKS) {
         set trunk ""
         if {$centre > $mean} {
           set trunk [pick_source $drivers $x $y [expr {$mean - $tap_tolerance}] $tap_wire $gate]
+          if {$trunk eq ""} {
+            utl::warn FLW 1012 [format "%d late port registers behind %s have no earlier net behind the same gate, %+.1f ps" \
+              [llength $members] $gate [expr {($centre - $mean) * 1e12}]]
+            continue
+          }
         }
         set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)] $name]
         $tap setLocation $x $y

@@ -144,23 +144,10 @@ proc nearest_order {members x y} {
   return [list $order "nearest first"]
 }
 
-# With SCAN_ENDS_UNGATED a flop behind a clock gate never ends a chain either:
-# the chain's ends are port registers, which the tree moves to the mean
-# arrival, and a tap may not cross a gate.
 proc is_inner {inst patterns} {
   foreach pattern $patterns {
     if {[string match $pattern [$inst getName]]} {
       return 1
-    }
-  }
-  if {[info exists ::env(SCAN_ENDS_UNGATED)] && $::env(SCAN_ENDS_UNGATED)} {
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-          return 1
-        }
-      }
     }
   }
   return 0
