@@ -127,29 +127,6 @@ proc tree_drivers {clock} {
   return $found
 }
 
-# Each delay buffer goes right ahead of the tap, so the chain runs from the
-# source through the oldest to the newest.
-proc tap_head {tap} {
-  return [[[[ord::get_db_block] findInst $tap] findITerm A] getNet]
-}
-
-# Buffers that the repair left on a branch that no longer leads anywhere.
-proc drop_dangling {net} {
-  set dropped 0
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-    set driver [lindex [$net getITerms] 0]
-    set inst [$driver getInst]
-    if {![$driver isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
-      break
-    }
-    set next [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $next
-    incr dropped
-  }
-  return $dropped
-}
 
 proc pick_source {drivers x y limit wire gate} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -181,24 +158,6 @@ proc feed_tap {name source x y} {
   [$feed findITerm A] connect [$block findNet $source]
   [$feed findITerm Y] connect $net
   return $net
-}
-
-# The newest delay buffer, which drives the tap, comes out and the tap takes
-# its input. insert_buffer may number the names it is given, so the buffer is
-# found as the tap's driver.
-proc drop_delay {name} {
-  set block [ord::get_db_block]
-  set tap_input [[$block findInst $name] findITerm A]
-  set output [$tap_input getNet]
-  set delay [[net_driver $output] getInst]
-  if {![string match ${name}_delay_* [$delay getName]]} {
-    utl::error FLW 1014 "$name is driven by [$delay getName], not by one of its delay buffers"
-  }
-  set input [[$delay findITerm A] getNet]
-  $tap_input disconnect
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $output
-  $tap_input connect $input
 }
 
 # clock pin slew
@@ -360,45 +319,12 @@ foreach clock $::env(PORT_CLOCKS) {
         estimate_parasitics -placement
         repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
         estimate_parasitics -placement
-      } else {
-        lassign [dict get $taps $name] source steps
-
-        # late: delay buffers come out first, newest first
-        while {$centre > $mean + $tap_tolerance / 2 && $steps > 0} {
-          incr steps -1
-          drop_delay $name
-          incr delays -1
-          estimate_parasitics -placement
-          lassign [tap_span $members $clock] early late
-          set centre [expr {($early + $late) / 2}]
-        }
-        dict set taps $name [list $source $steps]
-
-        # still late: an earlier trunk net by the amount missed
-        if {$centre > $mean + $tap_tolerance / 2} {
-          set limit [expr {$mean - $tap_tolerance - ($centre - $mean)}]
-          set trunk [pick_source $drivers $x $y $limit $tap_wire $gate]
-          if {$trunk ne ""} {
-            lassign $trunk source estimate trunk_x trunk_y
-            set input [[$block findInst $name] findITerm A]
-            set old [$input getNet]
-            $input disconnect
-            drop_dangling $old
-            if {[$block findInst ${name}_feed] ne "NULL"} {
-              set feed [$block findInst ${name}_feed]
-              [$feed findITerm A] disconnect
-              [$feed findITerm A] connect [$block findNet $source]
-              $feed setLocation $trunk_x $trunk_y
-              $input connect [[$feed findITerm Y] getNet]
-            } else {
-              $input connect [feed_tap $name $source $trunk_x $trunk_y]
-            }
-            dict set taps $name [list $source 0]
-            estimate_parasitics -placement
-            repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
-            estimate_parasitics -placement
-          }
-        }
+      } elseif {$centre > $mean + $tap_tolerance / 2} {
+        # Buffers are only ever added: removing one from the database under the
+        # resizer left a stale pin that stopped repair_design (ORD-2018).
+        utl::warn FLW 1015 [format "%s is %+.1f ps from the mean with its delay buffers, and stays so" \
+          $name [expr {($centre - $mean) * 1e12}]]
+        continue
       }
 
       # early: delay buffers ahead of the tap until the midpoint reaches the mean
