@@ -22,6 +22,33 @@ def overlaps(first, second):
             and first[1] <= second[3] and second[1] <= first[3])
 
 
+FOLD_UM = 1.0
+GAP_UM = 0.1
+
+
+def rect_line(rect, indent="        "):
+    return indent + "RECT " + " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in rect) + " ;"
+
+
+def split_stub(rect, pin_rects):
+    """The stub's part within FOLD_UM of the pin, and what lies beyond a gap."""
+    x1 = min(pin[0] for pin in pin_rects) - FOLD_UM
+    y1 = min(pin[1] for pin in pin_rects) - FOLD_UM
+    x2 = max(pin[2] for pin in pin_rects) + FOLD_UM
+    y2 = max(pin[3] for pin in pin_rects) + FOLD_UM
+    near = (max(rect[0], x1), max(rect[1], y1), min(rect[2], x2), min(rect[3], y2))
+    rest = []
+    if rect[1] < y1 - GAP_UM:
+        rest.append((rect[0], rect[1], rect[2], y1 - GAP_UM))
+    if rect[3] > y2 + GAP_UM:
+        rest.append((rect[0], y2 + GAP_UM, rect[2], rect[3]))
+    if rect[0] < x1 - GAP_UM:
+        rest.append((rect[0], rect[1], x1 - GAP_UM, rect[3]))
+    if rect[2] > x2 + GAP_UM:
+        rest.append((x2 + GAP_UM, rect[1], rect[2], rect[3]))
+    return near, rest
+
+
 def rect_of(line):
     return tuple(float(value) for value in line.split()[1:5])
 
@@ -108,7 +135,16 @@ def main():
             if len(owner) > 1:
                 sys.exit(f"{args.lef}: obstruction {rect} on {layer} touches pins {owner}")
             if owner:
-                folded.setdefault(owner[0], []).append((layer, stripped))
+                # Only the stub's first micron joins the pin. A longer stub is a
+                # wire into the block (one of 28 um), and a pin that long draws
+                # the top's route over the block. The rest stays an obstruction,
+                # a little apart so that it does not touch the pin's end.
+                near, rest = split_stub(rect, [pin_rect for pin_layer, pin_rect in pins[owner[0]]["rects"]
+                                               if pin_layer == layer])
+                folded.setdefault(owner[0], []).append((layer, rect_line(near)))
+                for piece in rest:
+                    obs.append(rect_line(piece, "     "))
+                    kept += 1
                 continue
         if stripped.startswith(("RECT", "POLYGON")):
             if layer in keep:
@@ -128,7 +164,7 @@ def main():
     for name, shapes in folded.items():
         lines = []
         for layer, rect in shapes:
-            lines += [f"      LAYER {layer} ;", f"        {rect}"]
+            lines += [f"      LAYER {layer} ;", rect]
         stubs[pins[name]["end"]] = lines
     out = []
     in_obs = False
