@@ -395,7 +395,8 @@ def test_case_files_match_model(case):
     info = model.read_info(model.CASES_DIR / f"{case}.info")
     for suffix in (".pix.hex", ".blk.hex", ".qp.hex"):
         first_line = (model.CASES_DIR / f"{case}{suffix}").read_text().splitlines()[0]
-        assert first_line.startswith("//") and "gen_cases.py" in first_line
+        assert first_line.startswith("//") and ("model/gen_cases.py" in first_line
+                                                or "model/gen_top_cases.py" in first_line)
 
     pixels = model.read_pixels(model.CASES_DIR / f"{case}.pix.hex")
     assert len(pixels) == int(info["pixels"])
