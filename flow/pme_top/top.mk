@@ -91,12 +91,15 @@ top-route:
 	$(TOP_MAKE) route
 
 # Hold and setup ECO on the routed top, as for the partition; it keeps the
-# flow's routed database as 5_2_route_pre_eco.odb and starts from it.
+# flow's routed database as 5_2_route_pre_eco.odb and starts from it. It reads
+# the SDC in func mode: with no mode named, test_mode is free and opens paths
+# to scan_out[16] and [17] through their gates that no mode times (-638 ps at
+# global route), which the ECO would chase with a full reroute.
 TOP_ECO_HOLD_MARGIN  ?= 5
 TOP_ECO_SETUP_MARGIN ?= 5
 top-eco:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	  ECO_SDC_FILE=$(TOP_SDC) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report and GDS, merged with the partition's
