@@ -177,3 +177,16 @@ step stopped with ``RSZ-0060`` after 4,435 hold buffers, stuck at -14.7 ps on
 ``u_coarse.sweep_index[3]/SI`` once the chain ends had been moved off clock
 gates. That change was taken back; the taps now count the scan ports'
 registers and leave a late one behind a gate alone with a warning.
+
+With that change (run part_s3c, stopped after its tree step) the partition's
+mean moved 34 ps earlier while the taps were made, so that eight taps ended
+30 to 66 ps late with delay buffers that may no longer come out, and one
+register behind a clock gate stayed 28 ps late. Both partition runs with taps
+that reached routing (part_s3b) or the tree (part_s3c) therefore leave the
+partition's port skew open. What moves the mean during the passes (the
+resized leaf drivers, the load the taps take off their leaves) was not
+measured. Adjusting a late tap by resizing its buffers, or by moving its input
+to an earlier net without destroying cells, is the next step.
+
+The routed top and the signoff runs that the README reports are therefore
+built on the partition of run part_s3b.
