@@ -147,7 +147,9 @@ departs from the architecture, the row says so.
      - Early ``analyze_power_grid`` on the first top floorplan, with the bump
        sites as sources and each partition as a sink at its peak power, then
        signoff's ``ir`` at the top.
-     - early analysis done: 0.71% VDD_MSK, 0.83% VDD (runs/top_place.rst); signoff ir planned
+     - top ir passed on the routed top (run pme_top_s3): VDD_MSK 1.01%,
+       VDD 1.13%, VSS 0.81% against 2.0%; summed with the partition at
+       1.25 x peak 1.56% on VDD_MSK against 3% (``make ir-table``, runs/ir.rst)
    * - R9
      - The partition's check feeds its whole M6 pins and the top's grid stops
        at the via stacks, so the drop along M6 between via-stack columns
@@ -239,9 +241,10 @@ test each. Two were real faults in the top and were fixed in the RTL.
        cycles, each new tile checked exactly, ``STATUS`` 0).
      - passed (signoff bench). Final netlists with VDD_MSK switched
        (``make iso-sim``): every flop unknown at the return, reset held 32
-       cycles, all 128 offsets of each pipe exact. Fails only on
-       ``scan_out[15:0]``, unknown after each partition reset
-       (runs/iso_sim.rst)
+       cycles. On the netlists of 9fda4fe it failed on ``scan_out[15:0]``
+       (fixed: scan outputs held at 0 outside test); on part_s3b and
+       pme_top_s3 it fails on pipe 4's first offset (signoff/pending),
+       every other offset exact (runs/iso_sim.rst)
    * - S5
      - At the first top placement the worst path (-30.1 ps) ran from a
        partition's ``pix_ready`` through the clamp into the skid buffer's

@@ -190,3 +190,35 @@ to an earlier net without destroying cells, is the next step.
 
 The routed top and the signoff runs that the README reports are therefore
 built on the partition of run part_s3b.
+
+The routed top (run pme_top_s3)
+===============================
+
+The top was routed on the views of part_s3b at b9a2711 (abstract stubs folded
+for 1 um only, port taps, slew splits, free test inputs, scan chains 16 and 17
+with their gates, M6-safe stacks). Its whole signoff run reads SIGNOFF FAIL
+with 22 checks passing:
+
+==========================  ===============================  ======================================
+check                       first routed top (9fda4fe)       pme_top_s3
+==========================  ===============================  ======================================
+routing                     484 Lef58EolKeepOut on M5        none (only the stale pending row)
+drc                         15,727 M4.W.3, 697 M6.W.2        none beyond a stock block's
+gatesim                     assertion at time 0              pass
+electrical                  1.0 ns on the feed nets; 16      387 ps at SS on 19 pins; every port
+                            scan inputs unbuffered           buffered
+clocks, port skew           137.3 ps (78 of 184)             62.6 ps (3 of 176, QP outputs)
+clocks, slew at TT          63.5 ps (5 pins)                 within 60 ps
+slack                       setup +50.5 ps, hold +0.6 ps     setup -39.4 ps, hold -39.9 ps
+ir                          about 1.0%                       VDD_MSK 1.01%, VDD 1.13%, VSS 0.81%
+mutants                     26 of 30, 16 of 20               29 of 30, 17 of 20
+==========================  ===============================  ======================================
+
+The timing misses are new: the setup path runs from a pixel port's
+``part_ready`` register into ``u_part4/pix_valid``, and the hold misses sit in
+the QP mapper. The top ECO stage, which would have repaired both on the routed
+database, stopped on ``RSZ-0074`` (no route tree for
+``g_pipe[4].u_pix_port.part_pix_valid``) in its incremental global route.
+Flat timing reads the same paths worse (setup -69.4 ps, hold -33.9 ps). The
+scan shift through all 18 chains passes (45,014 flops), as do the clamp check
+(160 bits), the UPF check, the design report and the assertion check.

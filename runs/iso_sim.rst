@@ -131,3 +131,20 @@ Open
   bench choice. Timing is left to signoff and the flat timing check.
 * The netlists predate commits d61a868 and 14bca41, so the RTL and netlist
   rows above ran different partition RTL.
+
+On the layouts of the closure round
+===================================
+
+``make iso-sim`` on the partition of run part_s3b and the top of run
+pme_top_s3 (1,743 s): every flop and clock-gate latch of each partition is
+unknown when the supply returns, the reset is held 32 cycles, ``scan_out`` is
+now known in every cycle after reset, and 1,023 of the 1,024 offsets are
+exact. It fails on two points of pipe 4::
+
+    12036.944 ns: pipe 4 block 0: qp_offset X3, expected 03
+    12036.944 ns: pipe 4 block 0: qp_sot 0
+    pipe 4: 9216 pixels taken, 128 of 128 offsets, QP latency 6 to 6 cycles
+
+The cause was not analysed. The top's clock now reaches the port registers
+through taps and delay buffers of different depth, which a zero-delay
+simulation can turn into a race; that is the first thing to check.

@@ -69,3 +69,28 @@ isolated, 128 of 128 offsets on every pipe after the restore), scan shift PASS
 latency 7 cycles on every pipe), flat timing setup met in every mode and
 hold missed at FF (-9.6 ps in func and iso, -1.6 ps in shift).
 
+
+Closure round
+=============
+
+Runs of the closure round, each with its record in runs/closure.rst. Slack is
+signoff's on extracted parasitics where the run reached a whole signoff run.
+
+=====================  ===========  ========  ========  =========  ==========  ===========================================
+run                    stage        WNS (ps)  TNS (ps)  hold (ps)  overflow    note
+=====================  ===========  ========  ========  =========  ==========  ===========================================
+part_probe_rtl         synthesis    n/a       n/a       n/a        n/a         rtl check PASS on the packed arrays
+pme_top_t3             GR           -1.1 (1)  n/a       +10.0 (1)  0           old partition views; port taps -8.5 to +13.4 ps at CTS
+part_s3a               routed       +33.1     0         +14.0      0           no taps; clocks and M4.AUX.3 failed
+part_s3b               routed       +26.7     0         +14.8      0           taps; whole run OPEN (clocks, electrical)
+part_s3c               CTS          n/a       n/a       n/a        n/a         stopped: taps late after the mean moved
+closing at 94c927f     CTS          n/a       n/a       n/a        n/a         RSZ-0060 in hold repair, stopped
+closing at 22a446a     CTS          n/a       n/a       n/a        n/a         ORD-2018 in repair_design, stopped
+pme_top_s3 (first)     GR           n/a       n/a       n/a        15          overflow at folded 28 um stubs; stopped
+pme_top_s3             GR           -637.8    n/a       +10.0 (1)  0           stubs folded for 1 um only
+pme_top_s3             routed       -39.4     -93.7     -39.9      0           whole run FAIL, see README
+=====================  ===========  ========  ========  =========  ==========  ===========================================
+
+(1) the flow's own figures with its 10 ps margins; the -637.8 ps at the first
+global route of pme_top_s3 is the flow-only path to ``scan_out[16]`` through
+its test gate, which no signoff mode times.
