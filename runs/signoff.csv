@@ -22,11 +22,11 @@ pme_top,core_area_um2,285350
 pme_top,die_area_um2,287766
 pme_top,excepted_endpoints,2700
 pme_top,exceptions,18
-pme_top,hold_slack_ns,0.000606
+pme_top,hold_slack_ns,-0.039929
 pme_top,max_delays_ns,15.943
 pme_top,period_ns,0.943
-pme_top,power_mw,360.72
-pme_top,setup_slack_ns,0.050482
-pme_top,synth_cells,8090
+pme_top,power_mw,361.995
+pme_top,setup_slack_ns,-0.039393
+pme_top,synth_cells,8062
 pme_top,timed_endpoints,6216
-pme_top,wire_length_um,189414
+pme_top,wire_length_um,170017
