@@ -145,6 +145,70 @@ exact. It fails on two points of pipe 4::
     12036.944 ns: pipe 4 block 0: qp_sot 0
     pipe 4: 9216 pixels taken, 128 of 128 offsets, QP latency 6 to 6 cycles
 
-The cause was not analysed. The top's clock now reaches the port registers
-through taps and delay buffers of different depth, which a zero-delay
-simulation can turn into a race; that is the first thing to check.
+The cause is a race of the zero-delay clock tree, described below.
+
+Pipe 4 and the depth of the clock tree
+======================================
+
+The top clocks ``u_qp_map.return_valid[4]`` and ``u_qp_map.return_offset[28:24]``
+from ``clknet_leaf_1_clk_regs``, which is 41 buffers from ``clk``. The wire
+repeaters ``wire2599`` to ``wire2839`` account for most of them. The flops that
+feed them, ``u_qp_map.offset_valid[4]`` and ``u_qp_map.offset[5:0]``, are 23
+buffers from ``clk``. With buffers of no delay, a bit launched on an edge
+passes its 6 to 9 gates before those 18 extra buffers have passed the same
+edge, so the return flops of pipe 4 take the block one cycle early. A trace
+of the run with RTL partitions, which fails the same way in 140 s, shows the
+order within one time step::
+
+    12035.528 #114 leaf_138 clk (offset_valid[4]) = 1
+    12035.528 #117 offset_valid[4] at return_valid D = 1
+    12035.528 #118 leaf_1 clk (return_valid[4]) = 1
+    12035.528 #119 return_valid[4] QN = 0
+
+``qp_valid[4]`` then rises 6 cycles after the block. ``return_offset[29]`` and
+``return_sot[4]`` are on ``clknet_leaf_2_clk_regs`` (26 buffers) and keep
+their own edge, so at that ``qp_valid`` bit 5 is still unwritten (``X3``) and
+``qp_sot`` is low. Every offset of case ``min`` is 03, so the shift cannot
+show after block 0. No other pair of flops on ``clk`` in the top netlist has a
+capture clock more than 2 buffers deeper than its launch clock and gates,
+apart from ``part_rst_n`` into pipe 4's pixel port (leaf 233, 42 buffers).
+
+The routed timing does not have this race. OpenSTA on the flow's final
+database and SPEF at SS gives +31.1 ps of hold slack from
+``offset_valid[4]`` to ``return_valid[4]`` and +53.7 ps to the enable of
+``return_offset[25]``, since the data path is longer than the leaf's extra
+500 ps of insertion. The data pins of ``return_offset[26:24]`` do miss hold
+(-39.9 ps at SS from ``offset[1]``), which is the top's open hold row. A
+simulation without delays can show neither.
+
+The isolated simulation now compiles a copy of the cell models
+(``tb/gate/clock_to_output.py``) in which every flop and latch output follows
+its state after a transport delay of 10 ps. Every flop then takes the value
+from before its edge, whatever its depth in the clock tree. Clock gates keep
+an output without delay, because a late gated clock would meet the data of
+ungated flops in the same time step again. The scan simulation keeps the
+kit's models.
+
+With this copy, ``make iso-sim OWN_BUILD=build/own_checks_iso2`` passes on the
+layouts of part_s3b and pme_top_s3::
+
+    pipe 4: 9216 pixels taken, 128 of 128 offsets, QP latency 7 to 7 cycles
+    data bits never known since reset: qp_offset 0 of 48, csr_rdata 0 of 32
+    ISO PASS
+    exit 0 after 2695 s, partitions as netlist
+
+=================================================  ==============================================  ============
+run                                                result                                          run time
+=================================================  ==============================================  ============
+``make iso-sim`` (kit models)                      ISO FAIL, 2 errors on pipe 4's first offset      1,743 s
+``make iso-sim ISO_PART=rtl`` (kit models)         ISO FAIL, the same 2 errors                     140 s
+``make iso-sim ISO_PART=rtl`` (delayed outputs)    ISO PASS                                        136 s
+``make iso-sim`` (delayed outputs)                 ISO PASS, every pipe 7 cycles                   2,695 s
+``make iso-sim-demo`` (delayed outputs)            ISO FAIL, ``qp_valid`` unknown at 368.160 ns    2,877 s
+=================================================  ==============================================  ============
+
+The pass says nothing about hold, which stays with signoff and the flat
+timing check. The hold misses on ``return_offset[26:24]`` would, in silicon,
+load pipe 4's offset bits 2:0 from the next cycle's table read. Case ``min``
+has one offset value, so it cannot catch a shift between ``qp_valid`` and
+``qp_offset``. A case with varied offsets was not run.

@@ -88,6 +88,16 @@ $(OWN_BUILD)/iso/pme_part_state.svh: $(PART_NETLIST) $(OWN_BUILD)/cells/asap7_ce
 	mkdir -p $(dir $@)
 	python3 $(OWN_ROOT)/tb/gate/part_state.py $(PART_NETLIST) $(OWN_BUILD)/cells/asap7_cells.v $@
 
+# The models in the clock tree have no delay, so a flop whose clock passes
+# more buffers than its data would take the value launched on the same edge.
+# Flop and latch outputs are moved 10 ps after the edge to avoid this; hold
+# is left to the timing checks.
+ISO_CELLS = $(OWN_BUILD)/iso/asap7_cells_delayed.v
+
+$(ISO_CELLS): $(OWN_BUILD)/cells/asap7_cells.v $(OWN_ROOT)/tb/gate/clock_to_output.py
+	mkdir -p $(dir $@)
+	python3 $(OWN_ROOT)/tb/gate/clock_to_output.py $< $@.tmp && mv $@.tmp $@
+
 ISO_PART_SOURCE = $(if $(filter netlist,$(ISO_PART)),$(PART_NETLIST),$(OWN_ROOT)/rtl/pme_part.sv)
 ISO_PART_FILES = $(if $(filter netlist,$(ISO_PART)),\
   $(OWN_BUILD)/iso/pme_part_core.v $(OWN_BUILD)/iso/pme_part_state.svh,\
@@ -105,14 +115,14 @@ define run_iso
 	mkdir -p $(dir $(2))
 	iverilog -g2012 $(ISO_DEFINES) -I$(OWN_BUILD)/iso -o $(2).vvp -s pme_top_iso_tb \
 	  $(OWN_ROOT)/tb/gate/pme_top_iso_tb.sv $(OWN_ROOT)/tb/gate/pme_part_switched.sv \
-	  $(abspath $(1)) $(OWN_BUILD)/cells/asap7_cells.v $(filter-out %.svh,$(ISO_PART_FILES)) $(OWN_SRAM_MODELS) \
+	  $(abspath $(1)) $(ISO_CELLS) $(filter-out %.svh,$(ISO_PART_FILES)) $(OWN_SRAM_MODELS) \
 	  > $(2).compile.log 2>&1 || { tail -20 $(2).compile.log; exit 2; }
 	cd $(OWN_ROOT) && start=$$(date +%s) && { timeout $(ISO_TIMEOUT) vvp -n $(2).vvp $(ISO_CASE_ARGS) > $(2) 2>&1; \
 	  status=$$?; echo "exit $$status after $$(( $$(date +%s) - start )) s, partitions as $(ISO_PART)" >> $(2); }
 	tail -24 $(2)
 endef
 
-iso-sim: $(OWN_BUILD)/cells/asap7_cells.v $(ISO_PART_FILES)
+iso-sim: $(ISO_CELLS) $(ISO_PART_FILES)
 	$(call run_iso,$(ISO_NETLIST),$(ISO_LOG))
 	grep -q '^ISO PASS' $(ISO_LOG)
 
@@ -120,7 +130,7 @@ iso-sim: $(OWN_BUILD)/cells/asap7_cells.v $(ISO_PART_FILES)
 # qp_valid, which the good netlist keeps known. The final top netlist is flat
 # (clamp gates named like \g_pipe[3].u_iso_clamp/_22_), so the gate is
 # rewired here by its nets.
-iso-sim-demo: $(OWN_BUILD)/cells/asap7_cells.v $(ISO_PART_FILES)
+iso-sim-demo: $(ISO_CELLS) $(ISO_PART_FILES)
 	mkdir -p $(OWN_BUILD)/demo
 	perl -0pe '$$count = s/(\.[AB]\(\\raw_blk_valid\[3\] \),\s*\.Y\()\\blk_valid\[3\] \)\);/$$1));\n assign \\blk_valid[3] = \\raw_blk_valid[3] ;/g; END { exit($$count == 1 ? 0 : 1) }' \
 	  $(ISO_NETLIST) > $(OWN_BUILD)/demo/top_bypass.v \
