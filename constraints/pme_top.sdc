@@ -142,6 +142,15 @@ if {$mode eq "shift"} {
   set_output_delay {*}$port_outside -min 0 [get_ports {scan_out[17]}]
 }
 
+# With no mode named (the flow), test_mode is free, and the chains' last
+# registers reach the scan outputs through the test_mode gates at the
+# functional clock. That path is live only with test_mode high, which is shift,
+# timed in its own mode at the shift clock; at 943 ps it read -638 ps after
+# global route and held setup repair on it. Hold stays timed.
+if {!$mode_named} {
+  set_false_path -setup -to [concat $core_scan_outputs [get_ports {scan_out[17]}]]
+}
+
 
 # asynchronous resets
 # rst_n and csr_rst_n are asynchronous, and each enters only two-flop

@@ -222,3 +222,61 @@ database, stopped on ``RSZ-0074`` (no route tree for
 Flat timing reads the same paths worse (setup -69.4 ps, hold -33.9 ps). The
 scan shift through all 18 chains passes (45,014 flops), as do the clamp check
 (160 bits), the UPF check, the design report and the assertion check.
+
+Port taps against a moving mean and stacked trunk repeaters
+===========================================================
+
+Two faults of ``port_taps.tcl`` explain the late taps of part_s3c and the
+top's timing misses.
+
+The tree builder leaves some clock wires over the 80 um limit. The repair that
+each new tap called buffered them at the first tap, which moved the
+partition's mean 34 ps earlier (422.1 to 388.1 ps at SS, traced in the tree
+step of trial part_s4) after that tap had been aimed at the old mean. The
+long wires are now buffered in ``cts_finish.tcl`` before any arrival is read.
+
+The same repair, called once per tap, buffers a fanout net that stays over the
+limit once more at every call. In the top of run pme_top_s3 one trunk toward
+the die's lower left carried 14 BUFx10 repeaters stacked at one spot, so the
+registers there (pipe 4's pixel port and part of the QP mapper) were clocked
+about 470 ps after the mean. That gave the setup miss into
+``u_part4/pix_valid``, the hold misses from ``u_qp_map.offset`` to
+``u_qp_map.return_offset``, and, in the zero-delay isolated simulation, the
+one-cycle-short QP latency on pipe 4 (runs/iso_sim.rst). New taps are now
+made first in each pass and the long wires repaired once for all of them.
+
+A tap fed from its own leaf adds its buffer's delay (23.6 and 33.7 ps in trial
+pme_top_s4), so a cluster within 30 ps of the mean now takes its feed from the
+trunk as a late one does. A late cluster with no earlier net behind its clock
+gate (the first flop of chain 0 in the partition) gets a copy of the gate,
+with the same enables, fed from ahead of it.
+
+============================================  ==================  ==================
+port registers against the mean, at CTS, SS   before              after
+============================================  ==================  ==================
+partition, part_s3c / part_s4                 -1.5 to +65.9 ps    -12.9 to +11.7 ps
+top, pme_top_s3 / pme_top_s4                  -13.0 to +40.8 ps   -3.0 to +10.8 ps
+============================================  ==================  ==================
+
+Top repair held by a gated scan output
+======================================
+
+With no mode named, the flow's SDC leaves ``test_mode`` free, and the chains'
+last registers reach ``scan_out[16]`` and ``[17]`` through their test_mode
+gates at the functional clock. Those paths read -638 ps at global route, and
+setup repair spent its passes on them (``RSZ-0062``, 126 endpoints left). They
+are live only in shift, which signoff times at the shift clock, so the flow's
+reading alone sets them false for setup. The top now leaves the tree at
++3.1 ps setup and +10.0 ps hold (trial pme_top_s4, CTS step).
+
+Routed slews and clock slew
+===========================
+
+The top's 19 pins over 320 ps (387 ps at SS) were placement-estimated under
+the limit. Design repair now aims 25% below it (``SLEW_MARGIN``). The
+partition's four ``u_combine.gather0`` clock pins read 68.7 ps at TT once
+routed (trial part_s4) after meeting the 55 ps target on placement
+parasitics; the ECO stage now reads the extracted wires and splits such pins
+onto a buffer of their own before its timing repair. The top's ECO sizes and
+swaps cells for setup but no longer rebuffers, since rebuffering stopped on
+``RSZ-0074``.

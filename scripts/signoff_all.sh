@@ -31,15 +31,38 @@ step top-route make top-route TOP_CORES="$cores"
 step top-eco make top-eco TOP_CORES="$cores"
 step top-final make top-final TOP_CORES="$cores"
 
+# hand-off views of both levels, and the partition's models against its netlist
+step views make views
+step views-check make views-check
+
 # The own checks on the final netlists take about 45 minutes (the isolated
 # simulation), single-threaded each, so they run beside the signoff runs.
 mkdir -p build
-make -k -j 6 own-checks > build/own_checks.log 2>&1 &
+make -k -j 4 own-checks > build/own_checks.log 2>&1 &
 own_checks=$!
 
-# signoff, the partition first since the top's levels check reads its run
-step signoff-part signoff run signoff/pme_part.toml -j "$cores"
-step signoff-top signoff run signoff/pme_top.toml -j "$cores"
+# signoff, the partition first since the top's levels check reads its run.
+# Each run records its figures in runs/signoff.csv, which the release runs
+# then compare against.
+step signoff-part signoff run signoff/pme_part.toml -j "$cores" --record
+
+# release bars, each beside the next signoff run
+release=${SIGNOFF_RELEASE:-1}
+if [ "$release" = 1 ]; then
+  signoff run signoff/pme_part.toml -j 4 --release --out build/signoff_release/pme_part \
+    > build/release_part.log 2>&1 &
+  release_part=$!
+fi
+step signoff-top signoff run signoff/pme_top.toml -j "$cores" --record
+if [ "$release" = 1 ]; then
+  step release-top signoff run signoff/pme_top.toml -j "$cores" --release --out build/signoff_release/pme_top
+  if wait $release_part; then
+    echo "== release-part: $(tail -1 build/release_part.log)"
+  else
+    echo "== release-part: FAILED, $(tail -1 build/release_part.log)"
+    failed+=(release-part)
+  fi
+fi
 
 own_start=$SECONDS
 if wait $own_checks; then

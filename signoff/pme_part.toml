@@ -21,11 +21,14 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
-# implementation
+# implementation (a trial run's folder by -D results=...)
+[vars]
+results = "build/flow/pme_part/results/asap7/pme_part/base"
+
 [files]
-synth = "build/flow/pme_part/results/asap7/pme_part/base/1_2_yosys.v"
-odb = "build/flow/pme_part/results/asap7/pme_part/base/6_final.odb"
-gds = "build/flow/pme_part/results/asap7/pme_part/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # modes, chosen in the SDC by SIGNOFF_MODE
 [[mode]]

@@ -75,6 +75,7 @@ export PORT_CLOCK_SKIP  = scan_* test_mode
 export PORT_CLOCK_TOLERANCE = 15
 export PORT_CLOCK_CLUSTER = 40
 export PORT_CLOCK_WIRE_DELAY = 1.0
+export PORT_CLOCK_TAP_DELAY = 30
 export PORT_CLOCK_PASSES = 4
 export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PORT_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
@@ -82,6 +83,9 @@ export CLOCK_SLEW_TARGET = 55
 export CLOCK_SLEW_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+# Routed slews came out up to 21% over the placement estimate (387 ps on a
+# 320 ps limit), so repair aims below the limit.
+export SLEW_MARGIN      = 25
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

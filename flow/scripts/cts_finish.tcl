@@ -27,6 +27,12 @@ set ::clock_tree_built 1
 read_sdc $::env(PART_SDC_FILE)
 estimate_parasitics -placement
 
+# The tree builder leaves some wires over the length limit. They are buffered
+# before any arrival is read: done at the first port tap instead, it moved the
+# registers' mean 34 ps earlier after that tap had been aimed at it.
+repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
+estimate_parasitics -placement
+
 # Each SRAM clock pin joins the free-tree net whose buffer is near it and whose
 # arrival at the slow corner comes closest to the registers' mean. Most registers
 # sit behind clock gates, whose branches the tree builder balances only coarsely, so

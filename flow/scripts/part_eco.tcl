@@ -47,11 +47,15 @@ proc cell_signature {block} {
 set block [ord::get_db_block]
 set before [cell_signature $block]
 
+# clock pins over the slew target on the extracted wires
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
+fix_clock_slew 1 0 clkslew_eco
+
 # The hold margin covers the few picoseconds that flat timing reads worse than
 # the partition alone.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}$::env(ECO_SETUP_FLAGS)
 detailed_placement
 check_placement
 if {[cell_signature $block] eq $before} {

@@ -13,6 +13,8 @@
 set tap_tolerance [expr {$::env(PORT_CLOCK_TOLERANCE) * 1e-12}]
 set tap_cluster [expr {$::env(PORT_CLOCK_CLUSTER) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set tap_wire [expr {$::env(PORT_CLOCK_WIRE_DELAY) * 1e-12}]
+# a tap buffer's own delay, at the slow corner with some fifteen registers
+set tap_delay [expr {$::env(PORT_CLOCK_TAP_DELAY) * 1e-12}]
 
 # Arrivals are read from the paths, so the search is brought up to date first.
 set ::tap_corner slow
@@ -160,63 +162,8 @@ proc feed_tap {name source x y} {
   return $net
 }
 
-# clock pin slew
-# signoff holds clock pins to 60 ps at the typical corner, about 75 at the slow
-# one, so a leaf whose pins pass the target at slow gets a stronger driver. The
-# routed wires read slower than the placement estimate here (a partition whose
-# pins met 68 ps at SS here had four at 70.8 ps at TT after routing), so the
-# target lies well below 75.
-proc fix_clock_slew {} {
-  set block [ord::get_db_block]
-  set sizes $::env(CLOCK_SLEW_BUFFERS)
-  set resized 0
-  for {set round 0} {$round < 3} {incr round} {
-    set slow_pins {}
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        continue
-      }
-      if {[get_property $pin slew_max] > $::env(CLOCK_SLEW_TARGET)} {
-        set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
-        if {$driver ne "NULL"} {
-          dict lappend slow_pins [[$driver getInst] getName] [sta::sta_to_db_pin $pin]
-        }
-      }
-    }
-    if {![dict size $slow_pins]} {
-      break
-    }
-
-    # A driver at the largest size gets a buffer for the pins over the target,
-    # placed among them, so that the long part of the wire is driven afresh.
-    dict for {driver iterms} $slow_pins {
-      set master [[[$block findInst $driver] getMaster] getName]
-      set next [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]
-      if {[lsearch $sizes $master] >= 0 && $next ne ""} {
-        replace_cell [get_cells $driver] $next
-        incr resized
-        continue
-      }
-      set x 0
-      set y 0
-      foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] ix iy
-        incr x $ix
-        incr y $iy
-      }
-      set dbu [$block getDbUnitsPerMicron]
-      set count [llength $iterms]
-      insert_buffer -buffer_cell [lindex $sizes end-1] -load_pins [lmap iterm $iterms {get_pins [$iterm getName]}] \
-        -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-        -buffer_name clkslew_$round -net_name clkslew_${round}_net
-      puts "Clock slew: $count pins behind $driver ($master) split onto a buffer of their own"
-      incr resized
-    }
-    estimate_parasitics -placement
-  }
-  puts "Clock slew: $resized leaf drivers resized or split"
-}
-fix_clock_slew
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
+fix_clock_slew 3 1
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -264,12 +211,17 @@ foreach clock $::env(PORT_CLOCKS) {
     }
   }
 
-  # Every pass measures against the mean as the last one left it.
+  # Every pass measures against the mean as the last one left it. New taps
+  # are made first and the long wires repaired once for them all: the repair
+  # buffers a fanout net over the length limit once more at each call, and a
+  # call for every tap had stacked 14 buffers in one trunk of the top.
   set taps {}
   for {set pass 0} {$pass < $::env(PORT_CLOCK_PASSES)} {incr pass} {
     set mean [tap_mean $clock]
     set changed 0
+    set created 0
     set index 0
+    set adjust {}
     foreach cluster $clusters {
       lassign $cluster seed_x seed_y members gate
       set name porttap_${clock}_$index
@@ -285,24 +237,51 @@ foreach clock $::env(PORT_CLOCKS) {
       incr changed
       lassign [tap_centre $members] x y
 
-      # a new tap: fed from the trunk when late, else from its own leaf
+      # a new tap: fed from the trunk when the tap's own delay would make the
+      # cluster late, else from its own leaf
       if {![dict exists $taps $name]} {
         set source [[[$block findITerm [lindex $members 0]] getNet] getName]
         set trunk ""
-        if {$centre > $mean} {
-          set trunk [pick_source $drivers $x $y [expr {$mean - $tap_tolerance}] $tap_wire $gate]
+        set master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
+        set copy NULL
+        if {$centre + $tap_delay > $mean + $tap_tolerance / 2} {
+          set trunk [pick_source $drivers $x $y [expr {$mean - $tap_delay}] $tap_wire $gate]
+          # No earlier net behind the gate: a copy of the clock gate, with the
+          # same enables, is fed from ahead of it and clocks the cluster.
+          set original [$block findInst $gate]
+          if {$trunk eq "" && $original ne "NULL" && [$original findITerm GCLK] ne "NULL"} {
+            set upstream [clock_gate [[$original findITerm CLK] getNet]]
+            set trunk [pick_source $drivers $x $y [expr {$mean - 2 * $tap_delay}] $tap_wire $upstream]
+            if {$trunk ne ""} {
+              set copy $original
+              set master [$original getMaster]
+            }
+          }
           if {$trunk eq ""} {
             utl::warn FLW 1012 [format "%d late port registers behind %s have no earlier net behind the same gate, %+.1f ps" \
               [llength $members] $gate [expr {($centre - $mean) * 1e12}]]
             continue
           }
         }
-        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)] $name]
+        set tap [odb::dbInst_create $block $master $name]
         $tap setLocation $x $y
         $tap setPlacementStatus PLACED
         set tap_net [odb::dbNet_create $block ${name}_net]
         $tap_net setSigType CLOCK
-        [$tap findITerm Y] connect $tap_net
+        set input A
+        set output Y
+        if {$copy ne "NULL"} {
+          set input CLK
+          set output GCLK
+          foreach iterm [$copy getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin ni {CLK GCLK} && [$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+              [$tap findITerm $pin] connect [$iterm getNet]
+            }
+          }
+          puts "Port clock: $name is a copy of the clock gate $gate"
+        }
+        [$tap findITerm $output] connect $tap_net
         foreach pin $members {
           set iterm [$block findITerm $pin]
           $iterm disconnect
@@ -310,15 +289,13 @@ foreach clock $::env(PORT_CLOCKS) {
         }
         if {$trunk ne ""} {
           lassign $trunk source estimate trunk_x trunk_y
-          [$tap findITerm A] connect [feed_tap $name $source $trunk_x $trunk_y]
+          [$tap findITerm $input] connect [feed_tap $name $source $trunk_x $trunk_y]
         } else {
-          [$tap findITerm A] connect [$block findNet $source]
+          [$tap findITerm $input] connect [$block findNet $source]
         }
-        dict set taps $name [list $source 0]
+        dict set taps $name [list $source 0 $input]
         incr tapped
-        estimate_parasitics -placement
-        repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
-        estimate_parasitics -placement
+        incr created
       } elseif {$centre > $mean + $tap_tolerance / 2} {
         # Buffers are only ever added: removing one from the database under the
         # resizer left a stale pin that stopped repair_design (ORD-2018).
@@ -326,22 +303,35 @@ foreach clock $::env(PORT_CLOCKS) {
           $name [expr {($centre - $mean) * 1e12}]]
         continue
       }
+      lappend adjust [list $name $members $x $y $centre]
+    }
+    if {$created} {
+      estimate_parasitics -placement
+      repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
+      estimate_parasitics -placement
+    }
 
-      # early: delay buffers ahead of the tap until the midpoint reaches the mean
-      lassign [dict get $taps $name] source steps
+    # early: delay buffers ahead of the tap until the midpoint reaches the mean
+    foreach item $adjust {
+      lassign $item name members x y before
+      lassign [dict get $taps $name] source steps input
+      lassign [tap_span $members $clock] early late
+      if {$steps == 0 && [string match clknet_leaf_* $source]} {
+        puts [format "Port clock: %s on its own leaf adds %.1f ps" $name [expr {(($early + $late) / 2 - $before) * 1e12}]]
+      }
       while {$steps < 40} {
         lassign [tap_span $members $clock] early late
         if {$early + $late >= 2 * $mean - $tap_tolerance} {
           break
         }
-        insert_buffer -buffer_cell $::env(PORT_CLOCK_DELAY_BUFFER) -load_pins [get_pins $name/A] \
+        insert_buffer -buffer_cell $::env(PORT_CLOCK_DELAY_BUFFER) -load_pins [get_pins $name/$input] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name ${name}_delay_$steps -net_name ${name}_delay_${steps}_net
         estimate_parasitics -placement
         incr steps
         incr delays
       }
-      dict set taps $name [list $source $steps]
+      dict set taps $name [list $source $steps $input]
       lassign [tap_span $members $clock] early late
       puts [format "Port clock: pass %d, %s, %d registers at (%.0f, %.0f) um fed from %s, %+.1f to %+.1f ps of the mean with %d delay buffers" \
         $pass $name [llength $members] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $source \
@@ -358,7 +348,7 @@ foreach clock $::env(PORT_CLOCKS) {
     $clock [expr {($early - $mean) * 1e12}] [expr {($late - $mean) * 1e12}] [expr {$mean * 1e12}]]
 }
 puts "Port clock: $tapped taps and $delays delay buffers"
-fix_clock_slew
+fix_clock_slew 3 1
 
 # the spread at the fast corner, for the record
 sta::set_cmd_scene [sta::find_scene fast]
