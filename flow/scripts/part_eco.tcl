@@ -88,9 +88,11 @@ if {![design_is_routed]} {
 }
 global_connect
 
+# Extraction drops the router's min-area patches from the wires, so the
+# database is written first (the first routed ECO lost 550 of them).
+orfs_write_db $routed
 extract_routed 5_2_route_eco
 puts "ECO: after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-orfs_write_db $routed
