@@ -242,9 +242,11 @@ test each. Two were real faults in the top and were fixed in the RTL.
      - passed (signoff bench). Final netlists with VDD_MSK switched
        (``make iso-sim``): every flop unknown at the return, reset held 32
        cycles. On the netlists of 9fda4fe it failed on ``scan_out[15:0]``
-       (fixed: scan outputs held at 0 outside test); on part_s3b and
-       pme_top_s3 it fails on pipe 4's first offset (signoff/pending),
-       every other offset exact (runs/iso_sim.rst)
+       (fixed: scan outputs held at 0 outside test). On part_s3b and
+       pme_top_s3 pipe 4's first offset failed in a zero-delay race behind
+       a 41-buffer clock leaf; with flop outputs 10 ps after the edge in the
+       simulation's models it passes there, every offset of the 8 pipes
+       exact (runs/iso_sim.rst)
    * - S5
      - At the first top placement the worst path (-30.1 ps) ran from a
        partition's ``pix_ready`` through the clamp into the skid buffer's

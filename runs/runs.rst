@@ -89,6 +89,12 @@ closing at 22a446a     CTS          n/a       n/a       n/a        n/a         O
 pme_top_s3 (first)     GR           n/a       n/a       n/a        15          overflow at folded 28 um stubs; stopped
 pme_top_s3             GR           -637.8    n/a       +10.0 (1)  0           stubs folded for 1 um only
 pme_top_s3             routed       -39.4     -93.7     -39.9      0           whole run FAIL, see README
+part_s4                CTS          +23.1 (1) n/a       +25.0 (1)  n/a         mean traced: 34 ps moved by the first tap's repair
+part_s4                routed       +11.9     0         +19.8      0           clocks: slew 68.7 ps at TT (4 pins); port skew and buffers pass
+part_s4 ECO            routed       +5.0      0         +20.2      0           clocks, electrical, slack pass; routing FAIL (550 patches dropped)
+pme_top_s4             CTS          +3.1 (1)  n/a       +10.0 (1)  n/a         on part_s3b views; port registers -3.0 to +10.8 ps
+pme_top_s4             GR           +10.4 (1) 0         n/a        0           gated scan outputs false for setup in the flow
+pme_top_s4             routed       +81.6     0         -41.8      0           ECO read; hold repaired to +5.1 in the ECO
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (1) the flow's own figures with its 10 ps margins; the -637.8 ps at the first

@@ -45,10 +45,14 @@ lef = "build/flow/pme_part_views/pme_part.lef"
 gds = "build/flow/pme_part_views/pme_part.gds"
 lib = { slow = "build/flow/pme_part_views/pme_part_slow.lib", typical = "build/flow/pme_part_views/pme_part_typical.lib", fast = "build/flow/pme_part_views/pme_part_fast.lib" }
 
+# implementation (a trial run's folder by -D results=...)
+[vars]
+results = "build/flow/pme_top/results/asap7/pme_top/base"
+
 [files]
-synth = "build/flow/pme_top/results/asap7/pme_top/base/1_2_yosys.v"
-odb = "build/flow/pme_top/results/asap7/pme_top/base/6_final.odb"
-gds = "build/flow/pme_top/results/asap7/pme_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # register bits that no register holds
 [[allow]]
