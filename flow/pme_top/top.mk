@@ -95,7 +95,8 @@ top-route:
 # the SDC in func mode: with no mode named, test_mode is free and opens paths
 # to scan_out[16] and [17] through their gates that no mode times (-638 ps at
 # global route), which the ECO would chase with a full reroute.
-# Setup repair there sizes and swaps only: its rebuffering builds trees from
+# The ECO moves the port taps back to the mean on the extracted wires
+# (tap_trim.tcl). Setup repair there sizes and swaps only: its rebuffering builds trees from
 # the incremental global route, which reached only one of the two pins of a
 # net into a partition and stopped (RSZ-0074).
 TOP_ECO_HOLD_MARGIN  ?= 5
@@ -104,7 +105,7 @@ TOP_ECO_SETUP_FLAGS  ?= -skip_buffering -skip_gate_cloning
 top-eco:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)'
+	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)' ECO_TAP_TRIM=1
 	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report and GDS, merged with the partition's

@@ -50,6 +50,9 @@ set before [cell_signature $block]
 # clock pins over the slew target on the extracted wires
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 fix_clock_slew 1 0 clkslew_eco
+if {$::env(ECO_TAP_TRIM)} {
+  source $::env(FLOW_SCRIPTS)/tap_trim.tcl
+}
 
 # The hold margin covers the few picoseconds that flat timing reads worse than
 # the partition alone.
