@@ -11,43 +11,42 @@ the slow corner, with six SRAMs in each partition.
 
 ![routed top with its eight partitions](runs/pme_top_final.png)
 
-**The design is not signed off.** Both levels are routed and streamed, and
-each has a whole signoff run on the current commit's flow: the partition
-reads SIGNOFF OPEN (27 checks pass; clocks and electrical are open in
-signoff/pending), the top SIGNOFF FAIL on timing (setup -39.4 ps, hold
--39.9 ps), three port registers 62.6 ps from the mean, 19 pins over the slew
-limit, and the levels and drc rows that follow (see Status). One clean
-`make signoff` run of both levels was attempted and stopped on a flow error
-in the partition's tree step; runs/closure.rst records each attempt.
+**The design is not signed off yet.** A clean `make signoff` of both levels
+(runs/closing.rst) was under way when this page was written: its partition,
+routed and put through its ECO stage, passes every signoff check but the
+record of its figures, which that run writes; its top was still being routed.
+The top's last whole run (trial pme_top_s4, on the older partition views of
+part_s3b) failed only on port skew, 86.6 ps at SS on 11 of 176 port registers,
+which the top's ECO stage now corrects on the extracted wires (see Status).
 
 ## Targets and results
 
-Partition figures come from run part_s3b (the partition routed at 22a446a's
-flow less the later tap changes, whole run `signoff run signoff/pme_part.toml`,
-results in build/signoff/pme_part). Top figures come from the top routed on
-that partition's views at commit b9a2711 (run pme_top_s3, whole run in
-build/signoff/pme_top), and the own checks from `make own-checks` on those
-two layouts.
+Partition figures come from its layout in the closing build (commit 82fa860,
+ECO stage of ef48102; whole run `signoff run signoff/pme_part.toml`, logs in
+build/signoff_runs/part_closing of that build). Top figures come from trial
+pme_top_s4 (the top flow of 3ba25fa without the tap trim, on the part_s3b
+views, whole run in build/signoff_runs/top_s4), except where a row names
+pme_top_s3. The own checks' figures are from the layouts named in their rows.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | new pixels per pipe | at least 940 Mpixel/s | 942.6 Mpixel/s (both levels) | signoff bench, workload run |
-| core clock, partition | 943 ps at SS with OCV | +26.7 ps setup, +14.8 ps hold (routed, extracted, every mode and corner) | part_s3b, slack |
-| core clock, top | 943 ps at SS with OCV | setup -39.4 ps (11 endpoints, `part_ready` to `u_part4/pix_valid`), hold -39.9 ps at SS and -33.9 ps at FF in the QP mapper | pme_top_s3, slack |
-| flat timing, both levels | met | setup -69.4 ps (func, iso), hold -33.9 ps at FF (every mode) | `make flat-timing` |
-| port registers against the mean arrival | within 47 ps | partition 52.3 ps (1 of 94), top 62.6 ps (3 of 176, QP outputs) | clocks |
-| clock pin slew | 60 ps at TT | partition 70.8 ps (4 pins), top within | clocks |
-| data slew | 320 ps | partition within, top 387 ps at SS on 19 pins | electrical |
-| partition size | about 22,000 cells as placed | 17,316 in signoff's count (buffers and ties aside) | part_s3b, size |
-| partition utilization | 52% | 52.2% at the first routed partition | `make design-report` |
+| core clock, partition | 943 ps at SS with OCV | +5.0 ps setup, +20.2 ps hold (routed, extracted, every mode and corner) | closing, slack |
+| core clock, top | 943 ps at SS with OCV | met in every mode and corner (45 of 45 items) | pme_top_s4, slack |
+| flat timing, both levels | met | setup -69.4 ps, hold -33.9 ps at FF on pme_top_s3; not rerun since | `make flat-timing` |
+| port registers against the mean arrival | within 47 ps | partition 14.0 ps (0 of 94 over); top 86.6 ps at SS (11 of 176), before the ECO's tap trim | clocks |
+| clock pin slew | 60 ps at TT | partition 43.1 ps; top within | clocks |
+| data slew | 320 ps | both within (partition 13 of 13, top 19 of 19 items) | electrical |
+| partition size | about 22,000 cells as placed | 17,316 in signoff's count (buffers and ties aside), 25,934 placed | closing, size |
+| partition utilization | 52% | 52.9% | closing, figures |
 | outline | locked goals | partition 20,292 um2, top 287,766 um2 bounding box (239,805 um2 L-shape) | goals |
-| static IR drop, partition | 0.4% | VDD 0.24%, VSS 0.26% | part_s3b, ir |
+| static IR drop, partition | 0.4% | VDD 0.23%, VSS 0.19% | closing, ir |
 | static IR drop, top | 2.0% | VDD_MSK 1.01%, VDD 1.13%, VSS 0.81% (bump sources) | pme_top_s3, ir |
-| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.56%, VDD 1.41%, VSS 1.34% | `make ir-table` |
-| partition power | 23.5 mW planned | 44.26 mW on the workload (TT); SRAMs 33 mW of it (doc/plan.rst) | part_s3b, power |
+| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.56%, VDD 1.41%, VSS 1.34% | `make ir-table` on part_s3b and pme_top_s3 |
+| partition power | 23.5 mW planned | 44.21 mW on the workload (TT); SRAMs 33.0 mW of it (doc/plan.rst) | closing, power |
 | QP latency | at most 7 cycles | 7 cycles on every pipe | pme_top_tb +test=qp_latency |
-| scan | every register on a chain | 18 chains (16 of 2,703 in the partitions, 1,718 and 48 at the top), each shifted end to end | `make scan-sim` |
-| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation FAIL on 2 points: pipe 4's first offset after the restore has an unknown bit and comes after 6 cycles, not 7; every other offset of the 8 pipes exact, every flop unknown at the supply's return, no unknown top output | `make clamp-check iso-sim` |
+| scan | every register on a chain | 18 chains (16 of 2,703 in the partitions, 1,718 and 48 at the top), each shifted end to end | `make scan-sim` on pme_top_s3 |
+| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS, every offset of the 8 pipes exact, every partition flop unknown at the supply's return | `make clamp-check iso-sim` on pme_top_s3 |
 | coverage | 90% lines and branches | partition 100% / 99.8%, top 100% / 99.8% | coverage |
 | mutants | 85% of 30, 70% of 20 in control | partition 28 / 17, top 29 / 17 | mutants |
 
@@ -111,34 +110,37 @@ runs/closure.rst.
 
 ## Status
 
-Closed in this round, each at its cause (runs/closure.rst): the partition's
-rtl check (packed shift arrays), the top's gatesim (assertions wait for the
-first reset), the top's end-of-line keep-outs (pin stubs folded into the
-abstract's pins), the top's M4.W.3 and M6.W.2 markers (72 nm SRAM-grid pads,
-at most eight cut rows under the M8 straps), the unbuffered test inputs (the
-flow leaves them free), the top's clock slew, the top's own registers on
-chains 16 and 17 with every one of the 18 chains shifted end to end, the scan
-outputs held at 0 outside test, the top mutants (29 of 30), hand-off views
-(`make views`) and the drop table of both levels.
+Closed at their cause (runs/closure.rst): the partition's rtl check, the
+top's gatesim, end-of-line keep-outs and drc, the unbuffered test inputs,
+the top's clock slew, the top's registers on chains 16 and 17 with all 18
+chains shifted end to end, the top mutants (29 of 30), hand-off views
+(`make views`) and the drop table. In this round:
 
-Open, each in signoff/pending with its figure and cause:
+* port taps: the tree's long wires are buffered before the mean is read (the
+  first tap's repair had moved the partition's mean 34 ps), and new taps are
+  repaired once a pass (a repair per tap had stacked 14 repeaters in one top
+  trunk, clocking pipe 4's port and part of the QP mapper about 470 ps late);
+  the partition's port registers now read within 14.0 ps;
+* top timing: those stacked repeaters caused the setup miss into
+  `u_part4/pix_valid` and the QP mapper's hold misses; the flow's setup
+  repair, held before on a flow-only path through the scan output gates, now
+  meets both (pme_top_s4 slack passes in every mode and corner);
+* slew: design repair aims 25% below the limit at the top, and the ECO stage
+  splits clock pins that read over the target on the extracted wires (the
+  partition's `gather0` pins, 68.7 ps before, now within);
+* the partition's `scan_in[1]` port buffer; the ECO stage's routed database
+  is written before extraction, which had dropped 550 min-area patches;
+* the isolated simulation's pipe-4 error, a zero-delay race behind that
+  41-buffer clock leaf (runs/iso_sim.rst).
 
-* top timing after routing: setup -39.4 ps into `u_part4/pix_valid`, hold
-  -39.9 ps at SS and -33.9 ps at FF in the QP mapper; the top's ECO stage
-  stopped on RSZ-0074 in its incremental global route and was not applied;
-* flat timing (own check): setup -69.4 ps, hold -33.9 ps, on the same paths;
-* port registers against the mean: partition 52.3 ps on the first flop of a
-  scan chain behind a clock gate, top 62.6 ps on three QP output registers;
-  the taps brought both within 41 ps at the tree, and taps that turn late
-  cannot yet be corrected;
-* slew: partition clock pins 70.8 ps at TT (4 pins), top data pins 387 ps at
-  SS (19 pins); the partition's scan_in[1] without a port buffer (the
-  stitcher is fixed, the partition not rebuilt);
-* the isolated netlist simulation's two errors on pipe 4, not analysed;
-* levels at the top, which follow from the partition's OPEN run.
+Open:
 
-The top's record check failed because its figures moved with this round's
-changes; they were recorded again from the run (signoff --record). No
-`make signoff` from a clean checkout has completed: the last attempt stopped
-in the partition's tree step (ORD-2018), which the current taps avoid, and no
-release run was made. runs/runs.rst lists every run.
+* the top's port skew: routed, the tree came out 76 ps faster than its
+  estimate and the taps' delay chains did not (pme_top_s4, 86.6 ps). The top's
+  ECO stage now trims the taps on the extracted wires (within 6 ps on that
+  database); the closing run is the first to judge it;
+* flat timing was last run on pme_top_s3 and reads the old misses
+  (signoff/pending);
+* the closing `make signoff` and the release runs (runs/closing.rst).
+
+runs/runs.rst lists every run.
