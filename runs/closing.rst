@@ -36,5 +36,44 @@ build beside the closing run (build/signoff_runs/part_closing), read::
 The record check fails only because the figures moved from part_s3b; the
 closing run's own partition run writes them with ``--record``.
 
-The top was in detailed routing when this record was written; its results
-and the verdict lines follow below once the run ends.
+The partition's own run in the closing script (``--record``) then read::
+
+    SIGNOFF PASS pme_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and its release run (``--release``, build/signoff_release/pme_part)::
+
+    SIGNOFF PASS pme_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's flow to GDS took 2,676 s and its ECO stage 1,688 s. The ECO read
+setup +28.7 ps and hold -25.9 ps on the extracted wires, trimmed the port
+taps (6 delay buffers removed, 11 added, every tap within 10 ps of the mean),
+and left setup +28.0 ps and hold +5.1 ps after rerouting. Top final 56 s,
+views 120 s, views check 27 s.
+
+The top's whole run (``--record``) gave, by the time of this record::
+
+    PASS  clocks       24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 1 pins over; worst g_pipe[5].u_iso_clamp/place1994/A 0.3636 ns (at most 0.32)
+    FAIL  slack        42 of 45 items passed
+            fail hold/shift/SS: -0.03451 ns (at least 0), scan_in[16] to g_pipe[3].u_feed/part_rst_n$_SDFF_PN0_/SI
+
+with lock, design, size, structure, bench, crossings, equiv, coverage,
+placement, parasitics, grid, corners, constrained, exceptions, sdc, rtl,
+macros, gatesim, power and lvs passing too. The drc check was still running.
+
+The own checks on the closing layouts: clamp check PASS (160 bits), UPF check
+PASS (39 checks), assertion check PASS, scan shift PASS (18 chains, 45,014
+flops), flat timing FAIL (setup +0.7 ps; hold -5.4 ps at FF in func and iso,
+-33.8 ps in shift). The design report ran before the isolated simulation had
+written its log and failed to read the eight QP latencies; the target now
+waits for the simulation. The isolated simulation was still running.
+
+The shift-mode hold miss comes from the ECO stage, which reads the SDC in func
+mode: there the scan inputs are held at 0, so the path from ``scan_in[16]`` to
+the first flop of chain 16 is not timed after the tap trim moved that flop's
+clock. The slew miss is on a net that no stage after global route repairs for
+slew.

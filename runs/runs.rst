@@ -96,6 +96,8 @@ pme_top_s4             CTS          +3.1 (1)  n/a       +10.0 (1)  n/a         o
 pme_top_s4             GR           +10.4 (1) 0         n/a        0           gated scan outputs false for setup in the flow
 pme_top_s4             routed       +81.6     0         -41.8      0           ECO read; hold repaired to +5.1 in the ECO
 pme_top_s4 ECO         routed       +27.4     0         +3.1       0           whole run FAIL, 27 passed: port skew 86.6 ps (11 of 176), record
+closing partition      routed       +5.0      0         +20.2      0           SIGNOFF PASS, 28 passed; release PASS, 29
+closing top            routed       +28.0     0         -34.5      0           clocks pass; slew 1 pin, shift hold 1 endpoint (runs/closing.rst)
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (1) the flow's own figures with its 10 ps margins; the -637.8 ps at the first

@@ -233,7 +233,8 @@ upf-check-demo:
 	done
 
 # utilization, channels, SLVT share and QP latency
-design-report:
+# The QP latencies come from the isolated simulation's log.
+design-report: iso-sim
 	mkdir -p $(OWN_BUILD)
 	PART_ODB=$(PART_ODB) TOP_ODB=$(TOP_ODB) ISO_LOG=$(ISO_LOG) REPORT=$(OWN_BUILD)/design_report.txt \
 	  openroad -python -no_init -threads 1 -exit $(OWN_ROOT)/scripts/design_report.py

@@ -11,44 +11,45 @@ the slow corner, with six SRAMs in each partition.
 
 ![routed top with its eight partitions](runs/pme_top_final.png)
 
-**The design is not signed off yet.** A clean `make signoff` of both levels
-(runs/closing.rst) was under way when this page was written: its partition,
-routed and put through its ECO stage, passes every signoff check but the
-record of its figures, which that run writes; its top was still being routed.
-The top's last whole run (trial pme_top_s4, on the older partition views of
-part_s3b) failed only on port skew, 86.6 ps at SS on 11 of 176 port registers,
-which the top's ECO stage now corrects on the extracted wires (see Status).
+**The design is not signed off.** The closing `make signoff` (runs/closing.rst,
+a fresh clone with an empty build folder, 8 threads) gave the partition
+**SIGNOFF PASS** (28 checks) and passed its release bars too (29 checks). The
+top, routed on that partition's views, passes clocks (port skew, clock slew),
+routing, lvs, ir, gatesim, rtl, equiv, mutants and the rest in its closing
+run, and misses two items, each in signoff/pending: one pin at 363.6 ps of
+slew (limit 320) and one shift-mode hold path of -34.5 ps from `scan_in[16]`
+to chain 16's first flop. Its drc check and verdict line had not come when
+this page was written, nor the top's release run.
 
 ## Targets and results
 
-Partition figures come from its layout in the closing build (commit 82fa860,
-ECO stage of ef48102; whole run `signoff run signoff/pme_part.toml`, logs in
-build/signoff_runs/part_closing of that build). Top figures come from trial
-pme_top_s4 (the top flow of 3ba25fa without the tap trim, on the part_s3b
-views, whole run in build/signoff_runs/top_s4), except where a row names
-pme_top_s3. The own checks' figures are from the layouts named in their rows.
+Figures come from the closing run: the partition's whole run
+(build/signoff/pme_part of that build, commit 82fa860 with the ECO stage of
+ef48102) and the top's whole run (build/signoff/pme_top, ECO stage of
+371a96e), and the own checks of `make own-checks` on the same layouts, except
+where a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | new pixels per pipe | at least 940 Mpixel/s | 942.6 Mpixel/s (both levels) | signoff bench, workload run |
 | core clock, partition | 943 ps at SS with OCV | +5.0 ps setup, +20.2 ps hold (routed, extracted, every mode and corner) | closing, slack |
-| core clock, top | 943 ps at SS with OCV | met in every mode and corner (45 of 45 items) | pme_top_s4, slack |
-| flat timing, both levels | met | setup -69.4 ps, hold -33.9 ps at FF on pme_top_s3; not rerun since | `make flat-timing` |
-| port registers against the mean arrival | within 47 ps | partition 14.0 ps (0 of 94 over); top 86.6 ps at SS (11 of 176), before the ECO's tap trim | clocks |
-| clock pin slew | 60 ps at TT | partition 43.1 ps; top within | clocks |
-| data slew | 320 ps | both within (partition 13 of 13, top 19 of 19 items) | electrical |
+| core clock, top | 943 ps at SS with OCV | func and iso met at every corner; shift hold -34.5 ps on one endpoint (`scan_in[16]` to chain 16's first flop) | closing, slack |
+| flat timing, both levels | met | setup +0.7 ps at SS; hold -5.4 ps at FF in func and iso (7 pixel inputs), -33.8 ps in shift | closing, `make flat-timing` |
+| port registers against the mean arrival | within 47 ps | partition 14.0 ps (0 of 94 over); top within (clocks pass) | closing, clocks |
+| clock pin slew | 60 ps at TT | partition 43.1 ps; top within | closing, clocks |
+| data slew | 320 ps | partition within; top 363.6 ps at SS on one pin | closing, electrical |
 | partition size | about 22,000 cells as placed | 17,316 in signoff's count (buffers and ties aside), 25,934 placed | closing, size |
 | partition utilization | 52% | 52.9% | closing, figures |
 | outline | locked goals | partition 20,292 um2, top 287,766 um2 bounding box (239,805 um2 L-shape) | goals |
 | static IR drop, partition | 0.4% | VDD 0.23%, VSS 0.19% | closing, ir |
-| static IR drop, top | 2.0% | VDD_MSK 1.01%, VDD 1.13%, VSS 0.81% (bump sources) | pme_top_s3, ir |
+| static IR drop, top | 2.0% | ir passes (figures in build/signoff/pme_top); VDD_MSK 1.01%, VDD 1.13%, VSS 0.81% in pme_top_s3 | closing, ir |
 | drop along each path at 1.25 x peak | 3% | VDD_MSK 1.56%, VDD 1.41%, VSS 1.34% | `make ir-table` on part_s3b and pme_top_s3 |
 | partition power | 23.5 mW planned | 44.21 mW on the workload (TT); SRAMs 33.0 mW of it (doc/plan.rst) | closing, power |
 | QP latency | at most 7 cycles | 7 cycles on every pipe | pme_top_tb +test=qp_latency |
-| scan | every register on a chain | 18 chains (16 of 2,703 in the partitions, 1,718 and 48 at the top), each shifted end to end | `make scan-sim` on pme_top_s3 |
-| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS, every offset of the 8 pipes exact, every partition flop unknown at the supply's return | `make clamp-check iso-sim` on pme_top_s3 |
+| scan | every register on a chain | 18 chains, 45,014 flops, each shifted end to end | closing, `make scan-sim` |
+| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS on pme_top_s3 (runs/iso_sim.rst) | closing, `make clamp-check`; `make iso-sim` |
 | coverage | 90% lines and branches | partition 100% / 99.8%, top 100% / 99.8% | coverage |
-| mutants | 85% of 30, 70% of 20 in control | partition 28 / 17, top 29 / 17 | mutants |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 / 17, top passes | closing, mutants |
 
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
@@ -133,14 +134,21 @@ chains shifted end to end, the top mutants (29 of 30), hand-off views
 * the isolated simulation's pipe-4 error, a zero-delay race behind that
   41-buffer clock leaf (runs/iso_sim.rst).
 
-Open:
+Open, each in signoff/pending:
 
-* the top's port skew: routed, the tree came out 76 ps faster than its
-  estimate and the taps' delay chains did not (pme_top_s4, 86.6 ps). The top's
-  ECO stage now trims the taps on the extracted wires (within 6 ps on that
-  database); the closing run is the first to judge it;
-* flat timing was last run on pme_top_s3 and reads the old misses
-  (signoff/pending);
-* the closing `make signoff` and the release runs (runs/closing.rst).
+* top slew: one pin (`g_pipe[5].u_iso_clamp/place1994/A`, 363.6 ps at SS);
+  the top's ECO stage repairs timing only, and design repair on the extracted
+  wires is the next step;
+* top shift hold: `scan_in[16]` to chain 16's first flop, -34.5 ps; the top's
+  ECO repairs hold in func mode, where the scan inputs are held, so a hold
+  pass in shift mode belongs in that stage;
+* flat timing: hold -5.4 ps at FF on 7 pixel inputs and -33.8 ps in shift;
+  the flat run counts port budgets from the mean of every register, the
+  partitions' included, which lies 56 to 62 ps before the top's port
+  registers at FF;
+* the top's drc check, verdict and release run, not finished when this page
+  was written; the own design report of the closing run failed to read its
+  eight QP latencies, since it ran before the isolated simulation had written
+  them (the target now waits for it).
 
 runs/runs.rst lists every run.
