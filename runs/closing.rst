@@ -70,7 +70,10 @@ PASS (39 checks), assertion check PASS, scan shift PASS (18 chains, 45,014
 flops), flat timing FAIL (setup +0.7 ps; hold -5.4 ps at FF in func and iso,
 -33.8 ps in shift). The design report ran before the isolated simulation had
 written its log and failed to read the eight QP latencies; the target now
-waits for the simulation. The isolated simulation was still running.
+waits for the simulation. The isolated simulation then passed on the closing netlists (2,594 s; every
+offset of the 8 pipes exact, no unknown top output), and ``make design-report``,
+run again by hand in the closing build after it, passed (QP latency 7 cycles
+on every pipe).
 
 The shift-mode hold miss comes from the ECO stage, which reads the SDC in func
 mode: there the scan inputs are held at 0, so the path from ``scan_in[16]`` to

@@ -47,7 +47,7 @@ where a row names another run.
 | partition power | 23.5 mW planned | 44.21 mW on the workload (TT); SRAMs 33.0 mW of it (doc/plan.rst) | closing, power |
 | QP latency | at most 7 cycles | 7 cycles on every pipe | pme_top_tb +test=qp_latency |
 | scan | every register on a chain | 18 chains, 45,014 flops, each shifted end to end | closing, `make scan-sim` |
-| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS on pme_top_s3 (runs/iso_sim.rst) | closing, `make clamp-check`; `make iso-sim` |
+| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS, every offset of the 8 pipes exact, QP latency 7 cycles on every pipe | closing, `make clamp-check iso-sim` |
 | coverage | 90% lines and branches | partition 100% / 99.8%, top 100% / 99.8% | coverage |
 | mutants | 85% of 30, 70% of 20 in control | partition 28 / 17, top passes | closing, mutants |
 
@@ -147,8 +147,9 @@ Open, each in signoff/pending:
   partitions' included, which lies 56 to 62 ps before the top's port
   registers at FF;
 * the top's drc check, verdict and release run, not finished when this page
-  was written; the own design report of the closing run failed to read its
-  eight QP latencies, since it ran before the isolated simulation had written
-  them (the target now waits for it).
+  was written. The own design report of the closing run first failed to read
+  its eight QP latencies, since it ran before the isolated simulation had
+  written them (the target now waits for it); run again by hand in the
+  closing build once the simulation had ended, it passed.
 
 runs/runs.rst lists every run.
