@@ -63,7 +63,14 @@ The top's whole run (``--record``) gave, by the time of this record::
 
 with lock, design, size, structure, bench, crossings, equiv, coverage,
 placement, parasitics, grid, corners, constrained, exceptions, sdc, rtl,
-macros, gatesim, power and lvs passing too. The drc check was still running.
+macros, gatesim, power, lvs and levels passing too, and then::
+
+    PASS  drc          3 of 3 items passed, 2714 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pme_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The two misses now stand in signoff/pending. The top's release run started at
+the end of the script and had not finished when the session ended.
 
 The own checks on the closing layouts: clamp check PASS (160 bits), UPF check
 PASS (39 checks), assertion check PASS, scan shift PASS (18 chains, 45,014

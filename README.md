@@ -18,8 +18,10 @@ top, routed on that partition's views, passes clocks (port skew, clock slew),
 routing, lvs, ir, gatesim, rtl, equiv, mutants and the rest in its closing
 run, and misses two items, each in signoff/pending: one pin at 363.6 ps of
 slew (limit 320) and one shift-mode hold path of -34.5 ps from `scan_in[16]`
-to chain 16's first flop. Its drc check and verdict line had not come when
-this page was written, nor the top's release run.
+to chain 16's first flop. Its verdict reads `SIGNOFF FAIL pme_top (not signed
+off): 27 passed; failed: slack, electrical` (drc passes); with the two rows
+now in signoff/pending it would read OPEN. The top's release run did not
+finish in the session.
 
 ## Targets and results
 
@@ -146,8 +148,8 @@ Open, each in signoff/pending:
   the flat run counts port budgets from the mean of every register, the
   partitions' included, which lies 56 to 62 ps before the top's port
   registers at FF;
-* the top's drc check, verdict and release run, not finished when this page
-  was written. The own design report of the closing run first failed to read
+* the top's release run, started after its closing run and not finished. The
+  own design report of the closing run first failed to read
   its eight QP latencies, since it ran before the isolated simulation had
   written them (the target now waits for it); run again by hand in the
   closing build once the simulation had ended, it passed.
