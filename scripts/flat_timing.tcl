@@ -110,6 +110,45 @@ set_propagated_clock [all_clocks]
 # reports
 puts "=== flat $mode $corner: parasitic annotation"
 report_parasitic_annotation
+# A driver without parasitics counts only where its net has no load (unused
+# SRAM outputs, the tree's dummy loads, unread input ports); any other would
+# be timed with no wire, so it stops the run.
+if {$parasitics eq "spef"} {
+  set listing [file join [file dirname $summary_file] unannotated_${mode}_$corner.txt]
+  report_parasitic_annotation -report_unannotated > $listing
+  set unloaded 0
+  set loaded {}
+  set channel [open $listing]
+  foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set object [get_pins -quiet $name]
+    if {[llength $object] == 1} {
+      set net [get_nets -quiet -of_objects $object]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      # a port's net carries the port's name
+      set net [get_nets -quiet $name]
+    } else {
+      close $channel
+      stop "unannotated driver $name: not a pin or port of the design"
+    }
+    set loads {}
+    if {[llength $net]} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set loads [concat $loads [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {[llength $loads]} {
+      lappend loaded $name
+    } else {
+      incr unloaded
+    }
+  }
+  close $channel
+  puts "unannotated drivers: $unloaded without a load, [llength $loaded] with loads"
+  if {[llength $loaded]} {
+    stop "[llength $loaded] drivers with loads have no parasitics, first [lrange $loaded 0 4]"
+  }
+}
 puts "=== flat $mode $corner: constraint check"
 check_setup -verbose
 puts "=== flat $mode $corner: worst $check_name paths"

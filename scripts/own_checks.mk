@@ -28,7 +28,7 @@ OWN_PART_RTL := $(addprefix $(OWN_ROOT)/,$(shell python3 -c 'import json, sys; p
 OWN_SRAM_MODELS := $(OWN_ROOT)/tb/models/fakeram_256x64.v $(OWN_ROOT)/tb/models/fakeram_256x128.v
 
 .PHONY: own-checks clamp-check clamp-check-demo scan-sim scan-sim-demo iso-sim iso-sim-demo \
-        flat-timing upf-check upf-check-demo design-report odb-netlist
+        flat-timing flat-timing-demo upf-check upf-check-demo design-report odb-netlist
 
 own-checks: clamp-check iso-sim scan-sim flat-timing upf-check design-report assert-check
 
@@ -213,6 +213,20 @@ flat-timing:
 	done
 	python3 $(OWN_ROOT)/scripts/flat_timing_summary.py $(OWN_BUILD)/flat/results.txt $(OWN_BUILD)/flat/summary.txt \
 	  --modes "$(FLAT_MODES)" $(if $(filter 1,$(FLAT_ALLOW_NEGATIVE)),--allow-negative)
+
+# The top's SPEF without the parasitics of the net from pix_data[40] must stop
+# the run: a driver with loads and no parasitics would be timed with no wire.
+flat-timing-demo:
+	mkdir -p $(OWN_BUILD)/demo
+	python3 $(OWN_ROOT)/scripts/spef_drop_net.py $(TOP_SPEF) $(OWN_BUILD)/demo/top_missing_net.spef 'pix_data[40]'
+	status=0; TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(OWN_BUILD)/demo/top_missing_net.spef \
+	  PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF) \
+	  TOP_SDC=$(OWN_ROOT)/constraints/pme_top.sdc TOP_MODE=func TIMING_CORNER=fast \
+	  SUMMARY=$(OWN_BUILD)/demo/flat_results.txt FLOW_HOME=$(FLOW_HOME) \
+	  timeout 3600 sta -no_init -exit $(OWN_ROOT)/scripts/flat_timing.tcl \
+	  > $(OWN_BUILD)/demo/flat_missing_net.log 2>&1 || status=$$?; \
+	grep '^FLAT TIMING ERROR' $(OWN_BUILD)/demo/flat_missing_net.log; \
+	test $$status -eq 2 && grep -q 'no parasitics, first {pix_data\[40\]}' $(OWN_BUILD)/demo/flat_missing_net.log
 
 # power intent
 upf-check:
