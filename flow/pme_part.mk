@@ -43,7 +43,7 @@ ECO_SETUP_MARGIN ?= 5
 part-eco:
 	$(PART_MAKE) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(PART_ROOT)/constraints/pme_part.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0 ECO_REPAIR_DESIGN=0 ECO_SHIFT_HOLD=0
 	$(PART_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 part-final: part-route part-eco

@@ -99,13 +99,22 @@ top-route:
 # (tap_trim.tcl). Setup repair there sizes and swaps only: its rebuffering builds trees from
 # the incremental global route, which reached only one of the two pins of a
 # net into a partition and stopped (RSZ-0074).
-TOP_ECO_HOLD_MARGIN  ?= 5
+# The hold margin covers flat timing as well as the top's own: flat timing
+# counts the pixel inputs' budget from the mean of every register, the
+# partitions' included, and read the pixel-input hold paths 7.4 ps worse than
+# the top alone in the closing run (-5.4 ps flat against +2.0 ps at signoff,
+# FF); the ECO's own extraction read 3.5 ps better than signoff's there.
+# Inside the ECO the stage also repairs slew on the extracted wires, and hold
+# in shift (shift_hold.tcl).
+TOP_ECO_HOLD_MARGIN  ?= 18
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_SETUP_FLAGS  ?= -skip_buffering -skip_gate_cloning
+TOP_ECO_SLEW_MARGIN  ?= 20
 top-eco:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)' ECO_TAP_TRIM=1
+	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)' ECO_TAP_TRIM=1 \
+	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SHIFT_HOLD=1
 	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report and GDS, merged with the partition's

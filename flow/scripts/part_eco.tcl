@@ -3,6 +3,17 @@
 # The stage reads the detailed-route database that the flow wrote and keeps it
 # as 5_2_route_pre_eco.odb, so that a second run starts from the same point.
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# Each switch of the stage must be given; an unset one stops it.
+proc eco_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "ECO: $name is not set"
+  }
+  return $::env($name)
+}
+foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD} {
+  eco_setting $name
+}
 set results $::env(RESULTS_DIR)
 set routed $results/5_2_route.odb
 set start $results/5_2_route_pre_eco.odb
@@ -10,6 +21,11 @@ if {![file exists $start]} {
   file copy $routed $start
 }
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+# The flow's stages each set the platform's and the project's dont-use list;
+# a session of its own must too. Without it, design repair here took the
+# 0.67-drive HB1xp67 delay cells as repeaters on 90 um wires (446 ps of slew,
+# trial pme_top_s5).
+set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
@@ -54,10 +70,27 @@ if {$::env(ECO_TAP_TRIM)} {
   source $::env(FLOW_SCRIPTS)/tap_trim.tcl
 }
 
+# Design repair on the extracted wires. The flow repairs slew on estimated
+# wires, and routing detours then left a net over the limit at signoff
+# (g_pipe[5].u_iso_clamp/place1994/A, 188 um from its INVx3 driver, 363.6 ps
+# at SS in the closing run). The margin covers the difference between this
+# extraction and signoff's.
+if {$::env(ECO_REPAIR_DESIGN)} {
+  puts "ECO: design repair, slew margin [eco_setting ECO_SLEW_MARGIN]%"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
 # The hold margin covers the few picoseconds that flat timing reads worse than
 # the partition alone.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+if {$::env(ECO_SHIFT_HOLD)} {
+  source $::env(FLOW_SCRIPTS)/shift_hold.tcl
+  shift_hold_repair $::env(ECO_HOLD_MARGIN)
+}
+set_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}$::env(ECO_SETUP_FLAGS)
 detailed_placement
 check_placement
@@ -99,3 +132,4 @@ puts "ECO: after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
