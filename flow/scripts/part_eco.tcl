@@ -1,7 +1,8 @@
 # Timing ECO on a routed level, before fill
 
 # The stage reads the detailed-route database that the flow wrote and keeps it
-# as 5_2_route_pre_eco.odb, so that a second run starts from the same point.
+# as 5_2_route_pre_eco.odb, so that a second run starts from the same point;
+# once the flow routes again, its new database is the start.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Each switch of the stage must be given; an unset one stops it.
@@ -17,8 +18,30 @@ foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REP
 set results $::env(RESULTS_DIR)
 set routed $results/5_2_route.odb
 set start $results/5_2_route_pre_eco.odb
-if {![file exists $start]} {
-  file copy $routed $start
+# A routed database that this stage did not write (its digest is not the one
+# that the stage noted) is the flow's, new or rerouted, and becomes the start.
+# A build from before the digest was noted keeps its saved start.
+set noted $results/5_2_route_eco.md5
+proc odb_digest {path} {
+  return [lindex [exec md5sum $path] 0]
+}
+proc saved_start_holds {noted routed start} {
+  if {![file exists $start]} {
+    return 0
+  }
+  if {![file exists $noted]} {
+    return 1
+  }
+  set channel [open $noted]
+  set digest [string trim [read $channel]]
+  close $channel
+  return [expr {$digest eq [odb_digest $routed]}]
+}
+if {![saved_start_holds $noted $routed $start]} {
+  puts "ECO: starting from the flow's routed database"
+  file copy -force $routed $start
+} else {
+  puts "ECO: starting again from the saved flow database"
 }
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 # The flow's stages each set the platform's and the project's dont-use list;
@@ -97,6 +120,9 @@ check_placement
 if {[cell_signature $block] eq $before} {
   puts "ECO: no cell changed, the routed database stands"
   file copy -force $start $routed
+  set channel [open $noted w]
+  puts $channel [odb_digest $routed]
+  close $channel
   exit
 }
 
@@ -127,6 +153,9 @@ global_connect
 # Extraction drops the router's min-area patches from the wires, so the
 # database is written first (the first routed ECO lost 550 of them).
 orfs_write_db $routed
+set channel [open $noted w]
+puts $channel [odb_digest $routed]
+close $channel
 extract_routed 5_2_route_eco
 puts "ECO: after"
 report_worst_slack -max
