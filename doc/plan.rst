@@ -646,13 +646,23 @@ registers keep a mux enable rather than a gate so that they can be moved.
 
 Flat timing reads the same SDC on the flattened design, so its port budgets
 count from the mean arrival over every register of the top and of the eight
-partitions. The top's tree places each partition's mean within the partition
-tolerance (12 ps) of the top's own mean, so the flat mean is within a few
-picoseconds of the one that signoff uses at the top. We count from the mean
-rather than from a pin because that is what the chip's budgets assume: a
-register at the port that is late against the mean loses exactly that much
-from the outside budget, which the flat hold misses at FF on the first routed
-top showed (-9.6 ps on 14 pixel-input registers that arrived 95 ps late).
+partitions. We count from the mean rather than from a pin because that is
+what the chip's budgets assume: a register at the port that is late against
+the mean loses exactly that much from the outside budget, which the flat hold
+misses at FF on the first routed top showed (-9.6 ps on 14 pixel-input
+registers that arrived 95 ps late). Signoff at the top counts from the mean
+of the top's own registers, with each partition a timing view.
+
+The two means are not the same, and each is stood in for by one register's
+clock pin, the one nearest the mean. On the path from ``pix_data[40]`` to
+pipe 4's port register at FF in the release 1.0 run, signoff at the top
+counts from ``g_pipe[6].u_pix_port.port_word[1]``, at 422.3 ps, and reads
++3.2 ps; flat timing, where the partitions' registers are nearly all of
+them, counts from a pin at 415.9 ps and reads -3.2 ps. The top's ECO
+stage, with the slow and fast corners loaded in one session, took yet another
+pin: its hold repair at an 18 ps margin left this path as it was. The flat
+check is the one that binds, and the ECO's hold pass on the ports is to count
+from the flat reference.
 
 ``csr_clk`` enters beside ``clk`` and clocks only ``pme_csr_port`` in the east
 margin. In shift both pins carry the 10 ns shift clocks through the same
