@@ -297,13 +297,13 @@ chain       flops                                          clock pin    length (
 2k, 2k+1    partition k (``u_partk``, ``scan_in[1:0]`` to  ``clk``      2,703 each
             ``scan_out[1:0]`` of the partition), k = 0
             to 7
-16          the top's ``clk`` registers                    ``clk``      to be filled from the
-                                                                        closing run
-17          the register port's ``csr_clk`` registers      ``csr_clk``  to be filled from the
-                                                                        closing run
+16          the top's ``clk`` registers                    ``clk``      1,718
+17          the register port's ``csr_clk`` registers      ``csr_clk``  48
 ==========  =============================================  ===========  ===========================
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` of the top. A partition's
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` of the top. The lengths
+of chains 16 and 17 are those that ``make scan-sim`` traced and shifted on the
+release 1.0 netlists (45,014 flops on the 18 chains). A partition's
 two chains hold its 5,406 scan flops, stitched by location after placement
 (``make scan-sim`` on the routed partition). The top's chains are stitched in
 the same way, with one chain for each clock. The first stage of every reset
