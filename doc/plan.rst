@@ -660,10 +660,9 @@ counts from ``g_pipe[6].u_pix_port.port_word[1]``, at 422.3 ps, and reads
 +3.2 ps; flat timing, where the partitions' registers are nearly all of
 them, counts from a pin at 415.9 ps and reads -3.2 ps. The top's ECO stage
 left every hold path at 18 ps or more before rerouting; its reroute takes the
-clock nets too, and the same path then read +5.5 ps in a session like the
-ECO's (both corners, reference at 424.6 ps). The flat check is the one that
-binds: the ECO is to keep the clock wires and count the ports' hold from the
-flat reference.
+clock nets too, and its own extraction after it read 11.9 ps at worst over
+all paths. The flat check is the one that binds: the ECO is to keep the
+clock wires and count the ports' hold from the flat reference.
 
 ``csr_clk`` enters beside ``clk`` and clocks only ``pme_csr_port`` in the east
 margin. In shift both pins carry the 10 ns shift clocks through the same
