@@ -425,6 +425,40 @@ Pipes 0 to 3 enter right under their partitions and pipe 4 within about
 400 um (600 ps at 150 ps per 100 um, 630 ps with OCV), so one cycle carries
 them with 175 ps to spare.
 
+As built
+========
+
+The figures of the released layouts, from the release 1.0 build
+(runs/release_1_0.rst): signoff's whole runs of each level, the views
+(``make views``) and the own checks.
+
+================================  ===========================================  ====================
+figure                            as built                                     from
+================================  ===========================================  ====================
+partition outline                 114 x 178 um, 20,292 um2                     goals
+partition utilization             52.5% (3,994 um2 of cells, 6,320 um2 of      design report
+                                  SRAM, core 19,657 um2)
+partition cells                   25,934 placed without taps and fill;         design report; size
+                                  17,316 in signoff's count
+top outline                       657 x 438 um less the 219 um notch,          goals
+                                  239,805 um2
+top cells outside the partitions  1,612 um2 (1.3% of that core); 7,488 in      design report; size
+                                  signoff's count
+partition clock insertion         343.4 / 254.8 / 203.9 ps mean register       partition views
+                                  arrival (SS / TT / FF)
+top clock insertion               ``clk`` 717.5 / 545.3 / 446.3 ps,            top views
+                                  ``csr_clk`` 154.5 / 120.0 / 100.0 ps
+port registers from the mean      partition 14.0 ps, top 22.9 ps (limit 47)    clocks
+clock pin slew (TT)               partition 43.1 ps, top 46.8 ps (limit 60)    clocks
+setup / hold                      partition +5.0 / +20.2 ps, top +29.4 /       slack
+                                  +3.2 ps; flat +0.02 / -3.2 ps                flat timing
+power (TT, workload)              partition 44.21 mW; top 361.7 mW with the    power
+                                  eight partitions
+static drop at peak               partition 0.23% (VDD), top 1.01% (VDD_MSK),  ir; ir table
+                                  1.02% (VDD); along a path at 1.25 x peak
+                                  1.55% (VDD_MSK), 1.28% (VDD), 1.49% (VSS)
+================================  ===========================================  ====================
+
 Floorplan
 =========
 

@@ -13,12 +13,41 @@ report without ``drop/VDD_MSK``::
 
     IR TABLE FAIL: missing figure, .../demo/top_no_vdd_msk.json: no drop/VDD_MSK
 
-Current runs
+Release 1.0
+===========
+
+Whole signoff runs of the release 1.0 build (runs/release_1_0.rst):
+``pme_part`` (44.21 mW) and ``pme_top`` (each partition at its run's
+44.21 mW), ``make ir-table`` on their reports:
+
+.. code-block:: text
+
+   =========  ========  =======  ====  ====  =======  ======  ========================================
+   level      run       net      mV    %     share %  within  worst point
+   =========  ========  =======  ====  ====  =======  ======  ========================================
+   partition  pme_part  VDD      1.63  0.23  0.4      yes     clkbuf_0__14539_ (67.824, 149.85)
+   partition  pme_part  VSS      1.32  0.19  0.4      yes     clkbuf_sram_22122 (45.684, 176.58)
+   top        pme_top   VDD_MSK  7.06  1.01  2.0      yes     u_part4 (69, 100.633)
+   top        pme_top   VDD      7.17  1.02  2.0      yes     clkbuf_5_28_0_clk_regs (402.192, 222.21)
+   top        pme_top   VSS      7.02  1.00  2.0      yes     wire2849 (127.386, 245.16)
+   =========  ========  =======  ====  ====  =======  ======  ========================================
+
+   =======  ===========================  =======  ======  ==============  =============  =========  ======
+   rail     path                         peak mV  peak %  1.25 x peak mV  1.25 x peak %  limit      result
+   =======  ===========================  =======  ======  ==============  =============  =========  ======
+   VDD_MSK  top VDD_MSK + partition VDD  8.69     1.24    10.86           1.55           21.0 (3%)  pass
+   VDD      top VDD                      7.17     1.02    8.96            1.28           21.0 (3%)  pass
+   VSS      top VSS + partition VSS      8.34     1.19    10.43           1.49           21.0 (3%)  pass
+   =======  ===========================  =======  ======  ==============  =============  =========  ======
+
+    IR TABLE PASS: every rail within 3% at 1.25 x peak
+
+Earlier runs
 ============
 
 Whole signoff runs ``pme_part`` (the partition routed again by the closing
 flow, 44.15 mW) and ``pme_top`` (the routed top, with each partition at its
-own run's 44.17 mW), both in ``build/signoff/``:
+own run's 44.17 mW), both in ``build/signoff/`` of their session:
 
 .. code-block:: text
 
@@ -60,7 +89,7 @@ database and the instance power (``power/instances.tsv``) of the signoff run,
 with the kit's sheet and cut resistances on every layer and the
 specification's 2.0 and 3.0 mW added to each SRAM, as signoff counts them. At
 the top the sources are the bump points of ``signoff/pme_top.sources.toml``
-(440 on VDD_MSK, 240 on VDD) and each partition draws its run's 44.17 mW. The
+(440 on VDD_MSK, 240 on VDD) and each partition draws its run's 44.21 mW (release 1.0). The
 partition is fed over its own M6 pins. ``flow/scripts/ir_map.tcl`` dumps the
 GUI's drop heat map of one layer (the GUI runs offscreen), and
 ``flow/scripts/ir_map.py`` draws it with the die, the hardened blocks and the
@@ -70,33 +99,36 @@ worst terminal (ring). Each solve gives signoff's own worst figure:
 map                               layer  grid    worst      worst terminal
 ================================  =====  ======  =========  ============================================
 runs/ir_top_vdd_msk.png           M8     3 um    7.06 mV    ``u_part4`` (69, 100.6), at its pin centre
-runs/ir_top_vdd.png               M1     3 um    6.93 mV    ``clkbuf_5_29_0_clk_regs`` (416.5, 225.5)
-runs/ir_part.png                  M1     1 um    1.95 mV    ``clkbuf_4_14_0__14702_`` (67.9, 160.1)
+runs/ir_top_vdd.png               M1     3 um    7.17 mV    ``clkbuf_5_28_0_clk_regs`` (402.2, 222.2)
+runs/ir_part.png                  M1     1 um    1.63 mV    ``FILLER_550_1237`` (67.9, 149.9)
 ================================  =====  ======  =========  ============================================
+
+The maps are of the release 1.0 build (signoff runs ``pme_part`` and
+``pme_top``); each worst figure equals signoff's. The partition's worst
+terminal is a filler's rail pin beside ``clkbuf_0__14539_``, which signoff
+names.
 
 .. figure:: ir_top_vdd_msk.png
 
-   Top VDD_MSK on M8, run ``pme_top``: ``analyze_power_grid`` from the 440
+   Top VDD_MSK on M8, release 1.0: ``analyze_power_grid`` from the 440
    bump points, 0 to 7.06 mV. The blue spots are the bumps, the worst is the
    west end of the south row.
 
 .. figure:: ir_top_vdd.png
 
-   Top VDD on M1, run ``pme_top``: ``analyze_power_grid`` from the 240 bump
-   points, 0 to 6.93 mV. The worst is the register file's clock buffers at the
+   Top VDD on M1, release 1.0: ``analyze_power_grid`` from the 240 bump
+   points, 0 to 7.17 mV. The worst is the register file's clock buffers at the
    notch's inner corner, where no VDD bump stands.
 
 .. figure:: ir_part.png
 
-   Partition VDD (VDD_MSK in the top) on M1, run ``pme_part``:
-   ``analyze_power_grid`` over the 325 M6 pin shapes, 0 to 1.96 mV. The
+   Partition VDD (VDD_MSK in the top) on M1, release 1.0:
+   ``analyze_power_grid`` over the 325 M6 pin shapes, 0 to 1.63 mV. The
    rectangles are the six SRAMs.
 
 Not done
 ========
 
-The run ``top_full2`` stopped before its VSS drop and wrote no report, so the
-top's figures come from the whole run ``pme_top`` on the same database. The
-partition grid was not analysed flat inside the top. Current density at the
+The partition grid was not analysed flat inside the top. Current density at the
 via-stack columns is not judged by signoff and was not checked (the integration
 notes give the column currents). VSS was not drawn.
