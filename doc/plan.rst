@@ -695,8 +695,12 @@ counts from ``g_pipe[6].u_pix_port.port_word[1]``, at 422.3 ps, and reads
 them, counts from a pin at 415.9 ps and reads -3.2 ps. The top's ECO stage
 left every hold path at 18 ps or more before rerouting; its reroute takes the
 clock nets too, and its own extraction after it read 11.9 ps at worst over
-all paths. The flat check is the one that binds: the ECO is to keep the
-clock wires and count the ports' hold from the flat reference.
+all paths. More hold margin is no cure: the port register of that path is
+clocked 24.9 ps after the top's mean at FF (release 1.0 signoff) while its
+tap is trimmed at SS, so the pixel inputs are squeezed between setup at SS
+and hold at FF, and 10 ps more hold on them in the ECO broke setup on
+another pixel input by 37.8 ps (trial pme_top_s6). The taps are to be
+trimmed against the mean at both corners.
 
 ``csr_clk`` enters beside ``clk`` and clocks only ``pme_csr_port`` in the east
 margin. In shift both pins carry the 10 ns shift clocks through the same

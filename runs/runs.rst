@@ -89,17 +89,32 @@ closing at 22a446a     CTS          n/a       n/a       n/a        n/a         O
 pme_top_s3 (first)     GR           n/a       n/a       n/a        15          overflow at folded 28 um stubs; stopped
 pme_top_s3             GR           -637.8    n/a       +10.0 (1)  0           stubs folded for 1 um only
 pme_top_s3             routed       -39.4     -93.7     -39.9      0           whole run FAIL, see README
-part_s4                CTS          +23.1 (1) n/a       +25.0 (1)  n/a         mean traced: 34 ps moved by the first tap's repair
+part_s4                CTS          +23.1(1)  n/a       +25.0 (1)  n/a         mean traced: 34 ps moved by the first tap's repair
 part_s4                routed       +11.9     0         +19.8      0           clocks: slew 68.7 ps at TT (4 pins); port skew and buffers pass
 part_s4 ECO            routed       +5.0      0         +20.2      0           clocks, electrical, slack pass; routing FAIL (550 patches dropped)
 pme_top_s4             CTS          +3.1 (1)  n/a       +10.0 (1)  n/a         on part_s3b views; port registers -3.0 to +10.8 ps
-pme_top_s4             GR           +10.4 (1) 0         n/a        0           gated scan outputs false for setup in the flow
+pme_top_s4             GR           +10.4(1)  0         n/a        0           gated scan outputs false for setup in the flow
 pme_top_s4             routed       +81.6     0         -41.8      0           ECO read; hold repaired to +5.1 in the ECO
 pme_top_s4 ECO         routed       +27.4     0         +3.1       0           whole run FAIL, 27 passed: port skew 86.6 ps (11 of 176), record
 closing partition      routed       +5.0      0         +20.2      0           SIGNOFF PASS, 28 passed; release PASS, 29
 closing top            routed       +28.0     0         -34.5      0           clocks pass; slew 1 pin, shift hold 1 endpoint (runs/closing.rst)
+pme_top_s5 ECO         routed       n/a       n/a       n/a        n/a         hold margin 5: stopped to raise it to 18 for flat timing
+pme_top_s5 ECO         routed       +28.4     0         +10.8      0           (2) margin 18; design repair took HB1xp67 as repeaters, 6 pins over
+pme_top_s5 ECO         routed       +29.4     0         +11.9      0           (2) dont-use set in the session; no pin over slew
+release partition      routed       +5.0      0         +20.2      0           SIGNOFF PASS, 28 passed; release PASS, 29 (runs/release_1_0.rst)
+release top            routed       +29.4     0         +3.2       0           release SIGNOFF PASS, 30 passed; slew and shift hold closed
+pme_top_s6 ECO         routed       -19.0     -19.0     +11.1      0           (2) pixel inputs' hold 10 ps early in the ECO, 82 buffers; rejected
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
+(2) the ECO stage's own figures on its extraction after rerouting. The last
+pme_top_s5 ECO and the release build's top ECO gave the same figures; the
+trial's top-final ran the whole flow again, since the release build had
+rewritten the partition views that it named, and was stopped.
+pme_top_s6 (4 threads) added 10 ps to the hold of the 104 pixel inputs in the
+ECO stage, on the release build's top; read alone at SS on its extraction,
+``pix_data`` to ``g_pipe[6].u_pix_port.port_word[7]`` then missed setup by
+37.8 ps, so the pixel-input paths have no room for that margin (see the flat
+timing row of signoff/pending).
 (1) the flow's own figures with its 10 ps margins; the -637.8 ps at the first
 global route of pme_top_s3 is the flow-only path to ``scan_out[16]`` through
 its test gate, which no signoff mode times.

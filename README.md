@@ -9,49 +9,48 @@ block energy to a signed 6-bit QP offset for the pipe's rate control, and
 holds a four-phase register port. The target is ASAP7 at 1.06 GHz (943 ps) at
 the slow corner, with six SRAMs in each partition.
 
-![routed top with its eight partitions](runs/pme_top_final.png)
+![routed top of release 1.0 with its eight partitions](runs/pme_top_final.png)
 
-**The design is not signed off.** The closing `make signoff` (runs/closing.rst,
-a fresh clone with an empty build folder, 8 threads) gave the partition
-**SIGNOFF PASS** (28 checks) and passed its release bars too (29 checks). The
-top, routed on that partition's views, passes clocks (port skew, clock slew),
-routing, lvs, ir, gatesim, rtl, equiv, mutants and the rest in its closing
-run, and misses two items, each in signoff/pending: one pin at 363.6 ps of
-slew (limit 320) and one shift-mode hold path of -34.5 ps from `scan_in[16]`
-to chain 16's first flop. Its verdict reads `SIGNOFF FAIL pme_top (not signed
-off): 27 passed; failed: slack, electrical` (drc passes); with the two rows
-now in signoff/pending it would read OPEN. The top's release run did not
-finish in the session.
+**The design is not signed off.** Release 1.0 (runs/release_1_0.rst) is one
+`make signoff` at commit 0ba1578, 8 threads, in the clone of the closing run
+(runs/closing.rst), whose databases served wherever nothing that a step reads
+had changed, followed by the release runs of both levels. Both levels pass
+every signoff check: the partition reads **SIGNOFF PASS** (28 checks) and
+passes its release bars (29); the top passes all 27 checks that apply,
+and its release run reads **SIGNOFF PASS pme_top: 30 passed** (its whole run
+before it failed only on two pending rows under which nothing failed any
+more, since removed). The project's own checks pass but one: flat timing across
+both levels misses hold by 3.2 ps at FF on three pixel inputs (1.0 ps in
+shift), and that item stays open in signoff/pending with its cause.
 
 ## Targets and results
 
-Figures come from the closing run: the partition's whole run
-(build/signoff/pme_part of that build, commit 82fa860 with the ECO stage of
-ef48102) and the top's whole run (build/signoff/pme_top, ECO stage of
-371a96e), and the own checks of `make own-checks` on the same layouts, except
+Figures come from the release 1.0 build: signoff's whole runs of each level
+(build/signoff/pme_part and build/signoff/pme_top of that build, commit
+0ba1578), the release runs, and `make own-checks` on the same layouts, except
 where a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | new pixels per pipe | at least 940 Mpixel/s | 942.6 Mpixel/s (both levels) | signoff bench, workload run |
-| core clock, partition | 943 ps at SS with OCV | +5.0 ps setup, +20.2 ps hold (routed, extracted, every mode and corner) | closing, slack |
-| core clock, top | 943 ps at SS with OCV | func and iso met at every corner; shift hold -34.5 ps on one endpoint (`scan_in[16]` to chain 16's first flop) | closing, slack |
-| flat timing, both levels | met | setup +0.7 ps at SS; hold -5.4 ps at FF in func and iso (7 pixel inputs), -33.8 ps in shift | closing, `make flat-timing` |
-| port registers against the mean arrival | within 47 ps | partition 14.0 ps (0 of 94 over); top within (clocks pass) | closing, clocks |
-| clock pin slew | 60 ps at TT | partition 43.1 ps; top within | closing, clocks |
-| data slew | 320 ps | partition within; top 363.6 ps at SS on one pin | closing, electrical |
-| partition size | about 22,000 cells as placed | 17,316 in signoff's count (buffers and ties aside), 25,934 placed | closing, size |
-| partition utilization | 52% | 52.9% | closing, figures |
+| core clock, partition | 943 ps at SS with OCV | +5.0 ps setup, +20.2 ps hold (routed, extracted, every mode and corner) | release 1.0, slack |
+| core clock, top | 943 ps at SS with OCV | +29.4 ps setup, +3.2 ps hold (every mode and corner, func, iso and shift) | release 1.0, slack |
+| flat timing, both levels | met | setup +0.02 ps at SS; hold -3.2 ps at FF in func and iso (3 pixel inputs), -1.0 ps in shift (1): **open** | release 1.0, `make flat-timing` |
+| port registers against the mean arrival | within 47 ps | partition 14.0 ps (0 of 94 over), top 22.9 ps (0 of 176 over) | release 1.0, clocks |
+| clock pin slew | 60 ps at TT | partition 43.1 ps, top 46.8 ps | release 1.0, clocks |
+| data slew | 320 ps | partition 316.7 ps, top 252.6 ps (SS) | release 1.0, electrical |
+| partition size | about 22,000 cells as placed | 17,316 in signoff's count (buffers and ties aside), 25,934 placed | release 1.0, size; design report |
+| partition utilization | 52% | 52.5% (design report), 52.9% in signoff's figures | release 1.0 |
 | outline | locked goals | partition 20,292 um2, top 287,766 um2 bounding box (239,805 um2 L-shape) | goals |
-| static IR drop, partition | 0.4% | VDD 0.23%, VSS 0.19% | closing, ir |
-| static IR drop, top | 2.0% | ir passes (figures in build/signoff/pme_top); VDD_MSK 1.01%, VDD 1.13%, VSS 0.81% in pme_top_s3 | closing, ir |
-| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.56%, VDD 1.41%, VSS 1.34% | `make ir-table` on part_s3b and pme_top_s3 |
-| partition power | 23.5 mW planned | 44.21 mW on the workload (TT); SRAMs 33.0 mW of it (doc/plan.rst) | closing, power |
-| QP latency | at most 7 cycles | 7 cycles on every pipe | pme_top_tb +test=qp_latency |
-| scan | every register on a chain | 18 chains, 45,014 flops, each shifted end to end | closing, `make scan-sim` |
-| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS, every offset of the 8 pipes exact, QP latency 7 cycles on every pipe | closing, `make clamp-check iso-sim` |
-| coverage | 90% lines and branches | partition 100% / 99.8%, top 100% / 99.8% | coverage |
-| mutants | 85% of 30, 70% of 20 in control | partition 28 / 17, top passes | closing, mutants |
+| static IR drop, partition | 0.4% | VDD 0.23%, VSS 0.19% | release 1.0, ir |
+| static IR drop, top | 2.0% | VDD_MSK 1.01%, VDD 1.02%, VSS 1.00% | release 1.0, ir |
+| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.55%, VDD 1.28%, VSS 1.49% | release 1.0, `make ir-table` |
+| partition power | 23.5 mW planned | 44.21 mW on the workload (TT); SRAMs about 33 mW of it (doc/plan.rst) | release 1.0, power |
+| QP latency | at most 7 cycles | 7 cycles on every pipe, on the netlists too | pme_top_tb +test=qp_latency; release 1.0, iso-sim |
+| scan | every register on a chain | 18 chains, 45,014 flops, each shifted end to end | release 1.0, `make scan-sim` |
+| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS, every offset of the 8 pipes exact | release 1.0, `make clamp-check iso-sim` |
+| coverage | 90% lines and branches | partition 100% / 99.8%, top 100% / 99.8% | release 1.0, coverage |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 / 17, top 29 / 17 | release 1.0, mutants |
 
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
@@ -91,7 +90,9 @@ with NumPy and pytest.
 | `make part-views` | the partition's LEF, Liberty at three corners (one session each), netlist, SPEF and GDS for the top |
 | `make top-route`, `make top-eco`, `make top-final` | the top to GDS on those views, with its own timing ECO |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists with and without power pins, SPEF, SDC of every mode, UPF) under build/views |
+| `make views-check` | the partition's Liberty against its routed netlist, boundary paths at SS and FF |
 | `make clamp-check iso-sim scan-sim flat-timing upf-check design-report assert-check ir-table` | the project's own checks (the `-demo` targets show each failing on a bad input) |
+| `make ir-maps` | drop maps of the partition's VDD and the top's VDD and VDD_MSK from the signoff runs, into runs/ |
 | `make cases`, `make bench-part`, `make bench-top` | vectors; signoff's lock, design, bench and coverage checks on the RTL |
 
 The own checks stand beside signoff, for what it does not judge: that every
@@ -113,45 +114,39 @@ runs/closure.rst.
 
 ## Status
 
-Closed at their cause (runs/closure.rst): the partition's rtl check, the
-top's gatesim, end-of-line keep-outs and drc, the unbuffered test inputs,
-the top's clock slew, the top's registers on chains 16 and 17 with all 18
-chains shifted end to end, the top mutants (29 of 30), hand-off views
-(`make views`) and the drop table. In this round:
+Closed at their cause (runs/closure.rst, runs/closing.rst,
+runs/release_1_0.rst): the partition's rtl check, the top's gatesim,
+end-of-line keep-outs and drc, the unbuffered test inputs, the top's clock
+slew and port skew (port taps, trimmed again on the extracted wires), the
+top's registers on chains 16 and 17 with all 18 chains shifted end to end,
+the top mutants (29 of 30), hand-off views (`make views`), the drop table and
+maps. In the last round:
 
-* port taps: the tree's long wires are buffered before the mean is read (the
-  first tap's repair had moved the partition's mean 34 ps), and new taps are
-  repaired once a pass (a repair per tap had stacked 14 repeaters in one top
-  trunk, clocking pipe 4's port and part of the QP mapper about 470 ps late);
-  the partition's port registers now read within 14.0 ps;
-* top timing: those stacked repeaters caused the setup miss into
-  `u_part4/pix_valid` and the QP mapper's hold misses; the flow's setup
-  repair, held before on a flow-only path through the scan output gates, now
-  meets both (pme_top_s4 slack passes in every mode and corner);
-* slew: design repair aims 25% below the limit at the top, and the ECO stage
-  splits clock pins that read over the target on the extracted wires (the
-  partition's `gather0` pins, 68.7 ps before, now within);
-* the partition's `scan_in[1]` port buffer; the ECO stage's routed database
-  is written before extraction, which had dropped 550 min-area patches;
-* the isolated simulation's pipe-4 error, a zero-delay race behind that
-  41-buffer clock leaf (runs/iso_sim.rst).
+* the ECO stage sets the dont-use list in its own session (its design repair
+  had taken 0.67-drive delay cells as repeaters on 90 um wires);
+* top slew: the ECO stage repairs slew on the extracted wires (the pin at
+  363.6 ps now reads within; worst 252.6 ps);
+* top shift hold: the ECO stage repairs hold with the scan inputs and test
+  controls free, a superset of func and shift (`scan_in[16]` to chain 16's
+  first flop, -34.5 ps in the closing run, now met);
+* flat timing stops on a driver with loads and no parasitics
+  (`make flat-timing-demo`).
 
-Open, each in signoff/pending:
+Open, in signoff/pending:
 
-* top slew: one pin (`g_pipe[5].u_iso_clamp/place1994/A`, 363.6 ps at SS);
-  the top's ECO stage repairs timing only, and design repair on the extracted
-  wires is the next step;
-* top shift hold: `scan_in[16]` to chain 16's first flop, -34.5 ps; the top's
-  ECO repairs hold in func mode, where the scan inputs are held, so a hold
-  pass in shift mode belongs in that stage;
-* flat timing: hold -5.4 ps at FF on 7 pixel inputs and -33.8 ps in shift;
-  the flat run counts port budgets from the mean of every register, the
-  partitions' included, which lies 56 to 62 ps before the top's port
-  registers at FF;
-* the top's release run, started after its closing run and not finished. The
-  own design report of the closing run first failed to read
-  its eight QP latencies, since it ran before the isolated simulation had
-  written them (the target now waits for it); run again by hand in the
-  closing build once the simulation had ended, it passed.
+* flat hold, -3.2 ps at FF on three pixel inputs into the port registers of
+  pipes 4 and 5 (-1.0 ps in shift). Flat timing counts the pixel inputs'
+  budget from a register clock pin at 415.9 ps, the top's signoff from one at
+  422.3 ps (+3.2 ps there). Pipe 4's port register is clocked 24.9 ps after
+  the top's mean at FF, while its tap is trimmed at SS, so these paths are
+  squeezed between setup at SS and hold at FF: 10 ps more hold on the pixel
+  inputs in the ECO stage (trial pme_top_s6) broke setup on another pixel
+  input by 37.8 ps and was not kept. Next: trim the port taps against the
+  mean at both corners.
+
+Weaknesses seen and not yet mended: three clock buffers in the top drive no
+load (`clkbuf_leaf_245_clk_regs`, `clkbuf_leaf_32_clk_regs`, `clkslew_1`,
+found by flat timing's parasitic check); flat setup inside a partition reads
++0.02 ps against +5.0 ps for the partition alone.
 
 runs/runs.rst lists every run.
