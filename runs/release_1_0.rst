@@ -123,6 +123,11 @@ flat timing            FAIL    setup +0.02 ps (SS, inside ``u_part7``); hold -3.
 drop table             PASS    1.25 x peak: VDD_MSK 1.55%, VDD 1.28%, VSS 1.49% (limit 3%)
 =====================  ======  ==============================================================
 
+``make flat-timing-demo`` on the same layouts gave the top's SPEF without the
+net from ``pix_data[40]`` and saw the run stop (exit 2)::
+
+    FLAT TIMING ERROR: 1 drivers with loads have no parasitics, first {pix_data[40]}
+
 The flat hold miss is in signoff/pending with its cause: flat timing counts
 the pixel inputs' budget from a register clock pin at 415.9 ps, the top's
 signoff from one at 422.3 ps; pipe 4's port register is clocked 24.9 ps after
@@ -132,8 +137,9 @@ have no setup room for more hold delay (trial pme_top_s6, runs/runs.rst).
 CI
 ==
 
-``.ci/run`` in a fresh clone at 434c9ad with an empty HOME passed in 1,504 s
-(``ci: 13 passed, 0 failed``).
+``.ci/run`` in a fresh clone with an empty HOME passed at 434c9ad in 1,504 s
+and again at ff8a222 in 1,473 s (``ci: 13 passed, 0 failed``); the commits
+after ff8a222 change records and documents only.
 
 Pictures
 ========

@@ -16,10 +16,10 @@ the slow corner, with six SRAMs in each partition.
 (runs/closing.rst), whose databases served wherever nothing that a step reads
 had changed, followed by the release runs of both levels. Both levels pass
 every signoff check: the partition reads **SIGNOFF PASS** (28 checks) and
-passes its release bars (29); the top passes all 27 checks that apply,
-and its release run reads **SIGNOFF PASS pme_top: 30 passed** (its whole run
-before it failed only on two pending rows under which nothing failed any
-more, since removed). The project's own checks pass but one: flat timing across
+passes its release bars (29). The top's whole run passed 27 checks and
+failed slack and electrical only on two pending rows under which nothing
+failed any more; with the rows removed, its release run reads **SIGNOFF PASS
+pme_top: 30 passed**. The project's own checks pass but one: flat timing across
 both levels misses hold by 3.2 ps at FF on three pixel inputs (1.0 ps in
 shift), and that item stays open in signoff/pending with its cause.
 
@@ -40,7 +40,7 @@ where a row names another run.
 | clock pin slew | 60 ps at TT | partition 43.1 ps, top 46.8 ps | release 1.0, clocks |
 | data slew | 320 ps | partition 316.7 ps, top 252.6 ps (SS) | release 1.0, electrical |
 | partition size | about 22,000 cells as placed | 17,316 in signoff's count (buffers and ties aside), 25,934 placed | release 1.0, size; design report |
-| partition utilization | 52% | 52.5% (design report), 52.9% in signoff's figures | release 1.0 |
+| partition utilization | 52% | 52.5% (cells and SRAMs over the core) | release 1.0, design report |
 | outline | locked goals | partition 20,292 um2, top 287,766 um2 bounding box (239,805 um2 L-shape) | goals |
 | static IR drop, partition | 0.4% | VDD 0.23%, VSS 0.19% | release 1.0, ir |
 | static IR drop, top | 2.0% | VDD_MSK 1.01%, VDD 1.02%, VSS 1.00% | release 1.0, ir |
