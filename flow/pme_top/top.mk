@@ -106,6 +106,11 @@ top-route:
 # FF); the ECO's own extraction read 3.5 ps better than signoff's there.
 # Inside the ECO the stage also repairs slew on the extracted wires, and hold
 # in shift (shift_hold.tcl).
+# The pixel inputs are first repaired for hold with their minimum input delay
+# 10 ps earlier (port_hold.tcl): flat timing's reference register was clocked
+# 6.4 ps before the top's at FF in release 1.0, and the rest covers the spread
+# between the stage's extraction and signoff's.
+TOP_ECO_PORT_HOLD_EXTRA ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 18
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_SETUP_FLAGS  ?= -skip_buffering -skip_gate_cloning
@@ -114,7 +119,8 @@ top-eco:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)' ECO_TAP_TRIM=1 \
-	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SHIFT_HOLD=1
+	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SHIFT_HOLD=1 \
+	  ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA)
 	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report and GDS, merged with the partition's

@@ -12,7 +12,7 @@ proc eco_setting {name} {
   }
   return $::env($name)
 }
-foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD} {
+foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA} {
   eco_setting $name
 }
 set results $::env(RESULTS_DIR)
@@ -103,6 +103,13 @@ if {$::env(ECO_REPAIR_DESIGN)} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Top only: the pixel inputs first, against the flat reference, while the
+# delay cells are still barred (port_hold.tcl).
+if {$::env(ECO_PORT_HOLD_EXTRA) > 0} {
+  source $::env(FLOW_SCRIPTS)/port_hold.tcl
+  port_hold_repair $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_HOLD_EXTRA)
 }
 
 # The hold margin covers the few picoseconds that flat timing reads worse than

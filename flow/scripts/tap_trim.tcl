@@ -100,3 +100,38 @@ foreach clock $::env(PORT_CLOCKS) {
   }
 }
 puts "Port clock: $trimmed delay buffers removed and $added added on the extracted wires"
+
+# Buffers that drive nothing, on the clock or elsewhere
+# The port taps take their registers from the tree's leaves, and the slew fix
+# splits leaf nets, which left three buffers with no load in release 1.0
+# (clkbuf_leaf_245_clk_regs, clkbuf_leaf_32_clk_regs, clkslew_1). Each goes
+# with its output net, and its driver is looked at again.
+proc unloaded_buffers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    lappend found $inst
+  }
+  return $found
+}
+set removed_buffers {}
+while {[llength [set dead [unloaded_buffers $block]]]} {
+  foreach inst $dead {
+    set output_net [[$inst findITerm Y] getNet]
+    lappend removed_buffers [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+}
+puts "ECO: [llength $removed_buffers] buffers without a load removed: $removed_buffers"
