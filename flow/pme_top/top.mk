@@ -106,10 +106,10 @@ top-route:
 # FF); the ECO's own extraction read 3.5 ps better than signoff's there.
 # Inside the ECO the stage also repairs slew on the extracted wires, and hold
 # in shift (shift_hold.tcl).
-# The pixel inputs are first repaired for hold with their minimum input delay
-# 10 ps earlier (port_hold.tcl): flat timing's reference register was clocked
-# 6.4 ps before the top's at FF in release 1.0, and the rest covers the spread
-# between the stage's extraction and signoff's.
+# A last hold pass counts the pixel inputs' minimum input delay 10 ps
+# earlier (port_hold.tcl), with the delay cells barred: flat timing's reference
+# register was clocked 6.4 ps before the top's at FF in release 1.0, and the
+# rest covers the spread between the stage's extraction and signoff's.
 TOP_ECO_PORT_HOLD_EXTRA ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 18
 TOP_ECO_SETUP_MARGIN ?= 5

@@ -105,13 +105,6 @@ if {$::env(ECO_REPAIR_DESIGN)} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Top only: the pixel inputs first, against the flat reference, while the
-# delay cells are still barred (port_hold.tcl).
-if {$::env(ECO_PORT_HOLD_EXTRA) > 0} {
-  source $::env(FLOW_SCRIPTS)/port_hold.tcl
-  port_hold_repair $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_HOLD_EXTRA)
-}
-
 # The hold margin covers the few picoseconds that flat timing reads worse than
 # the partition alone.
 unset_dont_use [get_lib_cells */HB*]
@@ -121,6 +114,18 @@ if {$::env(ECO_SHIFT_HOLD)} {
   shift_hold_repair $::env(ECO_HOLD_MARGIN)
 }
 set_dont_use [get_lib_cells */HB*]
+
+# Top only: the pixel inputs again, counted against the flat reference, with
+# the delay cells barred (port_hold.tcl). Every other path already meets the
+# margin, so only pixel inputs take buffers here. Run first, with the delay
+# cells barred everywhere, the pass took 604 buffers over the whole top, and
+# BUFx2 strings on the trunk of a long net from u_qp_map.offset[1] broke setup
+# by 21.8 ps once routed (run pme_top_s7).
+if {$::env(ECO_PORT_HOLD_EXTRA) > 0} {
+  source $::env(FLOW_SCRIPTS)/port_hold.tcl
+  port_hold_repair $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_HOLD_EXTRA)
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}$::env(ECO_SETUP_FLAGS)
 detailed_placement
 check_placement

@@ -10,7 +10,9 @@
 #
 # For this pass the pixel inputs' minimum input delay is moved earlier by the
 # given amount, on the SDC's own reference pin, hold is repaired with the
-# ECO's margin, and the delay is set back to the SDC's 0. The pass runs with
+# ECO's margin, and the delay is set back to the SDC's 0. repair_timing takes
+# every endpoint under the margin, so the pass follows the general one, after
+# which only the pixel inputs are under it. The pass runs with
 # the delay cells (HB*) still barred: an HB4xp67 gave pix_data[67] 160 ps at
 # SS for some 70 ps at FF in release 1.0, and with 10 ps more hold margin
 # such cells took the pixel inputs of pipe 6 past their setup budget (trial
