@@ -104,6 +104,7 @@ pme_top_s5 ECO         routed       +29.4     0         +11.9      0           (
 release partition      routed       +5.0      0         +20.2      0           SIGNOFF PASS, 28 passed; release PASS, 29 (runs/release_1_0.rst)
 release top            routed       +29.4     0         +3.2       0           release SIGNOFF PASS, 30 passed; slew and shift hold closed
 pme_top_s6 ECO         routed       -19.0     -19.0     +11.1      0           (2) pixel inputs' hold 10 ps early in the ECO, 82 buffers; rejected
+pme_top_s7 ECO         routed       -21.8     -53.3     +12.0      0           (2) first hold pass with delay cells barred, 604 buffers; rejected
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

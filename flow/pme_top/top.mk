@@ -36,7 +36,7 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) \
   'DONT_USE_CELLS=$(TOP_DONT_USE)' \
   $(if $(TOP_RTL),VERILOG_FILES='$(TOP_RTL)')
 
-.PHONY: part-views top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-timing top-ir top-image top-early top-clean
+.PHONY: part-views top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-timing top-ir top-image top-early top-clean top-port-latency
 
 # hand-off views of the routed partition, one session for each corner
 part-views:
@@ -169,3 +169,17 @@ top-early:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# port registers' clock arrival against the mean and the port budgets'
+# reference pin, at SS and FF, on a signoff run's layout and parasitics
+LATENCY_RUN ?= $(TOP_ROOT)/build/signoff/pme_top
+top-port-latency:
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%%:*}; kit=$${pair##*:}; \
+	  LATENCY_LIBS="$$(ls $(TOP_LIB_DIR)/asap7sc7p5t_*_[LR]VT_$${kit}_nldm_2*.lib*) $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_PART_VIEWS)/pme_part_$$corner.lib" \
+	  LATENCY_ODB=$(LATENCY_RUN)/layout/final.odb LATENCY_SPEF=$(LATENCY_RUN)/parasitics/$$kit.spef \
+	  LATENCY_SDC=$(TOP_SDC) TOP_MODE=func \
+	    openroad -no_init -threads 2 -exit $(TOP_ROOT)/flow/scripts/port_latency.tcl > $(LATENCY_RUN)/port_latency_$$kit.log 2>&1; \
+	  grep -q "^LATENCY pipe 7" $(LATENCY_RUN)/port_latency_$$kit.log || { tail -3 $(LATENCY_RUN)/port_latency_$$kit.log; exit 1; }; \
+	  echo "$$kit:"; grep "^LATENCY" $(LATENCY_RUN)/port_latency_$$kit.log; \
+	done
