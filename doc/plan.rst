@@ -428,9 +428,10 @@ them with 175 ps to spare.
 As built
 ========
 
-The figures of the released layouts, from the release 1.0 build
-(runs/release_1_0.rst): signoff's whole runs of each level, the views
-(``make views``) and the own checks.
+The figures of the released layouts: the partition's from the release 1.0
+build (runs/release_1_0.rst), the top's from release 1.1, built on the same
+partition (runs/release_1_1.rst); from signoff's whole runs of each level, the
+views (``make views``) and the own checks.
 
 ================================  ===========================================  ====================
 figure                            as built                                     from
@@ -442,16 +443,16 @@ partition cells                   25,934 placed without taps and fill;         d
                                   17,316 in signoff's count
 top outline                       657 x 438 um less the 219 um notch,          goals
                                   239,805 um2
-top cells outside the partitions  1,612 um2 (1.3% of that core); 7,488 in      design report; size
+top cells outside the partitions  1,614 um2 (1.3% of that core); 7,488 in      design report; size
                                   signoff's count
 partition clock insertion         343.4 / 254.8 / 203.9 ps mean register       partition views
                                   arrival (SS / TT / FF)
 top clock insertion               ``clk`` 717.5 / 545.3 / 446.3 ps,            top views
                                   ``csr_clk`` 154.5 / 120.0 / 100.0 ps
-port registers from the mean      partition 14.0 ps, top 22.9 ps (limit 47)    clocks
-clock pin slew (TT)               partition 43.1 ps, top 46.8 ps (limit 60)    clocks
-setup / hold                      partition +5.0 / +20.2 ps, top +29.4 /       slack
-                                  +3.2 ps; flat +0.02 / -3.2 ps                flat timing
+port registers from the mean      partition 14.0 ps, top 22.6 ps (limit 47)    clocks
+clock pin slew (TT)               partition 43.1 ps, top 47.4 ps (limit 60)    clocks
+setup / hold                      partition +5.0 / +20.2 ps, top +28.6 /       slack
+                                  +8.7 ps; flat +0.02 / +2.0 ps                flat timing
 power (TT, workload)              partition 44.21 mW; top 361.7 mW with the    power
                                   eight partitions
 static drop at peak               partition 0.23% (VDD), top 1.01% (VDD_MSK),  ir; ir table
@@ -680,27 +681,35 @@ registers keep a mux enable rather than a gate so that they can be moved.
 
 Flat timing reads the same SDC on the flattened design, so its port budgets
 count from the mean arrival over every register of the top and of the eight
-partitions. We count from the mean rather than from a pin because that is
-what the chip's budgets assume: a register at the port that is late against
-the mean loses exactly that much from the outside budget, which the flat hold
-misses at FF on the first routed top showed (-9.6 ps on 14 pixel-input
-registers that arrived 95 ps late). Signoff at the top counts from the mean
-of the top's own registers, with each partition a timing view.
+partitions. The budgets count from the mean rather than from a pin because
+that is what the chip's budgets assume: a register at the port that is late
+against the mean loses exactly that much from the outside budget, which the
+flat hold misses at FF on the first routed top showed (-9.6 ps on 14
+pixel-input registers that arrived 95 ps late). Signoff at the top counts from
+the mean of the top's own registers, with each partition a timing view.
 
 The two means are not the same, and each is stood in for by one register's
 clock pin, the one nearest the mean. On the path from ``pix_data[40]`` to
 pipe 4's port register at FF in the release 1.0 run, signoff at the top
-counts from ``g_pipe[6].u_pix_port.port_word[1]``, at 422.3 ps, and reads
-+3.2 ps; flat timing, where the partitions' registers are nearly all of
-them, counts from a pin at 415.9 ps and reads -3.2 ps. The top's ECO stage
-left every hold path at 18 ps or more before rerouting; its reroute takes the
-clock nets too, and its own extraction after it read 11.9 ps at worst over
-all paths. More hold margin is no cure: the port register of that path is
-clocked 24.9 ps after the top's mean at FF (release 1.0 signoff) while its
-tap is trimmed at SS, so the pixel inputs are squeezed between setup at SS
-and hold at FF, and 10 ps more hold on them in the ECO broke setup on
-another pixel input by 37.8 ps (trial pme_top_s6). The taps are to be
-trimmed against the mean at both corners.
+counts from ``g_pipe[6].u_pix_port.port_word[1]``, whose early arrival is
+422.3 ps, and read +3.2 ps; flat timing, where the partitions' registers are
+nearly all of them, counts from a pin at 415.9 ps and read -3.2 ps. The
+partition's own tree scales less from SS to FF than the top's (its mean
+insertion is 343.4 ps at SS and 203.9 ps at FF, a ratio of 0.594, against
+0.620 for the top's registers); by those ratios partitions balanced at SS sit
+some 9 ps early at FF, and flat timing's reference with them.
+
+Each pixel input needs about 68 ps of data delay at FF whatever the skew:
+the SDC's 5% early and late derates open 53 ps between the reference pin's
+early arrival and the port register's late one on some 450 ps of tree, and a
+path from an input port shares no clock path with its register, so it gets
+no reconvergence credit. The top's ECO stage therefore repairs the pixel
+inputs last with their minimum input delay 10 ps early, which covers flat
+timing's earlier reference and the spread between the stage's extraction and
+signoff's, and with buffers only: a delay cell from the general pass gave
+``pix_data[67]`` 160.2 ps at SS on a path with 68.1 ps of hold slack at FF,
+and cells that overshoot and grow so much from FF to SS are what took setup
+when more margin was tried with them (trial pme_top_s6; runs/flat_hold.rst).
 
 ``csr_clk`` enters beside ``clk`` and clocks only ``pme_csr_port`` in the east
 margin. In shift both pins carry the 10 ns shift clocks through the same

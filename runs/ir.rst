@@ -13,8 +13,11 @@ report without ``drop/VDD_MSK``::
 
     IR TABLE FAIL: missing figure, .../demo/top_no_vdd_msk.json: no drop/VDD_MSK
 
-Release 1.0
-===========
+Releases 1.0 and 1.1
+====================
+
+Release 1.1 (runs/release_1_1.rst) gave the same table as release 1.0, figure
+for figure, from its top's whole run and release 1.0's partition run.
 
 Whole signoff runs of the release 1.0 build (runs/release_1_0.rst):
 ``pme_part`` (44.21 mW) and ``pme_top`` (each partition at its run's
@@ -103,20 +106,21 @@ runs/ir_top_vdd.png               M1     3 um    7.17 mV    ``clkbuf_5_28_0_clk_
 runs/ir_part.png                  M1     1 um    1.63 mV    ``FILLER_550_1237`` (67.9, 149.9)
 ================================  =====  ======  =========  ============================================
 
-The maps are of the release 1.0 build (signoff runs ``pme_part`` and
-``pme_top``); each worst figure equals signoff's. The partition's worst
+The partition's map is of the release 1.0 build (signoff run ``pme_part``),
+the top's of release 1.1 (signoff run ``pme_top``, ``make ir-map-top-vdd
+ir-map-top-vdd-msk``); each worst figure equals signoff's. The partition's worst
 terminal is a filler's rail pin beside ``clkbuf_0__14539_``, which signoff
 names.
 
 .. figure:: ir_top_vdd_msk.png
 
-   Top VDD_MSK on M8, release 1.0: ``analyze_power_grid`` from the 440
+   Top VDD_MSK on M8, release 1.1: ``analyze_power_grid`` from the 440
    bump points, 0 to 7.06 mV. The blue spots are the bumps, the worst is the
    west end of the south row.
 
 .. figure:: ir_top_vdd.png
 
-   Top VDD on M1, release 1.0: ``analyze_power_grid`` from the 240 bump
+   Top VDD on M1, release 1.1: ``analyze_power_grid`` from the 240 bump
    points, 0 to 7.17 mV. The worst is the register file's clock buffers at the
    notch's inner corner, where no VDD bump stands.
 

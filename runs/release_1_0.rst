@@ -133,6 +133,10 @@ the pixel inputs' budget from a register clock pin at 415.9 ps, the top's
 signoff from one at 422.3 ps; pipe 4's port register is clocked 24.9 ps after
 the top's mean at FF while its tap is trimmed at SS, and the pixel inputs
 have no setup room for more hold delay (trial pme_top_s6, runs/runs.rst).
+That account of the cause was wrong: pipe 4's port registers sit at the mean
+at FF, the 24.9 ps was their late arrival read against the midpoint mean, and
+the pixel inputs had setup room for buffers but not for delay cells. The
+cause and the fix are in runs/flat_hold.rst (release 1.1).
 
 CI
 ==

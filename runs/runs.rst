@@ -105,6 +105,8 @@ release partition      routed       +5.0      0         +20.2      0           S
 release top            routed       +29.4     0         +3.2       0           release SIGNOFF PASS, 30 passed; slew and shift hold closed
 pme_top_s6 ECO         routed       -19.0     -19.0     +11.1      0           (2) pixel inputs' hold 10 ps early in the ECO, 82 buffers; rejected
 pme_top_s7 ECO         routed       -21.8     -53.3     +12.0      0           (2) first hold pass with delay cells barred, 604 buffers; rejected
+pme_top_s8 ECO         routed       +28.6     0         +10.6      0           (2) pixel pass last, 45 BUFx2; kept (runs/flat_hold.rst)
+release 1.1 top        routed       +28.6     0         +8.7       0           SIGNOFF PASS, 29 passed; flat timing met (runs/release_1_1.rst)
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last
@@ -114,8 +116,9 @@ rewritten the partition views that it named, and was stopped.
 pme_top_s6 (4 threads) added 10 ps to the hold of the 104 pixel inputs in the
 ECO stage, on the release build's top; read alone at SS on its extraction,
 ``pix_data`` to ``g_pipe[6].u_pix_port.port_word[7]`` then missed setup by
-37.8 ps, so the pixel-input paths have no room for that margin (see the flat
-timing row of signoff/pending).
+37.8 ps. That input carries an HB4xp67 delay cell from the general hold
+pass; runs pme_top_s7 and pme_top_s8 found that the pixel inputs do have the
+room when the extra margin is taken with buffers only (runs/flat_hold.rst).
 (1) the flow's own figures with its 10 ps margins; the -637.8 ps at the first
 global route of pme_top_s3 is the flow-only path to ``scan_out[16]`` through
 its test gate, which no signoff mode times.

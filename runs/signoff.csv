@@ -17,16 +17,16 @@ pme_part,wire_length_um,119227
 pme_top,bench_pipe_mpixels_per_s,942.6
 pme_top,bench_stream_end_ns,34937.7
 pme_top,bench_stream_start_ns,169.3
-pme_top,cell_area_um2,1611.72
+pme_top,cell_area_um2,1614.31
 pme_top,core_area_um2,285350
 pme_top,die_area_um2,287766
 pme_top,excepted_endpoints,2700
 pme_top,exceptions,18
-pme_top,hold_slack_ns,0.003244
+pme_top,hold_slack_ns,0.008742
 pme_top,max_delays_ns,15.943
 pme_top,period_ns,0.943
-pme_top,power_mw,361.713
-pme_top,setup_slack_ns,0.02935
+pme_top,power_mw,361.707
+pme_top,setup_slack_ns,0.028558
 pme_top,synth_cells,8062
 pme_top,timed_endpoints,11487
-pme_top,wire_length_um,195815
+pme_top,wire_length_um,195796
