@@ -147,7 +147,7 @@ departs from the architecture, the row says so.
      - Early ``analyze_power_grid`` on the first top floorplan, with the bump
        sites as sources and each partition as a sink at its peak power, then
        signoff's ``ir`` at the top.
-     - top ir passed on the release 1.0 top: VDD_MSK 1.01%, VDD 1.02%,
+     - top ir passed on the release 1.0 and 1.1 tops: VDD_MSK 1.01%, VDD 1.02%,
        VSS 1.00% against 2.0%; summed with the partition at 1.25 x peak
        1.55% on VDD_MSK against 3% (``make ir-table``, runs/ir.rst)
    * - R9
@@ -246,7 +246,7 @@ test each. Two were real faults in the top and were fixed in the RTL.
        pme_top_s3 pipe 4's first offset failed in a zero-delay race behind
        a 41-buffer clock leaf; with flop outputs 10 ps after the edge in the
        simulation's models it passes there, every offset of the 8 pipes
-       exact (runs/iso_sim.rst), and on the release 1.0 netlists
+       exact (runs/iso_sim.rst), and on the release 1.0 and 1.1 netlists
    * - S5
      - At the first top placement the worst path (-30.1 ps) ran from a
        partition's ``pix_ready`` through the clamp into the skid buffer's

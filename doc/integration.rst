@@ -303,7 +303,7 @@ chain       flops                                          clock pin    length (
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` of the top. The lengths
 of chains 16 and 17 are those that ``make scan-sim`` traced and shifted on the
-release 1.0 netlists (45,014 flops on the 18 chains). A partition's
+release 1.0 and 1.1 netlists (45,014 flops on the 18 chains). A partition's
 two chains hold its 5,406 scan flops, stitched by location after placement
 (``make scan-sim`` on the routed partition). The top's chains are stitched in
 the same way, with one chain for each clock. The first stage of every reset
