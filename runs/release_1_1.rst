@@ -95,6 +95,12 @@ flat timing            PASS    setup +0.02 ps (SS, inside ``u_part7``); hold +2.
 drop table             PASS    1.25 x peak: VDD_MSK 1.55%, VDD 1.28%, VSS 1.49% (limit 3%)
 =====================  ======  ==============================================================
 
+CI
+==
+
+``.ci/run`` in a fresh clone with an empty HOME passed at 18c1e7f in 1,369 s
+(``ci: 13 passed, 0 failed``); the commits after it change documents only.
+
 What stays open
 ===============
 
