@@ -26,6 +26,27 @@ step part-flow make part-flow FLOW_TARGET=finish PART_CORES="$cores"
 step part-eco make part-eco PART_CORES="$cores"
 step part-views make part-views TOP_CORES=4
 
+# The partition's signoff needs only its own layout, so it runs beside the
+# top's flow at 4 threads, and its release run follows it. Each run records
+# or compares the figures in runs/signoff.csv.
+mkdir -p build
+release=${SIGNOFF_RELEASE:-1}
+(
+  start=$SECONDS
+  rc=0
+  signoff run signoff/pme_part.toml -j 4 --record > build/signoff_part.log 2>&1 || rc=1
+  echo "signoff-part: exit $rc in $((SECONDS - start)) s: $(tail -1 build/signoff_part.log)"
+  if [ "$release" = 1 ]; then
+    start=$SECONDS
+    signoff run signoff/pme_part.toml -j 4 --release --out build/signoff_release/pme_part \
+      > build/release_part.log 2>&1 || rc=1
+    echo "release-part: exit $rc in $((SECONDS - start)) s: $(tail -1 build/release_part.log)"
+  fi
+  exit $rc
+) > build/part_signoff_status.log 2>&1 &
+part_signoff=$!
+echo "== signoff-part and release-part: started beside the top's flow ($(date -u +%FT%TZ))"
+
 # top to GDS on the routed partition's views, with its own timing ECO
 step top-route make top-route TOP_CORES="$cores"
 step top-eco make top-eco TOP_CORES="$cores"
@@ -41,27 +62,19 @@ mkdir -p build
 make -k -j 4 own-checks > build/own_checks.log 2>&1 &
 own_checks=$!
 
-# signoff, the partition first since the top's levels check reads its run.
-# Each run records its figures in runs/signoff.csv, which the release runs
-# then compare against.
-step signoff-part signoff run signoff/pme_part.toml -j "$cores" --record
-
-# release bars, each beside the next signoff run
-release=${SIGNOFF_RELEASE:-1}
-if [ "$release" = 1 ]; then
-  signoff run signoff/pme_part.toml -j 4 --release --out build/signoff_release/pme_part \
-    > build/release_part.log 2>&1 &
-  release_part=$!
+# The top's levels check reads the partition's signoff run, so that run and
+# its release run end first.
+if wait $part_signoff; then
+  cat build/part_signoff_status.log
+else
+  cat build/part_signoff_status.log
+  echo "== signoff-part or release-part: FAILED"
+  failed+=(signoff-part)
 fi
+
 step signoff-top signoff run signoff/pme_top.toml -j "$cores" --record
 if [ "$release" = 1 ]; then
   step release-top signoff run signoff/pme_top.toml -j "$cores" --release --out build/signoff_release/pme_top
-  if wait $release_part; then
-    echo "== release-part: $(tail -1 build/release_part.log)"
-  else
-    echo "== release-part: FAILED, $(tail -1 build/release_part.log)"
-    failed+=(release-part)
-  fi
 fi
 
 own_start=$SECONDS
