@@ -15,21 +15,21 @@ No run of release 1.1 began from a clean checkout.
 Steps
 =====
 
-====================  =======  ======  ==========================================================
-step                  commit   seconds result
-====================  =======  ======  ==========================================================
-top-eco               3c2da18  2,448   design repair: 10 buffers on 10 nets; hold: 488 buffers
-                                       (func), 2 (shift), then 45 BUFx2 on the pixel inputs
-                                       counted 10 ps early; 3 buffers without a load removed;
-                                       after rerouting setup +28.56 ps and hold +10.56 ps on the
-                                       stage's extraction, TNS 0
+====================  =======  =======  ==========================================================
+step                  commit   seconds  result
+====================  =======  =======  ==========================================================
+top-eco               3c2da18  2,448    design repair: 10 buffers on 10 nets; hold: 488 buffers
+                                        (func), 2 (shift), then 45 BUFx2 on the pixel inputs
+                                        counted 10 ps early; 3 buffers without a load removed;
+                                        after rerouting setup +28.56 ps and hold +10.56 ps on the
+                                        stage's extraction, TNS 0
 top-final             3c2da18  72
-views                 3c2da18  169     both levels' hand-off views (build/views)
-views-check           3c2da18  35      the partition's Liberty against its routed netlist
-signoff-top           3c2da18  3,156   ``SIGNOFF PASS pme_top: 29 passed`` (``--record``)
-release-top           3c2da18  2,926   ``SIGNOFF PASS pme_top: 30 passed``, record compared
-ir-table              3c2da18  0       ``IR TABLE PASS``, the release 1.0 figures to the last digit
-====================  =======  ======  ==========================================================
+views                 3c2da18  169      both levels' hand-off views (build/views)
+views-check           3c2da18  35       the partition's Liberty against its routed netlist
+signoff-top           3c2da18  3,156    ``SIGNOFF PASS pme_top: 29 passed`` (``--record``)
+release-top           3c2da18  2,926    ``SIGNOFF PASS pme_top: 30 passed``, record compared
+ir-table              3c2da18  0        ``IR TABLE PASS``, the release 1.0 figures to the last digit
+====================  =======  =======  ==========================================================
 
 Verdicts
 ========
@@ -106,5 +106,7 @@ What stays open
 
 * No ``make signoff`` of release 1.1 began from a clean checkout; the
   partition is release 1.0's, which came from the closing run's databases.
+  A later run from a clean checkout (runs/clean_run.rst) rebuilt both levels
+  to the same databases, byte for byte, and passed.
 * Flat setup inside a partition is +0.02 ps against +5.0 ps alone, and flat
   hold on ``pix_data[55]`` is +2.0 ps.

@@ -107,6 +107,8 @@ pme_top_s6 ECO         routed       -19.0     -19.0     +11.1      0           (
 pme_top_s7 ECO         routed       -21.8     -53.3     +12.0      0           (2) first hold pass with delay cells barred, 604 buffers; rejected
 pme_top_s8 ECO         routed       +28.6     0         +10.6      0           (2) pixel pass last, 45 BUFx2; kept (runs/flat_hold.rst)
 release 1.1 top        routed       +28.6     0         +8.7       0           SIGNOFF PASS, 29 passed; flat timing met (runs/release_1_1.rst)
+clean partition        routed       +5.0      0         +20.2      0           SIGNOFF PASS, 28 passed; release PASS, 29 (runs/clean_run.rst)
+clean top              routed       +28.6     0         +8.7       0           SIGNOFF PASS, 29 passed; release PASS, 30; release 1.1 byte for byte
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

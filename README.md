@@ -11,45 +11,45 @@ the slow corner, with six SRAMs in each partition.
 
 ![routed top of release 1.1 with its eight partitions](runs/pme_top_final.png)
 
-**Release 1.1 (runs/release_1_1.rst) passes signoff at both levels and every
-own check.** The partition reads **SIGNOFF PASS** (28 checks in its whole
-run, 29 in its release run, both from release 1.0, runs/release_1_0.rst);
-the top, rebuilt from its ECO stage at commit 3c2da18, reads **SIGNOFF PASS
-pme_top: 29 passed** in its whole run and **SIGNOFF PASS pme_top: 30 passed**
-in its release run, which compared its figures with those just recorded.
-Flat timing across both levels now meets setup and hold in every mode
-(runs/flat_hold.rst). Release 1.1 reused the release 1.0 build's databases;
-no `make signoff` of it began from a clean checkout.
+**Release 1.1 passes signoff at both levels and every own check, in one
+`make signoff` from a clean checkout** (commit 661fb82, runs/clean_run.rst).
+That run rebuilt both levels from RTL to GDS, byte for byte the databases of
+release 1.1 (runs/release_1_1.rst), and read **SIGNOFF PASS pme_part: 28
+passed** in the partition's whole run and 29 in its release run (both made
+again by hand in the same clone once the locked limits could be compared),
+**SIGNOFF PASS pme_top: 29 passed** in the top's whole run and **SIGNOFF PASS
+pme_top: 30 passed** in its release run, which compared its figures with
+those just recorded. Flat timing across both levels meets setup and hold in
+every mode (runs/flat_hold.rst).
 
 ## Targets and results
 
-Figures come from the release builds: the partition's from release 1.0
-(commit 0ba1578), the top's and the own checks' from release 1.1 (commit
-3c2da18, the same partition), each from signoff's whole run of the level, its
-release run, and `make own-checks` on the same layouts, except where a row
-names another run.
+Figures come from the clean-checkout run of release 1.1 (commit 661fb82,
+runs/clean_run.rst): signoff's whole run of each level, its release run,
+and `make own-checks` on the same layouts, except where a row names another
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | new pixels per pipe | at least 940 Mpixel/s | 942.6 Mpixel/s (both levels) | signoff bench, workload run |
-| core clock, partition | 943 ps at SS with OCV | +5.0 ps setup, +20.2 ps hold (routed, extracted, every mode and corner) | release 1.0, slack |
-| core clock, top | 943 ps at SS with OCV | +28.6 ps setup, +8.7 ps hold (every mode and corner, func, iso and shift) | release 1.1, slack |
-| flat timing, both levels | met | setup +0.02 ps at SS (inside `u_part7`); hold +2.0 ps at FF in func and iso, +4.8 ps in shift | release 1.1, `make flat-timing` |
-| port registers against the mean arrival | within 47 ps | partition 14.0 ps (0 of 94 over), top 22.6 ps (0 of 176 over) | release 1.0 (partition), 1.1 (top), clocks |
-| clock pin slew | 60 ps at TT | partition 43.1 ps, top 47.4 ps | release 1.0 (partition), 1.1 (top), clocks |
-| data slew | 320 ps | partition 316.7 ps, top 266.9 ps (SS) | release 1.0 (partition), 1.1 (top), electrical |
-| partition size | about 22,000 cells as placed | 17,316 in signoff's count (buffers and ties aside), 25,934 placed | release 1.0, size; design report |
-| partition utilization | 52% | 52.5% (cells and SRAMs over the core) | release 1.0, design report |
+| core clock, partition | 943 ps at SS with OCV | +5.0 ps setup, +20.2 ps hold (routed, extracted, every mode and corner) | clean run, slack |
+| core clock, top | 943 ps at SS with OCV | +28.6 ps setup, +8.7 ps hold (every mode and corner, func, iso and shift) | clean run, slack |
+| flat timing, both levels | met | setup +0.02 ps at SS (inside `u_part7`); hold +2.0 ps at FF in func and iso, +4.8 ps in shift | clean run, `make flat-timing` |
+| port registers against the mean arrival | within 47 ps | partition 14.0 ps (0 of 94 over), top 22.6 ps (0 of 176 over) | clean run, clocks |
+| clock pin slew | 60 ps at TT | partition 43.1 ps, top 47.4 ps | clean run, clocks |
+| data slew | 320 ps | partition 316.7 ps, top 266.9 ps (SS) | clean run, electrical |
+| partition size | about 22,000 cells as placed | 17,316 in signoff's count (buffers and ties aside), 25,934 placed | clean run, size; design report |
+| partition utilization | 52% | 52.5% (cells and SRAMs over the core) | clean run, design report |
 | outline | locked goals | partition 20,292 um2, top 287,766 um2 bounding box (239,805 um2 L-shape) | goals |
-| static IR drop, partition | 0.4% | VDD 0.23%, VSS 0.19% | release 1.0, ir |
-| static IR drop, top | 2.0% | VDD_MSK 1.01%, VDD 1.02%, VSS 1.00% | release 1.1, ir |
-| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.55%, VDD 1.28%, VSS 1.49% | release 1.1, `make ir-table` |
-| partition power | 23.5 mW planned | 44.21 mW on the workload (TT); SRAMs about 33 mW of it (doc/plan.rst) | release 1.0, power |
-| QP latency | at most 7 cycles | 7 cycles on every pipe, on the netlists too | pme_top_tb +test=qp_latency; release 1.1, iso-sim, design report |
-| scan | every register on a chain | 18 chains, 45,014 flops, each shifted end to end | release 1.1, `make scan-sim` |
-| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS, every offset of the 8 pipes exact | release 1.1, `make clamp-check iso-sim` |
-| coverage | 90% lines and branches | partition 100% / 99.8%, top 100% / 99.8% | release 1.0, coverage |
-| mutants | 85% of 30, 70% of 20 in control | partition 28 / 17, top 29 / 17 | release 1.0, mutants |
+| static IR drop, partition | 0.4% | VDD 0.23%, VSS 0.19% | clean run, ir |
+| static IR drop, top | 2.0% | VDD_MSK 1.01%, VDD 1.02%, VSS 1.00% | clean run, ir |
+| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.55%, VDD 1.28%, VSS 1.49% | clean run, `make ir-table` |
+| partition power | 23.5 mW planned | 44.21 mW on the workload (TT); SRAMs about 33 mW of it (doc/plan.rst) | clean run, power |
+| QP latency | at most 7 cycles | 7 cycles on every pipe, on the netlists too | pme_top_tb +test=qp_latency; clean run, iso-sim, design report |
+| scan | every register on a chain | 18 chains, 45,014 flops, each shifted end to end | clean run, `make scan-sim` |
+| isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS, every offset of the 8 pipes exact | clean run, `make clamp-check iso-sim` |
+| coverage | 90% lines and branches | partition 100% / 99.8%, top 100% / 99.8% | clean run, coverage |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 / 17, top 29 / 17 | clean run, mutants |
 
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
@@ -137,9 +137,10 @@ last round:
 * `make top-port-latency` prints the mean clock arrival, the port budgets'
   reference pin and each pipe's port registers at SS and FF.
 
-Nothing is on signoff/pending. Open: no `make signoff` has yet run from a
-clean checkout to release 1.1 (it reused the release 1.0 build). Weaknesses
-seen and not yet mended: flat setup inside a partition reads +0.02 ps against
-+5.0 ps for the partition alone, and flat hold on `pix_data[55]` is +2.0 ps.
+Nothing is on signoff/pending. Weaknesses seen and not yet mended: flat
+setup inside a partition reads +0.02 ps against +5.0 ps for the partition
+alone; flat hold on `pix_data[55]` is +2.0 ps; the top's ECO stage reroutes
+every signal wire, clock nets included; the pixel inputs of pipe 6 keep a
+delay cell from the general hold pass.
 
 runs/runs.rst lists every run.
