@@ -11,6 +11,7 @@ include flow/pme_part.mk
 include flow/pme_top/top.mk
 include scripts/own_checks.mk
 include flow/views.mk
+include scripts/census.mk
 
 SIGNOFF_CORES ?= 4
 

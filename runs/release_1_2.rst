@@ -1,0 +1,245 @@
+===========
+Release 1.2
+===========
+
+Release 1.2 recovers the area that release 1.1 spends on hold repair and on
+long clock trees. This record holds the release 1.1 figures that the
+recovery starts from, measured on the release 1.1 build (the clean-checkout
+``make signoff`` at 661fb82, runs/clean_run.rst).
+
+Before: release 1.1
+===================
+
+We measured the release 1.1 build in place with the census target, 4 threads a
+session and two sessions at once::
+
+    make -j2 census CENSUS_BUILD=/var/cache/pme-clean/build
+
+It took 5 min 20 s (15 min of CPU). The target runs
+scripts/census_stages.py on each level's stage databases, scripts/census.tcl
+once at SS and once at FF on each level's ``6_final.odb`` and ``6_final.spef``,
+scripts/census_power.tcl on each level's signoff run, and
+scripts/census_summary.py, which wrote the tables below (build/census/census.rst).
+The same command with the release 1.2 build gives the after column.
+
+Hold cells are the cells that the hold passes named ``hold<n>``, the ones
+inside the clamp hierarchy of the top (``g_pipe[N].u_iso_clamp/hold<n>``)
+included. Those 58 are why the census finds 1,894 hold cells at the top, where
+counting the ``hold`` prefix in the netlist gives 1,836. Each cell is followed
+forward through buffers and delay cells to the pins its chain feeds. When these
+are all of one kind (a scan flop's ``SI``, a flop's ``D``, an SRAM pin, a reset
+or an enable) the cell takes that class. Otherwise, the endpoint of the worst
+hold path through the cell at FF decides. A cell whose worst hold path starts at
+a data input port is counted as a port input, unless it serves ``SI``, a reset
+or an enable. At the top, a ``D`` whose worst path starts at a partition output
+is counted apart.
+
+The step comes from the first stage database that holds the cell's name. The
+clock tree stage writes ``4_cts.odb`` after the hold repair of cts_finish.tcl
+(``HOLD_SLACK_MARGIN``, 25 ps for the partition and 10 ps for the top). The global
+route stage repairs again on the global route's parasitics before it writes
+``5_1_grt.odb``. Detailed routing, up to ``5_2_route_pre_eco.odb``, adds no
+cell. The ECO (part_eco.tcl) separates ``5_2_route_pre_eco.odb`` from
+``6_final.odb``. Its three hold passes are told apart by the counts in its log
+(488, 2 and 45), in the order of the cells' numbers, which the cells' masters
+bear out. Note that the clock tree log counts 566 hold buffers for the
+partition, while its database gains 6,429 hold cells. The database counts are
+the ones given here.
+
+The clock trees are read as the views read them. No mode is named, the clock
+port's driving cell is left out, and the flow's SPEF is used at both corners.
+The mean register insertion is the mean over the registers' clock pins of the
+midpoint of early and late arrival. It reproduces the release figures
+(partition 343.4 ps at SS and 203.9 ps at FF, top ``clk`` 717.5 and 446.3 ps,
+``csr_clk`` 154.5 and 100.0 ps). The script stops if the split over the parts
+does not add up to the timer's own mean. Each register's arrival is split over
+the cells in front of it. A cell's share is its own delay plus the wire that
+follows it. The part of a cell is given by the step that named it:
+``porttap_*`` (taps, feeds, delay and trim buffers) are port taps,
+``clkbuf_sram_*`` the SRAM branch, ``clkdelay_*`` the delay in front of a
+partition's clock pin, ICGs the clock gates, ``clkbuf_leaf_*`` and the slew
+splits the leaf buffers, and everything else between the port and the leaves
+the root and trunk. Signoff counts the clock port's driver in, so its arrival
+figures read later than these (partition 369.1 ps at SS, top ``clk`` 726.7 ps).
+
+Power is taken as signoff's power step takes it: typical libraries with the
+run's own macro views, the run's ``final.odb`` and ``TT.spef``, its port loads
+and the activity of its workload, with no constraints. Each cell's power comes
+from the timer's instance power. The cells add to 29.210 mW for the partition
+and 8.025 mW for the top, the same sums as signoff's own instance tables, and
+the clock tree to 3.959 and 4.740 mW, which are signoff's clock group figures.
+Signoff's totals (44.210 and 361.707 mW) also include the SRAMs (15.000 mW) and,
+at the top, the eight partitions at the partition's figure. The census does not
+split those.
+
+Partition
+---------
+
+Hold cells of pme_part by the endpoint that their chain serves:
+
+============================  =====  =======  =====  =====  ==========
+endpoint                      cells  HB4xp67  BUFx2  BUFx4  area (um2)
+============================  =====  =======  =====  =====  ==========
+shift path into SI            4504   4490     13     1      459.5
+functional D                  807    772      34     1      81.4
+SRAM pin                      1120   1105     15     0      113.9
+path from a data input port   42     42       0      0      4.3
+enable (ICG ENA/SE, flop SE)  6      3        3      0      0.5
+total                         6479   6412     65     2      659.6
+============================  =====  =======  =====  =====  ==========
+
+Hold cells of pme_part by the step that inserted them (1 removed on the way):
+
+===========================  =====  =======  =====  =====
+step                         cells  HB4xp67  BUFx2  BUFx4
+===========================  =====  =======  =====  =====
+clock tree (cts_finish.tcl)  6429   6412     15     2
+global route repair          50     0        50     0
+===========================  =====  =======  =====  =====
+
+Hold cells of pme_part, step against endpoint:
+
+===========================  ==================  ============  ========  ===========================  ============================
+step                         shift path into SI  functional D  SRAM pin  path from a data input port  enable (ICG ENA/SE, flop SE)
+===========================  ==================  ============  ========  ===========================  ============================
+clock tree (cts_finish.tcl)  4491                773           1117      42                           6
+global route repair          13                  34            3         0                            0
+===========================  ==================  ============  ========  ===========================  ============================
+
+Clock ``clk`` of pme_part by its parts (5406 registers; stages on a register's path, mean / max):
+
+============================  =====  =============  =======  =======
+part                          cells  stages         SS (ps)  FF (ps)
+============================  =====  =============  =======  =======
+clock port to the first cell  -      -              1.0      1.1
+root and trunk                452    8.65 / 12      260.2    157.3
+clock gates (ICG)             50     0.95 / 1       25.7     12.4
+leaf buffers                  379    1.57 / 2       56.0     32.8
+port taps                     10     0.01 / 6       0.5      0.3
+SRAM branch                   6      0.00 / 0       0.0      0.0
+dummy loads                   490    -              -        -
+mean register insertion       1387   11.18 / 10-14  343.4    203.9
+============================  =====  =============  =======  =======
+
+The 6 SRAM clock pins arrive at 374.9 ps at SS (344.5 to 401.9 ps) and 226.6 ps at FF.
+
+Power of pme_part at TT on signoff's workload; signoff's clock group reads 3.959 mW:
+
+=============================  =====  ======
+group                          cells  mW
+=============================  =====  ======
+clock tree, root and trunk     452    1.495
+clock tree, clock gates (ICG)  50     0.045
+clock tree, leaf buffers       379    1.794
+clock tree, port taps          10     0.045
+clock tree, SRAM branch        6      0.115
+clock tree, dummy loads        490    0.466
+clock tree                     1387   3.959
+hold cells                     6479   0.585
+other cells                    18074  24.666
+cells, this session            25940  29.210
+macros as signoff adds them    -      15.000
+signoff's power figure         -      44.210
+=============================  =====  ======
+
+Top
+---
+
+Hold cells of pme_top by the endpoint that their chain serves:
+
+====================================  =====  =====  =======  ==========
+endpoint                              cells  BUFx2  HB4xp67  area (um2)
+====================================  =====  =====  =======  ==========
+shift path into SI                    756    352    404      66.9
+functional D                          611    535    76       46.8
+functional D from a partition output  59     53     6        4.5
+path from a data input port           468    464    4        34.2
+total                                 1894   1404   490      152.4
+====================================  =====  =====  =======  ==========
+
+Hold cells of pme_top by the step that inserted them (0 removed on the way):
+
+=======================================  =====  =====  =======
+step                                     cells  BUFx2  HB4xp67
+=======================================  =====  =====  =======
+clock tree (cts_finish.tcl)              1166   1166   0
+global route repair                      193    193    0
+routed ECO (part_eco.tcl), general pass  488    0      488
+routed ECO (part_eco.tcl), port pass     45     45     0
+routed ECO (part_eco.tcl), shift pass    2      0      2
+=======================================  =====  =====  =======
+
+Hold cells of pme_top, step against endpoint:
+
+===========================  ==================  ============  ====================================  ===========================
+step                         shift path into SI  functional D  functional D from a partition output  path from a data input port
+===========================  ==================  ============  ====================================  ===========================
+clock tree (cts_finish.tcl)  306                 466           29                                    365
+global route repair          46                  69            24                                    54
+routed ECO (part_eco.tcl)    404                 76            6                                     49
+===========================  ==================  ============  ====================================  ===========================
+
+Clock ``clk`` of pme_top by its parts (1721 registers; stages on a register's path, mean / max):
+
+============================  =====  =============  =======  =======
+part                          cells  stages         SS (ps)  FF (ps)
+============================  =====  =============  =======  =======
+clock port to the first cell  -      -              0.2      0.2
+root and trunk                213    22.18 / 28     668.7    417.6
+leaf buffers                  249    0.91 / 1       30.4     18.2
+port taps                     121    0.68 / 15      17.0     9.7
+partition pin delay           12     0.04 / 3       1.2      0.7
+dummy loads                   212    -              -        -
+mean register insertion       807    23.81 / 23-29  717.5    446.3
+============================  =====  =============  =======  =======
+
+Reach of ``clk`` to each partition's clock pin, and with the partition's own insertion (343.4 ps at SS, 203.9 ps at FF, from its views):
+
+===========  ===========  ================  ===========  ================  ====================  ========================
+pin          SS pin (ps)  SS register (ps)  FF pin (ps)  FF register (ps)  trunk stages / SS ps  pin delay stages / SS ps
+===========  ===========  ================  ===========  ================  ====================  ========================
+u_part0/clk  376.1        719.5             232.2        436.1             9 / 290.2             3 / 85.7
+u_part1/clk  369.8        713.2             235.4        439.4             10 / 318.6            1 / 51.1
+u_part2/clk  374.3        717.7             224.0        427.9             10 / 310.6            2 / 63.6
+u_part3/clk  360.4        703.8             226.8        430.6             11 / 360.2            0 / 0.0
+u_part4/clk  368.4        711.8             234.6        438.5             10 / 315.6            1 / 52.6
+u_part5/clk  360.9        704.3             228.3        432.2             10 / 315.6            1 / 45.1
+u_part6/clk  375.6        719.0             231.8        435.7             9 / 290.3             3 / 85.2
+u_part7/clk  377.4        720.8             241.2        445.1             10 / 318.6            1 / 58.6
+===========  ===========  ================  ===========  ================  ====================  ========================
+
+Clock ``csr_clk`` of pme_top by its parts (51 registers; stages on a register's path, mean / max):
+
+============================  =====  ==========  =======  =======
+part                          cells  stages      SS (ps)  FF (ps)
+============================  =====  ==========  =======  =======
+clock port to the first cell  -      -           6.4      6.9
+root and trunk                8      5.00 / 5    148.1    93.1
+dummy loads                   3      -           -        -
+mean register insertion       11     5.00 / 5-5  154.5    100.0
+============================  =====  ==========  =======  =======
+
+Power of pme_top at TT on signoff's workload; signoff's clock group reads 4.740 mW:
+
+===============================  =====  =======
+group                            cells  mW
+===============================  =====  =======
+clock tree, root and trunk       221    2.128
+clock tree, leaf buffers         249    1.791
+clock tree, port taps            121    0.370
+clock tree, partition pin delay  12     0.069
+clock tree, dummy loads          215    0.381
+clock tree                       818    4.740
+hold cells                       1894   0.305
+other cells                      8777   2.980
+cells, this session              11489  8.025
+macros as signoff adds them      -      353.682
+signoff's power figure           -      361.707
+===============================  =====  =======
+
+Not measured: the power of the registers' clock pins (counted with the other
+cells, not with the tree), hold cells by class at the earlier stage databases
+(the classes come from the routed database only), and the hold slack that each
+class would have without its cells. The kit's FF and SS library sets load two
+versions of some libraries (STA-1140), as they do for the views. The census
+takes them in the same way, so that the insertion figures match the views.
