@@ -38,7 +38,9 @@ part-route:
 
 # Hold and setup ECO on the routed database, then fill, final report and GDS again.
 # The ECO keeps the flow's routed database as 5_2_route_pre_eco.odb and starts from it.
-ECO_HOLD_MARGIN  ?= 8
+# Its hold margin is 0.5 ps of drift from the stage's extraction to signoff's, the
+# 5 ps asked of signoff and the 5.2 ps that flat timing loses inside a partition.
+ECO_HOLD_MARGIN  ?= 11
 ECO_SETUP_MARGIN ?= 5
 part-eco:
 	$(PART_MAKE) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \

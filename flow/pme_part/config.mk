@@ -70,14 +70,22 @@ export SCAN_CHAINS      = 2
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree
+# The tree is built in SLVT from the root to the taps, since a mixed tree
+# scales differently from SS to FF and the port registers drifted 40 ps early
+# at FF. Clock gates over 60 registers are split by placement ahead of the tree
+# (clock_gate_split.tcl), and the tree builder pads no branch with delay
+# buffers (-no_insertion_delay). Derivation in the plan, "Clock tree".
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/cts_setup.tcl
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                           -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
-                          -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+                          -root_buf BUFx16f_ASAP7_75t_SL \
+                          -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+export CLOCK_GATE_SPLIT = 60
+export CLOCK_GATE_MASTER = ICGx2_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
-export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_MAX_WIRE_LENGTH = 80
 export PORT_CLOCKS      = clk
 export PORT_CLOCK_SKIP  = scan_en
@@ -86,9 +94,22 @@ export PORT_CLOCK_CLUSTER = 40
 export PORT_CLOCK_WIRE_DELAY = 1.0
 export PORT_CLOCK_TAP_DELAY = 30
 export PORT_CLOCK_PASSES = 4
-export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export PORT_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
+export PORT_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 export CLOCK_SLEW_TARGET = 55
-export CLOCK_SLEW_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 25
+export CLOCK_SLEW_BUFFERS = BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# scan order
+# Chains are stitched by clock gate and placement cluster after global
+# placement, and regrouped by clock leaf once the tree is built.
+export SCAN_GROUP_SIZE  = 30
+export SCAN_REGROUP     = 1
+
+# hold repair
+# Margin over the 8 ps uncertainty: 4 ps of drift from the tree stage's
+# estimate to signoff's extraction (19 endpoints in 20 drift less), 5 ps asked
+# of signoff, and 5.2 ps that flat timing reads worse inside a partition than
+# the partition alone (release 1.1). The routed ECO takes the rest of the
+# drift, with the true parasitics.
+export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 20

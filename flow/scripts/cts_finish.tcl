@@ -113,6 +113,10 @@ foreach iterm $::sram_clock_pins {
     [get_property [get_pins [$iterm getName]] arrival_max_rise]]
 }
 
+if {[info exists ::env(SCAN_REGROUP)] && $::env(SCAN_REGROUP)} {
+  source $::env(FLOW_SCRIPTS)/scan_regroup.tcl
+}
+
 # The SRAM inputs need 50 ps of hold. Delay cells do that in far fewer cells than
 # the hold buffer, so they are freed here though the platform bars them elsewhere.
 unset_dont_use [get_lib_cells */HB*]

@@ -3,6 +3,10 @@
 # The platform's clock wire estimate (51 ohm/mm) is far above the M5 that the tree uses.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+if {[info exists ::env(CLOCK_GATE_SPLIT)] && $::env(CLOCK_GATE_SPLIT) > 0} {
+  source $::env(FLOW_SCRIPTS)/clock_gate_split.tcl
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well
 # ahead of the flops. Their clock pins come off the net here and join the register
 # tree's leaves once it is built.

@@ -297,6 +297,26 @@ foreach clock $::env(PORT_CLOCKS) {
         incr tapped
         incr created
       } elseif {$centre > $mean + $tap_tolerance / 2} {
+        # A tap on its own leaf that came out late, its own delay being more
+        # than the estimate, is fed once more from the trunk, early by the
+        # delay that it was measured to have.
+        lassign [dict get $taps $name] source steps input
+        if {$steps == 0 && $input eq "A" && [string match clknet_leaf_* $source]} {
+          set own [expr {$centre - [tap_arrival $name/A $clock]}]
+          set trunk [pick_source $drivers $x $y [expr {$mean - $own}] $tap_wire $gate]
+          if {$trunk ne ""} {
+            lassign $trunk source estimate trunk_x trunk_y
+            set tap [$block findInst $name]
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect [feed_tap $name $source $trunk_x $trunk_y]
+            dict set taps $name [list $source 0 A]
+            puts [format "Port clock: %s was %+.1f ps late with %.1f ps of its own, now fed from %s" \
+              $name [expr {($centre - $mean) * 1e12}] [expr {$own * 1e12}] $source]
+            incr created
+            lappend adjust [list $name $members $x $y $centre]
+            continue
+          }
+        }
         # Buffers are only ever added: removing one from the database under the
         # resizer left a stale pin that stopped repair_design (ORD-2018).
         utl::warn FLW 1015 [format "%s is %+.1f ps from the mean with its delay buffers, and stays so" \

@@ -176,6 +176,89 @@ proc keep_inner {order patterns} {
   return $order
 }
 
+# Flops between the chain's two ends are regrouped by the clock gate that they
+# sit behind, and inside a gate's group by clusters of about a tree leaf's size,
+# each group and cluster taking the place of its members' mean position in the
+# base order. Adjacent flops then share most of their clock path, so a shift
+# path rarely needs a hold cell. The ends stay where the base order put them,
+# since the port taps hang the end flops at the mean.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set gate [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$gate getMaster] getName]]} {
+      return [$gate getName]
+    }
+    set net [[$gate findITerm A] getNet]
+  }
+  return ""
+}
+
+proc cluster_split {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set xs [lmap inst $members {flop_x $inst}]
+  set ys [lmap inst $members {flop_y $inst}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? "flop_x" : "flop_y"}]
+  set sorted [lsort -command [list apply {{axis a b} {expr {[$axis $a] - [$axis $b]}}} $axis] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_split [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [cluster_split [lrange $sorted $half end] $size]]
+}
+
+proc by_mean_position {lists positions} {
+  set keyed {}
+  foreach members $lists {
+    set sum 0
+    foreach inst $members {
+      incr sum [dict get $positions $inst]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  return [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+}
+
+proc gate_order {order size} {
+  if {[llength $order] < 3} {
+    return $order
+  }
+  set middle [lrange $order 1 end-1]
+  set positions [dict create]
+  set groups [dict create]
+  set index 0
+  foreach inst $middle {
+    dict set positions $inst $index
+    dict lappend groups [clock_gate_of $inst] $inst
+    incr index
+  }
+  set result [list [lindex $order 0]]
+  foreach members [by_mean_position [dict values $groups] $positions] {
+    set clusters {}
+    foreach cluster [cluster_split $members $size] {
+      lappend clusters [lsort -command [list apply {{positions a b} \
+        {expr {[dict get $positions $a] - [dict get $positions $b]}}} $positions] $cluster]
+    }
+    foreach cluster [by_mean_position $clusters $positions] {
+      lappend result {*}$cluster
+    }
+  }
+  lappend result [lindex $order end]
+  puts "Scan: [dict size $groups] clock-gate groups between the chain's ends"
+  return $result
+}
+
 proc hop {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
@@ -246,6 +329,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lassign [nearest_order $members {*}[pin_centre $scan_in]] order how
   }
   set order [keep_inner $order $inner_patterns]
+  if {[info exists ::env(SCAN_GROUP_SIZE)] && $::env(SCAN_GROUP_SIZE) > 0} {
+    set order [gate_order $order $::env(SCAN_GROUP_SIZE)]
+  }
 
   # An input that synthesis left unread gets its port buffer here, as the
   # flow buffered the ports before the chains existed.
