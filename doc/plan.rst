@@ -634,6 +634,83 @@ north, notch edges          0
 A pipe's 21 pins are its 14 pixel pins and its 7 QP pins. ``clk`` enters at the
 east end of the central channel (y about 196 um).
 
+Outline derivation
+------------------
+
+Both outlines follow from one figure, the partition's width, which is
+``PART_WIDTH`` in ``flow/outline.mk``. The height stays at 178 um, because the
+west column sets it: ``E``, ``K`` and ``A`` stack 168 um of macro with a
+1.08 um gap in a core of 175.77 um (651 rows), and the 6.7 um left over lies
+inside the macros' 4 um halos. A lower partition would save at most those
+6.7 um (about 4% of its area) and would move every vertical figure of the top,
+from the central channel to the M8 strap that feeds it.
+
+The width is set for 52% utilization in the design report's measure, which
+counts the standard cells without taps and fill, and the SRAMs, over the core.
+It is rounded down to the 48 nm M5 pitch, which keeps the utilization at 52%
+or a little above, and it is at most 114 um, where the partition reaches its
+locked die area of 20,292 um2. On the M5 pitch, every partition starts on the
+pin grid and the channels stay at 12 um exactly. In the top, the south row of
+five partitions with the 12 um west margin, four channels and the 26 um east
+margin sets 3s, and the notch must stand a 12 um margin above the south row,
+so s is at least 202 um. Each core is 1.08 um inside its die. The corners of
+the top's core and the north edge of the partition's are written on whole
+sites (0.054 um) and rows (0.27 um), and the floorplan trims the partition's
+east edge to whole sites.
+
+Three figures of the grid move with the outline. The partition's five supply
+columns are centred, at most 26 um apart, and each stands at least one M5
+strap pitch (2.7 um) inside the core, because the M6 straps end at the last
+M5 strap. The bumps stay on the 50 um grid centred on the top's bounding box,
+at every site whose 20 um pad lies inside the outline, and the M9 pattern is
+turned so that a VDD strap runs under the middle of every bump column.
+
+``flow/outline.py`` holds these rules. The flow takes ``DIE_AREA``,
+``CORE_AREA``, the supply columns and the M9 phase from it at make time, and
+the bump list, the notch of the top's abstract and the floorplan check read
+the same figures, so the width is the only number to change. A trial at
+another width gives ``PART_WIDTH`` on make's command line. ``make
+outline-check`` checks the rules at that width: channels of at most 12 um,
+the east margin of 26 um, the 44 um mapper region, the strip under the notch,
+every partition 12 um inside the outline, and both locked die areas.
+
+As a worked example, the released partition holds 3,994 um2 of cells (design
+report, see As built). 52% then needs a core 112.85 um wide and a partition of
+115.008 um, over the ceiling, so the width stays at 114 um and the
+utilization at 52.5%. At 114 um the rules give the release 1.1 outlines
+exactly. ``make outline CELL_AREA=3994 OUTLINE_TITLE='release 1.1'`` prints
+the table below, and the same command with another cell area prints it for
+the width that area needs:
+
+=====================  =================================================  ===============================
+figure                 rule                                               release 1.1
+=====================  =================================================  ===============================
+cells (design report)  measured                                           3,994 um2
+SRAM                   3 x 16.72 x 42 + 3 x 16.72 x 84                    6,320 um2
+core at 52%            (cells + SRAM) / 0.52                              19,835 um2
+core height            651 rows of 0.27 um                                175.77 um
+core width at 52%      core / core height                                 112.85 um
+partition width        core width + 2.16, down to 48 nm, at most 114      114 um
+partition die          width x 178, ceiling 20,292 um2                    20,292 um2
+partition core         2071 sites x 651 rows                              111.834 x 175.77 um, 19,657 um2
+utilization            (cells + SRAM) / core                              52.5%
+supply columns         5, centred, at most 26 um apart                    5, 31, 57, 83, 109 um
+channel                partition pitch - width                            12 um
+south row              12 + 5 x width + 4 x channel                       630 um
+s                      (south row + 26) / 3 up to whole um, at least 202  219 um
+top outline            3s x 2s less the s x s notch                       657 x 438 um less 219 x 219 um
+east margin            3s - south row                                     27 um
+strip under the notch  s - (12 + 178)                                     29 um
+north margin           2s - (12 + 2 x 178 + 12)                           58 um
+mapper region          2s - north row - channel                           48 um
+outline area           5s^2 (bounding box 6s^2, ceiling 287,766 um2)      239,805 um2 (287,766 um2)
+bumps                  50 um grid centred, pad inside                     92: 46 VSS, 24 VDD, 22 VDD_MSK
+=====================  =================================================  ===============================
+
+Note that the bumps change in steps. Below about 3,430 um2 of cells the width
+falls under 108.8 um and s to 210 um. The pads of the highest bump row then
+reach the north edge, and the sites fall from 92 to 84 (20 of them VDD_MSK).
+
 Clocking
 ========
 

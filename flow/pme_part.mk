@@ -51,7 +51,7 @@ part-final: part-route part-eco
 part-check:
 	openroad -python -exit $(PART_ROOT)/scripts/check_floorplan.py \
 	  --odb $(PART_RESULTS)/3_place.odb \
-	  --config $(PART_ROOT)/flow/pme_part/config.mk
+	  --config $(PART_ROOT)/flow/pme_part/config.mk --width $(PART_WIDTH)
 
 part-early:
 	cd $(PART_ROOT) && signoff run signoff/pme_part.toml --early $(PART_RESULTS)/3_place.odb \

@@ -60,7 +60,7 @@ views-top:
 	  openroad -no_init -threads $(VIEWS_CORES) -exit $(VIEWS_ROOT)/flow/scripts/views_top.tcl \
 	    > $(VIEWS_TOP)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_TOP)/views_$$corner.log; exit 1; }; \
 	done
-	python3 $(VIEWS_ROOT)/flow/scripts/views_notch.py $(VIEWS_TOP)/pme_top.lef --config $(VIEWS_ROOT)/flow/pme_top/config.mk
+	python3 $(VIEWS_ROOT)/flow/scripts/views_notch.py $(VIEWS_TOP)/pme_top.lef --width $(PART_WIDTH)
 	for mode in func iso shift; do \
 	  TOP_MODE=$$mode VIEWS_SDC_FILE=$(VIEWS_ROOT)/constraints/pme_top.sdc VIEWS_SDC_OUT=$(VIEWS_TOP)/pme_top_$$mode.sdc \
 	  VIEWS_ODB=$(VIEWS_TOP_ODB) VIEWS_LIBS="$(VIEWS_TT_LIBS) $(VIEWS_PART)/pme_part_typical.lib" \

@@ -1,12 +1,16 @@
 # Floorplan and scan check of a placed partition against its flow settings.
-# Run: openroad -python -exit scripts/check_floorplan.py --odb PLACED.odb --config flow/pme_part/config.mk
+# Run: openroad -python -exit scripts/check_floorplan.py --odb PLACED.odb --config flow/pme_part/config.mk [--width UM]
 
 import argparse
 import os
 import re
 import sys
+from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+from outline import SITE, ROW, Outline  # noqa: E402
 
 # Utilization target of the partition (cells, taps and macros over the core) and the
 # band allowed at placement. The clock tree and hold repair still add a few points.
@@ -105,6 +109,24 @@ def check_wires(block):
             if layer is not None and layer.getName() in LAYER_ORDER and LAYER_ORDER.index(layer.getName()) > top:
                 high.add(net.getName())
     report(not high, "routing layers", f"{len(high)} signal nets above M6")
+
+
+def check_outline(block, outline):
+    die, core = block.getDieArea(), block.getCoreArea()
+    dbu = block.getDbUnitsPerMicron()
+    wanted_die = (0, 0, outline.width * dbu // 1000, outline.height * dbu // 1000)
+    left, bottom, _, top = outline.core
+    right = left + outline.sites * SITE
+    wanted_core = tuple(value * dbu // 1000 for value in (left, bottom, right, top))
+    found_die = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+    found_core = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
+
+    def box(values):
+        return "(" + ", ".join(f"{value / dbu:g}" for value in values) + ")"
+
+    report(found_die == wanted_die and found_core == wanted_core, "outline",
+           f"die {box(found_die)}, core {box(found_core)}; width {outline.width / 1000:g} um gives die "
+           f"{box(wanted_die)}, core {box(wanted_core)} ({outline.sites} sites, {outline.rows} rows of {ROW / 1000:g} um)")
 
 
 def check_utilization(block):
@@ -243,17 +265,9 @@ def check_pins(block):
            f"{microns(block, clock_offset):.2f} um from the middle of the north edge")
 
 
-def check_supply_pins(block, settings):
-    dbu = block.getDbUnitsPerMicron()
-    offset = float(settings["SUPPLY_COLUMN_OFFSET"])
-    pitch = float(settings["SUPPLY_COLUMN_PITCH"])
-    width = float(settings["SUPPLY_COLUMN_WIDTH"])
-    die_width = microns(block, block.getDieArea().dx())
-    columns = []
-    x = offset
-    while x < die_width:
-        columns.append(x)
-        x += pitch
+def check_supply_pins(block, outline):
+    columns = [x / 1000 for x in outline.columns]
+    width = outline.column_width / 1000
     for name in ("VDD", "VSS"):
         bterm = block.findBTerm(name)
         if bterm is None:
@@ -332,6 +346,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--unstitched", action="store_true", help="scan chains may be absent (floorplan)")
+    parser.add_argument("--width", help="partition width in um (default: PART_WIDTH of flow/outline.mk)")
     args = parser.parse_args()
 
     for path in (args.odb, args.config):
@@ -339,6 +354,7 @@ def main():
             print(f"FAIL  inputs: {path} does not exist")
             sys.exit(1)
     settings = read_settings(args.config)
+    outline = Outline(args.width)
     db = odb.dbDatabase.create()
     if odb.read_db(db, args.odb) is None or db.getChip() is None:
         print(f"FAIL  database: cannot read {args.odb}")
@@ -348,10 +364,11 @@ def main():
 
     check_settings(settings)
     check_wires(block)
+    check_outline(block, outline)
     check_utilization(block)
     check_macros(block, settings)
     check_pins(block)
-    check_supply_pins(block, settings)
+    check_supply_pins(block, outline)
     check_scan(block, not args.unstitched)
 
     if failures:

@@ -33,6 +33,7 @@ step mutants-top make mutants-top
 # partition through global placement
 step part-place make part-place
 step part-check make part-check
+step outline-check make outline-check
 step part-early make part-early
 
 # top constraints on its synthesized netlist, with the placed partition's views

@@ -41,8 +41,9 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export CLOCK_GATE_EXCLUDE   = u_ingress.entry_*
 
 # floorplan
-export DIE_AREA         = 0 0 114 178
-export CORE_AREA        = 1.08 1.08 112.92 176.85
+include $(PROJECT_DIR)/flow/outline.mk
+export DIE_AREA        := $(call outline_value,part_die)
+export CORE_AREA       := $(call outline_value,part_core)
 export FOOTPRINT_TCL    = $(FLOW_SCRIPTS)/pin_placement.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_placement.tcl
@@ -58,9 +59,9 @@ export MAX_ROUTING_LAYER = M6
 # power grid
 export PDN_TCL          = $(FLOW_SCRIPTS)/power_grid.tcl
 export POST_PDN_TCL     = $(FLOW_SCRIPTS)/supply_pins.tcl
-export SUPPLY_COLUMN_OFFSET = 5
-export SUPPLY_COLUMN_PITCH  = 26
-export SUPPLY_COLUMN_WIDTH  = 1.0
+export SUPPLY_COLUMN_OFFSET := $(call outline_value,supply_offset)
+export SUPPLY_COLUMN_PITCH  := $(call outline_value,supply_pitch)
+export SUPPLY_COLUMN_WIDTH
 export VIA_PAD_LAYERS      = M4
 
 # placement

@@ -2,37 +2,14 @@
 """Bump sites of pme_top and their source points on the M9 straps, for signoff's [power] sources."""
 
 import argparse
-import re
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BUMP_PITCH = 50.0
-PAD = 20.0
+sys.path.insert(0, str(ROOT / "flow"))
+from outline import BUMP_PAD as PAD, BUMP_PITCH, Outline, inside, tcl_settings  # noqa: E402
+
 POINT_STEP = 2.0
-
-
-def tcl_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
-            value = match[2].strip("{}")
-            settings[match[1]] = value.split() if " " in value else value
-    return settings
-
-
-def die_polygon(config):
-    match = re.search(r"^export DIE_AREA\s*=\s*(.+)$", Path(config).read_text(), re.M)
-    numbers = [float(value) for value in match[1].split()]
-    return list(zip(numbers[0::2], numbers[1::2]))
-
-
-def inside(polygon, x, y):
-    crossings = 0
-    for (x1, y1), (x2, y2) in zip(polygon, polygon[1:] + polygon[:1]):
-        if (y1 > y) != (y2 > y) and x < x1 + (y - y1) * (x2 - x1) / (y2 - y1):
-            crossings += 1
-    return crossings % 2 == 1
 
 
 def column_top(polygon, x):
@@ -42,23 +19,19 @@ def column_top(polygon, x):
     return max(tops)
 
 
-def bump_net(i, j):
-    # VSS on alternate sites; the others alternate VDD and VDD_MSK along each row
-    if (i + j) % 2 == 0:
-        return "VSS"
-    return "VDD" if (i // 2) % 2 == 0 else "VDD_MSK"
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", default=ROOT / "flow/pme_top/config.mk")
+    parser.add_argument("--width", help="partition width in um (default: PART_WIDTH of flow/outline.mk)")
     parser.add_argument("--mesh", default=ROOT / "flow/pme_top/mesh.tcl")
     parser.add_argument("--toml", default=ROOT / "signoff/pme_top.sources.toml")
     parser.add_argument("--tcl", help="also write the bump list as Tcl, for the early grid analysis")
     args = parser.parse_args()
 
     mesh = tcl_settings(args.mesh)
-    polygon = die_polygon(args.config)
+    outline = Outline(args.width)
+    mesh["m9_offset"] = outline.m9_offset / 1000
+    mesh["m9_nets"] = outline.m9_nets
+    polygon = [(x / 1000, y / 1000) for x, y in outline.die]
     width = max(x for x, _ in polygon)
     height = max(y for _, y in polygon)
     origin_x = float(mesh["mesh_origin"][0])
@@ -89,18 +62,7 @@ def main():
         crossings = [y for strap_net, y in m8 if strap_net == net and y + m8_width / 2 <= top]
         return max(crossings) + m8_width / 2
 
-    columns = int((width - PAD) // BUMP_PITCH) + 1
-    rows = int((height - PAD) // BUMP_PITCH) + 1
-    first_x = (width - (columns - 1) * BUMP_PITCH) / 2
-    first_y = (height - (rows - 1) * BUMP_PITCH) / 2
-
-    bumps = []
-    for j in range(rows):
-        for i in range(columns):
-            bx, by = first_x + i * BUMP_PITCH, first_y + j * BUMP_PITCH
-            corners = [(bx + dx, by + dy) for dx in (-PAD / 2, PAD / 2) for dy in (-PAD / 2, PAD / 2)]
-            if all(inside(polygon, cx, cy) for cx, cy in corners):
-                bumps.append((bump_net(i, j), bx, by))
+    bumps = outline.bumps
 
     points = {"VDD": [], "VDD_MSK": [], "VSS": []}
     for net, bx, by in bumps:

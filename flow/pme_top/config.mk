@@ -34,16 +34,17 @@ export ADDER_MAP_FILE  :=
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # floorplan
-# Five squares of s = 219 um: the 657 x 438 um rectangle less its north-east
-# corner (219 x 219 um), held as a rectilinear die. The south row of 114 um
-# partitions sets s: 12 + 5 x 114 + 4 x 12 + 26 = 656 um <= 3s, which leaves
-# an east margin of 27 um.
-export DIE_AREA         = 0 0 657 0 657 219 438 219 438 438 0 438
-export CORE_AREA        = 1.08 1.08 655.884 1.08 655.884 217.89 436.914 217.89 436.914 436.86 1.08 436.86
+# Five squares of side s: the 3s x 2s rectangle less its north-east corner
+# (s x s), held as a rectilinear die. The south row of partitions and the east
+# margin set s, in whole um; at 114 um partitions 12 + 5 x 114 + 4 x 12 + 26 =
+# 656 um <= 3s gives s = 219 um and an east margin of 27 um.
+include $(PROJECT_DIR)/flow/outline.mk
+export DIE_AREA        := $(call outline_value,top_die)
+export CORE_AREA       := $(call outline_value,top_core)
 export FOOTPRINT_TCL    = $(FLOW_SCRIPTS)/top_pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macro_placement.tcl
-export PART_CHANNEL     = 12
-export PART_MARGIN      = 12
+export PART_CHANNEL
+export PART_MARGIN
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MIN_ROUTING_LAYER = M2
@@ -52,6 +53,8 @@ export MAX_ROUTING_LAYER = M7
 # power grid
 export PDN_TCL          = $(FLOW_SCRIPTS)/top_power_grid.tcl
 export MESH_TCL         = $(TOP_FLOW_DIR)/mesh.tcl
+export MESH_M9_OFFSET  := $(call outline_value,m9_offset)
+export MESH_M9_NETS    := $(call outline_value,m9_nets)
 
 # placement
 export PLACE_DENSITY    = 0.55

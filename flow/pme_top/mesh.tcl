@@ -1,4 +1,4 @@
-# M8 and M9 supply mesh of the top, read by the power grid and by bumps.py
+# M8 and M9 supply mesh of the top, read by the power grid, bumps.py and outline.py
 
 # Offsets are the centre of the first strap from the core's lower-left corner,
 # and every strap repeats its pattern at the pitch. Straps 1 um wide or more
@@ -6,13 +6,13 @@
 set mesh_origin {1.08 1.08}
 
 # M9, north-south: eight straps every 25 um, half of them VDD_MSK, three VSS and
-# one VDD. The offset puts a VDD strap under the middle of every VDD bump column
-# (x = 28.5 + 50i), and the pattern starts with VDD, so that the mesh reaches
-# the west margin.
+# one VDD, listed here from VDD. The flow turns the pattern to the bump grid
+# (MESH_M9_OFFSET and MESH_M9_NETS, from flow/outline.py), so that a VDD strap
+# lies under the middle of every bump column and the first strap stands in the
+# west margin.
 set m9_pitch 25.0
 set m9_width 1.8
 set m9_spacing 1.325
-set m9_offset 2.42
 set m9_nets {VDD VDD_MSK VSS VDD_MSK VSS VDD_MSK VSS VDD_MSK}
 
 # M8, east-west: four straps every 12.5 um, half of them VDD_MSK. VDD lies at

@@ -11,7 +11,7 @@ set ::partition_rows {
 # Lower-left corner and orientation of every partition, in um. The partitions'
 # pins stand on the 48 nm grid of M5, so each partition starts on it too, and a
 # channel is rounded down to that grid, never above PART_CHANNEL (12 um exactly
-# for 114 um partitions).
+# for a partition width on that grid).
 proc partition_places {width height} {
   set channel $::env(PART_CHANNEL)
   set margin $::env(PART_MARGIN)

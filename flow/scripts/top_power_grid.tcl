@@ -31,7 +31,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset -nets $m8_nets -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
-  -offset $m9_offset -nets $m9_nets -extend_to_boundary
+  -offset $::env(MESH_M9_OFFSET) -nets $::env(MESH_M9_NETS) -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # V5 to V7 arrays at the default pitch break the deck's cut spacing (V6 wants

@@ -7,25 +7,17 @@ notch. Each obstruction rectangle is cut back to the part outside the notch.
 """
 import argparse
 import re
+import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from outline import Outline  # noqa: E402
 
-def notch_of(config):
-    match = re.search(r"^export DIE_AREA\s*=\s*(.+)$", Path(config).read_text(), re.M)
-    numbers = [float(value) for value in match[1].split()]
-    points = list(zip(numbers[0::2], numbers[1::2]))
-    xs = [x for x, _ in points]
-    ys = [y for _, y in points]
-    left, bottom, right, top = min(xs), min(ys), max(xs), max(ys)
-    inner = [(x, y) for x, y in points if left < x < right and bottom < y < top]
-    if len(inner) != 1 or len(points) != 6:
-        raise SystemExit(f"DIE_AREA of {config} is not an L shape")
-    x, y = inner[0]
-    # the bounding box corner that the polygon leaves out
-    corners = [(cx, cy) for cx in (left, right) for cy in (bottom, top)]
-    missing = [corner for corner in corners if corner not in points]
-    cx, cy = missing[0]
-    return min(x, cx), min(y, cy), max(x, cx), max(y, cy)
+
+def notch_of(width):
+    outline = Outline(width)
+    side = outline.side / 1000
+    return 2 * side, side, 3 * side, 2 * side
 
 
 def outside(rect, notch):
@@ -50,10 +42,10 @@ def outside(rect, notch):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
-    parser.add_argument("--config", required=True, help="flow configuration with the DIE_AREA polygon")
+    parser.add_argument("--width", help="partition width in um (default: PART_WIDTH of flow/outline.mk)")
     args = parser.parse_args()
 
-    notch = notch_of(args.config)
+    notch = notch_of(args.width)
     lines = Path(args.lef).read_text().splitlines()
     rect = re.compile(r"^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
     output = []
