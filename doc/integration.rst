@@ -7,9 +7,9 @@ masking partitions (``pme_part``) placed inside it. The outline is
 657 x 438 um with its north-east corner (219 x 219 um) left free for the
 entropy-coding cluster. The top runs on VDD and the partitions on VDD_MSK,
 which the chip may turn off when the pipes encode without perceptual rate
-control. The design is not signed off (see the README), so these notes and
-their figures describe the best routed databases. Every figure names the run
-that made it. A signoff run named ``pme_part`` or ``pme_top`` is the whole
+control. Release 1.1 is signed off at both levels (see the README), and
+these notes and their figures describe its routed databases unless a figure
+names another run. Every figure names the run that made it. A signoff run named ``pme_part`` or ``pme_top`` is the whole
 ``signoff run signoff/NAME.toml`` on that level's routed database, with its
 results in ``build/signoff/NAME``.
 

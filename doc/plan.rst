@@ -737,6 +737,57 @@ are then hung on the register tree, beside the registers that catch their read
 data, because a separate macro tree spreads the macros' arrivals away from
 the registers and costs hold buffers.
 
+Synthesis gives each register enable one ICG, and the largest gate clocks
+1,277 registers. In release 1.1 the tree builder hung five buffer levels
+behind that gate and padded the other gates' branches with delay buffers to
+match, and the partition's mean insertion came to 343.4 ps at SS, against an
+estimate of 150 ps. Since release 1.2 the tree is built differently:
+
+* Every gate with more than 60 registers is copied ahead of the tree, and its
+  registers are shared among the copies by halving their placement along its
+  longer side, so that no gate needs more than two levels behind it. The gates
+  are ICGx2 in SLVT.
+* The tree is SLVT from its root, a BUFx16f, to the port taps, the SRAM
+  buffers and the slew repairs. LVT taps on an SLVT tree kept the port
+  registers at the mean at SS but put them 40 ps early at FF, because the two
+  flavours scale differently between the corners.
+* The tree builder pads no branch (``-no_insertion_delay``). The gated and
+  free branches then differ by some tens of ps, which the port taps and the
+  hold repair absorb.
+
+The scan chains follow the tree. They are stitched after global placement by
+clock-gate group and by clusters of about a leaf's size, and once the tree is
+built the flops between each chain's two ends are regrouped by the net that
+clocks them. A shift hop between two flops on one leaf shares its whole clock
+path and has some 15 ps of hold slack at FF with no cell, while a hop between
+two gates needed an HB4xp67 nearly every time. The chains keep their
+release 1.1 ends, which are port registers on taps of their own. The trials
+behind these choices are in the release 1.2 run record.
+
+Hold is repaired twice, at the tree stage on the placement estimate and at the
+routed ECO on extracted wires, each to a margin over the 8 ps hold
+uncertainty. Each margin is the drift of hold slack from that stage to
+signoff's extraction, plus the 5 ps that signoff must show, plus what flat
+timing loses against the level alone. The drifts and losses were read on the
+release 1.1 build, endpoint by endpoint, on ``D`` and ``SI`` pins that the
+tree stage had left within 40 ps of its margin.
+
+=================  ==================  ========  =========  ======
+stage              drift to signoff    signoff   flat loss  margin
+=================  ==================  ========  =========  ======
+partition tree     4 ps (95% of pins)  5 ps      5.2 ps     14 ps
+partition ECO      0.5 ps              5 ps      5.2 ps     11 ps
+=================  ==================  ========  =========  ======
+
+The tree stage covers the drift of 19 endpoints in 20 (3.9 ps on ``SI``,
+4.1 ps on ``D``). The rest, up to 15.9 ps on one shift path and on SRAM
+address pins, is left to the routed ECO, which sees the true wires and whose
+own figure matched signoff's within 0.5 ps in release 1.1 (20.21 against
+20.2 ps). Flat timing read hold inside ``u_part7`` 5.24 ps worse than the
+partition alone, up to 4.2 ps worse in ``u_part4`` and 3.3 ps in ``u_part1``,
+and not at all in three partitions. The median endpoint loses nothing. A margin of 16 ps at the tree stage would
+take every shift hop on one leaf and double the hold cells.
+
 The top's tree is balanced against each partition's own insertion delay,
 taken from the partition's timing view, so that a partition's registers and
 the top's registers see the same arrival. The top therefore reaches a

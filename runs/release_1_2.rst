@@ -243,3 +243,73 @@ cells, not with the tree), hold cells by class at the earlier stage databases
 class would have without its cells. The kit's FF and SS library sets load two
 versions of some libraries (STA-1140), as they do for the views. The census
 takes them in the same way, so that the insertion figures match the views.
+
+Partition: trials at the tree stage
+===================================
+
+Each trial ran the flow's clock tree stage (``make part-flow
+FLOW_TARGET=do-cts`` with its own ``PART_WORK``, 4 threads) on the release 1.1
+partition's own placement, or placed it again first where the stitch changed
+(``do-place do-cts``). The figures are the stage's own, on the placement
+estimate at SS: the mean register arrival that cts_finish.tcl prints after the
+port taps, the hold endpoints that its repair found, and the ``hold*`` cells in
+``4_1_cts.odb``. In release 1.1 the same stage printed a mean of 388.3 ps
+after the taps, and signoff's views later read 343.4 ps on the routed
+partition, some 12% less.
+
+==========  ==================================================  ======  =========  =========  ===========
+trial       change (cumulative where marked +)                  margin  mean (ps)  endpoints  cells
+==========  ==================================================  ======  =========  =========  ===========
+release     as released                                         25      388.3      7,892      6,430
+part_t1     gates over 150 registers split by placement         25      337.7      7,775      6,064
+part_t2     part_t1, tree in SLVT                               25      297.9      7,653      stopped
+part_t3     part_t1                                             15      337.7      3,581      3,537
+part_t4     + chains stitched by clock-gate group               15      339.1      2,415      2,501
+part_t6     gates over 60 registers split                       15      324.3      3,411      3,083
+part_t7     part_t6, tree in SLVT                               15      286.1      3,231      3,070
+part_t8     + stitch by gate group, regroup by leaf             15      301.2      1,117      1,428
+part_t9     part_t8                                             11      301.2      880        1,202
+part_ta     part_t8, -balance_levels                            15      301.2      1,117      not counted
+part_tb     part_t8, -no_insertion_delay                        15      280.9      1,014      1,011
+part_tc     part_t8, ICGx4 SLVT, BUFx16f SLVT root              15      265.0      1,034      1,360
+part_te     part_tc, -no_insertion_delay                        15      254.4      962        918
+part_tf     part_te with ICGx2 SLVT                             15      253.9      989        949
+part_tg     part_tf, taps and slew buffers in SLVT              16      253.2      2,168      2,037
+part_th     part_tg                                             14      253.2      824        783
+==========  ==================================================  ======  =========  =========  ===========
+
+part_t2 stopped with ``RSZ-0060`` (max buffer count) in the hold repair.
+part_t8 and part_t9 stitched the chains again on a new placement, so their
+mean before the taps (321.8 ps) is the one to compare with part_t6 and
+part_t7 (346.6 and 305.8 ps).
+
+What the trials showed:
+
+* The release tree hangs everything behind the largest clock gate, which
+  clocks 1,277 registers through five buffer levels, and the tree builder pads
+  the other gates' branches with delay buffers to match. Splitting the gates
+  shortens the deepest branch. The padding then is the next cost, and
+  ``-no_insertion_delay`` removes it without more hold cells.
+* With the stitch in strips, most shift hops join two clock gates, whose
+  branches the tree builder balances only to some 25 to 40 ps at FF. One
+  HB4xp67 then takes each such hop (44 to 58 ps at FF). Grouped by gate, the
+  hops in part_t4 were 3,055 on one leaf (71 with a hold cell), 2,017 between
+  two leaves of one gate (1,372 with a cell) and 327 between gates (204 with a
+  cell). Regrouped by leaf after the tree, 4,775 of the 5,404 hops sit on one
+  leaf (part_th).
+* A shift hop on one leaf has some 15 ps of hold slack at FF with no cell:
+  the clock-to-QN of the SDFHx1 less its hold time, the 8 ps uncertainty and
+  the leaf wire's derate. A repair margin of 16 ps therefore takes 1,188 of
+  those hops and doubles the count (part_tg). The margin of 14 ps (see the
+  plan's hold margins) stays below that edge.
+* With LVT taps on an SLVT tree the port registers sat at the mean at SS but
+  40 ps early at FF (part_te, -40.4 ps). With the taps, their delay buffers and
+  the slew buffers in SLVT as well, the spread at FF is -17.8 to +7.9 ps.
+
+The scan regroup stops the stage if a chain does not trace from its scan
+input, or comes out of the regroup with another length or other ends. On
+part_th's placement with the first chain's head cut from its scan input the
+script stopped with ``[ERROR FLW-0948] Scan chain 0 has no flop on its scan
+input``. A ``SCAN_ENDS`` entry that names no scan flop stops the stitch
+(``[ERROR FLW-0952] SCAN_ENDS names u_combine.gather0[999]$_DFFE_PP_, which is
+no scan flop``).

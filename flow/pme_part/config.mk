@@ -102,8 +102,11 @@ export CLOCK_SLEW_BUFFERS = BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75
 
 # scan order
 # Chains are stitched by clock gate and placement cluster after global
-# placement, and regrouped by clock leaf once the tree is built.
+# placement, and regrouped by clock leaf once the tree is built. Their ends
+# stay the flops that release 1.1 put there.
 export SCAN_GROUP_SIZE  = 30
+export SCAN_ENDS        = a_write_data[15]$$_DFFE_PP_ u_combine.gather0[118]$$_DFFE_PP_ \
+                          u_combine.c_read_data[35]$$_DFFE_PP_ u_combine.pending_word[123]$$_DFFE_PP_
 export SCAN_REGROUP     = 1
 
 # hold repair

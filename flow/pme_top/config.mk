@@ -84,7 +84,11 @@ export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PORT_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_SLEW_TARGET = 55
 export CLOCK_SLEW_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Hold margin over the 8 ps uncertainty: 5.6 ps of drift from the tree
+# stage's estimate to signoff's extraction on D pins (95% of endpoints, 3.6 ps
+# on SI), 5 ps asked of signoff, and the 6.4 ps by which flat timing's
+# reference comes earlier than the top's (release 1.1).
+export HOLD_SLACK_MARGIN = 17
 export SETUP_SLACK_MARGIN = 10
 # Routed slews came out up to 21% over the placement estimate (387 ps on a
 # 320 ps limit), so repair aims below the limit.
@@ -103,6 +107,9 @@ export SCAN_CHAINS      = 2
 export SCAN_FIRST_CHAIN = 16
 export SCAN_CLOCKS      = clk csr_clk
 export SCAN_ORDER       = nearest
+export SCAN_REGROUP     = 1
+export SCAN_ENDS        = g_pipe[3].u_feed/part_rst_n$$_SDFF_PN0_ u_qp_map.capture_energy[7]$$_DFF_P_ \
+                          u_csr_port.request_pin$$_DFF_P_ u_csr_port.access_data[14]$$_DFFE_PP_
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_PORT_ENABLE = test_mode
 export SCAN_PORT_GATE   = AND2x2_ASAP7_75t_R

@@ -119,10 +119,15 @@ if {[info exists ::env(SCAN_REGROUP)] && $::env(SCAN_REGROUP)} {
 
 # The SRAM inputs need 50 ps of hold. Delay cells do that in far fewer cells than
 # the hold buffer, so they are freed here though the platform bars them elsewhere.
+# The hold pass may use HB1xp67 to HB4xp67 and the buffers outside the dont-use
+# list. It runs without -allow_setup_violations, so a cell that the path's setup
+# slack less the setup margin cannot take is left out and the miss stays.
 unset_dont_use [get_lib_cells */HB*]
 
 repair_design_helper
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/hold_cells.tcl
+report_hold_cells "the tree stage's repair"
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

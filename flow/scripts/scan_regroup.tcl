@@ -2,7 +2,7 @@
 
 # Two flops on one leaf share their whole clock path, so a shift path between
 # them meets hold with no delay cell, while one between two leaves of the same
-# gate needed a cell in three cases of four (trial part_r2a). Between its two
+# gate needed a cell in two cases of three (trial part_t4). Between its two
 # ends, each chain's flops are regrouped by the net that clocks them, each
 # leaf taking its members' mean position in the chain. The ends stay, since
 # they are port registers on their taps.

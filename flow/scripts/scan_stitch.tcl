@@ -314,6 +314,58 @@ dict for {clock domain_flops} $domains {
   }
 }
 
+# Each chain keeps the ends that it was released with (SCAN_ENDS, first and
+# last flop of each chain in turn), since they are port registers on taps of
+# their own. An end that fell to another chain trades places with this
+# chain's flop nearest to it, which keeps the chains equal.
+set chain_ends {}
+if {[info exists ::env(SCAN_ENDS)]} {
+  set chain_ends $::env(SCAN_ENDS)
+}
+if {[llength $chain_ends] && [llength $chain_ends] != 2 * $chain_count} {
+  utl::error FLW 951 "SCAN_ENDS names [llength $chain_ends] flops for $chain_count chains"
+}
+set by_name [dict create]
+foreach inst $flops {
+  dict set by_name [string map {\\ ""} [$inst getName]] $inst
+}
+proc chain_of {members_of inst} {
+  dict for {index members} $members_of {
+    if {$inst in $members} {
+      return $index
+    }
+  }
+  return -1
+}
+set end_flops {}
+foreach name $chain_ends {
+  if {![dict exists $by_name $name]} {
+    utl::error FLW 952 "SCAN_ENDS names $name, which is no scan flop"
+  }
+  lappend end_flops [dict get $by_name $name]
+}
+for {set index 0} {$index < [llength $chain_ends] / 2} {incr index} {
+  foreach inst [lrange $end_flops [expr {2 * $index}] [expr {2 * $index + 1}]] {
+    set other [chain_of $members_of $inst]
+    if {$other == $index} {
+      continue
+    }
+    set swap ""
+    foreach candidate [dict get $members_of $index] {
+      if {$candidate in $end_flops} {
+        continue
+      }
+      set distance [hop [$candidate getLocation] [$inst getLocation]]
+      if {$swap eq "" || $distance < $best} {
+        set swap $candidate
+        set best $distance
+      }
+    }
+    dict set members_of $index [concat [lsearch -all -inline -not -exact [dict get $members_of $index] $swap] [list $inst]]
+    dict set members_of $other [concat [lsearch -all -inline -not -exact [dict get $members_of $other] $inst] [list $swap]]
+  }
+}
+
 for {set index 0} {$index < $chain_count} {incr index} {
   set chain [expr {$first_chain + $index}]
   set members [dict get $members_of $index]
@@ -329,6 +381,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lassign [nearest_order $members {*}[pin_centre $scan_in]] order how
   }
   set order [keep_inner $order $inner_patterns]
+  if {[llength $chain_ends]} {
+    lassign [lrange $end_flops [expr {2 * $index}] [expr {2 * $index + 1}]] head tail
+    set order [concat [list $head] [lsearch -all -inline -not -exact $order $head]]
+    set order [concat [lsearch -all -inline -not -exact $order $tail] [list $tail]]
+  }
   if {[info exists ::env(SCAN_GROUP_SIZE)] && $::env(SCAN_GROUP_SIZE) > 0} {
     set order [gate_order $order $::env(SCAN_GROUP_SIZE)]
   }

@@ -61,8 +61,11 @@ proc partition_offsets {clock insertion pins} {
   }
   return [list $mean $offsets]
 }
+# odb escapes the brackets of a bus bit, and the timer's patterns take them
+# as they are: escaped again, a register's pin was not found (STA-0363) and
+# its delay buffer went in front of no load.
 proc sta_pin {iterm} {
-  return [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+  return [get_pins [$iterm getName]]
 }
 
 proc tree_output {iterm} {
@@ -239,7 +242,12 @@ source $::env(FLOW_SCRIPTS)/port_taps.tcl
 # the new buffers are legalized with the repair below
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
+if {[info exists ::env(SCAN_REGROUP)] && $::env(SCAN_REGROUP)} {
+  source $::env(FLOW_SCRIPTS)/scan_regroup.tcl
+}
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/hold_cells.tcl
+report_hold_cells "the tree stage's repair"
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
