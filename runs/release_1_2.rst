@@ -313,3 +313,75 @@ script stopped with ``[ERROR FLW-0948] Scan chain 0 has no flop on its scan
 input``. A ``SCAN_ENDS`` entry that names no scan flop stops the stitch
 (``[ERROR FLW-0952] SCAN_ENDS names u_combine.gather0[999]$_DFFE_PP_, which is
 no scan flop``).
+
+Partition: first routed run at the new outline (part12)
+=======================================================
+
+part12 built the partition from RTL at commit e6aa90b's settings (the tree of
+part_th, hold margins of 14 and 11 ps, chains on their release 1.1 ends,
+width 109.872 um) with ``make part-flow FLOW_TARGET=finish``, ``make
+part-eco`` and ``make part-views`` at 8 threads, beside other runs (6,050 s).
+Its ECO stage still removed every wire and routed again, since the stage's
+incremental route came in later. Signoff's whole run (737 s) read::
+
+  SIGNOFF PASS pme_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and its release run (894 s) ``SIGNOFF PASS pme_part: 29 passed``.
+
+=====================================  ===============  ===============
+figure                                 release 1.1      part12
+=====================================  ===============  ===============
+placed cells (design report count)     25,934           20,534
+cell area                              3,994.2 um2      3,539.5 um2
+utilization (cells and SRAMs / core)   52.5%            52.1%
+die                                    114 x 178 um     109.872 x 178 um
+hold cells                             6,479            976
+mean insertion at SS / FF (views)      343.4 / 203.9    217.1 / 147.2
+setup, worst mode and corner           +5.0 ps          +44.2 ps
+hold, worst mode and corner            +20.2 ps         +10.8 ps
+port skew                              14.0 ps          17.0 ps
+clock pin slew                         43.1 ps          38.3 ps
+clock skew (signoff)                   91.5 ps          112.0 ps
+IR drop                                0.23%            0.32%
+power on the workload                  44.21 mW         46.15 mW
+clock tree power                       3.96 mW          6.17 mW
+=====================================  ===============  ===============
+
+The hold cells of part12 serve 458 SRAM pins, 294 functional ``D`` pins, 181
+shift paths and 43 paths from input ports (``make census-part`` with
+``CENSUS_OUT=build/census12``).
+
+Power missed its target by 1.94 mW, all of it in the clock tree. The census
+of part12 put 4.35 mW in the root and trunk against 1.49 mW in release 1.1:
+673 of its 711 buffers were BUFx16f, because the tree builder took the
+``-root_buf`` for the root of every gated net and for each level of the
+H-tree, not only for the clock port's net. The 141 clock gates (0.25 mW) and
+the dummy loads that the builder hangs on light leaves (0.38 mW) added the
+rest.
+
+Partition: clock power at the tree stage
+========================================
+
+These trials ran the tree stage on part12's placement. Their power comes from
+the timer's instance power at TT on placement parasitics, with the activity of
+part12's signoff run applied by net name (``cts_power.tcl`` outside the
+repository, grouped as the census groups the tree). On part12's own
+``4_cts.odb`` it read 6.28 mW, against signoff's 6.17 mW on the routed
+partition.
+
+=========  ===============================================  =========  =====  ===========
+trial      change from part12                               mean (ps)  cells  clock (mW)
+=========  ===============================================  =========  =====  ===========
+part12     as run                                           262.7      849    6.28
+part_pw1   no ``-root_buf``                                 272.0      840    4.79
+part_pw2   part_pw1 with ICGx1 SLVT                         273.5      870    4.78
+part_pw3   part_pw1 with an LVT tree                        306.6      1,005  4.26
+part_pw4   part_pw1, gates split over 120 registers         272.9      658    4.66
+part_pw5   part_pw1, no dummy loads                         270.5      794    4.18
+part_pw6   part_pw4 and part_pw5 together                   270.4      609    3.94
+=========  ===============================================  =========  =====  ===========
+
+The mean is the stage's own after the port taps, at SS on the placement
+estimate (part12's read 217.1 ps once routed, in its views). part_pw6 gives
+a tree of release 1.1's power with a mean some 110 ps lower. Its settings are
+the partition's from here on, and run part13 builds it.

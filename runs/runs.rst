@@ -27,7 +27,7 @@ pme_top                GR           -11.4     -48.0     +10.1      0           1
 pme_top                routed       +50.5     0         +0.6 (2)   n/a         10,090       signoff slack, 484 EOL keep-outs
 =====================  ===========  ========  ========  =========  ==========  ===========  ===========================================
 
-(1) ideal clocks. GR is global route, after the clock tree and hold repair.
+Notes: (1) ideal clocks. GR is global route, after the clock tree and hold repair.
 (2) signoff's slack check on extracted parasitics, worst over modes and
 corners. (3) after global route.
 The window-5 placement row is of an earlier RTL; the same RTL at HEAD of that
@@ -109,6 +109,11 @@ pme_top_s8 ECO         routed       +28.6     0         +10.6      0           (
 release 1.1 top        routed       +28.6     0         +8.7       0           SIGNOFF PASS, 29 passed; flat timing met (runs/release_1_1.rst)
 clean partition        routed       +5.0      0         +20.2      0           SIGNOFF PASS, 28 passed; release PASS, 29 (runs/clean_run.rst)
 clean top              routed       +28.6     0         +8.7       0           SIGNOFF PASS, 29 passed; release PASS, 30; release 1.1 byte for byte
+part_t1 to part_th     CTS          n/a       n/a       n/a        n/a         16 tree-stage trials, 6,430 to 783 hold cells (runs/release_1_2.rst)
+part12                 routed       +44.2     0         +10.8      0           109.872 um, SIGNOFF PASS 28; release PASS 29; power 46.15 mW, over
+part_pw1 to part_pw6   CTS          n/a       n/a       n/a        n/a         clock tree power at the tree stage, 6.28 to 4.1 mW (runs/release_1_2.rst)
+top_t1 to top_t6       CTS          n/a       n/a       n/a        n/a         top tree trials on 4_cts views of the partition; none kept
+eco_route              routed       +28.1     0         +13.7      0           (2) top ECO on release 1.1, 1,700 nets rerouted (runs/eco_route.rst)
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

@@ -2,18 +2,18 @@ name,figure,value
 pme_part,bench_pipe_mpixels_per_s,942.6
 pme_part,bench_stream_end_ns,34767
 pme_part,bench_stream_start_ns,5.2
-pme_part,cell_area_um2,3994.19
-pme_part,core_area_um2,19657.1
-pme_part,die_area_um2,20292
+pme_part,cell_area_um2,3539.48
+pme_part,core_area_um2,18926.2
+pme_part,die_area_um2,19557.2
 pme_part,excepted_endpoints,0
 pme_part,exceptions,2
-pme_part,hold_slack_ns,0.020207
+pme_part,hold_slack_ns,0.010763
 pme_part,period_ns,0.943
-pme_part,power_mw,44.2102
-pme_part,setup_slack_ns,0.00502
+pme_part,power_mw,46.1543
+pme_part,setup_slack_ns,0.044195
 pme_part,synth_cells,18147
-pme_part,timed_endpoints,22752
-pme_part,wire_length_um,119227
+pme_part,timed_endpoints,22936
+pme_part,wire_length_um,121233
 pme_top,bench_pipe_mpixels_per_s,942.6
 pme_top,bench_stream_end_ns,34937.7
 pme_top,bench_stream_start_ns,169.3

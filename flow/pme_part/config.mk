@@ -73,17 +73,19 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # clock tree
 # The tree is built in SLVT from the root to the taps, since a mixed tree
 # scales differently from SS to FF and the port registers drifted 40 ps early
-# at FF. Clock gates over 60 registers are split by placement ahead of the tree
-# (clock_gate_split.tcl), and the tree builder pads no branch with delay
-# buffers (-no_insertion_delay). Derivation in the plan, "Clock tree".
+# at FF. Clock gates over 120 registers are split by placement ahead of the
+# tree (clock_gate_split.tcl). The tree builder pads no branch with delay
+# buffers (-no_insertion_delay) and hangs no dummy loads on the leaves; a
+# BUFx16f root buffer, which the builder took for every level, and gates split
+# at 60 registers had raised the tree's power from 3.96 to 6.17 mW. Derivation
+# in the plan, "Clocking".
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/cts_setup.tcl
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load \
                           -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
-                          -root_buf BUFx16f_ASAP7_75t_SL \
                           -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-export CLOCK_GATE_SPLIT = 60
+export CLOCK_GATE_SPLIT = 120
 export CLOCK_GATE_MASTER = ICGx2_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
