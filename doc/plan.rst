@@ -743,17 +743,23 @@ behind that gate and padded the other gates' branches with delay buffers to
 match, and the partition's mean insertion came to 343.4 ps at SS, against an
 estimate of 150 ps. Since release 1.2 the tree is built differently:
 
-* Every gate with more than 60 registers is copied ahead of the tree, and its
-  registers are shared among the copies by halving their placement along its
-  longer side, so that no gate needs more than two levels behind it. The gates
-  are ICGx2 in SLVT.
-* The tree is SLVT from its root, a BUFx16f, to the port taps, the SRAM
-  buffers and the slew repairs. LVT taps on an SLVT tree kept the port
-  registers at the mean at SS but put them 40 ps early at FF, because the two
-  flavours scale differently between the corners.
-* The tree builder pads no branch (``-no_insertion_delay``). The gated and
-  free branches then differ by some tens of ps, which the port taps and the
-  hold repair absorb.
+* Every gate with more than 120 registers is copied ahead of the tree, and
+  its registers are shared among the copies by halving their placement along
+  its longer side, so that no gate needs more than two levels behind it. The
+  gates are ICGx2 in SLVT.
+* The tree is SLVT from the port to the port taps, the SRAM buffers and the
+  slew repairs. LVT taps on an SLVT tree kept the port registers at the mean
+  at SS but put them 40 ps early at FF, because the two flavours scale
+  differently between the corners.
+* The tree builder pads no branch (``-no_insertion_delay``) and hangs no dummy
+  loads on light leaves. The gated and free branches then differ by some tens
+  of ps, which the port taps and the hold repair absorb.
+
+A BUFx16f named as the root buffer cut the mean by 10 ps, but the tree
+builder used it on every level of every gated net, and with gates split at
+60 registers the tree took 6.17 mW on the workload against 3.96 mW in
+release 1.1 (run part12). Without it, with gates split at 120 registers and
+without dummy loads, the tree stage reads 3.94 mW (trial part_pw6).
 
 The scan chains follow the tree. They are stitched after global placement by
 clock-gate group and by clusters of about a leaf's size, and once the tree is
