@@ -258,3 +258,53 @@ test each. Two were real faults in the top and were fixed in the RTL.
      - ``pme_top_tb +test=workload`` (942.6 Mpixel/s) and the top's timing
        after placement and routing.
      - passed: bench; routed top +50.5 ps setup at signoff (runs/top_route.rst)
+   * - A1
+     - A hold margin set to the drift alone lands signoff near 0 ps and
+       flat hold below it (``pix_data[55]`` at about -1.2 ps).
+     - serious
+     - Each level's margin is the drift to signoff's extraction, plus 5 ps,
+       plus that level's measured loss to flat timing (doc/plan.rst,
+       Clocking): partition 14 ps at the tree and 11 ps at the ECO, top 17 ps
+       at the tree.
+     - The before-and-after hold table of the release 1.2 record, at each
+       level and flat.
+     - partition only: part12 signoff hold +10.8 ps (target +5). Top and
+       flat timing not yet run at release 1.2.
+   * - A2
+     - A cap of 250 top hold buffers cannot be met on 104 pixel inputs that
+       need about 68 ps each at FF.
+     - serious
+     - The pixel inputs' count follows from the measured need per input at
+       the new insertion; every other top hold cell is counted by endpoint
+       class (``make census``).
+     - The endpoint-class table before and after (runs/release_1_2.rst).
+     - written: before measured (1,894 at the top, 468 on data inputs);
+       after not yet run.
+   * - A3
+     - A 600 ps top target would hold the top's registers back against a
+       late partition.
+     - serious
+     - Target 620 ps, from the latest partition pin plus the partition's
+       insertion, with the trunk's breakdown from the census.
+     - Mean insertion at SS and FF from the top's views; port skew at
+       signoff.
+     - written: partition insertion 217.1 ps (part12); the top's tree stage
+       on part12's views placed its registers at 681.9 ps on the placement
+       estimate. Not yet routed.
+   * - A4
+     - The ECO stage edits clock nets, so no clock net can keep every wire.
+     - serious
+     - The stage lists the clock nets that it edits and reroutes them with
+       the changed signal nets; every other clock net keeps its wires.
+     - Per-net comparison of clock wire digests before and after the stage.
+     - passed on the release 1.1 top (runs/eco_route.rst): 26 clock nets
+       rerouted, all edited by the stage; 579 equal, none changed unlisted.
+   * - A5
+     - Chain order by leaf cluster moves chain ends off the port taps.
+     - serious
+     - Order by clock-gate group and placement at the stitch, regroup by
+       leaf after the tree, and keep the release 1.1 ends (``SCAN_ENDS``).
+     - Port skew at signoff and the scan shift simulation through all 18
+       chains.
+     - partition: ends kept in part12, port skew 17.0 ps at signoff. Scan
+       shift simulation not yet run at release 1.2.

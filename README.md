@@ -137,10 +137,43 @@ last round:
 * `make top-port-latency` prints the mean clock arrival, the port budgets'
   reference pin and each pipe's port registers at SS and FF.
 
-Nothing is on signoff/pending. Weaknesses seen and not yet mended: flat
-setup inside a partition reads +0.02 ps against +5.0 ps for the partition
-alone; flat hold on `pix_data[55]` is +2.0 ps; the top's ECO stage reroutes
-every signal wire, clock nets included; the pixel inputs of pipe 6 keep a
-delay cell from the general hold pass.
+Nothing is on signoff/pending. Weaknesses seen in release 1.1 and not yet
+mended there: flat setup inside a partition reads +0.02 ps against +5.0 ps
+for the partition alone; flat hold on `pix_data[55]` is +2.0 ps; its top ECO
+stage rerouted every signal wire, clock nets included; the pixel inputs of
+pipe 6 keep a delay cell from the general hold pass.
+
+## Release 1.2, in progress
+
+Release 1.1 stays the release until release 1.2 passes signoff at both
+levels from one clean checkout. To build release 1.1 again, check out
+commit 661fb82 (its records are at 082d4b7) and run `make signoff`; its
+figures are those of the table above.
+
+Release 1.2 recovers the area that release 1.1 spent on hold cells and long
+clock trees, with the RTL unchanged (runs/release_1_2.rst):
+
+* The partition's clock gates are split by placement and its tree is SLVT
+  with no padding, and the scan chains are stitched by clock gate and
+  regrouped by clock leaf after the tree, on their release 1.1 ends. Hold is
+  repaired to margins derived from the measured drift to signoff and the
+  loss to flat timing (doc/plan.rst, Clocking).
+* The partition's outline follows from its measured cell area at 52%
+  (`PART_WIDTH` in flow/outline.mk, `make outline CELL_AREA=...`), and the
+  top's outline, pins, grid and bumps from the partition's width: 109.872 x
+  178 um partitions and a 636 x 424 um top less its 212 um notch.
+* The ECO stage routes only the nets that it changes and keeps every other
+  wire, clock nets included, with a per-net comparison of clock wires in its
+  report (runs/eco_route.rst).
+* `make census` counts hold cells by endpoint and by step, and splits each
+  clock tree and its power into parts, on any build.
+
+The first routed partition at the new outline (run part12) passed signoff
+(SIGNOFF PASS pme_part: 28 passed; release run 29) with 976 hold cells
+against 6,479, a mean insertion of 217.1 ps at SS against 343.4 ps, 20,534
+placed cells against 25,934 and 52.1% utilization, but drew 46.15 mW on the
+workload against 44.21 mW, the excess all in its clock tree. The tree that
+follows (run part13) reads release 1.1's clock power at the tree stage.
+The top at the new outline, its tree and its hold cells are not yet done.
 
 runs/runs.rst lists every run.
