@@ -347,6 +347,10 @@ power on the workload                  44.21 mW         46.15 mW
 clock tree power                       3.96 mW          6.17 mW
 =====================================  ===============  ===============
 
+The partition half of ``make scan-sim`` on part12's netlist traced both
+chains from their release 1.1 ends (``SCAN CHAINS PASS: 2 chains, 5406
+flops``) and shifted 256 bits through each (``SCAN PASS``).
+
 The hold cells of part12 serve 458 SRAM pins, 294 functional ``D`` pins, 181
 shift paths and 43 paths from input ports (``make census-part`` with
 ``CENSUS_OUT=build/census12``).
