@@ -86,17 +86,6 @@ proc cell_signature {block} {
 set block [ord::get_db_block]
 set before [cell_signature $block]
 
-# pins, places and clock wires before the edits
-source $::env(FLOW_SCRIPTS)/eco_route.tcl
-set connections_before [net_connections $block]
-set places_before [inst_places $block]
-set clock_wires_before [dict create]
-foreach net [signal_nets $block] {
-  if {[$net getSigType] eq "CLOCK"} {
-    dict set clock_wires_before [$net getName] [wire_digest $net]
-  }
-}
-
 # clock pins over the slew target on the extracted wires
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 fix_clock_slew 1 0 clkslew_eco
@@ -138,22 +127,7 @@ if {$::env(ECO_PORT_HOLD_EXTRA) > 0} {
 }
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}$::env(ECO_SETUP_FLAGS)
-
-# Cells that the repair left alone are locked through legalization, so that
-# their wires stay valid; only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-      && [dict get $places_before $name] eq [inst_place $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement
 if {[cell_signature $block] eq $before} {
   puts "ECO: no cell changed, the routed database stands"
@@ -164,109 +138,24 @@ if {[cell_signature $block] eq $before} {
   exit
 }
 
-# Only the nets whose pins changed are routed again. The others are held as
-# special wiring through detailed routing (eco_route.tcl): left as plain wires,
-# the router's first pass tracks and routes every net from its guide again,
-# which took as long as a full route and routed the clock nets again.
-set reroute [dict create]
-foreach net [signal_nets $block] {
-  set name [$net getName]
-  if {![dict exists $connections_before $name]
-      || [dict get $connections_before $name] ne [net_connection $net]} {
-    dict set reroute $name edited
-  }
-}
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [inst_place $inst]} {
-    lappend moved $inst
-  }
-}
-
-# A held wire over a new or moved cell can take a pin's access away
-# (DRT-1231), and that net is routed again too: a signal net with a wire or a
-# via on M1 or M2 over the cell, a clock net with M1 or a V1 via on one of its
-# pins. A held M2 wire across an M1 pin leaves it the access points on other
-# tracks; counted as blocking, it sent 60 clock nets to be routed again.
-set signal_kept {}
-set clock_kept {}
-foreach net [signal_nets $block] {
-  set name [$net getName]
-  if {[$net getWire] eq "NULL" || [dict exists $reroute $name]} {
-    continue
-  }
-  set pair [list $net [wire_shapes [$net getWire]]]
-  if {[$net getSigType] eq "CLOCK" || [dict exists $clock_wires_before $name]} {
-    lappend clock_kept $pair
-  } else {
-    lappend signal_kept $pair
-  }
-}
-set cell_boxes {}
-set pin_boxes {}
-foreach inst $moved {
-  lappend cell_boxes [box_bounds [$inst getBBox]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend pin_boxes [box_bounds [$iterm getBBox]]
-    }
-  }
-}
-set blocked [concat [nets_over_boxes $signal_kept $cell_boxes {M1 M2}] \
-  [nets_over_boxes $clock_kept $pin_boxes {M1}]]
-set kept [concat $signal_kept $clock_kept]
-set held_list {}
-foreach pair $kept {
-  set net [lindex $pair 0]
-  if {[lsearch -exact $blocked $net] >= 0} {
-    dict set reroute [$net getName] "pin access"
-  } else {
-    lappend held_list $pair
-  }
-}
-
-set clock_reroute {}
-dict for {name reason} $reroute {
-  set net [$block findNet $name]
-  if {[$net getSigType] eq "CLOCK" || [dict exists $clock_wires_before $name]} {
-    lappend clock_reroute "$name ($reason)"
-  }
-  if {[$net getWire] ne "NULL"} {
+# The detailed router does not take the old wires as its own, so a partial
+# rip-up left them as obstacles and gave some 180,000 violations. Every signal
+# wire goes, and the nets are routed again along the new global route.
+set count 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr count
   }
 }
-puts "ECO: [dict size $reroute] nets routed again, [llength $blocked] of them for pin access; [llength $held_list] nets keep their wires"
-puts "ECO: clock nets routed again: [llength $clock_reroute]"
-foreach line $clock_reroute {
-  puts "  $line"
-}
+puts "ECO: $count signal wires removed"
 global_route -end_incremental
 
-set held_digests [dict create]
-foreach pair $held_list {
-  set net [lindex $pair 0]
-  dict set held_digests [$net getName] [shapes_digest [lindex $pair 1]]
-}
-set held [hold_nets $block $held_list]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
-release_nets $held
-set moved_wires 0
-dict for {name digest} $held_digests {
-  if {[wire_digest [$block findNet $name]] ne $digest} {
-    puts "ECO: held net $name came back with other wires"
-    incr moved_wires
-  }
-}
-if {$moved_wires > 0} {
-  error "ECO: $moved_wires held nets changed their wires"
-}
-puts "ECO: [dict size $held_digests] held nets keep their wires"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "ECO: design has unrouted nets"
@@ -279,39 +168,6 @@ orfs_write_db $routed
 set channel [open $noted w]
 puts $channel [odb_digest $routed]
 close $channel
-
-# clock wires against the start, one line a net
-set report [open $::env(REPORTS_DIR)/5_2_eco_clock_wires.rpt w]
-puts $report "# net before after result"
-set counts [dict create equal 0 changed 0 removed 0 new 0]
-dict for {name digest} $clock_wires_before {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set after none
-    set result removed
-  } else {
-    set after [wire_digest $net]
-    set result [expr {$after eq $digest ? "equal" : "changed"}]
-  }
-  if {$result eq "changed" && ![dict exists $reroute $name]} {
-    error "ECO: clock net $name changed its wires without being routed again"
-  }
-  if {[dict exists $reroute $name]} {
-    append result " ([dict get $reroute $name])"
-  }
-  dict incr counts [lindex $result 0]
-  puts $report "$name $digest $after $result"
-}
-foreach net [signal_nets $block] {
-  set name [$net getName]
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_wires_before $name]} {
-    dict incr counts new
-    puts $report "$name none [wire_digest $net] new"
-  }
-}
-close $report
-puts "ECO: clock wires: [dict get $counts equal] equal, [dict get $counts changed] changed, [dict get $counts removed] removed, [dict get $counts new] new"
-
 extract_routed 5_2_route_eco
 puts "ECO: after"
 report_worst_slack -max
