@@ -297,8 +297,10 @@ test each. Two were real faults in the top and were fixed in the RTL.
      - The stage lists the clock nets that it edits and reroutes them with
        the changed signal nets; every other clock net keeps its wires.
      - Per-net comparison of clock wire digests before and after the stage.
-     - passed on the release 1.1 top (runs/eco_route.rst): 26 clock nets
-       rerouted, all edited by the stage; 579 equal, none changed unlisted.
+     - failed: on the release 1.1 top 26 clock nets were rerouted, all
+       edited by the stage, and 579 kept their wires exactly, but signoff on
+       the stage's output in runs part13 and top12 failed routing, drc and
+       lvs (runs/eco_route.rst). The stage routes the whole design again.
    * - A5
      - Chain order by leaf cluster moves chain ends off the port taps.
      - serious

@@ -125,3 +125,35 @@ What was not run
   session.
 * Signal nets near the new cells go back to the router by a geometric test that
   errs on the side of rerouting (595 nets in this run).
+
+Signoff on the stage's output, and the return to a full reroute
+================================================================
+
+The incremental route then ran in the release 1.2 builds of both levels:
+the partition's ECO on run part13 (27 nets routed again, 20,130 held, clock
+wires 862 equal, 3 changed, 3 new; 453 s) and the top's on run top12 (770
+nets routed again, 10,703 held; clock wires 553 equal, 17 changed, 17
+removed, 8 new). The router reported no violation at the end of either, and
+every held net came back with the digest that it went in with. Signoff
+failed on both outputs::
+
+  SIGNOFF FAIL pme_part (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record; ...
+  SIGNOFF FAIL pme_top (not signed off): 26 passed; failed: routing, drc, lvs, record; ...
+
+==================================  =========  =========
+signoff item                        part13     top12
+==================================  =========  =========
+rules/Corner_Spacing/M3             788        761
+rules/Corner_Spacing/M2 and M4      97, 136    117, 213
+rules/Min_Area/M2                   8,795      9,368
+router violations (figure)          10,602     12,081
+gds/wires: database wires missing   5          1
+==================================  =========  =========
+
+The markers spread over nets that the stage held as well as over those that
+it routed, so the held wiring does not come back to signoff as it left the
+router's view, although its digest matches. The cause was not found in this
+session. The stage therefore removes every signal wire and routes again, as
+in release 1.1, since commit 3ee6668; the incremental
+script is kept in the history (branch wt-eco, commit 6e9b680) for the next
+attempt. Item A4 of the review stays open.

@@ -389,3 +389,81 @@ The mean is the stage's own after the port taps, at SS on the placement
 estimate (part12's read 217.1 ps once routed, in its views). part_pw6 gives
 a tree of release 1.1's power with a mean some 110 ps lower. Its settings are
 the partition's from here on, and run part13 builds it.
+
+Top: first routed run at the new outline (top12)
+================================================
+
+top12 built the top from RTL on part12's views (``make top-clean top-route
+top-eco top-final``, 8 threads, 3,823 s), with the release 1.1 tree settings,
+its chains regrouped by leaf on their release 1.1 ends, the tree stage's
+hold margin at 17 ps and the ECO's at 18 ps, and the incremental ECO route.
+Signoff's whole run (``--out build/signoff_runs/top12``, 2,297 s) failed on
+routing, drc and lvs, from the ECO route (runs/eco_route.rst), and on the
+record, whose die, core and power figures moved::
+
+  SIGNOFF FAIL pme_top (not signed off): 26 passed; failed: routing, drc, lvs, record; not applicable: frozen, antenna, rebuilt, faults
+
+Slack, clocks, electrical, power, ir, equivalence, benches and mutants
+passed. The figures below are signoff's unless marked.
+
+=========================================  ===============  ===============
+figure                                     release 1.1      top12
+=========================================  ===============  ===============
+outline (bounding box)                     657 x 438 um     636 x 424 um
+placed top cells                           11,481           11,370
+hold cells (census)                        1,894            1,797
+  shift paths into SI                      756              373
+  functional D                             670              894
+  paths from data input ports              468              530
+mean ``clk`` insertion, views, SS / FF     717.5 / 446.3    604.4 / 378.1
+clock latency (signoff)                    726.7 ps         613.7 ps
+setup, worst mode and corner               +28.6 ps         +8.3 ps
+hold, worst mode and corner                +8.7 ps          +15.0 ps
+port skew figure                           22.6 ps          82.1 ps
+clock pin slew                             47.4 ps          49.6 ps
+IR drop                                    1.02%            1.29%
+power on the workload                      361.71 mW        377.18 mW
+=========================================  ===============  ===============
+
+Flat timing on part12 and top12 (``make flat-timing
+OWN_BUILD=build/own12``) met every mode::
+
+  FLAT func slow setup wns 6.8 ps tns 0.0 ps violations 0 endpoints 100084: met
+  FLAT func fast hold wns 6.8 ps tns 0.0 ps violations 0 endpoints 100084: met
+  FLAT iso fast hold wns 6.9 ps tns 0.0 ps violations 0 endpoints 100088: met
+  FLAT shift fast hold wns 6.8 ps tns 0.0 ps violations 0 endpoints 100110: met
+
+Read against the job's targets, top12 reaches the mean insertion (604.4 ps
+against at most 620 ps) and flat timing's +5 ps, but from the shorter
+partition alone. Its trunk is release 1.1's, and its other hold cells
+(1,267 beside the pixel inputs, against at most 700) rose on functional
+``D`` pins with the margin of 17 ps. The top's setup fell from +28.6 to
++8.3 ps, below release 1.1's, and its power rose with part12's. None of
+these is closed.
+
+Trials on the top's tree stage (top_t1 to top_t6, 4 threads, on views of
+part12's ``4_cts.odb`` written on the placement estimate): with
+``-no_insertion_delay`` the tree builder balanced the partitions' clock
+pins against the top's registers without their 260.8 ps of insertion, and
+the balance script then had to hold the top's registers back by 220 to
+340 ps; that option is right for the partition and wrong for the top.
+With the builder's insertion delay, buffers up to 150 um apart placed the
+top's registers at 687.8 ps (LVT) and 648.9 ps (SLVT) on the estimate, but
+with 1,604 to 1,829 hold cells at the tree stage on those views, and the
+SLVT tree needs SLVT kept out of the top's synthesis. Those views put the
+partition's insertion 44 ps over its routed figure, so their hold counts are
+not comparable, and none of the trials was kept.
+
+Partition: second routed run (part13)
+=====================================
+
+part13 is part_pw6's tree on part12's settings otherwise (commit 3f81056),
+built in ``/var/cache/pme-part13`` at 6 threads (3,126 s with the
+incremental ECO). Its ECO output failed signoff on routing, drc and lvs as
+top12's did (runs/eco_route.rst), and on slew: 14 scan-enable pins at
+0.3237 ns against 0.32 ns at SS. Its other figures, from that failed run:
+power 43.81 mW on the workload (target at most 44.21 mW) with 3.88 mW in
+the clock tree, setup +46.7 ps, hold +9.2 ps, port skew 19.6 ps, 19,679
+placed cells, 709 hold cells, and a utilization of 51.05% in the design
+report's measure (51.4% in signoff's), under the 52% that the outline was
+derived for. Its ECO is being run again with the full reroute.

@@ -162,9 +162,10 @@ clock trees, with the RTL unchanged (runs/release_1_2.rst):
   (`PART_WIDTH` in flow/outline.mk, `make outline CELL_AREA=...`), and the
   top's outline, pins, grid and bumps from the partition's width: 109.872 x
   178 um partitions and a 636 x 424 um top less its 212 um notch.
-* The ECO stage routes only the nets that it changes and keeps every other
-  wire, clock nets included, with a per-net comparison of clock wires in its
-  report (runs/eco_route.rst).
+* An ECO stage that routes only the nets that it changes was tried on both
+  levels; its outputs failed signoff's routing, drc and lvs checks, so the
+  stage again removes every signal wire and routes the design again
+  (runs/eco_route.rst).
 * `make census` counts hold cells by endpoint and by step, and splits each
   clock tree and its power into parts, on any build.
 
@@ -172,8 +173,13 @@ The first routed partition at the new outline (run part12) passed signoff
 (SIGNOFF PASS pme_part: 28 passed; release run 29) with 976 hold cells
 against 6,479, a mean insertion of 217.1 ps at SS against 343.4 ps, 20,534
 placed cells against 25,934 and 52.1% utilization, but drew 46.15 mW on the
-workload against 44.21 mW, the excess all in its clock tree. The tree that
-follows (run part13) reads release 1.1's clock power at the tree stage.
-The top at the new outline, its tree and its hold cells are not yet done.
+workload against 44.21 mW, the excess all in its clock tree. The next tree
+(run part13) drew 43.81 mW with 709 hold cells, but its cells fill only
+51.05% of the outline, and its incremental ECO output failed signoff. The
+top on part12's views (run top12) reached a mean insertion of 604.4 ps
+against 717.5 ps, and flat timing met every mode with +6.8 ps of setup and
+hold, but its ECO output failed signoff, its setup fell to +8.3 ps, and its
+hold cells other than the pixel inputs' are 1,267 against at most 700.
+runs/release_1_2.rst has every figure against release 1.1.
 
 runs/runs.rst lists every run.
