@@ -42,10 +42,14 @@ part-route:
 # 5 ps asked of signoff and the 5.2 ps that flat timing loses inside a partition.
 ECO_HOLD_MARGIN  ?= 11
 ECO_SETUP_MARGIN ?= 5
+# Design repair on the extracted wires: part13's scan-enable net reached 0.34 ns
+# of slew at SS on 39 pins (limit 0.32 ns) once routed.
+ECO_REPAIR_DESIGN ?= 1
+ECO_SLEW_MARGIN  ?= 20
 part-eco:
 	$(PART_MAKE) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(PART_ROOT)/constraints/pme_part.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0 ECO_REPAIR_DESIGN=0 ECO_SHIFT_HOLD=0 ECO_PORT_HOLD_EXTRA=0
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SHIFT_HOLD=0 ECO_PORT_HOLD_EXTRA=0
 	$(PART_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 part-final: part-route part-eco

@@ -466,4 +466,31 @@ power 43.81 mW on the workload (target at most 44.21 mW) with 3.88 mW in
 the clock tree, setup +46.7 ps, hold +9.2 ps, port skew 19.6 ps, 19,679
 placed cells, 709 hold cells, and a utilization of 51.05% in the design
 report's measure (51.4% in signoff's), under the 52% that the outline was
-derived for. Its ECO is being run again with the full reroute.
+derived for.
+
+With the stage's full reroute (run part13b, 1,159 s for the ECO at 12
+threads) signoff's routing, drc and lvs checks passed, which puts their
+failure on the incremental route. It failed on slew and on the record::
+
+  SIGNOFF FAIL pme_part (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================================  ===============  ===============
+figure                                 part12           part13b
+=====================================  ===============  ===============
+placed cells                           20,534           19,679
+hold cells                             976              709
+clock latency (signoff)                251 ps           258.4 ps
+setup / hold, worst                    +44.2 / +10.8    +43.7 / +7.6
+port skew / clock pin slew             17.0 / 38.3 ps   19.7 / 52.8 ps
+data slew                              met              39 pins at 0.34 ns
+IR drop                                0.32%            0.34%
+power / clock tree power               46.15 / 6.17 mW  43.81 / 3.87 mW
+utilization (signoff's figure)         52.46%           51.41%
+=====================================  ===============  ===============
+
+The 39 pins over the 0.32 ns slew limit are scan-enable (``SE``) pins in
+``u_energy1``, on the net that placement buffered, which the partition's
+ECO did not repair. The stage now runs design repair on the partition too
+(``ECO_REPAIR_DESIGN``, 20% slew margin, as at the top). The record check
+compares against part12's figures, which the whole run of part12 wrote to
+runs/signoff.csv; cell area and power moved past its bounds, as intended.

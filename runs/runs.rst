@@ -114,6 +114,9 @@ part12                 routed       +44.2     0         +10.8      0           1
 part_pw1 to part_pw6   CTS          n/a       n/a       n/a        n/a         clock tree power at the tree stage, 6.28 to 4.1 mW (runs/release_1_2.rst)
 top_t1 to top_t6       CTS          n/a       n/a       n/a        n/a         top tree trials on 4_cts views of the partition; none kept
 eco_route              routed       +28.1     0         +13.7      0           (2) top ECO on release 1.1, 1,700 nets rerouted (runs/eco_route.rst)
+top12                  routed       +8.3      0         +15.0      0           on part12 views; SIGNOFF FAIL 26: routing, drc, lvs from the ECO route
+part13                 routed       +46.7     0         +9.2       0           SIGNOFF FAIL 24: routing, drc, lvs from the ECO route; slew
+part13b                routed       +43.7     0         +7.6       0           full reroute: SIGNOFF FAIL 27: slew on 39 SE pins, record; 43.81 mW
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

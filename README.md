@@ -175,7 +175,9 @@ against 6,479, a mean insertion of 217.1 ps at SS against 343.4 ps, 20,534
 placed cells against 25,934 and 52.1% utilization, but drew 46.15 mW on the
 workload against 44.21 mW, the excess all in its clock tree. The next tree
 (run part13) drew 43.81 mW with 709 hold cells, but its cells fill only
-51.05% of the outline, and its incremental ECO output failed signoff. The
+51.05% of the outline, and with its ECO routed again in full (part13b) it
+failed signoff on slew at 39 scan-enable pins (0.34 ns against 0.32 ns),
+which the partition's ECO now repairs. The
 top on part12's views (run top12) reached a mean insertion of 604.4 ps
 against 717.5 ps, and flat timing met every mode with +6.8 ps of setup and
 hold, but its ECO output failed signoff, its setup fell to +8.3 ps, and its
