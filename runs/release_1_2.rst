@@ -491,6 +491,19 @@ utilization (signoff's figure)         52.46%           51.41%
 The 39 pins over the 0.32 ns slew limit are scan-enable (``SE``) pins in
 ``u_energy1``, on the net that placement buffered, which the partition's
 ECO did not repair. The stage now runs design repair on the partition too
-(``ECO_REPAIR_DESIGN``, 20% slew margin, as at the top). The record check
+(``ECO_REPAIR_DESIGN``, 20% slew margin, as at the top).
+
+part13c ran that ECO on part13's routed database (868 s at 14 threads, full
+reroute, 0 violations). Signoff's whole run (221 s) passed every check but
+the record::
+
+  SIGNOFF FAIL pme_part (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +45.1 ps, hold +7.6 ps, clock latency 258.4 ps, port skew
+19.7 ps, clock pin slew 48.7 ps, IR drop 0.34%, 43.81 mW (3.88 mW in the
+clock tree), 19,692 placed cells and 3,343.2 um2 of cells, 51.42% in
+signoff's utilization figure. The same run again with ``--record`` (its
+figures written to runs/signoff.csv) read ``SIGNOFF PASS pme_part: 28
+passed`` (``--out build/signoff_runs/part13d``). The record check
 compares against part12's figures, which the whole run of part12 wrote to
 runs/signoff.csv; cell area and power moved past its bounds, as intended.

@@ -2,18 +2,18 @@ name,figure,value
 pme_part,bench_pipe_mpixels_per_s,942.6
 pme_part,bench_stream_end_ns,34767
 pme_part,bench_stream_start_ns,5.2
-pme_part,cell_area_um2,3539.48
+pme_part,cell_area_um2,3343.22
 pme_part,core_area_um2,18926.2
 pme_part,die_area_um2,19557.2
 pme_part,excepted_endpoints,0
 pme_part,exceptions,2
-pme_part,hold_slack_ns,0.010763
+pme_part,hold_slack_ns,0.007617
 pme_part,period_ns,0.943
-pme_part,power_mw,46.1543
-pme_part,setup_slack_ns,0.044195
+pme_part,power_mw,43.8126
+pme_part,setup_slack_ns,0.045073
 pme_part,synth_cells,18147
-pme_part,timed_endpoints,22936
-pme_part,wire_length_um,121233
+pme_part,timed_endpoints,22830
+pme_part,wire_length_um,120001
 pme_top,bench_pipe_mpixels_per_s,942.6
 pme_top,bench_stream_end_ns,34937.7
 pme_top,bench_stream_start_ns,169.3
