@@ -504,6 +504,8 @@ with setup +45.1 ps, hold +7.6 ps, clock latency 258.4 ps, port skew
 clock tree), 19,692 placed cells and 3,343.2 um2 of cells, 51.42% in
 signoff's utilization figure. The same run again with ``--record`` (its
 figures written to runs/signoff.csv) read ``SIGNOFF PASS pme_part: 28
-passed`` (``--out build/signoff_runs/part13d``). The record check
+passed`` (``--out build/signoff_runs/part13d``), and the release run
+``SIGNOFF PASS pme_part: 29 passed`` (``build/signoff_runs/part13_release``).
+The record check
 compares against part12's figures, which the whole run of part12 wrote to
 runs/signoff.csv; cell area and power moved past its bounds, as intended.

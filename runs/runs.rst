@@ -117,7 +117,7 @@ eco_route              routed       +28.1     0         +13.7      0           (
 top12                  routed       +8.3      0         +15.0      0           on part12 views; SIGNOFF FAIL 26: routing, drc, lvs from the ECO route
 part13                 routed       +46.7     0         +9.2       0           SIGNOFF FAIL 24: routing, drc, lvs from the ECO route; slew
 part13b                routed       +43.7     0         +7.6       0           full reroute: SIGNOFF FAIL 27: slew on 39 SE pins, record; 43.81 mW
-part13c                routed       +45.1     0         +7.6       0           ECO with design repair: record only failed; recorded, SIGNOFF PASS 28; 43.81 mW
+part13c                routed       +45.1     0         +7.6       0           ECO with design repair: recorded: SIGNOFF PASS 28, release 29; 43.81 mW
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

@@ -179,7 +179,8 @@ workload against 44.21 mW, the excess all in its clock tree. The next tree
 failed signoff on slew at 39 scan-enable pins (0.34 ns against 0.32 ns),
 which the partition's ECO now repairs: with that repair (part13c) every
 signoff check passed but the record, which still held part12's figures,
-and with its figures recorded it reads SIGNOFF PASS pme_part: 28 passed.
+and with its figures recorded it reads SIGNOFF PASS pme_part: 28 passed,
+and 29 in its release run.
 Its cells fill 51.4% of the outline, so the outline is to be derived again. The
 top on part12's views (run top12) reached a mean insertion of 604.4 ps
 against 717.5 ps, and flat timing met every mode with +6.8 ps of setup and
