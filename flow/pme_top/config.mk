@@ -89,7 +89,13 @@ export CLOCK_SLEW_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_
 # on SI), 5 ps asked of signoff, and the 6.4 ps by which flat timing's
 # reference comes earlier than the top's (release 1.1).
 export HOLD_SLACK_MARGIN = 17
-export SETUP_SLACK_MARGIN = 10
+# Setup margin of the tree and global-route repairs: signoff's setup is to
+# stay at release 1.1's +28.6 ps or above. With 10 ps here, top12 came out of
+# detailed routing at +7.7 ps and signed off at +8.3 ps, on a wire-buffered
+# path from u_qp_map.offset_valid[6] to u_qp_map.return_offset[41]; the
+# routed figure came within 3 ps of the estimate's margin, so the margin is
+# the floor of +28.6 ps and 5 ps for that spread.
+export SETUP_SLACK_MARGIN = 35
 # Routed slews came out up to 21% over the placement estimate (387 ps on a
 # 320 ps limit), so repair aims below the limit.
 export SLEW_MARGIN      = 25

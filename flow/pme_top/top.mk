@@ -112,7 +112,10 @@ top-route:
 # rest covers the spread between the stage's extraction and signoff's.
 TOP_ECO_PORT_HOLD_EXTRA ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 18
-TOP_ECO_SETUP_MARGIN ?= 5
+# The ECO's own extraction read the routed setup within 1 ps of signoff's
+# (top12: +8.29 against +8.3 ps), so its setup pass aims at release 1.1's
+# +28.6 ps floor with a little over 1 ps to spare, by sizing and Vt only.
+TOP_ECO_SETUP_MARGIN ?= 30
 TOP_ECO_SETUP_FLAGS  ?= -skip_buffering -skip_gate_cloning
 TOP_ECO_SLEW_MARGIN  ?= 20
 top-eco:

@@ -160,8 +160,9 @@ clock trees, with the RTL unchanged (runs/release_1_2.rst):
   loss to flat timing (doc/plan.rst, Clocking).
 * The partition's outline follows from its measured cell area at 52%
   (`PART_WIDTH` in flow/outline.mk, `make outline CELL_AREA=...`), and the
-  top's outline, pins, grid and bumps from the partition's width: 109.872 x
-  178 um partitions and a 636 x 424 um top less its 212 um notch.
+  top's outline, pins, grid and bumps from the partition's width: 107.856 x
+  178 um partitions (from part13c's 3,343 um2 of cells) and a 627 x 418 um
+  top less its 209 um notch, with 84 bumps.
 * An ECO stage that routes only the nets that it changes was tried on both
   levels; its outputs failed signoff's routing, drc and lvs checks, so the
   stage again removes every signal wire and routes the design again
