@@ -75,6 +75,7 @@ export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PARTITION_CLOCK_TOLERANCE = 12
 export PORT_CLOCKS      = clk
 export PORT_CLOCK_SKIP  = scan_* test_mode
+export PORT_CLOCK_UNITS = g_pipe*.u_pix_port.*
 export PORT_CLOCK_TOLERANCE = 15
 export PORT_CLOCK_CLUSTER = 40
 export PORT_CLOCK_WIRE_DELAY = 1.0

@@ -24,9 +24,12 @@ proc tap_arrival {pin clock} {
   return [dict get $times $clock $::tap_corner]
 }
 
-proc tap_mean {clock} {
+proc tap_mean {clock {exclude {}}} {
   set values {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    if {[dict size $exclude] && [dict exists $exclude [string map {\\ {}} [get_full_name $pin]]]} {
+      continue
+    }
     lappend values [dict get $corners $::tap_corner]
   }
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -58,6 +61,25 @@ proc port_registers {clock skip} {
       }
       set clock_pin [$inst findITerm CLK]
       if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      if {![catch {tap_arrival [$clock_pin getName] $clock}]} {
+        dict set found [$clock_pin getName] 1
+      }
+    }
+  }
+  # Registers of the units in PORT_CLOCK_UNITS join them, so that a port
+  # unit is clocked as one group. With the port registers alone on taps, the
+  # pixel ports' skid registers stood 60 to 140 ps after them at FF, and hold
+  # repair filled the port-to-skid paths (top12, 655 cells).
+  if {[info exists ::env(PORT_CLOCK_UNITS)] && [llength $::env(PORT_CLOCK_UNITS)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![llength [lmap pattern $::env(PORT_CLOCK_UNITS) {if {[string match $pattern $name]} {set pattern} else continue}]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      if {![[$inst getMaster] isSequential] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
         continue
       }
       if {![catch {tap_arrival [$clock_pin getName] $clock}]} {
@@ -147,6 +169,24 @@ proc pick_source {drivers x y limit wire gate} {
   return $best
 }
 
+# the trunk net that would bring a cluster in earliest
+proc earliest_source {drivers x y wire gate} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach driver $drivers {
+    lassign $driver net time driver_x driver_y driver_gate
+    if {$driver_gate ne $gate} {
+      continue
+    }
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    set estimate [expr {$time + $distance * $wire}]
+    if {$best eq "" || $estimate < [lindex $best 1]} {
+      set best [list [$net getName] $estimate $driver_x $driver_y]
+    }
+  }
+  return $best
+}
+
 # A long feed hangs on the trunk behind a buffer of its own beside the trunk's
 # driver, so the trunk sees one input and no long wire, and the other registers
 # on that trunk keep their arrival.
@@ -216,8 +256,19 @@ foreach clock $::env(PORT_CLOCKS) {
   # buffers a fanout net over the length limit once more at each call, and a
   # call for every tap had stacked 14 buffers in one trunk of the top.
   set taps {}
+  # With whole units on taps, the taps move enough registers to move the
+  # mean itself, and they came out 15 to 26 ps after it (top_u12b). They aim
+  # at the mean of the other registers, which is where the mean ends once
+  # they reach it.
+  set held {}
+  if {[info exists ::env(PORT_CLOCK_UNITS)] && [llength $::env(PORT_CLOCK_UNITS)]} {
+    foreach pin $pins {
+      dict set held [string map {\\ {}} $pin] 1
+    }
+    puts [format "Port clock: %s, taps aim at %.1f ps, the mean without the port registers" $clock [expr {[tap_mean $clock $held] * 1e12}]]
+  }
   for {set pass 0} {$pass < $::env(PORT_CLOCK_PASSES)} {incr pass} {
-    set mean [tap_mean $clock]
+    set mean [tap_mean $clock $held]
     set changed 0
     set created 0
     set index 0
@@ -255,6 +306,18 @@ foreach clock $::env(PORT_CLOCKS) {
             if {$trunk ne ""} {
               set copy $original
               set master [$original getMaster]
+            }
+          }
+          # Failing that, the earliest net still brings a late cluster nearer
+          # the mean. The skid registers of pipe 5 stood 200 ps late with no
+          # net early enough (top_u12), and once the port registers beside
+          # them were on taps their paths needed hold cells.
+          if {$trunk eq ""} {
+            set nearest [earliest_source $drivers $x $y $tap_wire $gate]
+            if {$nearest ne "" && [lindex $nearest 1] + $tap_delay < $centre - $tap_tolerance} {
+              set trunk $nearest
+              utl::warn FLW 1016 [format "%d late port registers behind %s fed from the earliest net %s, %+.1f ps by its estimate" \
+                [llength $members] $gate [lindex $nearest 0] [expr {([lindex $nearest 1] + $tap_delay - $mean) * 1e12}]]
             }
           }
           if {$trunk eq ""} {
@@ -300,16 +363,21 @@ foreach clock $::env(PORT_CLOCKS) {
         # A tap on its own leaf that came out late, its own delay being more
         # than the estimate, is fed once more from the trunk, early by the
         # delay that it was measured to have.
-        lassign [dict get $taps $name] source steps input
-        if {$steps == 0 && $input eq "A" && [string match clknet_leaf_* $source]} {
-          set own [expr {$centre - [tap_arrival $name/A $clock]}]
+        # A tap fed from the trunk that came out late gets one new feed in the
+        # same way (porttap_clk_11 of top_u12d stood 40 ps late with its pipe's
+        # port registers), and its old feed is left without a load.
+        lassign [dict get $taps $name] source steps input refed
+        set leaf [string match clknet_leaf_* $source]
+        set start [expr {$leaf ? "$name/A" : "${name}_feed/A"}]
+        if {$steps == 0 && $input eq "A" && $refed eq "" && ($leaf || [$block findInst ${name}_feed] ne "NULL")} {
+          set own [expr {$centre - [tap_arrival $start $clock]}]
           set trunk [pick_source $drivers $x $y [expr {$mean - $own}] $tap_wire $gate]
           if {$trunk ne ""} {
             lassign $trunk source estimate trunk_x trunk_y
             set tap [$block findInst $name]
             [$tap findITerm A] disconnect
-            [$tap findITerm A] connect [feed_tap $name $source $trunk_x $trunk_y]
-            dict set taps $name [list $source 0 A]
+            [$tap findITerm A] connect [feed_tap [expr {$leaf ? $name : "${name}_again"}] $source $trunk_x $trunk_y]
+            dict set taps $name [list $source 0 A refed]
             puts [format "Port clock: %s was %+.1f ps late with %.1f ps of its own, now fed from %s" \
               $name [expr {($centre - $mean) * 1e12}] [expr {$own * 1e12}] $source]
             incr created
@@ -334,7 +402,7 @@ foreach clock $::env(PORT_CLOCKS) {
     # early: delay buffers ahead of the tap until the midpoint reaches the mean
     foreach item $adjust {
       lassign $item name members x y before
-      lassign [dict get $taps $name] source steps input
+      lassign [dict get $taps $name] source steps input refed
       lassign [tap_span $members $clock] early late
       if {$steps == 0 && [string match clknet_leaf_* $source]} {
         puts [format "Port clock: %s on its own leaf adds %.1f ps" $name [expr {(($early + $late) / 2 - $before) * 1e12}]]
@@ -351,7 +419,7 @@ foreach clock $::env(PORT_CLOCKS) {
         incr steps
         incr delays
       }
-      dict set taps $name [list $source $steps $input]
+      dict set taps $name [list $source $steps $input $refed]
       lassign [tap_span $members $clock] early late
       puts [format "Port clock: pass %d, %s, %d registers at (%.0f, %.0f) um fed from %s, %+.1f to %+.1f ps of the mean with %d delay buffers" \
         $pass $name [llength $members] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $source \
