@@ -711,6 +711,41 @@ Note that the bumps change in steps. Below about 3,430 um2 of cells the width
 falls under 108.8 um and s to 210 um. The pads of the highest bump row then
 reach the north edge, and the sites fall from 92 to 84 (20 of them VDD_MSK).
 
+Release 1.2 takes the width from the partition of run part13c, which holds
+3,343 um2 of cells at 109.872 um (51.4%). ``make outline CELL_AREA=3343
+OUTLINE_TITLE='release 1.2'`` gives 107.856 um, and the top shrinks to
+627 x 418 um with 84 bump sites. The VDD_MSK rail keeps 20 bumps for eight
+partitions, so the drop is read again on the release build:
+
+=====================  =================================================  =========================================
+figure                 rule                                               release 1.2
+=====================  =================================================  =========================================
+cells (design report)  measured                                           3,343 um2
+SRAM                   3 x 16.72 x 42 + 3 x 16.72 x 84                    6,320 um2
+core at 52%            (cells + SRAM) / 0.52                              18,583 um2
+core height            651 rows of 0.27 um                                175.77 um
+core width at 52%      core / core height                                 105.72 um
+partition width        core width + 2.16, down to 48 nm, at most 114      107.856 um
+partition die          width x 178, ceiling 20,292 um2                    19,198 um2
+partition core         1957 sites x 651 rows                              105.678 x 175.77 um, 18,575 um2
+utilization            (cells + SRAM) / core                              52.0%
+supply columns         5, centred, at most 26 um apart                    4.328, 29.128, 53.928, 78.728, 103.528 um
+channel                partition pitch - width                            12 um
+south row              12 + 5 x width + 4 x channel                       599.28 um
+s                      (south row + 26) / 3 up to whole um, at least 202  209 um
+top outline            3s x 2s less the s x s notch                       627 x 418 um less 209 x 209 um
+east margin            3s - south row                                     27.72 um
+strip under the notch  s - (12 + 178)                                     19 um
+north margin           2s - (12 + 2 x 178 + 12)                           38 um
+mapper region          2s - north row - channel                           46.432 um
+outline area           5s^2 (bounding box 6s^2, ceiling 287,766 um2)      218,405 um2 (262,086 um2)
+bumps                  50 um grid centred, pad inside                     84: 42 VSS, 22 VDD, 20 VDD_MSK
+=====================  =================================================  =========================================
+
+Note that the cell area moves a little with the outline itself, so the
+utilization of a partition built at this width is measured again in its
+design report.
+
 Clocking
 ========
 
