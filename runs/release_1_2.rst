@@ -509,3 +509,78 @@ passed`` (``--out build/signoff_runs/part13d``), and the release run
 The record check
 compares against part12's figures, which the whole run of part12 wrote to
 runs/signoff.csv; cell area and power moved past its bounds, as intended.
+
+Top: the pixel ports' skid registers
+====================================
+
+We ran the census's hold-cell step on top12 (``make -f scripts/census.mk
+census-top``) and paired each hold cell's worst path with the registers'
+clock arrivals at FF. Of the 894 cells on functional ``D`` pins, 655 sit
+inside the pixel ports, between the port registers and the skid buffer
+behind them:
+
+==============================================================  =====
+path (every pipe)                                               cells
+==============================================================  =====
+``u_pix_port.port_word`` to ``u_pix_port.skid_tail``            280
+``u_pix_port.port_word`` to ``u_pix_port.skid_head``            231
+``u_pix_port.port_word`` to ``u_pix_port.carry_word``           144
+other paths inside ``u_pix_port``                               about 170
+``u_qp_map`` and the rest of the top                            about 70
+==============================================================  =====
+
+The port taps hold the port registers at the mean arrival, but the rest of
+each port stays on the register tree, which reaches the die's margins late.
+At FF the port registers of pipes 0, 1, 4 and 5 stood at 362 to 377 ps and
+their skid and carry registers at 383 to 503 ps, against a mean of 378 ps.
+So the capture clock came 60 to 140 ps after the launch on every path out of
+a port register, and hold repair filled those paths with buffers.
+
+The fix puts each pixel port's 69 registers on the taps with its port
+registers (``PORT_CLOCK_UNITS``, flow/pme_top/config.mk), so that the port
+is clocked as one group. Three changes to port_taps.tcl followed from the
+trials, each run as the top's tree stage alone on top12's placed database
+(3 threads, part12's views), against the same stage at 942d5c7 (top_b12):
+
+=========  ==========  ==========================  ===========  ===================================
+run        hold cells  registers on taps, SS       setup (1)    change
+=========  ==========  ==========================  ===========  ===================================
+top_b12    1,462       -7.0 to +13.3 ps (178)      +19.0 ps     none (942d5c7)
+top_u12a   853         -3.9 to +213.2 ps (619)     +17.5 ps     whole pixel ports on taps
+top_u12b   598         +3.3 to +48.0 ps            +17.5 ps     earliest trunk net as a fallback
+top_u12d   565         -13.2 to +40.1 ps           -2.4 ps      taps aim at the other registers' mean
+top_u12e   510         -12.2 to +20.2 ps           -3.1 ps      one new feed for a late trunk-fed tap
+=========  ==========  ==========================  ===========  ===================================
+
+(1) the tree stage's own figure after its repair, with the 35 ps setup
+margin of 942d5c7.
+
+* In top_u12a, 24 carry registers of pipe 5 stood 200 ps late with no trunk
+  net early enough by the wire estimate (FLW-1012). Such a cluster now takes
+  the earliest net (FLW-1016).
+* Moving 600 late registers moved the mean itself, from 685.4 to 668.6 ps,
+  so taps that met the mean during their passes ended 15 to 26 ps after it.
+  The taps now aim at the mean of the registers that are not on them
+  (656.6 ps), which is where the mean ends.
+* ``porttap_clk_11``, fed from the trunk, came out 40 ps late with no delay
+  buffer for the ECO's trim to take off. A late trunk-fed tap now gets one new
+  feed from an earlier net, as a leaf-fed tap already did.
+
+Two risks remain, and neither run above can settle them. On our own
+estimate of the 178 registers that signoff counts as port registers (the
+tree stage's parasitics, the clock arrival of signoff's port budgets),
+top_u12e reads +57.3 ps at SS and -33.3 ps at FF from the mean, against
++50.2 and -25.3 ps for top_b12, whose tree signed off at 45.6 ps of 47.15
+in top12 after the ECO's trim. Setup fell to -3.1 ps at the tree stage on
+``u_csr_regs.part_rst_n`` to ``g_pipe[4].u_pix_port.carry_some``, a reset
+that crosses the die, whose capture register no longer sits 60 ps late. The
+global route's repair and the ECO's setup pass come after this stage.
+
+The flat loss of release 1.1 also differs by endpoint class, which bears on
+the margins. Flat hold against the top alone (release 1.1's SPEF, every
+top endpoint at FF) reads at most 0.7 ps worse on ``SI`` pins, and up to
+17.4 ps worse on ``D`` pins in the pixel ports, 14.8 ps in ``u_qp_map`` and
+10.4 ps elsewhere, all on paths from pixel inputs and partition outputs. The
+top's single margin of 17 ps takes the 6.4 ps of the pixel inputs for every
+path; a margin for shift paths alone would be 3.6 + 5 + 0.7 ps. That split
+is not made yet.

@@ -118,6 +118,8 @@ top12                  routed       +8.3      0         +15.0      0           o
 part13                 routed       +46.7     0         +9.2       0           SIGNOFF FAIL 24: routing, drc, lvs from the ECO route; slew
 part13b                routed       +43.7     0         +7.6       0           full reroute: SIGNOFF FAIL 27: slew on 39 SE pins, record; 43.81 mW
 part13c                routed       +45.1     0         +7.6       0           ECO with design repair: recorded: SIGNOFF PASS 28, release 29; 43.81 mW
+top_b12                CTS          +19.0     n/a       +17.0      n/a         (1) 942d5c7's top tree on top12's placement: 1,462 hold cells
+top_u12a to top_u12e   CTS          -3.1      n/a       +17.0      n/a         (1) pixel port units on taps: 853 to 510 hold cells (runs/release_1_2.rst)
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

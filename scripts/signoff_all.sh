@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-cores=${SIGNOFF_CORES:-8}
+cores=${SIGNOFF_CORES:-12}
 failed=()
 
 step() {

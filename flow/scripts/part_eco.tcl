@@ -12,7 +12,7 @@ proc eco_setting {name} {
   }
   return $::env($name)
 }
-foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA} {
+foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET} {
   eco_setting $name
 }
 set results $::env(RESULTS_DIR)
@@ -87,6 +87,13 @@ set block [ord::get_db_block]
 set before [cell_signature $block]
 
 # clock pins over the slew target on the extracted wires
+# Signoff holds clock pins to 60 ps at TT, about 75 ps at SS, and this
+# extraction is signoff's. Only pins near that limit are split off, since a
+# split puts a buffer in front of a few registers on a new net that the hold
+# pass below times without wires. At the tree stage's 55 ps, one split held
+# u_combine.pending_address[4] back by 28 ps at FF and left it 4.35 ps of hold
+# once routed (partition of the clean run at 942d5c7).
+set ::env(CLOCK_SLEW_TARGET) $::env(ECO_CLOCK_SLEW_TARGET)
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 fix_clock_slew 1 0 clkslew_eco
 if {$::env(ECO_TAP_TRIM)} {
