@@ -25,7 +25,10 @@ dict for {name place} [partition_places $width $height] {
     utl::error FLW 941 "Partition $name is not in the netlist"
   }
   lassign $place x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  # The places are on the M5 grid already, so the placer's own snapping is
+  # skipped. It checks every M5 shape of a pin, and at 107.856 um the abstract
+  # gives cfg_norm_const[0] a 168 nm stub off the track (MPL-0005).
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
 # Every partition keeps the margin to the outline, the notch's edges included.
