@@ -94,8 +94,13 @@ proc pin_centre {bterm} {
 # and up the next, so that it starts and ends at the north edge where the
 # partition's scan pins are.
 proc strip_order {members dbu} {
-  set left [flop_x [lindex $members 0]]
-  set right [flop_x [lindex $members end]]
+  # The members come sorted from west to east, but an end that traded chains
+  # joins at the list's end, so the span is taken over all of them. Taken from
+  # the list's ends, it once came out negative and dropped
+  # u_combine.gather0[101] from every strip.
+  set xs [lmap inst $members {flop_x $inst}]
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
   set strips [expr {2 * max(1, int(ceil(double($right - $left) / $dbu / 20.0)))}]
   set strip_width [expr {max(1.0, double($right - $left + 1) / $strips)}]
   set order {}
@@ -380,6 +385,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
   } else {
     lassign [nearest_order $members {*}[pin_centre $scan_in]] order how
   }
+  if {[llength $order] != [llength $members]} {
+    utl::error FLW 953 "Chain $chain orders [llength $order] of its [llength $members] flops"
+  }
   set order [keep_inner $order $inner_patterns]
   if {[llength $chain_ends]} {
     lassign [lrange $end_flops [expr {2 * $index}] [expr {2 * $index + 1}]] head tail
@@ -463,6 +471,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
+  }
+  if {[llength [lsort -unique $order]] != [llength $members]} {
+    utl::error FLW 954 "Chain $chain stitches [llength [lsort -unique $order]] of its [llength $members] flops"
   }
   puts [format "Scan chain %d: %d flops %s, %s to %s, about %.0f um of wire" $chain [llength $order] \
           $how [[lindex $order 0] getName] [[lindex $order end] getName] [expr {double($wire) / $dbu}]]
