@@ -848,6 +848,16 @@ long wire, so that the trunk keeps its load and the other registers their
 arrival. A tap never crosses a clock gate, and the partition's ingress skid
 registers keep a mux enable rather than a gate so that they can be moved.
 
+At the top, each pixel port's skid and carry registers go on the taps with its
+port registers (``PORT_CLOCK_UNITS``), so that the whole port is clocked as
+one group. Left on the tree, they stood 60 to 140 ps after the port registers
+at FF, and hold repair filled every path out of a port register (655 of the
+894 hold cells on ``D`` pins of top12). Moving some 600 registers moves the
+mean, so the taps aim at the mean of the registers that stay on the tree. A
+cluster that no trunk net reaches in time by the wire estimate takes the
+earliest net, and a tap fed from the trunk that still comes out late gets one
+new feed, since the ECO's trim can only take off delay buffers.
+
 Flat timing reads the same SDC on the flattened design, so its port budgets
 count from the mean arrival over every register of the top and of the eight
 partitions. The budgets count from the mean rather than from a pin because

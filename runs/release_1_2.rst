@@ -584,3 +584,97 @@ top endpoint at FF) reads at most 0.7 ps worse on ``SI`` pins, and up to
 top's single margin of 17 ps takes the 6.4 ps of the pixel inputs for every
 path; a margin for shift paths alone would be 3.6 + 5 + 0.7 ps. That split
 is not made yet.
+
+Clean runs toward release 1.2
+=============================
+
+Three clean-checkout runs of ``make signoff`` were started in this round,
+each in a fresh clone beside the locked limits with an empty build folder.
+None reached the end, and each stop was traced to its cause.
+
+=========  =======  =========================================  ==========================================
+run        commit   how far                                    cause of the stop, and the fix
+=========  =======  =========================================  ==========================================
+clean_a    942d5c7  partition routed with its ECO; stopped     the ECO's clock slew split (below)
+                    by hand in the top's route
+clean_b    8204a06  stopped by hand in the partition's flow    its partition was clean_a's
+clean_c    f0d1588  partition signed off but for one flop;     MPL-0005 at the top's macro placement,
+                    top stopped at its macro placement         and a scan flop off every chain (below)
+=========  =======  =========================================  ==========================================
+
+Partition hold after the ECO
+----------------------------
+
+clean_a's partition ECO read the worst hold at +9.04 ps before its repair and
++4.35 ps after routing again, on one shift path::
+
+  u_combine.pending_address[1]/QN -> u_combine.pending_address[4]/SI   +19.5 ps before, +4.4 ps after
+  capture clock 193.5 ps before, 204.3 ps after, through clkslew_eco_4 (27.7 ps)
+
+The ECO's clock slew pass had split two pins off their leaf at the tree
+stage's target of 55 ps at SS. The new buffer's nets have no parasitics in the
+ECO's session, which times on the extracted SPEF, so the hold pass saw a
+fraction of its delay. Signoff limits clock pins to 60 ps at TT, about 75 ps at
+SS, and the ECO's extraction is signoff's, so the ECO now splits only pins over
+68 ps at SS (``ECO_CLOCK_SLEW_TARGET``). On the same routed partition
+(clean_c) two leaves were still split, and the ECO ended at +11.05 ps of hold
+against its 11 ps margin. Signoff then read 55.0 ps of clock pin slew at TT,
+against 48.7 ps in part13c.
+
+Top macro placement
+-------------------
+
+clean_c's top stopped in its floorplan::
+
+  [ERROR MPL-0005] Couldn't align pin u_part4/cfg_norm_const[0] from the RightWayOnGridOnly layer M5 with the track-grid.
+
+The partition's abstract folds each routed stub that overlaps a pin into the
+pin (abstract_obs.py). At 107.856 um one stub on ``cfg_norm_const[0]`` is 168
+nm wide and off the track, and the placer checks every M5 shape of a pin when
+it snaps a macro. The partitions' places are computed on the M5 grid already
+(partitions.tcl), so the placement is now exact (``place_macro -exact``). On
+clean_c's floorplan the eight partitions then stood where they are computed.
+
+A flop off every chain
+----------------------
+
+clean_c's partition signoff failed two checks on one pin::
+
+  FAIL  structure    fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": u_combine.gather0[101]$_DFFE_PP_.SI
+  FAIL  constrained  fail endpoints/func: 1 endpoints are unconstrained: u_combine.gather0[101]$_DFFE_PP_/SI
+
+The stitch's strip order took the span of a chain from the first and last
+flops of its member list, which comes sorted from west to east. An end that
+belongs to the other chain trades places with that chain's nearest flop, and
+the traded flop joins the list at its end. At this width the trade put
+``gather0[101]`` last, west of the first member, so the span was negative.
+Chain 1 then had 2 strips of 1 dbu, and the one flop west of the first fell in
+none. The span now comes from every member, and the stitch stops when a chain
+orders or stitches fewer flops than it holds (FLW-953, FLW-954). Run again on
+clean_c's placed database, the stitch gave chain 1 2,703 flops in 6 strips
+(8,989 um of wire); with the old span and the new check it stopped with
+FLW-0953.
+
+clean_c's partition otherwise
+-----------------------------
+
+Every other check of signoff's whole run on clean_c's partition passed
+(``SIGNOFF FAIL pme_part (not signed off): 26 passed; failed: structure,
+constrained``). Its figures show where the partition lands at 107.856 um:
+
+==================================  ===============  ===============
+figure                              part13c          clean_c
+==================================  ===============  ===============
+outline                             109.872 x 178    107.856 x 178
+placed cells                        19,692           19,711
+cell area                           3,343.2 um2      3,345.2 um2
+utilization (signoff's figure)      51.4%            52.4%
+setup / hold, worst                 +45.1 / +7.6 ps  +50.0 / +11.6 ps
+clock latency (signoff)             258.4 ps         256.4 ps
+port skew / clock pin slew          19.7 / 48.7 ps   19.8 / 55.0 ps
+IR drop                             0.34%            0.36%
+power / clock tree power            43.81 / 3.88 mW  43.75 / 3.81 mW
+==================================  ===============  ===============
+
+Its chain 1 was ordered in 2 strips rather than 6, so its shift paths and
+hold cells are not those of the fixed stitch.
