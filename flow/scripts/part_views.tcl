@@ -57,8 +57,10 @@ close $channel
 write_timing_model -library_name pme_part_$corner -cell_name pme_part $out_dir/pme_part_$corner.lib
 
 # With every routed layer a single obstruction the detailed router found no
-# access to some pins on the edges (DRT-0073), so the abstract keeps the shapes,
-# bloated and merged.
+# access to some pins on the edges (DRT-0073), so the abstract keeps the shapes.
+# They are not bloated: bloated and merged, the end of a clock wire 120 nm from
+# cfg_norm_const[0] joined that pin's stub, and the top's wires to the pin
+# shorted the clock in every partition (signoff lvs on the top of top_u13).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 2 $out_dir/pme_part.lef
+  write_abstract_lef -bloat_factor 0 $out_dir/pme_part.lef
 }

@@ -30,5 +30,5 @@ foreach clock [get_clocks] {
 write_timing_model -library_name pme_top_$corner -cell_name pme_top $out_dir/pme_top_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 2 $out_dir/pme_top.lef
+  write_abstract_lef -bloat_factor 0 $out_dir/pme_top.lef
 }
