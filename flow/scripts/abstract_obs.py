@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Merge a hardened block's obstructions on its lower layers into one rectangle each.
 
-write_abstract_lef keeps every routed shape, some 900,000 rectangles on M1 to M4
-for pme_part, which made the top's detailed route take 48 minutes an iteration.
+write_abstract_lef keeps every routed shape on M1 to M4, some 900,000 rectangles
+for pme_part (240,000 when bloated), and with the bloated ones the top's detailed
+route took 48 minutes an iteration.
 The top never routes through a partition below M5, so those layers become one
 rectangle over the whole block. M5 and M6 keep their shapes, because the signal
 pins sit on M5 at the block's edges and must stay reachable. Implant and well
