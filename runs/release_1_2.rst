@@ -678,3 +678,88 @@ power / clock tree power            43.81 / 3.88 mW  43.75 / 3.81 mW
 
 Its chain 1 was ordered in 2 strips rather than 6, so its shift paths and
 hold cells are not those of the fixed stitch.
+
+Top on clean_c's partition (top_u13)
+------------------------------------
+
+Once clean_c's top had stopped at its macro placement, the rest of the
+script's steps ran in the same clone at commit 28d8940 (``make top-route
+top-eco top-final views views-check``, 12 threads, then signoff's whole run
+of the top and the own checks beside it), on clean_c's partition. That
+partition misses one flop on its chains, so this run is a trial of the top,
+with the pixel ports on taps (``PORT_CLOCK_UNITS``), the setup margins of
+942d5c7 and the ECO's slew threshold of f0d1588. The route took 1,921 s.
+
+Signoff's whole run failed on two checks (``--out build/signoff/pme_top``,
+1,751 s)::
+
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 8 shorts: clkdelay_u_part0_clk_0_2_net2559 to feed_norm_const[112], ...
+  FAIL  levels       build/signoff/pme_part/report.json says FAIL
+
+``levels`` reads the partition's failed run. The shorts join each partition's
+clock to the top's feed of its ``cfg_norm_const[0]``. The partition routes its
+clock on M5 up to 120 nm from that pin's own wire, and the abstract, bloated
+and merged, gave the pin one rectangle over both (62.4 to 62.568 um; the
+pin's track is 62.544 to 62.568 um). The top routed to that rectangle, and
+the trace through the partition's layout then joined the two nets. It is the
+same rectangle that stopped clean_c at MPL-0005. The abstract now keeps its
+shapes unbloated. Written so on clean_c's routed partition, every M5 pin
+shape is 24 nm wide on its track, and 1,847 shapes stay on M5 and M6 against
+2,622 bloated.
+
+Every other check passed, drc included (0 markers). Against release 1.1 and
+top12:
+
+=========================================  ===============  ===============  ===============
+figure                                     release 1.1      top12            top_u13
+=========================================  ===============  ===============  ===============
+outline (bounding box)                     657 x 438 um     636 x 424 um     627 x 418 um
+placed top cells                           11,481           11,370           10,457
+hold cells (census)                        1,894            1,797            913
+  shift paths into SI                      756              373              283
+  functional D                             670              894              92
+  paths from data input ports              468              530              538
+mean ``clk`` insertion, views, SS / FF     717.5 / 446.3    604.4 / 378.1    614.6 / 379.3
+clock latency (signoff)                    726.7 ps         613.7 ps         623.7 ps
+setup, worst mode and corner               +28.6 ps         +8.3 ps          +37.7 ps
+hold, worst mode and corner                +8.7 ps          +15.0 ps         +16.1 ps
+port skew figure (``clk``, SS)             22.6 ps          45.6 ps          17.6 ps
+clock pin slew                             47.4 ps          49.6 ps          53.9 ps
+IR drop                                    1.02%            1.29%            1.00%
+power on the workload                      361.71 mW        377.18 mW        358.30 mW
+=========================================  ===============  ===============  ===============
+
+The hold cells came from these steps (census of this build, 675 BUFx2 and 238
+HB4xp67):
+
+===========================  ==================  ============  ===========================
+step                         shift path into SI  functional D  path from a data input port
+===========================  ==================  ============  ===========================
+clock tree (cts_finish.tcl)  139                 30            376
+global route repair          20                  31            58
+routed ECO, general pass     121                 31            83
+routed ECO, port pass        0                   0             21
+routed ECO, shift pass       3                   0             0
+===========================  ==================  ============  ===========================
+
+Other than on the pixel inputs there are 375 hold cells, against at most
+700. The tree stage met its 35 ps setup margin (+35.2 ps), the routed top
+came to the ECO at +59.6 ps, and the ECO ended at +41.5 ps of setup and
++16.1 ps of hold on its own extraction. The ECO's tap trim took 24 delay
+buffers off late taps and added 22 to early ones, and removed 28 buffers
+left without a load, 24 of them leaf buffers whose registers had gone to
+taps.
+
+Flat timing on clean_c's partition and this top (``make flat-timing`` in the
+own checks beside signoff) met every mode::
+
+  func   slow  setup        17.1 ps   met
+  func   fast  hold          5.0 ps   met
+  iso    fast  hold          5.0 ps   met
+  shift  fast  hold          5.0 ps   met
+
+The scan chain check of the same run failed on clean_c's partition, as it
+should (``SCAN CHAINS FAIL: 5406 scan flops in the netlist, 5405 in the
+chains``). The release run of the top was stopped, since the whole run had
+failed.

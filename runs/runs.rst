@@ -120,6 +120,9 @@ part13b                routed       +43.7     0         +7.6       0           f
 part13c                routed       +45.1     0         +7.6       0           ECO with design repair: recorded: SIGNOFF PASS 28, release 29; 43.81 mW
 top_b12                CTS          +19.0     n/a       +17.0      n/a         (1) 942d5c7's top tree on top12's placement: 1,462 hold cells
 top_u12a to top_u12e   CTS          -3.1      n/a       +17.0      n/a         (1) pixel port units on taps: 853 to 510 hold cells (runs/release_1_2.rst)
+clean_a                routed       +48.7     0         +4.4       0           (2) partition ECO; hold lost to an ECO clock slew split; stopped
+clean_c partition      routed       +50.0     0         +11.6      0           SIGNOFF FAIL 26: structure, constrained (a flop off the chains)
+top_u13                routed       +37.7     0         +16.1      0           on clean_c: SIGNOFF FAIL: lvs (8 shorts from the abstract), levels
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last
