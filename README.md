@@ -50,6 +50,11 @@ run.
 | isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS, every offset of the 8 pipes exact | clean run, `make clamp-check iso-sim` |
 | coverage | 90% lines and branches | partition 100% / 99.8%, top 100% / 99.8% | clean run, coverage |
 | mutants | 85% of 30, 70% of 20 in control | partition 28 / 17, top 29 / 17 | clean run, mutants |
+| uncertainty | 28 ps setup, 8 ps hold | set on every clock of both levels' SDC and counted in each slack figure above | clean run, sdc, slack |
+| port budgets | pixel input 380 ps, QP offset output 420 ps, register port 2.5 ns each way | input and output delays of the SDC, counted from the mean register clock arrival; met in every mode within the slack figures above | clean run, slack, clocks |
+| octave scheduler | grant and line address in one cycle | combinational from the requests to the SRAM's address pin (rtl/pme_oct_sched.sv), timed within the 943 ps; no request refused after reset | clean run, slack; `make assert-check` |
+| SLVT share | at most 32% of cells | 5.1% of the design (partition 5.4%, top 0%) | clean run, `make design-report` |
+| channels between partitions | at most 12 um | 12.0 um between every pair of neighbours | clean run, `make design-report` |
 
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
@@ -158,35 +163,44 @@ clock trees, with the RTL unchanged (runs/release_1_2.rst):
   regrouped by clock leaf after the tree, on their release 1.1 ends. Hold is
   repaired to margins derived from the measured drift to signoff and the
   loss to flat timing (doc/plan.rst, Clocking).
+* At the top, each pixel port's skid and carry registers go on the port
+  taps with its port registers, so that the port is clocked as one group.
+  That took the top's hold cells on functional `D` pins from 894 to 92.
 * The partition's outline follows from its measured cell area at 52%
   (`PART_WIDTH` in flow/outline.mk, `make outline CELL_AREA=...`), and the
   top's outline, pins, grid and bumps from the partition's width: 107.856 x
-  178 um partitions (from part13c's 3,343 um2 of cells) and a 627 x 418 um
-  top less its 209 um notch, with 84 bumps.
-* An ECO stage that routes only the nets that it changes was tried on both
-  levels; its outputs failed signoff's routing, drc and lvs checks, so the
-  stage again removes every signal wire and routes the design again
-  (runs/eco_route.rst).
+  178 um partitions and a 627 x 418 um top less its 209 um notch, with 84
+  bumps.
+* The ECO stages split clock pins off their leaf only near signoff's slew
+  limit, and still remove every signal wire and route again; the
+  incremental route failed signoff (runs/eco_route.rst).
 * `make census` counts hold cells by endpoint and by step, and splits each
   clock tree and its power into parts, on any build.
 
-The first routed partition at the new outline (run part12) passed signoff
-(SIGNOFF PASS pme_part: 28 passed; release run 29) with 976 hold cells
-against 6,479, a mean insertion of 217.1 ps at SS against 343.4 ps, 20,534
-placed cells against 25,934 and 52.1% utilization, but drew 46.15 mW on the
-workload against 44.21 mW, the excess all in its clock tree. The next tree
-(run part13) drew 43.81 mW with 709 hold cells, but its cells fill only
-51.05% of the outline, and with its ECO routed again in full (part13b) it
-failed signoff on slew at 39 scan-enable pins (0.34 ns against 0.32 ns),
-which the partition's ECO now repairs: with that repair (part13c) every
-signoff check passed but the record, which still held part12's figures,
-and with its figures recorded it reads SIGNOFF PASS pme_part: 28 passed,
-and 29 in its release run.
-Its cells fill 51.4% of the outline, so the outline is to be derived again. The
-top on part12's views (run top12) reached a mean insertion of 604.4 ps
-against 717.5 ps, and flat timing met every mode with +6.8 ps of setup and
-hold, but its ECO output failed signoff, its setup fell to +8.3 ps, and its
-hold cells other than the pixel inputs' are 1,267 against at most 700.
-runs/release_1_2.rst has every figure against release 1.1.
+No clean run has reached its end yet. The last one (commit f0d1588) built
+the partition and stopped at the top's macro placement. Its partition failed
+signoff only on one flop that the stitch had left off the chains; the top
+then built in the same clone on that partition (run top_u13) failed only on
+eight clock shorts that came from the partition's bloated abstract, and on
+the partition's verdict. Each cause is fixed (runs/release_1_2.rst, "Clean
+runs toward release 1.2"), and the next clean run is the release candidate.
+The figures of those two builds, against release 1.1 and the targets of this
+job:
 
-runs/runs.rst lists every run.
+| figure | target | release 1.1 | clean_c partition, top_u13 |
+|---|---|---|---|
+| cells placed, eight partitions and the top | recover toward 186,000 | 218,953 | 168,145 |
+| partition utilization (design report) | 52% | 52.5% | 52.0% |
+| partition hold cells | at most 2,000 | 6,479 | 739 |
+| top hold cells other than on pixel inputs | at most 700 | 1,426 | 375 |
+| partition mean insertion at SS | at most 260 ps | 343.4 ps | 256.4 ps (signoff latency) |
+| top mean `clk` insertion at SS | at most 620 ps | 717.5 ps | 614.6 ps (views); 623.7 ps signoff latency |
+| setup, partition / top | at least +5.0 / +28.6 ps | +5.0 / +28.6 ps | +50.0 / +37.7 ps |
+| hold, partition / top | at least +5 ps | +20.2 / +8.7 ps | +11.6 / +16.1 ps |
+| flat timing | +5 ps setup and hold | +0.02 / +2.0 ps | +17.1 / +5.0 ps |
+| port skew, partition / top | within 47 ps | 14.0 / 22.6 ps | 19.8 / 17.6 ps |
+| power, partition / top | at most 44.21 / 361.7 mW | 44.21 / 361.71 mW | 43.75 / 358.30 mW |
+| IR drop at signoff, partition / top | 0.4% / 2.0% | 0.23% / 1.02% | 0.36% / 1.00% |
+
+The partition's chain 1 in clean_c took 2 strips rather than 6, so its hold
+figures are not those of the fixed stitch. runs/runs.rst lists every run.
