@@ -268,8 +268,9 @@ test each. Two were real faults in the top and were fixed in the RTL.
        at the tree.
      - The before-and-after hold table of the release 1.2 record, at each
        level and flat.
-     - partition only: part12 signoff hold +10.8 ps (target +5). Top and
-       flat timing not yet run at release 1.2.
+     - met on trial builds: partition +11.6 ps (clean_c), top +16.1 ps
+       (top_u13), flat +5.0 ps in every mode on the two. Not yet from one
+       clean run.
    * - A2
      - A cap of 250 top hold buffers cannot be met on 104 pixel inputs that
        need about 68 ps each at FF.
@@ -278,8 +279,9 @@ test each. Two were real faults in the top and were fixed in the RTL.
        the new insertion; every other top hold cell is counted by endpoint
        class (``make census``).
      - The endpoint-class table before and after (runs/release_1_2.rst).
-     - written: before measured (1,894 at the top, 468 on data inputs);
-       after not yet run.
+     - met on top_u13: 913 hold cells, 538 on the pixel inputs and 375
+       elsewhere (before: 1,894, 468 and 1,426). Not yet from one clean
+       run.
    * - A3
      - A 600 ps top target would hold the top's registers back against a
        late partition.
@@ -288,9 +290,9 @@ test each. Two were real faults in the top and were fixed in the RTL.
        insertion, with the trunk's breakdown from the census.
      - Mean insertion at SS and FF from the top's views; port skew at
        signoff.
-     - written: partition insertion 217.1 ps (part12); the top's tree stage
-       on part12's views placed its registers at 681.9 ps on the placement
-       estimate. Not yet routed.
+     - met on top_u13: mean insertion 614.6 ps at SS from the views
+       (623.7 ps signoff latency), port skew 17.6 ps. Not yet from one clean
+       run.
    * - A4
      - The ECO stage edits clock nets, so no clock net can keep every wire.
      - serious
@@ -308,5 +310,6 @@ test each. Two were real faults in the top and were fixed in the RTL.
        leaf after the tree, and keep the release 1.1 ends (``SCAN_ENDS``).
      - Port skew at signoff and the scan shift simulation through all 18
        chains.
-     - partition: ends kept in part12, port skew 17.0 ps at signoff. Scan
-       shift simulation not yet run at release 1.2.
+     - ends kept; port skew 19.8 ps (clean_c) and 17.6 ps (top_u13) at
+       signoff. The scan shift simulation on clean_c failed, rightly, on the
+       flop that the stitch had left off chain 1 (fixed, FLW-953).

@@ -326,3 +326,27 @@ The chip must respect these around and over the block:
   pin edges.
 * The bump sites of the map above belong to the block's supplies. No other
   net may use them.
+
+What changes with release 1.2
+=============================
+
+Release 1.2 is not yet signed off from one clean run. Its trial builds
+(runs/release_1_2.rst: partition of clean_c, top of top_u13) change these
+figures of the integration:
+
+===========================  ==================================  ==================================
+item                         release 1.1                         release 1.2 trial builds
+===========================  ==================================  ==================================
+outline                      657 x 438 um, notch 219 x 219 um    627 x 418 um, notch 209 x 209 um
+notch                        x 438 to 657 um, y 219 to 438 um    x 418 to 627 um, y 209 to 418 um
+partition outline            114 x 178 um                        107.856 x 178 um
+bump sites                   92: 46 VSS, 24 VDD, 22 VDD_MSK      84: 42 VSS, 22 VDD, 20 VDD_MSK
+mean ``clk`` insertion, SS   717.5 ps                            614.6 ps
+power on the workload        361.71 mW                           358.30 mW
+===========================  ==================================  ==================================
+
+The pin order, the pin layers and the supplies stay as they are. From
+release 1.2 on, the abstracts of both levels keep their routed M5 and M6
+shapes as drawn rather than bloated and merged, because a merged shape
+had joined a partition's clock wire to the stub of a neighbouring pin.
+
