@@ -763,3 +763,39 @@ The scan chain check of the same run failed on clean_c's partition, as it
 should (``SCAN CHAINS FAIL: 5406 scan flops in the netlist, 5405 in the
 chains``). The release run of the top was stopped, since the whole run had
 failed.
+
+Partition with the fixed stitch (part14)
+----------------------------------------
+
+part14 built the partition from RTL at commit 699c00c (the fixed stitch and
+every setting of clean_c) in the main build at 4 threads, beside other
+runs: ``make part-clean part-flow FLOW_TARGET=finish``, ``make part-eco``
+(3,070 s) and ``make part-views``. Both chains hold 2,703 flops in 6
+strips. Its ECO split one leaf (7 pins over 68 ps at SS) and ended at
++50.89 ps of setup and +12.06 ps of hold on its own extraction, from +1.17 ps
+of hold before the repair. Signoff's whole run (``--out
+build/signoff_runs/part14``, 712 s) passed::
+
+  SIGNOFF PASS pme_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the figures with part13c's in runs/signoff.csv
+and passed.
+
+==================================  ===============  ===============  ===============
+figure                              release 1.1      part13c          part14
+==================================  ===============  ===============  ===============
+outline                             114 x 178 um     109.872 x 178    107.856 x 178
+placed cells                        25,934           19,692           19,740
+hold cells                          6,479            709              770
+cell area                           3,994 um2        3,343.2 um2      3,349.6 um2
+utilization (signoff's figure)      52.5%            51.4%            52.4%
+mean insertion, views, SS / FF      343.4 / 203.9    n/a              227.4 / 151.3 ps
+clock latency (signoff)             n/a              258.4 ps         265.5 ps
+setup / hold, worst                 +5.0 / +20.2     +45.1 / +7.6     +50.9 / +12.1 ps
+port skew / clock pin slew          14.0 / 43.1      19.7 / 48.7      19.3 / 51.6 ps
+IR drop                             0.23%            0.34%            0.35%
+power / clock tree power            44.21 mW / n/a   43.81 / 3.88 mW  43.83 / 3.87 mW
+==================================  ===============  ===============  ===============
+
+part14's LEF is written unbloated (commit 699c00c). part14 was not built
+from a clean checkout and was not run with ``--record`` or ``--release``.
