@@ -767,8 +767,9 @@ failed.
 Partition with the fixed stitch (part14)
 ----------------------------------------
 
-part14 built the partition from RTL at commit 699c00c (the fixed stitch and
-every setting of clean_c) in the main build at 4 threads, beside other
+part14 built the partition from RTL at commit 96f9d90 (the fixed stitch and
+every setting of clean_c), its views at 699c00c (unbloated), in the main
+build at 4 threads, beside other
 runs: ``make part-clean part-flow FLOW_TARGET=finish``, ``make part-eco``
 (3,070 s) and ``make part-views``. Both chains hold 2,703 flops in 6
 strips. Its ECO split one leaf (7 pins over 68 ps at SS) and ended at
@@ -797,5 +798,4 @@ IR drop                             0.23%            0.34%            0.35%
 power / clock tree power            44.21 mW / n/a   43.81 / 3.88 mW  43.83 / 3.87 mW
 ==================================  ===============  ===============  ===============
 
-part14's LEF is written unbloated (commit 699c00c). part14 was not built
-from a clean checkout and was not run with ``--record`` or ``--release``.
+part14 was not built from a clean checkout and was not run with ``--record`` or ``--release``.
