@@ -799,3 +799,16 @@ power / clock tree power            44.21 mW / n/a   43.81 / 3.88 mW  43.83 / 3.
 ==================================  ===============  ===============  ===============
 
 part14 was not built from a clean checkout and was not run with ``--record`` or ``--release``.
+
+CI on the fixed flow
+--------------------
+
+``.ci/run`` in a fresh clone of commit 2f3b818 with an empty HOME (build
+folder empty) passed in 1,243 s::
+
+  ci: 14 passed, 0 failed
+
+The partition's placement in it stitched both chains with 2,703 flops, and
+the floorplan check held the 107.856 um width. Its lock step found no
+locked limits beside the clone, as in earlier CI runs, and compared
+nothing.
