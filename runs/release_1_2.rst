@@ -812,3 +812,29 @@ The partition's placement in it stitched both chains with 2,703 flops, and
 the floorplan check held the 107.856 um width. Its lock step found no
 locked limits beside the clone, as in earlier CI runs, and compared
 nothing.
+
+Top on part14 (top14, not finished)
+-----------------------------------
+
+top14 builds the top from RTL at commit 1d464fe on part14's views in the
+main build, 12 threads (``make top-clean top-route top-eco top-final``, then
+signoff's whole run into ``build/signoff_runs/top14``). At the end of this
+round it was in its ECO's detailed route, so it has no signoff verdict.
+Its figures so far, the flow's own:
+
+* tree stage: the taps aimed at 710.0 ps, the mean of the registers off
+  them, and ended with the port registers -8.4 to +8.3 ps of the mean at SS
+  (711.4 ps on the estimate) and -27.1 to +4.3 ps at FF, with one cluster
+  fed from the earliest net (FLW-1016); 565 hold cells;
+* the tree stage's setup read -28.1 ps, on a scan hop with 528 ps of wire
+  from ``u_qp_map.qp_offset[27]`` to ``u_csr_regs.norm_const[3]/SI``. The
+  flow's SDC leaves ``scan_en`` free, so it times that hop at 943 ps, while
+  signoff times shift at 10 ns and ``func`` with ``scan_en`` at 0. The
+  global route's repair added 110 hold buffers;
+* routed: +42.8 ps of setup and -9.05 ps of hold before the ECO, which
+  added 228 hold buffers in its general pass, 5 in shift and 28 on the pixel
+  inputs, moved 7 tap delay buffers off and 18 on, and removed 24 buffers
+  left without a load.
+
+The route took 2,735 s against 1,921 s for top_u13, the difference not
+traced.

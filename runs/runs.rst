@@ -123,6 +123,8 @@ top_u12a to top_u12e   CTS          -3.1      n/a       +17.0      n/a         (
 clean_a                routed       +48.7     0         +4.4       0           (2) partition ECO; hold lost to an ECO clock slew split; stopped
 clean_c partition      routed       +50.0     0         +11.6      0           SIGNOFF FAIL 26: structure, constrained (a flop off the chains)
 top_u13                routed       +37.7     0         +16.1      0           on clean_c: SIGNOFF FAIL: lvs (8 shorts from the abstract), levels
+part14                 routed       +50.9     0         +12.1      0           fixed stitch, unbloated LEF: SIGNOFF PASS 29 (not a clean run)
+top14                  routed       +42.8     0         -9.1       0           (2) on part14, before its ECO; not finished this round
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last
