@@ -12,7 +12,7 @@ proc eco_setting {name} {
   }
   return $::env($name)
 }
-foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET} {
+foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET ECO_NEW_NET_SLEW_FACTOR ECO_NEW_NET_SLEW_LIMIT} {
   eco_setting $name
 }
 set results $::env(RESULTS_DIR)
@@ -108,8 +108,23 @@ if {$::env(ECO_TAP_TRIM)} {
 if {$::env(ECO_REPAIR_DESIGN)} {
   puts "ECO: design repair, slew margin [eco_setting ECO_SLEW_MARGIN]%"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set cells_before_repair {}
+  foreach inst [$block getInsts] {
+    dict set cells_before_repair [$inst getName] 1
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set repair_buffers {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before_repair [$inst getName]]} {
+      lappend repair_buffers $inst
+    }
+  }
+  source $::env(FLOW_SCRIPTS)/eco_new_nets.tcl
+  size_new_net_drivers $repair_buffers $::env(ECO_SLEW_MARGIN) $::env(ECO_NEW_NET_SLEW_FACTOR) $::env(ECO_NEW_NET_SLEW_LIMIT)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+  }
 }
 
 # The hold margin covers the few picoseconds that flat timing reads worse than
