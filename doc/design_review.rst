@@ -302,7 +302,10 @@ test each. Two were real faults in the top and were fixed in the RTL.
      - failed: on the release 1.1 top 26 clock nets were rerouted, all
        edited by the stage, and 579 kept their wires exactly, but signoff on
        the stage's output in runs part13 and top12 failed routing, drc and
-       lvs (runs/eco_route.rst). The stage routes the whole design again.
+       lvs (runs/eco_route.rst). A second attempt kept the wires as plain
+       routing without guides; the router's first pass counted 316,189
+       violations at 70% and was stopped (same record). The stage routes
+       the whole design again.
    * - A5
      - Chain order by leaf cluster moves chain ends off the port taps.
      - serious

@@ -157,3 +157,33 @@ session. The stage therefore removes every signal wire and routes again, as
 in release 1.1, since commit 3ee6668; the incremental
 script is kept in the history (branch wt-eco, commit 6e9b680) for the next
 attempt. Item A4 of the review stays open.
+
+Second attempt: kept wires as plain routing without guides
+===========================================================
+
+The router had routed every guided net again when the kept nets stayed
+plain wires with their guides (Cause, above), and signoff failed the output
+when they were held as special wiring. The second attempt kept them as plain
+wires and took their guides away, so that the router would have nothing of
+them to route. It ran on top14's routed top (the top on part14, run before
+the ECO of commit 6175110) in a trial build at 3 threads, on branch eco-keep
+(commit c8ba0d1, flow/scripts/eco_keep.tcl with part_eco.tcl): cells that
+the repair left alone locked through legalization, wires of nets whose pins
+changed or that cross a new or moved cell removed, ``global_route
+-end_incremental``, then the guides of every kept net cleared before
+``detailed_route``::
+
+  ECO: 871 nets routed again, 298 of them for pin access; 9890 nets keep their wires
+  ECO: clock nets routed again: 53
+  ECO: guides cleared on 9890 kept nets
+
+Track assignment laid 4,754 vertical and 3,819 horizontal wires, a tenth of
+a full route's, but the router's first pass counted kept shapes as
+violations and did not converge::
+
+  Completing 10% with 21906 violations.    elapsed time = 00:04:43
+  Completing 30% with 151348 violations.   elapsed time = 00:11:30
+  Completing 70% with 316189 violations.   elapsed time = 00:26:35
+
+The run was stopped there, so this attempt has no clock wire report and no
+signoff. The ECO stage keeps the full reroute.
