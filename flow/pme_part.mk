@@ -48,6 +48,9 @@ ECO_REPAIR_DESIGN ?= 1
 ECO_SLEW_MARGIN  ?= 20
 # clock pins split off on the routed wires above this slew at SS (part_eco.tcl)
 ECO_CLOCK_SLEW_TARGET ?= 68
+# The partition keeps its clock drivers' sizes in the ECO (clock_resize.tcl
+# serves the top): its pins read 51.6 ps at most at TT at signoff (part14).
+PART_ECO_CLOCK_SLEW_RESIZE ?= 0
 # Nets that the ECO's design repair makes have no extracted wire in the
 # stage; they are judged at the placement estimate times the largest routed
 # over estimated slew measured on top14 (1.88, flow/scripts/eco_new_nets.tcl),
@@ -57,7 +60,7 @@ ECO_NEW_NET_SLEW_LIMIT  ?= 320
 part-eco:
 	$(PART_MAKE) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(PART_ROOT)/constraints/pme_part.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=0 ECO_PORT_HOLD_EXTRA=0
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(PART_ECO_CLOCK_SLEW_RESIZE) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=0 ECO_PORT_HOLD_EXTRA=0
 	$(PART_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 part-final: part-route part-eco

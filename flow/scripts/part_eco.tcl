@@ -12,7 +12,7 @@ proc eco_setting {name} {
   }
   return $::env($name)
 }
-foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET ECO_NEW_NET_SLEW_FACTOR ECO_NEW_NET_SLEW_LIMIT} {
+foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET ECO_NEW_NET_SLEW_FACTOR ECO_NEW_NET_SLEW_LIMIT ECO_CLOCK_SLEW_RESIZE} {
   eco_setting $name
 }
 set results $::env(RESULTS_DIR)
@@ -93,6 +93,12 @@ set before [cell_signature $block]
 # pass below times without wires. At the tree stage's 55 ps, one split held
 # u_combine.pending_address[4] back by 28 ps at FF and left it 4.35 ps of hold
 # once routed (partition of the clean run at 942d5c7).
+# Before that, a pin within the reroute's measured drift of signoff's limit
+# has its driver sized up (clock_resize.tcl); 0 leaves every size.
+if {$::env(ECO_CLOCK_SLEW_RESIZE) > 0} {
+  source $::env(FLOW_SCRIPTS)/clock_resize.tcl
+  resize_clock_drivers $::env(ECO_CLOCK_SLEW_RESIZE)
+}
 set ::env(CLOCK_SLEW_TARGET) $::env(ECO_CLOCK_SLEW_TARGET)
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 fix_clock_slew 1 0 clkslew_eco
