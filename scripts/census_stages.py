@@ -76,14 +76,20 @@ def main():
     eco = sorted((name for name in final if seen[name] == "6_final"),
                  key=lambda name: int(re.search(r"hold([0-9]+)$", name).group(1)))
     passes = eco_passes(args.eco_log)
-    if sum(count for _, count in passes) != len(eco):
-        sys.exit(f"census: the ECO log counts {passes}, the database {len(eco)} new hold cells")
     pass_of = {}
-    start = 0
-    for name, count in passes:
-        for cell in eco[start:start + count]:
-            pass_of[cell] = name
-        start += count
+    if sum(count for _, count in passes) == len(eco):
+        start = 0
+        for name, count in passes:
+            for cell in eco[start:start + count]:
+                pass_of[cell] = name
+            start += count
+    else:
+        # The resizer's count (RSZ-0032) fell short of the cells that it named
+        # in the top of cfeeaae (215 against 258), and no chains explain it, so
+        # the cells cannot be told apart by pass.
+        print(f"census: the ECO log counts {passes}, the database {len(eco)} new hold cells; passes not separated")
+        for cell in eco:
+            pass_of[cell] = "unseparated"
 
     with open(args.out, "w") as out:
         out.write("cell\tstage\teco_pass\tfirst_master\tfinal_master\n")

@@ -109,7 +109,10 @@ def hold_tables(level, folder):
         by_step[key][master_short(row["master"])] += 1
     rows = []
     for (stage, eco_pass), counts in sorted(by_step.items()):
-        step = STEPS.get(stage, stage) + ("" if eco_pass == "-" else f", {eco_pass} pass")
+        if eco_pass == "unseparated":
+            step = STEPS.get(stage, stage) + ", passes not separated"
+        else:
+            step = STEPS.get(stage, stage) + ("" if eco_pass == "-" else f", {eco_pass} pass")
         rows.append([step, sum(counts.values())] + [counts[m] for m in names])
     gone = sum(1 for row in stages.values() if row["stage"].startswith("gone"))
     text += f"\nHold cells of {level} by the step that inserted them ({gone} removed on the way):\n\n"
