@@ -268,9 +268,9 @@ test each. Two were real faults in the top and were fixed in the RTL.
        at the tree.
      - The before-and-after hold table of the release 1.2 record, at each
        level and flat.
-     - met on trial builds: partition +11.6 ps (clean_c), top +16.1 ps
-       (top_u13), flat +5.0 ps in every mode on the two. Not yet from one
-       clean run.
+     - met in the release 1.2 run (clean_e): hold +12.1 ps at the partition's
+       signoff and +15.2 ps at the top's, flat hold +11.1 ps in every mode
+       (release 1.1: +20.2, +8.7 and +2.0 ps).
    * - A2
      - A cap of 250 top hold buffers cannot be met on 104 pixel inputs that
        need about 68 ps each at FF.
@@ -279,9 +279,10 @@ test each. Two were real faults in the top and were fixed in the RTL.
        the new insertion; every other top hold cell is counted by endpoint
        class (``make census``).
      - The endpoint-class table before and after (runs/release_1_2.rst).
-     - met on top_u13: 913 hold cells, 538 on the pixel inputs and 375
-       elsewhere (before: 1,894, 468 and 1,426). Not yet from one clean
-       run.
+     - met in the release 1.2 run (clean_e): 935 hold cells, 536 on the
+       pixel inputs and 399 elsewhere (306 on shift paths, 87 on functional
+       ``D`` pins, 6 on paths from a partition output), against 1,894, 468
+       and 1,426 in release 1.1.
    * - A3
      - A 600 ps top target would hold the top's registers back against a
        late partition.
@@ -290,9 +291,10 @@ test each. Two were real faults in the top and were fixed in the RTL.
        insertion, with the trunk's breakdown from the census.
      - Mean insertion at SS and FF from the top's views; port skew at
        signoff.
-     - met on top_u13: mean insertion 614.6 ps at SS from the views
-       (623.7 ps signoff latency), port skew 17.6 ps. Not yet from one clean
-       run.
+     - missed by 2.9 ps in the release 1.2 run (clean_e): mean insertion
+       622.9 ps at SS and 382.8 ps at FF from the views, port skew
+       35.5 ps. The trial top_u13 had read 614.6 ps on another
+       partition. The trunk is release 1.1's.
    * - A4
      - The ECO stage edits clock nets, so no clock net can keep every wire.
      - serious
@@ -313,6 +315,6 @@ test each. Two were real faults in the top and were fixed in the RTL.
        leaf after the tree, and keep the release 1.1 ends (``SCAN_ENDS``).
      - Port skew at signoff and the scan shift simulation through all 18
        chains.
-     - ends kept; port skew 19.8 ps (clean_c) and 17.6 ps (top_u13) at
-       signoff. The scan shift simulation on clean_c failed, rightly, on the
-       flop that the stitch had left off chain 1 (fixed, FLW-953).
+     - met in the release 1.2 run (clean_e): chain ends kept, port skew
+       19.3 ps (partition) and 35.5 ps (top) at signoff, and the scan shift
+       simulation passed through all 18 chains (45,014 flops).

@@ -4,11 +4,12 @@ Enargite-PME integration notes
 
 Enargite-PME is delivered as one hardened block, ``pme_top``, with its eight
 masking partitions (``pme_part``) placed inside it. The outline is
-657 x 438 um with its north-east corner (219 x 219 um) left free for the
+627 x 418 um with its north-east corner (209 x 209 um) left free for the
 entropy-coding cluster. The top runs on VDD and the partitions on VDD_MSK,
 which the chip may turn off when the pipes encode without perceptual rate
-control. Release 1.1 is signed off at both levels (see the README), and
-these notes and their figures describe its routed databases unless a figure
+control. Release 1.2 is signed off at both levels (see the README), and
+these notes and their figures describe its routed databases, from the
+clean-checkout run of release 1.2 (runs/release_1_2.rst), unless a figure
 names another run. Every figure names the run that made it. A signoff run named ``pme_part`` or ``pme_top`` is the whole
 ``signoff run signoff/NAME.toml`` on that level's routed database, with its
 results in ``build/signoff/NAME``.
@@ -27,7 +28,7 @@ view        files (``pme_top``, and the  how it is made
 ==========  ===========================  ===================================================
 GDS         ``pme_top.gds``              the flow's final GDS; the top's has the
                                          partitions' GDS merged in
-LEF         ``pme_top.lef``              ``write_abstract_lef -bloat_factor 2`` in the slow
+LEF         ``pme_top.lef``              ``write_abstract_lef -bloat_factor 0`` in the slow
                                          session; the partition's M1 to M4 obstructions are
                                          then merged into one rectangle a layer
                                          (``abstract_obs.py``); the top keeps its shapes,
@@ -79,33 +80,33 @@ Boundary slack in ps of the partition (``func``; netlist of the signoff run
 ``pme_part``'s database, model ``pme_part_CORNER.lib`` of ``make views``):
 
 =======  ============  =======  =====  ===============================================
-corner   path          netlist  model  worst endpoint (netlist; model where different)
+corner   path          netlist  model  worst endpoint (netlist)
 =======  ============  =======  =====  ===============================================
-slow     input setup   211.2    233.2  ``pix_data[6]`` into the ingress skid buffer;
-                                       ``pix_valid``
-slow     input hold    62.3     96.0   ``rst_n`` into its input register
-slow     output setup  240.4    185.1  ``sts_frame_err``
-slow     output hold   56.2     81.0   ``scan_out[0]``
-fast     input setup   361.0    402.7  ``rst_n``
-fast     input hold    28.7     50.0   ``pix_valid`` into the skid buffer count
-fast     output setup  341.4    311.9  ``sts_frame_err``
-fast     output hold   22.5     32.2   ``scan_out[0]``
+slow     input setup   234.3    263.4  ``pix_valid`` into the ingress skid buffer
+slow     input hold    14.8     54.3   ``rst_n`` into its input register
+slow     output setup  235.2    217.2  ``blk_sot``
+slow     output hold   108.1    107.5  ``scan_out[1]``
+fast     input setup   407.9    420.8  ``pix_valid`` into the ingress skid buffer
+fast     input hold    9.6      40.5   ``cfg_norm_const[10]`` into its register
+fast     output setup  356.3    350.3  ``blk_sot``
+fast     output hold   46.6     39.0   ``scan_out[1]``
 =======  ============  =======  =====  ===============================================
 
-The model is 10 to 55 ps off the netlist at its boundary, pessimistic for
-output setup and optimistic everywhere else, most for input hold (21 ps at
-the fast corner, 34 ps at the slow one). Part of it is the comparison itself:
+The model is up to 40 ps off the netlist at its boundary, pessimistic for
+output setup at the slow corner and for output hold at the fast one, and
+optimistic elsewhere, most for input hold (31 ps at the fast corner, 40 ps at
+the slow one). Part of it is the comparison itself:
 the written SDC counts the port delays from the clock pin of the register at
 the mean arrival (``-reference_pin``), which the model does not have, so the
 model's delays count from the clock port with the corner's mean arrival
 added to the inputs and taken from the outputs. Hold at the partition inputs,
-as the top sees it through the model, can therefore read up to about 34 ps
+as the top sees it through the model, can therefore read up to about 40 ps
 better than it is. The project's flat timing, which reads the partition's
-netlist for each instance, is the check to trust there (it reads -9.6 ps of
-hold at FF on pixel inputs, see the README).
+netlist for each instance, is the check to trust there (its figures are in
+the README).
 
 The written SDCs share that form. A port delay of the partition names an
-internal register pin (``b_hist_read_data[36]$_DFFE_PP_/CLK`` in ``func``),
+internal register pin (``u_coarse.g3_queue[152]$_DFFE_PP_/CLK`` in ``func``),
 so the partition's SDC applies to its own netlist only. The top's SDCs are for
 the top's netlist with the partition's Liberty.
 
@@ -121,15 +122,15 @@ Supplies
 =========  =======  ==========================================  ===========================
 rail       voltage  supplies                                    peak current
 =========  =======  ==========================================  ===========================
-VDD        0.7 V    the top: pixel ports, clamps, QP mapper,    10.5 mA (7.4 mW)
+VDD        0.7 V    the top: pixel ports, clamps, QP mapper,    11.6 mA (8.1 mW)
                     register port and register file
-VDD_MSK    0.7 V    the eight partitions and their SRAMs        505 mA (353.4 mW), 63 mA a
+VDD_MSK    0.7 V    the eight partitions and their SRAMs        501 mA (350.6 mW), 63 mA a
                                                                 partition
 VSS        0 V      both
 =========  =======  ==========================================  ===========================
 
 The currents are the signoff run ``pme_top`` on the workload with every pipe
-streaming (TT), which counts each partition at its own run's 44.17 mW. They
+streaming (TT), which counts each partition at its own run's 43.83 mW. They
 include the specification's fixed SRAM figures (see the power section of the
 plan).
 
@@ -146,24 +147,23 @@ Bumps
 -----
 
 The bump sites stand on a 50 um grid, centred on the outline, at
-x = 28.5 + 50i and y = 19 + 50j um (i = 0 to 12, j = 0 to 8). A site is used
-where its whole 20 um landing pad lies inside the outline, which leaves 92
+x = 13.5 + 50i and y = 34 + 50j um (i = 0 to 12, j = 0 to 7). A site is used
+where its whole 20 um landing pad lies inside the outline, which leaves 84
 sites. VSS takes the sites with i + j even. The others alternate in pairs of
 columns along each row, VDD in columns 0, 1, 4, 5, 8, 9 and 12 and VDD_MSK in
-columns 2, 3, 6, 7, 10 and 11. That gives 46 VSS, 24 VDD and 22 VDD_MSK
+columns 2, 3, 6, 7, 10 and 11. That gives 42 VSS, 22 VDD and 20 VDD_MSK
 bumps. The map, from the north row down (S = VSS, M = VDD_MSK, D = VDD,
 . = no site)::
 
-    y (um)  x = 28.5  78.5 128.5 178.5 228.5 278.5 328.5 378.5 428.5 478.5 528.5 578.5 628.5
-     419          S     D     S     M     S     D     S     M     .     .     .     .     .
-     369          D     S     M     S     D     S     M     S     .     .     .     .     .
-     319          S     D     S     M     S     D     S     M     .     .     .     .     .
-     269          D     S     M     S     D     S     M     S     .     .     .     .     .
-     219          S     D     S     M     S     D     S     M     .     .     .     .     .
-     169          D     S     M     S     D     S     M     S     D     S     M     S     D
-     119          S     D     S     M     S     D     S     M     S     D     S     M     S
-      69          D     S     M     S     D     S     M     S     D     S     M     S     D
-      19          S     D     S     M     S     D     S     M     S     D     S     M     S
+    y (um)  x = 13.5  63.5 113.5 163.5 213.5 263.5 313.5 363.5 413.5 463.5 513.5 563.5 613.5
+     384          D     S     M     S     D     S     M     S     .     .     .     .     .
+     334          S     D     S     M     S     D     S     M     .     .     .     .     .
+     284          D     S     M     S     D     S     M     S     .     .     .     .     .
+     234          S     D     S     M     S     D     S     M     .     .     .     .     .
+     184          D     S     M     S     D     S     M     S     D     S     M     S     D
+     134          S     D     S     M     S     D     S     M     S     D     S     M     S
+      84          D     S     M     S     D     S     M     S     D     S     M     S     D
+      34          S     D     S     M     S     D     S     M     S     D     S     M     S
 
 The package fixes the assignment, and this phase is our assumption until its
 drawing is in hand. Each bump feeds the drop analysis as points every 2 um on
@@ -184,13 +184,13 @@ the top grid. The worst drops of the two levels add along each path
 ===========  ==========  ===============  ==========================
 rail         top         partition        sum at 1.25 x peak
 ===========  ==========  ===============  ==========================
-VDD_MSK      7.06 mV     1.95 mV (VDD)    11.26 mV, 1.61%
-VDD          6.93 mV                      8.66 mV, 1.24%
-VSS          6.71 mV     1.87 mV          10.72 mV, 1.53%
+VDD_MSK      6.01 mV     2.45 mV (VDD)    10.58 mV, 1.51%
+VDD          6.77 mV                      8.46 mV, 1.21%
+VSS          8.01 mV     1.48 mV          11.86 mV, 1.69%
 ===========  ==========  ===============  ==========================
 
 Every rail is within 3%. Each level is also within its share at peak (top
-1.01% on VDD_MSK against 2.0%, partition 0.28% against 0.4%).
+1.14% on VSS against 2.0%, partition 0.35% against 0.4%).
 
 Drop maps of the top's two supplies and of the partition are in runs/ir.rst.
 
@@ -198,26 +198,27 @@ Via-stack columns
 -----------------
 
 Each partition takes VDD_MSK and VSS only at five columns of via stacks from
-the top's M8 down to its M6 pins, at x = 5, 31, 57, 83 and 109 um from the
-partition's west edge, a VDD_MSK stack beside a VSS stack. The columns are
+the top's M8 down to its M6 pins, at x = 4.328, 29.128, 53.928, 78.728 and
+103.528 um from the partition's west edge, a VDD_MSK stack beside a VSS stack. The columns are
 symmetric about the partition's centre, so they land at the same die x in
 both rows:
 
 ==========================  ============================================
 partitions                  column x on the die (um)
 ==========================  ============================================
-``u_part4``, ``u_part5``    17, 43, 69, 95, 121
-``u_part0``, ``u_part6``    143, 169, 195, 221, 247
-``u_part1``, ``u_part7``    269, 295, 321, 347, 373
-``u_part2``                 395, 421, 447, 473, 499
-``u_part3``                 521, 547, 573, 599, 625
+``u_part4``, ``u_part5``    16.328, 41.128, 65.928, 90.728, 115.528
+``u_part0``, ``u_part6``    136.184, 160.984, 185.784, 210.584, 235.384
+``u_part1``, ``u_part7``    256.04, 280.84, 305.64, 330.44, 355.24
+``u_part2``                 375.896, 400.696, 425.496, 450.296, 475.096
+``u_part3``                 495.752, 520.552, 545.352, 570.152, 594.952
 ==========================  ============================================
 
 A partition draws 63 mA at peak, 12.6 mA a column if the five shared it
 evenly. The top's solve in the signoff run ``pme_top`` sees each partition as
-one sink and puts between 0.1 and 58 mA through a single column (the most
-through the east columns of ``u_part4`` and ``u_part5``, at the west edge of
-the die), as summed from its ``VDD_MSK.current.csv`` over the M6 to M7 vias.
+one sink and puts between 0.05 and 58.4 mA through a single column (the most
+through the second column of ``u_part0`` and ``u_part6`` and the east
+columns of ``u_part4`` and ``u_part5``), as summed from its
+``VDD_MSK.current.csv`` over the M6 to M7 vias.
 Current density is not judged by signoff, so the via stacks at those columns
 have not been checked against the kit's current limits.
 
@@ -265,14 +266,14 @@ The mean clock arrival at the block's registers, from the Liberty sessions of
 corner     ``clk``, top    ``csr_clk``, top  ``clk``, inside
                                              a partition
 =========  ==============  ================  ===============
-slow       761.1 ps        156.1 ps          330.9 ps
-typical    578.8 ps        118.5 ps          246.6 ps
-fast       473.8 ps        97.2 ps           197.8 ps
+slow       622.9 ps        147.0 ps          227.4 ps
+typical    470.4 ps        115.5 ps          178.0 ps
+fast       382.8 ps        97.2 ps           151.3 ps
 =========  ==============  ================  ===============
 
 The top's figures are the mean arrival at its registers, the measure that
-signoff also reports (770 ps at SS in the run ``pme_top``, on the earlier
-partition's Liberty). The partition's are from its own routed database and
+signoff also reports (632.0 ps at SS in the run ``pme_top``, which
+counts the clock port's driver in). The partition's are from its own routed database and
 count from its clock pin.
 
 The chip's tree should balance the block's clock pins against these
@@ -319,7 +320,7 @@ The chip must respect these around and over the block:
 * No chip wire crosses the outline on any layer. M1 to M7 carry the block's
   signals and M8 and M9 its supply mesh, which the abstract's obstructions
   cover.
-* The notch (x 438 to 657 um, y 219 to 438 um) holds no shape of the block on
+* The notch (x 418 to 627 um, y 209 to 418 um) holds no shape of the block on
   any layer and is free for the entropy-coding cluster.
 * Signal pins are reached from outside the outline only, on M5 (south) and M4
   (west and east). The chip must leave routing room on those layers beside the
@@ -327,26 +328,23 @@ The chip must respect these around and over the block:
 * The bump sites of the map above belong to the block's supplies. No other
   net may use them.
 
-What changes with release 1.2
-=============================
+Changes from release 1.1
+========================
 
-Release 1.2 is not yet signed off from one clean run. Its trial builds
-(runs/release_1_2.rst: partition of clean_c, top of top_u13) change these
-figures of the integration:
+A chip that was planned on release 1.1 sees these changes with release 1.2:
 
 ===========================  ==================================  ==================================
-item                         release 1.1                         release 1.2 trial builds
+item                         release 1.1                         release 1.2
 ===========================  ==================================  ==================================
 outline                      657 x 438 um, notch 219 x 219 um    627 x 418 um, notch 209 x 209 um
 notch                        x 438 to 657 um, y 219 to 438 um    x 418 to 627 um, y 209 to 418 um
 partition outline            114 x 178 um                        107.856 x 178 um
 bump sites                   92: 46 VSS, 24 VDD, 22 VDD_MSK      84: 42 VSS, 22 VDD, 20 VDD_MSK
-mean ``clk`` insertion, SS   717.5 ps                            614.6 ps
-power on the workload        361.71 mW                           358.30 mW
+mean ``clk`` arrival, SS     717.5 ps (views)                    622.9 ps (views)
+power on the workload        361.71 mW                           358.76 mW
 ===========================  ==================================  ==================================
 
-The pin order, the pin layers and the supplies stay as they are. From
-release 1.2 on, the abstracts of both levels keep their routed M5 and M6
-shapes as drawn rather than bloated and merged, because a merged shape
-had joined a partition's clock wire to the stub of a neighbouring pin.
-
+The pin order, the pin layers and the supplies stay as they are. The
+abstracts of both levels keep their routed M5 and M6 shapes as drawn rather
+than bloated and merged, because a merged shape had joined a partition's
+clock wire to the stub of a neighbouring pin.

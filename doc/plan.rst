@@ -428,37 +428,37 @@ them with 175 ps to spare.
 As built
 ========
 
-The figures of the released layouts: the partition's from the release 1.0
-build (runs/release_1_0.rst), the top's from release 1.1, built on the same
-partition (runs/release_1_1.rst); from signoff's whole runs of each level, the
-views (``make views``) and the own checks.
+The figures of the released layouts of release 1.2, from its clean-checkout
+run (commit 3f92014, runs/release_1_2.rst): signoff's whole runs of each
+level, the views (``make views``), the census (``make census``) and the own
+checks. Release 1.1's are in runs/clean_run.rst.
 
-================================  ===========================================  ====================
-figure                            as built                                     from
-================================  ===========================================  ====================
-partition outline                 114 x 178 um, 20,292 um2                     goals
-partition utilization             52.5% (3,994 um2 of cells, 6,320 um2 of      design report
-                                  SRAM, core 19,657 um2)
-partition cells                   25,934 placed without taps and fill;         design report; size
-                                  17,316 in signoff's count
-top outline                       657 x 438 um less the 219 um notch,          goals
-                                  239,805 um2
-top cells outside the partitions  1,614 um2 (1.3% of that core); 7,488 in      design report; size
-                                  signoff's count
-partition clock insertion         343.4 / 254.8 / 203.9 ps mean register       partition views
-                                  arrival (SS / TT / FF)
-top clock insertion               ``clk`` 717.5 / 545.3 / 446.3 ps,            top views
-                                  ``csr_clk`` 154.5 / 120.0 / 100.0 ps
-port registers from the mean      partition 14.0 ps, top 22.6 ps (limit 47)    clocks
-clock pin slew (TT)               partition 43.1 ps, top 47.4 ps (limit 60)    clocks
-setup / hold                      partition +5.0 / +20.2 ps, top +28.6 /       slack
-                                  +8.7 ps; flat +0.02 / +2.0 ps                flat timing
-power (TT, workload)              partition 44.21 mW; top 361.7 mW with the    power
-                                  eight partitions
-static drop at peak               partition 0.23% (VDD), top 1.01% (VDD_MSK),  ir; ir table
-                                  1.02% (VDD); along a path at 1.25 x peak
-                                  1.55% (VDD_MSK), 1.28% (VDD), 1.49% (VSS)
-================================  ===========================================  ====================
+================================  ====================================================  ===========================
+figure                            as built                                              from
+================================  ====================================================  ===========================
+partition outline                 107.856 x 178 um, 19,198 um2                          goals
+partition utilization             52.1% (3,350 um2 of cells, 6,320 um2 of SRAM, core    design report
+                                  18,575 um2); 52.4% in signoff's figure
+partition cells                   19,740 placed without taps and fill, 17,316 in        design report; size; census
+                                  signoff's count, 770 hold cells
+top outline                       627 x 418 um less the 209 um notch, 218,405 um2       goals
+top cells outside the partitions  10,646 placed, 7,488 in signoff's count, 935 hold     design report; size; census
+                                  cells
+whole block                       168,566 cells placed, 48 SRAMs                        design report
+partition clock insertion         227.4 / 178.0 / 151.3 ps mean register arrival (SS /  partition views
+                                  TT / FF)
+top clock insertion               ``clk`` 622.9 / 470.4 / 382.8 ps, ``csr_clk`` 147.0   top views
+                                  / 115.5 / 97.2 ps
+port registers from the mean      partition 19.3 ps, top 35.5 ps (limit 47.15)          clocks
+clock pin slew (TT)               partition 51.6 ps, top 58.6 ps (limit 60)             clocks
+setup / hold                      partition +50.9 / +12.1 ps, top +39.0 / +15.2 ps;     slack; flat timing
+                                  flat +33.7 / +11.1 ps
+power (TT, workload)              partition 43.83 mW; top 358.76 mW with the eight      power
+                                  partitions
+static drop at peak               partition 0.35% (VDD); top 0.86% (VDD_MSK), 0.97%     ir; ir table
+                                  (VDD), 1.14% (VSS); along a path at 1.25 x peak
+                                  1.51% (VDD_MSK), 1.21% (VDD), 1.69% (VSS)
+================================  ====================================================  ===========================
 
 Floorplan
 =========

@@ -13,6 +13,48 @@ report without ``drop/VDD_MSK``::
 
     IR TABLE FAIL: missing figure, .../demo/top_no_vdd_msk.json: no drop/VDD_MSK
 
+Release 1.2
+===========
+
+The clean-checkout run of release 1.2 (runs/release_1_2.rst): whole signoff
+runs ``pme_part`` (43.83 mW) and ``pme_top`` (each partition at its run's
+43.83 mW), ``make ir-table`` on their reports. The outline shrank to
+627 x 418 um with 84 bumps, 20 of them on VDD_MSK against 22 in release 1.1.
+
+.. code-block:: text
+
+   =========  ========  =======  ====  ====  =======  ======  ========================================
+   level      run       net      mV    %     share %  within  worst point
+   =========  ========  =======  ====  ====  =======  ======  ========================================
+   partition  pme_part  VDD      2.45  0.35  0.4      yes     clkbuf_4_4_0__14539_ (64.854, 142.83)
+   partition  pme_part  VSS      1.48  0.21  0.4      yes     clkbuf_4_3_0__14539_ (64.854, 150.66)
+   top        pme_top   VDD_MSK  6.01  0.86  2.0      yes     u_part2 (425.496, 100.633)
+   top        pme_top   VDD      6.77  0.97  2.0      yes     clkbuf_5_14_0_clk_regs (130.302, 363.69)
+   top        pme_top   VSS      8.01  1.14  2.0      yes     porttap_clk_7_feed (122.661, 202.5)
+   =========  ========  =======  ====  ====  =======  ======  ========================================
+
+   =======  ===========================  =======  ======  ==============  =============  =========  ======
+   rail     path                         peak mV  peak %  1.25 x peak mV  1.25 x peak %  limit      result
+   =======  ===========================  =======  ======  ==============  =============  =========  ======
+   VDD_MSK  top VDD_MSK + partition VDD  8.46     1.21    10.58           1.51           21.0 (3%)  pass
+   VDD      top VDD                      6.77     0.97    8.46            1.21           21.0 (3%)  pass
+   VSS      top VSS + partition VSS      9.49     1.36    11.86           1.69           21.0 (3%)  pass
+   =======  ===========================  =======  ======  ==============  =============  =========  ======
+
+    IR TABLE PASS: every rail within 3% at 1.25 x peak
+
+Against release 1.1 the top's VDD_MSK drop fell from 1.01% to 0.86%, with two
+bumps fewer and 13.6 mW less in the partitions, and its VSS drop rose from
+1.00% to 1.14%; the worst VSS point is the feed of a port tap at the inner
+corner of the channels (``porttap_clk_7_feed``).
+
+The maps below are drawn by ``make ir-maps`` from the same runs
+(runs/ir_part.png, runs/ir_top_vdd.png, runs/ir_top_vdd_msk.png). Their worst figures equal
+signoff's: partition 2.45 mV at ``clkbuf_4_4_0__14539_``, top VDD_MSK
+6.01 mV at ``u_part2`` (its pin centre, the partition below the notch, which
+has no VDD_MSK bump above it), and top VDD 6.77 mV at a filler's rail pin
+beside ``clkbuf_5_14_0_clk_regs``, which signoff names.
+
 Releases 1.0 and 1.1
 ====================
 
@@ -92,7 +134,8 @@ database and the instance power (``power/instances.tsv``) of the signoff run,
 with the kit's sheet and cut resistances on every layer and the
 specification's 2.0 and 3.0 mW added to each SRAM, as signoff counts them. At
 the top the sources are the bump points of ``signoff/pme_top.sources.toml``
-(440 on VDD_MSK, 240 on VDD) and each partition draws its run's 44.21 mW (release 1.0). The
+(400 on VDD_MSK, 220 on VDD in release 1.2) and each partition draws its
+run's power (43.83 mW in release 1.2). The
 partition is fed over its own M6 pins. ``flow/scripts/ir_map.tcl`` dumps the
 GUI's drop heat map of one layer (the GUI runs offscreen), and
 ``flow/scripts/ir_map.py`` draws it with the die, the hardened blocks and the
@@ -101,33 +144,31 @@ worst terminal (ring). Each solve gives signoff's own worst figure:
 ================================  =====  ======  =========  ============================================
 map                               layer  grid    worst      worst terminal
 ================================  =====  ======  =========  ============================================
-runs/ir_top_vdd_msk.png           M8     3 um    7.06 mV    ``u_part4`` (69, 100.6), at its pin centre
-runs/ir_top_vdd.png               M1     3 um    7.17 mV    ``clkbuf_5_28_0_clk_regs`` (402.2, 222.2)
-runs/ir_part.png                  M1     1 um    1.63 mV    ``FILLER_550_1237`` (67.9, 149.9)
+runs/ir_top_vdd_msk.png           M8     3 um    6.01 mV    ``u_part2`` (425.5, 100.6), at its pin centre
+runs/ir_top_vdd.png               M1     3 um    6.77 mV    ``FILLER_1342_2389`` (130.4, 363.7)
+runs/ir_part.png                  M1     1 um    2.45 mV    ``clkbuf_4_4_0__14539_`` (64.9, 142.8)
 ================================  =====  ======  =========  ============================================
 
-The partition's map is of the release 1.0 build (signoff run ``pme_part``),
-the top's of release 1.1 (signoff run ``pme_top``, ``make ir-map-top-vdd
-ir-map-top-vdd-msk``); each worst figure equals signoff's. The partition's worst
-terminal is a filler's rail pin beside ``clkbuf_0__14539_``, which signoff
-names.
+All three maps are of release 1.2 (signoff runs ``pme_part`` and ``pme_top``
+of the clean run, ``make ir-maps`` with ``IR_PART_RUN``, ``IR_TOP_RUN`` and
+``IR_TOP_ODB`` pointing at them); each worst figure equals signoff's.
 
 .. figure:: ir_top_vdd_msk.png
 
-   Top VDD_MSK on M8, release 1.1: ``analyze_power_grid`` from the 440
-   bump points, 0 to 7.06 mV. The blue spots are the bumps, the worst is the
-   west end of the south row.
+   Top VDD_MSK on M8, release 1.2: ``analyze_power_grid`` from the 400
+   bump points, 0 to 6.01 mV. The blue spots are the bumps; the worst is
+   ``u_part2``, below the notch, with no VDD_MSK bump above it.
 
 .. figure:: ir_top_vdd.png
 
-   Top VDD on M1, release 1.1: ``analyze_power_grid`` from the 240 bump
-   points, 0 to 7.17 mV. The worst is the register file's clock buffers at the
-   notch's inner corner, where no VDD bump stands.
+   Top VDD on M1, release 1.2: ``analyze_power_grid`` from the 220 bump
+   points, 0 to 6.77 mV. The highest drop is in the channels between the
+   north partitions and at the notch's inner corner.
 
 .. figure:: ir_part.png
 
-   Partition VDD (VDD_MSK in the top) on M1, release 1.0:
-   ``analyze_power_grid`` over the 325 M6 pin shapes, 0 to 1.63 mV. The
+   Partition VDD (VDD_MSK in the top) on M1, release 1.2:
+   ``analyze_power_grid`` over the M6 pin shapes, 0 to 2.45 mV. The
    rectangles are the six SRAMs.
 
 Not done

@@ -124,7 +124,12 @@ clean_a                routed       +48.7     0         +4.4       0           (
 clean_c partition      routed       +50.0     0         +11.6      0           SIGNOFF FAIL 26: structure, constrained (a flop off the chains)
 top_u13                routed       +37.7     0         +16.1      0           on clean_c: SIGNOFF FAIL: lvs (8 shorts from the abstract), levels
 part14                 routed       +50.9     0         +12.1      0           fixed stitch, unbloated LEF: SIGNOFF PASS 29 (not a clean run)
-top14                  routed       +42.8     0         -9.1       0           (2) on part14, before its ECO; not finished this round
+top14                  routed       +42.8     0         -9.1       0           (2) on part14, before its ECO; signoff stopped: electrical failed
+eco_keep               routed       n/a       n/a       n/a        n/a         ECO keeping wires without guides: 316,189 violations, stopped
+clean_d                routed       +50.9     0         +12.1      0           6175110 clean: partition SIGNOFF PASS 28, release 29; stopped
+top14b                 routed       +35.4     0         +15.0      0           (2) ECO of 6175110 on top14: clocks failed (64.1 ps at TT)
+top14c                 routed       +39.0     0         +15.2      0           ECO of cfeeaae on top14: clocks, electrical, slack PASS
+clean_e                routed       +39.0     0         +15.2      0           release 1.2 at 3f92014 from a clean checkout: SIGNOFF PASS both levels
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last
