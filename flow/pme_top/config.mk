@@ -73,6 +73,9 @@ export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_MAX_WIRE_LENGTH = 80
 export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PARTITION_CLOCK_TOLERANCE = 12
+# Sizes that a late partition's own feed may step up through before the
+# top's registers are held back.
+export PARTITION_CLOCK_SPEED_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export PORT_CLOCKS      = clk
 export PORT_CLOCK_SKIP  = scan_* test_mode
 export PORT_CLOCK_UNITS = g_pipe*.u_pix_port.*

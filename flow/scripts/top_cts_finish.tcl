@@ -182,8 +182,105 @@ proc insert_delay {block loads name master} {
   utl::error FLW 1004 "No buffer drives [[lindex $loads 0] getName] after insert_buffer"
 }
 
-# late partitions: the top's registers are held back behind every split of the
-# tree toward the partitions
+# Buffers on a pin's path, from the pin up, that feed partition clock pins and
+# nothing else: sizing one of them up moves no top register.
+proc feeds_only_partitions {net targets} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getName] in $targets} {
+      continue
+    }
+    set out [tree_output $iterm]
+    if {$out eq "NULL" || ![feeds_only_partitions $out $targets]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc partition_feed {pin targets} {
+  set block [ord::get_db_block]
+  set feed {}
+  set net [[$block findITerm $pin] getNet]
+  while {$net ne "NULL" && [feeds_only_partitions $net $targets]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend feed $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $feed
+}
+proc next_size {master sizes} {
+  set at [lsearch $sizes $master]
+  if {$at < 0} {
+    foreach size $sizes {
+      if {[[[ord::get_db] findMaster $size] getWidth] > [$master getWidth]} {
+        return $size
+      }
+    }
+    return ""
+  }
+  return [lindex $sizes [expr {$at + 1}]]
+}
+
+# Late partitions get their own feed sized up first, one step at a time, while
+# each step takes a pin earlier. A partition a few ps over the tolerance would
+# otherwise hold every top register back by a whole buffer, and every other
+# partition would then be padded to match.
+foreach pin $partition_pins {
+  puts "Clock: $pin feed [lmap inst [partition_feed $pin $partition_pins] {concat [$inst getName] [[$inst getMaster] getName]}]"
+}
+set sizes $::env(PARTITION_CLOCK_SPEED_BUFFERS)
+set late [tcl::mathfunc::max {*}[dict values $offsets]]
+set resized 0
+for {set step 0} {$late > $tolerance && $step < 12} {incr step} {
+  set changed {}
+  dict for {pin offset} $offsets {
+    if {$offset <= $tolerance} {
+      continue
+    }
+    foreach driver [partition_feed $pin $partition_pins] {
+      if {[dict exists $changed $driver]} {
+        continue
+      }
+      set size [next_size [[$driver getMaster] getName] $sizes]
+      if {$size ne ""} {
+        dict set changed $driver [[$driver getMaster] getName]
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        break
+      }
+    }
+  }
+  if {![dict size $changed]} {
+    break
+  }
+  estimate_parasitics -placement
+  lassign [partition_offsets $clock $insertion $partition_pins] mean new_offsets
+  set new_late [tcl::mathfunc::max {*}[dict values $new_offsets]]
+  if {$new_late >= $late - 0.5} {
+    dict for {driver master} $changed {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    break
+  }
+  foreach driver [dict keys $changed] {
+    puts [format "Clock: %s sized up to %s" [$driver getName] [[$driver getMaster] getName]]
+  }
+  incr resized [dict size $changed]
+  set offsets $new_offsets
+  set late $new_late
+}
+lassign [partition_offsets $clock $insertion $partition_pins] mean offsets
+puts [format "Clock: %d partition feed buffers sized up; latest partition %+.1f ps from the top's registers" $resized [tcl::mathfunc::max {*}[dict values $offsets]]]
+
+# late partitions still over the tolerance: the top's registers are held back
+# behind every split of the tree toward the partitions
 set late [tcl::mathfunc::max {*}[dict values $offsets]]
 set steps 0
 if {$late > $tolerance} {
