@@ -111,6 +111,10 @@ top-route:
 # register was clocked 6.4 ps before the top's at FF in release 1.0, and the
 # rest covers the spread between the stage's extraction and signoff's.
 TOP_ECO_PORT_HOLD_EXTRA ?= 10
+# Hold uncertainty on the partitions' clock pins in the ECO's partition pass:
+# the SDC's 8 ps and 8.4 ps of flat loss beyond the margin's 6.4 ps (14.8 ps
+# measured on trial x4), rounded up to the pixel inputs' 10 ps.
+TOP_ECO_PARTITION_HOLD_UNCERTAINTY ?= 18
 TOP_ECO_HOLD_MARGIN  ?= 18
 # The ECO's own extraction read the routed setup within 1 ps of signoff's
 # (top12: +8.29 against +8.3 ps), so its setup pass aims at release 1.1's
@@ -134,7 +138,7 @@ top-eco:
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)' ECO_TAP_TRIM=1 \
 	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(TOP_ECO_CLOCK_SLEW_RESIZE) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=1 \
-	  ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA)
+	  ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA) ECO_PARTITION_HOLD_UNCERTAINTY=$(TOP_ECO_PARTITION_HOLD_UNCERTAINTY)
 	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report and GDS, merged with the partition's
