@@ -111,14 +111,20 @@ top-route:
 # register was clocked 6.4 ps before the top's at FF in release 1.0, and the
 # rest covers the spread between the stage's extraction and signoff's.
 TOP_ECO_PORT_HOLD_EXTRA ?= 10
-# Hold uncertainty on the partitions' clock pins in the ECO's partition pass:
-# the SDC's 8 ps and 8.4 ps of flat loss beyond the margin's 6.4 ps (14.8 ps
-# measured on trial x4), rounded up to the pixel inputs' 10 ps.
-TOP_ECO_PARTITION_HOLD_UNCERTAINTY ?= 18
+# Hold uncertainty on the partitions' clock pins in the Vt swap stage: the
+# SDC's 8 ps and 8.4 ps of flat loss beyond the 6.4 ps that the hold margin
+# holds (the four worst partition inputs lost 13.8 to 14.8 ps between the
+# views and flat timing on trial x4), rounded up to the pixel inputs' 10 ps.
+TOP_ECO_VT_PARTITION_UNCERTAINTY ?= 18
 # Hold that the routed top's last links must read after the Vt swap: the 5 ps
 # asked of signoff and flat timing, the 0.7 ps of flat loss on shift paths,
 # and 2 ps to spare.
 TOP_ECO_VT_HOLD_TARGET ?= 8
+# Clock pin slew at SS above which the routed top's clock driver takes a
+# faster flavor: signoff's limit of 60 ps at TT, which read 0.854 of SS on the
+# csr_clk pin (64.1 against 75.1 ps in top14b), is about 70 ps at SS, and 66
+# leaves 4 ps.
+TOP_ECO_VT_CLOCK_SLEW ?= 66
 TOP_ECO_HOLD_MARGIN  ?= 18
 # The ECO's own extraction read the routed setup within 1 ps of signoff's
 # (top12: +8.29 against +8.3 ps), so its setup pass aims at release 1.1's
@@ -142,10 +148,10 @@ top-eco:
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)' ECO_TAP_TRIM=1 \
 	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(TOP_ECO_CLOCK_SLEW_RESIZE) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=1 \
-	  ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA) ECO_PARTITION_HOLD_UNCERTAINTY=$(TOP_ECO_PARTITION_HOLD_UNCERTAINTY)
+	  ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA)
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/hold_vt_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_vt \
-	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_VT_HOLD_TARGET=$(TOP_ECO_VT_HOLD_TARGET) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  ECO_PARTITION_HOLD_UNCERTAINTY=$(TOP_ECO_PARTITION_HOLD_UNCERTAINTY)
+	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_VT_HOLD_TARGET=$(TOP_ECO_VT_HOLD_TARGET) ECO_VT_CLOCK_SLEW=$(TOP_ECO_VT_CLOCK_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_VT_PARTITION_UNCERTAINTY=$(TOP_ECO_VT_PARTITION_UNCERTAINTY)
 	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report and GDS, merged with the partition's

@@ -1,17 +1,19 @@
-# Last hold links of a routed level, mended by threshold voltage
+# Last clock slew and hold fixes on a routed level, by threshold voltage
 
-# The ECO's full reroute moves the clock of chain links between port-tapped
-# registers by several ps: on trial x4b the link from skid_head[3] to
-# carry_word[1][2] of pixel port 2, whose clocks stand 62 ps apart at FF, read
-# +8.8 ps after one reroute and +3.7 ps after the next. Here the launching
-# flop of each hold path under the target is moved to a slower flavor of the
-# same cell (SLVT to LVT to RVT). The flavors share their layout, pins
-# included, so the wires stay as routed and the stage's extraction still
-# holds. A swap stands only if the path gains, the flop's own inputs keep
-# their hold, and the flop's outputs keep the setup margin.
+# The ECO's full reroute moves clock nets by several ps. On trial x4b a leaf
+# of pixel port 2 came out at 61.8 ps of clock pin slew at TT (limit 60), and
+# the chain link from skid_head[3] to carry_word[1][2] of the same port, whose
+# clocks stand 62 ps apart at FF, read +8.8 ps of hold after one reroute and
+# +3.7 ps after the next. The flavors of a cell (SLVT, LVT, RVT) share their
+# layout, pins included, so a swap changes no wire and the stage's extraction
+# still holds. A clock driver whose pins are over the slew threshold at SS is
+# moved to a faster flavor, and then the launching flop of each hold path
+# under the target to a slower one. A flop swap stands only if the path
+# gains, the flop's own inputs keep their hold, and its outputs keep the
+# setup margin.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_SDC_FILE ECO_VT_HOLD_TARGET ECO_SETUP_MARGIN ECO_PARTITION_HOLD_UNCERTAINTY} {
+foreach name {ECO_SDC_FILE ECO_VT_HOLD_TARGET ECO_VT_CLOCK_SLEW ECO_SETUP_MARGIN ECO_VT_PARTITION_UNCERTAINTY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "ECO: $name is not set"
   }
@@ -36,7 +38,9 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 
-# The partition pins carry the ECO's extra hold uncertainty here too.
+# The partition's views read input hold better than flat timing does, by
+# 13.8 to 14.8 ps on the four worst inputs of trial x4, so the partitions'
+# clock pins carry extra hold uncertainty while the hold target is judged.
 set partition_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -50,17 +54,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $partition_clocks] && $::env(ECO_PARTITION_HOLD_UNCERTAINTY) > 0} {
-  set_clock_uncertainty -hold $::env(ECO_PARTITION_HOLD_UNCERTAINTY) $partition_clocks
+if {[llength $partition_clocks] && $::env(ECO_VT_PARTITION_UNCERTAINTY) > 0} {
+  set_clock_uncertainty -hold $::env(ECO_VT_PARTITION_UNCERTAINTY) $partition_clocks
 }
 
 puts "ECO: vt swap, before"
 report_worst_slack -max
 report_worst_slack -min
 
-proc slower_flavor {master} {
+proc flavor {master order} {
   set name [$master getName]
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+  foreach {from to} $order {
     if {[string match *$from $name]} {
       set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
       if {$slower ne "NULL"} {
@@ -86,6 +90,58 @@ proc flop_worst {inst direction kind} {
   }
   return $worst
 }
+
+# clock pins over the slew threshold, by driver
+proc register_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc slow_clock_drivers {pins threshold} {
+  set drivers {}
+  foreach iterm $pins {
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > $threshold} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict lappend drivers [$other getInst] $slew
+        }
+      }
+    }
+  }
+  return $drivers
+}
+set clock_pins [register_clock_pins]
+set threshold $::env(ECO_VT_CLOCK_SLEW)
+set faster 0
+dict for {driver slews} [slow_clock_drivers $clock_pins $threshold] {
+  set master [$driver getMaster]
+  set quicker [flavor $master {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+  if {$quicker eq "NULL"} {
+    puts [format "ECO: %s (%s) drives clock pins up to %.1f ps at SS and has no faster flavor" [$driver getName] [$master getName] [tcl::mathfunc::max {*}$slews]]
+    continue
+  }
+  $driver swapMaster $quicker
+  set worst 0
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  puts [format "ECO: %s %s to %s, clock pins up to %.1f ps at SS, now %.1f ps" [$driver getName] [$master getName] [$quicker getName] [tcl::mathfunc::max {*}$slews] $worst]
+  incr faster
+}
+set left [dict size [slow_clock_drivers $clock_pins $threshold]]
+puts "ECO: vt swap, $faster clock drivers moved to a faster flavor, $left still drive pins over $threshold ps at SS"
 
 set target $::env(ECO_VT_HOLD_TARGET)
 set setup_floor $::env(ECO_SETUP_MARGIN)
@@ -114,7 +170,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set master [$inst getMaster]
-    set slower [slower_flavor $master]
+    set slower [flavor $master {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
     if {$slower eq "NULL"} {
       continue
     }

@@ -12,7 +12,7 @@ proc eco_setting {name} {
   }
   return $::env($name)
 }
-foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET ECO_NEW_NET_SLEW_FACTOR ECO_NEW_NET_SLEW_LIMIT ECO_CLOCK_SLEW_RESIZE ECO_PARTITION_HOLD_UNCERTAINTY} {
+foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET ECO_NEW_NET_SLEW_FACTOR ECO_NEW_NET_SLEW_LIMIT ECO_CLOCK_SLEW_RESIZE} {
   eco_setting $name
 }
 set results $::env(RESULTS_DIR)
@@ -152,13 +152,6 @@ set_dont_use [get_lib_cells */HB*]
 if {$::env(ECO_PORT_HOLD_EXTRA) > 0} {
   source $::env(FLOW_SCRIPTS)/port_hold.tcl
   port_hold_repair $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_HOLD_EXTRA)
-}
-
-# Top only: paths into the partitions, against the flat reference
-# (partition_hold.tcl).
-if {$::env(ECO_PARTITION_HOLD_UNCERTAINTY) > 0} {
-  source $::env(FLOW_SCRIPTS)/partition_hold.tcl
-  partition_hold_repair $::env(ECO_HOLD_MARGIN) $::env(ECO_PARTITION_HOLD_UNCERTAINTY)
 }
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}$::env(ECO_SETUP_FLAGS)
