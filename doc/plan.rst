@@ -818,6 +818,7 @@ stage              drift to signoff    signoff   flat loss  margin
 =================  ==================  ========  =========  ======
 partition tree     4 ps (95% of pins)  5 ps      5.2 ps     14 ps
 partition ECO      0.5 ps              5 ps      5.2 ps     11 ps
+top tree           5.6 ps (95% of D)   5 ps      6.4 ps     17 ps
 =================  ==================  ========  =========  ======
 
 The tree stage covers the drift of 19 endpoints in 20 (3.9 ps on ``SI``,
@@ -828,6 +829,22 @@ own figure matched signoff's within 0.5 ps in release 1.1 (20.21 against
 partition alone, up to 4.2 ps worse in ``u_part4`` and 3.3 ps in ``u_part1``,
 and not at all in three partitions. The median endpoint loses nothing. A margin of 16 ps at the tree stage would
 take every shift hop on one leaf and double the hold cells.
+
+At the top, the flat loss is the 6.4 ps by which flat timing's reference
+register comes earlier than the top's own on the pixel inputs, and the
+routed ECO repairs to 18 ps (flow/pme_top/top.mk). Two classes
+need more than the margin gives. The pixel inputs get a last pass with their
+minimum input delay 10 ps earlier. The partition inputs lose 13.8 to 14.8 ps
+between the partition's views and flat timing (trial x4 in the release 1.2
+record), a loss whose cause was not traced. The top's ECO routes the whole level again, and
+on the trials that reroute alone moved single chain links by 5 ps. So a
+last stage on the routed top (flow/scripts/hold_vt_swap.tcl) reads hold on
+the stage's own extraction with 18 ps of hold uncertainty on the partitions'
+clock pins (the SDC's 8 ps and 10 ps for the loss beyond the margin's 6.4
+ps), and moves the launching flop of every path under 8 ps (the 5 ps asked,
+0.7 ps of flat loss on shift paths and 2 ps to spare) to a slower flavor of
+the same cell. The flavors share their layout, so no wire changes, and a
+swap stands only where the flop's outputs keep the setup margin.
 
 The top's tree is balanced against each partition's own insertion delay,
 taken from the partition's timing view, so that a partition's registers and

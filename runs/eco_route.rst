@@ -187,3 +187,200 @@ violations and did not converge::
 
 The run was stopped there, so this attempt has no clock wire report and no
 signoff. The ECO stage keeps the full reroute.
+
+Third attempt: routing in a scratch session and splicing the wiring
+===================================================================
+
+The third attempt follows the method for held wiring in the ECO section of
+``signoff help closing``. The changed nets are routed in a scratch session
+that reads the patched DEF, with every held net turned into special wiring.
+Only the routed nets' statements are then spliced into the DEF text that the
+held nets started from, and that text is read back into the database. The
+runs used release 1.2's routed top (a copy of the clean_e build, starting
+from 5_2_route_pre_eco.odb) on branch eco-splice (commit 8ecf171), with
+flow/scripts/eco_route.tcl, eco_scratch.tcl, eco_check.tcl and
+part_eco.tcl, at 4 threads while other jobs shared the machine.
+
+Why the first attempt failed signoff
+------------------------------------
+
+The stage extracts parasitics from the routed database before its edits, and
+extraction rewrites every wire in the session. We wrote the DEF of release
+1.2's 5_2_route_pre_eco.odb before and after ``extract_parasitics`` in one
+session. Its NETS section held 18,244 of the router's min-area patches
+(``RECT``) before and none after. A full reroute hides this, because every
+wire is destroyed afterwards. The first attempt held its nets with the
+stripped wiring, and it took its digests after the extraction as well, so
+they matched while the patches were gone.
+
+The signoff DEF of top12 (the first attempt on release 1.2's top) holds 1,688
+patches, against 18,528 in release 1.2's final DEF. The ``Min_Area`` markers
+and the 6,773 ``V1.M2.EN.2`` enclosure markers of the deck sit where patches
+are missing, for example on ``_00005_`` at 410.445 221.481 um, where a VIA12
+and a VIA23 stand on one point with no M2 patch. Once the patches were kept
+(splice1, below), every one of these markers was gone, and so was the missing
+GDS wire.
+
+The ``Corner_Spacing`` markers have a second cause, which splice1 showed. The
+detailed router keeps no corner spacing between a net that it routes and
+special wiring. In splice1 the router ended with no violation, yet signoff's
+routing check found 95 corner spacing markers on M2 and M3, and each of them
+lies between a routed net and a held one. The first attempt held its nets as
+special wiring too, so its 1,116 corner spacing markers most likely came from
+the same blind spot, made larger by the missing patches. We did not check
+them one by one.
+
+Method
+------
+
+1. The stage writes the start's DEF (5_2_eco_start.def) before it extracts.
+2. The edits are as in release 1.2. Cells that the repair left alone are
+   locked through legalization.
+3. A net is routed again when its pins changed or when its wire may block a
+   pin of a new or moved cell, as in the first attempt. Those nets lose their
+   wires, and every other net gets its wiring back from its statement in the
+   start's DEF.
+4. The scratch session reads the LEFs and the patched DEF. Every net that has
+   a wire becomes special, with each of its shapes (end extensions, vias and
+   patches) as a special wire. Liberty and the SDC are read only so that the
+   global router finds the clock nets and keeps them on the clock layers. The
+   session routes globally and in detail, and writes its DEF.
+5. The stage reads a DEF of the routed nets' wiring alone with ``read_def
+   -floorplan_initialize``. The net's ``NONDEFAULTRULE`` must stay on each
+   statement, or every segment of a clock net reads back as ``TAPER`` at the
+   default width. A DEF written from the database is then compared with the
+   spliced text, net by net.
+6. The database is checked with the router's own check on signoff's finest
+   grid, in a session of its own and in four strips. The nets of every marker
+   that names a routed net lose their wires and are routed in the next round,
+   with everything else held. At most four rounds are run.
+
+The top's clock driver sizing before the route (``TOP_ECO_CLOCK_SLEW_RESIZE``)
+is now 0. It covered the drift of a full reroute, but here a resized driver
+sends its net back to the router. In splice1 that moved the 73 um csr_clk
+net to ``u_csr_port.request_pin`` off its old straight route onto a jogged
+one, and the pin's slew rose to 70.8 ps at TT.
+
+Runs
+----
+
+``make top-eco TOP_CORES=4`` and ``make top-final TOP_CORES=4`` in the
+worktree, then ``signoff run signoff/pme_top.toml -j 4``. The repair was the
+same as in clean_e in every run (24 buffers without a load removed, 4
+design-repair buffers, 200 + 4 + 11 hold buffers).
+
+splice1 had steps 1 to 5 and the driver sizing at 60 ps::
+
+  ECO: 873 nets routed again, 298 of them for pin access; 9888 nets keep their wires
+  ECO: clock nets routed again: 55
+  ECO: 9888 nets held as special wiring
+  ECO: 889 routed nets and 0 new vias spliced, 9888 nets from the start's DEF
+  ECO: 9888 held nets keep the start's wiring exactly
+  ECO: clock wires: 581 equal, 36 changed, 31 removed, 19 new
+
+The 889 spliced nets are the 873 routed ones and 16 unread port nets
+(``csr_wdata[16]`` to ``[31]``) without a wire. All 55 clock nets routed
+again were edited by the stage, and none went back for pin access. The 36
+changed ones are 55 less the 19 new nets (18 tap-trim nets and one slew
+split). The 31 removed ones are the nets of the 24 buffers without a load and
+of 7 tap delay cells that the trim took out. The other 581 clock nets keep
+their DEF text exactly, and in 6_final.def, after fill and the final stage,
+each of the 9,888 held nets still has its wiring text from the start.
+
+The router's passes in the scratch session of splice1::
+
+  [INFO DRT-0199]   Number of violations = 1349.    0th optimization, 7:55
+  [INFO DRT-0199]   Number of violations = 135.     1st optimization, 6:53
+  [INFO DRT-0199]   Number of violations = 73.      2nd optimization, 0:35
+  [INFO DRT-0199]   Number of violations = 22.      3rd guides tiles
+  [INFO DRT-0199]   Number of violations = 20.      4th guides tiles
+  [INFO DRT-0199]   Number of violations = 20.      5th guides tiles
+  [INFO DRT-0199]   Number of violations = 1.       6th stubborn tiles, 3:37
+  [INFO DRT-0199]   Number of violations = 1.       7th guides tiles
+  [INFO DRT-0199]   Number of violations = 0.       8th stubborn tiles
+
+Signoff on splice1::
+
+  SIGNOFF FAIL pme_top (not signed off): 25 passed; failed: routing, drc, clocks, levels, record; ...
+  fail rules/Corner_Spacing/M2: 27 ...
+  fail rules/Corner_Spacing/M3: 68 ...
+  fail rule/M2.S.6: 26 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+  fail rule/M3.S.6: 60 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+  fail slew/func/TT: 70.807 ps (at most 60), u_csr_port.request_pin$_DFF_P_/CLK; 1 of 1772 pins over
+
+``levels`` and ``record`` failed only because the trial build held no
+signoff run of the partition: levels found no partition run for its GDS, and
+the power figure lacked the partitions (8.13 mW against 358.76 mW). The
+partition's run of clean_e was linked in for the later runs.
+
+splice2 added the rounds, with the routing check in the stage's own session.
+Round 1 routed 887 nets, the check found 98 markers on routed nets, and 153
+nets went to round 2. Round 2 went 1139, 174, 126, 23, 9, 9 and then stayed at
+4 violations from the 7th pass to the 64th, all between ``_00835_`` (routed)
+and ``net2185`` (held). The stage's session was then killed by the kernel at 27 GB,
+since the check had built the router's whole view of the block there. Later
+rounds now end after 16 passes, and the check runs in a session of its own.
+
+splice3 ran without the driver sizing, so 871 nets were routed again (298 for
+pin access) and 9,890 held, with 53 clock nets among the routed ones. Round 1
+routed clean in 20:33 (1329, 125, 75, 22, 20, 20, 1, 1 and 0 violations).
+Its check session, over the whole block at once, was then killed by the
+kernel at 22 GB while other jobs held the rest of the machine, and the stage
+stopped after 1,491 s. The same check on that round's database alone peaked
+at 25.9 GB, and in four strips at 12.3 GB (2:38), with the same markers: 98
+corner spacing markers on routed nets, and the four on
+``porttap_clk_19_feed_net`` alone that were there before the stage and that
+signoff does not count. The rounds were therefore never run to the end, and
+splice3 has no signoff.
+
+=================================  ===========================  ===========================
+figure                             clean_e (full reroute)       splice1
+=================================  ===========================  ===========================
+threads                            12                           4
+ECO stage                          1,302 s                      1,351 s
+detailed route (elapsed, CPU)      19:28, 3:19:13               20:12, 1:14:53
+nets routed                        10,479 (every signal net)    873 (575 edited, 298 pin access)
+nets that kept their wires         none                         9,888, every one unchanged
+clock nets kept / routed           none / 636                   581 / 55
+router violations after each pass  3997, 593, 432, 8, 2, 2, 0   1349, 135, 73, 22, 20, 20, 1, 1, 0
+min-area patches in the final DEF  18,528                       18,416
+setup / hold, stage's extraction   +39.02 / +15.16 ps           +24.94 / +13.11 ps
+setup / hold, signoff              +39.0 / +15.2 ps             +24.9 / +13.1 ps
+signoff routing markers            0                            95 (Corner_Spacing)
+signoff DRC rules failed           none                         M2.S.6 26, M3.S.6 60
+clock pin slew, signoff (TT)       58.6 ps                      70.8 ps
+signoff verdict                    PASS (29 passed)             FAIL (25 passed)
+=================================  ===========================  ===========================
+
+What failed or was not checked
+------------------------------
+
+* Setup at signoff fell from +39.0 ps (clean_e) to +24.9 ps in splice1, below
+  release 1.1's +28.6 ps. The worst path runs from ``u_core_reset_sync``
+  through the reset fan-out (``place2193``, ``load_slew2385``, ``place2024``)
+  to ``u_qp_map.table_offset[18][0]``. Those nets kept their wires, yet their
+  delay was 9.8 ps longer than after the full reroute, and the capture clock
+  came 3.7 ps earlier. The stage's setup repair does not see the routed
+  neighbours of held nets, and this was not pursued.
+* The test for pin access reads the wires after extraction, so the
+  min-area patches are left out of it.
+* The rounds of step 6 have not been run to the end, so it is open whether
+  they converge. splice2 needed a second round for 153 nets, and one
+  pair was left that the router could not mend against held wiring.
+* The driver sizing set to 0 has not been through signoff. Whether
+  ``u_csr_port.request_pin/CLK`` passes with its old wire is not measured.
+* The partition's ECO (``make part-eco``, the same script) was not run.
+
+Where this stands
+=================
+
+Three ways of keeping the other nets' wires have now missed, so the ECO
+stage of release 1.2 still removes every signal wire and routes the whole
+top again. Two limits were found on the way. Extraction in the stage's
+session strips the router's min-area patches from every wire it keeps, so
+held wiring must come from the DEF written before it. The detailed router
+keeps no corner spacing between a net that it routes and special wiring, so
+a route against held wiring leaves markers that signoff counts and the
+router does not (95 in splice1). A fourth attempt would route in rounds
+until the router's own check on the spliced database is clean, as splice2
+and splice3 began to, with the check in a session of its own.
