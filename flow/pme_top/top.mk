@@ -112,10 +112,12 @@ top-route:
 # rest covers the spread between the stage's extraction and signoff's.
 TOP_ECO_PORT_HOLD_EXTRA ?= 10
 # Hold uncertainty on the partitions' clock pins in the Vt swap stage: the
-# SDC's 8 ps and 8.4 ps of flat loss beyond the 6.4 ps that the hold margin
-# holds (the four worst partition inputs lost 13.8 to 14.8 ps between the
-# views and flat timing on trial x4), rounded up to the pixel inputs' 10 ps.
-TOP_ECO_VT_PARTITION_UNCERTAINTY ?= 18
+# SDC's 8 ps and the whole loss between the partition's views and flat timing
+# on its inputs, 13.8 to 14.8 ps on the four worst of trial x4, rounded up.
+# With only the 10 ps beyond the hold margin's 6.4 ps (trial x4c),
+# cfg_norm_const[12] of u_part1 was judged at +8.05 ps, kept its flop, and
+# read +4.3 ps flat.
+TOP_ECO_VT_PARTITION_UNCERTAINTY ?= 23
 # Hold that the routed top's last links must read after the Vt swap: the 5 ps
 # asked of signoff and flat timing, the 0.7 ps of flat loss on shift paths,
 # and 2 ps to spare.
