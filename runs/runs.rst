@@ -130,6 +130,11 @@ clean_d                routed       +50.9     0         +12.1      0           6
 top14b                 routed       +35.4     0         +15.0      0           (2) ECO of 6175110 on top14: clocks failed (64.1 ps at TT)
 top14c                 routed       +39.0     0         +15.2      0           ECO of cfeeaae on top14: clocks, electrical, slack PASS
 clean_e                routed       +39.0     0         +15.2      0           release 1.2 at 3f92014 from a clean checkout: SIGNOFF PASS both levels
+x4                     routed       +42.9     0         +5.0       0           fab603b on clean_e's placement: mean 607.0 ps; flat hold +2.7 ps
+x4b                    routed       +40.4     0         +3.7       0           1438d43, partition hold pass: clocks failed (61.8 ps at TT)
+x4c                    routed       +42.9     0         +8.8       0           4aec230, x4's ECO and the Vt swap: timing PASS; flat hold +4.3 ps
+splice1                routed       +24.9     0         +13.1      0           ECO routed in a scratch session and spliced: SIGNOFF FAIL 25
+clean_f to clean_i     n/a          n/a       n/a       n/a        n/a         stopped in the partition's stages, each for a later commit
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last
