@@ -306,8 +306,12 @@ test each. Two were real faults in the top and were fixed in the RTL.
        the stage's output in runs part13 and top12 failed routing, drc and
        lvs (runs/eco_route.rst). A second attempt kept the wires as plain
        routing without guides; the router's first pass counted 316,189
-       violations at 70% and was stopped (same record). The stage routes
-       the whole design again.
+       violations at 70% and was stopped (same record). A third attempt
+       routed the changed nets in a scratch session with the held nets as
+       special wiring and spliced their wiring into the start's DEF: every
+       held net and 581 clock nets kept their wiring exactly, but signoff
+       failed on 95 corner-spacing markers between routed and held wiring.
+       The stage routes the whole design again.
    * - A5
      - Chain order by leaf cluster moves chain ends off the port taps.
      - serious
