@@ -172,14 +172,20 @@ What release 1.2 changed, with the RTL as released:
 Open, and weaknesses found:
 
 * The top's mean `clk` insertion at SS reads 622.9 ps from the views,
-  against the job's 620 ps. The trunk is release 1.1's, and the mean follows
-  the partitions' pin arrival plus their insertion (227.4 ps). No trunk
-  change was tried.
+  against the job's 620 ps. The balance step had held every top register
+  back by one buffer for a partition 0.3 ps over its tolerance. Commits
+  fab603b to 1232106 size up a late partition's own feed instead and add a
+  Vt swap stage after the top's ECO. On trials x4 to x4d they give 607.0 ps
+  with flat hold at +8.8 ps (runs/release_1_2.rst, "Top clock balance"), but
+  they are not part of release 1.2 until a clean run of them signs off.
 * The ECO stage still removes every signal wire and routes the whole level
-  again. Two ways of keeping the other nets' wires failed (runs/eco_route.rst):
-  held as special wiring, the output failed signoff on routing, drc and lvs;
-  kept as plain wires without guides, the router's first pass did not
-  converge (316,189 violations at 70%).
+  again. Three ways of keeping the other nets' wires failed
+  (runs/eco_route.rst): held as special wiring, the output failed signoff on
+  routing, drc and lvs, because extraction had stripped the router's
+  min-area patches; kept as plain wires without guides, the router's first
+  pass did not converge (316,189 violations at 70%); routed in a scratch
+  session and spliced into the DEF, every held net kept its wiring but
+  signoff found 95 corner-spacing markers between routed and held wiring.
 * `u_csr_port.request_pin/CLK` passes at 58.6 ps against 60 ps at
   TT. Its 73 um net from the BUFx6f `wire2624` moved by 10 to 12 ps at SS in
   each full reroute, and the cause of that drift was not traced.
