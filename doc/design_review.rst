@@ -268,9 +268,11 @@ test each. Two were real faults in the top and were fixed in the RTL.
        at the tree.
      - The before-and-after hold table of the release 1.2 record, at each
        level and flat.
-     - met in the release 1.2 run (clean_e): hold +12.1 ps at the partition's
-       signoff and +15.2 ps at the top's, flat hold +11.1 ps in every mode
-       (release 1.1: +20.2, +8.7 and +2.0 ps).
+     - met in the release 1.2 run (clean_j): hold +12.1 ps at the partition's
+       signoff and +8.8 ps at the top's, flat hold +8.8 ps in every mode
+       (release 1.1: +20.2, +8.7 and +2.0 ps). The top's last links are
+       mended after its ECO by Vt swaps (flow/scripts/hold_vt_swap.tcl),
+       judged with 23 ps of hold uncertainty on the partition pins.
    * - A2
      - A cap of 250 top hold buffers cannot be met on 104 pixel inputs that
        need about 68 ps each at FF.
@@ -279,10 +281,10 @@ test each. Two were real faults in the top and were fixed in the RTL.
        the new insertion; every other top hold cell is counted by endpoint
        class (``make census``).
      - The endpoint-class table before and after (runs/release_1_2.rst).
-     - met in the release 1.2 run (clean_e): 935 hold cells, 536 on the
-       pixel inputs and 399 elsewhere (306 on shift paths, 87 on functional
-       ``D`` pins, 6 on paths from a partition output), against 1,894, 468
-       and 1,426 in release 1.1.
+     - met in the release 1.2 run (clean_j): 928 hold cells, 551 on the
+       pixel inputs and 377 elsewhere (300 on shift paths, 71 on functional
+       ``D`` pins, 4 on paths from a partition output, 2 on partition input
+       pins), against 1,894, 468 and 1,426 in release 1.1.
    * - A3
      - A 600 ps top target would hold the top's registers back against a
        late partition.
@@ -291,10 +293,10 @@ test each. Two were real faults in the top and were fixed in the RTL.
        insertion, with the trunk's breakdown from the census.
      - Mean insertion at SS and FF from the top's views; port skew at
        signoff.
-     - missed by 2.9 ps in the release 1.2 run (clean_e): mean insertion
-       622.9 ps at SS and 382.8 ps at FF from the views, port skew
-       35.5 ps. The trial top_u13 had read 614.6 ps on another
-       partition. The trunk is release 1.1's.
+     - met in the release 1.2 run (clean_j): mean insertion 607.0 ps at SS
+       and 375.4 ps at FF from the views (clean_e, the first clean run of
+       the job, read 622.9 ps), port skew 41.6 ps. A late partition's own
+       feed is now sized up before the top's registers are held back.
    * - A4
      - The ECO stage edits clock nets, so no clock net can keep every wire.
      - serious
@@ -319,6 +321,6 @@ test each. Two were real faults in the top and were fixed in the RTL.
        leaf after the tree, and keep the release 1.1 ends (``SCAN_ENDS``).
      - Port skew at signoff and the scan shift simulation through all 18
        chains.
-     - met in the release 1.2 run (clean_e): chain ends kept, port skew
-       19.3 ps (partition) and 35.5 ps (top) at signoff, and the scan shift
+     - met in the release 1.2 run (clean_j): chain ends kept, port skew
+       19.3 ps (partition) and 41.6 ps (top) at signoff, and the scan shift
        simulation passed through all 18 chains (45,014 flops).

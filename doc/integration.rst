@@ -266,13 +266,13 @@ The mean clock arrival at the block's registers, from the Liberty sessions of
 corner     ``clk``, top    ``csr_clk``, top  ``clk``, inside
                                              a partition
 =========  ==============  ================  ===============
-slow       622.9 ps        147.0 ps          227.4 ps
-typical    470.4 ps        115.5 ps          178.0 ps
-fast       382.8 ps        97.2 ps           151.3 ps
+slow       607.0 ps        150.7 ps          227.4 ps
+typical    459.9 ps        118.8 ps          178.0 ps
+fast       375.4 ps        100.1 ps          151.3 ps
 =========  ==============  ================  ===============
 
 The top's figures are the mean arrival at its registers, the measure that
-signoff also reports (632.0 ps at SS in the run ``pme_top``, which
+signoff also reports (616.1 ps at SS in the run ``pme_top``, which
 counts the clock port's driver in). The partition's are from its own routed database and
 count from its clock pin.
 
@@ -340,8 +340,8 @@ outline                      657 x 438 um, notch 219 x 219 um    627 x 418 um, n
 notch                        x 438 to 657 um, y 219 to 438 um    x 418 to 627 um, y 209 to 418 um
 partition outline            114 x 178 um                        107.856 x 178 um
 bump sites                   92: 46 VSS, 24 VDD, 22 VDD_MSK      84: 42 VSS, 22 VDD, 20 VDD_MSK
-mean ``clk`` arrival, SS     717.5 ps (views)                    622.9 ps (views)
-power on the workload        361.71 mW                           358.76 mW
+mean ``clk`` arrival, SS     717.5 ps (views)                    607.0 ps (views)
+power on the workload        361.71 mW                           358.81 mW
 ===========================  ==================================  ==================================
 
 The pin order, the pin layers and the supplies stay as they are. The

@@ -429,7 +429,7 @@ As built
 ========
 
 The figures of the released layouts of release 1.2, from its clean-checkout
-run (commit 3f92014, runs/release_1_2.rst): signoff's whole runs of each
+run (commit 1232106, runs/release_1_2.rst): signoff's whole runs of each
 level, the views (``make views``), the census (``make census``) and the own
 checks. Release 1.1's are in runs/clean_run.rst.
 
@@ -442,22 +442,22 @@ partition utilization             52.1% (3,350 um2 of cells, 6,320 um2 of SRAM, 
 partition cells                   19,740 placed without taps and fill, 17,316 in        design report; size; census
                                   signoff's count, 770 hold cells
 top outline                       627 x 418 um less the 209 um notch, 218,405 um2       goals
-top cells outside the partitions  10,646 placed, 7,488 in signoff's count, 935 hold     design report; size; census
+top cells outside the partitions  10,642 placed, 7,488 in signoff's count, 928 hold     design report; size; census
                                   cells
-whole block                       168,566 cells placed, 48 SRAMs                        design report
+whole block                       168,562 cells placed, 48 SRAMs                        design report
 partition clock insertion         227.4 / 178.0 / 151.3 ps mean register arrival (SS /  partition views
                                   TT / FF)
-top clock insertion               ``clk`` 622.9 / 470.4 / 382.8 ps, ``csr_clk`` 147.0   top views
-                                  / 115.5 / 97.2 ps
-port registers from the mean      partition 19.3 ps, top 35.5 ps (limit 47.15)          clocks
-clock pin slew (TT)               partition 51.6 ps, top 58.6 ps (limit 60)             clocks
-setup / hold                      partition +50.9 / +12.1 ps, top +39.0 / +15.2 ps;     slack; flat timing
-                                  flat +33.7 / +11.1 ps
-power (TT, workload)              partition 43.83 mW; top 358.76 mW with the eight      power
+top clock insertion               ``clk`` 607.0 / 459.9 / 375.4 ps, ``csr_clk`` 150.7   top views
+                                  / 118.8 / 100.1 ps
+port registers from the mean      partition 19.3 ps, top 41.6 ps (limit 47.15)          clocks
+clock pin slew (TT)               partition 51.6 ps, top 55.8 ps (limit 60)             clocks
+setup / hold                      partition +50.9 / +12.1 ps, top +42.9 / +8.8 ps;      slack; flat timing
+                                  flat +42.9 / +8.8 ps
+power (TT, workload)              partition 43.83 mW; top 358.81 mW with the eight      power
                                   partitions
-static drop at peak               partition 0.35% (VDD); top 0.86% (VDD_MSK), 0.97%     ir; ir table
-                                  (VDD), 1.14% (VSS); along a path at 1.25 x peak
-                                  1.51% (VDD_MSK), 1.21% (VDD), 1.69% (VSS)
+static drop at peak               partition 0.35% (VDD); top 0.86% (VDD_MSK), 0.95%     ir; ir table
+                                  (VDD), 1.12% (VSS); along a path at 1.25 x peak
+                                  1.51% (VDD_MSK), 1.18% (VDD), 1.67% (VSS)
 ================================  ====================================================  ===========================
 
 Floorplan

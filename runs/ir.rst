@@ -16,7 +16,7 @@ report without ``drop/VDD_MSK``::
 Release 1.2
 ===========
 
-The clean-checkout run of release 1.2 (runs/release_1_2.rst): whole signoff
+The clean-checkout run of release 1.2 (clean_j, runs/release_1_2.rst): whole signoff
 runs ``pme_part`` (43.83 mW) and ``pme_top`` (each partition at its run's
 43.83 mW), ``make ir-table`` on their reports. The outline shrank to
 627 x 418 um with 84 bumps, 20 of them on VDD_MSK against 22 in release 1.1.
@@ -29,30 +29,31 @@ runs ``pme_part`` (43.83 mW) and ``pme_top`` (each partition at its run's
    partition  pme_part  VDD      2.45  0.35  0.4      yes     clkbuf_4_4_0__14539_ (64.854, 142.83)
    partition  pme_part  VSS      1.48  0.21  0.4      yes     clkbuf_4_3_0__14539_ (64.854, 150.66)
    top        pme_top   VDD_MSK  6.01  0.86  2.0      yes     u_part2 (425.496, 100.633)
-   top        pme_top   VDD      6.77  0.97  2.0      yes     clkbuf_5_14_0_clk_regs (130.302, 363.69)
-   top        pme_top   VSS      8.01  1.14  2.0      yes     porttap_clk_7_feed (122.661, 202.5)
+   top        pme_top   VDD      6.62  0.95  2.0      yes     clkbuf_5_14_0_clk_regs (130.302, 363.69)
+   top        pme_top   VSS      7.85  1.12  2.0      yes     clkload5 (121.446, 370.44)
    =========  ========  =======  ====  ====  =======  ======  ========================================
 
    =======  ===========================  =======  ======  ==============  =============  =========  ======
    rail     path                         peak mV  peak %  1.25 x peak mV  1.25 x peak %  limit      result
    =======  ===========================  =======  ======  ==============  =============  =========  ======
    VDD_MSK  top VDD_MSK + partition VDD  8.46     1.21    10.58           1.51           21.0 (3%)  pass
-   VDD      top VDD                      6.77     0.97    8.46            1.21           21.0 (3%)  pass
-   VSS      top VSS + partition VSS      9.49     1.36    11.86           1.69           21.0 (3%)  pass
+   VDD      top VDD                      6.62     0.95    8.28            1.18           21.0 (3%)  pass
+   VSS      top VSS + partition VSS      9.33     1.33    11.66           1.67           21.0 (3%)  pass
    =======  ===========================  =======  ======  ==============  =============  =========  ======
 
     IR TABLE PASS: every rail within 3% at 1.25 x peak
 
 Against release 1.1 the top's VDD_MSK drop fell from 1.01% to 0.86%, with two
 bumps fewer and 13.6 mW less in the partitions, and its VSS drop rose from
-1.00% to 1.14%; the worst VSS point is the feed of a port tap at the inner
-corner of the channels (``porttap_clk_7_feed``).
+1.00% to 1.12%. The worst VSS point is a dummy clock load at the inner
+corner of the channels (``clkload5``); in clean_e it was the feed of a port
+tap beside it (1.14%).
 
 The maps below are drawn by ``make ir-maps`` from the same runs
 (runs/ir_part.png, runs/ir_top_vdd.png, runs/ir_top_vdd_msk.png). Their worst figures equal
 signoff's: partition 2.45 mV at ``clkbuf_4_4_0__14539_``, top VDD_MSK
 6.01 mV at ``u_part2`` (its pin centre, the partition below the notch, which
-has no VDD_MSK bump above it), and top VDD 6.77 mV at a filler's rail pin
+has no VDD_MSK bump above it), and top VDD 6.62 mV at a filler's rail pin
 beside ``clkbuf_5_14_0_clk_regs``, which signoff names.
 
 Releases 1.0 and 1.1

@@ -133,8 +133,10 @@ clean_e                routed       +39.0     0         +15.2      0           r
 x4                     routed       +42.9     0         +5.0       0           fab603b on clean_e's placement: mean 607.0 ps; flat hold +2.7 ps
 x4b                    routed       +40.4     0         +3.7       0           1438d43, partition hold pass: clocks failed (61.8 ps at TT)
 x4c                    routed       +42.9     0         +8.8       0           4aec230, x4's ECO and the Vt swap: timing PASS; flat hold +4.3 ps
+x4d                    routed       +42.9     0         +8.8       0           1232106's Vt swap on x4c: flat +42.9 / +8.8 ps in every mode
 splice1                routed       +24.9     0         +13.1      0           ECO routed in a scratch session and spliced: SIGNOFF FAIL 25
 clean_f to clean_i     n/a          n/a       n/a       n/a        n/a         stopped in the partition's stages, each for a later commit
+clean_j                routed       +42.9     0         +8.8       0           release 1.2 at 1232106 from a clean checkout: SIGNOFF PASS both levels
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

@@ -17,16 +17,16 @@ pme_part,wire_length_um,121250
 pme_top,bench_pipe_mpixels_per_s,942.6
 pme_top,bench_stream_end_ns,34937.7
 pme_top,bench_stream_start_ns,169.3
-pme_top,cell_area_um2,1554.24
+pme_top,cell_area_um2,1553.29
 pme_top,core_area_um2,259806
 pme_top,die_area_um2,262086
 pme_top,excepted_endpoints,2700
 pme_top,exceptions,18
-pme_top,hold_slack_ns,0.015157
+pme_top,hold_slack_ns,0.008818
 pme_top,max_delays_ns,15.943
 pme_top,period_ns,0.943
-pme_top,power_mw,358.757
-pme_top,setup_slack_ns,0.03902
+pme_top,power_mw,358.805
+pme_top,setup_slack_ns,0.042852
 pme_top,synth_cells,8062
 pme_top,timed_endpoints,11487
-pme_top,wire_length_um,178653
+pme_top,wire_length_um,178701

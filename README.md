@@ -12,14 +12,14 @@ the slow corner, with six SRAMs in each partition.
 ![routed top of release 1.2 with its eight partitions](runs/pme_top_final.png)
 
 **Release 1.2 passes signoff at both levels and every own check, in one
-`make signoff` from a clean checkout** (commit 3f92014, runs/release_1_2.rst,
+`make signoff` from a clean checkout** (commit 1232106, runs/release_1_2.rst,
 section "Release 1.2 from a clean checkout"). That run built both levels from
 RTL to GDS and read **SIGNOFF PASS pme_part: 28 passed** in the
 partition's whole run and 29 in its release run, and **SIGNOFF
 PASS pme_top: 29 passed** in the top's whole run and 30 in its
 release run, each comparing the locked limits. Release 1.2 keeps the RTL of
 release 1.1 and recovers the area that release 1.1 spent on hold cells and
-long clock trees: 168,566 cells placed in the whole block against
+long clock trees: 168,562 cells placed in the whole block against
 218,953, with 770 hold cells in a partition against 6,479.
 
 Release 1.1 can still be built: check out commit 661fb82 and run `make
@@ -27,7 +27,7 @@ signoff` (runs/clean_run.rst holds its record).
 
 ## Targets and results
 
-Figures come from the clean-checkout run of release 1.2 (commit 3f92014):
+Figures come from the clean-checkout run of release 1.2 (commit 1232106):
 signoff's whole run of each level, its release run, and the own checks on
 the same layouts, except where a row names another run. The release 1.1
 column is the clean-checkout run of 661fb82.
@@ -36,20 +36,20 @@ column is the clean-checkout run of 661fb82.
 |---|---|---|---|---|
 | new pixels per pipe | at least 940 Mpixel/s | 942.6 Mpixel/s (both levels) | 942.6 | signoff bench, workload run |
 | core clock, partition | 943 ps at SS with OCV | +50.9 ps setup, +12.1 ps hold | +5.0 / +20.2 ps | slack |
-| core clock, top | 943 ps at SS with OCV | +39.0 ps setup, +15.2 ps hold (func, iso and shift) | +28.6 / +8.7 ps | slack |
-| flat timing, both levels | met | +33.7 ps setup, +11.1 ps hold in every mode | +0.02 / +2.0 ps | `make flat-timing` |
-| port registers against the mean arrival | within 47 ps | partition 19.3 ps, top 35.5 ps | 14.0 / 22.6 ps | clocks |
-| clock pin slew | 60 ps at TT | partition 51.6 ps, top 58.6 ps | 43.1 / 47.4 ps | clocks |
+| core clock, top | 943 ps at SS with OCV | +42.9 ps setup, +8.8 ps hold (func, iso and shift) | +28.6 / +8.7 ps | slack |
+| flat timing, both levels | met | +42.9 ps setup, +8.8 ps hold in every mode | +0.02 / +2.0 ps | `make flat-timing` |
+| port registers against the mean arrival | within 47 ps | partition 19.3 ps, top 41.6 ps | 14.0 / 22.6 ps | clocks |
+| clock pin slew | 60 ps at TT | partition 51.6 ps, top 55.8 ps | 43.1 / 47.4 ps | clocks |
 | data slew | 320 ps | partition 258.5 ps, top 279.2 ps (SS) | 316.7 / 266.9 ps | electrical |
 | partition size | about 22,000 cells as placed | 19,740 placed (design report), 17,316 in signoff's count | 25,934 / 17,316 | design report; size |
-| whole block | about 186,000 cells, 48 SRAMs | 168,566 placed (8 x 19,740 and 10,646 at the top), 48 SRAMs | 218,953 | design report |
+| whole block | about 186,000 cells, 48 SRAMs | 168,562 placed (8 x 19,740 and 10,642 at the top), 48 SRAMs | 218,953 | design report |
 | partition utilization | 52% | 52.1% (cells and SRAMs over the core; 52.4% in signoff's figure) | 52.5% | design report |
 | outline | locked goals (ceilings) | partition 107.856 x 178 um (19,198 um2), top 627 x 418 um less the 209 um notch (218,405 um2; bounding box 262,086 um2) | 20,292 / 287,766 um2 | goals |
 | static IR drop, partition | 0.4% | 0.35% | 0.23% | ir |
-| static IR drop, top | 2.0% | VDD_MSK 0.86%, VDD 0.97%, VSS 1.14% | 1.02% | ir |
-| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.51%, VDD 1.21%, VSS 1.69% | 1.55 / 1.28 / 1.49% | `make ir-table` |
+| static IR drop, top | 2.0% | VDD_MSK 0.86%, VDD 0.95%, VSS 1.12% | 1.02% | ir |
+| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.51%, VDD 1.18%, VSS 1.67% | 1.55 / 1.28 / 1.49% | `make ir-table` |
 | partition power | 23.5 mW planned | 43.83 mW on the workload (TT), 33.0 mW of it in the SRAMs | 44.21 mW | power |
-| top power | not above release 1.1 | 358.76 mW with the eight partitions | 361.71 mW | power |
+| top power | not above release 1.1 | 358.81 mW with the eight partitions | 361.71 mW | power |
 | QP latency | at most 7 cycles | 7 cycles on every pipe, on the netlists too | 7 cycles | design report |
 | scan | every register on a chain | 18 chains, 45,014 flops, each shifted end to end | 18 chains, 45,014 flops | `make scan-sim` |
 | isolation | clamps on every partition output, no unknown top output | clamp check PASS (160 bits); isolated netlist simulation PASS, every offset of the 8 pipes exact | pass | `make clamp-check iso-sim` |
@@ -70,14 +70,14 @@ and after"):
 | figure | target | release 1.2 | release 1.1 |
 |---|---|---|---|
 | partition hold cells | at most 2,000 | 770 | 6,479 |
-| top hold cells other than on the 104 pixel inputs | at most 700 | 399 | 1,426 |
-| top hold cells on the pixel inputs | the fewest that keep setup | 536 | 468 |
+| top hold cells other than on the 104 pixel inputs | at most 700 | 377 | 1,426 |
+| top hold cells on the pixel inputs | the fewest that keep setup | 551 | 468 |
 | partition mean insertion at SS (views) | at most 260 ps | 227.4 ps | 343.4 ps |
-| top mean `clk` insertion at SS (views) | at most 620 ps | 622.9 ps, **missed by 2.9 ps** | 717.5 ps |
-| hold at each level's signoff | at least +5 ps in every mode | partition +12.1 ps, top +15.2 ps | +20.2 / +8.7 ps |
-| flat timing | at least +5 ps setup and hold | +33.7 ps setup, +11.1 ps hold in every mode | +0.02 / +2.0 ps |
-| partition and top power | not above 44.21 / 361.7 mW | 43.83 / 358.76 mW | 44.21 / 361.71 mW |
-| ECO routing | only the changed nets | **missed**: the ECO routes the whole level again (runs/eco_route.rst) | the same |
+| top mean `clk` insertion at SS (views) | at most 620 ps | 607.0 ps | 717.5 ps |
+| hold at each level's signoff | at least +5 ps in every mode | partition +12.1 ps, top +8.8 ps | +20.2 / +8.7 ps |
+| flat timing | at least +5 ps setup and hold | +42.9 ps setup, +8.8 ps hold in every mode | +0.02 / +2.0 ps |
+| partition and top power | not above 44.21 / 361.7 mW | 43.83 / 358.81 mW | 44.21 / 361.71 mW |
+| ECO routing | only the changed nets | **missed** in three attempts: the ECO routes the whole level again (runs/eco_route.rst) | the same |
 
 ## Layout
 
@@ -142,11 +142,13 @@ runs/closure.rst.
 
 ## Status
 
-Release 1.2 is the release. Its record (runs/release_1_2.rst) holds the
-measurements of release 1.1 that it started from, the trial builds, the four
-clean-checkout runs that led to it and the causes that stopped the first
-three, and the before-and-after table of every figure of the job.
-No item is pending: neither signoff/pending nor tb/pending exists.
+Release 1.2 is the release, built at commit 1232106. Its record
+(runs/release_1_2.rst) holds the measurements of release 1.1 that it
+started from, the trial builds, the clean-checkout runs that led to it and
+the causes that stopped the others, and the before-and-after table of every
+figure of the job. An earlier clean run of the job, clean_e at 3f92014,
+also signed off at both levels but missed the top's mean insertion by
+2.9 ps. No item is pending: neither signoff/pending nor tb/pending exists.
 
 What release 1.2 changed, with the RTL as released:
 
@@ -168,32 +170,39 @@ What release 1.2 changed, with the RTL as released:
 * The abstracts of both levels keep their routed shapes unbloated.
 * `make census` counts hold cells by endpoint and by step, and splits each
   clock tree and its power into parts, on any build.
+* The top's clock balance sizes up a late partition's own feed before it
+  holds the top's registers back (`PARTITION_CLOCK_SPEED_BUFFERS`), which
+  took the top's mean from 622.9 to 607.0 ps at SS.
+* A last stage after the top's ECO (flow/scripts/hold_vt_swap.tcl) moves the
+  launching flop of each hold path under 8 ps to a slower flavor of the same
+  cell, so that no wire changes. It judges the paths into the partitions
+  with 23 ps of hold uncertainty on their clock pins, since the partition's
+  views read input hold up to 14.8 ps better than flat timing. In the
+  release run it moved five flops to RVT.
 
 Open, and weaknesses found:
 
-* The top's mean `clk` insertion at SS reads 622.9 ps from the views,
-  against the job's 620 ps. The balance step had held every top register
-  back by one buffer for a partition 0.3 ps over its tolerance. Commits
-  fab603b to 1232106 size up a late partition's own feed instead and add a
-  Vt swap stage after the top's ECO. On trials x4 to x4d they give 607.0 ps
-  with flat hold at +8.8 ps (runs/release_1_2.rst, "Top clock balance"), but
-  they are not part of release 1.2 until a clean run of them signs off.
 * The ECO stage still removes every signal wire and routes the whole level
   again. Three ways of keeping the other nets' wires failed
   (runs/eco_route.rst): held as special wiring, the output failed signoff on
-  routing, drc and lvs, because extraction had stripped the router's
+  routing, drc and lvs, largely because extraction had stripped the router's
   min-area patches; kept as plain wires without guides, the router's first
   pass did not converge (316,189 violations at 70%); routed in a scratch
   session and spliced into the DEF, every held net kept its wiring but
   signoff found 95 corner-spacing markers between routed and held wiring.
-* `u_csr_port.request_pin/CLK` passes at 58.6 ps against 60 ps at
-  TT. Its 73 um net from the BUFx6f `wire2624` moved by 10 to 12 ps at SS in
-  each full reroute, and the cause of that drift was not traced.
+  Each ECO change is therefore a new draw of the top's wires. On the trials,
+  one reroute moved single chain links by 5 ps and one port tap's clock pins
+  by 6 ps.
+* The Vt swap stage mends hold on the routed top but not clock pin slew: the
+  top's libraries hold no SLVT, so a clock driver in LVT has no faster
+  flavor.
+* The top's port registers stand up to 41.6 ps from the mean at SS
+  (`u_qp_map.qp_offset[12]`), against 47.15 ps.
+* The partition's Liberty reads input hold 13.8 to 14.8 ps better than flat
+  timing on the worst partition inputs of the top, for a cause not traced,
+  and 30 to 40 ps better than its netlist at the boundary (14.8 against
+  54.3 ps at SS, 9.6 against 40.5 ps at FF). Hold at the partition inputs is
+  therefore judged by flat timing.
 * The top's hold margin is one figure for every path class, although the
   flat loss on shift paths is at most 0.7 ps.
-* The census cannot separate the top ECO's hold cells by pass: the
-  resizer's counts (200, 4 and 11) fall 43 short of the 258 cells that it
-  named.
-* The partition's Liberty reads input hold 30 to 40 ps better than its
-  netlist at the boundary (14.8 against 54.3 ps at SS, 9.6 against 40.5 ps at FF), so hold at the partition inputs is
-  judged by flat timing.
+* The census cannot separate the top ECO's hold cells by pass.
