@@ -52,12 +52,15 @@ outline:
 	  $(if $(filter command line environment,$(origin PART_WIDTH)),--width $(PART_WIDTH))
 
 # The outline's rules at PART_WIDTH; a partition too wide for the locked die
-# area must fail them.
+# area must fail them, and so must a cell area whose 52% width is too wide.
 outline-check:
 	mkdir -p build/outline
 	python3 flow/outline.py check --width $(PART_WIDTH)
 	status=0; python3 flow/outline.py check --width 120 > build/outline/bad_width.txt || status=$$?; \
 	grep FAIL build/outline/bad_width.txt; \
+	test $$status -eq 1
+	status=0; python3 flow/outline.py table --cell-area 4000 > build/outline/bad_area.txt || status=$$?; \
+	grep "OUTLINE FAILED" build/outline/bad_area.txt; \
 	test $$status -eq 1
 
 # CI: model, benches, the partition through global placement, the floorplan

@@ -202,13 +202,13 @@ def widest():
 
 
 def width_for(cell_area):
-    """The widest partition on the pin grid that keeps 52% utilization and the die-area ceiling."""
+    """The widest partition on the pin grid that keeps 52% utilization, whatever the ceiling."""
     rows_height = Outline().rows * ROW / 1000
     width = int((cell_area + SRAM_AREA) / UTILIZATION / rows_height * 1000) + 2 * CORE_INSET
     width = width // PIN_GRID * PIN_GRID + PIN_GRID
     while Outline(width / 1000).utilization(cell_area) < UTILIZATION:
         width -= PIN_GRID
-    return min(width, widest()) / 1000
+    return width / 1000
 
 
 def ceiling(level):
@@ -222,7 +222,7 @@ def ceiling(level):
 
 def table(outline, cell_area, title="value", given=False):
     o = outline
-    width_rule = "given" if given else f"core width + 2.16, down to 48 nm, at most {um(widest())}"
+    width_rule = "given" if given else "core width + 2.16, down to 48 nm"
     counts = {net: sum(1 for bump in o.bumps if bump[0] == net) for net in ("VSS", "VDD", "VDD_MSK")}
     rows = [("cells (design report)", "measured", f"{cell_area:,.0f} um2")]
     rows += [
@@ -320,6 +320,12 @@ def main():
                 parser.error("table needs --cell-area")
             width = args.width if args.width is not None else width_for(args.cell_area)
             print(table(Outline(width), args.cell_area, args.title, args.width is not None))
+            # The utilization stays at 52%, so a partition that needs more than the die-area
+            # ceiling allows fails here rather than being narrowed to fit.
+            if nm(width) > widest():
+                print(f"OUTLINE FAILED: the partition width at 52% is {width:g} um, wider than the "
+                      f"{um(widest())} um that the die-area ceiling of {ceiling('partition'):,.0f} um2 allows")
+                return 1
             return 0
         outline = Outline(args.width)
         if args.action == "check":
