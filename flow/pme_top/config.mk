@@ -70,6 +70,11 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+# Repeaters from the port to the tree roots: on release 1.2's placement,
+# BUFx12f in place of repair_clock_nets' BUFx6f took every arrival 21 ps
+# earlier at the slow corner (BUFx16f 13 ps, BUFx24 5 ps later), so the top's
+# mean insertion keeps its room at the wider partition outline (plan, Clocks).
+export CLOCK_REPEATER_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_MAX_WIRE_LENGTH = 80
 export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PARTITION_CLOCK_TOLERANCE = 12

@@ -118,6 +118,35 @@ set port_x [expr {min(max($port_x, double([$core xMin]) / $dbu), double([$core x
 insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [get_nets [$root getName]] \
   -location [list $port_x $port_y] -buffer_name clkbuf_port -net_name clk_port_net
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
+
+# The repeaters from the port to the two tree roots carry every arrival of the
+# top and of the partitions. repair_clock_nets gives them a BUFx6f, which on
+# release 1.2's tree came to 26 to 37 ps a stage at the slow corner; the
+# larger CLOCK_REPEATER_BUFFER takes every arrival earlier by the same amount.
+set repeaters {}
+set pending [list $root]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set out [tree_output $iterm]
+    if {$out eq "NULL"} {
+      continue
+    }
+    if {[string match wire* [$inst getName]]} {
+      lappend repeaters $inst
+      lappend pending $out
+    } elseif {[string match clkbuf_port* [$inst getName]]} {
+      lappend pending $out
+    }
+  }
+}
+set repeater_master [[ord::get_db] findMaster $::env(CLOCK_REPEATER_BUFFER)]
+foreach inst $repeaters {
+  $inst swapMaster $repeater_master
+}
+puts "Clock: [llength $repeaters] port repeaters sized to $::env(CLOCK_REPEATER_BUFFER)"
 estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement
