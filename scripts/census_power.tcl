@@ -1,4 +1,4 @@
-# Power of the clock tree and the hold cells on a signoff run's workload
+# Power of the clock tree, the hold cells and the energy units on a signoff run's workload
 
 source [file join [file dirname [info script]] census_tree.tcl]
 
@@ -52,7 +52,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$cell liberty_cell] eq "NULL"} {
     continue
   }
-  set name [expr {[dict exists $group [$inst getName]] ? [dict get $group [$inst getName]] : "rest"}]
+  if {[dict exists $group [$inst getName]]} {
+    set name [dict get $group [$inst getName]]
+  } elseif {[regexp {^u_energy[01]\.} [$inst getName]]} {
+    set name energy
+  } else {
+    set name rest
+  }
   set power [sta::instance_power $cell $scene]
   if {![dict exists $totals $name]} {
     dict set totals $name {0.0 0.0 0.0 0.0}

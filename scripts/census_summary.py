@@ -239,10 +239,12 @@ def power_table(level, folder, run):
     if "hold" not in group:
         fail(f"{level}: no hold group in power.tsv")
     lines.append(["hold cells", group["hold"]["cells"], f"{float(group['hold']['total_mw']):.3f}"])
+    if "energy" in group:
+        lines.append(["energy units, other cells", group["energy"]["cells"], f"{float(group['energy']['total_mw']):.3f}"])
     lines.append(["other cells", group["rest"]["cells"], f"{float(group['rest']['total_mw']):.3f}"])
     lines.append(["cells, this session", sum(int(row["cells"]) for row in rows), f"{total:.3f}"])
     macros = figures["power_mw"] - total
-    lines.append(["macros as signoff adds them", "-", f"{macros:.3f}"])
+    lines.append(["SRAMs (partition) or partitions (top), as signoff adds them", "-", f"{macros:.3f}"])
     lines.append(["signoff's power figure", "-", f"{figures['power_mw']:.3f}"])
     text = (f"\nPower of {level} at TT on signoff's workload ({run}); signoff's clock group reads "
             f"{figures['clock_power_mw']:.3f} mW:\n\n")
