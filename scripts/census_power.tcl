@@ -54,6 +54,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   if {[dict exists $group [$inst getName]]} {
     set name [dict get $group [$inst getName]]
+  } elseif {[[$inst getMaster] isBlock]} {
+    set name macro
   } elseif {[regexp {^u_energy[01]\.} [$inst getName]]} {
     set name energy
   } else {

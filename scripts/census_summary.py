@@ -242,9 +242,12 @@ def power_table(level, folder, run):
     if "energy" in group:
         lines.append(["energy units, other cells", group["energy"]["cells"], f"{float(group['energy']['total_mw']):.3f}"])
     lines.append(["other cells", group["rest"]["cells"], f"{float(group['rest']['total_mw']):.3f}"])
+    if "macro" in group:
+        lines.append(["SRAMs or partitions, their views", group["macro"]["cells"],
+                      f"{float(group['macro']['total_mw']):.3f}"])
     lines.append(["cells, this session", sum(int(row["cells"]) for row in rows), f"{total:.3f}"])
     macros = figures["power_mw"] - total
-    lines.append(["SRAMs (partition) or partitions (top), as signoff adds them", "-", f"{macros:.3f}"])
+    lines.append(["SRAMs or partitions, added by signoff", "-", f"{macros:.3f}"])
     lines.append(["signoff's power figure", "-", f"{figures['power_mw']:.3f}"])
     text = (f"\nPower of {level} at TT on signoff's workload ({run}); signoff's clock group reads "
             f"{figures['clock_power_mw']:.3f} mW:\n\n")
