@@ -50,6 +50,18 @@ module pme_energy #(
     endcase
   endfunction
 
+  // First column of a row that the combine stores (N0 16 to 271, N1 8 to 135, N2 4 to 67,
+  // N3 2 to 33); the last stored column stands as far from the row's end.
+  function automatic int first_stored(input logic [1:0] band);
+    if (!COARSE)
+      return 16;
+    case (band)
+      2'd1:    return 8;
+      2'd2:    return 4;
+      default: return 2;
+    endcase
+  endfunction
+
   function automatic logic [7:0] history_address(input logic [1:0] band, input logic [8:0] col);
     if (!COARSE)
       return col[8:1];
@@ -396,11 +408,14 @@ module pme_energy #(
     end
   end
 
-  // mirrored window terms
+  // Mirrored window terms. A centre column k from either end of its row mirrors only when
+  // the combine stores that column (k at least the band's first stored column): the other
+  // results are discarded, so their mirror terms are not built. With a window of 5 no stored
+  // column mirrors; with 7 only octave 3's columns 2 and 33 do.
   always_comb begin
     for (int k = 0; k < HALF; k++) begin
-      head[k] = centre_col == 9'(k);
-      tail[k] = centre_col == last_column(centre_band) - 9'(k);
+      head[k] = centre_col == 9'(k) && k >= first_stored(centre_band);
+      tail[k] = centre_col == last_column(centre_band) - 9'(k) && k >= first_stored(centre_band);
     end
   end
 
