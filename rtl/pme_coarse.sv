@@ -7,7 +7,7 @@
 // and its two stored rows ride in the words four columns ahead for the expand. Octave 3 reads
 // the band-3 history words from column 180 of slot 7.
 module pme_coarse #(
-  parameter int ENERGY_WIN = 3
+  parameter int ENERGY_WIN
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -3,12 +3,13 @@
 // A sample reads the W-1 older magnitudes of its column from a history word (two columns a
 // word, read at the even column and written back after the odd one) and forms the vertical
 // sum of the window. The vertical sums run through a line of 2h+1 entries, read with mirroring
-// at the band edges, and a restoring divider then gives min(255, a*256 / (C + E)) a bit a step.
+// at the band edges where a stored column needs it, and a restoring divider then gives
+// min(255, a*256 / (C + E)) a bit a step.
 // The coarse instance holds its samples in a two-entry queue so that even columns reach the
 // history port in phase 0 and odd columns in phase 2, and it shifts empty entries into the line
 // to finish a row whose successor is late.
 module pme_energy #(
-  parameter int ENERGY_WIN = 3,
+  parameter int ENERGY_WIN,
   parameter bit COARSE = 1'b0,
   parameter int TAG_BITS = 8
 ) (
@@ -39,6 +40,9 @@ module pme_energy #(
   localparam int HISTORY_BITS = 8 * (ENERGY_WIN - 1);
   localparam int BITS = 8;
 
+  // first stored column of the band with the fewest columns
+  localparam int LEAST_STORED = COARSE ? 2 : 16;
+
   // The coarse tag is {band, ring}; the band picks the row length and the history words.
   function automatic logic [8:0] last_column(input logic [1:0] band);
     if (!COARSE)
@@ -47,18 +51,6 @@ module pme_energy #(
       2'd1:    return 9'd143;
       2'd2:    return 9'd71;
       default: return 9'd35;
-    endcase
-  endfunction
-
-  // First column of a row that the combine stores (N0 16 to 271, N1 8 to 135, N2 4 to 67,
-  // N3 2 to 33); the last stored column stands as far from the row's end.
-  function automatic int first_stored(input logic [1:0] band);
-    if (!COARSE)
-      return 16;
-    case (band)
-      2'd1:    return 8;
-      2'd2:    return 4;
-      default: return 2;
     endcase
   endfunction
 
@@ -121,8 +113,6 @@ module pme_energy #(
   logic                    centre_live;
   logic                    row_closed;
   logic                    fresh;
-  logic [HALF-1:0]         head;
-  logic [HALF-1:0]         tail;
   logic [10:0]             term [TAPS];
   logic [13:0]             low_sum;
   logic [13:0]             high_sum;
@@ -408,28 +398,42 @@ module pme_energy #(
     end
   end
 
-  // Mirrored window terms. A centre column k from either end of its row mirrors only when
-  // the combine stores that column (k at least the band's first stored column): the other
-  // results are discarded, so their mirror terms are not built. With a window of 5 no stored
-  // column mirrors; with 7 only octave 3's columns 2 and 33 do.
-  always_comb begin
-    for (int k = 0; k < HALF; k++) begin
-      head[k] = centre_col == 9'(k) && k >= first_stored(centre_band);
-      tail[k] = centre_col == last_column(centre_band) - 9'(k) && k >= first_stored(centre_band);
-    end
-  end
+  // Mirrored window terms
+  // The combine stores columns 16 >> band to last_column - (16 >> band) of each band (N0 16 to
+  // 271, N1 8 to 135, N2 4 to 67, N3 2 to 33), and results of the other columns are discarded,
+  // so we build the mirror terms of stored columns only. Within the accepted widths that is
+  // octave 3 at a window of 7 (columns 2 and 33); every other build has none.
+  generate
+    if (HALF > LEAST_STORED) begin : g_mirror
+      logic [HALF-1:0] head;
+      logic [HALF-1:0] tail;
 
-  always_comb begin
-    for (int v = -HALF; v <= HALF; v++) begin
-      term[v + HALF] = line_sum[HALF - v];
-      for (int j = 0; j < HALF; j++)
-        if (j + v < 0 && head[j])
-          term[v + HALF] = line_sum[2 * j + HALF + 1 + v];
-      for (int t = 0; t < HALF; t++)
-        if (v > t && tail[t])
-          term[v + HALF] = line_sum[HALF + v - 1 - 2 * t];
+      always_comb begin
+        head = '0;
+        tail = '0;
+        for (int k = LEAST_STORED; k < HALF; k++) begin
+          head[k] = centre_col == 9'(k) && k >= (16 >> centre_band);
+          tail[k] = centre_col == last_column(centre_band) - 9'(k) && k >= (16 >> centre_band);
+        end
+      end
+
+      always_comb begin
+        for (int v = -HALF; v <= HALF; v++) begin
+          term[v + HALF] = line_sum[HALF - v];
+          for (int j = LEAST_STORED; j < HALF; j++)
+            if (j + v < 0 && head[j])
+              term[v + HALF] = line_sum[2 * j + HALF + 1 + v];
+          for (int t = LEAST_STORED; t < HALF; t++)
+            if (v > t && tail[t])
+              term[v + HALF] = line_sum[HALF + v - 1 - 2 * t];
+        end
+      end
+    end else begin : g_no_mirror
+      always_comb
+        for (int v = -HALF; v <= HALF; v++)
+          term[v + HALF] = line_sum[HALF - v];
     end
-  end
+  endgenerate
 
   always_comb begin
     low_sum = '0;
