@@ -83,6 +83,30 @@ def sparse_tile(rng, count, high):
     return tile
 
 
+def clamp_tile():
+    # Stripes in the first four rows over a flat field, so every band's first rows take most of
+    # their window from the copies of row 0.
+    tile = np.full((32, model.TILE_COLUMNS), 500, dtype=np.int64)
+    column_index = np.arange(model.TILE_COLUMNS)
+    tile[:4] = np.where((column_index // 2) % 2, 900, 100)
+    return tile
+
+
+def apron_tile():
+    # Bright outer apron columns beside a dark flat field: octave 3's edge columns differ from
+    # their neighbours, and N3 leads the threshold at the outer block columns.
+    tile = np.full((32, model.TILE_COLUMNS), 60, dtype=np.int64)
+    tile[:, :8] = 1023
+    tile[:, -8:] = 1023
+    return tile
+
+
+def checkerboard_tile():
+    # A one-pixel checkerboard of 0 and 1023 puts L0 and L3 at the 255 clamp everywhere.
+    row_index, column_index = np.mgrid[0:32, 0 : model.TILE_COLUMNS]
+    return np.where((row_index + column_index) % 2, 1023, 0)
+
+
 def ramp_tile(rows):
     row_index, column_index = np.mgrid[0:rows, 0 : model.TILE_COLUMNS]
     return 300 + column_index // 4 + row_index
@@ -179,7 +203,7 @@ def write_case(name, description, pixels, norm_const=model.NORM_CONST_RESET):
 
     shutil.rmtree(DEBUG_DIR / name, ignore_errors=True)
     model.dump_intermediates(tiles, DEBUG_DIR / name, norm_const)
-    print(f"{name:14s} {len(pixels):7d} pixels {len(tiles)} tiles {len(blocks):5d} blocks {errors:2d} errors")
+    print(f"{name:18s} {len(pixels):7d} pixels {len(tiles)} tiles {len(blocks):5d} blocks {errors:2d} errors")
 
 
 def main():
@@ -213,6 +237,15 @@ def main():
     impulses = np.random.default_rng(7600)
     sparse = [sparse_tile(impulses, 60, 40), sparse_tile(impulses, 200, 9)]
     write_case("sparse", "sparse small impulses on black with C = 0", tiles_stream(sparse), norm_const=0)
+
+    write_case("row_clamp", "stripes in rows 0 to 3 over a flat field, so the row clamp sets the first rows",
+               tiles_stream([clamp_tile()]))
+    write_case("mirror3", "bright outer aprons beside a dark field with C = 0, so N3 decides the outer block columns",
+               tiles_stream([apron_tile()]), norm_const=0)
+    write_case("energy_max_c0", "a one-pixel checkerboard, energy W x W x 255, with C = 0",
+               tiles_stream([checkerboard_tile()]), norm_const=0)
+    write_case("energy_max_c65535", "a one-pixel checkerboard, energy W x W x 255, with C = 65535",
+               tiles_stream([checkerboard_tile()]), norm_const=0xFFFF)
 
     long_rng = np.random.default_rng(7700)
     long_tiles = [noise_texture(long_rng, rows) for rows in (64, 72, 64)]

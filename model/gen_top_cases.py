@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the top bench's extra cases (norm_c28, norm_c426, frame_eot) beside the model's own."""
+"""Writes the top bench's extra cases (NORM_CONST values and frame_eot) beside the model's own."""
 
 import sys
 from pathlib import Path
@@ -43,7 +43,7 @@ def write_case(name, description, pixels, norm_const=model.NORM_CONST_RESET):
         f"block_sum: {sum(blocks)}",
     ]
     (model.CASES_DIR / f"{name}.info").write_text("\n".join(info) + "\n")
-    print(f"{name:14s} {len(pixels):7d} pixels {len(tiles)} tiles {len(blocks):5d} blocks {errors:2d} errors")
+    print(f"{name:18s} {len(pixels):7d} pixels {len(tiles)} tiles {len(blocks):5d} blocks {errors:2d} errors")
 
 
 def sot_then_eot(rng):
@@ -54,11 +54,17 @@ def sot_then_eot(rng):
 
 
 def main():
-    # Each constant sets bits whose loss moves many offsets of the noise tile:
-    # 28 for bits 2 to 4, 426 for bits 1, 3, 5, 7 and 8.
+    # Constants whose every bit, lost or stuck at 1, moves offsets of its tile (checked in
+    # tests/test_model.py): the low bits on the sparse tile, whose energies are small, the high
+    # bits on the noise tile. 65535 comes with the partition's own cases.
     noise = gen_cases.noise_texture(np.random.default_rng(7100), 32)
-    write_case("norm_c28", "the first noise tile with C = 28", gen_cases.tiles_stream([noise]), norm_const=28)
-    write_case("norm_c426", "the first noise tile with C = 426", gen_cases.tiles_stream([noise]), norm_const=426)
+    sparse = gen_cases.sparse_tile(np.random.default_rng(7600), 60, 40)
+    for norm_const in (7, 56, 512):
+        write_case(f"norm_c{norm_const}", f"the first sparse tile with C = {norm_const}",
+                   gen_cases.tiles_stream([sparse]), norm_const=norm_const)
+    for norm_const in (426, 4096, 57344):
+        write_case(f"norm_c{norm_const}", f"the first noise tile with C = {norm_const}",
+                   gen_cases.tiles_stream([noise]), norm_const=norm_const)
 
     write_case("frame_eot", "a sot inside a tile with eot on the next pixel, both tiles padded",
                sot_then_eot(np.random.default_rng(7800)))

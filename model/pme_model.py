@@ -2,6 +2,7 @@
 """Bit-exact reference model of the masking partition and the QP mapper."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -16,8 +17,6 @@ PIXEL_MAX = 1023
 MAGNITUDE_MAX = 255
 BLOCK_ENERGY_BITS = 14
 
-# The window width is a build parameter of the partition (3, 5 or 7).
-ENERGY_WIN = 3
 NORM_CONST_RESET = 0x40
 
 QP_TABLE_SIZE = 64
@@ -27,6 +26,19 @@ REDUCE_TAPS = ((-2, 1), (-1, 4), (0, 6), (1, 4), (2, 1))
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES_DIR = REPOSITORY / "tests" / "cases"
+PARTITION_RTL = REPOSITORY / "rtl" / "pme_part.sv"
+
+
+def built_energy_win(path=PARTITION_RTL):
+    """The window width that the partition is built with: the default of its ENERGY_WIN parameter."""
+    found = re.findall(r"^\s*parameter\s+int\s+ENERGY_WIN\s*=\s*(\d+)", Path(path).read_text(), re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError(f"{path} sets ENERGY_WIN {len(found)} times, not once")
+    return int(found[0])
+
+
+# The window width is a build parameter of the partition (3, 5 or 7), set in its RTL.
+ENERGY_WIN = built_energy_win()
 
 
 # Edges

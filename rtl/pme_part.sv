@@ -1,6 +1,8 @@
 // Masking partition: pixels in, one masking energy per 8x8 block out
 module pme_part #(
-  parameter int ENERGY_WIN = 3
+  // Energy window width, 3, 5 or 7. This default is the only setting: the submodules have
+  // none, and the reference model reads its width from this line.
+  parameter int ENERGY_WIN = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -399,11 +399,11 @@ module pme_part_tb;
     $display("FIGURE stream_start_ns %0.1f", first_accept_time);
     $display("FIGURE stream_end_ns %0.1f", last_accept_time);
     drain(10000, "workload");
-    $display("first block %0d cycles after the first pixel, blocks at most %0d cycles past their slot",
-             first_block_latency, late_block_slack);
-    if (first_block_latency != PART_FIRST_BLOCK_CYCLES)
+    $display("first block %0d cycles after the first pixel at window %0d, blocks at most %0d cycles past their slot",
+             first_block_latency, energy_win, late_block_slack);
+    if (first_block_latency != part_first_block_cycles())
       fail($sformatf("first block after %0d cycles, the top bench expects %0d", first_block_latency,
-                     PART_FIRST_BLOCK_CYCLES));
+                     part_first_block_cycles()));
   endtask
 
   task automatic test_stalls();
@@ -428,14 +428,16 @@ module pme_part_tb;
     queue_case("min");
     queue_case("tall");
     queue_case("b2b");
+    queue_case("row_clamp");
     reset_now(4);
     drain(10000, "shapes");
   endtask
 
   task automatic test_norm();
-    string names[5] = '{"norm_c1", "norm_c4000", "norm_c0", "norm_c65535", "sparse"};
+    string names[8] = '{"norm_c1", "norm_c4000", "norm_c0", "norm_c65535", "sparse", "mirror3", "energy_max_c0",
+                        "energy_max_c65535"};
 
-    watchdog_cycles = 110000;
+    watchdog_cycles = 170000;
     check_schedule = 1;
     foreach (names[i]) begin
       reset_with_norm(segment_norm[tile_of(names[i], 0)]);
@@ -567,8 +569,9 @@ module pme_part_tb;
   endtask
 
   initial begin
-    string cases[13] = '{"noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
-                         "norm_c0", "norm_c65535", "sparse", "long"};
+    string cases[17] = '{"noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
+                         "norm_c0", "norm_c65535", "sparse", "long", "row_clamp", "mirror3", "energy_max_c0",
+                         "energy_max_c65535"};
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));

@@ -8,13 +8,6 @@ package pme_tb_pkg;
   localparam int NORM_CONST_RESET = 'h40;
   localparam string CASE_DIR = "tests/cases";
 
-  // Cycles from the partition taking a tile's first pixel to its first
-  // blk_valid, at one pixel a cycle. The partition bench measures and checks
-  // it, and the top bench adds the pixel port and the QP mapper to it. The
-  // block row leaves in slot 31 of the tile; the cycle inside the slot follows
-  // the energy window's pipeline, so this value holds for ENERGY_WIN = 3.
-  localparam int PART_FIRST_BLOCK_CYCLES = 8956;
-
   // Pixel port latency at the top: port register, then transport stage
   localparam int PORT_CYCLES = 2;
   localparam int QP_CYCLES = 7;
@@ -35,6 +28,19 @@ package pme_tb_pkg;
   int segment_norm[$];
   string segment_case[$];
   string load_error = "";
+
+  // Energy window width of the loaded cases. The model writes the partition's
+  // own setting into every case, and every case must agree.
+  int energy_win = 0;
+
+  // Cycles from the partition taking a tile's first pixel to its first
+  // blk_valid, at one pixel a cycle. Block row 0 leaves in slot 31, and the
+  // window's centre column trails its newest column by h = (W - 1)/2 steps,
+  // which the combine follows. The partition bench measures and checks it,
+  // and the top bench adds the pixel port and the QP mapper to it.
+  function automatic int part_first_block_cycles();
+    return 31 * TILE_COLUMNS + 27 + (energy_win - 1) / 2;
+  endfunction
 
   function automatic string strip_comment(string line);
     for (int i = 0; i < line.len(); i++) begin
@@ -186,6 +192,7 @@ package pme_tb_pkg;
     int unsigned offsets[$];
     int norm;
     int errors;
+    int window;
     int tile_rows[$];
     int tile_blocks;
     int first_segment;
@@ -205,6 +212,13 @@ package pme_tb_pkg;
       return -1;
     if (!read_info({CASE_DIR, "/", name, ".info"}, "frame_errors", errors))
       return -1;
+    if (!read_info({CASE_DIR, "/", name, ".info"}, "energy_win", window))
+      return -1;
+    if (!(window inside {3, 5, 7}) || (energy_win != 0 && window != energy_win)) begin
+      load_error = $sformatf("case %s has energy_win %0d, other cases %0d", name, window, energy_win);
+      return -1;
+    end
+    energy_win = window;
     if (!read_info_list({CASE_DIR, "/", name, ".info"}, "rows", tile_rows))
       return -1;
     if (pixels.size() == 0 || blocks.size() == 0 || offsets.size() != blocks.size()) begin

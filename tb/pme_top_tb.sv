@@ -1122,9 +1122,9 @@ module pme_top_tb;
   // every register, and the table through the offsets
   task automatic test_registers();
     logic [31:0] words[64];
-    int constants[3] = '{28, 426, 65535};
+    int constants[7] = '{7, 56, 512, 426, 4096, 57344, 65535};
 
-    watchdog_cycles = 260000;
+    watchdog_cycles = 340000;
     fork
       core_reset(CORE_RESET_CYCLES);
       csr_port_reset(CSR_RESET_CYCLES);
@@ -1222,8 +1222,9 @@ module pme_top_tb;
     open_ports();
     drain(17000, "NORM_CONST of 1");
 
-    // Constants whose set bits each move many offsets when lost: 28 for bits
-    // 2 to 4, 426 for bits 1, 3, 5, 7 and 8, 65535 for bits 12 to 15.
+    // Constants under which every bit of NORM_CONST, lost or stuck at 1,
+    // moves offsets: 7, 56 and 512 on a sparse tile for the low bits, the
+    // others on a noise tile.
     foreach (constants[i]) begin
       csr_write(ADDR_NORM_CONST, 32'(constants[i]));
       close_ports(2'b10);
@@ -1263,7 +1264,7 @@ module pme_top_tb;
 
     watchdog_cycles = 60000;
     tile = tile_of("min", 0);
-    uncontended = PART_FIRST_BLOCK_CYCLES + PORT_CYCLES + QP_CYCLES;
+    uncontended = part_first_block_cycles() + PORT_CYCLES + QP_CYCLES;
     power_up();
     open_ports();
     record_latency = 1;
@@ -1364,8 +1365,9 @@ module pme_top_tb;
   endtask
 
   initial begin
-    string cases[15] = '{"noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
-                         "norm_c0", "norm_c65535", "sparse", "norm_c28", "norm_c426", "frame_eot"};
+    string cases[19] = '{"noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
+                         "norm_c0", "norm_c65535", "sparse", "norm_c7", "norm_c56", "norm_c512", "norm_c426",
+                         "norm_c4096", "norm_c57344", "frame_eot"};
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));

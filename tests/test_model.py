@@ -223,6 +223,114 @@ def test_zero_divisor_and_clamp_with_const_zero():
     assert clamped > 0
 
 
+# Window edges and the new cases
+
+def energy_variant(rows_above, columns_outside):
+    """window_energy with other rules beyond the tile: rows above as 'zero' or 'mirror', columns outside as 'zero'."""
+    def energy(magnitude, energy_win=model.ENERGY_WIN):
+        rows, columns = magnitude.shape
+        half = (energy_win - 1) // 2
+        row_index = np.arange(rows)
+        column_index = np.arange(columns)
+        total = np.zeros_like(magnitude)
+        for back in range(energy_win):
+            source = row_index - back
+            if rows_above == "zero":
+                window_rows = np.where((source >= 0)[:, None], magnitude[np.maximum(source, 0)], 0)
+            elif rows_above == "mirror":
+                window_rows = magnitude[np.clip(model.mirror(source, rows), 0, rows - 1)]
+            else:
+                window_rows = magnitude[np.maximum(source, 0)]
+            for offset in range(-half, half + 1):
+                shifted = column_index + offset
+                inside = (shifted >= 0) & (shifted < columns)
+                terms = window_rows[:, model.mirror(shifted, columns)]
+                total += np.where(inside[None, :], terms, 0) if columns_outside == "zero" else terms
+        return total
+    return energy
+
+
+def case_blocks(case, monkeypatch=None, energy=None):
+    info = model.read_info(model.CASES_DIR / f"{case}.info")
+    pixels = model.read_pixels(model.CASES_DIR / f"{case}.pix.hex")
+    if energy is not None:
+        monkeypatch.setattr(model, "window_energy", energy)
+    blocks, _ = model.partition_stream(pixels, int(info["norm_const"]))
+    return np.array(blocks).reshape(-1, 32)
+
+
+def test_energy_win_set_once_in_the_rtl():
+    assert model.ENERGY_WIN in (3, 5, 7)
+    settings = [path.name for path in (REPOSITORY / "rtl").glob("*.sv")
+                if "ENERGY_WIN =" in path.read_text() or "ENERGY_WIN=" in path.read_text()]
+    assert settings == ["pme_part.sv"]
+    with pytest.raises(ValueError):
+        model.built_energy_win(REPOSITORY / "rtl" / "pme_energy.sv")
+
+
+def test_stored_columns_reach_a_mirrored_column_only_at_octave_3_with_w_7():
+    half = (model.ENERGY_WIN - 1) // 2
+    for octave in range(4):
+        first = model.APRON >> octave
+        last = ((model.APRON + model.NEW_COLUMNS) >> octave) - 1
+        mirrored = [column for column in range(first, last + 1)
+                    if column - half < 0 or column + half >= model.TILE_COLUMNS >> octave]
+        expected = [2, 33] if octave == 3 and half == 3 else []
+        assert mirrored == expected
+
+
+def test_row_clamp_case_depends_on_the_clamp(monkeypatch):
+    clamped = case_blocks("row_clamp")
+    zero = case_blocks("row_clamp", monkeypatch, energy_variant("zero", "mirror"))
+    mirrored = case_blocks("row_clamp", monkeypatch, energy_variant("mirror", "mirror"))
+    assert (clamped != zero).all()
+    assert (clamped[0] != mirrored[0]).any()
+
+
+def test_mirror3_case_depends_on_the_mirror_only_at_w_7(monkeypatch):
+    mirrored = case_blocks("mirror3")
+    zero = case_blocks("mirror3", monkeypatch, energy_variant("clamp", "zero"))
+    moved = sorted(set(np.argwhere(mirrored != zero)[:, 1]))
+    assert moved == ([0, 31] if model.ENERGY_WIN == 7 else [])
+    if model.ENERGY_WIN == 7:
+        assert (mirrored[:, [0, 31]] != zero[:, [0, 31]]).all()
+
+
+@pytest.mark.parametrize("case, norm_const", [("energy_max_c0", 0), ("energy_max_c65535", 65535)])
+def test_largest_energy_cases(case, norm_const):
+    largest = model.ENERGY_WIN * model.ENERGY_WIN * model.MAGNITUDE_MAX
+    info = model.read_info(model.CASES_DIR / f"{case}.info")
+    assert int(info["norm_const"]) == norm_const
+    tiles, _, _ = model.frame_tiles(model.read_pixels(model.CASES_DIR / f"{case}.pix.hex"))
+    result = model.tile_intermediates(tiles[0], norm_const)
+    for octave in (0, 3):
+        first = model.APRON >> octave
+        last = (model.APRON + model.NEW_COLUMNS) >> octave
+        stored = result[f"E{octave}"][:, first:last]
+        assert stored.max() == largest and (stored == largest).sum() > 0
+        quotient = result[f"N{octave}"][:, first:last][stored == largest]
+        assert (quotient == (0 if norm_const == 65535 else 255 * 256 // largest)).all()
+    if norm_const == 65535:
+        assert norm_const + largest >= 1 << 16 and sum(model.read_hex(model.CASES_DIR / f"{case}.blk.hex")) == 0
+
+
+def test_norm_const_cases_move_offsets_for_every_bit():
+    # The top bench writes each case's constant; between them, every bit of NORM_CONST lost, or
+    # stuck at 1, must move at least four offsets of some case's first tile.
+    names = ["noise", "sparse"] + [case for case in CASES if case.startswith("norm_c")]
+    moved = np.zeros((16, 2), dtype=int)
+    for case in names:
+        norm_const = int(model.read_info(model.CASES_DIR / f"{case}.info")["norm_const"])
+        tile = model.frame_tiles(model.read_pixels(model.CASES_DIR / f"{case}.pix.hex"))[0][0]
+        offsets = model.qp_offsets(model.tile_block_energies(tile, norm_const))
+        for bit in range(16):
+            changed = model.qp_offsets(model.tile_block_energies(tile, norm_const ^ (1 << bit)))
+            count = sum(a != b for a, b in zip(offsets, changed))
+            stuck = 1 - (norm_const >> bit & 1)
+            moved[bit, stuck] = max(moved[bit, stuck], count)
+    assert moved.min() >= 4, f"offsets moved per bit (lost, stuck at 1): {moved.tolist()}"
+
+
 # Pooling
 
 @pytest.mark.parametrize("rows", [32, 48])
@@ -386,7 +494,8 @@ def test_block_starts_of_padded_tiles():
 # Generated cases
 
 def test_cases_present():
-    for name in ("noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000"):
+    for name in ("noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
+                 "row_clamp", "mirror3", "energy_max_c0", "energy_max_c65535"):
         assert name in CASES
 
 

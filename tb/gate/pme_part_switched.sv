@@ -2,9 +2,7 @@
 // PART_NETLIST), with every output and, for the netlist, every stored bit
 // unknown while pme_top_iso_tb.domain_off is set
 `timescale 1ns/1ps
-module pme_part #(
-  parameter int ENERGY_WIN = 3
-) (
+module pme_part (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pix_valid,
@@ -55,11 +53,7 @@ module pme_part #(
   logic        core_frame_err;
   logic [1:0]  core_scan_out;
 
-`ifdef PART_NETLIST
   pme_part_core u_core (
-`else
-  pme_part_core #(.ENERGY_WIN(ENERGY_WIN)) u_core (
-`endif
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .pix_valid      (core_pix_valid),
