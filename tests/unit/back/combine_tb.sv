@@ -1,7 +1,8 @@
 // Unit testbench of pme_combine: N streams on the plan's schedule, block energies against the model
 `timescale 1ns/1ps
-module combine_tb;
-  parameter int ENERGY_WIN = 5;
+module combine_tb #(
+  parameter int ENERGY_WIN
+);
   localparam int MAX_VALUES = 512 * 288;
   localparam int MAX_STEPS = 400 * 288;
 

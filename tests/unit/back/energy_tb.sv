@@ -1,7 +1,9 @@
-// Unit testbench of pme_energy: the L0 instance and the coarse instance against the model's N bands
+// Unit testbench of pme_energy: the L0 instance and the coarse instance against the model's E and N
+// bands at the columns that the combine stores
 `timescale 1ns/1ps
-module energy_tb;
-  parameter int ENERGY_WIN = 5;
+module energy_tb #(
+  parameter int ENERGY_WIN
+);
   localparam int HALF = (ENERGY_WIN - 1) / 2;
   localparam int HISTORY_BITS = 8 * (ENERGY_WIN - 1);
   localparam int MAX_VALUES = 512 * 288;
@@ -87,6 +89,10 @@ module energy_tb;
   logic [7:0]  expected1 [MAX_VALUES];
   logic [7:0]  expected2 [MAX_VALUES];
   logic [7:0]  expected3 [MAX_VALUES];
+  logic [15:0] energy0 [MAX_VALUES];
+  logic [15:0] energy1 [MAX_VALUES];
+  logic [15:0] energy2 [MAX_VALUES];
+  logic [15:0] energy3 [MAX_VALUES];
   int          tiles;
   int          tile_rows [16];
   int          tile_base [4][16];
@@ -130,17 +136,45 @@ module energy_tb;
     endcase
   endfunction
 
+  function automatic int energy(int band, int index);
+    case (band)
+      0: return int'(energy0[index]);
+      1: return int'(energy1[index]);
+      2: return int'(energy2[index]);
+      default: return int'(energy3[index]);
+    endcase
+  endfunction
+
+  // The combine stores columns 16 >> band to the same distance from the row's end, and every
+  // other result is discarded, so only these are compared.
+  function automatic bit stored(int band, int col);
+    return col >= (16 >> band) && col < columns(band) - (16 >> band);
+  endfunction
+
+  // first and last stored column of a row, and rows inside the row clamp
+  function automatic bit at_edge(int band, int col);
+    return col == (16 >> band) || col == columns(band) - 1 - (16 >> band);
+  endfunction
+
   // expected outputs, in stream order
   typedef struct {
     int tag;
     int col;
     int value;
+    int energy;
+    int band;
+    int row;
   } result_t;
 
   result_t l0_expected [$];
   result_t coarse_expected [$];
+  result_t l0_energies [$];
+  result_t coarse_energies [$];
   int      l0_checked = 0;
   int      coarse_checked = 0;
+  int      skipped = 0;
+  int      edges_checked [4] = '{0, 0, 0, 0};
+  int      clamp_checked [4] = '{0, 0, 0, 0};
   bit      l0_done = 1'b0;
   bit      coarse_done = 1'b0;
 
@@ -160,6 +194,10 @@ module energy_tb;
     $readmemh({data_dir, "/n1.hex"}, expected1);
     $readmemh({data_dir, "/n2.hex"}, expected2);
     $readmemh({data_dir, "/n3.hex"}, expected3);
+    $readmemh({data_dir, "/e0.hex"}, energy0);
+    $readmemh({data_dir, "/e1.hex"}, energy1);
+    $readmemh({data_dir, "/e2.hex"}, energy2);
+    $readmemh({data_dir, "/e3.hex"}, energy3);
     tiles = int'(meta[0]);
     norm_const = meta[1];
     for (int band = 0; band < 4; band++) begin
@@ -217,7 +255,9 @@ module energy_tb;
           l0_mag <= magnitude(0, value_index(0, tile, row, col));
           l0_first <= row == 0;
           l0_tag <= 8'(row_id);
-          l0_expected.push_back('{row_id & 255, col, int'(expected(0, value_index(0, tile, row, col)))});
+          l0_expected.push_back('{row_id & 255, col, int'(expected(0, value_index(0, tile, row, col))),
+                                  energy(0, value_index(0, tile, row, col)), 0, row});
+          l0_energies.push_back(l0_expected[$]);
           wait_step();
         end
         row_id++;
@@ -272,7 +312,9 @@ module energy_tb;
           lc_tag <= {2'(band), 3'(row)};
           for (int older = 0; older < ENERGY_WIN - 1; older++)
             lc_history[8*older +: 8] <= magnitude(band, value_index(band, tile, row - 1 - older < 0 ? 0 : row - 1 - older, col));
-          coarse_expected.push_back('{band * 8 + (row & 7), col, int'(expected(band, value_index(band, tile, row, col)))});
+          coarse_expected.push_back('{band * 8 + (row & 7), col, int'(expected(band, value_index(band, tile, row, col))),
+                                      energy(band, value_index(band, tile, row, col)), band, row});
+          coarse_energies.push_back(coarse_expected[$]);
           wait_step();
           lc_valid <= 1'b0;
           spacing = $urandom_range(99) < 70 ? 2 : $urandom_range(4, 2);
@@ -287,6 +329,42 @@ module energy_tb;
   end
 
   // checks
+  function automatic void count(result_t want);
+    if (!stored(want.band, want.col)) begin
+      skipped++;
+      return;
+    end
+    if (at_edge(want.band, want.col))
+      edges_checked[want.band]++;
+    if (want.row < ENERGY_WIN - 1)
+      clamp_checked[want.band]++;
+  endfunction
+
+  // Window energies at the divider input, in the same order as the results
+  always @(posedge clk) begin
+    if (rst_n && step && u_l0.valid6) begin
+      if (l0_energies.size() == 0) begin
+        fail("L0 energy with nothing expected");
+      end else begin
+        result_t want;
+        want = l0_energies.pop_front();
+        if (stored(0, want.col) && int'(u_l0.energy6) != want.energy)
+          fail($sformatf("E0 row %0d col %0d: energy %0d, want %0d", want.row, want.col, u_l0.energy6, want.energy));
+      end
+    end
+    if (rst_n && step && u_coarse.valid6) begin
+      if (coarse_energies.size() == 0) begin
+        fail("coarse energy with nothing expected");
+      end else begin
+        result_t want;
+        want = coarse_energies.pop_front();
+        if (stored(want.band, want.col) && int'(u_coarse.energy6) != want.energy)
+          fail($sformatf("E%0d row %0d col %0d: energy %0d, want %0d", want.band, want.row, want.col,
+                         u_coarse.energy6, want.energy));
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && step && n0_valid) begin
       if (l0_expected.size() == 0) begin
@@ -294,9 +372,11 @@ module energy_tb;
       end else begin
         result_t want;
         want = l0_expected.pop_front();
-        if (int'(n0_tag) != want.tag || int'(n0_col) != want.col || int'(n0_value) != want.value)
+        if (int'(n0_tag) != want.tag || int'(n0_col) != want.col ||
+            (stored(0, want.col) && int'(n0_value) != want.value))
           fail($sformatf("N0 row %0d col %0d: got row %0d col %0d value %0d, want %0d",
                          want.tag, want.col, n0_tag, n0_col, n0_value, want.value));
+        count(want);
         l0_checked++;
       end
     end
@@ -306,9 +386,11 @@ module energy_tb;
       end else begin
         result_t want;
         want = coarse_expected.pop_front();
-        if (int'(cn_tag) != want.tag || int'(cn_col) != want.col || int'(cn_value) != want.value)
+        if (int'(cn_tag) != want.tag || int'(cn_col) != want.col ||
+            (stored(want.band, want.col) && int'(cn_value) != want.value))
           fail($sformatf("N%0d ring %0d col %0d: got tag %0d col %0d value %0d, want %0d",
                          want.tag / 8, want.tag % 8, want.col, cn_tag, cn_col, cn_value, want.value));
+        count(want);
         coarse_checked++;
       end
     end
@@ -325,7 +407,13 @@ module energy_tb;
       fail($sformatf("%0d L0 results missing", l0_expected.size() - HALF));
     if (coarse_expected.size() != 0)
       fail($sformatf("%0d coarse results missing", coarse_expected.size()));
-    $display("checked %0d N0 and %0d N1-N3 values, window %0d, stall %0d%%", l0_checked, coarse_checked,
+    for (int band = 0; band < 4; band++)
+      if (edges_checked[band] == 0 || clamp_checked[band] == 0)
+        fail($sformatf("band %0d: %0d edge and %0d row-clamp results checked", band, edges_checked[band],
+                       clamp_checked[band]));
+    $display("checked %0d N0 and %0d N1-N3 results (%0d unstored ones not compared), edges %0d %0d %0d %0d, row clamp %0d %0d %0d %0d, window %0d, stall %0d%%",
+             l0_checked, coarse_checked, skipped, edges_checked[0], edges_checked[1], edges_checked[2],
+             edges_checked[3], clamp_checked[0], clamp_checked[1], clamp_checked[2], clamp_checked[3],
              ENERGY_WIN, stall_percent);
     if (errors == 0)
       $display("BENCH PASS");

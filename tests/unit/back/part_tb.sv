@@ -1,7 +1,8 @@
 // Partition testbench of the back end: a case's pixel stream in, its block energies out
 `timescale 1ns/1ps
-module part_tb;
-  parameter int ENERGY_WIN = 5;
+module part_tb #(
+  parameter int ENERGY_WIN
+);
   localparam int MAX_PIXELS = 600 * 288;
 
   logic clk = 1'b0;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the band magnitudes, normalized values and block energies of a case for the back-end benches.
+"""Writes the band magnitudes, energies, normalized values and block energies of a case for the back-end benches.
 
 python3 tests/unit/back/prepare.py CASE ENERGY_WIN OUTDIR
 """
@@ -29,6 +29,7 @@ def main(arguments):
     write_hex(outdir / "meta.hex", [len(tiles), norm_const] + [tile.shape[0] for tile in tiles], 4)
     for band in range(4):
         write_hex(outdir / f"a{band}.hex", [v for r in results for v in r[f"A{band}"].flatten()], 2)
+        write_hex(outdir / f"e{band}.hex", [v for r in results for v in r[f"E{band}"].flatten()], 4)
         write_hex(outdir / f"n{band}.hex", [v for r in results for v in r[f"N{band}"].flatten()], 2)
     write_hex(outdir / "pixels.hex", [len(model.read_pixels(pixels_path))], 8)
     write_hex(outdir / "blocks.hex", [v for r in results for v in r["blocks"].flatten()], 4)

@@ -1,11 +1,14 @@
 #!/bin/bash
 # Builds and runs the back-end unit testbenches (energy, combine, partition) with Verilator.
 # Usage: tests/unit/back/run.sh [BENCH ...]   (WINDOWS, CASES and BUILD_DIR may be set)
+# WINDOWS defaults to the partition's own width; the cases hold the model's results at any width.
 set -u
 cd "$(dirname "$0")/../../.."
 build_dir=${BUILD_DIR:-build/back/unit}
-windows=(${WINDOWS:-3 5 7})
-cases=(${CASES:-b2b edge flat frame_err long min noise norm_c0 norm_c1 norm_c4000 norm_c65535 sparse tall})
+built=$(python3 -c "import sys; sys.path.insert(0, 'model'); import pme_model; print(pme_model.ENERGY_WIN)") || exit 1
+windows=(${WINDOWS:-$built})
+cases=(${CASES:-b2b edge flat frame_err long min noise norm_c0 norm_c1 norm_c4000 norm_c65535 sparse tall
+  row_clamp mirror3 energy_max_c0 energy_max_c65535})
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
   benches=(energy combine part)

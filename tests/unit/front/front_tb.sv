@@ -3,8 +3,9 @@
 // Unit bench of the partition front half: ingress, octave-0 reduce and coarse octaves.
 // It drives a case's pixel stream and writes the step, L0 and coarse streams to a text file
 // for check_front.py, which compares them with the reference model.
-module front_tb;
-  parameter int ENERGY_WIN = 5;
+module front_tb #(
+  parameter int ENERGY_WIN
+);
   localparam int HISTORY_BITS = 8 * (ENERGY_WIN - 1);
 
   logic clk = 1'b0;

@@ -1,9 +1,9 @@
 #!/bin/sh
 # Builds the front-half unit bench and runs it on the model's cases.
-# Usage: tests/unit/front/run_front.sh [ENERGY_WIN]
+# Usage: tests/unit/front/run_front.sh [ENERGY_WIN]   (default: the partition's own width)
 set -u
 cd "$(dirname "$0")/../../.."
-window=${1:-5}
+window=${1:-$(python3 -c "import sys; sys.path.insert(0, 'model'); import pme_model; print(pme_model.ENERGY_WIN)")}
 rtl=${FRONT_RTL:-rtl}
 out=${FRONT_OUT:-build/front/win$window}
 mkdir -p "$out"
