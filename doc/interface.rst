@@ -117,6 +117,13 @@ Block energies
 tile after tile, with at least 8 cycles between pulses. ``blk_energy`` holds
 its value until the next pulse.
 
+The first block of a tile leaves a fixed time after the tile's first pixel is
+taken, when the pixels come one a cycle: 8,955 + h cycles, with
+h = (W - 1)/2 for the energy window width W. The partition is built at W = 7,
+so ``blk_valid`` of block 0 comes 8,958 cycles after ``pix_valid`` and
+``pix_ready`` are high together on the tile's first pixel (8,957 at W = 5).
+Each block row then follows 8 rows (2,304 cycles) later.
+
 ``blk_sot`` is high with ``blk_valid`` on block 0 of every tile (block row 0,
 first block column) and low on every other block, padded tiles included. It
 changes only with ``blk_valid``, holds its value until the next pulse and is
@@ -187,9 +194,11 @@ past the pooled-energy register can still leave, so the pipe counts offsets
 from each ``qp_sot`` and takes the next ``qp_sot`` as the first offset of its
 restarted tile. When no other partition
 contends, the offset reaches the pins exactly 7 cycles after the partition's
-``blk_valid`` register. The mapper takes one block a cycle, granting the
-partitions round robin, so contention adds at most 7 cycles and never loses a
-block.
+``blk_valid`` register. With the pixel port's two cycles in front of the
+partition, the first offset of a tile reaches ``qp_valid`` 8,964 + h cycles
+after the tile's first pixel is taken at the pins (8,967 cycles at W = 7).
+The mapper takes one block a cycle, granting the partitions round robin, so
+contention adds at most 7 cycles and never loses a block.
 
 Register port
 -------------

@@ -319,6 +319,84 @@ Slot numbers here are the full count; ``slot_count`` modulo 160 gives every
 one of these positions. ``N3`` needs four positions because its row is read
 until 16 slots after it is written.
 
+Energy window
+-------------
+
+The window width W is the parameter ``ENERGY_WIN`` of ``pme_part``, and its
+default there is the only place where it is set. ``pme_energy`` and
+``pme_coarse`` have no default and take it from ``pme_part``, the reference
+model reads the same line, and the vectors (``make cases``) record it, so the
+model, the vectors and both testbenches follow one setting. The accepted widths
+are 3, 5 and 7. The partition is built at W = 7 (h = 3).
+
+Only the window's arithmetic and the history fields grow with W. No memory,
+slot table, queue or ring changes, and the throughput stays one pixel a cycle:
+
+==========================  ===============================  =======  =======
+quantity                    rule                             W = 5    W = 7
+==========================  ===============================  =======  =======
+older rows in a history     W - 1                            4        6
+history of one column       8(W - 1) bits                    32       48
+vertical sum                at most W x 255, 11 bits         1,275    1,785
+window energy E             at most W x W x 255, 14 bits     6,375    12,495
+divisor C + E               at most 65,535 + E, 17 bits      71,910   78,030
+first block of a tile       8,955 + h cycles                 8,957    8,958
+==========================  ===============================  =======  =======
+
+The first block leaves 8,955 + h cycles after the partition takes the tile's
+first pixel, when pixels come one a cycle. Block row 0 leaves in slot 31
+(8,928 cycles), 27 cycles into it, plus h, because the window's centre column
+trails its newest column by h steps and the combine's column follows the
+``N0`` stream. The workload run of the partition testbench
+(``make bench-part``) checks this figure. It read 8,957 cycles at W = 5 and
+8,958 at W = 7, and release 1.2 held 8,956 at W = 3.
+
+The SRAM words at W = 7 are below. A history field takes 8(W - 1) bits a
+column, so every accepted width fits.
+
+======  ==========================================================  =========  ====
+SRAM    fields                                                      bits used  word
+======  ==========================================================  =========  ====
+``E``   ``G0`` rows t-4..t-1 (4 x 10), ``G1`` pair (2 x 10)         60         64
+``O``   ``G0`` rows t-4..t-1 (4 x 10)                               40         64
+``K``   ``G1`` word: 4 ``G1`` rows and 2 ``G2`` rows (6 x 10)       60         64
+``K``   ``G2`` word: 4 ``G2`` rows and 2 ``G3`` rows (6 x 10)       60         64
+``K``   ``G3`` word: 6 ``L3`` magnitudes (6 x 8)                    48         64
+``A``   ``L0`` history, even column in bits 47:0 and odd column in  96         128
+        bits 111:64 (2 x 6 x 8)
+``B``   ``L1`` and ``L2`` history, as in ``A``                      96         128
+``B``   ``N0`` ring rows 16-19, ``N1``, ``N2`` and ``N3`` rings     128        128
+        (16 x 8)
+``C``   ``N0`` ring rows 0-15 (16 x 8)                              128        128
+======  ==========================================================  =========  ====
+
+At W = 5 the ``K`` history word uses 32 of 64 bits and the ``A`` and ``B``
+history words 64 of 128.
+
+The combine keeps only the columns under new pixels: ``N0`` 16 to 271,
+``N1`` 8 to 135, ``N2`` 4 to 67 and ``N3`` 2 to 33, each 16 >> k columns from
+both ends of its row. The energy unit runs every column through the window and
+the divider to keep its streams in order, but it builds mirrored terms only
+for stored columns. A stored column j reaches a mirrored column when j < h or
+j > M - 1 - h for a row of M columns, which within the accepted widths happens
+only at octave 3 with h = 3:
+
+======  =========  ===============  ============================================
+band    columns    stored           mirrored terms at W = 7
+======  =========  ===============  ============================================
+``N0``  0 to 287   16 to 271        none
+``N1``  0 to 143   8 to 135         none
+``N2``  0 to 71    4 to 67          none
+``N3``  0 to 35    2 to 33          column 2 takes column 0 for -1, column 33
+                                    takes column 35 for 36
+======  =========  ===============  ============================================
+
+At W = 3 and 5 no term is mirrored. Results at unstored columns within h of a
+row end need not follow the formula above, since the combine discards them.
+The energy unit's testbench therefore compares E and N at stored columns only,
+and it fails unless the first and last stored column of every band and the
+rows inside the row clamp were among them.
+
 Top
 ===
 
