@@ -400,9 +400,9 @@ module pme_energy #(
 
   // Mirrored window terms
   // The combine stores columns 16 >> band to last_column - (16 >> band) of each band (N0 16 to
-  // 271, N1 8 to 135, N2 4 to 67, N3 2 to 33), and results of the other columns are discarded,
-  // so we build the mirror terms of stored columns only. Within the accepted widths that is
-  // octave 3 at a window of 7 (columns 2 and 33); every other build has none.
+  // 271, N1 8 to 135, N2 4 to 67, N3 2 to 33) and discards the others, so we build the mirror
+  // terms of stored columns only. Within the accepted widths that leaves octave 3 at a window
+  // of 7 (columns 2 and 33), and every other build has none.
   generate
     if (HALF > LEAST_STORED) begin : g_mirror
       logic [HALF-1:0] head;

@@ -1,10 +1,62 @@
+=======================================
+Mutants at window 7, with mirror terms
+=======================================
+
+The energy unit now builds mirrored window terms only for columns that the
+combine stores, which at window 7 leaves octave 3's columns 2 and 33 (design
+plan, section "Energy window"). The first study's two mirror-term survivors
+had no output to show them. The draw at window 7 was run on the RTL and
+benches of that change (``signoff run ... --only mutants``, runs
+part_mutants_w7 and top_mutants_w7, 4 threads each):
+
+========  =======================  =======================  ========
+level     all modules (bar 26)     control logic (bar 14)   time
+========  =======================  =======================  ========
+pme_part  28 of 30 (93.3%)         18 of 20 (90%)           140 s
+pme_top   29 of 30 (96.7%)         17 of 20 (85%)           661 s
+========  =======================  =======================  ========
+
+In the partition, 1 mutant was set aside by signoff's rule for RAM pins
+(``u_sram_a``'s enable held by its write request) and 2 control mutants were
+proved equivalent. The top's survivors are the four of top_mutants_s3 below
+(5, 91, 105 and 110), with the reasons given there. The partition's four:
+
+=======  ===========================================  ============================================
+mutant   change                                       why it stays
+=======  ===========================================  ============================================
+1        ``pme_combine.sv:198`` ``below_256`` stuck   an extra read of B at column 262, in a ring
+         at 1 for the ``N2`` read                     read phase that nothing else uses; no
+                                                      register loads the data, since the load at
+                                                      column 264 keeps its own ``below_256``
+25       ``pme_energy.sv:183`` queue tag kept on a    only seen when two rows meet in the coarse
+         move to the head                             queue. The coarse sweeps of the partition
+                                                      never put them there, so no partition output
+                                                      shows it. The energy unit's own testbench
+                                                      (tests/unit/back, samples two steps apart
+                                                      across a row change) fails on it: ``N1 ring 2
+                                                      col 1: got tag 9 col 1 value 2, want 1``
+91       ``pme_energy.sv:396`` bit 3 of               equivalent at every accepted width: in the
+         ``centre_col + 1`` stuck at 1 in the ``L0``  ``L0`` instance this sum only carries the
+         instance                                     centre through the last h columns of a row
+                                                      (285 to 287 at window 7), whose bit 3 is 1
+97       ``pme_combine.sv:312`` the pending coarse    equivalent: the write moves into a stall
+         word written without ``step``                cycle before its phase-3 step, and no other
+                                                      access of B happens outside a step. The
+                                                      combine's testbench with 30 and 50% stalls
+                                                      passes with it
+=======  ===========================================  ============================================
+
+These reasons come from reading the RTL and from the two unit testbench runs
+quoted, not from a proof: signoff's proofs of these four did not finish in
+their time.
+
 ========================================
 Partition mutants at windows 5, 7 and 3
 ========================================
 
-At window 3, the width the design now uses, the benches catch 27 of 30
+At window 3, the width of release 1.2, the benches caught 27 of 30
 mutants over all modules (90%) and 17 of 20 in control logic (85%), and the
-check passes. The window 7 run below missed the bar; its survivors are kept
+check passed. The window 7 run below missed the bar; its survivors are kept
 here because the same kind of logic stays in the design.
 
 At window 5 the benches caught 27 of 30 mutants over all modules and 17 of 20

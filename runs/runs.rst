@@ -47,6 +47,12 @@ mutants, partition, window 7        25 of 30 (bar 26): see mutants.rst
 mutants, top, window 7              28 of 30, 16 of 20 in control
 bench, both levels, window 3        PASS, 942.6 Mpixel/s
 mutants, partition, window 3        27 of 30, 17 of 20 in control (PASS)
+bench, both levels, window 5,       PASS, 942.6 Mpixel/s; partition 100% lines,
+mirror terms of stored columns      100% branches; top 100%, 100%
+bench, both levels, window 7,       PASS, 942.6 Mpixel/s; partition 100% lines,
+mirror terms of stored columns      100% branches; top 100%, 100%
+mutants, window 7, mirror terms     partition 28 of 30, 18 of 20 in control;
+of stored columns                   top 29 of 30, 17 of 20 (PASS): see mutants.rst
 ==================================  ==============================================
 
 Whole signoff runs (``signoff run signoff/NAME.toml``, results in
