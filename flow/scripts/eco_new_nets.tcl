@@ -13,8 +13,9 @@
 # (ECO_NEW_NET_SLEW_LIMIT) is the slow corner Liberty's max_transition, 320 ps,
 # which signoff judges. A driver whose scaled slew passes the limit less the
 # stage's slew margin is sized up within its family and threshold voltage, up
-# to BUFx6f; where that is not enough, its loads go to a new buffer halfway
-# along, whose net is judged in turn. A net that still misses stops the stage.
+# to BUFx6f; where that is not enough, the farther half of its loads goes to a
+# new buffer halfway to them, and both nets are judged in turn. A net that
+# still misses after four splits a new net stops the stage.
 #
 # Called inside the ECO after design repair; the caller reads the extracted
 # parasitics again afterwards, since the estimate replaces them for every net.
@@ -34,25 +35,36 @@ proc new_net_worst_slew {net} {
   return $worst
 }
 
-# a buffer of the given master put halfway between a driver and its net's
-# loads, which it takes over; made in the database, as clock_slew.tcl does
+# A buffer of the given master put halfway between a driver and the farther
+# half of its net's loads, which it takes over (all of them where there is one
+# load); made in the database, as clock_slew.tcl does. Moving every load of a
+# net with many of them only moves the slew to the new net: in the width-7
+# trial a high-fanout net read 451 ps scaled after each of 40 such splits.
 proc split_new_net {driver master} {
   set block [ord::get_db_block]
   set net [[$driver findITerm Y] getNet]
-  set loads {}
-  set x 0
-  set y 0
+  lassign [$driver getLocation] dx dy
+  set ranked {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
+    lassign [[$iterm getInst] getLocation] ix iy
+    lappend ranked [list [expr {abs($ix - $dx) + abs($iy - $dy)}] $iterm]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set keep [expr {[llength $ranked] / 2}]
+  set loads {}
+  set x 0
+  set y 0
+  foreach entry [lrange $ranked $keep end] {
+    set iterm [lindex $entry 1]
     lappend loads $iterm
     lassign [[$iterm getInst] getLocation] ix iy
     incr x $ix
     incr y $iy
   }
   set count [llength $loads]
-  lassign [$driver getLocation] dx dy
   set name ecosplit_[incr ::eco_new_net_splits]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {($dx + $x / $count) / 2}] [expr {($dy + $y / $count) / 2}]
@@ -96,8 +108,14 @@ proc size_new_net_drivers {insts margin factor limit} {
     set slew [expr {[new_net_worst_slew $net] * $factor}]
     puts [format "ECO: new net %s from %s (%s): %.1f ps scaled, target %.1f ps" \
       [$net getName] [$inst getName] $master $slew $target]
+    # Only larger sizes are tried. A driver already above the list (design
+    # repair gives some a BUFx16f or BUFx24) keeps its size and is split.
     set from [lsearch -exact $sizes $base]
-    foreach size [lrange $sizes [expr {$from + 1}] end] {
+    set larger {}
+    if {$from >= 0} {
+      set larger [lrange $sizes [expr {$from + 1}] end]
+    }
+    foreach size $larger {
       if {$slew <= $target} {
         break
       }
@@ -121,10 +139,10 @@ proc size_new_net_drivers {insts margin factor limit} {
       set slew [expr {[new_net_worst_slew $net] * $factor}]
       puts [format "ECO:   split by %s at %s: %.1f ps scaled before it" \
         [$buffer getName] [$buffer getLocation] $slew]
-      if {$slew > $target} {
-        error "ECO: [$inst getName] still over the target with its loads split off"
-      }
       lappend queue $buffer
+      if {$slew > $target} {
+        lappend queue $inst
+      }
     }
   }
   puts "ECO: [llength $insts] new nets judged at the placement estimate times $factor, $sized sizings, $splits splits"
