@@ -1,4 +1,4 @@
-# Boundary timing of the routed partition against its Liberty model, one corner
+# Boundary slack of the routed partition or of its Liberty model at every port, one corner
 
 # VIEWS_CHECK_SIDE netlist: the routed netlist with its SPEF; model: the
 # Liberty view inside a wrapper with the same ports. Both read the same
@@ -52,58 +52,66 @@ if {$side eq "netlist"} {
 rename set_driving_cell model_set_driving_cell
 proc set_driving_cell {args} {}
 
-# The written SDC counts port delays from the clock pin of the register at the
-# mean arrival (-reference_pin), which the model does not have. For the model
-# each such delay counts from the clock port instead, so the corner's mean
-# arrival is added to an input delay and taken from an output delay, as the
-# model's arcs carry the insertion.
-if {$side eq "netlist"} {
-  read_sdc $::env(VIEWS_SDC)
-} else {
-  set insertion [string trim [read [open $::env(VIEWS_INSERTION)]]]
-  set model_sdc [file rootname $::env(VIEWS_WRAPPER)]_$corner.sdc
-  set channel [open $model_sdc w]
-  foreach line [split [read [open $::env(VIEWS_SDC)]] \n] {
-    if {[regexp {^(set_(?:input|output)_delay) ([-\d.]+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} $line \
-           match command delay options ports]} {
-      set shift [expr {$command eq "set_input_delay" ? $insertion : -$insertion}]
-      set line "$command [expr {$delay + $shift}] $options $ports"
-    }
-    if {![string match current_design* $line]} {
-      puts $channel $line
-    }
+# port delays from the mean arrival, on both sides
+# The written SDC counts port delays from the clock pin of a register at the
+# mean arrival (-reference_pin), which the model does not have. On both sides
+# each such delay counts from the clock port instead, with the corner's mean
+# arrival added to an input delay and taken from an output delay. The launch
+# or capture outside then has no tree path, so neither side gets a derate or
+# a reconvergence credit there, and the two differ only inside the partition.
+set insertion [string trim [read [open $::env(VIEWS_INSERTION)]]]
+set check_sdc [file rootname $::env(VIEWS_WRAPPER)]_${side}_$corner.sdc
+set channel [open $check_sdc w]
+set moved 0
+foreach line [split [read [open $::env(VIEWS_SDC)]] \n] {
+  if {[regexp {^(set_(?:input|output)_delay) ([-\d.]+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} $line \
+         match command delay options ports]} {
+    set shift [expr {$command eq "set_input_delay" ? $insertion : -$insertion}]
+    set line "$command [expr {$delay + $shift}] $options $ports"
+    incr moved
   }
-  close $channel
-  read_sdc $model_sdc
+  if {$side eq "model" && [string match current_design* $line]} {
+    continue
+  }
+  puts $channel $line
 }
+close $channel
+if {$moved == 0} {
+  error "no port delay with -reference_pin in $::env(VIEWS_SDC)"
+}
+read_sdc $check_sdc
 if {$side eq "netlist"} {
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEWS_SPEF)
 }
 
-# worst path of each kind across the boundary
-proc worst {label side from_to} {
-  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack {*}$from_to] 0]
-  if {$path eq ""} {
-    puts "CHECK $label none"
-    return
+# slack at every port
+# An input's slack is that of its worst path into the partition, an output's
+# that of its worst path out. A port held by case analysis (scan_en in func)
+# is listed as constant.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
   }
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  puts [format "CHECK %s %.1f %s -> %s" $label [get_property $path slack] $start $end]
 }
-
-if {$side eq "netlist"} {
-  set inside [all_registers -data_pins]
-  lappend inside {*}[get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input"]
-  worst input_setup max [list -from [all_inputs] -to $inside]
-  worst input_hold min [list -from [all_inputs] -to $inside]
-  worst output_setup max [list -to [all_outputs]]
-  worst output_hold min [list -to [all_outputs]]
-} else {
-  worst input_setup max [list -from [all_inputs] -to [get_pins u_part/*]]
-  worst input_hold min [list -from [all_inputs] -to [get_pins u_part/*]]
-  worst output_setup max [list -to [all_outputs]]
-  worst output_hold min [list -to [all_outputs]]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_sources} {
+    continue
+  }
+  set direction [get_property $port direction]
+  set constant [expr {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}}]
+  foreach {check property} {setup slack_max hold slack_min} {
+    set slack [get_property $port $property]
+    if {$constant} {
+      set figure constant
+    } elseif {abs($slack) > 1e20} {
+      set figure untimed
+    } else {
+      set figure [format %.2f $slack]
+    }
+    puts "PORT $name ${direction}_$check $figure"
+  }
 }
 puts "CHECK done $side $corner"
