@@ -115,49 +115,55 @@ ir-map-top-vdd-msk: $(IR_MAPS)/sources.tcl
 	$(call ir_map,VDD_MSK,$(IR_TOP_ODB),top_vdd_msk,$(IR_TOP_RUN),M8,3,$(IR_MAPS)/sources.tcl,1.2)
 
 # The partition's Liberty against its routed netlist, port by port: each
-# input's worst setup and hold and each output's, at the slow and fast corners,
-# each side in a session of its own. A port fails where the model reads more
-# than VIEWS_OPTIMISTIC ps better or VIEWS_PESSIMISTIC ps worse than the netlist.
+# input's worst setup and hold and each output's, at the slow and fast corners
+# and at each clock port slew of VIEWS_CHECK_SLEWS (ps), each side in a session
+# of its own. A port fails where the model reads more than VIEWS_OPTIMISTIC ps
+# better or VIEWS_PESSIMISTIC ps worse than the netlist.
 VIEWS_CHECK       := $(VIEWS_PART)/check
 VIEWS_OPTIMISTIC  ?= 5
 VIEWS_PESSIMISTIC ?= 10
+VIEWS_CHECK_SLEWS ?= 0 90
 
-# side, corner, kit, model, log
+# side, corner, kit, model, clock slew, log
 define views_side
 	VIEWS_CHECK_SIDE=$(1) VIEWS_CORNER=$(2) VIEWS_NETLIST=$(VIEWS_PART)/pme_part.v \
 	VIEWS_SPEF=$(VIEWS_PART)/pme_part.spef VIEWS_SDC=$(VIEWS_PART)/pme_part_func.sdc \
 	VIEWS_MODEL=$(4) VIEWS_INSERTION=$(VIEWS_PART)/pme_part_$(2).insertion VIEWS_WRAPPER=$(VIEWS_CHECK)/pme_part_wrapper.v \
-	VIEWS_LIBS="$$(ls $(VIEWS_LIB_DIR)/asap7sc7p5t_*_*VT_$(3)_nldm_2*.lib*) $(VIEWS_SRAM_LIBS)" \
-	  sta -no_init -exit $(VIEWS_ROOT)/flow/scripts/views_check.tcl > $(5) 2>&1; \
-	grep -q "^CHECK done" $(5) || { tail -5 $(5); exit 1; }
+	VIEWS_CLOCK_SLEW=$(5) VIEWS_LIBS="$$(ls $(VIEWS_LIB_DIR)/asap7sc7p5t_*_*VT_$(3)_nldm_2*.lib*) $(VIEWS_SRAM_LIBS)" \
+	  sta -no_init -exit $(VIEWS_ROOT)/flow/scripts/views_check.tcl > $(6) 2>&1; \
+	grep -q "^CHECK done" $(6) || { tail -5 $(6); exit 1; }
 endef
 
 views-check:
 	mkdir -p $(VIEWS_CHECK)
 	for pair in slow:SS fast:FF; do \
 	  corner=$${pair%%:*}; kit=$${pair##*:}; \
-	  $(call views_side,netlist,$${corner},$${kit},,$(VIEWS_CHECK)/netlist_$${corner}.log); \
-	  $(call views_side,model,$${corner},$${kit},$(VIEWS_PART)/pme_part_$$corner.lib,$(VIEWS_CHECK)/model_$${corner}.log); \
+	  for slew in $(VIEWS_CHECK_SLEWS); do \
+	    $(call views_side,netlist,$${corner},$${kit},,$${slew},$(VIEWS_CHECK)/netlist_$${corner}_$${slew}.log); \
+	    $(call views_side,model,$${corner},$${kit},$(VIEWS_PART)/pme_part_$${corner}.lib,$${slew},$(VIEWS_CHECK)/model_$${corner}_$${slew}.log); \
+	  done; \
 	done
 	status=0; for corner in slow fast; do \
-	  python3 $(VIEWS_ROOT)/flow/scripts/views_compare.py $$corner $(VIEWS_CHECK)/netlist_$$corner.log \
-	    $(VIEWS_CHECK)/model_$$corner.log --table $(VIEWS_CHECK)/ports_$$corner.tsv \
-	    --optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) || status=1; \
+	  for slew in $(VIEWS_CHECK_SLEWS); do \
+	    python3 $(VIEWS_ROOT)/flow/scripts/views_compare.py $$corner/$${slew}ps $(VIEWS_CHECK)/netlist_$${corner}_$${slew}.log \
+	      $(VIEWS_CHECK)/model_$${corner}_$${slew}.log --table $(VIEWS_CHECK)/ports_$${corner}_$${slew}.tsv \
+	      --optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) || status=1; \
+	  done; \
 	done; exit $$status
 
 # A copy of the fast model with the hold arcs of rst_n 20 ps lower and the
 # setup arcs of cfg_norm_const[10] 20 ps higher must fail at exactly those two
 # ports, against the netlist's figures of views-check.
 views-check-demo:
-	test -f $(VIEWS_CHECK)/netlist_fast.log || { echo "no netlist figures in $(VIEWS_CHECK): make views-check"; exit 1; }
+	test -f $(VIEWS_CHECK)/netlist_fast_0.log || { echo "no netlist figures in $(VIEWS_CHECK): make views-check"; exit 1; }
 	mkdir -p $(VIEWS_CHECK)/demo
 	python3 $(VIEWS_ROOT)/flow/scripts/views_margins.py $(VIEWS_PART)/pme_part_fast.lib \
 	  --shift rst_n hold -20 --shift 'cfg_norm_const[10]' setup 20 --output $(VIEWS_CHECK)/demo/pme_part_fast.lib
-	$(call views_side,model,fast,FF,$(VIEWS_CHECK)/demo/pme_part_fast.lib,$(VIEWS_CHECK)/demo/model_fast.log)
-	status=0; python3 $(VIEWS_ROOT)/flow/scripts/views_compare.py fast $(VIEWS_CHECK)/netlist_fast.log \
+	$(call views_side,model,fast,FF,$(VIEWS_CHECK)/demo/pme_part_fast.lib,0,$(VIEWS_CHECK)/demo/model_fast.log)
+	status=0; python3 $(VIEWS_ROOT)/flow/scripts/views_compare.py fast/0ps $(VIEWS_CHECK)/netlist_fast_0.log \
 	  $(VIEWS_CHECK)/demo/model_fast.log --table $(VIEWS_CHECK)/demo/ports_fast.tsv \
 	  --optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) > $(VIEWS_CHECK)/demo/compare_fast.txt || status=$$?; \
 	cat $(VIEWS_CHECK)/demo/compare_fast.txt; \
 	test $$status -eq 1 && test $$(grep -c '^MISS' $(VIEWS_CHECK)/demo/compare_fast.txt) -eq 2 \
-	  && grep -q '^MISS fast rst_n input_hold: model +.*optimistic' $(VIEWS_CHECK)/demo/compare_fast.txt \
-	  && grep -q '^MISS fast cfg_norm_const\[10\] input_setup: model -.*pessimistic' $(VIEWS_CHECK)/demo/compare_fast.txt
+	  && grep -q '^MISS fast/0ps rst_n input_hold: model +.*optimistic' $(VIEWS_CHECK)/demo/compare_fast.txt \
+	  && grep -q '^MISS fast/0ps cfg_norm_const\[10\] input_setup: model -.*pessimistic' $(VIEWS_CHECK)/demo/compare_fast.txt

@@ -62,23 +62,45 @@ write_timing_model -library_name pme_part_$corner -cell_name pme_part $out_dir/p
 # derated netlist needs 178.5 ps), so the top would take 5% of the partition's
 # clock tree and input logic as hold slack. Each input is timed again here from
 # the clock edge at the port, with the derates and without uncertainty, and
-# its margins are written over the model's.
+# its margins are written over the model's. They are also tabled against the
+# slew at the clock port, where the model has no driver: the top's tree
+# reaches the partitions' clk pins at 24 to 94 ps at FF, and 40 ps there adds
+# 3.5 ps of hold margin.
 set period [get_property $clock period]
+set clock_port [get_ports [get_full_name [get_property $clock sources]]]
+set clock_slews {0 20 40 60 80 100 150 200}
 set_clock_uncertainty 0 $clock
 set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+set figures [dict create]
+foreach slew $clock_slews {
+  set_input_transition $slew $clock_port
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      dict lappend figures "$name hold $edge" [expr {-[get_property $port slack_min_$edge]}]
+      dict lappend figures "$name setup $edge" [expr {$period - [get_property $port slack_max_$edge]}]
+    }
+  }
+}
+set_input_transition 0 $clock_port
 set margins $out_dir/pme_part_$corner.margins
 set channel [open $margins w]
+puts $channel "# clock_slew [join $clock_slews ,]"
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
-  set hold_rise [expr {-[get_property $port slack_min_rise]}]
-  set hold_fall [expr {-[get_property $port slack_min_fall]}]
-  set setup_rise [expr {$period - [get_property $port slack_max_rise]}]
-  set setup_fall [expr {$period - [get_property $port slack_max_fall]}]
-  if {abs($hold_rise) < 1e20 && abs($hold_fall) < 1e20} {
-    puts $channel [format "%s hold %.5f %.5f" $name $hold_rise $hold_fall]
-  }
-  if {abs($setup_rise) < 1e20 && abs($setup_fall) < 1e20} {
-    puts $channel [format "%s setup %.5f %.5f" $name $setup_rise $setup_fall]
+  foreach check {hold setup} {
+    set rows {}
+    foreach edge {rise fall} {
+      set row [dict get $figures "$name $check $edge"]
+      if {[tcl::mathfunc::max {*}[lmap value $row {expr {abs($value)}}]] > 1e20} {
+        set rows {}
+        break
+      }
+      lappend rows [join [lmap value $row {format %.5f $value}] ,]
+    }
+    if {[llength $rows] == 2} {
+      puts $channel "$name $check [join $rows]"
+    }
   }
 }
 
@@ -87,27 +109,36 @@ foreach port [all_inputs -no_clocks] {
 # early and late derates. The netlist's earliest and latest arrival at an
 # output differ by more than the derates alone (minimum paths also see the low
 # end of the library's pin capacitance ranges), so no single table meets both.
-# Each entry is written midway between the two derated arrivals at the load of
-# its index, which leaves the top's setup and hold equally optimistic, by half
-# the difference left after the derates.
+# Each entry is written midway between the two derated arrivals, which leaves
+# the top's setup and hold equally optimistic by half the difference left
+# after the derates, and the table runs over the clock port's slew as well as
+# the load.
 set_output_delay 0 -clock $clock [all_outputs]
 set model [open $out_dir/pme_part_$corner.lib]
-regexp {index_1\("([^"]*)"\)} [read $model] match index
+regexp {index_1\("([^"]*)"\)} [read $model] match loads
 close $model
 set arrivals [dict create]
-foreach load [split $index ,] {
-  set_load -pin_load [string trim $load] [all_outputs]
-  foreach port [all_outputs] {
-    foreach edge {rise fall} {
-      set earliest [get_property $port slack_min_$edge]
-      set latest [expr {$period - [get_property $port slack_max_$edge]}]
-      dict lappend arrivals "[get_full_name $port] clock_to_output $edge" [format %.5f [expr {($earliest + $latest) / 2}]]
+foreach slew $clock_slews {
+  set_input_transition $slew $clock_port
+  set rows [dict create]
+  foreach load [split $loads ,] {
+    set_load -pin_load [string trim $load] [all_outputs]
+    foreach port [all_outputs] {
+      foreach edge {rise fall} {
+        set earliest [get_property $port slack_min_$edge]
+        set latest [expr {$period - [get_property $port slack_max_$edge]}]
+        dict lappend rows "[get_full_name $port] $edge" [format %.5f [expr {($earliest + $latest) / 2}]]
+      }
     }
   }
+  dict for {key row} $rows {
+    dict lappend arrivals $key [join $row ,]
+  }
 }
+set_input_transition 0 $clock_port
 foreach port [all_outputs] {
   set name [get_full_name $port]
-  puts $channel "$name clock_to_output [join [dict get $arrivals "$name clock_to_output rise"] ,] [join [dict get $arrivals "$name clock_to_output fall"] ,]"
+  puts $channel "$name clock_to_output [join [dict get $arrivals "$name rise"] {;}] [join [dict get $arrivals "$name fall"] {;}]"
 }
 close $channel
 puts [exec python3 [file join [file dirname [info script]] views_margins.py] $out_dir/pme_part_$corner.lib $margins]

@@ -2,7 +2,8 @@
 
 # VIEWS_CHECK_SIDE netlist: the routed netlist with its SPEF; model: the
 # Liberty view inside a wrapper with the same ports. Both read the same
-# written SDC without its driving cells, as the model was made.
+# written SDC without its driving cells, as the model was made, and see
+# VIEWS_CLOCK_SLEW ps at the clock port.
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
@@ -84,6 +85,9 @@ if {$side eq "netlist"} {
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEWS_SPEF)
 }
+foreach clock [all_clocks] {
+  set_input_transition $::env(VIEWS_CLOCK_SLEW) [get_ports [get_full_name [get_property $clock sources]]]
+}
 
 # slack at every port
 # An input's slack is that of its worst path into the partition, an output's
@@ -114,4 +118,4 @@ foreach port [get_ports *] {
     puts "PORT $name ${direction}_$check $figure"
   }
 }
-puts "CHECK done $side $corner"
+puts "CHECK done $side $corner $::env(VIEWS_CLOCK_SLEW)"

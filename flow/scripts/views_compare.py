@@ -62,16 +62,16 @@ def main():
         for kind, port, ours, theirs, difference in rows:
             channel.write(f"{args.corner}\t{kind}\t{port}\t{ours:.2f}\t{theirs:.2f}\t{difference:+.2f}\n")
 
-    print(f"{'corner':7} {'class':13} {'ports':>5} {'most optimistic':>28} {'most pessimistic':>28} {'worst netlist':>24}")
+    print(f"{'corner':10} {'class':13} {'ports':>5} {'most optimistic':>28} {'most pessimistic':>28} {'worst netlist':>24}")
     for kind in CLASSES:
         chosen = [row for row in rows if row[0] == kind]
         if not chosen:
-            print(f"{args.corner:7} {kind:13} {0:5}")
+            print(f"{args.corner:10} {kind:13} {0:5}")
             continue
         high = max(chosen, key=lambda row: row[4])
         low = min(chosen, key=lambda row: row[4])
         worst = min(chosen, key=lambda row: row[2])
-        print(f"{args.corner:7} {kind:13} {len(chosen):5} {high[4]:+8.2f} {high[1]:>19} "
+        print(f"{args.corner:10} {kind:13} {len(chosen):5} {high[4]:+8.2f} {high[1]:>19} "
               f"{low[4]:+8.2f} {low[1]:>19} {worst[2]:7.2f} {worst[1]:>16}")
 
     for miss in misses:

@@ -2,33 +2,47 @@
 """Write the boundary figures timed on the netlist over a timing model's arcs.
 
 Each line of the figures file holds a port, a check (setup, hold or
-clock_to_output) and its rise and fall figure; a clock-to-output figure is a
-comma-separated row over the table's load index.
+clock_to_output) and its rise and fall figures. A figure is a comma-separated
+row over the clock port's slew for setup and hold (the "# clock_slew" line
+gives the index). For clock to output it is one such row over the model's load
+index for each clock slew, separated by semicolons.
 """
 
 import argparse
 import re
 import sys
 
+TEMPLATE = "clock_slew_template"
+LOAD_TEMPLATE = "clock_slew_load_template"
+
 
 def read_margins(path):
     margins = {}
+    slews = None
     with open(path) as channel:
         for line in channel:
             fields = line.split()
+            if fields[:2] == ["#", "clock_slew"]:
+                slews = fields[2]
+                continue
             if not fields or fields[0].startswith("#"):
                 continue
             port, check, rise, fall = fields
             margins[(port, check)] = {"rise": rise, "fall": fall}
-    return margins
+    return margins, slews
 
 
-def rewrite(lines, margins, shifts):
+def shifted(row, amount):
+    return ",".join(f"{float(value) + amount:.5f}" for value in row.split(","))
+
+
+def rewrite(lines, margins, slews, shifts):
     pin = None
     check = None
     constraint = None
     written = set()
     result = []
+    expand = False
     for line in lines:
         match = re.match(r'\s*pin\("([^"]+)"\)', line)
         if match:
@@ -40,53 +54,96 @@ def rewrite(lines, margins, shifts):
                      "rising_edge": "clock_to_output"}[match.group(1)]
         elif re.match(r"\s*timing_type :", line):
             check = None
-        match = re.match(r"\s*(?:(rise|fall)_constraint\(scalar\)|cell_(rise|fall)\()", line)
+
+        # A scalar constraint becomes a table over the clock port's slew.
+        match = re.match(r"(\s*)(rise|fall)_constraint\((\w+)\) \{", line)
         if match:
-            constraint = match.group(1) or match.group(2)
+            constraint = match.group(2)
+            key = (pin, check)
+            if margins is not None and key in margins and match.group(3) == "scalar" and slews:
+                indent = match.group(1)
+                result.append(f"{indent}{constraint}_constraint({TEMPLATE}) {{\n")
+                result.append(f'{indent}  index_1("{slews}");\n')
+                continue
+        match = re.match(r"(\s*)cell_(rise|fall)\((\w+)\) \{", line)
+        if match:
+            constraint = match.group(2)
+            key = (pin, check)
+            if margins is not None and key in margins and ";" in margins[key][constraint]:
+                indent = match.group(1)
+                result.append(f"{indent}cell_{constraint}({LOAD_TEMPLATE}) {{\n")
+                result.append(f'{indent}  index_1("{slews}");\n')
+                expand = True
+                continue
         elif re.match(r"\s*\w+_transition\(", line):
             constraint = None
-        match = re.match(r'(\s*values\(")[^"]*("\);.*)', line, re.S)
+        if expand and re.match(r"\s*index_1\(", line):
+            result.append(line.replace("index_1", "index_2"))
+            expand = False
+            continue
+
+        match = re.match(r'(\s*values\(")([^"]*)("\);.*)', line, re.S)
         if match and check and constraint:
             key = (pin, check)
-            if key in shifts:
-                value = float(re.search(r'values\("([^"]*)"', line).group(1)) + shifts[key]
-                line = match.group(1) + f"{value:.5f}" + match.group(2)
-                written.add(key)
-            elif margins is not None:
-                if key not in margins:
-                    sys.exit(f"views_margins: no {check} margin for {pin}")
+            value = None
+            if margins is not None and key in margins:
                 value = margins[key][constraint]
-                old = re.search(r'values\("([^"]*)"', line).group(1)
-                if value.count(",") != old.count(","):
-                    sys.exit(f"views_margins: {pin} {check} has {old.count(',') + 1} entries in the model")
-                line = match.group(1) + value + match.group(2)
+                if check == "clock_to_output":
+                    rows = value.split(";")
+                    if any(row.count(",") != match.group(2).count(",") for row in rows):
+                        sys.exit(f"views_margins: {pin} {check} has {match.group(2).count(',') + 1} loads in the model")
+                    value = '", "'.join(rows)
+            if key in shifts:
+                value = shifted(value or match.group(2), shifts[key])
+            if value is not None:
+                line = match.group(1) + value + match.group(3)
                 written.add(key)
             constraint = None
         result.append(line)
+
     missing = sorted((set(margins or {}) | set(shifts)) - written)
     if missing:
         sys.exit(f"views_margins: the model has no {missing[0][1]} arc on {missing[0][0]} "
-                 f"({len(missing)} margins unused)")
+                 f"({len(missing)} figures unused)")
+    if margins is not None and slews:
+        result = add_template(result, slews)
     return result, len(written)
+
+
+def add_template(lines, slews):
+    last = max(number for number, line in enumerate(lines) if re.match(r"\s*lu_table_template\(", line))
+    end = next(number for number in range(last, len(lines)) if lines[number].strip() == "}")
+    loads = re.search(r'index_1\("([^"]*)"\)', lines[last + 1] + lines[last + 2]).group(1)
+    template = [f"  lu_table_template({TEMPLATE}) {{\n",
+                "    variable_1 : related_pin_transition;\n",
+                f'    index_1("{slews}");\n',
+                "  }\n",
+                f"  lu_table_template({LOAD_TEMPLATE}) {{\n",
+                "    variable_1 : input_net_transition;\n",
+                "    variable_2 : total_output_net_capacitance;\n",
+                f'    index_1("{slews}");\n',
+                f'    index_2("{loads}");\n',
+                "  }\n"]
+    return lines[:end + 1] + template + lines[end + 1:]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty")
-    parser.add_argument("margins", nargs="?", help="port, check, rise and fall margin a line")
+    parser.add_argument("margins", nargs="?", help="port, check, rise and fall figures a line")
     parser.add_argument("--shift", nargs=3, action="append", default=[], metavar=("PORT", "CHECK", "PS"),
-                        help="add PS to a port's setup or hold arcs instead (the check's demo)")
+                        help="add PS to a port's setup or hold arcs (the check's demo)")
     parser.add_argument("--output", help="write here instead of over the model")
     args = parser.parse_args()
-    margins = read_margins(args.margins) if args.margins else None
+    margins, slews = read_margins(args.margins) if args.margins else (None, None)
     shifts = {(port, check): float(value) for port, check, value in args.shift}
     with open(args.liberty) as channel:
         lines = channel.readlines()
-    lines, count = rewrite(lines, margins, shifts)
+    lines, count = rewrite(lines, margins, slews, shifts)
     output = args.output or args.liberty
     with open(output, "w") as channel:
         channel.writelines(lines)
-    print(f"views_margins: {count} setup and hold arcs of {output} rewritten")
+    print(f"views_margins: {count} arcs of {output} rewritten")
 
 
 if __name__ == "__main__":
