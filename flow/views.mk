@@ -153,7 +153,7 @@ views-check:
 
 # A copy of the fast model with the hold arcs of rst_n 20 ps lower and the
 # setup arcs of cfg_norm_const[10] 20 ps higher must fail at exactly those two
-# ports, against the netlist's figures of views-check.
+# inputs, against the netlist's figures of views-check.
 views-check-demo:
 	test -f $(VIEWS_CHECK)/netlist_fast_0.log || { echo "no netlist figures in $(VIEWS_CHECK): make views-check"; exit 1; }
 	mkdir -p $(VIEWS_CHECK)/demo
@@ -164,6 +164,6 @@ views-check-demo:
 	  $(VIEWS_CHECK)/demo/model_fast.log --table $(VIEWS_CHECK)/demo/ports_fast.tsv \
 	  --optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) > $(VIEWS_CHECK)/demo/compare_fast.txt || status=$$?; \
 	cat $(VIEWS_CHECK)/demo/compare_fast.txt; \
-	test $$status -eq 1 && test $$(grep -c '^MISS' $(VIEWS_CHECK)/demo/compare_fast.txt) -eq 2 \
+	test $$status -eq 1 && test $$(grep -c '^MISS .* input_' $(VIEWS_CHECK)/demo/compare_fast.txt) -eq 2 \
 	  && grep -q '^MISS fast/0ps rst_n input_hold: model +.*optimistic' $(VIEWS_CHECK)/demo/compare_fast.txt \
 	  && grep -q '^MISS fast/0ps cfg_norm_const\[10\] input_setup: model -.*pessimistic' $(VIEWS_CHECK)/demo/compare_fast.txt

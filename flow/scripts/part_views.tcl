@@ -108,11 +108,13 @@ foreach port [all_inputs -no_clocks] {
 # The model has one clock-to-output table an edge, which the top scales by its
 # early and late derates. The netlist's earliest and latest arrival at an
 # output differ by more than the derates alone (minimum paths also see the low
-# end of the library's pin capacitance ranges), so no single table meets both.
-# Each entry is written midway between the two derated arrivals, which leaves
-# the top's setup and hold equally optimistic by half the difference left
-# after the derates, and the table runs over the clock port's slew as well as
-# the load.
+# end of the library's pin capacitance ranges), so no single table serves
+# both. Each corner's table is therefore exact for the check that binds
+# there: the earliest arrival at the fast corner, for hold, the latest at the
+# slow one, for setup, and their midpoint at the typical one, all at nominal
+# delay so that the top's derates give the netlist's figure. The table runs
+# over the clock port's slew as well as the load.
+unset_timing_derate
 set_output_delay 0 -clock $clock [all_outputs]
 set model [open $out_dir/pme_part_$corner.lib]
 regexp {index_1\("([^"]*)"\)} [read $model] match loads
@@ -127,7 +129,8 @@ foreach slew $clock_slews {
       foreach edge {rise fall} {
         set earliest [get_property $port slack_min_$edge]
         set latest [expr {$period - [get_property $port slack_max_$edge]}]
-        dict lappend rows "[get_full_name $port] $edge" [format %.5f [expr {($earliest + $latest) / 2}]]
+        set arrival [dict get [dict create fast $earliest slow $latest typical [expr {($earliest + $latest) / 2}]] $corner]
+        dict lappend rows "[get_full_name $port] $edge" [format %.5f $arrival]
       }
     }
   }
