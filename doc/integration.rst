@@ -39,7 +39,8 @@ Liberty     ``pme_top_slow.lib``,        ``write_timing_model`` on the routed ne
                                          TT 0.7 V 25 C, FF 0.77 V 0 C), with
                                          ``set_driving_cell`` dropped from the SDC so that
                                          the clock port's driver is not counted into
-                                         every arc
+                                         every arc; the partition's boundary arcs are
+                                         then timed again on its netlist (below)
 netlist     ``pme_top.v``,               ``write_verilog`` without and with
             ``pme_top_pg.v``             (``-include_pwr_gnd``) the supply pins
 SPEF        ``pme_top.spef``             the flow's extraction; the kit has one set of
@@ -65,45 +66,86 @@ Signoff judges each level on its own database. What it does not judge, and
 was checked here:
 
 * The partition's Liberty against its own routed netlist (``make
-  views-check``). Each side runs in its own OpenSTA session at the slow and the
-  fast corner, with the same written ``func`` SDC less its driving cells: the
-  netlist with its SPEF and propagated clocks, and the model inside a wrapper
-  with the same ports. The worst boundary paths are compared in the table
-  below.
+  views-check``), port by port. Each side runs in its own OpenSTA session at
+  the slow and the fast corner, at 0 and at 90 ps of clock transition, with
+  the same written ``func`` SDC less its driving cells: the netlist with its
+  SPEF and propagated clocks, and the model inside a wrapper with the same
+  ports. Each port's worst setup and hold slack is compared, and a port fails
+  where the model reads more than 5 ps better or 10 ps worse than the
+  netlist. ``make views-check-demo`` shows it failing on a model with two
+  arcs shifted by 20 ps.
 * The sum of both levels' drop along each supply path, against the
   specification's 3% at 1.25 times peak power (``make ir-table``, results under
   Supplies).
 * The current through each via-stack column (below), which signoff leaves
   unjudged.
 
-Boundary slack in ps of the partition (``func``; netlist of the signoff run
-``pme_part``'s database, model ``pme_part_CORNER.lib`` of ``make views``):
+The partition's timing model
+----------------------------
 
-=======  ============  =======  =====  ===============================================
-corner   path          netlist  model  worst endpoint (netlist)
-=======  ============  =======  =====  ===============================================
-slow     input setup   234.3    263.4  ``pix_valid`` into the ingress skid buffer
-slow     input hold    14.8     54.3   ``rst_n`` into its input register
-slow     output setup  235.2    217.2  ``blk_sot``
-slow     output hold   108.1    107.5  ``scan_out[1]``
-fast     input setup   407.9    420.8  ``pix_valid`` into the ingress skid buffer
-fast     input hold    9.6      40.5   ``cfg_norm_const[10]`` into its register
-fast     output setup  356.3    350.3  ``blk_sot``
-fast     output hold   46.6     39.0   ``scan_out[1]``
-=======  ============  =======  =====  ===============================================
+``write_timing_model`` leaves the SDC's 5% derates out of its setup and hold
+arcs, so they are those of a session without OCV. The top cannot add them,
+because its derates do not reach the constraint arcs of a macro, and release
+1.2's model read input hold 9 to 21 ps better than the netlist. Its clock to
+output tables lay some 14 ps above the latest nominal arrival, so output hold
+read 11 to 29 ps better and output setup 6 to 18 ps worse. The views therefore keep
+``write_timing_model``'s frame (pins, capacitances, output transitions and
+the clock tree arcs) and write the boundary figures over it
+(``flow/scripts/part_views.tcl`` and ``views_margins.py``):
 
-The model is up to 40 ps off the netlist at its boundary, pessimistic for
-output setup at the slow corner and for output hold at the fast one, and
-optimistic elsewhere, most for input hold (31 ps at the fast corner, 40 ps at
-the slow one). Part of it is the comparison itself:
-the written SDC counts the port delays from the clock pin of the register at
-the mean arrival (``-reference_pin``), which the model does not have, so the
-model's delays count from the clock port with the corner's mean arrival
-added to the inputs and taken from the outputs. Hold at the partition inputs,
-as the top sees it through the model, can therefore read up to about 40 ps
-better than it is. The project's flat timing, which reads the partition's
-netlist for each instance, is the check to trust there (its figures are in
-the README).
+* Each input's setup and hold arcs are timed on the netlist from the clock
+  edge at the port, with the derates and without uncertainty. They are
+  tables over the transition at the partition's ``clk`` pin (0 to 200 ps),
+  because the model is written with no driver there and the top's tree
+  arrives at 24 to 94 ps at FF. At FF, 40 ps there adds 3.5 ps of hold
+  margin.
+* Each output's clock-to-output tables run over the ``clk`` transition and
+  the load, at nominal delay, so that the top's derates give the netlist's
+  derated figure.
+
+One table an edge cannot carry both the earliest and the latest arrival at
+an output. At nominal delay they differ by 7.8 to 8.6 ps at FF and by 12.4
+to 16.8 ps at SS, since minimum paths see the low end of the library's pin
+capacitance ranges. Each corner's table is therefore exact for the check
+that binds there: the earliest arrival at FF, where hold is judged, the
+latest at SS, where setup is, and their midpoint at TT. The other check at
+each corner reads optimistic, output setup at FF by up to 9.6 ps and output
+hold at SS by up to 17.0 ps, and ``make views-check`` fails there.
+
+Boundary slack, model minus netlist in ps, from the most pessimistic to the
+most optimistic port of each class (run views_r12 in runs/views_liberty.rst,
+on release 1.2's partition database, 0 ps of clock transition; at 90 ps the
+figures move by 0.1 ps at most):
+
+=======  ============  ==================  ==================  ======================
+corner   class         release 1.2         now                 most optimistic (now)
+=======  ============  ==================  ==================  ======================
+SS       input setup   +18.1 to +24.5      0.00                every input
+SS       input hold    +13.4 to +21.1      0.00                every input
+SS       output setup  -18.1 to -12.5      -3.0 to +0.7        ``blk_energy[3]``
+SS       output hold   +24.1 to +28.9      +12.9 to +17.0      ``blk_energy[6]``
+FF       input setup   +10.3 to +13.8      0.00                every input
+FF       input hold    +9.0 to +12.6       0.00                every input
+FF       output setup  -7.7 to -6.3        +5.5 to +9.6        ``blk_energy[3]``
+FF       output hold   +11.5 to +14.4      -0.7 to +0.5        ``blk_energy[6]``
+=======  ============  ==================  ==================  ======================
+
+At the top, every partition pin was compared with flat timing on release
+1.2's routed top at SS and FF (run views_r12). No partition input reads
+better hold than flat timing. The worst five inputs at FF read 1.1 to
+1.4 ps worse (``u_part1/cfg_norm_const[10]`` +8.67 against +9.75 ps), where
+release 1.2's model read 12.7 to 14.7 ps better. Inputs with slow edges read
+much worse, up to 65.7 ps at ``u_part6/pix_eot`` (flat +166.5 ps), because
+the arcs are timed with no transition at the data port. That is safe for
+hold, but the setup arcs are as optimistic there. The partition outputs read
+hold at FF up to 6.6 ps better than flat timing, 5.6 to 6.2 ps on the four
+worst (``u_part2/blk_energy[6]`` +22.88 against +17.28 ps), which the lumped
+loads of the tables do not show, and at SS up to 27.9 ps better, where they
+hold 57.2 ps or more. Output setup at SS reads within 8.5 ps of flat timing,
+with 313.0 ps or more. So a path of the top from a partition output needs
+7 ps of hold beyond signoff's figure at FF and 28 ps at SS. The top's own
+hold repair works to 17 and 18 ps, and flat timing, which reads the
+partition's netlist, judges these paths as well.
 
 The written SDCs share that form. A port delay of the partition names an
 internal register pin (``u_coarse.g3_queue[152]$_DFFE_PP_/CLK`` in ``func``),

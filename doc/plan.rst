@@ -834,17 +834,32 @@ At the top, the flat loss is the 6.4 ps by which flat timing's reference
 register comes earlier than the top's own on the pixel inputs, and the
 routed ECO repairs to 18 ps (flow/pme_top/top.mk). Two classes
 need more than the margin gives. The pixel inputs get a last pass with their
-minimum input delay 10 ps earlier. The partition inputs lose 13.8 to 14.8 ps
-between the partition's views and flat timing (trial x4 in the release 1.2
-record), a loss whose cause was not traced. The top's ECO routes the whole level again, and
-on the trials that reroute alone moved single chain links by 5 ps. So a
-last stage on the routed top (flow/scripts/hold_vt_swap.tcl) reads hold on
-the stage's own extraction with 18 ps of hold uncertainty on the partitions'
-clock pins (the SDC's 8 ps and 10 ps for the loss beyond the margin's 6.4
-ps), and moves the launching flop of every path under 8 ps (the 5 ps asked,
-0.7 ps of flat loss on shift paths and 2 ps to spare) to a slower flavor of
-the same cell. The flavors share their layout, so no wire changes, and a
-swap stands only where the flop's outputs keep the setup margin.
+minimum input delay 10 ps earlier. The top's ECO routes the whole level
+again, and on the trials that reroute alone moved single chain links by
+5 ps. So a last stage on the routed top (flow/scripts/hold_vt_swap.tcl)
+reads hold on the stage's own extraction and moves the launching flop of
+every path under 8 ps (the 5 ps asked, 0.7 ps of flat loss on shift paths
+and 2 ps to spare) to a slower flavor of the same cell. The flavors share
+their layout, so no wire changes, and a swap stands only where the flop's
+outputs keep the setup margin.
+
+The stage judges the paths into the partitions with a hold uncertainty of
+its own on their clock pins: the SDC's 8 ps plus what the partition's
+timing model loses against the netlist at its inputs at FF. Release 1.2's
+model lost 13.8 to 14.8 ps against flat timing on the top's worst
+partition inputs, so the stage used 8 + 14.8, rounded up to 23 ps. That
+loss was the model writer's: its setup and hold arcs left out the 5%
+derates, and it was written with no transition at the clock pin
+(runs/views_liberty.rst). With the arcs timed again on the netlist, ``make
+views-check`` reads every input's hold within 0.01 ps of the netlist at SS
+and FF, at 0 and 90 ps of clock transition, and on release 1.2's routed top
+no partition input reads better than flat timing (the closest reads 0.7 ps
+worse, and the worst, ``u_part1/cfg_norm_const[10]``, +8.67 against
++9.75 ps). The loss is
+therefore 0 ps and the partitions' clock pins carry the SDC's 8 ps
+(``TOP_ECO_VT_PARTITION_UNCERTAINTY`` in flow/pme_top/top.mk). A partition
+whose ``views-check`` reads input hold up to 5 ps better than its netlist
+still passes, and the uncertainty must then rise by that figure.
 
 The top's tree is balanced against each partition's own insertion delay,
 taken from the partition's timing view, so that a partition's registers and

@@ -112,12 +112,11 @@ top-route:
 # rest covers the spread between the stage's extraction and signoff's.
 TOP_ECO_PORT_HOLD_EXTRA ?= 10
 # Hold uncertainty on the partitions' clock pins in the Vt swap stage: the
-# SDC's 8 ps and the whole loss between the partition's views and flat timing
-# on its inputs, 13.8 to 14.8 ps on the four worst of trial x4, rounded up.
-# With only the 10 ps beyond the hold margin's 6.4 ps (trial x4c),
-# cfg_norm_const[12] of u_part1 was judged at +8.05 ps, kept its flop, and
-# read +4.3 ps flat.
-TOP_ECO_VT_PARTITION_UNCERTAINTY ?= 23
+# SDC's 8 ps and the loss of the partition's views against its netlist at
+# the inputs. Release 1.2's views lost 13.8 to 14.8 ps (23 ps then); with
+# the boundary arcs timed on the netlist views-check reads 0.00 ps, and on
+# release 1.2's top no partition input reads better than flat timing.
+TOP_ECO_VT_PARTITION_UNCERTAINTY ?= 8
 # Hold that the routed top's last links must read after the Vt swap: the 5 ps
 # asked of signoff and flat timing, the 0.7 ps of flat loss on shift paths,
 # and 2 ps to spare.

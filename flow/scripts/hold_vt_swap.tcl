@@ -38,9 +38,9 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 
-# The partition's views read input hold better than flat timing does, by
-# 13.8 to 14.8 ps on the four worst inputs of trial x4, so the partitions'
-# clock pins carry extra hold uncertainty while the hold target is judged.
+# The partitions' clock pins carry a hold uncertainty of their own while the
+# hold target is judged, which covers any input hold that the partition's
+# views read better than its netlist.
 set partition_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

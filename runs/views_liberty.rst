@@ -1,0 +1,192 @@
+=======================
+The partition's Liberty
+=======================
+
+The top times its paths into and out of the eight partitions through
+``pme_part_CORNER.lib``, which ``write_timing_model`` makes from the routed
+partition. Release 1.2's ``make views-check`` read input hold up to 40 ps
+better in the model than in the netlist (``rst_n`` 54.3 against 14.8 ps at
+SS), and flat timing read the top's worst partition inputs 13.8 to 14.8 ps
+worse than the top's signoff. This is the record of the cause and the fix.
+Every run here is on release 1.2's databases (clean_j, commit 1232106),
+copied into a build folder of its own; we call it run views_r12.
+
+Comparing like with like
+========================
+
+The old check printed the worst path of each class on each side, so its two
+figures were seldom one pin's, and the two sides counted the port delays
+from different places. The written SDC counts them from a register clock pin
+at the mean arrival (``-reference_pin u_coarse.g3_queue[152]$_DFFE_PP_/CLK``).
+On the netlist side that launch takes the pin's early, derated arrival with
+no reconvergence credit, while the model side counted from the mean of the
+``.insertion`` file. At SS for ``rst_n``::
+
+  201.29 ^ u_coarse.g3_queue[152]$_DFFE_PP_/CLK        netlist, reference pin, early
+         v input external delay 0
+  0.00     clock reconvergence pessimism
+  14.82    slack (MET)
+
+  227.4    mean register arrival (pme_part_slow.insertion), model
+
+The check now counts every port delay on both sides from the clock port plus
+the corner's mean arrival, so that neither side has a tree path, derate or
+reconvergence credit outside the partition, and it compares every port pin by
+pin. Of the 39.5 ps at ``rst_n``, 26.1 ps was the reference (227.4 against
+201.3 ps). At FF, 19.8 ps of the 30.9 ps at ``cfg_norm_const[10]`` was the
+same (151.3 against 131.5 ps).
+
+The cause
+=========
+
+What remained, like with like, was the model's own error: 13.4 ps at
+``rst_n`` and 17.1 ps at ``cfg_norm_const[10]`` at SS, 11.1 ps at FF. Each
+input of the netlist was timed from the clock edge at the port without
+uncertainty, once with the SDC's 5% derates and once without
+(``unset_timing_derate``), and set beside the model's hold arcs (ps):
+
+=============================  ======  ===========  =======  =======
+pin and edge                   corner  release 1.2  nominal  derated
+=============================  ======  ===========  =======  =======
+``rst_n`` fall                 SS      165.08       165.08   178.47
+``cfg_norm_const[10]`` rise    SS      118.04       118.04   135.13
+``pix_valid`` rise             SS      71.30        71.30    89.54
+``cfg_norm_const[10]`` fall    FF      102.77       102.77   113.87
+=============================  ======  ===========  =======  =======
+
+The model equals the nominal figure to 0.01 ps at every pin tried:
+``write_timing_model`` leaves ``set_timing_derate`` out of its setup and hold
+arcs. The top's derates do not reach a constraint arc of a macro, so the top
+read 5% of the partition's clock tree and input logic as hold slack. The
+setup arcs were optimistic by as much (up to 24.5 ps at ``pix_valid``).
+
+Two smaller causes showed once that was fixed:
+
+* The model was written with no transition at its clock port, while the
+  top's tree reaches the partitions' ``clk`` pins at 24 to 94 ps at FF
+  (``u_part3`` 94.4 ps). On the netlist at FF, 20 ps there adds 2.1 ps to the
+  hold margin of ``rst_n`` and 40 ps adds 3.5 ps (3.8 and 6.2 ps at SS).
+* The clock-to-output tables held one figure near the latest arrival plus
+  some 14 ps, so the model read output hold 24 to 29 ps better than the
+  netlist at SS and output setup 12 to 18 ps worse. A single table cannot
+  serve both: at nominal delay the netlist's earliest and latest arrival at
+  an output differ by 12.4 to 16.8 ps at SS and 7.8 to 8.6 ps at FF, because
+  minimum paths take the low end of the library's pin capacitance ranges
+  (``clk`` reads 8.85 fF early and 9.08 fF late, the range of one BUFx4f
+  input).
+
+The fix
+=======
+
+``flow/scripts/part_views.tcl`` keeps ``write_timing_model`` for the model's
+frame and writes the boundary figures over it (``views_margins.py``):
+
+* every input's setup and hold arcs, timed on the netlist with the derates,
+  as tables over the clock port's slew (0 to 200 ps);
+* every output's clock-to-output tables over the clock slew and the load,
+  at nominal delay so that the top's derates give the netlist's figure. At
+  FF they hold the earliest arrival, for hold, at SS the latest, for setup,
+  and at TT the midpoint.
+
+A first version wrote every corner's output tables at the midpoint of the
+derated earliest and latest arrival (commit 9fdb3a8). It passed the check at
+FF with outputs at most 4.9 ps optimistic, but left 8.7 ps of setup and
+9.7 ps of hold at SS, and at the top the partition outputs read hold at FF up
+to 10.7 ps better than flat timing. Commit 5765ce8 biases each corner
+instead.
+
+Before and after
+================
+
+``make views-check``, model minus netlist in ps, from the most pessimistic to
+the most optimistic port of each class (positive: the model reads more
+slack). Before is release 1.2's views with the new check (commit bf3f2aa),
+after is commit 5765ce8, at 0 ps and at 90 ps of clock slew:
+
+=======  ============  ==================  ==================  ==================
+corner   class         before              after, 0 ps         after, 90 ps
+=======  ============  ==================  ==================  ==================
+SS       input setup   +18.1 to +24.5      0.00                +0.01 to +0.02
+SS       input hold    +13.4 to +21.1      0.00                0.00 to +0.01
+SS       output setup  -18.1 to -12.5      -3.0 to +0.7        -3.0 to +0.7
+SS       output hold   +24.1 to +28.9      +12.9 to +17.0      +12.8 to +16.9
+FF       input setup   +10.3 to +13.8      0.00                0.00 to +0.01
+FF       input hold    +9.0 to +12.6       0.00                -0.01
+FF       output setup  -7.7 to -6.3        +5.5 to +9.6        +5.4 to +9.5
+FF       output hold   +11.5 to +14.4      -0.7 to +0.5        -0.6 to +0.5
+=======  ============  ==================  ==================  ==================
+
+Every input of 32 (``scan_en`` is constant in ``func``) is within 0.02 ps of
+the netlist at both corners and both slews. The check still fails on the 20
+outputs' setup at FF and hold at SS, the one-table limit above, and that
+stays open. Before, it failed on all 104 port checks at SS and 84 at FF.
+
+``make views-check-demo`` shifts the hold arcs of ``rst_n`` 20 ps lower and
+the setup arcs of ``cfg_norm_const[10]`` 20 ps higher in a copy of the fast
+model. It failed as it must::
+
+  MISS fast/0ps cfg_norm_const[10] input_setup: model -20.00 ps, pessimistic
+  MISS fast/0ps rst_n input_hold: model +20.00 ps, optimistic
+  VIEWS fast/0ps FAIL: 104 port checks paired, 22 outside +5/-10 ps
+
+Its other 20 misses are the outputs' setup at FF, as in the check itself.
+
+At the top
+==========
+
+Release 1.2's routed top (netlist and SPEF of clean_j) was timed at SS and
+FF in ``func`` twice with OpenSTA: through the partition's Liberty, as signoff
+reads it, and flat, with the partition's netlist and SPEF in each instance.
+The hold slack at FF of each of the 240 timed partition inputs was compared
+(ps):
+
+==============================  ======  ===========  =========
+pin                             flat    release 1.2  new views
+==============================  ======  ===========  =========
+``u_part1/cfg_norm_const[10]``  9.75    23.51        8.67
+``u_part1/cfg_norm_const[12]``  11.34   25.06        10.13
+``u_part7/cfg_norm_const[13]``  11.43   26.08        9.99
+``u_part7/cfg_norm_const[15]``  12.38   27.04        10.96
+``u_part1/cfg_norm_const[8]``   12.75   26.18        11.35
+==============================  ======  ===========  =========
+
+With release 1.2's views the top read up to 15.5 ps better than flat timing
+(``u_part7/cfg_norm_const[2]``). With the new views no partition input reads
+better than flat timing: the closest is 0.7 ps worse (``u_part3/pix_data[1]``),
+the 16 inputs under 30 ps of flat slack read 0.7 to 3.7 ps worse, and the
+median pin 3.0 ps worse. The inputs with slow edges read much worse, up to
+65.7 ps at ``u_part6/pix_eot`` (flat +166.5 ps), because the arcs are timed
+with no transition at the data port and that pin sees 95 to 132 ps.
+
+The partition outputs were compared through the worst path of each
+(``find_timing_paths -through``, the output buffer's pin in flat timing):
+
+=====  ======  ===================================  ====================================
+check  corner  model minus flat                     worst flat slack (model)
+=====  ======  ===================================  ====================================
+hold   FF      -18.4 to +6.6, median +1.4           ``u_part2/blk_energy[6]`` 17.28 (22.88)
+hold   SS      +1.4 to +27.9, median +18.3          ``u_part3/blk_energy[11]`` 57.17 (74.28)
+setup  SS      -13.3 to +8.5, median -2.8           ``u_part5/blk_sot`` 312.99 (305.17)
+setup  FF      +0.9 to +29.6, median +7.7           ``u_part4/sts_frame_err`` 558.72 (567.42)
+=====  ======  ===================================  ====================================
+
+The four worst outputs for hold at FF read 5.6 to 6.2 ps better than flat
+timing, although the check reads them within 0.7 ps. The check loads each
+output with the SDC's 5 fF, while at the top ``u_part2/blk_sot`` drives
+1.5 fF of routed wire and clamp, and the tables are flat below about 4 fF.
+That was not traced further.
+
+The Vt swap stage's hold uncertainty on the partitions' clock pins follows:
+the SDC's 8 ps plus a loss of 0 ps, so 8 ps in place of 23 ps (doc/plan.rst,
+Clocking).
+
+What was not run
+================
+
+The top was not built again on the new views, and signoff was not run on
+either level; the top's figures above are OpenSTA sessions on release 1.2's
+routed top, read as signoff reads it (the committed SDC, the top's SPEF,
+the partition by its Liberty) and flat. The scripts of those sessions are
+not in the repository. The arcs are not tabled over the data port's
+transition, so a slow input edge makes hold pessimistic and setup optimistic
+at the top; the setup side was not measured.

@@ -115,7 +115,7 @@ with NumPy and pytest.
 | `make top-route`, `make top-eco`, `make top-final` | the top to GDS on those views, with its own timing ECO |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists with and without power pins, SPEF, SDC of every mode, UPF) under build/views |
 | `make top-port-latency` | mean register clock arrival, the port budgets' reference pin and each pipe's port registers at SS and FF, on a signoff run of the top |
-| `make views-check` | the partition's Liberty against its routed netlist, boundary paths at SS and FF |
+| `make views-check` | the partition's Liberty against its routed netlist, every port at SS and FF (`make views-check-demo` shows it failing) |
 | `make clamp-check iso-sim scan-sim flat-timing upf-check design-report assert-check ir-table` | the project's own checks (the `-demo` targets show each failing on a bad input) |
 | `make ir-maps` | drop maps of the partition's VDD and the top's VDD and VDD_MSK from the signoff runs, into runs/ |
 | `make census` | hold cells of both levels by endpoint and by step, each clock tree by its parts at SS and FF, and their power (build/census/census.rst) |
@@ -198,11 +198,17 @@ Open, and weaknesses found:
   flavor.
 * The top's port registers stand up to 41.6 ps from the mean at SS
   (`u_qp_map.qp_offset[12]`), against 47.15 ps.
-* The partition's Liberty reads input hold 13.8 to 14.8 ps better than flat
-  timing on the worst partition inputs of the top, for a cause not traced,
-  and 30 to 40 ps better than its netlist at the boundary (14.8 against
-  54.3 ps at SS, 9.6 against 40.5 ps at FF). Hold at the partition inputs is
-  therefore judged by flat timing.
+* The partition's Liberty has one clock-to-output table an edge, which
+  cannot hold both the earliest and the latest arrival, so each corner's is
+  exact for the check that binds there (hold at FF, setup at SS). Output
+  setup at FF reads up to 9.6 ps and output hold at SS up to 17.0 ps better
+  than the netlist, and `make views-check` fails on those 40 of 208 port
+  checks. At the top the outputs also read hold up to 6.6 ps better than
+  flat timing at FF, on paths with 17.3 ps or more (doc/integration.rst).
+  The inputs match the netlist within 0.02 ps (runs/views_liberty.rst), but
+  their arcs are not tabled over the data pin's transition, so a slow edge
+  from the top makes input hold pessimistic (up to 65.7 ps at
+  `u_part6/pix_eot`) and input setup optimistic by an amount not measured.
 * The top's hold margin is one figure for every path class, although the
   flat loss on shift paths is at most 0.7 ps.
 * The census cannot separate the top ECO's hold cells by pass.
