@@ -116,37 +116,39 @@ ir-map-top-vdd-msk: $(IR_MAPS)/sources.tcl
 
 # The partition's Liberty against its routed netlist, port by port: each
 # input's worst setup and hold and each output's, at the slow and fast corners
-# and at each clock port slew of VIEWS_CHECK_SLEWS (ps), each side in a session
-# of its own. A port fails where the model reads more than VIEWS_OPTIMISTIC ps
+# and at each pair of clock port and input slews of VIEWS_CHECK_SLEWS (ps), each
+# side in a session of its own. A port fails where the model reads more than VIEWS_OPTIMISTIC ps
 # better or VIEWS_PESSIMISTIC ps worse than the netlist.
 VIEWS_CHECK       := $(VIEWS_PART)/check
 VIEWS_OPTIMISTIC  ?= 5
 VIEWS_PESSIMISTIC ?= 10
-VIEWS_CHECK_SLEWS ?= 0 90
+VIEWS_CHECK_SLEWS ?= 0:0 90:150
 
-# side, corner, kit, model, clock slew, log
+# side, corner, kit, model, clock slew, input slew, log
 define views_side
 	VIEWS_CHECK_SIDE=$(1) VIEWS_CORNER=$(2) VIEWS_NETLIST=$(VIEWS_PART)/pme_part.v \
 	VIEWS_SPEF=$(VIEWS_PART)/pme_part.spef VIEWS_SDC=$(VIEWS_PART)/pme_part_func.sdc \
 	VIEWS_MODEL=$(4) VIEWS_INSERTION=$(VIEWS_PART)/pme_part_$(2).insertion VIEWS_WRAPPER=$(VIEWS_CHECK)/pme_part_wrapper.v \
-	VIEWS_CLOCK_SLEW=$(5) VIEWS_LIBS="$$(ls $(VIEWS_LIB_DIR)/asap7sc7p5t_*_*VT_$(3)_nldm_2*.lib*) $(VIEWS_SRAM_LIBS)" \
-	  sta -no_init -exit $(VIEWS_ROOT)/flow/scripts/views_check.tcl > $(6) 2>&1; \
-	grep -q "^CHECK done" $(6) || { tail -5 $(6); exit 1; }
+	VIEWS_CLOCK_SLEW=$(5) VIEWS_DATA_SLEW=$(6) VIEWS_LIBS="$$(ls $(VIEWS_LIB_DIR)/asap7sc7p5t_*_*VT_$(3)_nldm_2*.lib*) $(VIEWS_SRAM_LIBS)" \
+	  sta -no_init -exit $(VIEWS_ROOT)/flow/scripts/views_check.tcl > $(7) 2>&1; \
+	grep -q "^CHECK done" $(7) || { tail -5 $(7); exit 1; }
 endef
 
 views-check:
 	mkdir -p $(VIEWS_CHECK)
 	for pair in slow:SS fast:FF; do \
 	  corner=$${pair%%:*}; kit=$${pair##*:}; \
-	  for slew in $(VIEWS_CHECK_SLEWS); do \
-	    $(call views_side,netlist,$${corner},$${kit},,$${slew},$(VIEWS_CHECK)/netlist_$${corner}_$${slew}.log); \
-	    $(call views_side,model,$${corner},$${kit},$(VIEWS_PART)/pme_part_$${corner}.lib,$${slew},$(VIEWS_CHECK)/model_$${corner}_$${slew}.log); \
+	  for slews in $(VIEWS_CHECK_SLEWS); do \
+	    clock=$${slews%%:*}; data=$${slews##*:}; \
+	    $(call views_side,netlist,$${corner},$${kit},,$${clock},$${data},$(VIEWS_CHECK)/netlist_$${corner}_$${clock}_$${data}.log); \
+	    $(call views_side,model,$${corner},$${kit},$(VIEWS_PART)/pme_part_$${corner}.lib,$${clock},$${data},$(VIEWS_CHECK)/model_$${corner}_$${clock}_$${data}.log); \
 	  done; \
 	done
 	status=0; for corner in slow fast; do \
-	  for slew in $(VIEWS_CHECK_SLEWS); do \
-	    python3 $(VIEWS_ROOT)/flow/scripts/views_compare.py $$corner/$${slew}ps $(VIEWS_CHECK)/netlist_$${corner}_$${slew}.log \
-	      $(VIEWS_CHECK)/model_$${corner}_$${slew}.log --table $(VIEWS_CHECK)/ports_$${corner}_$${slew}.tsv \
+	  for slews in $(VIEWS_CHECK_SLEWS); do \
+	    clock=$${slews%%:*}; data=$${slews##*:}; \
+	    python3 $(VIEWS_ROOT)/flow/scripts/views_compare.py $$corner/$${clock}/$${data} $(VIEWS_CHECK)/netlist_$${corner}_$${clock}_$${data}.log \
+	      $(VIEWS_CHECK)/model_$${corner}_$${clock}_$${data}.log --table $(VIEWS_CHECK)/ports_$${corner}_$${clock}_$${data}.tsv \
 	      --optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) || status=1; \
 	  done; \
 	done; exit $$status
@@ -155,15 +157,47 @@ views-check:
 # setup arcs of cfg_norm_const[10] 20 ps higher must fail at exactly those two
 # inputs, against the netlist's figures of views-check.
 views-check-demo:
-	test -f $(VIEWS_CHECK)/netlist_fast_0.log || { echo "no netlist figures in $(VIEWS_CHECK): make views-check"; exit 1; }
+	test -f $(VIEWS_CHECK)/netlist_fast_0_0.log || { echo "no netlist figures in $(VIEWS_CHECK): make views-check"; exit 1; }
 	mkdir -p $(VIEWS_CHECK)/demo
 	python3 $(VIEWS_ROOT)/flow/scripts/views_margins.py $(VIEWS_PART)/pme_part_fast.lib \
 	  --shift rst_n hold -20 --shift 'cfg_norm_const[10]' setup 20 --output $(VIEWS_CHECK)/demo/pme_part_fast.lib
-	$(call views_side,model,fast,FF,$(VIEWS_CHECK)/demo/pme_part_fast.lib,0,$(VIEWS_CHECK)/demo/model_fast.log)
-	status=0; python3 $(VIEWS_ROOT)/flow/scripts/views_compare.py fast/0ps $(VIEWS_CHECK)/netlist_fast_0.log \
+	$(call views_side,model,fast,FF,$(VIEWS_CHECK)/demo/pme_part_fast.lib,0,0,$(VIEWS_CHECK)/demo/model_fast.log)
+	status=0; python3 $(VIEWS_ROOT)/flow/scripts/views_compare.py fast/0/0 $(VIEWS_CHECK)/netlist_fast_0_0.log \
 	  $(VIEWS_CHECK)/demo/model_fast.log --table $(VIEWS_CHECK)/demo/ports_fast.tsv \
 	  --optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) > $(VIEWS_CHECK)/demo/compare_fast.txt || status=$$?; \
 	cat $(VIEWS_CHECK)/demo/compare_fast.txt; \
 	test $$status -eq 1 && test $$(grep -c '^MISS .* input_' $(VIEWS_CHECK)/demo/compare_fast.txt) -eq 2 \
-	  && grep -q '^MISS fast/0ps rst_n input_hold: model +.*optimistic' $(VIEWS_CHECK)/demo/compare_fast.txt \
-	  && grep -q '^MISS fast/0ps cfg_norm_const\[10\] input_setup: model -.*pessimistic' $(VIEWS_CHECK)/demo/compare_fast.txt
+	  && grep -q '^MISS fast/0/0 rst_n input_hold: model +.*optimistic' $(VIEWS_CHECK)/demo/compare_fast.txt \
+	  && grep -q '^MISS fast/0/0 cfg_norm_const\[10\] input_setup: model -.*pessimistic' $(VIEWS_CHECK)/demo/compare_fast.txt
+
+# The top's partition pins through the partition's Liberty, as signoff reads
+# them, against flat timing, at SS and FF, on a routed top. A pin fails where
+# the model reads more than VIEWS_OPTIMISTIC ps better than flat timing.
+# Pessimism is listed but not bounded there: the arcs are timed with no
+# transition at a data pin, so a slow edge from the top reads worse.
+VIEWS_TOP_PINS     ?= $(VIEWS_ROOT)/build/views/top_pins
+VIEWS_TOP_NETLIST  ?= $(VIEWS_TOP_RESULTS)/6_final.v
+VIEWS_TOP_SPEF     ?= $(VIEWS_TOP_RESULTS)/6_final.spef
+VIEWS_PART_NETLIST ?= $(VIEWS_PART_RESULTS)/6_final.v
+VIEWS_PART_SPEF    ?= $(VIEWS_PART_RESULTS)/6_final.spef
+
+.PHONY: views-top-pins
+
+views-top-pins:
+	mkdir -p $(VIEWS_TOP_PINS)
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%%:*}; kit=$${pair##*:}; \
+	  for side in flat model; do \
+	    VIEWS_TOP_SIDE=$$side VIEWS_KIT=$$kit VIEWS_MODEL=$(VIEWS_PART)/pme_part_$$corner.lib \
+	    TOP_NETLIST=$(VIEWS_TOP_NETLIST) TOP_SPEF=$(VIEWS_TOP_SPEF) PART_NETLIST=$(VIEWS_PART_NETLIST) \
+	    PART_SPEF=$(VIEWS_PART_SPEF) TOP_SDC=$(VIEWS_ROOT)/constraints/pme_top.sdc FLOW_HOME=$(FLOW_HOME) \
+	      timeout 3600 sta -no_init -threads $(VIEWS_CORES) -exit $(VIEWS_ROOT)/flow/scripts/views_top_pins.tcl \
+	      > $(VIEWS_TOP_PINS)/$${side}_$$corner.log 2>&1; \
+	    grep -q "^CHECK done" $(VIEWS_TOP_PINS)/$${side}_$$corner.log || { tail -5 $(VIEWS_TOP_PINS)/$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	status=0; for corner in slow fast; do \
+	  python3 $(VIEWS_ROOT)/flow/scripts/views_compare.py top/$$corner $(VIEWS_TOP_PINS)/flat_$$corner.log \
+	    $(VIEWS_TOP_PINS)/model_$$corner.log --table $(VIEWS_TOP_PINS)/pins_$$corner.tsv \
+	    --optimistic $(VIEWS_OPTIMISTIC) --pessimistic 0 || status=1; \
+	done; exit $$status

@@ -62,44 +62,55 @@ write_timing_model -library_name pme_part_$corner -cell_name pme_part $out_dir/p
 # derated netlist needs 178.5 ps), so the top would take 5% of the partition's
 # clock tree and input logic as hold slack. Each input is timed again here from
 # the clock edge at the port, with the derates and without uncertainty, and
-# its margins are written over the model's. They are also tabled against the
-# slew at the clock port, where the model has no driver: the top's tree
-# reaches the partitions' clk pins at 24 to 94 ps at FF, and 40 ps there adds
-# 3.5 ps of hold margin.
+# its margins are written over the model's. They are tables over the
+# transitions at the clock port and at the input, which the model is written
+# without: the top's tree reaches the partitions' clk pins at 24 to 94 ps at
+# FF (40 ps adds 3.5 ps of hold margin), and its long pixel nets arrive at up
+# to 132 ps.
 set period [get_property $clock period]
 set clock_port [get_ports [get_full_name [get_property $clock sources]]]
 set clock_slews {0 20 40 60 80 100 150 200}
+set data_slews {0 40 80 160 320}
 set_clock_uncertainty 0 $clock
 set_input_delay 0 -clock $clock [all_inputs -no_clocks]
 set figures [dict create]
 foreach slew $clock_slews {
   set_input_transition $slew $clock_port
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      dict lappend figures "$name hold $edge" [expr {-[get_property $port slack_min_$edge]}]
-      dict lappend figures "$name setup $edge" [expr {$period - [get_property $port slack_max_$edge]}]
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew [all_inputs -no_clocks]
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        dict lappend figures "$name hold $edge $slew" [expr {-[get_property $port slack_min_$edge]}]
+        dict lappend figures "$name setup $edge $slew" [expr {$period - [get_property $port slack_max_$edge]}]
+      }
     }
   }
 }
-set_input_transition 0 $clock_port
+set_input_transition 0 [all_inputs]
 set margins $out_dir/pme_part_$corner.margins
 set channel [open $margins w]
 puts $channel "# clock_slew [join $clock_slews ,]"
+puts $channel "# data_slew [join $data_slews ,]"
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
   foreach check {hold setup} {
-    set rows {}
+    set tables {}
     foreach edge {rise fall} {
-      set row [dict get $figures "$name $check $edge"]
-      if {[tcl::mathfunc::max {*}[lmap value $row {expr {abs($value)}}]] > 1e20} {
-        set rows {}
-        break
+      set rows {}
+      foreach slew $clock_slews {
+        set row [dict get $figures "$name $check $edge $slew"]
+        if {[tcl::mathfunc::max {*}[lmap value $row {expr {abs($value)}}]] > 1e20} {
+          break
+        }
+        lappend rows [join [lmap value $row {format %.5f $value}] ,]
       }
-      lappend rows [join [lmap value $row {format %.5f $value}] ,]
+      if {[llength $rows] == [llength $clock_slews]} {
+        lappend tables [join $rows {;}]
+      }
     }
-    if {[llength $rows] == 2} {
-      puts $channel "$name $check [join $rows]"
+    if {[llength $tables] == 2} {
+      puts $channel "$name $check [join $tables]"
     }
   }
 }

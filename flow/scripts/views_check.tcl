@@ -3,7 +3,7 @@
 # VIEWS_CHECK_SIDE netlist: the routed netlist with its SPEF; model: the
 # Liberty view inside a wrapper with the same ports. Both read the same
 # written SDC without its driving cells, as the model was made, and see
-# VIEWS_CLOCK_SLEW ps at the clock port.
+# VIEWS_CLOCK_SLEW ps at the clock port and VIEWS_DATA_SLEW ps at the inputs.
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
@@ -85,6 +85,7 @@ if {$side eq "netlist"} {
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEWS_SPEF)
 }
+set_input_transition $::env(VIEWS_DATA_SLEW) [all_inputs -no_clocks]
 foreach clock [all_clocks] {
   set_input_transition $::env(VIEWS_CLOCK_SLEW) [get_ports [get_full_name [get_property $clock sources]]]
 }
@@ -118,4 +119,4 @@ foreach port [get_ports *] {
     puts "PORT $name ${direction}_$check $figure"
   }
 }
-puts "CHECK done $side $corner $::env(VIEWS_CLOCK_SLEW)"
+puts "CHECK done $side $corner $::env(VIEWS_CLOCK_SLEW) $::env(VIEWS_DATA_SLEW)"

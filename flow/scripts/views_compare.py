@@ -33,7 +33,7 @@ def main():
     parser.add_argument("--optimistic", type=float, default=5.0,
                         help="largest model slack above the netlist's (ps)")
     parser.add_argument("--pessimistic", type=float, default=10.0,
-                        help="largest model slack below the netlist's (ps)")
+                        help="largest model slack below the netlist's (ps); 0 for no bound")
     args = parser.parse_args()
 
     netlist = read_ports(args.netlist_log)
@@ -54,7 +54,7 @@ def main():
         rows.append((kind, port, float(ours), float(theirs), difference))
         if difference > args.optimistic:
             misses.append(f"{port} {kind}: model {difference:+.2f} ps, optimistic")
-        elif difference < -args.pessimistic:
+        elif args.pessimistic and difference < -args.pessimistic:
             misses.append(f"{port} {kind}: model {difference:+.2f} ps, pessimistic")
 
     with open(args.table, "w") as channel:
@@ -77,8 +77,9 @@ def main():
     for miss in misses:
         print(f"MISS {args.corner} {miss}")
     verdict = "FAIL" if misses else "PASS"
+    bound = f"-{args.pessimistic:g}" if args.pessimistic else "no lower bound"
     print(f"VIEWS {args.corner} {verdict}: {len(rows)} port checks paired, {len(misses)} outside "
-          f"+{args.optimistic:g}/-{args.pessimistic:g} ps")
+          f"+{args.optimistic:g}/{bound} ps")
     return 1 if misses else 0
 
 

@@ -2,28 +2,28 @@
 """Write the boundary figures timed on the netlist over a timing model's arcs.
 
 Each line of the figures file holds a port, a check (setup, hold or
-clock_to_output) and its rise and fall figures. A figure is a comma-separated
-row over the clock port's slew for setup and hold (the "# clock_slew" line
-gives the index). For clock to output it is one such row over the model's load
-index for each clock slew, separated by semicolons.
+clock_to_output) and its rise and fall figures. A figure holds one
+comma-separated row for each clock port slew of the "# clock_slew" line,
+separated by semicolons: over the input's slew of the "# data_slew" line for
+setup and hold, over the model's load index for clock to output.
 """
 
 import argparse
 import re
 import sys
 
-TEMPLATE = "clock_slew_template"
+TEMPLATE = "clock_data_slew_template"
 LOAD_TEMPLATE = "clock_slew_load_template"
 
 
 def read_margins(path):
     margins = {}
-    slews = None
+    slews = {}
     with open(path) as channel:
         for line in channel:
             fields = line.split()
-            if fields[:2] == ["#", "clock_slew"]:
-                slews = fields[2]
+            if fields[:2] in (["#", "clock_slew"], ["#", "data_slew"]):
+                slews[fields[1]] = fields[2]
                 continue
             if not fields or fields[0].startswith("#"):
                 continue
@@ -32,8 +32,9 @@ def read_margins(path):
     return margins, slews
 
 
-def shifted(row, amount):
-    return ",".join(f"{float(value) + amount:.5f}" for value in row.split(","))
+def shifted(table, amount):
+    return '", "'.join(",".join(f"{float(value) + amount:.5f}" for value in row.split(","))
+                       for row in re.split(r'[;]|", "', table))
 
 
 def rewrite(lines, margins, slews, shifts):
@@ -63,7 +64,8 @@ def rewrite(lines, margins, slews, shifts):
             if margins is not None and key in margins and match.group(3) == "scalar" and slews:
                 indent = match.group(1)
                 result.append(f"{indent}{constraint}_constraint({TEMPLATE}) {{\n")
-                result.append(f'{indent}  index_1("{slews}");\n')
+                result.append(f'{indent}  index_1("{slews["clock_slew"]}");\n')
+                result.append(f'{indent}  index_2("{slews["data_slew"]}");\n')
                 continue
         match = re.match(r"(\s*)cell_(rise|fall)\((\w+)\) \{", line)
         if match:
@@ -72,7 +74,7 @@ def rewrite(lines, margins, slews, shifts):
             if margins is not None and key in margins and ";" in margins[key][constraint]:
                 indent = match.group(1)
                 result.append(f"{indent}cell_{constraint}({LOAD_TEMPLATE}) {{\n")
-                result.append(f'{indent}  index_1("{slews}");\n')
+                result.append(f'{indent}  index_1("{slews["clock_slew"]}");\n')
                 expand = True
                 continue
         elif re.match(r"\s*\w+_transition\(", line):
@@ -82,17 +84,16 @@ def rewrite(lines, margins, slews, shifts):
             expand = False
             continue
 
-        match = re.match(r'(\s*values\(")([^"]*)("\);.*)', line, re.S)
+        match = re.match(r'(\s*values\(")(.*)("\);\s*)$', line, re.S)
         if match and check and constraint:
             key = (pin, check)
             value = None
             if margins is not None and key in margins:
                 value = margins[key][constraint]
-                if check == "clock_to_output":
-                    rows = value.split(";")
-                    if any(row.count(",") != match.group(2).count(",") for row in rows):
-                        sys.exit(f"views_margins: {pin} {check} has {match.group(2).count(',') + 1} loads in the model")
-                    value = '", "'.join(rows)
+                rows = value.split(";")
+                if check == "clock_to_output" and any(row.count(",") != match.group(2).count(",") for row in rows):
+                    sys.exit(f"views_margins: {pin} {check} has {match.group(2).count(',') + 1} loads in the model")
+                value = '", "'.join(rows)
             if key in shifts:
                 value = shifted(value or match.group(2), shifts[key])
             if value is not None:
@@ -116,12 +117,14 @@ def add_template(lines, slews):
     loads = re.search(r'index_1\("([^"]*)"\)', lines[last + 1] + lines[last + 2]).group(1)
     template = [f"  lu_table_template({TEMPLATE}) {{\n",
                 "    variable_1 : related_pin_transition;\n",
-                f'    index_1("{slews}");\n',
+                "    variable_2 : constrained_pin_transition;\n",
+                f'    index_1("{slews["clock_slew"]}");\n',
+                f'    index_2("{slews["data_slew"]}");\n',
                 "  }\n",
                 f"  lu_table_template({LOAD_TEMPLATE}) {{\n",
                 "    variable_1 : input_net_transition;\n",
                 "    variable_2 : total_output_net_capacitance;\n",
-                f'    index_1("{slews}");\n',
+                f'    index_1("{slews["clock_slew"]}");\n',
                 f'    index_2("{loads}");\n',
                 "  }\n"]
     return lines[:end + 1] + template + lines[end + 1:]
