@@ -67,13 +67,19 @@ was checked here:
 
 * The partition's Liberty against its own routed netlist (``make
   views-check``), port by port. Each side runs in its own OpenSTA session at
-  the slow and the fast corner, at 0 and at 90 ps of clock transition, with
-  the same written ``func`` SDC less its driving cells: the netlist with its
+  the slow and the fast corner, once with no transitions at the ports and
+  once with 90 ps at ``clk`` and 150 ps at the inputs, with the same written
+  ``func`` SDC less its driving cells: the netlist with its
   SPEF and propagated clocks, and the model inside a wrapper with the same
   ports. Each port's worst setup and hold slack is compared, and a port fails
   where the model reads more than 5 ps better or 10 ps worse than the
   netlist. ``make views-check-demo`` shows it failing on a model with two
   arcs shifted by 20 ps.
+* The same Liberty inside a routed top against flat timing (``make
+  views-top-pins``): every partition pin at SS and FF, read once through the
+  Liberty as signoff reads it and once with the partition's netlist and SPEF
+  in each instance. A pin fails where the Liberty reads more than 5 ps
+  better.
 * The sum of both levels' drop along each supply path, against the
   specification's 3% at 1.25 times peak power (``make ir-table``, results under
   Supplies).
@@ -95,10 +101,11 @@ the clock tree arcs) and write the boundary figures over it
 
 * Each input's setup and hold arcs are timed on the netlist from the clock
   edge at the port, with the derates and without uncertainty. They are
-  tables over the transition at the partition's ``clk`` pin (0 to 200 ps),
-  because the model is written with no driver there and the top's tree
-  arrives at 24 to 94 ps at FF. At FF, 40 ps there adds 3.5 ps of hold
-  margin.
+  tables over the transition at the partition's ``clk`` pin (0 to 200 ps)
+  and at the input (0 to 320 ps), because the model is written with no
+  drivers: the top's tree arrives at the ``clk`` pins at 24 to 94 ps at FF,
+  where 40 ps adds 3.5 ps of hold margin, and its long pixel nets reach the
+  inputs at up to 132 ps.
 * Each output's clock-to-output tables run over the ``clk`` transition and
   the load, at nominal delay, so that the top's derates give the netlist's
   derated figure.
@@ -114,8 +121,8 @@ hold at SS by up to 17.0 ps, and ``make views-check`` fails there.
 
 Boundary slack, model minus netlist in ps, from the most pessimistic to the
 most optimistic port of each class (run views_r12 in runs/views_liberty.rst,
-on release 1.2's partition database, 0 ps of clock transition; at 90 ps the
-figures move by 0.1 ps at most):
+on release 1.2's partition database, no transitions at the ports; with
+90 ps at ``clk`` and 150 ps at the inputs they move by 0.2 ps at most):
 
 =======  ============  ==================  ==================  ======================
 corner   class         release 1.2         now                 most optimistic (now)
@@ -130,22 +137,36 @@ FF       output setup  -7.7 to -6.3        +5.5 to +9.6        ``blk_energy[3]``
 FF       output hold   +11.5 to +14.4      -0.7 to +0.5        ``blk_energy[6]``
 =======  ============  ==================  ==================  ======================
 
-At the top, every partition pin was compared with flat timing on release
-1.2's routed top at SS and FF (run views_r12). No partition input reads
-better hold than flat timing. The worst five inputs at FF read 1.1 to
-1.4 ps worse (``u_part1/cfg_norm_const[10]`` +8.67 against +9.75 ps), where
-release 1.2's model read 12.7 to 14.7 ps better. Inputs with slow edges read
-much worse, up to 65.7 ps at ``u_part6/pix_eot`` (flat +166.5 ps), because
-the arcs are timed with no transition at the data port. That is safe for
-hold, but the setup arcs are as optimistic there. The partition outputs read
-hold at FF up to 6.6 ps better than flat timing, 5.6 to 6.2 ps on the four
-worst (``u_part2/blk_energy[6]`` +22.88 against +17.28 ps), which the lumped
-loads of the tables do not show, and at SS up to 27.9 ps better, where they
-hold 57.2 ps or more. Output setup at SS reads within 8.5 ps of flat timing,
-with 313.0 ps or more. So a path of the top from a partition output needs
-7 ps of hold beyond signoff's figure at FF and 28 ps at SS. The top's own
-hold repair works to 17 and 18 ps, and flat timing, which reads the
-partition's netlist, judges these paths as well.
+At the top, ``make views-top-pins`` on release 1.2's routed top (run
+views_r12) compares every partition pin with flat timing, model minus flat
+in ps over the pins:
+
+=======  ============  ==================  ==================  ===================================
+corner   class         release 1.2 views   now                 worst flat pin, flat (now)
+=======  ============  ==================  ==================  ===================================
+FF       input hold    -52.4 to +15.5      -39.4 to +5.6       ``u_part1/cfg_norm_const[10]``
+                                                               9.75 (11.63)
+FF       output hold   -4.0 to +13.2       -18.4 to +6.6       ``u_part2/blk_energy[6]``
+                                                               17.28 (22.88)
+SS       input setup   -38.3 to +110.1     -59.7 to +1.9       ``u_part5/pix_valid`` 78.10 (79.22)
+SS       output setup  -10.0 to -0.2       -13.3 to +8.5       ``u_part5/blk_sot`` 312.99 (305.17)
+SS       input hold    -87.3 to +26.2      -63.0 to +5.6       ``u_part1/rst_n`` 87.06 (92.01)
+SS       output hold   +9.0 to +23.7       +1.4 to +27.9       ``u_part3/blk_energy[11]``
+                                                               57.17 (74.28)
+=======  ============  ==================  ==================  ===================================
+
+The five worst inputs for hold at FF read 1.5 to 2.3 ps better than flat
+timing, where release 1.2's views read 12.7 to 14.7 ps better, and no input
+reads more than 5.6 ps better (``u_part7/rst_n``, whose 86 ps edge crosses
+the top's and the partition's wires as one net in flat timing). The check
+still fails on those few inputs and on the outputs. The outputs read hold
+at FF up to 6.6 ps better, which the check's lumped 5 fF load does not show
+(``u_part2/blk_sot`` drives 1.5 fF of routed wire at the top), and at SS up
+to 27.9 ps better, on paths of 57 ps or more. A path of the top into a
+partition therefore needs 6 ps of hold beyond signoff's figure at FF, and a
+path out of one 7 ps at FF and 28 ps at SS. The top's hold repair works to
+17 and 18 ps, the Vt swap stage carries the inputs' 6 ps (doc/plan.rst), and
+flat timing judges every path as well.
 
 The written SDCs share that form. A port delay of the partition names an
 internal register pin (``u_coarse.g3_queue[152]$_DFFE_PP_/CLK`` in ``func``),

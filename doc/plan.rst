@@ -844,22 +844,23 @@ their layout, so no wire changes, and a swap stands only where the flop's
 outputs keep the setup margin.
 
 The stage judges the paths into the partitions with a hold uncertainty of
-its own on their clock pins: the SDC's 8 ps plus what the partition's
-timing model loses against the netlist at its inputs at FF. Release 1.2's
-model lost 13.8 to 14.8 ps against flat timing on the top's worst
-partition inputs, so the stage used 8 + 14.8, rounded up to 23 ps. That
-loss was the model writer's: its setup and hold arcs left out the 5%
-derates, and it was written with no transition at the clock pin
-(runs/views_liberty.rst). With the arcs timed again on the netlist, ``make
-views-check`` reads every input's hold within 0.01 ps of the netlist at SS
-and FF, at 0 and 90 ps of clock transition, and on release 1.2's routed top
-no partition input reads better than flat timing (the closest reads 0.7 ps
-worse, and the worst, ``u_part1/cfg_norm_const[10]``, +8.67 against
-+9.75 ps). The loss is
-therefore 0 ps and the partitions' clock pins carry the SDC's 8 ps
-(``TOP_ECO_VT_PARTITION_UNCERTAINTY`` in flow/pme_top/top.mk). A partition
-whose ``views-check`` reads input hold up to 5 ps better than its netlist
-still passes, and the uncertainty must then rise by that figure.
+its own on their clock pins: the SDC's 8 ps plus what the top's signoff view
+of a partition input loses against flat timing at FF. Release 1.2's views
+lost 13.8 to 14.8 ps on the top's worst partition inputs, so the stage used
+8 + 14.8, rounded up to 23 ps. That loss was the model writer's: its setup
+and hold arcs left out the 5% derates, and it was written with no
+transition at the clock pin (runs/views_liberty.rst). With the arcs timed
+again on the netlist, ``make views-check`` reads every input's hold within
+0.2 ps of the netlist at SS and FF. Inside release 1.2's routed top (``make
+views-top-pins``), the five worst partition inputs read 1.5 to 2.3 ps better
+than flat timing (``u_part1/cfg_norm_const[10]`` +11.63 against +9.75 ps)
+and no input more than 5.55 ps (``u_part7/rst_n``), because the partition's
+tables see an ideal edge at the pin where flat timing sees the top's and the
+partition's wires as one net. The partitions' clock pins therefore carry
+8 + 5.55, rounded up to 14 ps (``TOP_ECO_VT_PARTITION_UNCERTAINTY`` in
+flow/pme_top/top.mk). The figure follows the largest input hold that
+``views-top-pins`` reads better than flat timing at FF on the routed top
+that the stage works on.
 
 The top's tree is balanced against each partition's own insertion delay,
 taken from the partition's timing view, so that a partition's registers and

@@ -82,7 +82,8 @@ The fix
 frame and writes the boundary figures over it (``views_margins.py``):
 
 * every input's setup and hold arcs, timed on the netlist with the derates,
-  as tables over the clock port's slew (0 to 200 ps);
+  as tables over the clock port's slew (0 to 200 ps) and the input's own
+  (0 to 320 ps, from commit 13ee2b1);
 * every output's clock-to-output tables over the clock slew and the load,
   at nominal delay so that the top's derates give the netlist's figure. At
   FF they hold the earliest arrival, for hold, at SS the latest, for setup,
@@ -101,83 +102,91 @@ Before and after
 ``make views-check``, model minus netlist in ps, from the most pessimistic to
 the most optimistic port of each class (positive: the model reads more
 slack). Before is release 1.2's views with the new check (commit bf3f2aa),
-after is commit 5765ce8, at 0 ps and at 90 ps of clock slew:
+after is commit 13ee2b1, with no transitions at the ports and with 90 ps at
+``clk`` and 150 ps at the inputs:
 
 =======  ============  ==================  ==================  ==================
-corner   class         before              after, 0 ps         after, 90 ps
+corner   class         before              after, 0 / 0 ps     after, 90 / 150 ps
 =======  ============  ==================  ==================  ==================
-SS       input setup   +18.1 to +24.5      0.00                +0.01 to +0.02
-SS       input hold    +13.4 to +21.1      0.00                0.00 to +0.01
+SS       input setup   +18.1 to +24.5      0.00                +0.02 to +0.22
+SS       input hold    +13.4 to +21.1      0.00                -0.20 to 0.00
 SS       output setup  -18.1 to -12.5      -3.0 to +0.7        -3.0 to +0.7
 SS       output hold   +24.1 to +28.9      +12.9 to +17.0      +12.8 to +16.9
-FF       input setup   +10.3 to +13.8      0.00                0.00 to +0.01
-FF       input hold    +9.0 to +12.6       0.00                -0.01
+FF       input setup   +10.3 to +13.8      0.00                +0.01 to +0.14
+FF       input hold    +9.0 to +12.6       0.00                -0.12 to -0.01
 FF       output setup  -7.7 to -6.3        +5.5 to +9.6        +5.4 to +9.5
 FF       output hold   +11.5 to +14.4      -0.7 to +0.5        -0.6 to +0.5
 =======  ============  ==================  ==================  ==================
 
-Every input of 32 (``scan_en`` is constant in ``func``) is within 0.02 ps of
-the netlist at both corners and both slews. The check still fails on the 20
-outputs' setup at FF and hold at SS, the one-table limit above, and that
-stays open. Before, it failed on all 104 port checks at SS and 84 at FF.
+Every input of 32 (``scan_en`` is constant in ``func``) is within 0.22 ps of
+the netlist at both corners. The check still fails on the 20 outputs' setup
+at FF and hold at SS, the one-table limit above, and that stays open.
+Before, it failed on all 104 port checks at SS and 84 at FF.
 
 ``make views-check-demo`` shifts the hold arcs of ``rst_n`` 20 ps lower and
 the setup arcs of ``cfg_norm_const[10]`` 20 ps higher in a copy of the fast
 model. It failed as it must::
 
-  MISS fast/0ps cfg_norm_const[10] input_setup: model -20.00 ps, pessimistic
-  MISS fast/0ps rst_n input_hold: model +20.00 ps, optimistic
-  VIEWS fast/0ps FAIL: 104 port checks paired, 22 outside +5/-10 ps
+  MISS fast/0/0 cfg_norm_const[10] input_setup: model -20.00 ps, pessimistic
+  MISS fast/0/0 rst_n input_hold: model +20.00 ps, optimistic
+  VIEWS fast/0/0 FAIL: 104 port checks paired, 22 outside +5/-10 ps
 
 Its other 20 misses are the outputs' setup at FF, as in the check itself.
 
 At the top
 ==========
 
-Release 1.2's routed top (netlist and SPEF of clean_j) was timed at SS and
-FF in ``func`` twice with OpenSTA: through the partition's Liberty, as signoff
-reads it, and flat, with the partition's netlist and SPEF in each instance.
-The hold slack at FF of each of the 240 timed partition inputs was compared
-(ps):
+``make views-top-pins`` times release 1.2's routed top (netlist and SPEF of
+clean_j) at SS and FF in ``func``, once through the partition's Liberty as
+signoff reads it and once flat, with the partition's netlist and SPEF in
+each instance, and compares every partition pin. Run with release 1.2's
+views it failed, as it must::
+
+  top/fast   input_hold      240   +15.48 u_part7/cfg_norm_const[2]   -52.41     u_part6/pix_eot    9.75 u_part1/cfg_norm_const[10]
+  VIEWS top/fast FAIL: 768 port checks paired, 543 outside +5/no lower bound ps
+
+The five worst inputs for hold at FF (ps):
 
 ==============================  ======  ===========  =========
 pin                             flat    release 1.2  new views
 ==============================  ======  ===========  =========
-``u_part1/cfg_norm_const[10]``  9.75    23.51        8.67
-``u_part1/cfg_norm_const[12]``  11.34   25.06        10.13
-``u_part7/cfg_norm_const[13]``  11.43   26.08        9.99
-``u_part7/cfg_norm_const[15]``  12.38   27.04        10.96
-``u_part1/cfg_norm_const[8]``   12.75   26.18        11.35
+``u_part1/cfg_norm_const[10]``  9.75    23.51        11.63
+``u_part1/cfg_norm_const[12]``  11.34   25.06        13.28
+``u_part7/cfg_norm_const[13]``  11.43   26.08        13.48
+``u_part7/cfg_norm_const[15]``  12.38   27.04        13.87
+``u_part1/cfg_norm_const[8]``   12.75   26.18        15.06
 ==============================  ======  ===========  =========
 
-With release 1.2's views the top read up to 15.5 ps better than flat timing
-(``u_part7/cfg_norm_const[2]``). With the new views no partition input reads
-better than flat timing: the closest is 0.7 ps worse (``u_part3/pix_data[1]``),
-the 16 inputs under 30 ps of flat slack read 0.7 to 3.7 ps worse, and the
-median pin 3.0 ps worse. The inputs with slow edges read much worse, up to
-65.7 ps at ``u_part6/pix_eot`` (flat +166.5 ps), because the arcs are timed
-with no transition at the data port and that pin sees 95 to 132 ps.
+Model minus flat over all pins (ps):
 
-The partition outputs were compared through the worst path of each
-(``find_timing_paths -through``, the output buffer's pin in flat timing):
+=======  ============  ==================  ==================
+corner   class         release 1.2 views   new views
+=======  ============  ==================  ==================
+FF       input hold    -52.4 to +15.5      -39.4 to +5.6
+FF       input setup   -23.5 to +46.0      -34.2 to +2.0
+FF       output hold   -4.0 to +13.2       -18.4 to +6.6
+FF       output setup  -5.8 to +13.1       +0.9 to +29.6
+SS       input hold    -87.3 to +26.2      -63.0 to +5.6
+SS       input setup   -38.3 to +110.1     -59.7 to +1.9
+SS       output hold   +9.0 to +23.7       +1.4 to +27.9
+SS       output setup  -10.0 to -0.2       -13.3 to +8.5
+=======  ============  ==================  ==================
 
-=====  ======  ===================================  ====================================
-check  corner  model minus flat                     worst flat slack (model)
-=====  ======  ===================================  ====================================
-hold   FF      -18.4 to +6.6, median +1.4           ``u_part2/blk_energy[6]`` 17.28 (22.88)
-hold   SS      +1.4 to +27.9, median +18.3          ``u_part3/blk_energy[11]`` 57.17 (74.28)
-setup  SS      -13.3 to +8.5, median -2.8           ``u_part5/blk_sot`` 312.99 (305.17)
-setup  FF      +0.9 to +29.6, median +7.7           ``u_part4/sts_frame_err`` 558.72 (567.42)
-=====  ======  ===================================  ====================================
-
+With tables over the clock transition alone (commit 5765ce8) no input read
+better hold than flat timing (the closest 0.7 ps worse), but input setup at
+SS read up to 102.6 ps better on the pixel inputs, whose edges reach 95 to
+132 ps at FF. Tabling over the input's transition took that to 1.9 ps, and
+left input hold up to 5.6 ps better (``u_part7/rst_n``, an 86 ps edge that
+flat timing sees through the top's and the partition's wires as one net).
 The four worst outputs for hold at FF read 5.6 to 6.2 ps better than flat
-timing, although the check reads them within 0.7 ps. The check loads each
-output with the SDC's 5 fF, while at the top ``u_part2/blk_sot`` drives
-1.5 fF of routed wire and clamp, and the tables are flat below about 4 fF.
-That was not traced further.
+timing, although the check reads them within 0.7 ps: the check loads each
+output with the SDC's 5 fF, while ``u_part2/blk_sot`` drives 1.5 fF of
+routed wire and clamp at the top, and the tables are flat below about 4 fF.
+That was not traced further. ``views-top-pins`` still fails on these pins.
 
 The Vt swap stage's hold uncertainty on the partitions' clock pins follows:
-the SDC's 8 ps plus a loss of 0 ps, so 8 ps in place of 23 ps (doc/plan.rst,
+the SDC's 8 ps plus the 5.55 ps by which ``u_part7/rst_n`` reads better than
+flat timing at FF, rounded up to 14 ps in place of 23 ps (doc/plan.rst,
 Clocking).
 
 What was not run
@@ -185,8 +194,5 @@ What was not run
 
 The top was not built again on the new views, and signoff was not run on
 either level; the top's figures above are OpenSTA sessions on release 1.2's
-routed top, read as signoff reads it (the committed SDC, the top's SPEF,
-the partition by its Liberty) and flat. The scripts of those sessions are
-not in the repository. The arcs are not tabled over the data port's
-transition, so a slow input edge makes hold pessimistic and setup optimistic
-at the top; the setup side was not measured.
+routed top (``make views-top-pins``). The uncertainty of 14 ps was not run
+through the Vt swap stage.

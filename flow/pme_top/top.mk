@@ -112,11 +112,11 @@ top-route:
 # rest covers the spread between the stage's extraction and signoff's.
 TOP_ECO_PORT_HOLD_EXTRA ?= 10
 # Hold uncertainty on the partitions' clock pins in the Vt swap stage: the
-# SDC's 8 ps and the loss of the partition's views against its netlist at
-# the inputs. Release 1.2's views lost 13.8 to 14.8 ps (23 ps then); with
-# the boundary arcs timed on the netlist views-check reads 0.00 ps, and on
-# release 1.2's top no partition input reads better than flat timing.
-TOP_ECO_VT_PARTITION_UNCERTAINTY ?= 8
+# SDC's 8 ps and the most that a partition input reads better through the
+# views than in flat timing at FF, 5.55 ps on release 1.2's top with the
+# boundary arcs timed on the netlist (views-top-pins), rounded up. Release
+# 1.2's views lost 14.8 ps, and the stage used 23 ps then.
+TOP_ECO_VT_PARTITION_UNCERTAINTY ?= 14
 # Hold that the routed top's last links must read after the Vt swap: the 5 ps
 # asked of signoff and flat timing, the 0.7 ps of flat loss on shift paths,
 # and 2 ps to spare.
