@@ -56,6 +56,107 @@ close $channel
 
 write_timing_model -library_name pme_part_$corner -cell_name pme_part $out_dir/pme_part_$corner.lib
 
+# input margins
+# write_timing_model leaves set_timing_derate out of its setup and hold arcs,
+# which read as in a session without OCV (rst_n held 165.1 ps at SS where the
+# derated netlist needs 178.5 ps), so the top would take 5% of the partition's
+# clock tree and input logic as hold slack. Each input is timed again here from
+# the clock edge at the port, with the derates and without uncertainty, and
+# its margins are written over the model's. They are tables over the
+# transitions at the clock port and at the input, which the model is written
+# without: the top's tree reaches the partitions' clk pins at 24 to 94 ps at
+# FF (40 ps adds 3.5 ps of hold margin), and its long pixel nets arrive at up
+# to 132 ps.
+set period [get_property $clock period]
+set clock_port [get_ports [get_full_name [get_property $clock sources]]]
+set clock_slews {0 20 40 60 80 100 150 200}
+set data_slews {0 40 80 160 320}
+set_clock_uncertainty 0 $clock
+set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+set figures [dict create]
+foreach slew $clock_slews {
+  set_input_transition $slew $clock_port
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew [all_inputs -no_clocks]
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        dict lappend figures "$name hold $edge $slew" [expr {-[get_property $port slack_min_$edge]}]
+        dict lappend figures "$name setup $edge $slew" [expr {$period - [get_property $port slack_max_$edge]}]
+      }
+    }
+  }
+}
+set_input_transition 0 [all_inputs]
+set margins $out_dir/pme_part_$corner.margins
+set channel [open $margins w]
+puts $channel "# clock_slew [join $clock_slews ,]"
+puts $channel "# data_slew [join $data_slews ,]"
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  foreach check {hold setup} {
+    set tables {}
+    foreach edge {rise fall} {
+      set rows {}
+      foreach slew $clock_slews {
+        set row [dict get $figures "$name $check $edge $slew"]
+        if {[tcl::mathfunc::max {*}[lmap value $row {expr {abs($value)}}]] > 1e20} {
+          break
+        }
+        lappend rows [join [lmap value $row {format %.5f $value}] ,]
+      }
+      if {[llength $rows] == [llength $clock_slews]} {
+        lappend tables [join $rows {;}]
+      }
+    }
+    if {[llength $tables] == 2} {
+      puts $channel "$name $check [join $tables]"
+    }
+  }
+}
+
+# output arcs
+# The model has one clock-to-output table an edge, which the top scales by its
+# early and late derates. The netlist's earliest and latest arrival at an
+# output differ by more than the derates alone (minimum paths also see the low
+# end of the library's pin capacitance ranges), so no single table serves
+# both. Each corner's table is therefore exact for the check that binds
+# there: the earliest arrival at the fast corner, for hold, the latest at the
+# slow one, for setup, and their midpoint at the typical one, all at nominal
+# delay so that the top's derates give the netlist's figure. The table runs
+# over the clock port's slew as well as the load.
+unset_timing_derate
+set_output_delay 0 -clock $clock [all_outputs]
+set model [open $out_dir/pme_part_$corner.lib]
+regexp {index_1\("([^"]*)"\)} [read $model] match loads
+close $model
+set arrivals [dict create]
+foreach slew $clock_slews {
+  set_input_transition $slew $clock_port
+  set rows [dict create]
+  foreach load [split $loads ,] {
+    set_load -pin_load [string trim $load] [all_outputs]
+    foreach port [all_outputs] {
+      foreach edge {rise fall} {
+        set earliest [get_property $port slack_min_$edge]
+        set latest [expr {$period - [get_property $port slack_max_$edge]}]
+        set arrival [dict get [dict create fast $earliest slow $latest typical [expr {($earliest + $latest) / 2}]] $corner]
+        dict lappend rows "[get_full_name $port] $edge" [format %.5f $arrival]
+      }
+    }
+  }
+  dict for {key row} $rows {
+    dict lappend arrivals $key [join $row ,]
+  }
+}
+set_input_transition 0 $clock_port
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  puts $channel "$name clock_to_output [join [dict get $arrivals "$name rise"] {;}] [join [dict get $arrivals "$name fall"] {;}]"
+}
+close $channel
+puts [exec python3 [file join [file dirname [info script]] views_margins.py] $out_dir/pme_part_$corner.lib $margins]
+
 # With every routed layer a single obstruction the detailed router found no
 # access to some pins on the edges (DRT-0073), so the abstract keeps the shapes.
 # They are not bloated: bloated and merged, the end of a clock wire 120 nm from
