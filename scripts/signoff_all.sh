@@ -55,6 +55,9 @@ step top-final make top-final TOP_CORES="$cores"
 # hand-off views of both levels, and the partition's models against its netlist
 step views make views
 step views-check make views-check
+# every partition pin of the routed top through the partition's Liberty
+# against flat timing
+step views-top-pins make views-top-pins VIEWS_CORES=4
 
 # The own checks on the final netlists take about 45 minutes (the isolated
 # simulation), single-threaded each, so they run beside the signoff runs.
