@@ -2,7 +2,7 @@
 
 # Partition width in um, a multiple of the 48 nm M5 pitch, so that every
 # partition starts on the pin grid with channels of exactly PART_CHANNEL.
-PART_WIDTH   ?= 107.856
+PART_WIDTH   ?= 112.464
 PART_HEIGHT   = 178
 
 # top: channels and margins around the partitions, and the east margin that
