@@ -824,6 +824,42 @@ Note that the cell area moves a little with the outline itself, so the
 utilization of a partition built at this width is measured again in its
 design report.
 
+Release 1.3 builds the energy window at W = 7 ("Energy window") and takes
+the width from the width-7 trial, whose final database holds 3,762.3 um2 of
+cells. ``make outline CELL_AREA=3762.3 OUTLINE_TITLE='release 1.3'`` gives
+112.464 um, within the 114 um that the die-area ceiling allows, and the top
+grows to 651 x 434 um with 92 bump sites:
+
+=====================  =================================================  =========================================
+figure                 rule                                               release 1.3
+=====================  =================================================  =========================================
+cells (design report)  measured                                           3,762 um2
+SRAM                   3 x 16.72 x 42 + 3 x 16.72 x 84                    6,320 um2
+core at 52%            (cells + SRAM) / 0.52                              19,389 um2
+core height            651 rows of 0.27 um                                175.77 um
+core width at 52%      core / core height                                 110.31 um
+partition width        core width + 2.16, down to 48 nm                   112.464 um
+partition die          width x 178, ceiling 20,292 um2                    20,019 um2
+partition core         2042 sites x 651 rows                              110.268 x 175.77 um, 19,382 um2
+utilization            (cells + SRAM) / core                              52.0%
+supply columns         5, centred, at most 26 um apart                    4.432, 30.332, 56.232, 82.132, 108.032 um
+channel                partition pitch - width                            12 um
+south row              12 + 5 x width + 4 x channel                       622.32 um
+s                      (south row + 26) / 3 up to whole um, at least 202  217 um
+top outline            3s x 2s less the s x s notch                       651 x 434 um less 217 x 217 um
+east margin            3s - south row                                     28.68 um
+strip under the notch  s - (12 + 178)                                     27 um
+north margin           2s - (12 + 2 x 178 + 12)                           54 um
+mapper region          2s - north row - channel                           48.608 um
+outline area           5s^2 (bounding box 6s^2, ceiling 287,766 um2)      235,445 um2 (282,534 um2)
+bumps                  50 um grid centred, pad inside                     92: 46 VSS, 24 VDD, 22 VDD_MSK
+=====================  =================================================  =========================================
+
+``make outline`` prints the width at 52% as it comes out and fails when the
+die-area ceiling cannot hold it, so a partition that needs more than 114 um
+is never narrowed to fit. At 4,000 um2 of cells it asks for 115.056 um and
+fails, which ``make outline-check`` confirms on every run.
+
 Clocking
 ========
 
@@ -947,6 +983,38 @@ partition's clock pin earlier than its own registers by that insertion delay
 (about 150 ps inside the partition against about 300 ps to the top's farthest
 registers, both estimates). Port budgets count from the mean arrival, so
 at each level the registers at the ports hang at the depth of the mean.
+
+The top's mean insertion therefore follows the latest partition: its pin
+arrival plus the partition's own insertion, which the tree builder matches
+on the top's register tree with delay buffers at its root. In release 1.2 the
+farthest partitions (``u_part4`` and ``u_part5``) sat behind 11 trunk stages
+of 341 ps over about 560 um, 0.61 ps/um, and the mean came to 607.0 ps at SS
+against the 620 ps target. Before the release 1.3 top was built, the mean at
+the wider outline was derived from that figure:
+
+=================================================  ==========  ========================================
+step                                               SS (ps)     source
+=================================================  ==========  ========================================
+release 1.2 mean ``clk`` insertion                 607.0       views of release 1.2
+longer trunk to ``u_part4``                        +13.2       east edge 24 um out, pin 2.3 um east,
+                                                               21.7 um at 0.61 ps/um
+partition insertion at W = 7                       -2.5        224.9 ps in the width-7 trial's views,
+                                                               against 227.4 ps
+port repeaters in BUFx12f                          -21         release 1.2's tree stage database
+expected mean                                      about 597
+=================================================  ==========  ========================================
+
+Without the last step the mean would have come to about 618 ps, within 2 ps
+of the target, so the trunk itself was made faster. The clock port drives a
+BUFx12 at the pin, and ``repair_clock_nets`` then strings repeaters about
+80 um apart to the two tree roots in the middle of the die. It picks a
+BUFx6f, which on release 1.2's tree took 26 to 37 ps a stage at SS. The
+tree stage now sizes those repeaters to ``CLOCK_REPEATER_BUFFER``
+(BUFx12f). On release 1.2's tree stage database that took every arrival of
+the top and of the partitions 21 ps earlier at SS, on the placement
+estimate. A BUFx16f gave 13 ps and a BUFx24 made it 5 ps later, because
+their input pins load the stage ahead. All arrivals move together, so the
+balance between the partitions and the top's registers is unchanged.
 
 The tree builder does not do that by itself. On the first routed top the
 pixel-port registers in the die's margins, 100 to 200 um from the nearest
