@@ -116,15 +116,12 @@ foreach port [all_inputs -no_clocks] {
 }
 
 # output arcs
-# The model has one clock-to-output table an edge, which the top scales by its
-# early and late derates. The netlist's earliest and latest arrival at an
-# output differ by more than the derates alone (minimum paths also see the low
-# end of the library's pin capacitance ranges), so no single table serves
-# both. Each corner's table is therefore exact for the check that binds
-# there: the earliest arrival at the fast corner, for hold, the latest at the
-# slow one, for setup, and their midpoint at the typical one, all at nominal
-# delay so that the top's derates give the netlist's figure. The table runs
-# over the clock port's slew as well as the load.
+# The netlist's earliest and latest arrival at an output differ by more than
+# the top's derates alone give (minimum paths also see the low end of the
+# library's pin capacitance ranges), so one table an edge cannot serve both
+# setup and hold. Each output gets a latest and an earliest table, at nominal
+# delay so that the top's derates give the netlist's figure, and over the
+# clock port's slew as well as the load.
 unset_timing_derate
 set_output_delay 0 -clock $clock [all_outputs]
 set model [open $out_dir/pme_part_$corner.lib]
@@ -140,8 +137,8 @@ foreach slew $clock_slews {
       foreach edge {rise fall} {
         set earliest [get_property $port slack_min_$edge]
         set latest [expr {$period - [get_property $port slack_max_$edge]}]
-        set arrival [dict get [dict create fast $earliest slow $latest typical [expr {($earliest + $latest) / 2}]] $corner]
-        dict lappend rows "[get_full_name $port] $edge" [format %.5f $arrival]
+        dict lappend rows "[get_full_name $port] late $edge" [format %.5f $latest]
+        dict lappend rows "[get_full_name $port] early $edge" [format %.5f $earliest]
       }
     }
   }
@@ -152,7 +149,9 @@ foreach slew $clock_slews {
 set_input_transition 0 $clock_port
 foreach port [all_outputs] {
   set name [get_full_name $port]
-  puts $channel "$name clock_to_output [join [dict get $arrivals "$name rise"] {;}] [join [dict get $arrivals "$name fall"] {;}]"
+  foreach {check arrival} {clock_to_output late clock_to_output_early early} {
+    puts $channel "$name $check [join [dict get $arrivals "$name $arrival rise"] {;}] [join [dict get $arrivals "$name $arrival fall"] {;}]"
+  }
 }
 close $channel
 puts [exec python3 [file join [file dirname [info script]] views_margins.py] $out_dir/pme_part_$corner.lib $margins]

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Write the boundary figures timed on the netlist over a timing model's arcs.
 
-Each line of the figures file holds a port, a check (setup, hold or
-clock_to_output) and its rise and fall figures. A figure holds one
+Each line of the figures file holds a port, a check (setup, hold,
+clock_to_output for the latest arrival or clock_to_output_early for the
+earliest) and its rise and fall figures. A figure holds one
 comma-separated row for each clock port slew of the "# clock_slew" line,
 separated by semicolons: over the input's slew of the "# data_slew" line for
 setup and hold, over the model's load index for clock to output.
@@ -37,6 +38,48 @@ def shifted(table, amount):
                        for row in re.split(r'[;]|", "', table))
 
 
+def split_output_arcs(lines, margins):
+    """Write each output's clock-to-output arc twice, once for the latest and once for the earliest arrival.
+
+    OpenSTA folds two arcs of one pin pair and role into one and reads no
+    ocv_derate group, so the two are told apart by the level of clk: together
+    they cover every state, and a reader with no case analysis on clk takes
+    the later for setup and the earlier for hold.
+    """
+    result = []
+    pin = None
+    number = 0
+    while number < len(lines):
+        line = lines[number]
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+        if not re.match(r"\s*timing\(\) \{", line) or (pin, "clock_to_output_early") not in margins:
+            result.append(line)
+            number += 1
+            continue
+        end = number
+        depth = 0
+        while True:
+            depth += lines[end].count("{") - lines[end].count("}")
+            end += 1
+            if depth == 0:
+                break
+        block = lines[number:end]
+        number = end
+        typed = next((index for index, text in enumerate(block) if "timing_type : rising_edge;" in text), None)
+        if typed is None:
+            result.extend(block)
+            continue
+        indent = re.match(r"\s*", block[typed]).group(0)
+        for level, sdf in (("clk", "clk == 1'b1"), ("!clk", "clk == 1'b0")):
+            result.extend(block[:typed + 1])
+            result.append(f'{indent}when : "{level}";\n')
+            result.append(f'{indent}sdf_cond : "{sdf}";\n')
+            result.extend(block[typed + 1:])
+    return result
+
+
 def rewrite(lines, margins, slews, shifts):
     pin = None
     check = None
@@ -55,6 +98,8 @@ def rewrite(lines, margins, slews, shifts):
                      "rising_edge": "clock_to_output"}[match.group(1)]
         elif re.match(r"\s*timing_type :", line):
             check = None
+        if check == "clock_to_output" and re.match(r'\s*when : "!clk";', line):
+            check = "clock_to_output_early"
 
         # A scalar constraint becomes a table over the clock port's slew.
         match = re.match(r"(\s*)(rise|fall)_constraint\((\w+)\) \{", line)
@@ -91,7 +136,7 @@ def rewrite(lines, margins, slews, shifts):
             if margins is not None and key in margins:
                 value = margins[key][constraint]
                 rows = value.split(";")
-                if check == "clock_to_output" and any(row.count(",") != match.group(2).count(",") for row in rows):
+                if check.startswith("clock_to_output") and any(row.count(",") != match.group(2).count(",") for row in rows):
                     sys.exit(f"views_margins: {pin} {check} has {match.group(2).count(',') + 1} loads in the model")
                 value = '", "'.join(rows)
             if key in shifts:
@@ -142,6 +187,8 @@ def main():
     shifts = {(port, check): float(value) for port, check, value in args.shift}
     with open(args.liberty) as channel:
         lines = channel.readlines()
+    if margins is not None:
+        lines = split_output_arcs(lines, margins)
     lines, count = rewrite(lines, margins, slews, shifts)
     output = args.output or args.liberty
     with open(output, "w") as channel:
