@@ -170,6 +170,20 @@ views-check-demo:
 	  && grep -q '^MISS fast/0/0 rst_n input_hold: model +.*optimistic' $(VIEWS_CHECK)/demo/compare_fast.txt \
 	  && grep -q '^MISS fast/0/0 cfg_norm_const\[10\] input_setup: model -.*pessimistic' $(VIEWS_CHECK)/demo/compare_fast.txt
 
+# Two clock-to-output arcs of one output, told apart by the level of clk, must
+# give the earlier arc's arrival for hold and the later one's for setup under
+# the top's derates. The test Liberty also holds an OCV derate group and a
+# plain pair of arcs, which the log lists for comparison.
+VIEWS_ARCS_CELL ?= clk_pair
+
+.PHONY: views-arcs
+
+views-arcs:
+	mkdir -p $(VIEWS_CHECK)
+	VIEWS_ARCS_CASES=$(VIEWS_ROOT)/tests/cases/views_arcs VIEWS_ARCS_CELL=$(VIEWS_ARCS_CELL) \
+	  sta -no_init -exit $(VIEWS_ROOT)/flow/scripts/views_arcs.tcl > $(VIEWS_CHECK)/arcs_$(VIEWS_ARCS_CELL).log 2>&1; \
+	cat $(VIEWS_CHECK)/arcs_$(VIEWS_ARCS_CELL).log; grep -q "^ARCS PASS" $(VIEWS_CHECK)/arcs_$(VIEWS_ARCS_CELL).log
+
 # The top's partition pins through the partition's Liberty, as signoff reads
 # them, against flat timing, at SS and FF, on a routed top. A pin fails where
 # the model reads more than VIEWS_OPTIMISTIC ps better than flat timing.
