@@ -75,6 +75,9 @@ was checked here:
   where the model reads more than 5 ps better or 10 ps worse than the
   netlist. ``make views-check-demo`` shows it failing on a model with two
   arcs shifted by 20 ps.
+* The reading of an output's two clock-to-output arcs (``make views-arcs``),
+  on a three-cell test library under the top's derates. It fails on a pair
+  of plain arcs (``VIEWS_ARCS_CELL=plain_pair``).
 * The same Liberty inside a routed top against flat timing (``make
   views-top-pins``): every partition pin at SS and FF, read once through the
   Liberty as signoff reads it and once with the partition's netlist and SPEF
@@ -106,23 +109,28 @@ the clock tree arcs) and write the boundary figures over it
   drivers: the top's tree arrives at the ``clk`` pins at 24 to 94 ps at FF,
   where 40 ps adds 3.5 ps of hold margin, and its long pixel nets reach the
   inputs at up to 132 ps.
-* Each output's clock-to-output tables run over the ``clk`` transition and
-  the load, at nominal delay, so that the top's derates give the netlist's
-  derated figure.
+* Each output has two clock-to-output arcs, one with the latest arrival and
+  one with the earliest, over the ``clk`` transition and the load. Both are
+  at nominal delay, so that the top's derates give the netlist's derated
+  figures.
 
-One table an edge cannot carry both the earliest and the latest arrival at
-an output. At nominal delay they differ by 7.8 to 8.6 ps at FF and by 12.4
-to 16.8 ps at SS, since minimum paths see the low end of the library's pin
-capacitance ranges. Each corner's table is therefore exact for the check
-that binds there: the earliest arrival at FF, where hold is judged, the
-latest at SS, where setup is, and their midpoint at TT. The other check at
-each corner reads optimistic, output setup at FF by up to 9.6 ps and output
-hold at SS by up to 17.0 ps, and ``make views-check`` fails there.
+The earliest and latest arrival at an output differ by more than the top's
+5% derates give one table (at nominal by 7.8 to 8.6 ps at FF and 12.4 to
+16.8 ps at SS, since minimum paths see the low end of the library's pin
+capacitance ranges), so each output needs both. OpenSTA reads Liberty's
+``ocv_derate`` groups but does not apply them, and of two plain arcs between
+the same pins it keeps the first (``make views-arcs``). The two arcs are
+therefore state dependent on the level of ``clk`` (``when : "clk"`` for the
+latest, ``when : "!clk"`` for the earliest). The condition only keeps them
+apart. With no case analysis on ``clk`` a reader takes the later arc for
+setup and the earlier for hold. Case analysis on a partition's ``clk`` pin
+must not be set, because it would drop one of the two.
 
 Boundary slack, model minus netlist in ps, from the most pessimistic to the
-most optimistic port of each class (run views_r12 in runs/views_liberty.rst,
-on release 1.2's partition database, no transitions at the ports; with
-90 ps at ``clk`` and 150 ps at the inputs they move by 0.2 ps at most):
+most optimistic port of each class (runs views_r12 and views_r12_arcs in
+runs/views_liberty.rst, on release 1.2's partition database, no transitions
+at the ports; with 90 ps at ``clk`` and 150 ps at the inputs they move by
+0.2 ps at most). Every port passes at both corners:
 
 =======  ============  ==================  ==================  ======================
 corner   class         release 1.2         now                 most optimistic (now)
@@ -130,16 +138,16 @@ corner   class         release 1.2         now                 most optimistic (
 SS       input setup   +18.1 to +24.5      0.00                every input
 SS       input hold    +13.4 to +21.1      0.00                every input
 SS       output setup  -18.1 to -12.5      -3.0 to +0.7        ``blk_energy[3]``
-SS       output hold   +24.1 to +28.9      +12.9 to +17.0      ``blk_energy[6]``
+SS       output hold   +24.1 to +28.9      -0.6 to +1.9        ``scan_out[0]``
 FF       input setup   +10.3 to +13.8      0.00                every input
 FF       input hold    +9.0 to +12.6       0.00                every input
-FF       output setup  -7.7 to -6.3        +5.5 to +9.6        ``blk_energy[3]``
+FF       output setup  -7.7 to -6.3        -0.6 to +0.6        ``blk_energy[3]``
 FF       output hold   +11.5 to +14.4      -0.7 to +0.5        ``blk_energy[6]``
 =======  ============  ==================  ==================  ======================
 
 At the top, ``make views-top-pins`` on release 1.2's routed top (run
 views_r12) compares every partition pin with flat timing, model minus flat
-in ps over the pins:
+in ps over the pins (output rows from run views_r12_arcs):
 
 =======  ============  ==================  ==================  ===================================
 corner   class         release 1.2 views   now                 worst flat pin, flat (now)
@@ -148,23 +156,31 @@ FF       input hold    -52.4 to +15.5      -39.4 to +5.6       ``u_part1/cfg_nor
                                                                9.75 (11.63)
 FF       output hold   -4.0 to +13.2       -18.4 to +6.6       ``u_part2/blk_energy[6]``
                                                                17.28 (22.88)
+FF       output setup  -5.8 to +13.1       -7.2 to +21.2       ``u_part4/sts_frame_err``
+                                                               558.72 (559.37)
 SS       input setup   -38.3 to +110.1     -59.7 to +1.9       ``u_part5/pix_valid`` 78.10 (79.22)
 SS       output setup  -10.0 to -0.2       -13.3 to +8.5       ``u_part5/blk_sot`` 312.99 (305.17)
 SS       input hold    -87.3 to +26.2      -63.0 to +5.6       ``u_part1/rst_n`` 87.06 (92.01)
-SS       output hold   +9.0 to +23.7       +1.4 to +27.9       ``u_part3/blk_energy[11]``
-                                                               57.17 (74.28)
+SS       output hold   +9.0 to +23.7       -13.6 to +12.3      ``u_part3/blk_energy[11]``
+                                                               57.17 (58.66)
 =======  ============  ==================  ==================  ===================================
 
 The five worst inputs for hold at FF read 1.5 to 2.3 ps better than flat
 timing, where release 1.2's views read 12.7 to 14.7 ps better, and no input
 reads more than 5.6 ps better (``u_part7/rst_n``, whose 86 ps edge crosses
 the top's and the partition's wires as one net in flat timing). The check
-still fails on those few inputs and on the outputs. The outputs read hold
-at FF up to 6.6 ps better, which the check's lumped 5 fF load does not show
-(``u_part2/blk_sot`` drives 1.5 fF of routed wire at the top), and at SS up
-to 27.9 ps better, on paths of 57 ps or more. A path of the top into a
-partition therefore needs 6 ps of hold beyond signoff's figure at FF, and a
-path out of one 7 ps at FF and 28 ps at SS. The top's hold repair works to
+still fails on those few inputs and on the outputs. Although
+``views-check`` reads every output within 1.9 ps, inside the top single
+outputs read up to 12.3 ps earlier or 13.6 ps later than flat timing at SS
+and up to 21.2 ps at FF, the same shift for setup and hold of one pin
+(``u_part2/blk_energy[10]`` 12.3 ps late at SS, ``u_part6/blk_energy[7]``
+8.5 to 13.6 ps early). The check loads each output with a lumped 5 fF,
+while the top's routed wire differs from pin to pin
+(``u_part2/blk_sot`` drives 1.5 fF), which has not been traced further.
+Output hold reads up to 6.6 ps better at FF and 12.3 ps at SS, on paths of
+57 ps or more. A path of the top into a partition therefore needs 6 ps of
+hold beyond signoff's figure at FF, and a path out of one 7 ps at FF and
+13 ps at SS. The top's hold repair works to
 17 and 18 ps, the Vt swap stage carries the inputs' 6 ps (doc/plan.rst), and
 flat timing judges every path as well.
 

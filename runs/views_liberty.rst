@@ -85,16 +85,87 @@ frame and writes the boundary figures over it (``views_margins.py``):
   as tables over the clock port's slew (0 to 200 ps) and the input's own
   (0 to 320 ps, from commit 13ee2b1);
 * every output's clock-to-output tables over the clock slew and the load,
-  at nominal delay so that the top's derates give the netlist's figure. At
-  FF they hold the earliest arrival, for hold, at SS the latest, for setup,
-  and at TT the midpoint.
+  at nominal delay so that the top's derates give the netlist's figure, one
+  arc with the latest arrival and one with the earliest at every corner
+  (below, from commit 6aeafb7).
 
 A first version wrote every corner's output tables at the midpoint of the
 derated earliest and latest arrival (commit 9fdb3a8). It passed the check at
 FF with outputs at most 4.9 ps optimistic, but left 8.7 ps of setup and
 9.7 ps of hold at SS, and at the top the partition outputs read hold at FF up
-to 10.7 ps better than flat timing. Commit 5765ce8 biases each corner
-instead.
+to 10.7 ps better than flat timing. Commit 5765ce8 biased each corner
+instead, with the earliest arrival at FF and the latest at SS, which left
+output setup at FF up to 9.6 ps and output hold at SS up to 17.0 ps
+optimistic.
+
+Two arcs an output
+==================
+
+The spread between an output's earliest and latest arrival is more than the
+top's derates give one table, so the model needs a second figure. Liberty's
+OCV derate groups were tried first, in a three-cell test library under the
+top's 5% derates (``make views-arcs``, tests/cases/views_arcs). OpenSTA 3.1.0
+parses ``ocv_derate`` and ``ocv_derate_group`` but never applies them, with
+or without the SDC's derates, and it keeps only the first of two plain arcs
+between the same pins::
+
+  ARC ocv_group  early   95.00 late  105.00     100 ps, group of 0.80 / 1.20
+  ARC plain_pair early   95.00 late  105.00     arcs of 100 and 80 ps
+  ARC clk_pair   early   76.00 late  105.00     the same, when clk / !clk
+
+Two arcs that differ in a ``when`` condition are both kept, and with no case
+analysis on the condition the later arc sets the latest arrival and the
+earlier one the earliest. Each output now carries two ``rising_edge`` arcs,
+``when : "clk"`` with the latest nominal arrival and ``when : "!clk"`` with
+the earliest. The condition only keeps the arcs apart, and together the two
+cover every state. An integrator must not put case analysis on a
+partition's ``clk``. ``make views-arcs`` asserts the behavior and fails on
+the plain pair (``VIEWS_ARCS_CELL=plain_pair``).
+
+Run views_r12_arcs (commit 6aeafb7, release 1.2's partition database,
+``make views-part``, ``views-check`` and ``views-check-demo``), model minus
+netlist in ps over the 20 outputs:
+
+=======  ============  ====================  ==================  ==================
+corner   class         one table (5765ce8)   two arcs, 0 / 0 ps  two arcs, 90 / 150
+=======  ============  ====================  ==================  ==================
+SS       output setup  -3.0 to +0.7          -2.96 to +0.66      -2.95 to +0.66
+SS       output hold   +12.9 to +17.0        -0.56 to +1.89      -0.56 to +1.90
+FF       output setup  +5.5 to +9.6          -0.63 to +0.64      -0.64 to +0.63
+FF       output hold   -0.7 to +0.5          -0.65 to +0.47      -0.63 to +0.47
+=======  ============  ====================  ==================  ==================
+
+The inputs read as before (within 0.22 ps), and the check passes at both
+corners and both slew pairs::
+
+  VIEWS slow/0/0 PASS: 104 port checks paired, 0 outside +5/-10 ps
+  VIEWS fast/90/150 PASS: 104 port checks paired, 0 outside +5/-10 ps
+
+``make views-check-demo`` still fails on exactly its two shifted inputs, now
+with no other miss.
+
+``make views-top-pins`` on release 1.2's routed top with these views, model
+minus flat in ps over the 144 partition outputs (the inputs read as before):
+
+=======  ============  ====================  ==================
+corner   class         one table (5765ce8)   two arcs
+=======  ============  ====================  ==================
+SS       output setup  -13.3 to +8.5         -13.3 to +8.5
+SS       output hold   +1.4 to +27.9         -13.6 to +12.3
+FF       output setup  +0.9 to +29.6         -7.2 to +21.2
+FF       output hold   -18.4 to +6.6         -18.4 to +6.6
+=======  ============  ====================  ==================
+
+The spread is now a shift of single pins, the same for setup and hold of
+one pin (``u_part2/blk_energy[10]`` reads 12.3 ps late at SS and 6.6 ps at
+FF, ``u_part6/blk_energy[7]`` 8.5 to 13.6 ps early at SS and 18.4 to 21.2 ps
+at FF), so it comes from the boundary net and not from the arcs. The check
+loads each output with a lumped 5 fF, while each pin's routed wire at the
+top differs. This was not traced, and ``views-top-pins`` still fails on
+these outputs and on ``u_part7/rst_n`` (+5.6 ps)::
+
+  VIEWS top/slow FAIL: 768 port checks paired, 76 outside +5/no lower bound ps
+  VIEWS top/fast FAIL: 768 port checks paired, 55 outside +5/no lower bound ps
 
 Before and after
 ================
@@ -119,9 +190,9 @@ FF       output hold   +11.5 to +14.4      -0.7 to +0.5        -0.6 to +0.5
 =======  ============  ==================  ==================  ==================
 
 Every input of 32 (``scan_en`` is constant in ``func``) is within 0.22 ps of
-the netlist at both corners. The check still fails on the 20 outputs' setup
-at FF and hold at SS, the one-table limit above, and that stays open.
-Before, it failed on all 104 port checks at SS and 84 at FF.
+the netlist at both corners. At commit 13ee2b1 the check still failed on the
+20 outputs' setup at FF and hold at SS, which two arcs an output removed
+(above). Before, it failed on all 104 port checks at SS and 84 at FF.
 
 ``make views-check-demo`` shifts the hold arcs of ``rst_n`` 20 ps lower and
 the setup arcs of ``cfg_norm_const[10]`` 20 ps higher in a copy of the fast
@@ -131,7 +202,8 @@ model. It failed as it must::
   MISS fast/0/0 rst_n input_hold: model +20.00 ps, optimistic
   VIEWS fast/0/0 FAIL: 104 port checks paired, 22 outside +5/-10 ps
 
-Its other 20 misses are the outputs' setup at FF, as in the check itself.
+Its other 20 misses were the outputs' setup at FF, as in the check itself.
+With two arcs an output it reports 2 outside +5/-10 ps.
 
 At the top
 ==========
@@ -195,4 +267,5 @@ What was not run
 The top was not built again on the new views, and signoff was not run on
 either level; the top's figures above are OpenSTA sessions on release 1.2's
 routed top (``make views-top-pins``). The uncertainty of 14 ps was not run
-through the Vt swap stage.
+through the Vt swap stage. The two arcs an output were read only by OpenSTA
+3.1.0 (``sta``, and the same engine in ``openroad``), not by another timer.

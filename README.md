@@ -116,6 +116,7 @@ with NumPy and pytest.
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists with and without power pins, SPEF, SDC of every mode, UPF) under build/views |
 | `make top-port-latency` | mean register clock arrival, the port budgets' reference pin and each pipe's port registers at SS and FF, on a signoff run of the top |
 | `make views-check` | the partition's Liberty against its routed netlist, every port at SS and FF (`make views-check-demo` shows it failing) |
+| `make views-arcs` | the reading of the Liberty's two clock-to-output arcs an output, on a test library |
 | `make views-top-pins` | every partition pin of the routed top through the partition's Liberty against flat timing, at SS and FF |
 | `make clamp-check iso-sim scan-sim flat-timing upf-check design-report assert-check ir-table` | the project's own checks (the `-demo` targets show each failing on a bad input) |
 | `make ir-maps` | drop maps of the partition's VDD and the top's VDD and VDD_MSK from the signoff runs, into runs/ |
@@ -199,18 +200,16 @@ Open, and weaknesses found:
   flavor.
 * The top's port registers stand up to 41.6 ps from the mean at SS
   (`u_qp_map.qp_offset[12]`), against 47.15 ps.
-* The partition's Liberty has one clock-to-output table an edge, which
-  cannot hold both the earliest and the latest arrival, so each corner's is
-  exact for the check that binds there (hold at FF, setup at SS). Output
-  setup at FF reads up to 9.6 ps and output hold at SS up to 17.0 ps better
-  than the netlist, and `make views-check` fails on those 40 of 208 port
-  checks. Its inputs match the netlist within 0.22 ps
-  (runs/views_liberty.rst). Inside the routed top (`make views-top-pins`)
-  the Liberty still reads input hold up to 5.6 ps and output hold up to
-  6.6 ps better than flat timing at FF, and output hold up to 27.9 ps at SS,
-  on paths of 57 ps or more; the Vt swap stage's 14 ps on the partitions'
-  clock pins covers the inputs (doc/plan.rst), and flat timing judges the
-  rest.
+* The partition's Liberty matches its routed netlist at every port
+  (`make views-check` passes at SS and FF, outputs within 1.9 ps and inputs
+  within 0.22 ps, runs/views_liberty.rst), with two clock-to-output arcs an
+  output told apart by the level of `clk`, since OpenSTA applies no
+  `ocv_derate` group (`make views-arcs`). Inside the routed top
+  (`make views-top-pins`) it still reads input hold up to 5.6 ps better
+  than flat timing at FF, and single outputs up to 12.3 ps (SS) and 21.2 ps
+  (FF) early or late, a shift at the boundary net that was not traced. The
+  Vt swap stage's 14 ps on the partitions' clock pins covers the inputs
+  (doc/plan.rst), and flat timing judges the rest.
 * The top's hold margin is one figure for every path class, although the
   flat loss on shift paths is at most 0.7 ps.
 * The census cannot separate the top ECO's hold cells by pass.
