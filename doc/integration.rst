@@ -175,8 +175,11 @@ outputs read up to 12.3 ps earlier or 13.6 ps later than flat timing at SS
 and up to 21.2 ps at FF, the same shift for setup and hold of one pin
 (``u_part2/blk_energy[10]`` 12.3 ps late at SS, ``u_part6/blk_energy[7]``
 8.5 to 13.6 ps early). The check loads each output with a lumped 5 fF,
-while the top's routed wire differs from pin to pin
-(``u_part2/blk_sot`` drives 1.5 fF), which has not been traced further.
+while a partition output buffer drives a resistive wire into the top. At
+``u_part6/blk_energy[7]`` a BUFx2 drives 22.6 fF to the isolation clamp,
+which flat timing reads as one net of 46.6 ps with a 145 ps edge and the
+model as a lumped load and a top wire of 22.3 ps with a 93 ps edge
+(runs/views_liberty.rst).
 Output hold reads up to 6.6 ps better at FF and 12.3 ps at SS, on paths of
 57 ps or more. A path of the top into a partition therefore needs 6 ps of
 hold beyond signoff's figure at FF, and a path out of one 7 ps at FF and

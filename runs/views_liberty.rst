@@ -159,10 +159,28 @@ FF       output hold   -18.4 to +6.6         -18.4 to +6.6
 The spread is now a shift of single pins, the same for setup and hold of
 one pin (``u_part2/blk_energy[10]`` reads 12.3 ps late at SS and 6.6 ps at
 FF, ``u_part6/blk_energy[7]`` 8.5 to 13.6 ps early at SS and 18.4 to 21.2 ps
-at FF), so it comes from the boundary net and not from the arcs. The check
-loads each output with a lumped 5 fF, while each pin's routed wire at the
-top differs. This was not traced, and ``views-top-pins`` still fails on
-these outputs and on ``u_part7/rst_n`` (+5.6 ps)::
+at FF), so it comes from the boundary net and not from the arcs. One pin was traced, in an OpenSTA session reading release 1.2's top as
+``views-top-pins`` does and reporting the worst setup path through
+``u_part6/blk_energy[7]`` at FF with slews and loads (fanout, cap, slew,
+delay, time)::
+
+  flat   22.58   59.83   17.07  492.46 v u_part6/output238/Y (BUFx2_ASAP7_75t_L)
+                144.91   46.60  539.06 v g_pipe[6].u_iso_clamp/_10_/B (AND2x4_ASAP7_75t_L)
+          5.41   14.59   33.35  572.41 v g_pipe[6].u_iso_clamp/_10_/Y (AND2x4_ASAP7_75t_L)
+  model  22.58   69.02  242.82  504.34 ^ u_part6/blk_energy[7] (pme_part)
+                 92.88   22.28  526.62 ^ g_pipe[6].u_iso_clamp/_10_/B (AND2x4_ASAP7_75t_L)
+          5.40   13.70   21.56  548.18 ^ g_pipe[6].u_iso_clamp/_10_/Y (AND2x4_ASAP7_75t_L)
+
+The partition's BUFx2 output buffer drives 22.6 fF of wire on both sides,
+but flat timing sees one resistive net from the buffer to the top's clamp,
+46.6 ps long with a 145 ps edge at the clamp. Through the model the table
+holds the partition's part with the load lumped at the pin, and the top's
+wire is timed from the model's drive, 22.3 ps with a 93 ps edge, so the
+clamp is also 11.8 ps faster. The model reads this output 24 ps early at the
+clamp. The arcs are right at the check's lumped load, and the loss is in how
+a weak output buffer's distributed wire crosses the boundary. It was not
+fixed, and ``views-top-pins`` still fails on these outputs and on
+``u_part7/rst_n`` (+5.6 ps)::
 
   VIEWS top/slow FAIL: 768 port checks paired, 76 outside +5/no lower bound ps
   VIEWS top/fast FAIL: 768 port checks paired, 55 outside +5/no lower bound ps

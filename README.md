@@ -207,7 +207,8 @@ Open, and weaknesses found:
   `ocv_derate` group (`make views-arcs`). Inside the routed top
   (`make views-top-pins`) it still reads input hold up to 5.6 ps better
   than flat timing at FF, and single outputs up to 12.3 ps (SS) and 21.2 ps
-  (FF) early or late, a shift at the boundary net that was not traced. The
+  (FF) early or late, where a weak output buffer's resistive wire crosses the
+  boundary (a BUFx2 into 22.6 fF at `u_part6/blk_energy[7]`), not fixed. The
   Vt swap stage's 14 ps on the partitions' clock pins covers the inputs
   (doc/plan.rst), and flat timing judges the rest.
 * The top's hold margin is one figure for every path class, although the
