@@ -161,8 +161,8 @@ one pin (``u_part2/blk_energy[10]`` reads 12.3 ps late at SS and 6.6 ps at
 FF, ``u_part6/blk_energy[7]`` 8.5 to 13.6 ps early at SS and 18.4 to 21.2 ps
 at FF), so it comes from the boundary net and not from the arcs. One pin was traced, in an OpenSTA session reading release 1.2's top as
 ``views-top-pins`` does and reporting the worst setup path through
-``u_part6/blk_energy[7]`` at FF with slews and loads (fanout, cap, slew,
-delay, time)::
+``u_part6/blk_energy[7]`` at FF with loads and slews (cap, slew,
+delay, time, each side at its worst edge)::
 
   flat   22.58   59.83   17.07  492.46 v u_part6/output238/Y (BUFx2_ASAP7_75t_L)
                 144.91   46.60  539.06 v g_pipe[6].u_iso_clamp/_10_/B (AND2x4_ASAP7_75t_L)
@@ -177,9 +177,9 @@ but flat timing sees one resistive net from the buffer to the top's clamp,
 holds the partition's part with the load lumped at the pin, and the top's
 wire is timed from the model's drive, 22.3 ps with a 93 ps edge, so the
 clamp is also 11.8 ps faster. The model reads this output 24 ps early at the
-clamp. The arcs are right at the check's lumped load, and the loss is in how
-a weak output buffer's distributed wire crosses the boundary. It was not
-fixed, and ``views-top-pins`` still fails on these outputs and on
+clamp's output. The arcs are right at the check's lumped load, and the loss
+is in how a weak output buffer's distributed wire crosses the boundary. It
+was not fixed, and ``views-top-pins`` still fails on these outputs and on
 ``u_part7/rst_n`` (+5.6 ps)::
 
   VIEWS top/slow FAIL: 768 port checks paired, 76 outside +5/no lower bound ps
