@@ -159,10 +159,12 @@ FF       output hold   -18.4 to +6.6         -18.4 to +6.6
 The spread is now a shift of single pins, the same for setup and hold of
 one pin (``u_part2/blk_energy[10]`` reads 12.3 ps late at SS and 6.6 ps at
 FF, ``u_part6/blk_energy[7]`` 8.5 to 13.6 ps early at SS and 18.4 to 21.2 ps
-at FF), so it comes from the boundary net and not from the arcs. One pin was traced, in an OpenSTA session reading release 1.2's top as
+at FF), so it comes from the boundary net and not from the arcs.
+
+One pin was traced, in an OpenSTA session reading release 1.2's top as
 ``views-top-pins`` does and reporting the worst setup path through
-``u_part6/blk_energy[7]`` at FF with loads and slews (cap, slew,
-delay, time, each side at its worst edge)::
+``u_part6/blk_energy[7]`` at FF with loads and slews (cap, slew, delay and
+time, each side at its worst edge)::
 
   flat   22.58   59.83   17.07  492.46 v u_part6/output238/Y (BUFx2_ASAP7_75t_L)
                 144.91   46.60  539.06 v g_pipe[6].u_iso_clamp/_10_/B (AND2x4_ASAP7_75t_L)
