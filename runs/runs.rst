@@ -143,6 +143,10 @@ x4d                    routed       +42.9     0         +8.8       0           1
 splice1                routed       +24.9     0         +13.1      0           ECO routed in a scratch session and spliced: SIGNOFF FAIL 25
 clean_f to clean_i     n/a          n/a       n/a       n/a        n/a         stopped in the partition's stages, each for a later commit
 clean_j                routed       +42.9     0         +8.8       0           release 1.2 at 1232106 from a clean checkout: SIGNOFF PASS both levels
+w5                     routed       +82.4     0         +10.7      0           ENERGY_WIN = 5 at 111.072 um: 21,495 cells as placed (runs/energy_win.rst)
+w7                     routed       +18.3     0         +10.8      0           ENERGY_WIN = 7 at 112.656 um: 22,447 cells as placed; ECO stopped once
+views_r12              views        n/a       n/a       n/a        n/a         release 1.2 views against the netlist pin by pin (runs/views_liberty.rst)
+views_r12_arcs         views        n/a       n/a       n/a        n/a         two output arcs: views-check passes at every port, SS and FF
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

@@ -1,0 +1,169 @@
+===========
+Release 1.3
+===========
+
+Release 1.3 builds the energy window at W = 7, chosen again for the
+statement's partition size on the release 1.2 flow, and brings the
+partition's Liberty to its routed netlist. Every target of release 1.2
+stands. The figures before are release 1.2's clean-checkout run (clean_j,
+commit 1232106, runs/release_1_2.rst).
+
+The window
+==========
+
+Release 1.2's partition held 19,740 cells as placed against the statement's
+22,000, with ``ENERGY_WIN`` at 3. That width had been chosen on counts after
+global route that still carried release 1.1's hold repair. Widths 5 and 7
+were built to the final database on the release 1.2 flow, each at its own
+52% outline (runs/energy_win.rst, "Width chosen again on the release 1.2
+flow"). They came to 21,495 and 22,447 cells as placed, so the window is 7.
+The RTL change comes after the RTL freeze for that reason, and the README's
+RTL freeze section records it.
+
+The energy unit now builds a mirrored window term only where the combine
+stores the column. The combine stores columns 16 to 271 of ``N0``, 8 to 135
+of ``N1``, 4 to 67 of ``N2`` and 2 to 33 of ``N3``, so at W = 7 only octave
+3's columns 2 and 33 mirror, and at W = 3 and 5 no stored column does. The
+other terms fed only results that the combine discards. The plan's "Energy
+window" section gives the columns that each band computes, the first-block
+latency (8,955 + h cycles with h = (W - 1) / 2, 8,958 at W = 7) and every
+SRAM word field at the new width.
+
+Function at width 7
+-------------------
+
+The width is set once, as ``pme_part``'s ``ENERGY_WIN`` default. The model
+reads it from there, ``make cases`` writes it into every case's ``.info``,
+and the benches read it from the cases and refuse a mix. The first-block
+latency in the benches is computed from it. New cases, each checked against
+the model: ``row_clamp`` (the first rows' clamp decides the result),
+``mirror3`` (the octave-3 mirror at columns 2 and 33) and ``energy_max_c0``
+and ``energy_max_c65535`` (the largest energy, 7 x 7 x 255, with
+``NORM_CONST`` at 0 and 65,535). The energy unit's harness compares E and N
+at stored columns only, and fails unless every band's first and last stored
+columns and the row-clamp rows were checked.
+
+Bench runs at width 7 (``signoff run --only lock,design,bench,coverage``,
+4 threads, runs part_bench_w7_final and top_bench_w7_final) passed lock,
+design, bench and coverage at both levels. Coverage is 100% of lines and
+branches at both levels (release 1.2: 100% and 99.8%). Every pipe carries
+942.6 Mpixel/s, the QP offset comes exactly 7 cycles after ``blk_valid``, and
+the scheduler's assertions hold in every run. The same runs at width 5 also
+passed. The mutant runs at width 7 (part_mutants_w7 and top_mutants_w7) caught
+28 of 30 mutants (18 of 20 in control logic) in the partition and 29 of 30
+(17 of 20) at the top, against bars of 26 and 14 (runs/mutants.rst).
+
+Changes to tb/ against release 1.2
+----------------------------------
+
+No check was removed. The first-block and QP-latency checks take their figure
+from the cases' width in place of a constant for W = 3.
+
+=============================  ================================================  ==================================================
+file, lines                    change                                            reason
+=============================  ================================================  ==================================================
+pme_tb_pkg.sv, old 11-17       ``PART_FIRST_BLOCK_CYCLES = 8956`` removed        held only at W = 3 (8,957 at 5, 8,958 at 7)
+pme_tb_pkg.sv, 32-43           ``energy_win`` and                                latency from the width, 31 x 288 + 27 + h
+                               ``part_first_block_cycles()``
+pme_tb_pkg.sv, 195, 215-221    every case's ``energy_win`` read, the load        vectors of two widths fail at load
+                               fails on 3, 5 and 7 mixed or on another value
+pme_part_tb.sv, 402-406        latency message prints the window, check uses     same exact check, figure from the width
+                               ``part_first_block_cycles()``
+pme_part_tb.sv, 431, 437-438   ``row_clamp`` in test shapes, ``mirror3`` and     the new cases
+                               both ``energy_max`` cases in test norm
+pme_part_tb.sv, 440            test norm watchdog 110,000 to 170,000 cycles      three more one-tile cases; the run ends near
+                                                                                 162,000
+pme_part_tb.sv, 572-574        case list 13 to 17 names                          the four new cases
+pme_top_tb.sv, 1125            ``NORM_CONST`` set {28, 426, 65535} to {7, 56,    at W = 7 clearing bit 0, 1 or 2 moved no offset
+                               512, 426, 4096, 57344, 65535}                     and bit 12 was never covered; now every bit,
+                                                                                 lost or stuck at 1, moves at least 6 offsets
+pme_top_tb.sv, 1127            test registers watchdog 260,000 to 340,000        four more one-tile constants
+pme_top_tb.sv, 1225-1227       comment on the constants rewritten                the old bit claims are false at W = 7
+pme_top_tb.sv, 1267            first offset check uses                           8,967 cycles at W = 7
+                               ``part_first_block_cycles()``
+pme_top_tb.sv, 1368-1370       ``norm_c28`` replaced by ``norm_c7``,             the cases of the new constants
+                               ``norm_c56``, ``norm_c512``, ``norm_c4096``,
+                               ``norm_c57344``
+gate/pme_part_switched.sv      its own ``ENERGY_WIN = 3`` and the ``ifdef``      a second default that could differ from
+                               that passed it removed                            ``pme_part``'s
+=============================  ================================================  ==================================================
+
+Seen failing once: ``mirror3.info`` edited to ``energy_win: 5`` stopped the
+partition bench at load, and with the mirror terms removed in a scratch copy
+the workload, shapes and norm runs failed on block energies.
+
+Layout trials
+=============
+
+Trials w5 and w7 ran the partition flow to the final database side by side
+at 7 threads each (runs/energy_win.rst). The width-7 ECO first stopped in
+its check of the nets that design repair makes::
+
+  ECO: new net net3246 from load_slew3247 (BUFx24_ASAP7_75t_R): 271.5 ps scaled, target 256.0 ps
+  ECO:   sized to BUFx2_ASAP7_75t_R: 1362.8 ps scaled
+  ...
+  Error: part_eco.tcl, 134 ECO: ecosplit_40 meets no slew target after 40 splits
+
+The step tried the sizes from BUFx2 up for a driver that it did not list,
+so it took a BUFx24 down to a BUFx6f, and each split moved every load of
+this high-fanout net to the new buffer, which then read the same 451 ps. A
+driver above the list now keeps its size, and a split takes the farther half
+of the loads, with both nets judged again. The ECO run again on the same
+routed database took 3 splits and no sizing. Release 1.2's builds made no
+sizing or split, so they are unchanged.
+
+Top clock at the wider outline
+==============================
+
+At 112.464 um the top is 651 x 434 um and its east edge, where ``clk``
+enters, stands 24 um further out. The plan ("Clocking") derives the top's
+mean insertion there before the top is built: 607.0 ps, plus 13.2 ps for the
+longer trunk to ``u_part4``, less 2.5 ps of partition insertion (224.9 ps in
+the width-7 trial's views), comes to about 618 ps, within 2 ps of the 620 ps
+target. The trunk was therefore made faster. ``repair_clock_nets`` strings
+BUFx6f repeaters from the port buffer to the two tree roots, which took 26 to
+37 ps a stage at SS in release 1.2::
+
+  clkbuf_port2575/Y (BUFx12_ASAP7_75t_L)   27.13   32.69
+  wire2561/Y (BUFx6f_ASAP7_75t_L)          26.45   59.14
+  wire2560/Y (BUFx6f_ASAP7_75t_L)          32.03   91.17
+  wire2559/Y (BUFx6f_ASAP7_75t_L)          34.35  125.52
+  wire2558/Y (BUFx6f_ASAP7_75t_L)          36.89  162.41
+  clkbuf_0_clk/Y (BUFx8_ASAP7_75t_L)       47.13  209.54
+
+Sized on release 1.2's tree stage database, at the placement estimate:
+
+===========================  ==================  ============
+repeaters                    top register mean   ``u_part4``
+===========================  ==================  ============
+BUFx6f (release 1.2)         724.9 ps            507.0 ps
+BUFx8                        747.5 ps            520.3 ps
+BUFx10                       726.9 ps            499.8 ps
+BUFx12f                      703.5 ps            485.7 ps
+BUFx16f                      712.0 ps            494.2 ps
+BUFx24                       730.3 ps            512.5 ps
+===========================  ==================  ============
+
+The tree stage now sizes them to ``CLOCK_REPEATER_BUFFER`` (BUFx12f), which
+moves every arrival together by 21 ps on the estimate, so the expected mean
+is about 597 ps at SS.
+
+The partition's Liberty
+=======================
+
+runs/views_liberty.rst holds the record. In short, ``write_timing_model``
+leaves the 5% OCV derates out of the setup and hold arcs that it writes, and
+the model was written with no transition at the clock and input pins.
+part_views.tcl now times every input's setup and hold on the netlist with
+the derates, as tables over the clock and input transitions, and gives every
+output two clock-to-output arcs (``when`` ``clk`` and ``!clk``), one with the
+latest and one with the earliest arrival. On release 1.2's databases
+``make views-check`` then passes at every port at SS and FF (input arcs
+within 0.22 ps, output arcs within -2.96 to +1.90 ps), where release 1.2's
+views failed all 104 port checks at SS and 84 at FF. Inside release 1.2's
+routed top, ``make views-top-pins`` still fails: single outputs read up to
+12.3 ps better through the model than flat at SS hold, because the model
+lumps the top's wire at the pin of a weak output buffer, and ``u_part7/rst_n``
+reads 5.6 ps better at FF hold. The Vt swap stage's hold uncertainty on the
+partition clock pins follows from that: the SDC's 8 ps and the 5.55 ps at
+``u_part7/rst_n``, 14 ps (was 23 ps).
