@@ -324,3 +324,62 @@ test each. Two were real faults in the top and were fixed in the RTL.
      - met in the release 1.2 run (clean_j): chain ends kept, port skew
        19.3 ps (partition) and 41.6 ps (top) at signoff, and the scan shift
        simulation passed through all 18 chains (45,014 flops).
+   * - B1
+     - Mirror terms feed only columns that the combine discards, so no
+       output shows a mirror case and mutants there survive.
+     - serious
+     - The energy unit builds a mirror term only where a stored column needs
+       it (octave 3's columns 2 and 33 at W = 7, none at 3 or 5), and the
+       plan says which columns each band computes.
+     - The ``mirror3`` case in the partition bench, the energy unit's
+       harness at every band's first and last stored columns, and the
+       partition's mutant run at the chosen width.
+     - met: part_mutants_w7 caught 28 of 30 (18 of 20 in control logic);
+       each survivor's reason is in runs/mutants.rst.
+       The release 1.3 run's partition signoff caught 28 of 30 (18 of 20).
+   * - B2
+     - The width was chosen on a stale width-5 count, at a stage that cannot
+       tell 5 from 7.
+     - serious
+     - Both widths built to the final database at their own 52% outlines,
+       and the choice made on the design report's count.
+     - The table of runs/energy_win.rst, "Width chosen again on the release
+       1.2 flow".
+     - met: 21,495 cells at W = 5 and 22,447 at W = 7 (trials w5 and w7), so
+       the window is 7.
+       The release 1.3 run's partition holds 22,329 (+1.5%).
+   * - B3
+     - ``make outline`` stops at the ceiling's width, so an outline over the
+       ceiling passes at 52.5%.
+     - serious
+     - The script prints the width at 52% as it comes out and fails when the
+       die-area ceiling cannot hold it.
+     - ``make outline-check`` runs ``make outline`` at 4,000 um2 of cells
+       and requires it to fail.
+     - met: at 4,000 um2 it asks for 115.056 um against 114 um and fails;
+       release 1.3 needs 112.464 um.
+   * - B4
+     - The Liberty check compares one worst path per class, so its figures
+       cannot be paired by pin, and pessimism is unbounded.
+     - serious
+     - ``make views-check`` compares every port pin by pin at SS and FF, for
+       input and output setup and hold, at most 5 ps optimistic and 10 ps
+       pessimistic. The input arcs are timed again with the derates, and
+       every output has two clock-to-output arcs.
+     - The per-port tables of ``make views-check``, ``make views-check-demo``
+       failing on two shifted arcs, and ``make views-top-pins`` on the
+       routed top against flat timing.
+     - met on release 1.2's databases (views_r12_arcs). The release 1.3 run did not reach
+       ``views-check``: its top stopped in the ECO stage.
+   * - B5
+     - The top's 620 ps insertion leaves 13 ps, which the wider outline's
+       trunk alone can use up.
+     - serious
+     - The plan derives the top's mean insertion at the new outline (about
+       618 ps as release 1.2 stood), and the port repeaters to the tree roots
+       are BUFx12f in place of BUFx6f (21 ps earlier on release 1.2's tree).
+     - The top's mean ``clk`` insertion at SS and FF from the views, beside
+       the derivation in the plan (Clocking).
+     - open: the release 1.3 run's tree stage read the top's registers at
+       675.0 ps on the placement estimate against 715.6 ps in release 1.2,
+       but its top stopped in the ECO stage, so no views give the mean.

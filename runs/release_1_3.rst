@@ -167,3 +167,88 @@ lumps the top's wire at the pin of a weak output buffer, and ``u_part7/rst_n``
 reads 5.6 ps better at FF hold. The Vt swap stage's hold uncertainty on the
 partition clock pins follows from that: the SDC's 8 ps and the 5.55 ps at
 ``u_part7/rst_n``, 14 ps (was 23 ps).
+
+Release 1.3 from a clean checkout
+=================================
+
+Run clean13a was one ``make signoff`` in a fresh clone of commit 2eb5f79
+beside the locked-limits folder, with an empty build folder, at 13 threads,
+from 18:01:21 UTC. CI ran beside it on the same commit with an empty HOME
+(``.ci/run``, 18:01 to 18:25 UTC): ``ci: 14 passed, 0 failed``.
+
+The partition
+-------------
+
+The partition flow took 2,391 s, its ECO 1,279 s and its views 77 s. Its
+signoff runs read::
+
+  signoff-part: exit 0 in 680 s: SIGNOFF PASS pme_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  release-part: exit 0 in 762 s: SIGNOFF PASS pme_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Stage by stage (``scripts/stage_counts.py``):
+
+============  ======  ==========  ==========
+stage         cells   hold cells  area (um2)
+============  ======  ==========  ==========
+synthesis     20,394  0           3,030.7
+placement     20,473  0           3,479.9
+clock tree    22,183  783         3,730.5
+global route  22,289  842         3,740.6
+final         22,329  868         3,745.0
+============  ======  ==========  ==========
+
+The release RTL synthesized to 170 fewer cells than trial w7, which had the
+first form of the mirror change, and came out 118 cells nearer the
+statement's 22,000 (+1.5%). The flow's placement report read -109.7 ps on a
+path inside ``u_energy1`` from ``centre_band[1]`` through the octave-3 mirror
+select into the window sum (``low5[11]``), where trial w7 read -2.3 ps on
+the same path. The tree stage's repair took it to +20.2 ps, and the ECO
+stage ended at +30.7 ps on its extraction. Signoff reads setup +34.4 ps and
+hold +11.0 ps (FF, both modes), port skew 30.0 ps, clock pin slew 51.6 ps at
+TT, static drop 0.22%, 44.92 mW on the workload, and 28 of 30 mutants caught
+(18 of 20 in control logic). The views give a mean insertion of 224.8 ps at
+SS and 148.7 ps at FF.
+
+The top
+-------
+
+The top's tree stage read, on the placement estimate::
+
+  Clock: 4 port repeaters sized to BUFx12f_ASAP7_75t_L
+  Clock: top registers at 675.0 ps, partition insertion 224.8 ps at the slow corner
+  Clock: 0 partition feed buffers sized up; latest partition +6.0 ps from the top's registers
+
+against 715.6 ps in release 1.2 at the same stage, so the repeaters and the
+new tree together took 40.6 ps off the estimate. The top's detailed route
+took 3,440 s in all with the flow's stages before it.
+
+The top's ECO stage then stopped the run. Its repairs ran in a minute,
+starting from a routed top at -34.7 ps of setup and -15.9 ps of hold::
+
+  ECO: before
+  worst slack max -34.72
+  worst slack min -15.89
+  tns max -291.73
+
+The setup pass left the worst endpoint at -5.1 ps against its 5 ps margin
+(``RSZ-0062``). After every signal wire was removed, ``global_route
+-end_incremental`` ran single-threaded in FastRoute's maze router
+(``grt::FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``
+in the process's stack) for over an hour with no output. The first global
+route of this top needed 16 extra iterations to clear its overflow, and
+release 1.2's needed some too, but there the incremental route ended at once.
+
+The worst setup path before the ECO runs from pipe 7's port ``enable``
+register to its skid register ``skid_head[10]``::
+
+  608.4   clock network delay (propagated), g_pipe[7].u_pix_port.enable$_DFF_P_/CLK
+  1428.4  data arrival time, g_pipe[7].u_pix_port.skid_head[10]$_DFFE_PP_/D
+  480.4   clock network delay (propagated), capture
+  -34.7   slack (VIOLATED)
+
+The ``enable`` register stands in the central channel at (174, 198) um,
+beside the transport stage that it also drives, and the skid registers at
+the north edge at (168, 389) um on the port's tap. The path crosses about
+200 um of wire in 20 buffers (820 ps), and the capture clock on the port tap
+is 128 ps ahead of the launch at SS with the derates. At the 434 um die the
+port stands further from the channel than at 418 um.

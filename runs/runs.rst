@@ -147,6 +147,8 @@ w5                     routed       +82.4     0         +10.7      0           E
 w7                     routed       +18.3     0         +10.8      0           ENERGY_WIN = 7 at 112.656 um: 22,447 cells as placed; ECO stopped once
 views_r12              views        n/a       n/a       n/a        n/a         release 1.2 views against the netlist pin by pin (runs/views_liberty.rst)
 views_r12_arcs         views        n/a       n/a       n/a        n/a         two output arcs: views-check passes at every port, SS and FF
+clean13a partition     routed       +34.4     0         +11.0      0           release 1.3 at 2eb5f79 from a clean checkout: SIGNOFF PASS 28, release 29
+clean13a top           routed       -34.7     -291.7    -15.9      0           (2) before its ECO; the ECO's incremental global route did not end
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

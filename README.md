@@ -22,8 +22,19 @@ release 1.1 and recovers the area that release 1.1 spent on hold cells and
 long clock trees: 168,562 cells placed in the whole block against
 218,953, with 770 hold cells in a partition against 6,479.
 
-Release 1.1 can still be built: check out commit 661fb82 and run `make
-signoff` (runs/clean_run.rst holds its record).
+Release 1.2 stays the release and can be built again: check out commit
+1232106 beside the locked-limits folder and run `make signoff`. Release 1.1
+can still be built the same way from commit 661fb82 (runs/clean_run.rst
+holds its record).
+
+**Release 1.3 is not signed off yet.** The tree from commit 2eb5f79 on
+builds the energy window at W = 7 (chosen again for the statement's size,
+runs/energy_win.rst) and the partition's Liberty brought to its routed
+netlist (runs/views_liberty.rst). Its clean-checkout run, clean13a, signed
+off the partition (**SIGNOFF PASS pme_part: 28 passed**, 29 in its release
+run) at 22,329 cells as placed, but the top did not come through its ECO
+stage (runs/release_1_3.rst, "Release 1.3 from a clean checkout"). The
+release 1.3 column below holds what that run measured.
 
 ## Targets and results
 
@@ -63,6 +74,23 @@ column is the clean-checkout run of 661fb82.
 
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
+
+The release 1.3 run (clean13a, commit 2eb5f79) so far, against release 1.2:
+
+| figure | target | release 1.3 (clean13a) | release 1.2 |
+|---|---|---|---|
+| energy window `ENERGY_WIN` | 3 to 7, the width nearest the size | 7 | 3 |
+| partition cells as placed | about 22,000 | 22,329 (+1.5%, design report count) | 19,740 |
+| whole block cells as placed | about 186,000 | top not finished; 178,632 in the eight partitions | 168,562 |
+| partition setup / hold at signoff | at least +5.0 / +5 ps | +34.4 / +11.0 ps | +50.9 / +12.1 ps |
+| partition hold cells | at most 2,000 | 868 | 770 |
+| partition mean insertion at SS / FF (views) | at most 260 ps | 224.8 / 148.7 ps | 227.4 / 151.3 ps |
+| partition port skew, clock pin slew | 47 ps, 60 ps | 30.0 ps, 51.6 ps | 19.3 ps, 51.6 ps |
+| partition outline and utilization | 52%, within 20,292 um2 | 112.464 x 178 um (20,019 um2), 51.9% (52.3% in signoff's figure) | 107.856 x 178 um, 52.1% |
+| partition power on the workload (TT) | measured | 44.92 mW, 33.02 mW of it in the SRAMs | 43.83 mW, 33.02 mW |
+| partition static IR drop | 0.4% | 0.22% | 0.35% |
+| partition mutants | 85% of 30, 70% of 20 in control | 28 / 18 | 28 / 17 |
+| partition Liberty against its netlist | within +5 / -10 ps at every port, SS and FF | passes on release 1.2's databases (views_r12_arcs); release 1.3's `views-check` not reached | failed every port |
 
 Release 1.2 against the targets of its own job (runs/release_1_2.rst, "Before
 and after"):
@@ -132,7 +160,11 @@ along each supply path, and the partition's assertions from random starts.
 
 ## RTL freeze
 
-RTL was frozen at commit c4d797c, and release 1.2 keeps it. The locked
+RTL was frozen at commit c4d797c, and release 1.2 keeps it. Release 1.3
+changes it for a reason from a report: the design report counted 19,740
+cells in a partition against the statement's 22,000, so the energy window
+went from 3 to 7 (runs/energy_win.rst), and the energy unit now builds its
+mirrored window terms only where the combine stores the column. The locked
 goals are release 1.1's outlines, as ceilings: the L-shaped top of
 657 x 438 um less the 219 um north-east notch (bounding box 287,766 um2),
 with eight partitions of 114 x 178 um (20,292 um2). Release 1.2's outlines
@@ -183,6 +215,13 @@ What release 1.2 changed, with the RTL as released:
   release run it moved five flops to RVT.
 
 Open, and weaknesses found:
+
+* Release 1.3's clean-checkout run (clean13a) did not finish. Its top
+  reached the ECO stage at -34.7 ps of setup, on the path from pipe 7's port
+  `enable` register in the central channel to its skid registers at the
+  north edge (about 200 um of wire, with the capture on the port tap 128 ps
+  ahead), and the stage's incremental global route did not end. Release 1.3
+  is therefore not released (runs/release_1_3.rst).
 
 * The ECO stage still removes every signal wire and routes the whole level
   again. Three ways of keeping the other nets' wires failed
