@@ -252,3 +252,61 @@ the north edge at (168, 389) um on the port's tap. The path crosses about
 200 um of wire in 20 buffers (820 ps), and the capture clock on the port tap
 is 128 ps ahead of the launch at SS with the derates. At the 434 um die the
 port stands further from the channel than at 418 um.
+
+The run was stopped at 21:51 UTC, 1 h 50 min into the ECO's incremental
+global route, so no views, top signoff or own check of release 1.3 ran.
+
+The ECO again, with a whole global route
+----------------------------------------
+
+Trial ecoexp ran the top's ECO stage again on a copy of clean13a's top, at
+10 threads, with ``global_route -congestion_iterations 30`` in place of the
+incremental route. The global route ended at once, the detailed route came
+to 0 violations in 64 iterations (5,604 after the first), and the stage's own
+extraction then read::
+
+  ECO: after
+  worst slack max -31.39
+  worst slack min -4.95
+  tns max -57.25
+  ECO: vt swap, 5 flops moved to a slower flavor, 0 swaps refused
+  worst slack max -31.39
+  worst slack min 5.52
+
+The reroute moved the worst setup paths. On that extraction they end at
+``u_qp_map.return_sot[7]`` (-31.4 ps) and ``[6]`` (-25.5 ps), and at pipe 6's
+skid registers (-11.0 to -0.4 ps). Three of those skid registers are flops
+that the Vt swap stage had just moved to RVT for hold on the paths that
+they launch. The stage checks setup on the swapped flop's outputs but not at
+its own ``D`` pin, whose setup time grows in RVT. So even with the global
+route fixed, the release 1.3 top misses setup (the job asks +28.6 ps), and
+the run would not have signed off.
+
+Commit after 2eb5f79: the ECO stage routes globally as a whole after its
+edits (flow/scripts/part_eco.tcl).
+
+What stays open
+---------------
+
+* Release 1.3 is not released, and release 1.2 stays the release. Only its
+  partition has signed off from a clean checkout (clean13a).
+* The top's setup at the 651 x 434 um outline: pipe 7's ``enable`` register
+  sits in the central channel beside the transport stage, 200 um from the
+  skid registers on the port's tap, and after the ECO's reroute the QP
+  mapper's ``return_sot`` paths fail by 31 ps. Neither was seen in release
+  1.2, whose die was 16 um lower and 24 um narrower.
+* The Vt swap stage does not judge setup at the ``D`` pin of a flop that it
+  swaps.
+* The top's mean insertion at the new outline is measured only on the
+  placement estimate (675.0 ps at the tree stage, against 715.6 ps in
+  release 1.2); no views of a release 1.3 top exist.
+* The partition's Liberty passes ``views-check`` only on release 1.2's
+  databases (views_r12_arcs). Inside release 1.2's routed top
+  ``views-top-pins`` still fails on single outputs, up to 12.3 ps better
+  through the model than flat at SS hold, where a weak output buffer's wire
+  crosses the boundary, and on ``u_part7/rst_n`` by 5.6 ps at FF hold.
+* The power and drop split of item 6 and the drop maps were not made for
+  release 1.3, since its top has no signoff run. The census now splits the
+  energy units and the SRAMs: on release 1.2's partition run the energy
+  units read 1.628 mW, the kit's SRAM views 18.0 mW and signoff's added SRAM
+  power 15.0 mW.

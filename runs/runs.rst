@@ -149,6 +149,7 @@ views_r12              views        n/a       n/a       n/a        n/a         r
 views_r12_arcs         views        n/a       n/a       n/a        n/a         two output arcs: views-check passes at every port, SS and FF
 clean13a partition     routed       +34.4     0         +11.0      0           release 1.3 at 2eb5f79 from a clean checkout: SIGNOFF PASS 28, release 29
 clean13a top           routed       -34.7     -291.7    -15.9      0           (2) before its ECO; the ECO's incremental global route did not end
+ecoexp                 routed       -31.4     -57.3     +5.5       0           (2) clean13a top's ECO with a whole global route; 0 DRC, setup missed
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

@@ -70,11 +70,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The database holds wires but no global route, and an incremental route needs
-# one in the session. Without it the detailed router saw every net unguided.
+# The database holds wires but no global route. The stage routes globally
+# again once its edits are in, as the detailed router needs guides for every
+# net.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -congestion_iterations 30
-global_route -start_incremental
 
 proc cell_signature {block} {
   set cells {}
@@ -177,7 +177,11 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $count signal wires removed"
-global_route -end_incremental
+# A whole global route in place of an incremental one: on release 1.3's top
+# (run clean13a), whose first global route needed 16 extra iterations to clear
+# its overflow, global_route -end_incremental stayed in FastRoute's maze router
+# for over an hour; the whole route on the same edits ended at once.
+global_route -congestion_iterations 30
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
