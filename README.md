@@ -33,7 +33,8 @@ runs/energy_win.rst) and the partition's Liberty brought to its routed
 netlist (runs/views_liberty.rst). Its clean-checkout run, clean13a, signed
 off the partition (**SIGNOFF PASS pme_part: 28 passed**, 29 in its release
 run) at 22,329 cells as placed, but the top did not come through its ECO
-stage (runs/release_1_3.rst, "Release 1.3 from a clean checkout"). The
+stage, and a trial of that ECO with the stage's global route fixed missed
+setup by 31.4 ps (runs/release_1_3.rst, "Release 1.3 from a clean checkout"). The
 release 1.3 column below holds what that run measured.
 
 ## Targets and results
@@ -220,8 +221,14 @@ Open, and weaknesses found:
   reached the ECO stage at -34.7 ps of setup, on the path from pipe 7's port
   `enable` register in the central channel to its skid registers at the
   north edge (about 200 um of wire, with the capture on the port tap 128 ps
-  ahead), and the stage's incremental global route did not end. Release 1.3
-  is therefore not released (runs/release_1_3.rst).
+  ahead), and the stage's incremental global route did not end; the run was
+  stopped. The stage now routes globally as a whole (flow/scripts/part_eco.tcl).
+  Run so on a copy of that top (trial ecoexp), it routed clean but read
+  -31.4 ps of setup at `u_qp_map.return_sot[7]`. Release 1.3 is therefore
+  not released (runs/release_1_3.rst).
+* The Vt swap stage judges setup on the outputs of a flop that it swaps but
+  not at the flop's own `D` pin: in trial ecoexp three swapped skid
+  registers of pipe 6 came out -11.0 to -8.4 ps.
 
 * The ECO stage still removes every signal wire and routes the whole level
   again. Three ways of keeping the other nets' wires failed
