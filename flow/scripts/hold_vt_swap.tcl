@@ -9,8 +9,8 @@
 # still holds. A clock driver whose pins are over the slew threshold at SS is
 # moved to a faster flavor, and then the launching flop of each hold path
 # under the target to a slower one. A flop swap stands only if the path
-# gains, the flop's own inputs keep their hold, and its outputs keep the
-# setup margin.
+# gains, the flop's own inputs keep their hold and the setup margin, and its
+# outputs keep the setup margin.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 foreach name {ECO_SDC_FILE ECO_VT_HOLD_TARGET ECO_VT_CLOCK_SLEW ECO_SETUP_MARGIN ECO_VT_PARTITION_UNCERTAINTY} {
@@ -175,15 +175,19 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set hold_in [flop_worst $inst input slack_min]
+    set setup_in [flop_worst $inst input slack_max]
     set setup_out [flop_worst $inst output slack_max]
     $inst swapMaster $slower
     set after [pin_slack $end slack_min]
     set new_hold_in [flop_worst $inst input slack_min]
+    set new_setup_in [flop_worst $inst input slack_max]
     set new_setup_out [flop_worst $inst output slack_max]
+    # A slower flop also takes a longer setup time at its own D and SI pins.
     if {$after > $before && $new_hold_in >= min($hold_in, $target)
+        && $new_setup_in >= min($setup_in, $setup_floor)
         && $new_setup_out >= min($setup_out, $setup_floor)} {
-      puts [format "ECO: %s %s to %s, hold at %s %+.2f to %+.2f ps, setup from it %+.2f to %+.2f ps" \
-        [$inst getName] [$master getName] [$slower getName] [get_full_name $end] $before $after $setup_out $new_setup_out]
+      puts [format "ECO: %s %s to %s, hold at %s %+.2f to %+.2f ps, setup at it %+.2f to %+.2f ps, from it %+.2f to %+.2f ps" \
+        [$inst getName] [$master getName] [$slower getName] [get_full_name $end] $before $after $setup_in $new_setup_in $setup_out $new_setup_out]
       incr swapped
       incr changed
     } else {

@@ -39,7 +39,7 @@ foreach side {min max} {
 for {set pipe 0} {$pipe < 8} {incr pipe} {
   set offsets {}
   dict for {pin corners} $pins {
-    if {[string match "g_pipe\\\[$pipe\\\].u_pix_port.port_*" [get_full_name $pin]]} {
+    if {[string match "g_pipe\\\[$pipe\\\].u_pix_port\[./\]port_*" [get_full_name $pin]]} {
       lappend offsets [expr {([lindex [dict values $corners] 0] - $mean) * 1e12}]
     }
   }

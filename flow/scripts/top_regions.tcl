@@ -77,3 +77,172 @@ while {$index < [llength $members]} {
   incr row_index 3
 }
 puts "QP mapper guide: [llength $members] registers in ([expr {double($left) / $dbu}], [expr {double($bottom) / $dbu}]) - ([expr {double($right) / $dbu}], [expr {double($top) / $dbu}])"
+
+# QP return registers halfway to their pipe's pins
+# The mapper sends each offset back in two steps: the return registers
+# (return_valid, return_sot and return_offset of pipe k) and the output
+# registers at the pins. Global placement sees no cost in where a return
+# register stands between the two, since the offset nets reach all eight
+# pipes, and in release 1.3's first top it put pipe 7's beside the pins at the
+# west edge, 560 um of channel from the mapper, where the offset path failed
+# setup by 31 ps after routing. Each pipe's return registers are set out at
+# the midpoint of the channel path from the mapper's registers to the pipe's
+# qp_valid pin: up or down to the central channel, along it to the margin or
+# the partition gap nearest the pin, and along that to the pin.
+proc guide_box_centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# the point at distance d along a polyline of (x y) points
+proc polyline_point {points d} {
+  lassign [lindex $points 0] px py
+  foreach point [lrange $points 1 end] {
+    lassign $point qx qy
+    set step [expr {abs($qx - $px) + abs($qy - $py)}]
+    if {$d <= $step && $step > 0} {
+      set f [expr {double($d) / $step}]
+      return [list [expr {round($px + $f * ($qx - $px))}] [expr {round($py + $f * ($qy - $py))}]]
+    }
+    set d [expr {$d - $step}]
+    set px $qx
+    set py $qy
+  }
+  return [list $px $py]
+}
+
+proc polyline_length {points} {
+  set length 0
+  lassign [lindex $points 0] px py
+  foreach point [lrange $points 1 end] {
+    lassign $point qx qy
+    incr length [expr {abs($qx - $px) + abs($qy - $py)}]
+    set px $qx
+    set py $qy
+  }
+  return $length
+}
+
+set mapper {}
+foreach inst $members {
+  if {[string match u_qp_map.offset* [$inst getName]]} {
+    lappend mapper $inst
+  }
+}
+if {![llength $mapper]} {
+  utl::error FLW 962 "The QP return guide found no offset register in the mapper guide"
+}
+lassign [guide_box_centre $mapper] mapper_x mapper_y
+
+# partition rows and gaps
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+set low_top [tcl::mathfunc::min {*}[lmap box $blocks {$box yMax}]]
+set high_bottom [tcl::mathfunc::max {*}[lmap box $blocks {$box yMin}]]
+if {$high_bottom <= $low_top} {
+  utl::error FLW 963 "The QP return guide found no central channel between the partition rows"
+}
+set channel_y [expr {($low_top + $high_bottom) / 2}]
+set core [$block getCoreArea]
+set west_x [expr {([$core xMin] + [tcl::mathfunc::min {*}[lmap box $blocks {$box xMin}]]) / 2}]
+set south_y [expr {([$core yMin] + [tcl::mathfunc::min {*}[lmap box $blocks {$box yMin}]]) / 2}]
+# centres of the vertical gaps of the lower row, the margins included
+set lower [lsort -integer -index 0 [lmap box $blocks {
+  if {[$box yMin] >= $low_top} continue
+  list [$box xMin] [$box xMax]
+}]]
+set gaps [list $west_x]
+for {set i 0} {$i < [llength $lower] - 1} {incr i} {
+  lappend gaps [expr {([lindex $lower $i 1] + [lindex $lower [expr {$i + 1}] 0]) / 2}]
+}
+lappend gaps [expr {([lindex $lower end 1] + [$core xMax]) / 2}]
+
+set rows_by_y {}
+foreach row [$block getRows] {
+  lappend rows_by_y $row
+}
+set guided 0
+for {set k 0} {$k < 8} {incr k} {
+  set pin [$block findBTerm "qp_valid\[$k\]"]
+  if {$pin eq "NULL"} {
+    utl::error FLW 964 "The QP return guide found no pin qp_valid\[$k\]"
+  }
+  lassign [$pin getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    utl::error FLW 965 "Pin qp_valid\[$k\] is not placed"
+  }
+  set path [list [list $mapper_x $mapper_y] [list $mapper_x $channel_y]]
+  if {$pin_x - [$core xMin] < $pin_y - [$core yMin]} {
+    # a west pin: along the central channel to the west margin, then to the pin
+    lappend path [list $west_x $channel_y] [list $west_x $pin_y]
+  } else {
+    # a south pin: to the nearest gap, down it to the south margin, then to the pin
+    set lane [lindex $gaps 0]
+    foreach candidate $gaps {
+      if {abs($candidate - $pin_x) < abs($lane - $pin_x)} {
+        set lane $candidate
+      }
+    }
+    lappend path [list $lane $channel_y] [list $lane $south_y] [list $pin_x $south_y]
+  }
+  lassign [polyline_point $path [expr {[polyline_length $path] / 2}]] guide_x guide_y
+
+  set group {}
+  foreach inst [$block getInsts] {
+    # odb names keep the escaped brackets of the netlist
+    set name [string map {\\ {}} [$inst getName]]
+    # return_offset is flattened to six bits a pipe, pipe k at 6k to 6k + 5
+    if {[regexp {^u_qp_map\.return_(valid|sot)\[(\d+)\]} $name -> kind bit] && $bit == $k
+        || [regexp {^u_qp_map\.return_offset\[(\d+)\]} $name -> bit] && $bit / 6 == $k} {
+      lappend group $inst
+    }
+  }
+  if {[llength $group] != 8} {
+    utl::error FLW 966 "The QP return guide found [llength $group] return registers of pipe $k, not 8"
+  }
+  # the row nearest the point that holds the whole group
+  set width 0
+  foreach inst $group {
+    incr width [expr {[[$inst getMaster] getWidth] + $gap}]
+  }
+  set best ""
+  foreach row $rows_by_y {
+    set box [$row getBBox]
+    set x0 [expr {max([$box xMin], min($guide_x - $width / 2, [$box xMax] - $width))}]
+    if {$x0 + $width > [$box xMax] || $x0 < [$box xMin]} {
+      continue
+    }
+    set cost [expr {abs([$box yMin] - $guide_y) + abs($x0 + $width / 2 - $guide_x)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $row $x0]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 967 "The QP return guide found no row for pipe $k"
+  }
+  lassign $best cost row x
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+  set y [lindex [$row getOrigin] 1]
+  foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group] {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+  }
+  incr guided [llength $group]
+  puts [format "QP return guide: pipe %d at (%.1f, %.1f) um, half of %.1f um from the mapper to qp_valid\[%d\]" \
+    $k [expr {double($guide_x) / $dbu}] [expr {double($y) / $dbu}] [expr {double([polyline_length $path]) / $dbu}] $k]
+}
+puts "QP return guide: $guided registers"
