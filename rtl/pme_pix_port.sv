@@ -8,6 +8,10 @@
 // on registers and no partition pin reaches the skid control in one cycle.
 // We stop the port with a registered enable: while it is low the port refuses
 // pixels and empties itself, so a cut tile is dropped whole.
+// The module is kept whole through synthesis: flattened, the eight ports'
+// enable registers, which all load the same run bit, were merged into one,
+// and that one register drove every pipe's skid control across the die.
+(* keep_hierarchy *)
 module pme_pix_port (
   input  logic       clk,
   input  logic       run,

@@ -32,14 +32,6 @@ export SYNTH_HDL_FRONTEND = slang
 export ASAP7_USE_VT     = LVT RVT
 export ADDER_MAP_FILE  :=
 export ABC_CLOCK_PERIOD_IN_PS = 943
-# Each pixel port is kept whole. Flattened, the eight ports' enable registers,
-# which all load pipe_enable, were merged into one (g_pipe[7]'s), and that one
-# register in the central channel drove the skid control of every pipe: in
-# release 1.3's first top its nets ran to the south edge and back to pipe 7's
-# skid registers at the north edge, 1.2 ns of wire, and the tree stage ended
-# 108 ps short on pipe 5's skid registers. Cells of a kept port are named
-# g_pipe[k].u_pix_port/..., as those of u_feed and u_iso_clamp are.
-export SYNTH_KEEP_MODULES = pme_pix_port
 
 # floorplan
 # Five squares of side s: the 3s x 2s rectangle less its north-east corner

@@ -173,7 +173,11 @@ lie inside them. Three changes came after the freeze, each from a failing
 check: packed shift arrays in the partition (signoff's rtl check),
 assertions that wait for the first reset (the top's gatesim), and the scan
 outputs held at 0 outside test (the isolated netlist simulation). See
-runs/closure.rst.
+runs/closure.rst. Release 1.3 also keeps the pixel port whole through
+synthesis (`keep_hierarchy` on `pme_pix_port`, no change of function), from
+the timing report of its first top: flattened, the eight ports' enable
+registers were merged into one that drove every pipe's skid control across
+the die (runs/release_1_3.rst).
 
 ## Status
 
