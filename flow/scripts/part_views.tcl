@@ -17,6 +17,13 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC_FILE)
 set_propagated_clock [all_clocks]
+# The timer keeps the output load of its first delay calculation as a floor:
+# after one with the SDC's 5 fF, a smaller set_load changed no arrival (an
+# output of release 1.2's partition read 365.3 ps at 1.44 fF and at 2.88 fF,
+# the figure at 5 fF, against 354.5 and 358.8 ps when the loads are set before
+# the first calculation). The output arcs below sweep the load from 1.44 fF,
+# so the outputs start unloaded. The top's partition pins carry about 0.7 fF.
+set_load 0 [all_outputs]
 
 # parasitics
 # The flow's SPEF is used where it exists, so the views see the figures that the
