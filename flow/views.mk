@@ -194,6 +194,8 @@ VIEWS_TOP_NETLIST  ?= $(VIEWS_TOP_RESULTS)/6_final.v
 VIEWS_TOP_SPEF     ?= $(VIEWS_TOP_RESULTS)/6_final.spef
 VIEWS_PART_NETLIST ?= $(VIEWS_PART_RESULTS)/6_final.v
 VIEWS_PART_SPEF    ?= $(VIEWS_PART_RESULTS)/6_final.spef
+# the partition's supply pins, which carry no timing
+VIEWS_SUPPLY_PINS  ?= VDD VSS
 
 .PHONY: views-top-pins
 
@@ -205,6 +207,7 @@ views-top-pins:
 	    VIEWS_TOP_SIDE=$$side VIEWS_KIT=$$kit VIEWS_MODEL=$(VIEWS_PART)/pme_part_$$corner.lib \
 	    TOP_NETLIST=$(VIEWS_TOP_NETLIST) TOP_SPEF=$(VIEWS_TOP_SPEF) PART_NETLIST=$(VIEWS_PART_NETLIST) \
 	    PART_SPEF=$(VIEWS_PART_SPEF) TOP_SDC=$(VIEWS_ROOT)/constraints/pme_top.sdc FLOW_HOME=$(FLOW_HOME) \
+	    VIEWS_SUPPLY_PINS='$(VIEWS_SUPPLY_PINS)' \
 	      timeout 3600 sta -no_init -threads $(VIEWS_CORES) -exit $(VIEWS_ROOT)/flow/scripts/views_top_pins.tcl \
 	      > $(VIEWS_TOP_PINS)/$${side}_$$corner.log 2>&1; \
 	    grep -q "^CHECK done" $(VIEWS_TOP_PINS)/$${side}_$$corner.log || { tail -5 $(VIEWS_TOP_PINS)/$${side}_$$corner.log; exit 1; }; \

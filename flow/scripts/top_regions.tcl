@@ -246,3 +246,100 @@ for {set k 0} {$k < 8} {incr k} {
     $k [expr {double($guide_x) / $dbu}] [expr {double($y) / $dbu}] [expr {double([polyline_length $path]) / $dbu}] $k]
 }
 puts "QP return guide: $guided registers"
+
+# Isolation clamps at the partitions' edges
+# Each clamp gate takes one partition output, so global placement may set it
+# anywhere on the line to the output's load. A partition's output buffer
+# (BUFx2) then drove up to 22 fF of top wire, which the partition's timing
+# model, a table over a lumped load, reads up to 8.5 ps early at SS and 21 ps
+# at FF against the netlist on the same wire (views-top-pins on release 1.2's
+# top). At the edge of the switched domain the buffer drives a stub, and the
+# clamp, a top cell that the top times as it is, drives the wire. Each clamp
+# is set beside its output pin, in the nearest row outside the partition.
+proc guide_row_spot {rows x y width occupied} {
+  upvar $occupied taken
+  set best ""
+  foreach row $rows {
+    set box [$row getBBox]
+    if {abs(([$box yMin] + [$box yMax]) / 2 - $y) > 6000 || $x < [$box xMin] - 6000 || $x > [$box xMax] + 6000} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set spot [expr {max([$box xMin], min($x - $width / 2, [$box xMax] - $width))}]
+    set spot [expr {$origin + (($spot - $origin) / $site) * $site}]
+    # the nearest free spot of this row, either way
+    set key [$row getName]
+    set free ""
+    for {set step 0} {$step < 40 && $free eq ""} {incr step} {
+      foreach candidate [list [expr {$spot + $step * $site}] [expr {$spot - $step * $site}]] {
+        if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+          continue
+        }
+        set clash 0
+        if {[dict exists $taken $key]} {
+          foreach span [dict get $taken $key] {
+            lassign $span a b
+            if {$candidate < $b && $candidate + $width > $a} {
+              set clash 1
+              break
+            }
+          }
+        }
+        if {!$clash} {
+          set free $candidate
+          break
+        }
+      }
+    }
+    if {$free eq ""} {
+      continue
+    }
+    set cost [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y) + abs($free + $width / 2 - $x)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $row $free]
+    }
+  }
+  return $best
+}
+
+set occupied [dict create]
+set clamps 0
+set partitions 0
+foreach part [$block getInsts] {
+  if {![[$part getMaster] isBlock]} {
+    continue
+  }
+  incr partitions
+  foreach iterm [$part getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal] && [$other getInst] ne $part} {
+        lappend loads [$other getInst]
+      }
+    }
+    set name [[$iterm getMTerm] getName]
+    if {[llength $loads] != 1 || ![string match *u_iso_clamp/* [[lindex $loads 0] getName]]} {
+      utl::error FLW 968 "[$part getName]/$name drives [llength $loads] cells, not one isolation clamp"
+    }
+    set clamp [lindex $loads 0]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$clamp getMaster] getWidth]
+    set best [guide_row_spot $rows_by_y $pin_x $pin_y $width occupied]
+    if {$best eq ""} {
+      utl::error FLW 969 "No row beside [$part getName]/$name for its clamp"
+    }
+    lassign $best cost row x
+    $clamp setOrient [$row getOrient]
+    $clamp setLocation $x [lindex [$row getOrigin] 1]
+    $clamp setPlacementStatus FIRM
+    dict lappend occupied [$row getName] [list $x [expr {$x + $width}]]
+    incr clamps
+  }
+}
+puts "Clamp guide: $clamps isolation clamps beside the outputs of $partitions partitions"

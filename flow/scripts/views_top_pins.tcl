@@ -59,6 +59,12 @@ foreach partition $partitions {
     if {$name eq "$instance/clk" || [get_property $pin direction] ni {input output}} {
       continue
     }
+    # The model lists the supply pins as untimed inputs, and the netlist has
+    # none, so they would stand unpaired on the model's side.
+    if {[string range $name [string length $instance/] end] in $::env(VIEWS_SUPPLY_PINS)} {
+      puts "SUPPLY $name"
+      continue
+    }
     set leaves [list $pin]
     if {$side eq "flat"} {
       set leaves {}
