@@ -244,11 +244,14 @@ proc partition_feed {pin targets} {
   }
   return $feed
 }
+# the next size up for a buffer master's name; a size off the list (such as a
+# BUFx12f that repair_clock_nets chose) steps to the first wider one on it
 proc next_size {master sizes} {
   set at [lsearch $sizes $master]
   if {$at < 0} {
+    set width [[[ord::get_db] findMaster $master] getWidth]
     foreach size $sizes {
-      if {[[[ord::get_db] findMaster $size] getWidth] > [$master getWidth]} {
+      if {[[[ord::get_db] findMaster $size] getWidth] > $width} {
         return $size
       }
     }
