@@ -16,6 +16,11 @@ pme_part  28 of 30 (93.3%)         18 of 20 (90%)           140 s
 pme_top   29 of 30 (96.7%)         17 of 20 (85%)           661 s
 ========  =======================  =======================  ========
 
+With the pixel port kept whole through synthesis (``keep_hierarchy`` on
+``pme_pix_port``), the top's draw was run again (run top_mutants_pp, 2
+threads, 979 s): 29 of 30 (17 of 20 in control logic, 1 more proved
+equivalent), with the same four survivors 5, 91, 105 and 110.
+
 In the partition, 1 mutant was set aside by signoff's rule for RAM pins
 (``u_sram_a``'s enable held by its write request) and 2 control mutants were
 proved equivalent. The top's survivors are the four of top_mutants_s3 below

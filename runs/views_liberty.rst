@@ -281,6 +281,71 @@ the SDC's 8 ps plus the 5.55 ps by which ``u_part7/rst_n`` reads better than
 flat timing at FF, rounded up to 14 ps in place of 23 ps (doc/plan.rst,
 Clocking).
 
+The output tables below 5 fF
+============================
+
+The tables of an output were flat below about 4 fF. A session like the view
+writer's on release 1.2's partition (``flow/scripts/part_views.tcl`` up to
+the output sweep) read ``blk_energy[10]``'s earliest rising arrival at the
+slow corner, with no clock transition and each load set in turn::
+
+  load 5 (SDC)  365.32 ps
+  load 1.44     365.32 ps
+  load 2.88     365.32 ps
+  load 11.52    381.32 ps
+  load 1.44     365.32 ps
+
+and ``sta::delays_invalid`` between the loads changed nothing. Where the
+loads were set before any timing had been computed, the same session read
+354.53 ps at 1.44 fF and 358.80 ps at 2.88 fF. The timer keeps the output
+load of its first delay calculation (the SDC's ``set_load 5``) as a floor,
+and only a larger load moves the arrival. ``views-check`` did not see it,
+since it loads each output with the same 5 fF on both sides; the top's
+partition pins carry about 0.7 fF. ``part_views.tcl`` now sets the outputs'
+load to 0 before its first timing report.
+
+With views written so from release 1.2's routed partition (run vfix, slow
+and fast in sessions of their own) and release 1.2's routed top, model
+minus flat over all pins (ps), beside the views before:
+
+=======  ============  ==================  ==================
+corner   class         views before        vfix
+=======  ============  ==================  ==================
+FF       input hold    -39.4 to +5.6       -39.4 to +5.5
+FF       input setup   -34.2 to +2.0       -34.2 to +2.0
+FF       output hold   -18.4 to +6.6       -18.4 to +1.1
+FF       output setup  +0.9 to +29.6       -1.0 to +21.2
+SS       input hold    -63.0 to +5.6       -63.0 to +5.6
+SS       input setup   -59.7 to +1.9       -59.7 to +1.9
+SS       output hold   +1.4 to +27.9       -13.6 to +1.7
+SS       output setup  -13.3 to +8.5       -1.4 to +8.5
+=======  ============  ==================  ==================
+
+Output hold now reads within 1.7 ps of flat timing on every pin. Against
+the 5 ps bar, vfix still fails at 12 pins:
+
+* ``u_part7/rst_n`` input hold, +5.55 ps at FF and +5.59 ps at SS, and
+  ``u_part4/rst_n`` +5.27 ps at SS (the net seen as one through both levels'
+  wires, above);
+* output setup on long top nets: ``u_part6/blk_energy[7]`` +21.2 ps at FF
+  and +8.5 ps at SS, ``u_part6/blk_energy[6]`` +12.4 ps at FF, and eight more
+  from +5.1 to +6.5 ps. On ``u_part6/blk_energy[7]`` at SS the partition's
+  BUFx2 output buffer drives 22.4 fF: flat timing reads the pin at 827.4 ps
+  and the register 98.9 ps later, the model the pin at 846.9 ps and the
+  register 71.2 ps later, 8.2 ps early in all. A table over a lumped load
+  does not carry the wire's resistance behind a weak driver.
+
+The top therefore sets each isolation clamp beside its partition output pin
+during global placement (``flow/scripts/top_regions.tcl``), so that the
+output buffer drives a stub and the clamp, a top cell, drives the wire.
+Release 1.2's top had the clamps where placement left them, so vfix cannot
+show the effect; the release 1.3 top's ``views-top-pins`` does.
+
+``views-top-pins`` also listed every partition's ``VDD`` and ``VSS`` as
+unpaired failures, since the model lists them as untimed inputs and the
+netlist has no such port. The check now leaves the supply pins out
+(``VIEWS_SUPPLY_PINS``) and names each one it leaves.
+
 What was not run
 ================
 
