@@ -70,11 +70,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The database holds wires but no global route. The stage routes globally
-# again once its edits are in, as the detailed router needs guides for every
-# net.
+# The database holds wires but no global route, and the detailed router
+# needs guides for every net. ECO_GLOBAL_ROUTE chooses how the edits get
+# theirs: "incremental" routes the edited nets into the first route's
+# guides, "whole" routes every net again once the edits are in.
+set global_mode [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] ? $::env(ECO_GLOBAL_ROUTE) : "incremental"}]
+if {$global_mode ni {incremental whole}} {
+  error "ECO: ECO_GLOBAL_ROUTE is $global_mode, neither incremental nor whole"
+}
+puts "ECO: global route $global_mode"
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -congestion_iterations 30
+if {$global_mode eq "incremental"} {
+  global_route -start_incremental
+}
 
 proc cell_signature {block} {
   set cells {}
@@ -177,11 +186,18 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $count signal wires removed"
-# A whole global route in place of an incremental one: on release 1.3's top
-# (run clean13a), whose first global route needed 16 extra iterations to clear
-# its overflow, global_route -end_incremental stayed in FastRoute's maze router
-# for over an hour; the whole route on the same edits ended at once.
-global_route -congestion_iterations 30
+# On release 1.3's top (run clean13a), whose first global route needed 16
+# extra iterations to clear its overflow, global_route -end_incremental stayed
+# in FastRoute's maze router for over an hour, where the whole route on the
+# same edits ended at once (trial ecoexp); so the top routes whole. The
+# partition keeps the incremental route: routed whole, its ECO ended at
+# -0.15 ps of hold against +11.05 ps incrementally on the same database
+# (trial part13e against clean13a).
+if {$global_mode eq "incremental"} {
+  global_route -end_incremental
+} else {
+  global_route -congestion_iterations 30
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args

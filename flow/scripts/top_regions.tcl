@@ -247,7 +247,7 @@ for {set k 0} {$k < 8} {incr k} {
 }
 puts "QP return guide: $guided registers"
 
-# Isolation clamps at the partitions' edges
+# Isolation clamps and feed registers at the partitions' edges
 # Each clamp gate takes one partition output, so global placement may set it
 # anywhere on the line to the output's load. A partition's output buffer
 # (BUFx2) then drove up to 22 fF of top wire, which the partition's timing
@@ -305,6 +305,7 @@ proc guide_row_spot {rows x y width occupied} {
 
 set occupied [dict create]
 set clamps 0
+set feeds 0
 set partitions 0
 foreach part [$block getInsts] {
   if {![[$part getMaster] isBlock]} {
@@ -312,7 +313,56 @@ foreach part [$block getInsts] {
   }
   incr partitions
   foreach iterm [$part getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # An input driven by the partition's feed register (rst_n and
+    # cfg_norm_const) gets its register beside the pin, for the same reason:
+    # the model read u_part7/rst_n's hold 5.55 ps better than flat timing at
+    # FF on release 1.2's top, where an 86 ps edge from the feed register
+    # crossed the channel.
+    if {[$iterm isInputSignal]} {
+      set driver NULL
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match *u_feed/* [$driver getName]]} {
+        continue
+      }
+      # The register's QN reaches the pin through an inverter of the feed,
+      # which goes beside the pin with the register beside it.
+      set cells [list $driver]
+      if {![[$driver getMaster] isSequential]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            foreach other [[$input getNet] getITerms] {
+              if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]
+                  && [string match *u_feed/* [[$other getInst] getName]]} {
+                lappend cells [$other getInst]
+              }
+            }
+          }
+        }
+      }
+      set box [$iterm getBBox]
+      foreach cell $cells {
+        set width [[$cell getMaster] getWidth]
+        set best [guide_row_spot $rows_by_y [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $width occupied]
+        if {$best eq ""} {
+          utl::error FLW 970 "No row beside [$part getName]/[[$iterm getMTerm] getName] for its feed"
+        }
+        lassign $best cost row x
+        $cell setOrient [$row getOrient]
+        $cell setLocation $x [lindex [$row getOrigin] 1]
+        $cell setPlacementStatus FIRM
+        dict lappend occupied [$row getName] [list $x [expr {$x + $width}]]
+      }
+      incr feeds
+      continue
+    }
+    if {![$iterm isOutputSignal]} {
       continue
     }
     set loads {}
@@ -342,4 +392,7 @@ foreach part [$block getInsts] {
     incr clamps
   }
 }
-puts "Clamp guide: $clamps isolation clamps beside the outputs of $partitions partitions"
+puts "Clamp guide: $clamps isolation clamps beside the outputs and $feeds feed registers beside the inputs of $partitions partitions"
+if {$feeds != 17 * $partitions} {
+  utl::error FLW 971 "The clamp guide found $feeds feed registers, not 17 for each partition"
+}
