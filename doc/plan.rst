@@ -410,7 +410,9 @@ module              count  clock        job and place
 ==================  =====  ===========  ==============================================
 ``pme_pix_port``    8      ``clk``      port register, two-entry skid buffer and port
                                         enable at the pipe's pins, transport stage
-                                        beside the partition's pixel edge
+                                        beside the partition's pixel edge; kept
+                                        whole through synthesis, so that each port
+                                        keeps its own enable register
 ``pme_iso_clamp``   8      none         AND gates on VDD on every output of one
                                         partition, at the partition's two pin edges
 ``pme_qp_map``      1      ``clk``      capture register beside each partition's
@@ -460,6 +462,20 @@ pipes 0 to 3 turn south from the central channel and cross their partitions
 on M7 (about 200 um). Their stage-6 register stands in the channel at the
 turn, so they stay under 303 um as well. Taking the mapper at the inner corner
 overstates every distance, since the mapper region lies west of it.
+
+Global placement does not keep the stage-6 registers halfway: their offset
+nets reach all eight pipes, so any spot between the mapper and the output
+register costs the same wire, and in release 1.3's first top (run clean13a)
+pipe 7's stood beside its pins at the west edge, and its path from the
+mapper failed setup by 31 ps after routing. The top's flow therefore sets
+each pipe's stage-6 registers at the midpoint of the channel path from the
+mapper's registers to the pipe's ``qp_valid`` pin before global placement,
+and frees them for legalization after it (``flow/scripts/top_regions.tcl``).
+In the same way it sets each isolation clamp beside the partition output
+that it takes, and each feed register with its output inverter beside the
+partition input that it drives, so that no partition pin drives or is
+driven across a channel (runs/views_liberty.rst, "The output tables below
+5 fF").
 
 Each stage gets the period less the register overheads, with the
 clock-to-output and setup of a scan flop (``SDFHx1_ASAP7_75t_R``) from the
