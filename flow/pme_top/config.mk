@@ -93,11 +93,18 @@ export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PORT_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_SLEW_TARGET = 55
 export CLOCK_SLEW_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# Hold margin over the 8 ps uncertainty: 5.6 ps of drift from the tree
-# stage's estimate to signoff's extraction on D pins (95% of endpoints, 3.6 ps
-# on SI), 5 ps asked of signoff, and the 6.4 ps by which flat timing's
-# reference comes earlier than the top's (release 1.1).
-export HOLD_SLACK_MARGIN = 17
+# Hold margin over the 8 ps uncertainty before routing: signoff's 5 ps and the
+# 3.6 ps by which shift links drift from the tree stage's estimate to
+# signoff's extraction (95% of SI pins), rounded up. The ECO brings every
+# functional path to its own 18 ps on the routed extraction (TOP_ECO_HOLD_MARGIN,
+# which covers the 5.6 ps drift of D pins and flat timing's earlier
+# reference), so this margin only has to hold the shift links, which the ECO
+# judges at less. At 17 ps, as until release 1.3's first tops, a shift link
+# between two flops on one leaf with no wire between them read 12.8 to 13.0 ps
+# and took a hold cell each: with the feed registers set beside the partition
+# pins and the pixel ports kept whole, 328 hold chains ended on SI pins at the
+# tree stage against 104 in release 1.2 (trial top13t).
+export HOLD_SLACK_MARGIN = 10
 # Setup margin of the tree and global-route repairs: signoff's setup is to
 # stay at release 1.1's +28.6 ps or above. With 10 ps here, top12 came out of
 # detailed routing at +7.7 ps and signed off at +8.3 ps, on a wire-buffered

@@ -148,7 +148,7 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 if {$::env(ECO_SHIFT_HOLD)} {
   source $::env(FLOW_SCRIPTS)/shift_hold.tcl
-  shift_hold_repair $::env(ECO_HOLD_MARGIN)
+  shift_hold_repair [expr {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 }
 set_dont_use [get_lib_cells */HB*]
 
