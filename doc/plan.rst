@@ -948,7 +948,9 @@ stage              drift to signoff    signoff   flat loss  margin
 =================  ==================  ========  =========  ======
 partition tree     4 ps (95% of pins)  5 ps      5.2 ps     14 ps
 partition ECO      0.5 ps              5 ps      5.2 ps     11 ps
-top tree           5.6 ps (95% of D)   5 ps      6.4 ps     17 ps
+top tree           3.6 ps (95% of SI)  5 ps      0.7 ps     10 ps
+top ECO, func      see below           5 ps      6.4 ps     18 ps
+top ECO, shift     3.5 ps              5 ps      0.7 ps     10 ps
 =================  ==================  ========  =========  ======
 
 The tree stage covers the drift of 19 endpoints in 20 (3.9 ps on ``SI``,
@@ -962,7 +964,17 @@ take every shift hop on one leaf and double the hold cells.
 
 At the top, the flat loss is the 6.4 ps by which flat timing's reference
 register comes earlier than the top's own on the pixel inputs, and the
-routed ECO repairs to 18 ps (flow/pme_top/top.mk). Two classes
+routed ECO repairs every functional path to 18 ps on its extraction
+(flow/pme_top/top.mk), which covers the 5.6 ps drift of ``D`` pins (95%)
+from the tree stage as well. The tree stage therefore needs to hold only the
+shift links, whose drift is 3.6 ps, and works to 10 ps. Until release 1.3's
+first tops it worked to 17 ps on every path, and every shift link between
+two flops on one leaf with no wire between them (12.8 to 13.0 ps of slack at
+FF) took a hold cell: with the feed registers beside the partition pins and
+the pixel ports kept whole, 328 hold chains ended on ``SI`` pins at the tree
+stage against 104 in release 1.2 (trial top13t). The ECO's shift pass works
+to 10 ps: signoff's 5 ps, the 3.5 ps by which its extraction read better
+than signoff's, and 1.5 ps to spare. Two classes
 need more than the margin gives. The pixel inputs get a last pass with their
 minimum input delay 10 ps earlier. The top's ECO routes the whole level
 again, and on the trials that reroute alone moved single chain links by

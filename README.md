@@ -261,6 +261,8 @@ Open, and weaknesses found:
   boundary (a BUFx2 into 22.6 fF at `u_part6/blk_energy[7]`), not fixed. The
   Vt swap stage's 14 ps on the partitions' clock pins covers the inputs
   (doc/plan.rst), and flat timing judges the rest.
-* The top's hold margin is one figure for every path class, although the
-  flat loss on shift paths is at most 0.7 ps.
+* The top's tree stage repairs hold to 10 ps on every path, and its ECO to
+  18 ps on functional paths and 10 ps on shift links (doc/plan.rst,
+  Clocking); a functional path that drifts more than 10 ps between the tree
+  stage and routing is left to the ECO.
 * The census cannot separate the top ECO's hold cells by pass.
