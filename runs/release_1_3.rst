@@ -285,6 +285,80 @@ the run would not have signed off.
 Commit after 2eb5f79: the ECO stage routes globally as a whole after its
 edits (flow/scripts/part_eco.tcl).
 
+The causes, read on clean13a's top
+----------------------------------
+
+A session on clean13a's routed top before its ECO, with its extraction,
+listed every cell of the worst paths with its place (the SS Liberty, func
+mode). The path to pipe 7's ``skid_head[10]`` left ``g_pipe[7].u_pix_port.enable``
+at (174, 195) um, ran south through buffers to an inverter at (178, 10) um on
+the die's south edge, came back north to (174, 200) um and then went on to
+the skid control at (165, 387) um. Synthesis had merged the eight ports'
+``enable`` registers, which all load ``pipe_enable``, into pipe 7's, and that
+one register drove the skid control of every pipe; its net reached the port
+registers at the south and west edges and at the north margin. The tree
+stage's worst 122 endpoints within 40 ps of their margin were 87 of that
+register's paths to ``skid_head`` and ``skid_tail`` of every pipe, 12 from
+``u_qp_map.offset`` to ``return_offset`` and 2 from ``offset_sot`` to
+``return_sot``. Release 1.2 had the same merged register, at (241, 174) um in
+a die 16 um lower.
+
+After the ECO's reroute (trial ecoexp), ``u_qp_map.offset_sot`` at
+(421, 220) um reached ``return_sot[7]`` at (6, 306) um through 14 buffers
+along the south and west margins, 925 um of wire. The mapper's stage-6
+("transport") registers of every pipe stood beside their output registers
+at the pins; in release 1.2 they lay between, at (123, 96) um for pipe 4, for
+example. Their offset nets reach all eight pipes, so global placement sees no
+cost in where a stage-6 register stands between the mapper and the pins.
+
+The fixes, each in the tree since 4e38f32:
+
+* ``pme_pix_port`` is kept whole through synthesis (``keep_hierarchy``, as
+  ``pme_part_feed`` and ``pme_iso_clamp`` are), so each port keeps its own
+  ``enable`` register. The flow's ``SYNTH_KEEP_MODULES`` could not name it,
+  since synthesis names each port's module after its instance. Cells of a
+  port are named ``g_pipe[k].u_pix_port/...``; ``PORT_CLOCK_UNITS`` and
+  ``port_latency.tcl`` follow.
+* Before global placement, each pipe's stage-6 registers (``return_valid``,
+  ``return_sot``, the six ``return_offset`` bits) are set at the midpoint of
+  the channel path from the mapper's registers to the pipe's ``qp_valid``
+  pin, and freed after it with the mapper's guide (flow/scripts/top_regions.tcl).
+* Each isolation clamp is set beside its partition output pin, and each feed
+  register with its output inverter beside the partition input that it drives
+  (runs/views_liberty.rst, "The output tables below 5 fF").
+* The Vt swap stage also keeps the setup margin at the swapped flop's own
+  inputs.
+* The top's tree stage sized a late partition's feed with the name of a
+  master where it needed the master, and stopped (``invalid command name
+  "BUFx12f_ASAP7_75t_L"``) once a partition came in more than 12 ps late, as
+  in trial top13t's first run.
+
+Trial top13t (13 threads, clean13a's partition and its views written again
+with the outputs unloaded first) read at the tree stage 3 endpoints short of
+the 35 ps setup margin, the worst a shift link from ``carry_word`` of pipe 4
+(-456.9 ps, a path that only the flow's unnamed mode times at 943 ps), where
+clean13a had 84 with the worst at -108.5 ps on ``skid_head``. Its global
+route read 20 endpoints short of the margin, the worst
+``g_pipe[5].u_pix_port/pix_ready`` at -60.1 ps against -190.3 ps in clean13a
+(release 1.2: -57.1 ps).
+
+Hold cells at the tree stage
+----------------------------
+
+The same trial took 1,051 hold cells at the tree stage, against 574 in
+clean13a and 568 in release 1.2. Counted by the pin that each chain ends on,
+328 chains ended on ``SI`` pins (release 1.2: 104): 102 between the feed
+registers that now stand side by side at the partition pins, and 99 between
+``carry_word`` registers of the pixel ports. A session at FF on the tree
+stage's database read one of them, from ``g_pipe[4].u_feed/part_norm_const[4]``
+to ``[3]`` on the same leaf and 1.4 um apart, at 12.8 ps of hold slack with
+no cell, under the tree stage's margin of 17 ps. The margin was one figure
+for every path class; the shift links drift only 3.6 ps to signoff, and the
+ECO brings every functional path to 18 ps on its extraction anyway. The tree
+stage now works to 10 ps and the ECO's shift pass to 10 ps (doc/plan.rst,
+Clocking). Trial top13t run again from its placement with those margins took
+614 hold cells at the tree stage, 30 chains on ``SI`` pins.
+
 What stays open
 ---------------
 
