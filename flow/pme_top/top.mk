@@ -137,7 +137,12 @@ TOP_ECO_SHIFT_HOLD_MARGIN ?= 10
 TOP_ECO_SETUP_MARGIN ?= 30
 TOP_ECO_SETUP_FLAGS  ?= -skip_buffering -skip_gate_cloning
 TOP_ECO_SLEW_MARGIN  ?= 20
-ECO_CLOCK_SLEW_TARGET ?= 68
+# Clock pins at SS above which the ECO splits a leaf, before its reroute.
+# Signoff's 60 ps at TT is about 70.4 ps at SS, and the reroute moved a pin
+# by up to 10.3 ps; at 68 ps, trial top13t's port tap porttap_clk_13 came out
+# of the reroute at 70.8 ps at SS (63.6 ps at TT, 13 pins over), and a port
+# tap keeps its size for the tap trim.
+TOP_ECO_CLOCK_SLEW_TARGET ?= 60
 # Signoff's 60 ps at TT is about 70.4 ps at SS (64.06 against 75.14 ps on
 # the same pin of top14b), and the full reroute moved a pin by up to 10.3 ps
 # (clock_resize.tcl): drivers of pins over 60 ps at SS are sized up first.
@@ -152,7 +157,7 @@ top-eco:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)' ECO_TAP_TRIM=1 \
-	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(TOP_ECO_CLOCK_SLEW_RESIZE) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=1 ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) \
+	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(TOP_ECO_CLOCK_SLEW_RESIZE) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=1 ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) \
 	  ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA) ECO_GLOBAL_ROUTE=whole
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/hold_vt_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_vt \
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_VT_HOLD_TARGET=$(TOP_ECO_VT_HOLD_TARGET) ECO_VT_CLOCK_SLEW=$(TOP_ECO_VT_CLOCK_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \

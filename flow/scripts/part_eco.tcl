@@ -145,7 +145,23 @@ if {$::env(ECO_REPAIR_DESIGN)} {
 # The hold margin covers the few picoseconds that flat timing reads worse than
 # the partition alone.
 unset_dont_use [get_lib_cells */HB*]
+# The flops' SI hold checks carry no scan-enable condition, so the func pass
+# would take every shift link to the functional margin as well. Where the
+# shift pass follows with a margin of its own, the func pass leaves the SI
+# pins to it (trial top13t: 106 hold cells between the feed registers and 97
+# between carry_word registers, one on each link of two flops on one leaf).
+set eco_si_pins {}
+if {$::env(ECO_SHIFT_HOLD) && [info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
+  set eco_si_pins [get_pins -quiet -hierarchical */SI]
+  if {[llength $eco_si_pins]} {
+    set_false_path -hold -to $eco_si_pins
+  }
+  puts "ECO: func hold pass leaves [llength $eco_si_pins] SI pins to the shift pass"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+if {[llength $eco_si_pins]} {
+  reset_path -hold -to $eco_si_pins
+}
 if {$::env(ECO_SHIFT_HOLD)} {
   source $::env(FLOW_SCRIPTS)/shift_hold.tcl
   shift_hold_repair [expr {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
