@@ -160,7 +160,7 @@ if {$::env(ECO_SHIFT_HOLD) && [info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 if {[llength $eco_si_pins]} {
-  reset_path -hold -to $eco_si_pins
+  unset_path_exceptions -hold -to $eco_si_pins
 }
 if {$::env(ECO_SHIFT_HOLD)} {
   source $::env(FLOW_SCRIPTS)/shift_hold.tcl
