@@ -359,6 +359,53 @@ stage now works to 10 ps and the ECO's shift pass to 10 ps (doc/plan.rst,
 Clocking). Trial top13t run again from its placement with those margins took
 614 hold cells at the tree stage, 30 chains on ``SI`` pins.
 
+Trial top13t through signoff
+----------------------------
+
+Trial top13t then ran the top's route, ECO and final stages at 13 threads
+(commit 525980e: the tree stage at 10 ps, the ECO's shift pass at 10 ps) on
+clean13a's partition. Its ECO started from +12.9 ps of setup and -7.5 ps of
+hold on its extraction, the worst path from ``u_csr_regs.part_rst_n`` at
+(408, 204) um to ``g_pipe[5].u_pix_port/pix_ready`` beside the west edge,
+about 600 um of channel through 14 buffers. The tap trim moved the port taps,
+the setup pass found nothing under 30 ps, and after the reroute the stage
+read +61.2 ps of setup and -3.9 ps of hold; the Vt swap stage moved 10 flops
+and left +6.65 ps. Signoff on that top (``--only`` the layout and timing
+checks, run top13t, 4 threads)::
+
+  PASS  slack        45 of 45 items passed
+  FAIL  clocks       21 of 24 items passed
+        fail slew/func/TT: 63.568 ps (at most 60), g_pipe[1].u_pix_port/port_word[0]$_DFF_P_/CLK; 13 of 1779 pins over
+  figures: ... power_mw=367.4 period_ns=0.943 setup_slack_ns=0.071073 hold_slack_ns=0.006645 ...
+
+Setup read +71.1 ps (the job asks +28.6 ps) and hold +6.6 ps. The clock
+pins over 60 ps at TT hang on port tap ``porttap_clk_13`` (BUFx16f), which
+the Vt swap stage read at 70.8 ps at SS with no faster flavor in the top's
+libraries. The ECO had split leaves only above 68 ps at SS before its
+reroute, which moves a clock pin by up to 10.3 ps, and it keeps a port
+tap's size for the tap trim. The top's split threshold is now 60 ps
+(``TOP_ECO_CLOCK_SLEW_TARGET``; the partition keeps 68 ps under its own
+name, since the two files had shared one).
+
+The census of that top (``make census-top``) read 1,398 hold cells: 458 on
+the pixel inputs, 531 on shift links, 380 on other data paths and 29 into
+the partitions, so 940 off the pixel inputs against the target of 700
+(release 1.2: 377). Two causes:
+
+* The ECO's func pass works to 18 ps in func mode, and the flops' ``SI``
+  hold checks carry no scan-enable condition (a session on the trial's
+  routed top read a chain link at +16.9 ps with scan enable held at 0), so
+  every shift link between two flops on one leaf took a cell there: 106
+  between the feed registers and 97 between ``carry_word`` registers. The
+  func pass now leaves the ``SI`` pins to the shift pass and its 10 ps.
+* 86 chains end on ``u_qp_map.pending_energy`` from ``carry_energy``, 54 on
+  ``carry_energy`` from ``capture_energy`` and 36 on ``pending_energy`` from
+  ``pending_valid``. On the path from ``carry_energy[75]`` to
+  ``pending_energy[75]`` at FF the capture clock came 85 ps after the
+  launch once the common path was credited: the capture leaf
+  (``clkbuf_leaf_91_clk_regs``) sits behind two wire buffers and a 48.5 ps
+  last stage. Release 1.2 had 87 such data cells in all. Not fixed.
+
 What stays open
 ---------------
 

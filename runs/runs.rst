@@ -151,6 +151,7 @@ clean13a partition     routed       +34.4     0         +11.0      0           r
 clean13a top           routed       -34.7     -291.7    -15.9      0           (2) before its ECO; the ECO's incremental global route did not end
 ecoexp                 routed       -31.4     -57.3     +5.5       0           (2) clean13a top's ECO with a whole global route; 0 DRC, setup missed
 vfix                   views        n/a       n/a       n/a        n/a         release 1.2 views with the outputs unloaded first: output hold within 1.7 ps
+top13t                 routed       +71.1     0         +6.6       0           525980e's top on clean13a's partition: clocks FAIL (63.6 ps at TT)
 top_mutants_pp         RTL          n/a       n/a       n/a        n/a         top mutants with the pixel port kept whole: 29 of 30, 17 of 20
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
