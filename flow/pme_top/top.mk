@@ -137,12 +137,12 @@ TOP_ECO_SHIFT_HOLD_MARGIN ?= 10
 TOP_ECO_SETUP_MARGIN ?= 30
 TOP_ECO_SETUP_FLAGS  ?= -skip_buffering -skip_gate_cloning
 TOP_ECO_SLEW_MARGIN  ?= 20
-# Clock pins at SS above which the ECO splits a leaf, before its reroute.
-# Signoff's 60 ps at TT is about 70.4 ps at SS, and the reroute moved a pin
-# by up to 10.3 ps; at 68 ps, trial top13t's port tap porttap_clk_13 came out
-# of the reroute at 70.8 ps at SS (63.6 ps at TT, 13 pins over), and a port
-# tap keeps its size for the tap trim.
-TOP_ECO_CLOCK_SLEW_TARGET ?= 60
+# Clock pins at SS above which the ECO splits a leaf, before its reroute,
+# once the drivers over TOP_ECO_CLOCK_SLEW_RESIZE are sized (port taps too,
+# flow/scripts/clock_resize.tcl). At 60 ps the split took registers off four
+# port taps, and four of them stood 48.1 ps from the mean at signoff (limit
+# 47.15 ps, trial top13t's third ECO).
+TOP_ECO_CLOCK_SLEW_TARGET ?= 68
 # Signoff's 60 ps at TT is about 70.4 ps at SS (64.06 against 75.14 ps on
 # the same pin of top14b), and the full reroute moved a pin by up to 10.3 ps
 # (clock_resize.tcl): drivers of pins over 60 ps at SS are sized up first.

@@ -9,10 +9,12 @@
 # before and 75.1 ps after, and signoff failed it at 64.1 ps against 60 ps at
 # TT. A pin over the given target at SS has its driver sized up within its
 # family and threshold voltage until the pin meets it or the largest size is
-# reached; a driver that gains less than 1 ps keeps its size. Port taps keep
-# theirs, since the tap trim that follows aims them by their delay buffers
-# and a size changes their delay (their pins moved by 2.7 ps at most in
-# top14b, and read 65.6 ps at most before it). Sizing keeps every net and its extracted wires, so the hold pass
+# reached; a driver that gains less than 1 ps keeps its size. Port taps are
+# sized too: the tap trim that follows aims each tap by its delay buffers on
+# the same extraction, so it takes up a size's change of delay. Kept at its
+# size, trial top13t's porttap_clk_13 (BUFx16f) came out of the reroute at
+# 70.8 ps at SS, and split below the split threshold instead, the split's
+# registers stood 48.1 ps from the mean against signoff's 47.15 ps. Sizing keeps every net and its extracted wires, so the hold pass
 # that follows times it fully; the split pass (clock_slew.tcl) still takes
 # pins over its own, higher target.
 
@@ -33,10 +35,6 @@ proc resize_clock_drivers {target} {
   }
   set resized 0
   dict for {name pins} $drivers {
-    if {[string match porttap_* $name]} {
-      puts "Clock resize: $name is a port tap, which the tap trim aims, and keeps its size"
-      continue
-    }
     set inst [[ord::get_db_block] findInst $name]
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> base tail]} {

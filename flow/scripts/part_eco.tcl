@@ -167,6 +167,12 @@ if {$::env(ECO_SHIFT_HOLD)} {
   shift_hold_repair [expr {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 }
 set_dont_use [get_lib_cells */HB*]
+# The port pass below works to the functional margin too, and on trial
+# top13t it took 392 cells, nearly all on shift links, once the func pass had
+# left them; so the SI pins stay with the shift pass there as well.
+if {[llength $eco_si_pins]} {
+  set_false_path -hold -to $eco_si_pins
+}
 
 # Top only: the pixel inputs again, counted against the flat reference, with
 # the delay cells barred (port_hold.tcl). Every other path already meets the
@@ -177,6 +183,9 @@ set_dont_use [get_lib_cells */HB*]
 if {$::env(ECO_PORT_HOLD_EXTRA) > 0} {
   source $::env(FLOW_SCRIPTS)/port_hold.tcl
   port_hold_repair $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_HOLD_EXTRA)
+}
+if {[llength $eco_si_pins]} {
+  unset_path_exceptions -hold -to $eco_si_pins
 }
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}$::env(ECO_SETUP_FLAGS)
