@@ -406,6 +406,36 @@ the partitions, so 940 off the pixel inputs against the target of 700
   (``clkbuf_leaf_91_clk_regs``) sits behind two wire buffers and a 48.5 ps
   last stage. Release 1.2 had 87 such data cells in all. Not fixed.
 
+The top's ECO again on trial top13t
+-----------------------------------
+
+The ECO stage was run again on trial top13t's routed database (8 threads),
+each time from the flow's routed top, with the fixes above:
+
+* Second ECO (commit 93d5ca5, split threshold 60 ps, func pass without the
+  ``SI`` pins): stopped at ``reset_path``, which OpenROAD's timer does not
+  have; ``unset_path_exceptions`` serves (96b534e).
+* Third ECO (96b534e): the stage read +48.7 ps of setup and +5.49 ps of hold
+  after its reroute, and the Vt swap stage moved 7 flops, with no clock pin
+  over 66 ps at SS. Signoff (``--only`` the layout and timing checks, run
+  top13t_eco3): setup +65.9 ps and hold +9.1 ps, clock pin slew within
+  60 ps, but two new misses::
+
+    FAIL  electrical   16 of 19 items passed
+          fail slew/func/SS: 1 pins over; worst u_qp_map.capture_energy[82]$_DFF_P_/D 0.3501 ns (at most 0.32)
+    FAIL  clocks       22 of 24 items passed
+          fail port_skew/func/SS/clk: 0.0481 ns (at most 0.04715), g_pipe[3].u_pix_port/port_valid$_DFF_P_/CLK at 0.6414, mean 0.5933; 4 of 176 port registers over
+
+  The split at 60 ps had taken registers off four port taps, behind a buffer
+  that the tap trim does not aim. ``capture_energy[82]`` stands at
+  (378.6, 207.4) um beside the mapper, 148 um from its BUFx3 driver. Its
+  census read 1,421 hold cells: the func pass had left the ``SI`` pins, but
+  the port hold pass, at the functional margin too, took 392 cells on them.
+* Fourth ECO (cc0e3e6): the port pass also leaves the ``SI`` pins (22
+  endpoints there against 439), port taps are sized like other clock drivers
+  before the tap trim (``porttap_clk_13`` BUFx16f to BUFx24, 65.8 to 61.2 ps
+  at SS), and the split threshold is 68 ps again.
+
 What stays open
 ---------------
 
