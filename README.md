@@ -27,15 +27,21 @@ Release 1.2 stays the release and can be built again: check out commit
 can still be built the same way from commit 661fb82 (runs/clean_run.rst
 holds its record).
 
-**Release 1.3 is not signed off yet.** The tree from commit 2eb5f79 on
-builds the energy window at W = 7 (chosen again for the statement's size,
-runs/energy_win.rst) and the partition's Liberty brought to its routed
-netlist (runs/views_liberty.rst). Its clean-checkout run, clean13a, signed
-off the partition (**SIGNOFF PASS pme_part: 28 passed**, 29 in its release
-run) at 22,329 cells as placed, but the top did not come through its ECO
-stage, and a trial of that ECO with the stage's global route fixed missed
-setup by 31.4 ps (runs/release_1_3.rst, "Release 1.3 from a clean checkout"). The
-release 1.3 column below holds what that run measured.
+**Release 1.3 is not signed off, and release 1.2 stays the release.** The
+tree from commit 2eb5f79 on builds the energy window at W = 7 (chosen again
+for the statement's size, runs/energy_win.rst) and the partition's Liberty
+brought to its routed netlist (runs/views_liberty.rst). The second
+clean-checkout run of release 1.3, clean13c (commit 525980e, `make signoff`
+at 13 threads), signed off the partition (**SIGNOFF PASS pme_part: 28
+passed**, 29 in its release run) and built the top to GDS with setup
++71.1 ps and hold +6.6 ps at signoff, but the top's whole run read
+**SIGNOFF FAIL pme_top: 28 passed; failed: clocks**: 13 clock pins behind one
+port tap of pipe 1 reach 63.6 ps of slew at TT against 60 ps. The top also
+takes 940 hold cells off the pixel inputs against the job's 700, and
+`views-check` and `views-top-pins` fail (runs/release_1_3.rst, "Release 1.3
+from a clean checkout, second run"). The ECO stage has since been changed
+for both misses and run again on a trial copy of that top; the state of
+that work is in the same record.
 
 ## Targets and results
 
@@ -76,22 +82,30 @@ column is the clean-checkout run of 661fb82.
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
 
-The release 1.3 run (clean13a, commit 2eb5f79) so far, against release 1.2:
+The release 1.3 run (clean13c, commit 525980e) against release 1.2; the
+partition's figures equal those of the first run, clean13a:
 
-| figure | target | release 1.3 (clean13a) | release 1.2 |
+| figure | target | release 1.3 (clean13c) | release 1.2 |
 |---|---|---|---|
 | energy window `ENERGY_WIN` | 3 to 7, the width nearest the size | 7 | 3 |
 | partition cells as placed | about 22,000 | 22,329 (+1.5%, design report count) | 19,740 |
-| whole block cells as placed | about 186,000 | top not finished; 178,632 in the eight partitions | 168,562 |
+| whole block cells as placed | about 186,000 | 190,155 (8 x 22,329 and 11,523 at the top, +2.2%) | 168,562 |
 | partition setup / hold at signoff | at least +5.0 / +5 ps | +34.4 / +11.0 ps | +50.9 / +12.1 ps |
+| top setup / hold at signoff | at least +28.6 / +5 ps | +71.1 / +6.6 ps | +42.9 / +8.8 ps |
+| top signoff | SIGNOFF PASS | **FAIL**, clocks: 63.6 ps of clock pin slew at TT on 13 pins | PASS |
+| flat timing | at least +5 ps setup and hold in every mode | +34.4 ps setup; hold +6.6 ps func and iso, **+2.0 ps shift** | +42.9 / +8.8 ps |
 | partition hold cells | at most 2,000 | 868 | 770 |
+| top hold cells off the pixel inputs | at most 700 | **940** (census of the identical trial top13t) | 377 |
+| top hold cells on the pixel inputs | the fewest that keep setup | 458 | 551 |
 | partition mean insertion at SS / FF (views) | at most 260 ps | 224.8 / 148.7 ps | 227.4 / 151.3 ps |
-| partition port skew, clock pin slew | 47 ps, 60 ps | 30.0 ps, 51.6 ps | 19.3 ps, 51.6 ps |
+| top mean `clk` insertion at SS (views) | at most 620 ps | 582.5 ps | 607.0 ps |
+| port skew, clock pin slew | 47 ps, 60 ps | partition 30.0 / 51.6 ps, top 34.0 / **63.6** ps | 19.3 / 51.6, 41.6 / 55.8 ps |
 | partition outline and utilization | 52%, within 20,292 um2 | 112.464 x 178 um (20,019 um2), 51.9% (52.3% in signoff's figure) | 107.856 x 178 um, 52.1% |
-| partition power on the workload (TT) | measured | 44.92 mW, 33.02 mW of it in the SRAMs | 43.83 mW, 33.02 mW |
-| partition static IR drop | 0.4% | 0.22% | 0.35% |
-| partition mutants | 85% of 30, 70% of 20 in control | 28 / 18 | 28 / 17 |
-| partition Liberty against its netlist | within +5 / -10 ps at every port, SS and FF | passes on release 1.2's databases (views_r12_arcs); release 1.3's `views-check` not reached | failed every port |
+| top outline | within 287,766 um2 | 651 x 434 um less the 217 um notch (235,445 um2; bounding box 282,534 um2) | 218,405 um2 |
+| partition / top power on the workload (TT) | measured | 44.92 / 367.4 mW | 43.83 / 358.81 mW |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.22%, top 1.47% | 0.35%, 1.12% |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 / 18, top 29 / 17 | 28 / 17, 29 / 17 |
+| partition Liberty against its netlist | within +5 / -10 ps at every port, SS and FF | **fails** on output setup, up to +6.7 ps (`views-check`) | failed every port |
 
 Release 1.2 against the targets of its own job (runs/release_1_2.rst, "Before
 and after"):
@@ -215,25 +229,36 @@ What release 1.2 changed, with the RTL as released:
 * A last stage after the top's ECO (flow/scripts/hold_vt_swap.tcl) moves the
   launching flop of each hold path under 8 ps to a slower flavor of the same
   cell, so that no wire changes. It judges the paths into the partitions
-  with 23 ps of hold uncertainty on their clock pins, since the partition's
-  views read input hold up to 14.8 ps better than flat timing. In the
-  release run it moved five flops to RVT.
+  with 14 ps of hold uncertainty on their clock pins (23 ps until the
+  partition's views were re-timed, doc/plan.rst), and keeps the setup
+  margin at a swapped flop's own inputs as well as at its outputs. In
+  release 1.2's run it moved five flops to RVT.
 
 Open, and weaknesses found:
 
-* Release 1.3's clean-checkout run (clean13a) did not finish. Its top
-  reached the ECO stage at -34.7 ps of setup, on the path from pipe 7's port
-  `enable` register in the central channel to its skid registers at the
-  north edge (about 200 um of wire, with the capture on the port tap 128 ps
-  ahead), and the stage's incremental global route did not end; the run was
-  stopped. The stage now routes globally as a whole (flow/scripts/part_eco.tcl).
-  Run so on a copy of that top (trial ecoexp), it routed clean but read
-  -31.4 ps of setup at `u_qp_map.return_sot[7]`. Release 1.3 is therefore
-  not released (runs/release_1_3.rst).
-* The Vt swap stage judges setup on the outputs of a flop that it swaps but
-  not at the flop's own `D` pin: in trial ecoexp three swapped skid
-  registers of pipe 6 came out -11.0 to -8.4 ps.
-
+* Release 1.3's second clean-checkout run (clean13c, 525980e) failed the
+  top's signoff on clock pin slew: port tap `porttap_clk_13` (BUFx16f)
+  came out of the ECO's reroute at 70.8 ps at SS, and the ECO neither split
+  it (threshold 68 ps) nor sized it (port taps kept their size). The top
+  also took 940 hold cells off the pixel inputs (target 700): the ECO's func
+  and port hold passes took every shift link to 18 ps, since the flops' `SI`
+  checks carry no scan-enable condition, and 176 chains fill an 85 ps skew
+  between leaves in the QP mapper (`carry_energy` to `pending_energy`).
+  Flat shift hold read +2.0 ps against the 5 ps asked.
+* Since 525980e the ECO leaves the `SI` pins to its shift pass (10 ps),
+  sizes port taps before the tap trim and splits at 68 ps. On the trial copy
+  of clean13c's top these changes were run as described in
+  runs/release_1_3.rst ("The top's ECO again on trial top13t"); no clean run
+  has used them.
+* `make views-check` fails on release 1.3's partition at output setup (up
+  to +6.7 ps, model optimistic), since the views now sweep the output load
+  from 1.44 fF with the outputs unloaded first; inside the top
+  (`views-top-pins`) output hold reads within 2.9 ps of flat timing, but
+  output setup up to 7.0 ps and `rst_n` input hold up to 11.3 ps optimistic,
+  where the feed's INVx1 now drives the partition pin directly.
+* The top's broadcast of `pipe_enable` (`u_csr_regs.part_rst_n`) to every
+  pixel port's ready and transport registers is the worst path before the
+  ECO (+12.9 ps to pipe 5, about 600 um of channel).
 * The ECO stage still removes every signal wire and routes the whole level
   again. Three ways of keeping the other nets' wires failed
   (runs/eco_route.rst): held as special wiring, the output failed signoff on
