@@ -436,6 +436,53 @@ each time from the flow's routed top, with the fixes above:
   before the tap trim (``porttap_clk_13`` BUFx16f to BUFx24, 65.8 to 61.2 ps
   at SS), and the split threshold is 68 ps again.
 
+Release 1.3 from a clean checkout, second run
+=============================================
+
+Run clean13c was one ``make signoff`` (scripts/signoff_all.sh, 13 threads) in
+a fresh clone of commit 525980e beside the locked-limits folder, with an
+empty build folder, from 23:34:55 UTC. A first attempt at 3a18174 (clean13b)
+was stopped in its partition stages once trial top13t showed the tree
+stage's hold cells on the shift links, and its folder removed. Trial top13t
+ran beside clean13c at 13 threads on clean13a's partition, and clean13c's
+top reached its ECO with the trial's figures to the picosecond (+12.91 ps of
+setup, -7.51 ps of hold); its signoff figures equal the trial's.
+
+====================  =======  ==================================================================
+step                  seconds  result
+====================  =======  ==================================================================
+part-flow             3,064    the partition from RTL to GDS
+part-eco              1,627    incremental global route after the edits, as in clean13a
+part-views            116      Liberty at three corners, one session each
+signoff-part          926      beside top-route, 4 threads: ``SIGNOFF PASS pme_part: 28 passed``
+release-part          847      ``SIGNOFF PASS pme_part: 29 passed``
+top-route             2,623    the top from RTL to its routed database
+top-eco               1,683    the ECO and the Vt swap stage
+top-final             68
+views                 160      mean ``clk`` insertion 582.5 ps at SS, 370.7 ps at FF
+views-check           81       **failed**: output setup up to +6.7 ps (model optimistic)
+views-top-pins        290      **failed**: output setup up to +7.0 ps, ``rst_n`` input hold up to
+                               +11.3 ps (model optimistic)
+signoff-top           2,393    ``SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: clocks``
+====================  =======  ==================================================================
+
+The top's whole run::
+
+  FAIL  clocks       21 of 24 items passed, 170 s
+        fail slew/func/TT: 63.568 ps (at most 60), g_pipe[1].u_pix_port/port_word[0]$_DFF_P_/CLK; 13 of 1779 pins over
+  PASS  slack        45 of 45 items passed, 76 s
+  PASS  electrical   19 of 19 items passed, 73 s
+  PASS  gatesim      16 of 16 items passed, 197 s
+  PASS  lvs          7 of 7 items passed, 582 s
+  PASS  ir           3 of 3 items passed, 658 s
+  PASS  mutants      2 of 2 items passed, 730 s
+  PASS  drc          3 of 3 items passed, 2388 s
+  figures: ... placed_cells=11523 ... power_mw=367.4 ... setup_slack_ns=0.071073 hold_slack_ns=0.006645 ... port_skew_ns=0.0340 ... ir_drop_pct=1.47
+
+Flat timing (``make flat-timing``, own check) read setup +34.4 ps in func
+and iso, hold +6.6 ps in func and iso and +2.0 ps in shift, below the job's
+5 ps. The clamp check, scan chain checks and the assertion check passed.
+
 What stays open
 ---------------
 
