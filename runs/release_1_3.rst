@@ -486,25 +486,21 @@ and iso, hold +6.6 ps in func and iso and +2.0 ps in shift, below the job's
 What stays open
 ---------------
 
-* Release 1.3 is not released, and release 1.2 stays the release. Only its
-  partition has signed off from a clean checkout (clean13a).
-* The top's setup at the 651 x 434 um outline: pipe 7's ``enable`` register
-  sits in the central channel beside the transport stage, 200 um from the
-  skid registers on the port's tap, and after the ECO's reroute the QP
-  mapper's ``return_sot`` paths fail by 31 ps. Neither was seen in release
-  1.2, whose die was 16 um lower and 24 um narrower.
-* The Vt swap stage does not judge setup at the ``D`` pin of a flop that it
-  swaps.
-* The top's mean insertion at the new outline is measured only on the
-  placement estimate (675.0 ps at the tree stage, against 715.6 ps in
-  release 1.2); no views of a release 1.3 top exist.
-* The partition's Liberty passes ``views-check`` only on release 1.2's
-  databases (views_r12_arcs). Inside release 1.2's routed top
-  ``views-top-pins`` still fails on single outputs, up to 12.3 ps better
-  through the model than flat at SS hold, where a weak output buffer's wire
-  crosses the boundary, and on ``u_part7/rst_n`` by 5.6 ps at FF hold.
+* Release 1.3 is not released, and release 1.2 stays the release. Its
+  partition signed off twice from a clean checkout (clean13a, clean13c); its
+  top did not (clean13c: clocks).
+* The top's clock pin slew behind port taps after the ECO's reroute, and
+  the top's hold cells off the pixel inputs (940 against 700): the ECO
+  changes after 525980e address both and were run only on trial top13t.
+* The 85 ps skew between the QP mapper's leaves (``carry_energy`` to
+  ``pending_energy``) that 176 hold chains fill.
+* Flat shift hold +2.0 ps (job: 5 ps).
+* ``views-check`` on release 1.3's partition: output setup up to +6.7 ps
+  optimistic at the SDC's 5 fF. ``views-top-pins``: output setup up to
+  +7.0 ps and ``rst_n`` input hold up to +11.3 ps optimistic.
 * The power and drop split of item 6 and the drop maps were not made for
-  release 1.3, since its top has no signoff run. The census now splits the
-  energy units and the SRAMs: on release 1.2's partition run the energy
-  units read 1.628 mW, the kit's SRAM views 18.0 mW and signoff's added SRAM
-  power 15.0 mW.
+  release 1.3's top. The census splits the energy units and the SRAMs: on
+  release 1.2's partition run the energy units read 1.628 mW, the kit's SRAM
+  views 18.0 mW and signoff's added SRAM power 15.0 mW. Release 1.3's top
+  reads 367.4 mW with 44.92 mW a partition (release 1.2: 358.81 and
+  43.83 mW) and 1.47% of static drop.
