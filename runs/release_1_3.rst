@@ -434,7 +434,26 @@ each time from the flow's routed top, with the fixes above:
 * Fourth ECO (cc0e3e6): the port pass also leaves the ``SI`` pins (22
   endpoints there against 439), port taps are sized like other clock drivers
   before the tap trim (``porttap_clk_13`` BUFx16f to BUFx24, 65.8 to 61.2 ps
-  at SS), and the split threshold is 68 ps again.
+  at SS), and the split threshold is 68 ps again. After the reroute the
+  stage read +31.4 ps of setup and -3.6 ps of hold; the Vt swap stage moved
+  8 flops and left +5.68 ps of hold, with no clock pin over 66 ps at SS.
+  Signoff (``--only`` the layout and timing checks, run top13t_eco4)
+  passed clocks (24 of 24) and slack (45 of 45), and failed one data pin::
+
+    FAIL  electrical   16 of 19 items passed
+          fail slew/func/SS: 1 pins over; worst u_qp_map.capture_energy[78]$_DFF_P_/D 0.3395 ns (at most 0.32)
+
+  Its census read 996 hold cells: 461 on the pixel inputs, 126 on shift
+  links, 380 on other data paths and 29 into the partitions, so 535 off the
+  pixel inputs against the target of 700.
+
+The capture registers of the QP path stand beside the mapper, where the
+plan puts them beside the partition pins after the clamp (doc/plan.rst, "QP
+path", stage 1). With the clamps now at the pins, the wire from clamp to
+capture register crosses the channel, and in the third and fourth ECOs one
+such net (148 um from a BUFx3 at SS) came out of the reroute over the
+320 ps slew limit. Setting each capture register beside its clamp, as the
+clamps are set, is the next change; it was not made or run.
 
 Release 1.3 from a clean checkout, second run
 =============================================
@@ -491,7 +510,9 @@ What stays open
   top did not (clean13c: clocks).
 * The top's clock pin slew behind port taps after the ECO's reroute, and
   the top's hold cells off the pixel inputs (940 against 700): the ECO
-  changes after 525980e address both and were run only on trial top13t.
+  changes after 525980e took trial top13t's copy of that top to clocks
+  PASS and 535 cells (fourth ECO), but left one capture register's data
+  pin at 339.5 ps of slew at SS. No clean run has used them.
 * The 85 ps skew between the QP mapper's leaves (``carry_energy`` to
   ``pending_energy``) that 176 hold chains fill.
 * Flat shift hold +2.0 ps (job: 5 ps).

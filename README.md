@@ -11,6 +11,9 @@ the slow corner, with six SRAMs in each partition.
 
 ![routed top of release 1.2 with its eight partitions](runs/pme_top_final.png)
 
+Release 1.3's routed top from run clean13c (not signed off) is
+runs/pme_top13_final.png.
+
 **Release 1.2 passes signoff at both levels and every own check, in one
 `make signoff` from a clean checkout** (commit 1232106, runs/release_1_2.rst,
 section "Release 1.2 from a clean checkout"). That run built both levels from
@@ -246,10 +249,13 @@ Open, and weaknesses found:
   between leaves in the QP mapper (`carry_energy` to `pending_energy`).
   Flat shift hold read +2.0 ps against the 5 ps asked.
 * Since 525980e the ECO leaves the `SI` pins to its shift pass (10 ps),
-  sizes port taps before the tap trim and splits at 68 ps. On the trial copy
-  of clean13c's top these changes were run as described in
-  runs/release_1_3.rst ("The top's ECO again on trial top13t"); no clean run
-  has used them.
+  sizes port taps before the tap trim and splits at 68 ps. Run on the trial
+  copy of clean13c's top (runs/release_1_3.rst, "The top's ECO again on
+  trial top13t"), they took clock pin slew within the limit and the hold
+  cells off the pixel inputs to 535, but one QP capture register's data pin
+  came out at 339.5 ps of slew at SS (limit 320 ps): the capture registers
+  stand beside the mapper, not beside the clamps as the plan has them. No
+  clean run has used these changes.
 * `make views-check` fails on release 1.3's partition at output setup (up
   to +6.7 ps, model optimistic), since the views now sweep the output load
   from 1.44 fF with the outputs unloaded first; inside the top
