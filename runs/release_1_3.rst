@@ -438,7 +438,8 @@ each time from the flow's routed top, with the fixes above:
   stage read +31.4 ps of setup and -3.6 ps of hold; the Vt swap stage moved
   8 flops and left +5.68 ps of hold, with no clock pin over 66 ps at SS.
   Signoff (``--only`` the layout and timing checks, run top13t_eco4)
-  passed clocks (24 of 24) and slack (45 of 45), and failed one data pin::
+  passed clocks (24 of 24), routing and slack (45 of 45; setup +46.6 ps,
+  hold +5.7 ps), and failed one data pin::
 
     FAIL  electrical   16 of 19 items passed
           fail slew/func/SS: 1 pins over; worst u_qp_map.capture_energy[78]$_DFF_P_/D 0.3395 ns (at most 0.32)

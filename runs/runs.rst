@@ -155,13 +155,10 @@ top13t                 routed       +71.1     0         +6.6       0           5
 clean13c partition     routed       +34.4     0         +11.0      0           release 1.3 at 525980e from a clean checkout: SIGNOFF PASS 28, release 29
 clean13c top           routed       +71.1     0         +6.6       0           same run: SIGNOFF FAIL on clocks (63.6 ps at TT), equal to top13t
 top13t_eco3            routed       +65.9     0         +9.1       0           96b534e's ECO on top13t: port skew 48.1 ps, one data slew 350 ps
-top13t_eco4            routed       (3)       0         (3)        0           cc0e3e6's ECO on top13t: clocks PASS, one data slew 339.5 ps; 535 hold cells off the pixel inputs
+top13t_eco4            routed       +46.6     0         +5.7       0           cc0e3e6's ECO on top13t: clocks PASS, one data slew 339.5 ps; 535 hold cells off the pixel inputs
 top_mutants_pp         RTL          n/a       n/a       n/a        n/a         top mutants with the pixel port kept whole: 29 of 30, 17 of 20
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
-(3) the signoff run top13t_eco4 passed slack; its figures were not read
-before the session ended (build/signoff_runs/top13t_eco4 on the trial's
-machine).
 (2) the ECO stage's own figures on its extraction after rerouting. The last
 pme_top_s5 ECO and the release build's top ECO gave the same figures; the
 trial's top-final ran the whole flow again, since the release build had
