@@ -484,7 +484,34 @@ views-check           81       **failed**: output setup up to +6.7 ps (model opt
 views-top-pins        290      **failed**: output setup up to +7.0 ps, ``rst_n`` input hold up to
                                +11.3 ps (model optimistic)
 signoff-top           2,393    ``SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: clocks``
+release-top           2,198    ``SIGNOFF FAIL pme_top (not signed off): 29 passed; failed: clocks``
+own checks            beside   every own check passed (``make -k own-checks``)
+ir-table              0        ``IR TABLE PASS``: 1.48 / 1.84 / 1.99% at 1.25 x peak
 ====================  =======  ==================================================================
+
+The script ended with ``signoff_all: failed: views-check views-top-pins
+signoff-top release-top`` at 03:33:18 UTC (14,303 s). Its ``--record`` runs
+rewrote the two levels' rows of runs/signoff.csv in the clone; the committed
+file keeps release 1.2's rows, since release 1.2 stays the release.
+
+The design report (own check) counted 22,329 cells in a partition and
+11,523 at the top, 190,155 in the whole block against the statement's
+186,000 (+2.2%); partition utilization 51.9%; SLVT 9.6% of the design; every
+channel 12.0 um; the QP offset 7 cycles after the pooled-energy register on
+every pipe. The drop along each supply path at 1.25 x peak (``make
+ir-table``):
+
+=======  ===========================  =======  ======  ==============  =============  ======
+rail     path                         peak mV  peak %  1.25 x peak mV  1.25 x peak %  result
+=======  ===========================  =======  ======  ==============  =============  ======
+VDD_MSK  top VDD_MSK + partition VDD  8.26     1.18    10.32           1.48           pass
+VDD      top VDD                      10.30    1.47    12.88           1.84           pass
+VSS      top VSS + partition VSS      11.12    1.59    13.90           1.99           pass
+=======  ===========================  =======  ======  ==============  =============  ======
+
+against release 1.2's 1.51 / 1.18 / 1.67%. The top's VDD drop rose from
+0.95% to 1.47% at its worst point, a clock delay buffer of ``u_part7``'s feed
+at (374.7, 189.8) um. The drop maps were not drawn again.
 
 The top's whole run::
 
@@ -499,9 +526,11 @@ The top's whole run::
   PASS  drc          3 of 3 items passed, 2388 s
   figures: ... placed_cells=11523 ... power_mw=367.4 ... setup_slack_ns=0.071073 hold_slack_ns=0.006645 ... port_skew_ns=0.0340 ... ir_drop_pct=1.47
 
-Flat timing (``make flat-timing``, own check) read setup +34.4 ps in func
-and iso, hold +6.6 ps in func and iso and +2.0 ps in shift, below the job's
-5 ps. The clamp check, scan chain checks and the assertion check passed.
+Flat timing (``make flat-timing``, own check, which passes at 0 ps) read
+setup +34.4 ps in func and iso, hold +6.6 ps in func and iso and +2.0 ps in
+shift, below the job's 5 ps. The clamp check, the scan chain and shift
+simulations, the isolated netlist simulation, the UPF check, the assertion
+check and the design report passed.
 
 What stays open
 ---------------

@@ -38,8 +38,9 @@ clean-checkout run of release 1.3, clean13c (commit 525980e, `make signoff`
 at 13 threads), signed off the partition (**SIGNOFF PASS pme_part: 28
 passed**, 29 in its release run) and built the top to GDS with setup
 +71.1 ps and hold +6.6 ps at signoff, but the top's whole run read
-**SIGNOFF FAIL pme_top: 28 passed; failed: clocks**: 13 clock pins behind one
-port tap of pipe 1 reach 63.6 ps of slew at TT against 60 ps. The top also
+**SIGNOFF FAIL pme_top: 28 passed; failed: clocks** (29 passed in its release
+run, failed the same): 13 clock pins behind one port tap of pipe 1 reach
+63.6 ps of slew at TT against 60 ps. The top also
 takes 940 hold cells off the pixel inputs against the job's 700, and
 `views-check` and `views-top-pins` fail (runs/release_1_3.rst, "Release 1.3
 from a clean checkout, second run"). The ECO stage has since been changed
@@ -107,6 +108,9 @@ partition's figures equal those of the first run, clean13a:
 | top outline | within 287,766 um2 | 651 x 434 um less the 217 um notch (235,445 um2; bounding box 282,534 um2) | 218,405 um2 |
 | partition / top power on the workload (TT) | measured | 44.92 / 367.4 mW | 43.83 / 358.81 mW |
 | static IR drop | partition 0.4%, top 2.0% | partition 0.22%, top 1.47% | 0.35%, 1.12% |
+| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.48%, VDD 1.84%, VSS 1.99% | 1.51 / 1.18 / 1.67% |
+| SLVT share | at most 32% | 9.6% of the design | 10.1% |
+| own checks | pass | every own check passes; `views-check` and `views-top-pins` (steps of `make signoff`) **fail** | pass |
 | mutants | 85% of 30, 70% of 20 in control | partition 28 / 18, top 29 / 17 | 28 / 17, 29 / 17 |
 | partition Liberty against its netlist | within +5 / -10 ps at every port, SS and FF | **fails** on output setup, up to +6.7 ps (`views-check`) | failed every port |
 
