@@ -369,8 +369,12 @@ test each. Two were real faults in the top and were fixed in the RTL.
      - The per-port tables of ``make views-check``, ``make views-check-demo``
        failing on two shifted arcs, and ``make views-top-pins`` on the
        routed top against flat timing.
-     - met on release 1.2's databases (views_r12_arcs). The release 1.3 run did not reach
-       ``views-check``: its top stopped in the ECO stage.
+     - open: met on release 1.2's databases (views_r12_arcs). On release
+       1.3's partition (run clean13c), with the output loads swept from an
+       unloaded start, ``views-check`` fails on output setup by up to
+       6.7 ps (model optimistic), and ``views-top-pins`` on output setup
+       (7.0 ps) and ``rst_n`` input hold (11.3 ps); output hold reads within
+       2.9 ps of flat timing inside the top (runs/release_1_3.rst).
    * - B5
      - The top's 620 ps insertion leaves 13 ps, which the wider outline's
        trunk alone can use up.
@@ -380,6 +384,7 @@ test each. Two were real faults in the top and were fixed in the RTL.
        are BUFx12f in place of BUFx6f (21 ps earlier on release 1.2's tree).
      - The top's mean ``clk`` insertion at SS and FF from the views, beside
        the derivation in the plan (Clocking).
-     - open: the release 1.3 run's tree stage read the top's registers at
-       675.0 ps on the placement estimate against 715.6 ps in release 1.2,
-       but its top stopped in the ECO stage, so no views give the mean.
+     - met in run clean13c: the top's views give a mean ``clk`` insertion
+       of 582.5 ps at SS (release 1.2: 607.0 ps); the tree stage read
+       676.4 ps on the placement estimate. That top failed signoff on clock
+       pin slew, so release 1.3 is not released.
