@@ -187,6 +187,16 @@ hold beyond signoff's figure at FF, and a path out of one 7 ps at FF and
 17 and 18 ps, the Vt swap stage carries the inputs' 6 ps (doc/plan.rst), and
 flat timing judges every path as well.
 
+The views are now written with the partition's outputs unloaded before the
+first timing report, since the timer kept the SDC's 5 fF as a floor under
+every smaller load of the output sweep (runs/views_liberty.rst, "The output
+tables below 5 fF"). On release 1.3's partition (run clean13c, not
+released) ``views-check`` then fails on output setup, up to 6.7 ps
+optimistic at 5 fF, and inside release 1.3's top output hold reads within
+2.9 ps of flat timing, output setup up to 7.0 ps and ``rst_n`` input hold up
+to 11.3 ps optimistic (runs/release_1_3.rst). An integrator of that
+partition should allow those figures on top of signoff's.
+
 The written SDCs share that form. A port delay of the partition names an
 internal register pin (``u_coarse.g3_queue[152]$_DFFE_PP_/CLK`` in ``func``),
 so the partition's SDC applies to its own netlist only. The top's SDCs are for
