@@ -494,6 +494,11 @@ signoff-top release-top`` at 03:33:18 UTC (14,303 s). Its ``--record`` runs
 rewrote the two levels' rows of runs/signoff.csv in the clone; the committed
 file keeps release 1.2's rows, since release 1.2 stays the release.
 
+``make census`` on clean13c's top read the same hold cells as on trial
+top13t's first ECO: 458 on the pixel inputs, 531 on shift links, 380 on
+other data paths and 29 into the partitions, 940 off the pixel inputs
+against the target of 700.
+
 The design report (own check) counted 22,329 cells in a partition and
 11,523 at the top, 190,155 in the whole block against the statement's
 186,000 (+2.2%); partition utilization 51.9%; SLVT 9.6% of the design; every

@@ -99,7 +99,7 @@ partition's figures equal those of the first run, clean13a:
 | top signoff | SIGNOFF PASS | **FAIL**, clocks: 63.6 ps of clock pin slew at TT on 13 pins | PASS |
 | flat timing | at least +5 ps setup and hold in every mode | +34.4 ps setup; hold +6.6 ps func and iso, **+2.0 ps shift** | +42.9 / +8.8 ps |
 | partition hold cells | at most 2,000 | 868 | 770 |
-| top hold cells off the pixel inputs | at most 700 | **940** (census of the identical trial top13t) | 377 |
+| top hold cells off the pixel inputs | at most 700 | **940** (`make census`: 531 on shift links, 380 on other data paths, 29 into the partitions) | 377 |
 | top hold cells on the pixel inputs | the fewest that keep setup | 458 | 551 |
 | partition mean insertion at SS / FF (views) | at most 260 ps | 224.8 / 148.7 ps | 227.4 / 151.3 ps |
 | top mean `clk` insertion at SS (views) | at most 620 ps | 582.5 ps | 607.0 ps |
