@@ -537,6 +537,10 @@ shift, below the job's 5 ps. The clamp check, the scan chain and shift
 simulations, the isolated netlist simulation, the UPF check, the assertion
 check and the design report passed.
 
+CI (``.ci/run`` with an empty HOME, in a fresh clone of 63e3da4, whose
+flow and RTL equal HEAD's) read ``ci: 14 passed, 0 failed`` from 03:09:56 to
+03:48:53 UTC.
+
 What stays open
 ---------------
 
