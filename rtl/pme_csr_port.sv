@@ -5,7 +5,10 @@
 // half makes one access and raises an acknowledge level, which comes back
 // through a synchronizer and is shown on csr_ack with the read data. Either
 // reset clears both halves, so csr_ack stays low while either domain is in
-// reset, and a request still high afterwards starts a new access.
+// reset, and a request still high afterwards starts a new access. An access
+// whose request falls before its acknowledge (the master counted it done
+// before the reset) ends without one, and the next request's address and
+// data are taken afresh.
 module pme_csr_port (
   input  logic        csr_clk,
   input  logic        port_rst_n,
@@ -36,6 +39,8 @@ module pme_csr_port (
   logic [15:0] hold_data;
   logic [31:0] answer;
   logic        ack_seen;
+  logic        start;
+  logic        stale;
 
   logic        core_active;
   logic        request_seen;
@@ -44,24 +49,33 @@ module pme_csr_port (
   // Front end
   assign front_active = port_rst_n & core_rst_csr_n;
   assign idle = ~request & ~acknowledge;
+  assign start = idle & request_pin & ~ack_seen & ~stale;
 
+  // stale: csr_req was low at an edge since the running access started, so
+  // that access ends without an acknowledge, and the address and data are
+  // taken again before the next request starts. csr_ack rises only with
+  // csr_req high at that edge.
   always_ff @(posedge csr_clk) begin
     request_pin <= csr_req;
     if (!front_active) begin
       request <= 1'b0;
       acknowledge <= 1'b0;
+      stale <= 1'b0;
     end else begin
-      request <= (idle & request_pin & ~ack_seen) | (request & ~ack_seen);
-      acknowledge <= (request & ack_seen) | (acknowledge & (request_pin | ack_seen));
+      request <= start | (request & ~ack_seen);
+      acknowledge <= (request & ack_seen & csr_req & ~stale)
+                   | (acknowledge & (request_pin | ack_seen));
+      stale <= ((start | request) & ~csr_req) | (stale & ~(idle & request_pin));
     end
   end
 
   // Address and data are taken while the port is idle and the request was
-  // low a cycle ago, so they are steady for a csr_clk cycle before the
-  // request level leaves. They are never reset. No register has a field
-  // above bit 15, so the upper write data is not kept.
+  // low a cycle ago, or once more after a stale access, so they are steady
+  // for a csr_clk cycle before the request level leaves. They are never
+  // reset. No register has a field above bit 15, so the upper write data is
+  // not kept.
   always_ff @(posedge csr_clk) begin
-    if (idle & ~request_pin) begin
+    if (idle & (~request_pin | stale)) begin
       hold_write <= csr_we;
       hold_address <= csr_addr;
       hold_data <= csr_wdata[15:0];

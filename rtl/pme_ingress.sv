@@ -81,8 +81,10 @@ module pme_ingress (
   assign pad_step = in_tile && (padding || sot_error);
 
   // outside a tile
+  // Only a pixel with sot is a tile held in the skid buffer; a stray pixel at the head is
+  // dropped in the same cycle and does not hold back the bubble slots.
   assign drop = !in_tile && head_valid && !entry_sot[0];
-  assign bubble_start = !in_tile && !bubble && !head_valid && flush_groups != 2'd0;
+  assign bubble_start = !in_tile && !bubble && !(head_valid && entry_sot[0]) && flush_groups != 2'd0;
   assign bubble_step = bubble || bubble_start;
 
   assign issue = take || pad_step || bubble_step;
