@@ -33,7 +33,8 @@
       "+test=frame_err",
       "+test=reset",
       "+test=idle",
-      "+test=long"
+      "+test=long",
+      "+test=stray"
     ]
   },
   "spec": "doc/plan.rst",

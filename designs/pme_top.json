@@ -43,6 +43,7 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_both",
+      "+test=reset_held",
       "+test=registers",
       "+test=qp_latency",
       "+test=frame_err"

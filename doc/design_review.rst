@@ -83,8 +83,8 @@ departs from the architecture, the row says so.
      - A registered port enable (core out of reset, ``ISO`` and ``PART_RST``
        clear) holds ``pix_ready`` low at the pins and ``pix_valid`` low
        toward the partition and empties both stages. A cut tile is dropped
-       whole, the partition discards until ``pix_sot``, and the pipe
-       restarts the tile.
+       whole, the partition drops every pixel before the next ``pix_sot``
+       as a stray pixel, and the pipe restarts the tile.
      - ``pme_top_tb +test=isolation``: ``PART_RST`` alone and ``ISO`` with
        ``PART_RST``, at many offsets in a row and in both release orders,
        next tile against the model and no pixel taken while the enable is
@@ -99,15 +99,22 @@ departs from the architecture, the row says so.
        the master sees a lost write completed, and a read may return 0.
      - serious
      - Each reset is also synchronized into the other clock. During a core
-       reset the front end holds ``csr_ack`` low and drops the request, and a
-       request still high afterwards starts a new access. The register-port
+       reset the front end holds ``csr_ack`` low and drops the request. A
+       request still high at the second ``csr_clk`` edge after the last reset
+       pin rises starts a new access, which ends without an acknowledge if
+       ``csr_req`` falls first. The register-port
        reset clears the core half in the same way. The holding registers are
        not reset. ``rst_n`` lasts at least 32 ``clk`` cycles.
      - ``pme_top_tb +test=reset_core``, ``+test=reset_port`` and
        ``+test=reset_both``: each reset at each ``clk`` cycle across a write
        and a read at several ``csr_clk`` phases, ``csr_ack`` low through the
        reset, register and read data checked afterwards.
-     - passed: 342 trials in each of the three runs
+       ``+test=reset_held``: each reset alone at its minimum length just
+       after the ``csr_ack`` of a write, ``csr_req`` held 0 to 24
+       ``csr_clk`` cycles after it, then a write and a read of
+       ``NORM_CONST`` checked.
+     - passed: 342 trials in each of the first three runs, 100 in
+       ``reset_held`` (bench on commit b1cd96e's RTL)
    * - R6
      - With s = 196 um the south row's top edge comes within 6 um of the
        notch and the east margin is 8 um, and the clock and register port

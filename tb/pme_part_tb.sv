@@ -85,6 +85,8 @@ module pme_part_tb;
   longint segment_flow_cycle[int];
   int segments_started = 0;
   int frame_errors_expected = 0;
+  int stray_pixels = 0;
+  bit stray_on_pins = 0;
 
   // output checks
   int expect_block[$];
@@ -96,6 +98,8 @@ module pme_part_tb;
   int frame_errors_seen = 0;
   longint last_block_cycle = -1;
   bit check_schedule = 0;
+  bit check_exact = 0;
+  longint row_exit_cycle[$];
   bit ready_always = 0;
   longint first_block_latency = -1;
   int late_block_slack = 0;
@@ -143,6 +147,18 @@ module pme_part_tb;
     if (check_schedule && cycle > latest)
       fail($sformatf("block row %0d of %s leaves %0d cycles after the tile started, after its slot",
                      row, segment_case[segment], cycle - segment_start_cycle[segment]));
+    if (check_exact) begin
+      int column;
+      longint due;
+      column = (index - segment_first_block[segment]) % BLOCKS_PER_ROW;
+      due = segment_start_cycle[segment] + part_first_block_cycles() + 8 * row * TILE_COLUMNS + 8 * column;
+      if (cycle != due)
+        fail($sformatf("block %0d of row %0d of %s leaves %0d cycles after the tile started, expected %0d",
+                       column, row, segment_case[segment], cycle - segment_start_cycle[segment],
+                       due - segment_start_cycle[segment]));
+      if (column == 0)
+        row_exit_cycle.push_back(cycle - segment_start_cycle[segment]);
+    end
     if (cycle - (segment_start_cycle[segment] + (8 * row + 32) * TILE_COLUMNS) > late_block_slack)
       late_block_slack = int'(cycle - (segment_start_cycle[segment] + (8 * row + 32) * TILE_COLUMNS));
     if (first_block_latency < 0)
@@ -238,7 +254,10 @@ module pme_part_tb;
     end
 
     // pixel taken
-    if (accepted && drive_segment >= 0) begin
+    if (accepted && stray_on_pins) begin
+      stray_pixels--;
+      frame_errors_expected++;
+    end else if (accepted && drive_segment >= 0) begin
       if (drive_index == 0) begin
         segment_start_cycle[drive_segment] = cycle;
         segments_started++;
@@ -279,7 +298,15 @@ module pme_part_tb;
       pix_data <= word[9:0];
       pix_eot <= word[10];
       pix_sot <= word[11];
+      stray_on_pins = 0;
+    end else if (stray_pixels > 0) begin
+      pix_valid <= 1'b1;
+      pix_data <= 10'(random_below(random_state, 1024));
+      pix_eot <= 1'b0;
+      pix_sot <= 1'b0;
+      stray_on_pins = 1;
     end else begin
+      stray_on_pins = 0;
       pix_valid <= 1'b0;
       pix_data <= '0;
       pix_eot <= 1'b0;
@@ -568,6 +595,41 @@ module pme_part_tb;
     drain(24 * 288 + 2000, "idle");
   endtask
 
+  // A lone tile followed straight away by pixels without pix_sot. Each one is
+  // a framing error and is dropped, and the flush's bubble slots must not
+  // wait for them, so every block leaves on its exact cycle.
+  task automatic test_stray();
+    int counts[3] = '{1, 3, 2000};
+    int tile;
+    int errors_before;
+    string rows_text;
+
+    watchdog_cycles = 70000;
+    check_exact = 1;
+    tile = tile_of("min", 0);
+    foreach (counts[i]) begin
+      errors_before = frame_errors_seen;
+      row_exit_cycle.delete();
+      drive_queue = {tile};
+      reset_now(4);
+      wait_pixel(tile, 1);
+      stray_pixels = counts[i];
+      drain(10000, $sformatf("%0d stray pixels", counts[i]));
+      if (stray_pixels != 0)
+        fail($sformatf("%0d of %0d stray pixels not taken", stray_pixels, counts[i]));
+      if (frame_errors_seen - errors_before != counts[i])
+        fail($sformatf("%0d framing error pulses for %0d stray pixels", frame_errors_seen - errors_before,
+                       counts[i]));
+      if (row_exit_cycle.size() != segment_rows[tile] / 8)
+        fail($sformatf("%0d block rows seen after %0d stray pixels", row_exit_cycle.size(), counts[i]));
+      rows_text = "";
+      foreach (row_exit_cycle[r])
+        rows_text = {rows_text, $sformatf(" %0d", row_exit_cycle[r])};
+      $display("%0d stray pixels: block rows at%s cycles after the first pixel, last block %0d after the last pixel",
+               counts[i], rows_text, last_block_cycle - last_accept_cycle);
+    end
+  endtask
+
   initial begin
     string cases[17] = '{"noise", "flat", "edge", "min", "tall", "b2b", "frame_err", "norm_c1", "norm_c4000",
                          "norm_c0", "norm_c65535", "sparse", "long", "row_clamp", "mirror3", "energy_max_c0",
@@ -593,6 +655,7 @@ module pme_part_tb;
       "reset": test_reset();
       "idle": test_idle();
       "long": test_long();
+      "stray": test_stray();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();

@@ -1119,6 +1119,136 @@ module pme_top_tb;
     csr_expect(ADDR_MSK_CTRL, 32'(msk_ctrl), "MSK_CTRL after the reset");
   endtask
 
+  // A write acknowledged just before one reset pin falls, its request held a
+  // number of csr_clk cycles past the acknowledge, then a write and a read of
+  // NORM_CONST. The port may run the held write once more after the reset,
+  // but the next requests must each get an access of their own.
+  localparam int HELD_ENTRY = 14;
+  localparam int HOLD_MAX_CYCLES = 24;
+
+  // The master cannot see csr_ack for a new request before its sixth rising
+  // edge: the request passes the port's input and request registers, and the
+  // acknowledge two synchronizer stages and the csr_ack register.
+  localparam int ACK_MIN_EDGES = 6;
+
+  int held_repeats = 0;
+  int held_dropped = 0;
+
+  task automatic held_request_trial(bit core, int hold, real delay, int gap);
+    logic [5:0] entry;
+    logic [5:0] entry_expected;
+    logic [15:0] value;
+    logic [31:0] data;
+    int edges;
+    bit first_dropped;
+    bit held_after;
+
+    step = $sformatf("%s %0.1f ns after the csr_ack of a write, csr_req held %0d cycles, next request %0d cycles later",
+                     core ? "rst_n" : "csr_rst_n", delay, hold, gap);
+    entry = 6'(random_below(random_state, 64));
+    while (entry == qp_table[HELD_ENTRY] || entry == reset_qp_entry(HELD_ENTRY))
+      entry = 6'(random_below(random_state, 64));
+    value = 16'(random_below(random_state, 'h10000));
+    while (value == norm_const || value == NORM_CONST_RESET)
+      value = 16'(random_below(random_state, 'h10000));
+
+    // write of the table entry, then the reset just after its acknowledge
+    @(negedge csr_clk);
+    csr_we = 1'b1;
+    csr_addr = ADDR_QP_TABLE + 8'(HELD_ENTRY);
+    csr_wdata = 32'(entry);
+    @(negedge csr_clk);
+    csr_req = 1'b1;
+    first_dropped = 0;
+    held_after = 0;
+    fork
+      begin
+        @(posedge csr_ack);
+        #(delay);
+        if (core)
+          core_reset(CORE_RESET_CYCLES);
+        else
+          csr_port_reset(CSR_RESET_CYCLES);
+        @(posedge csr_clk);
+        @(posedge csr_clk);
+        held_after = !first_dropped;
+      end
+      begin
+        do
+          @(posedge csr_clk);
+        while (!csr_ack);
+        repeat (hold)
+          @(posedge csr_clk);
+        @(negedge csr_clk);
+        csr_req = 1'b0;
+        first_dropped = 1;
+        do
+          @(posedge csr_clk);
+        while (csr_ack);
+
+        // next write, address and data in the first cycle after the drop
+        @(negedge csr_clk);
+        csr_addr = ADDR_NORM_CONST;
+        csr_wdata = 32'(value);
+        repeat (gap - 1)
+          @(negedge csr_clk);
+        csr_req = 1'b1;
+        edges = 0;
+        do begin
+          @(posedge csr_clk);
+          edges++;
+        end while (!csr_ack);
+        if (edges < ACK_MIN_EDGES)
+          fail($sformatf("csr_ack seen %0d csr_clk edges after the NORM_CONST write was requested, at least %0d expected",
+                         edges, ACK_MIN_EDGES));
+        @(negedge csr_clk);
+        csr_req = 1'b0;
+        do
+          @(posedge csr_clk);
+        while (csr_ack);
+      end
+    join
+
+    // The held write runs again only if its request was still high at the
+    // second edge after the reset. The register port reset keeps the table.
+    if (held_after)
+      held_repeats++;
+    else
+      held_dropped++;
+    entry_expected = core && !held_after ? reset_qp_entry(HELD_ENTRY) : entry;
+    norm_const = value;
+    qp_table[HELD_ENTRY] = entry_expected;
+    if (core)
+      msk_ctrl = 2'b11;
+
+    csr_read(ADDR_NORM_CONST, data);
+    if (data !== 32'(value))
+      fail($sformatf("NORM_CONST reads 0x%08h after its acknowledged write of 0x%04h", data, value));
+    csr_read(ADDR_QP_TABLE + 8'(HELD_ENTRY), data);
+    if (data !== 32'(entry_expected))
+      fail($sformatf("QP_TABLE[%0d] reads 0x%08h, expected 0x%02h (request %s at the second edge after the reset)",
+                     HELD_ENTRY, data, entry_expected, held_after ? "high" : "low"));
+  endtask
+
+  // Each reset alone at its minimum length, for every hold from 0 to
+  // HOLD_MAX_CYCLES. The first pass falls 0.7 ns after csr_ack and requests
+  // three cycles after the drop; the second falls later in the cycle and
+  // requests with the new address in the same cycle.
+  task automatic test_reset_held();
+    watchdog_cycles = 80000;
+    power_up();
+    for (int pass = 0; pass < 2; pass++)
+      for (int hold = 0; hold <= HOLD_MAX_CYCLES; hold++) begin
+        held_request_trial(1, hold, pass == 0 ? 0.7 : 2.9, pass == 0 ? 3 : 1);
+        held_request_trial(0, hold, pass == 0 ? 0.7 : 2.9, pass == 0 ? 3 : 1);
+      end
+    step = "";
+    $display("held requests: %0d ran again after the reset, %0d had fallen by then", held_repeats, held_dropped);
+    if (held_repeats == 0 || held_dropped == 0)
+      fail("the holds do not reach both sides of the end of the reset");
+    csr_expect(ADDR_MSK_CTRL, 32'(msk_ctrl), "MSK_CTRL after the held requests");
+  endtask
+
   // every register, and the table through the offsets
   task automatic test_registers();
     logic [31:0] words[64];
@@ -1400,6 +1530,7 @@ module pme_top_tb;
       "reset_core": test_reset(1, 0);
       "reset_port": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
+      "reset_held": test_reset_held();
       "registers": test_registers();
       "qp_latency": begin
         test_qp_latency();
