@@ -34,17 +34,34 @@ add_pst_state masking -pst pme_pst -state {ON ON GND}
 add_pst_state masking_off -pst pme_pst -state {ON OFF GND}
 
 # isolation
-# The clamps are already in the RTL: g_pipe[k].u_iso_clamp (pme_iso_clamp) ANDs
-# every output of partition k with ~iso_clamp, on VDD in the top, so no tool
-# inserts isolation cells. iso_clamp is MSK_CTRL.ISO & ~test_mode, which keeps
-# the clamps open in scan shift. Clamped outputs are 0 (valid, ready, data,
-# status and scan out).
-set_isolation iso_part_outputs -domain PD_MSK \
-  -applies_to outputs \
-  -isolation_power_net VDD -isolation_ground_net VSS \
-  -clamp_value 0 \
-  -isolation_signal iso_clamp -isolation_sense high \
-  -location parent
+# The clamps are in the RTL, so no tool inserts isolation cells:
+# g_pipe[k].u_iso_clamp ANDs every output of u_part<k> on VDD, clamping it to 0.
+# Its control iso_clamp[k] comes from the partition's own copy of MSK_CTRL.ISO
+# in g_pipe[k].u_feed and is held low in test mode, so that scan shifts through.
+set_isolation iso_part0 -domain PD_MSK -elements {u_part0} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {iso_clamp[0]} -isolation_sense high -location parent
+set_isolation iso_part1 -domain PD_MSK -elements {u_part1} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {iso_clamp[1]} -isolation_sense high -location parent
+set_isolation iso_part2 -domain PD_MSK -elements {u_part2} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {iso_clamp[2]} -isolation_sense high -location parent
+set_isolation iso_part3 -domain PD_MSK -elements {u_part3} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {iso_clamp[3]} -isolation_sense high -location parent
+set_isolation iso_part4 -domain PD_MSK -elements {u_part4} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {iso_clamp[4]} -isolation_sense high -location parent
+set_isolation iso_part5 -domain PD_MSK -elements {u_part5} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {iso_clamp[5]} -isolation_sense high -location parent
+set_isolation iso_part6 -domain PD_MSK -elements {u_part6} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {iso_clamp[6]} -isolation_sense high -location parent
+set_isolation iso_part7 -domain PD_MSK -elements {u_part7} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {iso_clamp[7]} -isolation_sense high -location parent
 
 # Inputs of PD_MSK are driven from VDD and need no isolation. The partitions
 # keep no state through power-down: they restart by synchronous reset
