@@ -45,7 +45,10 @@ While a domain is in reset no port behind it accepts a transfer:
   low and the front end drops its request;
 * register-port reset: ``csr_ack`` is low and the request is ignored.
 
-A request still high when a reset ends starts a new access.
+A request still high at the second ``csr_clk`` edge after the last reset pin
+rises starts a new access, one acknowledged before the reset included. If
+``csr_req`` falls before that access is acknowledged, the access ends without
+an acknowledge and the master's next request gets its own access.
 
 Partition ``pme_part``
 ======================
@@ -77,9 +80,14 @@ Pixel transfers
 ---------------
 
 A pixel is taken in each cycle in which ``pix_valid`` and ``pix_ready`` are
-both high. ``pix_ready`` is high whenever the partition is out of reset and
-not running bubble or pad rows, so back-to-back tiles stream at one pixel a
-cycle with ``pix_ready`` never low. Gaps in ``pix_valid`` inside a tile are
+both high. An offer that is not taken may be withdrawn. ``pix_ready`` is
+high whenever the partition is out of reset and not running bubble or pad
+rows, and also at the first step of each phase-0 slot of the flush (design
+plan, Steps and slots). After a ``pix_sot`` inside a tile it is high at the
+first pad step as well, and if a pixel is taken there, ``pix_ready`` is low
+at the first step of the next tile. Back-to-back tiles therefore stream at
+one pixel a cycle with ``pix_ready`` never low. Gaps in ``pix_valid`` inside
+a tile are
 allowed and pause the pipeline. ``pix_ready`` is a register, so it falls in the
 cycle after the first clock edge at which ``rst_n`` is low, and a pixel
 offered at that edge is discarded.
@@ -96,19 +104,22 @@ event                                                    outcome
 ``pix_sot`` on the pixel that starts a tile              tile starts
 ``pix_eot`` on column 287 of row R-1, R a multiple of    tile ends
 8 and at least 32
-``pix_sot`` inside a tile                                error; the pixel is not taken; the tile is padded
-                                                         (rest of the row, then rows up to a legal R) and
-                                                         the pixel then starts the next tile
+``pix_sot`` inside a tile                                error; the pixel is transferred but not added to
+                                                         the tile; the tile is padded (rest of the row, then
+                                                         rows up to a legal R) and the pixel then starts the
+                                                         next tile
 ``pix_eot`` anywhere else inside a tile                  error; the pixel is taken, the tile is padded
 ``pix_sot`` and ``pix_eot`` on one pixel                 error, handled as ``pix_eot`` inside a tile
 a pixel without ``pix_sot`` outside a tile               error; the pixel is taken and dropped
-``pix_sot`` on the first pixel of a row after a legal    error; the pixel is not taken; the tile ends there
-row count, without a ``pix_eot`` before it               and the pixel starts the next tile
+``pix_sot`` on the first pixel of a row after a legal    error; the pixel is transferred but not added to
+row count, without a ``pix_eot`` before it               the tile; the tile ends there and the pixel starts
+                                                         the next tile
 =======================================================  ===================================================
 
 Pad pixels are zero. A padded tile gives its blocks as usual, computed on the
 pad data; software learns of it through the framing-error status.
-``pix_ready`` is low while pad rows run.
+``pix_ready`` is low while pad rows run, except at the first pad step after a
+``pix_sot`` inside a tile.
 
 Block energies
 --------------
@@ -178,9 +189,9 @@ reset and both ``MSK_CTRL.ISO`` and ``MSK_CTRL.PART_RST`` are clear. While the
 enable is low the port holds ``pix_ready`` low at the pins, holds
 ``pix_valid`` low toward the partition and empties both buffers, from the
 cycle after the enable falls. A tile cut by isolation or
-partition reset is therefore dropped whole. The partition takes no pixel
-until the next ``pix_sot`` once its enable returns, and the pipe must restart
-the cut tile.
+partition reset is therefore dropped whole. Once its enable returns, the
+partition drops every pixel before the next ``pix_sot`` as a stray pixel, each
+a framing error. The pipe must restart the cut tile.
 
 QP offsets
 ----------
@@ -204,11 +215,14 @@ Register port
 -------------
 
 A transfer is four-phase. The master sets ``csr_addr``, ``csr_we`` and
-``csr_wdata``, then raises ``csr_req``. The port acts once, raises
-``csr_ack`` (with ``csr_rdata`` valid for a read), and waits for ``csr_req``
-to fall before it drops ``csr_ack``. The master holds address and data
-stable while ``csr_req`` is high and may not raise ``csr_req`` again until
-``csr_ack`` is low. Unused addresses read 0 and ignore writes.
+``csr_wdata`` in or before the ``csr_clk`` cycle in which it raises
+``csr_req``. The port acts once, raises ``csr_ack`` (with ``csr_rdata`` valid
+for a read), and waits for ``csr_req`` to fall before it drops ``csr_ack``.
+The master holds ``csr_req`` until ``csr_ack`` rises, through a core reset
+too, and may drop it during a register-port reset. The master holds address
+and data stable while ``csr_req`` is high and may not raise ``csr_req`` again
+until ``csr_ack`` is low. Unused addresses read 0 and ignore writes. Bits
+outside the fields read 0 and ignore writes.
 
 =======  ==============  ======  ==========  ================================================
 addr     register        access  reset       fields
@@ -223,9 +237,9 @@ addr     register        access  reset       fields
 
 Requests that meet:
 
-* A write to ``NORM_CONST`` takes effect in a partition at its next reset; it
-  is copied only while ``PART_RST`` is set or the core is in reset. ``ISO``
-  alone does not copy it.
+* A write to ``NORM_CONST`` reaches the partitions while ``PART_RST`` is
+  set, and a reset by ``ISO`` alone keeps the old constant. A core reset
+  returns both to 0x40.
 * ``STATUS``: a framing error in the same cycle as a write of 1 to its bit
   leaves the bit set.
 * ``QP_TABLE``: a write in the same cycle as a table read by the mapper gives

@@ -131,13 +131,19 @@ current slot.
 
 The pyramid looks ahead, so the last rows of a tile are finished during the
 24 slots after it. These *flush* slots are the next tile's first rows when
-tiles come back to back. When no tile is held in the skid buffer at a slot of
-phase 0 inside the flush, the ingress runs 8 bubble slots (``pix_ready`` low,
-zero data) and looks again at the next phase-0 slot. After 24 slots with no
-tile the pipeline is empty and the ingress waits with no steps. Since
-``pix_ready`` is low through bubble slots, a tile that misses the boundary at
-the end of the previous tile usually waits for the rest of the flush, at most
-24 slots (6,912 cycles). A tile that follows back to back never waits.
+tiles come back to back. When the skid buffer holds no pixel with ``pix_sot``
+at a slot of phase 0 inside the flush, the ingress runs 8 bubble slots (zero
+data) and looks again at the next phase-0 slot. After 24 slots with no tile
+the pipeline is empty and the ingress waits with no steps. ``pix_ready`` is
+high for one cycle after a tile and at the first step of each phase-0 slot of
+the flush, and a first pixel taken then waits in the skid buffer until the
+next phase-0 slot or the end of the flush. A tile that follows back to back
+never waits. A tile that misses the boundary at the end of the previous tile
+starts at most 4,607 cycles (16 slots less one cycle) after its first pixel is
+first offered, unless that pixel is first offered during pad rows. Such a
+pixel is taken in the cycle after the pad rows, and its tile starts at the
+second phase-0 slot of the flush, 2,304 cycles (8 slots) after the pad rows
+end.
 
 Schedule
 --------
@@ -1365,8 +1371,10 @@ holds the front end quiet.
 A register-port reset alone clears the front end and, through its synchronizer
 into ``clk``, the core half of the handshake. The register file keeps its
 contents and the pipes run on. An access that the core has already done stays
-done without an acknowledge, and a request that is still high when the reset
-ends starts a new access.
+done without an acknowledge. A request that is still high at the second
+``csr_clk`` edge after the last reset pin rises starts a new access, and if
+``csr_req`` falls before that access is acknowledged it ends without an
+acknowledge, so the master's next request gets its own access.
 
 A partition reset alone (``PART_RST`` or ``ISO`` set with the core running)
 resets all eight partitions. The pixel ports drop their tiles, and blocks that have
