@@ -22,9 +22,19 @@ step() {
 echo "== signoff_all at commit $(git rev-parse --short HEAD), $cores threads"
 
 # partition to GDS with its timing ECO, then its hand-off views
-step part-flow make part-flow FLOW_TARGET=finish PART_CORES="$cores"
-step part-eco make part-eco PART_CORES="$cores"
-step part-views make part-views TOP_CORES=4
+# SIGNOFF_FROM=top starts at the top's flow on the partition already in the
+# build folder, since the partition's ECO always runs again.
+from=${SIGNOFF_FROM:-part}
+if [ "$from" = part ]; then
+  step part-flow make part-flow FLOW_TARGET=finish PART_CORES="$cores"
+  step part-eco make part-eco PART_CORES="$cores"
+  step part-views make part-views TOP_CORES=4
+elif [ "$from" = top ] && [ -f build/flow/pme_part_views/pme_part.gds ]; then
+  echo "== partition: the build folder's layout and views, $(stat -c %y build/flow/pme_part_views/pme_part.gds)"
+else
+  echo "== SIGNOFF_FROM=$from: not part, or top with no partition views in build/flow/pme_part_views"
+  exit 2
+fi
 
 # The partition's signoff needs only its own layout, so it runs beside the
 # top's flow at 4 threads, and its release run follows it. Each run records

@@ -13,9 +13,10 @@ set notch_x [expr {[$die xMax] - [$die dx] / 3}]
 set notch_y [expr {[$die yMax] - [$die dy] / 2}]
 
 # The strip between u_part7 and the notch, from the notch's inner corner up.
-# The capture and output registers stay free, so that they can sit beside the
-# partitions and the pins, and so do the MSK_CTRL bits, the partition reset and
-# constant, and the error capture, which reach all eight pipes.
+# The output registers stay free, so that they can sit beside the pins, and so
+# do the MSK_CTRL bits, the partition reset and constant, and the error
+# capture, which reach all eight pipes. The capture registers are set beside
+# their clamps below.
 set neighbour [[$block findInst u_part7] getBBox]
 set left [expr {[$neighbour xMax] + $channel}]
 set right [expr {$notch_x - round(2.0 * $dbu)}]
@@ -305,6 +306,7 @@ proc guide_row_spot {rows x y width occupied} {
 
 set occupied [dict create]
 set clamps 0
+set captures 0
 set feeds 0
 set partitions 0
 foreach part [$block getInsts] {
@@ -390,9 +392,71 @@ foreach part [$block getInsts] {
     $clamp setPlacementStatus FIRM
     dict lappend occupied [$row getName] [list $x [expr {$x + $width}]]
     incr clamps
+
+    # The QP capture registers that the clamp feeds go beside it, with the
+    # gate that joins blk_sot and blk_valid, so that the clamp drives a stub
+    # and the capture register drives the wire across the channel. Left
+    # free, they stood beside the mapper, and a clamp's BUFx3 driving 148 um
+    # to capture_energy[78] came out of the ECO's reroute at 339.5 ps of slew
+    # at SS (trial top13t, fourth ECO).
+    set clamp_out NULL
+    foreach other [$clamp getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set clamp_out [$other getNet]
+      }
+    }
+    if {$clamp_out eq "NULL"} {
+      continue
+    }
+    set captured {}
+    foreach load [$clamp_out getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[[$cell getMaster] isSequential]} {
+        if {[string match u_qp_map.capture_* [$cell getName]]} {
+          lappend captured $cell
+        }
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach next [[$output getNet] getITerms] {
+          set flop [$next getInst]
+          if {[$next isInputSignal] && [[$flop getMaster] isSequential]
+              && [string match u_qp_map.capture_* [$flop getName]]} {
+            lappend captured $cell $flop
+          }
+        }
+      }
+    }
+    foreach cell $captured {
+      if {[$cell getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set width [[$cell getMaster] getWidth]
+      set best [guide_row_spot $rows_by_y $pin_x $pin_y $width occupied]
+      if {$best eq ""} {
+        utl::error FLW 972 "No row beside [$part getName]/$name for its capture register"
+      }
+      lassign $best cost row x
+      $cell setOrient [$row getOrient]
+      $cell setLocation $x [lindex [$row getOrigin] 1]
+      $cell setPlacementStatus FIRM
+      dict lappend occupied [$row getName] [list $x [expr {$x + $width}]]
+      if {[[$cell getMaster] isSequential]} {
+        incr captures
+      }
+    }
   }
 }
-puts "Clamp guide: $clamps isolation clamps beside the outputs and $feeds feed registers beside the inputs of $partitions partitions"
+puts "Clamp guide: $clamps isolation clamps beside the outputs, $captures QP capture registers beside their clamps and $feeds feed registers beside the inputs of $partitions partitions"
 if {$feeds != 17 * $partitions} {
   utl::error FLW 971 "The clamp guide found $feeds feed registers, not 17 for each partition"
+}
+if {$captures != 16 * $partitions} {
+  utl::error FLW 973 "The clamp guide found $captures QP capture registers, not 16 for each partition"
 }
