@@ -36,10 +36,9 @@ set lib_dir [file join [setting FLOW_HOME] platforms asap7 lib NLDM]
 set partitions {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
 
 # corner
-# Setup is judged at the slow corner and hold at the fast one.
 switch $corner {
-  slow { set kit SS; set check max; set check_name setup }
-  fast { set kit FF; set check min; set check_name hold }
+  slow { set kit SS }
+  fast { set kit FF }
   default { stop "TIMING_CORNER $corner is neither slow nor fast" }
 }
 
@@ -151,31 +150,45 @@ if {$parasitics eq "spef"} {
 }
 puts "=== flat $mode $corner: constraint check"
 check_setup -verbose
-puts "=== flat $mode $corner: worst $check_name paths"
-report_checks -path_delay $check -group_path_count 5 -format end
-report_checks -path_delay $check -fields {slew cap input_pins} -digits 1
 
 set endpoints [llength [sta::endpoints]]
 if {$endpoints == 0} {
   stop "no timing endpoint in $mode"
 }
-if {[catch {
-  set wns [sta::worst_slack_cmd $check]
-  set tns [sta::total_negative_slack_cmd $check]
-} message]} {
-  stop "slack could not be computed: $message"
-}
-if {![string is double -strict $wns] || ![string is double -strict $tns] || abs($wns) > 1e20} {
-  stop "no constrained $check_name path in $mode at $corner (worst slack $wns)"
+
+# Setup and hold are both judged at each corner.
+set results {}
+foreach {check check_name} {max setup min hold} {
+  puts "=== flat $mode $corner: worst $check_name paths"
+  report_checks -path_delay $check -group_path_count 5 -format end
+  report_checks -path_delay $check -fields {slew cap input_pins} -digits 1
+
+  if {[catch {
+    set wns [sta::worst_slack_cmd $check]
+    set tns [sta::total_negative_slack_cmd $check]
+  } message]} {
+    stop "$check_name slack could not be computed: $message"
+  }
+  if {![string is double -strict $wns] || ![string is double -strict $tns] || abs($wns) > 1e20} {
+    stop "no constrained $check_name path in $mode at $corner (worst slack $wns)"
+  }
+
+  # The timer returns seconds; the summary is in ps.
+  set wns_ps [format %.1f [expr {$wns * 1e12}]]
+  set tns_ps [format %.1f [expr {$tns * 1e12}]]
+  set violations [sta::endpoint_violation_count $check]
+  set verdict [expr {$parasitics eq "none" ? "unjudged" : $wns < 0 ? "FAIL" : "met"}]
+  puts "FLAT $mode $corner $check_name wns $wns_ps ps tns $tns_ps ps violations $violations endpoints $endpoints: $verdict"
+  lappend results [list $mode $corner $check_name $wns_ps $tns_ps $violations $endpoints $parasitics $verdict]
 }
 
-# The timer returns seconds; the summary is in ps.
-set wns_ps [format %.1f [expr {$wns * 1e12}]]
-set tns_ps [format %.1f [expr {$tns * 1e12}]]
-set violations [sta::endpoint_violation_count $check]
-set verdict [expr {$parasitics eq "none" ? "unjudged" : $wns < 0 ? "FAIL" : "met"}]
-puts "FLAT $mode $corner $check_name wns $wns_ps ps tns $tns_ps ps violations $violations endpoints $endpoints: $verdict"
-
+# Both lines go out together, so a session that stops leaves neither.
 set summary [open $summary_file a]
-puts $summary [list $mode $corner $check_name $wns_ps $tns_ps $violations $endpoints $parasitics $verdict]
+foreach result $results {
+  puts $summary $result
+}
 close $summary
+
+if {[lsearch -exact -index end $results FAIL] >= 0} {
+  exit 1
+}

@@ -28,7 +28,7 @@ OWN_PART_RTL := $(addprefix $(OWN_ROOT)/,$(shell python3 -c 'import json, sys; p
 OWN_SRAM_MODELS := $(OWN_ROOT)/tb/models/fakeram_256x64.v $(OWN_ROOT)/tb/models/fakeram_256x128.v
 
 .PHONY: own-checks clamp-check clamp-check-demo scan-sim scan-sim-demo iso-sim iso-sim-demo \
-        flat-timing flat-timing-demo upf-check upf-check-demo design-report odb-netlist
+        flat-timing flat-timing-demo flat-summary-demo upf-check upf-check-demo design-report odb-netlist
 
 own-checks: clamp-check iso-sim scan-sim flat-timing upf-check design-report assert-check
 
@@ -197,10 +197,10 @@ scan-sim-demo: $(OWN_BUILD)/cells/asap7_cells.v
 	$(call run_top_scan,$(OWN_BUILD)/demo/top_broken.v,$(OWN_BUILD)/demo/top_scan_broken.log,$(OWN_BUILD)/demo/top_chains.args)
 	grep -q '^SCAN FAIL' $(OWN_BUILD)/demo/top_scan_broken.log
 
-# flat timing, each mode and corner in a session of its own
+# flat timing, setup and hold in a session for each mode and corner
 flat-timing:
 	mkdir -p $(OWN_BUILD)/flat
-	rm -f $(OWN_BUILD)/flat/results.txt
+	rm -f $(OWN_BUILD)/flat/results.txt $(OWN_BUILD)/flat/summary.txt
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
 	    TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF) \
@@ -214,9 +214,31 @@ flat-timing:
 	python3 $(OWN_ROOT)/scripts/flat_timing_summary.py $(OWN_BUILD)/flat/results.txt $(OWN_BUILD)/flat/summary.txt \
 	  --modes "$(FLAT_MODES)" $(if $(filter 1,$(FLAT_ALLOW_NEGATIVE)),--allow-negative)
 
+# The summary of twelve results with one negative hold must fail, and so must
+# the same results less one line or with one figure that is not a number.
+# With the hold met they pass.
+FLAT_CASE := $(OWN_ROOT)/tests/cases/flat_timing_negative_hold.txt
+
+define flat_summary_case
+	status=0; python3 $(OWN_ROOT)/scripts/flat_timing_summary.py $(1) $(OWN_BUILD)/demo/$(2).txt \
+	  > /dev/null || status=$$?; \
+	tail -1 $(OWN_BUILD)/demo/$(2).txt; \
+	test $$status -eq $(3) && grep -q '$(4)' $(OWN_BUILD)/demo/$(2).txt
+endef
+
+flat-summary-demo:
+	mkdir -p $(OWN_BUILD)/demo
+	$(call flat_summary_case,$(FLAT_CASE),flat_negative_hold,1,^iso    slow   hold .* FAIL$$)
+	grep -v '^iso slow hold ' $(FLAT_CASE) > $(OWN_BUILD)/demo/flat_missing_hold.in
+	$(call flat_summary_case,$(OWN_BUILD)/demo/flat_missing_hold.in,flat_missing_hold,2,no result for iso slow hold)
+	sed 's/^iso slow hold -1.4 /iso slow hold n\/a /' $(FLAT_CASE) > $(OWN_BUILD)/demo/flat_unparsed_hold.in
+	$(call flat_summary_case,$(OWN_BUILD)/demo/flat_unparsed_hold.in,flat_unparsed_hold,2,^FLAT TIMING ERROR: cannot read line 6)
+	sed 's/^iso slow hold -1.4 -2.1 2 \(.*\) FAIL$$/iso slow hold 1.4 0.0 0 \1 met/' $(FLAT_CASE) > $(OWN_BUILD)/demo/flat_met.in
+	$(call flat_summary_case,$(OWN_BUILD)/demo/flat_met.in,flat_met,0,^Targets met: yes)
+
 # The top's SPEF without the parasitics of the net from pix_data[40] must stop
 # the run: a driver with loads and no parasitics would be timed with no wire.
-flat-timing-demo:
+flat-timing-demo: flat-summary-demo
 	mkdir -p $(OWN_BUILD)/demo
 	python3 $(OWN_ROOT)/scripts/spef_drop_net.py $(TOP_SPEF) $(OWN_BUILD)/demo/top_missing_net.spef 'pix_data[40]'
 	status=0; TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(OWN_BUILD)/demo/top_missing_net.spef \
@@ -229,22 +251,55 @@ flat-timing-demo:
 	test $$status -eq 2 && grep -q 'no parasitics, first {pix_data\[40\]}' $(OWN_BUILD)/demo/flat_missing_net.log
 
 # power intent
-upf-check:
-	python3 $(OWN_ROOT)/scripts/check_upf.py $(TOP_UPF) \
-	  $(if $(wildcard $(TOP_NETLIST)),--netlist $(TOP_NETLIST),--rtl $(OWN_ROOT)/rtl/pme_top.sv)
+# On the RTL and on the final netlist, or on the synthesized one before routing.
+UPF_NETLIST ?= $(firstword $(wildcard $(TOP_NETLIST) $(OWN_ROOT)/build/flow/pme_top/results/asap7/pme_top/base/1_2_yosys.v))
+UPF_CHECK = python3 $(OWN_ROOT)/scripts/check_upf.py --part-rtl $(OWN_ROOT)/rtl/pme_part.sv
 
-# Copies with a clamp value of 1 and with u_part6 left out of the switched domain must fail.
+upf-check:
+	mkdir -p $(OWN_BUILD)
+	test -n "$(UPF_NETLIST)" || { echo "UPF CHECK ERROR: no top netlist at $(TOP_NETLIST) nor a synthesized one"; exit 2; }
+	$(UPF_CHECK) $(TOP_UPF) --rtl $(OWN_ROOT)/rtl/pme_top.sv > $(OWN_BUILD)/upf_check_rtl.txt; \
+	  status=$$?; grep -v '^ok' $(OWN_BUILD)/upf_check_rtl.txt; exit $$status
+	$(UPF_CHECK) $(TOP_UPF) --netlist $(UPF_NETLIST) > $(OWN_BUILD)/upf_check.txt; \
+	  status=$$?; grep -v '^ok' $(OWN_BUILD)/upf_check.txt; exit $$status
+
+# The file in use must pass on the RTL and on the netlist. The file with one
+# control for every partition must fail, and so must copies with the controls of
+# u_part2 and u_part5 swapped, u_part2's control named for u_part3 too, no
+# strategy for u_part7, a clamp value of 1, the sense low and u_part6 left out of
+# the switched domain, each with the FAIL line expected of it.
+UPF_DEMO := $(OWN_BUILD)/demo/upf
+UPF_DEMO_CASES := "single_signal:isolation signal iso_clamp names" \
+  "swapped:iso_part2 isolation signal iso_clamp\[5\] is not the net that drives the clamps of u_part2" \
+  "same_net:strategies iso_part2, iso_part3 name the same net" \
+  "no_strategy:u_part7 has no isolation strategy" \
+  "clamp_one:iso_part0 -clamp_value is 1" \
+  "sense_low:iso_part0 isolation signal iso_clamp\[0\] clamps u_part0 when it is high" \
+  "part6_on:u_part6 is not in the switched domain"
+
 upf-check-demo:
-	mkdir -p $(OWN_BUILD)/demo
-	python3 $(OWN_ROOT)/scripts/check_upf.py $(TOP_UPF) --rtl $(OWN_ROOT)/rtl/pme_top.sv > $(OWN_BUILD)/demo/upf_good.txt
-	sed 's/-clamp_value 0/-clamp_value 1/' $(TOP_UPF) > $(OWN_BUILD)/demo/clamp_one.upf
-	sed 's/ u_part6 / /' $(TOP_UPF) > $(OWN_BUILD)/demo/part6_on.upf
-	for upf in clamp_one part6_on; do \
-	  status=0; python3 $(OWN_ROOT)/scripts/check_upf.py $(OWN_BUILD)/demo/$$upf.upf --rtl $(OWN_ROOT)/rtl/pme_top.sv \
-	    > $(OWN_BUILD)/demo/upf_$$upf.txt || status=$$?; \
-	  grep FAIL $(OWN_BUILD)/demo/upf_$$upf.txt; \
-	  test $$status -eq 1 || exit 1; \
+	mkdir -p $(UPF_DEMO)
+	cp $(OWN_ROOT)/tests/cases/upf_single_signal.upf $(UPF_DEMO)/single_signal.upf
+	sed -e 's/{iso_clamp\[2\]}/{iso_clamp[x]}/' -e 's/{iso_clamp\[5\]}/{iso_clamp[2]}/' \
+	  -e 's/{iso_clamp\[x\]}/{iso_clamp[5]}/' $(TOP_UPF) > $(UPF_DEMO)/swapped.upf
+	sed 's/{iso_clamp\[3\]}/{iso_clamp[2]}/' $(TOP_UPF) > $(UPF_DEMO)/same_net.upf
+	sed '/^set_isolation iso_part7 /,/-location parent$$/d' $(TOP_UPF) > $(UPF_DEMO)/no_strategy.upf
+	sed 's/-clamp_value 0/-clamp_value 1/' $(TOP_UPF) > $(UPF_DEMO)/clamp_one.upf
+	sed 's/-isolation_sense high/-isolation_sense low/' $(TOP_UPF) > $(UPF_DEMO)/sense_low.upf
+	sed 's/ u_part6 / /' $(TOP_UPF) > $(UPF_DEMO)/part6_on.upf
+	for design in "rtl --rtl $(OWN_ROOT)/rtl/pme_top.sv" $(if $(UPF_NETLIST),"netlist --netlist $(UPF_NETLIST)"); do \
+	  set -- $$design; mode=$$1; shift; \
+	  $(UPF_CHECK) $(TOP_UPF) "$$@" > $(UPF_DEMO)/good_$$mode.txt || { grep -v '^ok' $(UPF_DEMO)/good_$$mode.txt; exit 1; }; \
+	  tail -1 $(UPF_DEMO)/good_$$mode.txt; \
+	  for case in $(UPF_DEMO_CASES); do \
+	    name=$${case%%:*}; status=0; \
+	    $(UPF_CHECK) $(UPF_DEMO)/$$name.upf "$$@" > $(UPF_DEMO)/$${name}_$$mode.txt || status=$$?; \
+	    grep FAIL $(UPF_DEMO)/$${name}_$$mode.txt; \
+	    test $$status -eq 1 && grep -q -e "$${case#*:}" $(UPF_DEMO)/$${name}_$$mode.txt \
+	      || { echo "UPF DEMO ERROR: $$name did not fail as expected on the $$mode"; exit 1; }; \
+	  done; \
 	done
+	$(if $(UPF_NETLIST),,@echo "upf-check-demo: no top netlist, so the RTL alone was read")
 
 # utilization, channels, SLVT share and QP latency
 # The QP latencies come from the isolated simulation's log.

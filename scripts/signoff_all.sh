@@ -97,7 +97,7 @@ else
   echo "== own-checks: FAILED (log build/own_checks.log)"
   failed+=(own-checks)
 fi
-grep -h "PASS\|FAIL\|met\|ERROR" build/own_checks.log | grep -v "^make" | tail -40
+grep -h "PASS\|FAIL\|met\|ERROR" build/own_checks.log | grep -v "^make" | tail -80
 
 # drop along each supply path, from both signoff reports
 step ir-table make ir-table
