@@ -48,9 +48,12 @@ ECO_REPAIR_DESIGN ?= 1
 ECO_SLEW_MARGIN  ?= 20
 # clock pins split off on the routed wires above this slew at SS (part_eco.tcl)
 ECO_CLOCK_SLEW_TARGET ?= 68
-# The partition keeps its clock drivers' sizes in the ECO (clock_resize.tcl
-# serves the top): its pins read 51.6 ps at most at TT at signoff (part14).
-PART_ECO_CLOCK_SLEW_RESIZE ?= 0
+# Clock drivers of pins over 56 ps at SS are sized up before the reroute
+# (clock_resize.tcl). The split threshold above assumes TT reads 0.854 of SS,
+# but on a wire-bound leaf release 1.4's partition read 61.7 ps at TT
+# against 65.3 ps at SS (0.945) after the reroute, which signoff failed; 56
+# keeps such a pin under 60 ps at TT with 5 ps for the reroute's drift.
+PART_ECO_CLOCK_SLEW_RESIZE ?= 56
 # Nets that the ECO's design repair makes have no extracted wire in the
 # stage; they are judged at the placement estimate times the largest routed
 # over estimated slew measured on top14 (1.88, flow/scripts/eco_new_nets.tcl),
