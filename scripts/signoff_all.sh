@@ -23,18 +23,27 @@ echo "== signoff_all at commit $(git rev-parse --short HEAD), $cores threads"
 
 # partition to GDS with its timing ECO, then its hand-off views
 # SIGNOFF_FROM=top starts at the top's flow on the partition already in the
-# build folder, since the partition's ECO always runs again.
+# build folder, and SIGNOFF_FROM=top-final at the top's final stage after its
+# ECO, since each ECO runs again on every call.
 from=${SIGNOFF_FROM:-part}
-if [ "$from" = part ]; then
-  step part-flow make part-flow FLOW_TARGET=finish PART_CORES="$cores"
-  step part-eco make part-eco PART_CORES="$cores"
-  step part-views make part-views TOP_CORES=4
-elif [ "$from" = top ] && [ -f build/flow/pme_part_views/pme_part.gds ]; then
-  echo "== partition: the build folder's layout and views, $(stat -c %y build/flow/pme_part_views/pme_part.gds)"
-else
-  echo "== SIGNOFF_FROM=$from: not part, or top with no partition views in build/flow/pme_part_views"
-  exit 2
-fi
+case $from in
+  part)
+    step part-flow make part-flow FLOW_TARGET=finish PART_CORES="$cores"
+    step part-eco make part-eco PART_CORES="$cores"
+    step part-views make part-views TOP_CORES=4
+    ;;
+  top|top-final)
+    if [ ! -f build/flow/pme_part_views/pme_part.gds ]; then
+      echo "== SIGNOFF_FROM=$from: no partition views in build/flow/pme_part_views"
+      exit 2
+    fi
+    echo "== partition: the build folder's layout and views, $(stat -c %y build/flow/pme_part_views/pme_part.gds)"
+    ;;
+  *)
+    echo "== SIGNOFF_FROM=$from: not part, top or top-final"
+    exit 2
+    ;;
+esac
 
 # The partition's signoff needs only its own layout, so it runs beside the
 # top's flow at 4 threads, and its release run follows it. Each run records
@@ -58,8 +67,13 @@ part_signoff=$!
 echo "== signoff-part and release-part: started beside the top's flow ($(date -u +%FT%TZ))"
 
 # top to GDS on the routed partition's views, with its own timing ECO
-step top-route make top-route TOP_CORES="$cores"
-step top-eco make top-eco TOP_CORES="$cores"
+if [ "$from" != top-final ]; then
+  step top-route make top-route TOP_CORES="$cores"
+  step top-eco make top-eco TOP_CORES="$cores"
+elif [ ! -f build/flow/pme_top/results/asap7/pme_top/base/5_route.odb ]; then
+  echo "== SIGNOFF_FROM=top-final: no routed top after its ECO in the build folder"
+  exit 2
+fi
 step top-final make top-final TOP_CORES="$cores"
 
 # hand-off views of both levels, and the partition's models against its netlist
