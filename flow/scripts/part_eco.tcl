@@ -137,6 +137,11 @@ if {$::env(ECO_REPAIR_DESIGN)} {
   }
   source $::env(FLOW_SCRIPTS)/eco_new_nets.tcl
   size_new_net_drivers $repair_buffers $::env(ECO_SLEW_MARGIN) $::env(ECO_NEW_NET_SLEW_FACTOR) $::env(ECO_NEW_NET_SLEW_LIMIT)
+  # A cell sized on placement parasitics over extracted ones leaves the
+  # estimator inconsistent, and the next repair_timing stops on it
+  # (EST-0104, release 1.4's top after three sizings here). Estimating again
+  # before the extraction is read back keeps the state whole.
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
   }
