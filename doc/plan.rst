@@ -1325,8 +1325,10 @@ reported.
 Signoff times each level against its own budgets and reads a partition as its
 timing view at the top. Flat timing across both levels is checked by the
 project's own script, which reads the final netlist and parasitics of each
-level (the partition's once for each of the eight instances) and times
-``func``, ``iso`` and ``shift`` at both corners. Hold inside a partition can
+level (the partition's once for each of the eight instances) and times setup
+and hold in ``func``, ``iso`` and ``shift`` at both corners. On release 1.4's
+layouts (run clean14) hold read +25.6 ps at SS and +8.9 ps at FF in
+``func``, and +24.4 and +1.6 ps in ``shift``. Hold inside a partition can
 read a few picoseconds worse flat than alone, so the partition is repaired
 with at least 6 ps of hold margin.
 

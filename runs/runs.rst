@@ -157,6 +157,10 @@ clean13c top           routed       +71.1     0         +6.6       0           s
 top13t_eco3            routed       +65.9     0         +9.1       0           96b534e's ECO on top13t: port skew 48.1 ps, one data slew 350 ps
 top13t_eco4            routed       +46.6     0         +5.7       0           cc0e3e6's ECO on top13t: clocks PASS, one data slew 339.5 ps; 535 hold cells off the pixel inputs
 top_mutants_pp         RTL          n/a       n/a       n/a        n/a         top mutants with the pixel port kept whole: 29 of 30, 17 of 20
+top14t                 placement    +3.9      0         +18.2      n/a         5ee748b's QP capture guide on clean14's placed partition: 128 registers set
+clean14 partition      routed       +40.3     0         +10.8      0           release 1.4 at b1cd96e from a clean checkout: SIGNOFF FAIL clocks (61.7 ps at TT)
+part14b                routed       +40.3     0         +10.8      0           clean14's partition ECO again with clock drivers sized from 56 ps: SIGNOFF PASS 28
+clean14 top            routed       +48.7     0         +8.9       0           (2) 0507b21's ECO on part14b's views: SIGNOFF FAIL electrical, clocks, macros
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

@@ -1,0 +1,260 @@
+===========
+Release 1.4
+===========
+
+Release 1.4 mends two RTL faults that releases 1.2 and 1.3 carry, one in the
+register port and one in the partition's ingress. It also makes flat timing
+judge hold at the slow corner, and gives every partition its own isolation
+strategy in the power intent. Both levels were laid out again for it. The
+figures before are release 1.3's clean-checkout run (clean13c, commit
+525980e, runs/release_1_3.rst).
+
+Register port after a reset
+===========================
+
+A four-phase master may hold ``csr_req`` for any time after ``csr_ack``
+rises. When either reset came just after the ``csr_ack`` of a write, the
+front end left reset with the request still high and started the same access
+again, as the interface allows. The master then dropped ``csr_req`` and
+raised its next request. The front end was not idle, so it neither took the
+new address and data (the holding registers load only while idle with the
+request low) nor started a new access, and the repeated access's
+acknowledge answered the new request. The write was acknowledged and never
+done, and with other hold times ``csr_ack`` rose while ``csr_req`` was low.
+
+The front end now keeps a ``stale`` flag, set when ``csr_req`` is low at any
+``csr_clk`` edge after its access started. A stale access ends without an
+acknowledge, the address and data are taken again, and ``csr_ack`` rises
+only with ``csr_req`` high at that edge (commit b1cd96e). The interface's
+Clocks and resets section states the rule.
+
+The new bench run ``pme_top_tb +test=reset_held`` applies each reset alone at
+its minimum length just after the ``csr_ack`` of a write, with ``csr_req``
+held 0 to 24 ``csr_clk`` cycles after it, and checks the next write and read
+of ``NORM_CONST``, 100 trials in two timing passes::
+
+  before (195ab64's port):  BENCH FAIL (40 errors)
+    rst_n 0.7 ns after the csr_ack of a write, csr_req held 8 cycles, next request 3 cycles
+    later: csr_ack seen 1 csr_clk edges after the NORM_CONST write was requested, at least 6 expected
+    ... NORM_CONST reads 0x00000040 after its acknowledged write of 0x05cf
+  after (b1cd96e):          BENCH PASS
+    held requests: 72 ran again after the reset, 28 had fallen by then
+
+The faults showed at holds of 7 to 10 cycles for both resets.
+
+Stray pixels behind a tile
+==========================
+
+``bubble_start`` in the ingress required an empty skid buffer. A stray pixel
+(no ``pix_sot``, outside a tile) at its head is dropped in the same cycle,
+but it still held back the flush's bubble slots, so the pipeline took no step
+while stray pixels came, and block rows 1 to 3 left late or not at all. Only
+a pixel with ``pix_sot`` counts as a held tile now (b1cd96e).
+
+The new bench run ``pme_part_tb +test=stray`` sends the ``min`` tile followed
+straight away by 1, 3 and 2,000 stray pixels and checks every block at its
+exact cycle and one framing error per stray pixel:
+
+=================  ==================================  ==================================
+stray pixels       before (block rows, last block)     after
+=================  ==================================  ==================================
+1                  8,958 11,263 13,567 15,871; 6,904   8,958 11,262 13,566 15,870; 6,903
+3                  8,958 11,265 13,569 15,873; 6,906   the same
+2,000              8,958 13,262 15,566 17,870; 8,903   the same
+=================  ==================================  ==================================
+
+Rows are counted in cycles from the tile's first pixel, and the last block
+from the last pixel. Before the mend the run read ``BENCH FAIL (288
+errors)``. Every other bench run passes on both.
+
+Flat timing at both corners
+===========================
+
+Flat timing timed setup at SS and hold at FF only. At SS the top's signoff
+reads the partitions through their Liberty, so hold at SS on the joined
+netlists was never judged. ``scripts/flat_timing.tcl`` now times setup and
+hold in every session (one mode and corner), and the summary wants all
+twelve figures and fails on any negative one. ``make flat-summary-demo``
+shows it failing on a results file with one negative SS hold figure
+(tests/cases/flat_timing_negative_hold.txt), on the same file less one line
+and with one unreadable figure.
+
+Power intent
+============
+
+The UPF had one isolation strategy over every output of ``PD_MSK`` with
+``iso_clamp`` as its signal, while partition k's clamps take
+``iso_clamp[k]`` from that partition's own feed register. Each partition now
+has its own strategy with its own control. ``scripts/check_upf.py`` traces
+each partition's clamp gates in the netlist back through buffers and
+inverters to their one control and fails when a strategy names another net,
+no net, or one net twice. On the former file it reads::
+
+  FAIL  line 38: iso_part_outputs isolation signal iso_clamp names no net of the netlist
+
+on the synthesized top, and ``names a bus of 8 bits, not one net`` on the
+RTL. ``make upf-check-demo`` also shows two partitions' controls swapped, one
+control named twice, a partition with no strategy, clamp value 1, sense low
+and ``u_part6`` left on, each failing with its own line.
+
+QP capture registers beside their clamps
+========================================
+
+The QP capture registers stood beside the mapper, where the plan sets them
+beside the partition pins after the clamp (doc/plan.rst, "QP path", stage
+1), and in trial top13t's fourth ECO a clamp's BUFx3 driving 148 um to
+``capture_energy[78]`` came out of the reroute at 339.5 ps of slew at SS.
+``top_regions.tcl`` now sets each partition's 16 capture registers (and the
+gate that joins ``blk_sot`` and ``blk_valid``) beside their clamps before
+global placement, as it sets the clamps. On trial top14t (this tree's top on
+clean14's placed partition through its early abstract, 2 threads) the guide
+set 128 registers; at placement (SS, func) the worst path from a capture
+register read +371.1 ps and the worst into one +451.9 ps, against a worst
+of +3.9 ps in the mapper's table.
+
+Release 1.4 from a clean checkout
+=================================
+
+Run clean14 was a fresh clone of commit b1cd96e beside the locked-limits
+folder, with an empty build folder, at 12 threads. The partition's steps of
+``make signoff`` (``part-flow``, ``part-eco``, ``part-views``) ran first;
+the clone was then brought to commit 55ff968, whose later commits change no
+partition input, and ``make signoff SIGNOFF_FROM=top`` built the top on the
+partition's views.
+
+The partition's clock slew
+--------------------------
+
+The partition's whole run read::
+
+  FAIL  clocks       8 of 10 items passed
+        fail slew/func/TT: 61.725 ps (at most 60), u_energy0.g_bit[2].doubled[1]$_SDFFCE_PP0P_/CLK; 8 of 5902 pins over
+
+The eight pins share one leaf, ``clkbuf_3_3__f__31224__split_9_gclk``
+(BUFx8). Before its reroute the ECO had read that leaf at 61.1 ps at SS,
+under its 68 ps split threshold, and the worst pin read 65.3 ps at SS after
+it, so TT was 0.945 of SS on this wire-bound leaf rather than the 0.854
+that the threshold assumes. The partition's ECO now sizes up the clock
+drivers of pins over 56 ps at SS before the reroute (``clock_resize.tcl``,
+commit 949a418), as the top's does. Run part14b repeated the partition's
+ECO from clean14's routed database with that change (8 threads)::
+
+  Clock resize: clkbuf_3_3__f__31224__split_9_gclk BUFx8_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_SL, 10 pins, 61.1 -> 55.0 ps at SS (target 56.0)
+  Clock resize: porttap_clk_2 BUFx12_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_SL, 6 pins, 57.6 -> 55.7 ps at SS (target 56.0)
+  SIGNOFF PASS pme_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +40.3 ps, hold +10.8 ps and the worst clock pin at 50.5 ps at
+TT. Its views kept the mean ``clk`` insertion (224.7 ps at SS, 148.6 ps at
+FF). The LEF's M5 and M6 obstructions changed in 141 and 14 rectangles.
+The top had been placed, its tree built and routed on the first
+partition's views, so part14b's database and views took their place in
+clean14's build folder before the top's ECO, which times the partition
+through the new Liberty. The top's routed database keeps the first
+partition's LEF. On the top's database after its ECO, no segment of a top
+wire on M5 or M6 came within 0.3 um of a rectangle that part14b added (a
+scratch reading of the DEF, 3,189 segments; vias not read), and signoff's
+DRC and LVS on the merged GDS judge the rest.
+
+The top's ECO on this machine
+-----------------------------
+
+The top's ECO stopped at its first hold pass::
+
+  ECO: func hold pass leaves 1774 SI pins to the shift pass
+  [ERROR EST-0104] inconsistent parasitics state
+
+The new nets' check had sized three drivers with ``replace_cell`` on
+placement parasitics over the read SPEF. On the same database, a
+``replace_cell``, then ``read_spef`` and ``repair_timing -hold`` stop with
+EST-0104, and with ``estimate_parasitics -placement`` between the sizing
+and ``read_spef`` the hold pass repairs. The ECO now estimates again before
+it reads the extraction back (commit 0507b21). The partition's ECO, whose
+check sized nothing, had run through. The top's ECO then ran at 0507b21,
+and ``make signoff SIGNOFF_FROM=top-final`` took the run from the top's
+final stage.
+
+The first call of ``make signoff SIGNOFF_FROM=top-final`` found part14b's
+views newer than the top's databases, and the flow's make began the top
+again from synthesis. It was stopped in global placement. Synthesis,
+floorplan and the first placement step had been written again from the
+same RTL (the netlist differs from trial top14t's only in source paths),
+and the routed databases after the ECO were untouched. Their dates were set
+back in flow order, so that the second call ran only the final stage.
+
+Results
+-------
+
+====================  =======  ==================================================================
+step                  seconds  result
+====================  =======  ==================================================================
+part-flow             4,918    the partition from RTL to GDS (b1cd96e), beside trial top14t
+part-eco              2,699    setup +21.7 ps, hold +10.8 ps on the ECO's extraction
+signoff-part          1,144    ``SIGNOFF FAIL pme_part: 27 passed; failed: clocks``
+part14b part-eco      4,230    the ECO again with the clock resize (949a418), 8 threads
+part14b signoff       1,165    ``SIGNOFF PASS pme_part: 28 passed``
+top-route             5,728    the top from RTL to its routed database (55ff968)
+top-eco               92       stopped, EST-0104
+top-eco               2,574    at 0507b21 on part14b's views: setup +48.7 ps, hold +8.9 ps
+top-final             161
+views                 351
+views-check           148      **failed**: ``scan_out[0]`` output setup +6.75 ps (model optimistic)
+views-top-pins        495      **failed** at SS: ``u_part3/rst_n`` input hold +5.71 ps
+signoff-part          1,462    ``SIGNOFF PASS pme_part: 28 passed`` (part14b's files)
+release-part          1,385    ``SIGNOFF PASS pme_part: 29 passed``
+signoff-top           beside   **failed** electrical, clocks and macros; its figures are below
+====================  =======  ==================================================================
+
+The top's whole run failed three checks::
+
+  FAIL  electrical   16 of 19 items passed
+        fail slew/func/SS: 1 pins over; worst _8105_/A 0.3325 ns (at most 0.32)
+  FAIL  clocks       21 of 24 items passed
+        fail slew/func/TT: 60.347 ps (at most 60), g_pipe[5].u_pix_port/carry_word[0][8]$_DFFE_PP_/CLK; 4 of 1780 pins over
+  FAIL  macros       6 of 7 items passed
+        fail lef/pme_part: 2 differences from the LEF that the layout was made with: the obstructions on M5, the obstructions on M6
+
+``_8105_`` is an INVx1 at (375.6, 210.3) um beside the mapper, the only load
+of a placement BUFx3 at (235.2, 200.6) um in the central channel, about
+150 um of wire. The ECO's design repair met the limit less 20% on its
+extraction before the reroute, and the reroute took it over, as it did one
+data pin in each of the two ECOs before (350 and 339.5 ps on trial
+top13t). The macros check is the cost of part14b: the top was laid out on
+the first partition's LEF and signed off against the second's. Neither is
+a fault of the checks.
+
+Flat timing (``make flat-timing``, own check) met setup and hold at both
+corners in every mode:
+
+=====  ===========  ==========  ===========  ==========
+mode   setup at SS  hold at SS  setup at FF  hold at FF
+=====  ===========  ==========  ===========  ==========
+func   +40.3        +25.6       +250.6       +8.9
+iso    +40.3        +30.3       +250.6       +8.9
+shift  +6,418.2     +24.4       +6,643.7     +1.6
+=====  ===========  ==========  ===========  ==========
+
+in ps, against release 1.3's +6.6 ps of hold at FF in func and iso and
++2.0 ps in shift, where SS hold was not timed. Shift hold at FF stays below
+the job's 5 ps. ``views-top-pins`` read the partition's SS output hold
+within 1.28 ps of flat timing on every pin, and its output setup within
+2.47 ps. The UPF check passed on the RTL and on the final top netlist (104
+checks), the clamp check on 160 partition output bits, the scan chain check
+and the shift simulation on 18 chains of 48,990 flops, and the assertion
+check. The isolated netlist simulation and the design report were still running when this record was written.
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of 0507b21, whose flow,
+RTL and checks equal HEAD's) read ``ci: 14 passed, 0 failed`` from
+14:26:59 to 15:01:46 UTC.
+
+What stays open
+---------------
+
+* Release 1.4 is not signed off at the top, and release 1.2 stays the
+  release. The next run is one ``make signoff`` from a clean checkout at
+  HEAD, whose partition ECO sizes its clock drivers and whose top is then
+  laid out on that partition's views.
+* A repair after the ECO's reroute, for the one data pin or clock leaf that
+  each reroute takes over its limit, was not written.
+* Flat shift hold at FF (+1.6 ps against the job's 5 ps), the views-check
+  and views-top-pins misses above, and the hold census of release 1.4's
+  top, which was not counted.

@@ -11,41 +11,45 @@ the slow corner, with six SRAMs in each partition.
 
 ![routed top of release 1.2 with its eight partitions](runs/pme_top_final.png)
 
-Release 1.3's routed top from run clean13c (not signed off) is
-runs/pme_top13_final.png.
+Release 1.4 mends two faults of the RTL that releases 1.2 and 1.3 carry:
+after either reset the register port could answer the master's next
+request with the acknowledge of a repeated access and leave that request
+undone, and stray pixels right behind a tile held back its flush, so that
+block rows 1 to 3 left late or not at all while they came. It also times
+hold at the slow corner in flat timing and gives each partition its own
+isolation strategy in the UPF (runs/release_1_4.rst).
+
+**Release 1.4 is not signed off, and release 1.2 stays the release.** The
+clean-checkout run of release 1.4, clean14 (partition from commit b1cd96e,
+top from 55ff968 with its ECO at 0507b21, 12 threads), signed off the
+partition once its ECO had been run again with its clock drivers sized
+(**SIGNOFF PASS pme_part: 28 passed**, 29 in its release run). The top's
+whole run read **SIGNOFF FAIL pme_top: failed electrical, clocks, macros**:
+one data pin at 332.5 ps of slew at SS (limit 320), four clock pins at
+60.35 ps at TT (limit 60), and a partition LEF whose M5 and M6
+obstructions differ from the one that the top was laid out with, since the
+partition's ECO ran again under the routed top. Flat timing met setup and
+hold at both corners in every mode, and the UPF, clamp and scan checks
+passed on the new layouts (runs/release_1_4.rst, "Release 1.4 from a clean
+checkout"). The routed top of that run is runs/pme_top14_final.png.
 
 **Release 1.2 passes signoff at both levels and every own check, in one
 `make signoff` from a clean checkout** (commit 1232106, runs/release_1_2.rst,
-section "Release 1.2 from a clean checkout"). That run built both levels from
-RTL to GDS and read **SIGNOFF PASS pme_part: 28 passed** in the
-partition's whole run and 29 in its release run, and **SIGNOFF
-PASS pme_top: 29 passed** in the top's whole run and 30 in its
-release run, each comparing the locked limits. Release 1.2 keeps the RTL of
-release 1.1 and recovers the area that release 1.1 spent on hold cells and
-long clock trees: 168,562 cells placed in the whole block against
-218,953, with 770 hold cells in a partition against 6,479.
+section "Release 1.2 from a clean checkout"). That run read **SIGNOFF PASS
+pme_part: 28 passed** in the partition's whole run and 29 in its release
+run, and **SIGNOFF PASS pme_top: 29 passed** in the top's whole run and 30
+in its release run, each comparing the locked limits. It can be built again
+from commit 1232106 beside the locked-limits folder with `make signoff`,
+and release 1.1 from commit 661fb82 (runs/clean_run.rst). Its flat timing
+judged hold at FF only, and its RTL carries both faults that release 1.4
+mends: a master that holds `csr_req` after the `csr_ack` of an access cut
+by a reset can have its next write acknowledged and not done, and stray
+pixels behind a tile delay that tile's block rows 1 to 3.
 
-Release 1.2 stays the release and can be built again: check out commit
-1232106 beside the locked-limits folder and run `make signoff`. Release 1.1
-can still be built the same way from commit 661fb82 (runs/clean_run.rst
-holds its record).
-
-**Release 1.3 is not signed off, and release 1.2 stays the release.** The
-tree from commit 2eb5f79 on builds the energy window at W = 7 (chosen again
-for the statement's size, runs/energy_win.rst) and the partition's Liberty
-brought to its routed netlist (runs/views_liberty.rst). The second
-clean-checkout run of release 1.3, clean13c (commit 525980e, `make signoff`
-at 13 threads), signed off the partition (**SIGNOFF PASS pme_part: 28
-passed**, 29 in its release run) and built the top to GDS with setup
-+71.1 ps and hold +6.6 ps at signoff, but the top's whole run read
-**SIGNOFF FAIL pme_top: 28 passed; failed: clocks** (29 passed in its release
-run, failed the same): 13 clock pins behind one port tap of pipe 1 reach
-63.6 ps of slew at TT against 60 ps. The top also
-takes 940 hold cells off the pixel inputs against the job's 700, and
-`views-check` and `views-top-pins` fail (runs/release_1_3.rst, "Release 1.3
-from a clean checkout, second run"). The ECO stage has since been changed
-for both misses and run again on a trial copy of that top; the state of
-that work is in the same record.
+Release 1.3 (energy window at W = 7, runs/release_1_3.rst) was not signed
+off: its clean-checkout run clean13c (commit 525980e) signed off the
+partition and failed the top's signoff on clock pin slew (63.6 ps at TT on
+13 pins).
 
 ## Targets and results
 
@@ -59,7 +63,7 @@ column is the clean-checkout run of 661fb82.
 | new pixels per pipe | at least 940 Mpixel/s | 942.6 Mpixel/s (both levels) | 942.6 | signoff bench, workload run |
 | core clock, partition | 943 ps at SS with OCV | +50.9 ps setup, +12.1 ps hold | +5.0 / +20.2 ps | slack |
 | core clock, top | 943 ps at SS with OCV | +42.9 ps setup, +8.8 ps hold (func, iso and shift) | +28.6 / +8.7 ps | slack |
-| flat timing, both levels | met | +42.9 ps setup, +8.8 ps hold in every mode | +0.02 / +2.0 ps | `make flat-timing` |
+| flat timing, both levels | met | +42.9 ps setup, +8.8 ps hold in every mode (hold timed at FF only) | +0.02 / +2.0 ps | `make flat-timing` |
 | port registers against the mean arrival | within 47 ps | partition 19.3 ps, top 41.6 ps | 14.0 / 22.6 ps | clocks |
 | clock pin slew | 60 ps at TT | partition 51.6 ps, top 55.8 ps | 43.1 / 47.4 ps | clocks |
 | data slew | 320 ps | partition 258.5 ps, top 279.2 ps (SS) | 316.7 / 266.9 ps | electrical |
@@ -86,33 +90,29 @@ column is the clean-checkout run of 661fb82.
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
 
-The release 1.3 run (clean13c, commit 525980e) against release 1.2; the
-partition's figures equal those of the first run, clean13a:
+Release 1.4's clean-checkout run (clean14) against release 1.3's (clean13c,
+commit 525980e). The partition's figures are its whole signoff run after
+its ECO was run again (part14b's files), and the top's are its whole
+signoff run:
 
-| figure | target | release 1.3 (clean13c) | release 1.2 |
+| figure | target | release 1.4 (clean14) | release 1.3 (clean13c) |
 |---|---|---|---|
-| energy window `ENERGY_WIN` | 3 to 7, the width nearest the size | 7 | 3 |
-| partition cells as placed | about 22,000 | 22,329 (+1.5%, design report count) | 19,740 |
-| whole block cells as placed | about 186,000 | 190,155 (8 x 22,329 and 11,523 at the top, +2.2%) | 168,562 |
-| partition setup / hold at signoff | at least +5.0 / +5 ps | +34.4 / +11.0 ps | +50.9 / +12.1 ps |
-| top setup / hold at signoff | at least +28.6 / +5 ps | +71.1 / +6.6 ps | +42.9 / +8.8 ps |
-| top signoff | SIGNOFF PASS | **FAIL**, clocks: 63.6 ps of clock pin slew at TT on 13 pins | PASS |
-| flat timing | at least +5 ps setup and hold in every mode | +34.4 ps setup; hold +6.6 ps func and iso, **+2.0 ps shift** | +42.9 / +8.8 ps |
-| partition hold cells | at most 2,000 | 868 | 770 |
-| top hold cells off the pixel inputs | at most 700 | **940** (`make census`: 531 on shift links, 380 on other data paths, 29 into the partitions) | 377 |
-| top hold cells on the pixel inputs | the fewest that keep setup | 458 | 551 |
-| partition mean insertion at SS / FF (views) | at most 260 ps | 224.8 / 148.7 ps | 227.4 / 151.3 ps |
-| top mean `clk` insertion at SS (views) | at most 620 ps | 582.5 ps | 607.0 ps |
-| port skew, clock pin slew | 47 ps, 60 ps | partition 30.0 / 51.6 ps, top 34.0 / **63.6** ps | 19.3 / 51.6, 41.6 / 55.8 ps |
-| partition outline and utilization | 52%, within 20,292 um2 | 112.464 x 178 um (20,019 um2), 51.9% (52.3% in signoff's figure) | 107.856 x 178 um, 52.1% |
-| top outline | within 287,766 um2 | 651 x 434 um less the 217 um notch (235,445 um2; bounding box 282,534 um2) | 218,405 um2 |
-| partition / top power on the workload (TT) | measured | 44.92 / 367.4 mW | 43.83 / 358.81 mW |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.22%, top 1.47% | 0.35%, 1.12% |
-| drop along each path at 1.25 x peak | 3% | VDD_MSK 1.48%, VDD 1.84%, VSS 1.99% | 1.51 / 1.18 / 1.67% |
-| SLVT share | at most 32% | 9.6% of the design | 10.1% |
-| own checks | pass | every own check passes; `views-check` and `views-top-pins` (steps of `make signoff`) **fail** | pass |
-| mutants | 85% of 30, 70% of 20 in control | partition 28 / 18, top 29 / 17 | 28 / 17, 29 / 17 |
-| partition Liberty against its netlist | within +5 / -10 ps at every port, SS and FF | **fails** on output setup, up to +6.7 ps (`views-check`) | failed every port |
+| partition signoff | SIGNOFF PASS | **PASS**, 28 passed, 29 in the release run | PASS, 28 and 29 |
+| partition setup / hold at signoff | at least +5.0 / +5 ps | +40.3 / +10.8 ps | +34.4 / +11.0 ps |
+| partition port skew, clock pin slew, data slew | 47 ps, 60 ps, 320 ps | 33.1 ps, 50.5 ps (TT), 271.3 ps (SS) | 30.0 ps, 51.6 ps, n/a |
+| partition power, static IR drop | measured, 0.4% | 44.94 mW (TT, workload), 0.22% | 44.92 mW, 0.22% |
+| partition mutants | 85% of 30, 70% of 20 in control | 28 / 18 | 28 / 18 |
+| partition mean insertion at SS / FF (views) | at most 260 ps | 224.7 / 148.6 ps | 224.8 / 148.7 ps |
+| top signoff | SIGNOFF PASS | **FAIL**: electrical, clocks, macros (see below) | FAIL, clocks |
+| top setup / hold at signoff | at least +28.6 / +5 ps | slack check PASS (45 of 45 items); the ECO's own extraction read +48.7 / +8.9 ps | +71.1 / +6.6 ps |
+| top clock pin slew, data slew | 60 ps at TT, 320 ps at SS | **60.35 ps** on 4 pins, **332.5 ps** on 1 pin | **63.6 ps**, within |
+| flat timing, setup | at least +5 ps in every mode | +40.3 ps in func and iso | +34.4 ps |
+| flat timing, hold at SS | at least +5 ps in every mode | func +25.6, iso +30.3, shift +24.4 ps | not timed |
+| flat timing, hold at FF | at least +5 ps in every mode | func +8.9, iso +8.9, **shift +1.6 ps** | +6.6, +6.6, **+2.0 ps** |
+| UPF check | each partition's clamps on their own control | PASS on the RTL and the final netlist (104 checks) | one control named for all eight (not resolved) |
+| clamp check, scan shift | pass | PASS (160 bits), PASS (18 chains, 48,990 flops) | pass |
+| partition Liberty against its netlist | within +5 / -10 ps at every port | **fails**: `scan_out[0]` output setup +6.75 ps (`views-check`) | fails, +6.7 ps |
+| partition pins inside the top | within +5 ps | **fails** at SS: `u_part3/rst_n` and `u_part5/rst_n` input hold +5.71 and +5.15 ps; output setup within +2.47 ps and output hold within 1.28 ps (`views-top-pins`) | fails, +7.0 and +11.3 ps |
 
 Release 1.2 against the targets of its own job (runs/release_1_2.rst, "Before
 and after"):
@@ -159,7 +159,7 @@ with NumPy and pytest.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, both benches with coverage and mutants, the partition through placement with the floorplan and scan check, the early constraint runs of both levels, the assertion check, and the UPF and clamp checks each on a good and a bad input |
-| `make signoff` | both levels from RTL to GDS with their ECO stages, the partition's views, signoff of each level, the own checks beside them, and the drop table |
+| `make signoff` | both levels from RTL to GDS with their ECO stages, the partition's views, signoff of each level, the own checks beside them, and the drop table; `SIGNOFF_FROM=top` starts at the top's flow on the partition in the build folder, `SIGNOFF_FROM=top-final` after the top's ECO |
 | `make part-flow FLOW_TARGET=finish`, `make part-eco` | the partition to GDS; a timing ECO on its routed database |
 | `make part-views` | the partition's LEF, Liberty at three corners (one session each), netlist, SPEF and GDS for the top |
 | `make top-route`, `make top-eco`, `make top-final` | the top to GDS on those views, with its own timing ECO |
@@ -198,7 +198,10 @@ runs/closure.rst. Release 1.3 also keeps the pixel port whole through
 synthesis (`keep_hierarchy` on `pme_pix_port`, no change of function), from
 the timing report of its first top: flattened, the eight ports' enable
 registers were merged into one that drove every pipe's skid control across
-the die (runs/release_1_3.rst).
+the die (runs/release_1_3.rst). Release 1.4 mends two faults that a report
+found in the register port (`pme_csr_port`) and the ingress
+(`pme_ingress`), each with a bench run that fails without the mend
+(runs/release_1_4.rst).
 
 ## Status
 
@@ -243,29 +246,31 @@ What release 1.2 changed, with the RTL as released:
 
 Open, and weaknesses found:
 
-* Release 1.3's second clean-checkout run (clean13c, 525980e) failed the
-  top's signoff on clock pin slew: port tap `porttap_clk_13` (BUFx16f)
-  came out of the ECO's reroute at 70.8 ps at SS, and the ECO neither split
-  it (threshold 68 ps) nor sized it (port taps kept their size). The top
-  also took 940 hold cells off the pixel inputs (target 700): the ECO's func
-  and port hold passes took every shift link to 18 ps, since the flops' `SI`
-  checks carry no scan-enable condition, and 176 chains fill an 85 ps skew
-  between leaves in the QP mapper (`carry_energy` to `pending_energy`).
-  Flat shift hold read +2.0 ps against the 5 ps asked.
-* Since 525980e the ECO leaves the `SI` pins to its shift pass (10 ps),
-  sizes port taps before the tap trim and splits at 68 ps. Run on the trial
-  copy of clean13c's top (runs/release_1_3.rst, "The top's ECO again on
-  trial top13t"), they took clock pin slew within the limit and the hold
-  cells off the pixel inputs to 535, but one QP capture register's data pin
-  came out at 339.5 ps of slew at SS (limit 320 ps): the capture registers
-  stand beside the mapper, not beside the clamps as the plan has them. No
-  clean run has used these changes.
-* `make views-check` fails on release 1.3's partition at output setup (up
-  to +6.7 ps, model optimistic), since the views now sweep the output load
-  from 1.44 fF with the outputs unloaded first; inside the top
-  (`views-top-pins`) output hold reads within 2.9 ps of flat timing, but
-  output setup up to 7.0 ps and `rst_n` input hold up to 11.3 ps optimistic,
-  where the feed's INVx1 now drives the partition pin directly.
+* Release 1.4's top (clean14) fails signoff on three checks. One data pin,
+  `_8105_/A`, reads 332.5 ps of slew at SS: a placement BUFx3 drives it
+  over 150 um from the central channel to the mapper, and the wire came out
+  of the ECO's reroute over the limit that the ECO's design repair had met
+  before it. Four clock pins behind one port tap of pipe 5 read 60.35 ps at
+  TT. And the partition's LEF differs in its M5 and M6 obstructions from
+  the one that the top was laid out with, because the partition's ECO ran
+  again (part14b) after the top had been placed and routed on the first
+  partition's views. The next run is one `make signoff` from a clean
+  checkout at HEAD, which lays the top out on the final partition; the
+  ECO's slew judgment after its reroute remains open.
+* The ECO's reroute moves wires that its repairs judged before it: one data
+  pin in each of the last three top ECOs (350, 339.5 and 332.5 ps), and
+  clock pins by up to 10 ps. The partition's ECO sizes its clock drivers
+  from 56 ps at SS since a wire-bound leaf read 0.945 of SS at TT, against
+  the 0.854 that the split threshold assumes.
+* Flat shift hold reads +1.6 ps at FF (job: 5 ps). Hold cells of release
+  1.4's top were not counted (`make census` was not run on clean14).
+* The 85 ps skew between the QP mapper's leaves (`carry_energy` to
+  `pending_energy`) that hold chains fill stays as in release 1.3.
+* `make views-check` fails on the partition at output setup
+  (`scan_out[0]`, +6.75 ps at SS, model optimistic), since the views sweep
+  the output load from 1.44 fF with the outputs unloaded first, and
+  `views-top-pins` at SS on `rst_n` input hold (+5.71 ps), where the
+  feed's INVx1 drives the partition pin directly.
 * The top's broadcast of `pipe_enable` (`u_csr_regs.part_rst_n`) to every
   pixel port's ready and transport registers is the worst path before the
   ECO (+12.9 ps to pipe 5, about 600 um of channel).
