@@ -142,7 +142,7 @@ and after"):
 | flow/ | OpenROAD-flow-scripts configurations and Tcl hooks (floorplan, macros, pins, grid, scan, clock trees and port taps, ECO, views) |
 | scripts/ | CI, `make signoff`, and the project's own netlist checks |
 | upf/ | power intent of both domains |
-| signoff/ | sign-off configurations and the specification's limits (a pending list, signoff/pending, holds any open item; there is none) |
+| signoff/ | sign-off configurations and the specification's limits (signoff/pending lists the open items of release 1.4 with their figures) |
 | doc/ | the plan (specification), the interface page, the review table and integration notes |
 | runs/ | run table, run records, recorded signoff figures, layout pictures and drop maps |
 
@@ -211,7 +211,7 @@ started from, the trial builds, the clean-checkout runs that led to it and
 the causes that stopped the others, and the before-and-after table of every
 figure of the job. An earlier clean run of the job, clean_e at 3f92014,
 also signed off at both levels but missed the top's mean insertion by
-2.9 ps. No item is pending: neither signoff/pending nor tb/pending exists.
+2.9 ps. Release 1.2 left no item pending. signoff/pending now lists release 1.4's misses (three of the top's signoff items and the two views checks), each with its figure from run clean14.
 
 What release 1.2 changed, with the RTL as released:
 
