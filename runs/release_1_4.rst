@@ -201,10 +201,18 @@ views-check           148      **failed**: ``scan_out[0]`` output setup +6.75 ps
 views-top-pins        495      **failed** at SS: ``u_part3/rst_n`` input hold +5.71 ps
 signoff-part          1,462    ``SIGNOFF PASS pme_part: 28 passed`` (part14b's files)
 release-part          1,385    ``SIGNOFF PASS pme_part: 29 passed``
-signoff-top           beside   **failed** electrical, clocks and macros; its figures are below
+signoff-top           3,475    ``SIGNOFF FAIL pme_top: 26 passed; failed: macros, clocks, electrical``
+release-top           stopped  stopped at its start, since the whole run had failed
 ====================  =======  ==================================================================
 
-The top's whole run failed three checks::
+The top's whole run read setup +49.5 ps, hold +8.7 ps, port skew 28.6 ps,
+367.37 mW on the workload, a static drop of 1.28%, mutants 29 of 30 and 17
+of 20, and passed DRC and LVS on the GDS merged with part14b's partition::
+
+  figures: ... power_mw=367.37 period_ns=0.943 setup_slack_ns=0.049519 hold_slack_ns=0.008658 ...
+  SIGNOFF FAIL pme_top (not signed off): 26 passed; failed: macros, clocks, electrical
+
+It failed three checks::
 
   FAIL  electrical   16 of 19 items passed
         fail slew/func/SS: 1 pins over; worst _8105_/A 0.3325 ns (at most 0.32)
@@ -240,7 +248,10 @@ within 1.28 ps of flat timing on every pin, and its output setup within
 2.47 ps. The UPF check passed on the RTL and on the final top netlist (104
 checks), the clamp check on 160 partition output bits, the scan chain check
 and the shift simulation on 18 chains of 48,990 flops, and the assertion
-check. The isolated netlist simulation and the design report were still running when this record was written.
+check. The isolated netlist simulation (and the design report, which reads
+its log) had not ended when the run was left, so release 1.4 has no QP
+latency, cell count or SLVT figure from them, and the drop table
+(``make ir-table``) was not made.
 
 CI (``.ci/run`` with an empty HOME, in a fresh clone of 0507b21, whose flow,
 RTL and checks equal HEAD's) read ``ci: 14 passed, 0 failed`` from

@@ -160,7 +160,7 @@ top_mutants_pp         RTL          n/a       n/a       n/a        n/a         t
 top14t                 placement    +3.9      0         +18.2      n/a         5ee748b's QP capture guide on clean14's placed partition: 128 registers set
 clean14 partition      routed       +40.3     0         +10.8      0           release 1.4 at b1cd96e from a clean checkout: SIGNOFF FAIL clocks (61.7 ps at TT)
 part14b                routed       +40.3     0         +10.8      0           clean14's partition ECO again with clock drivers sized from 56 ps: SIGNOFF PASS 28
-clean14 top            routed       +48.7     0         +8.9       0           (2) 0507b21's ECO on part14b's views: SIGNOFF FAIL electrical, clocks, macros
+clean14 top            routed       +49.5     0         +8.7       0           0507b21's ECO on part14b's views: SIGNOFF FAIL 26 (electrical, clocks, macros)
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

@@ -24,7 +24,8 @@ clean-checkout run of release 1.4, clean14 (partition from commit b1cd96e,
 top from 55ff968 with its ECO at 0507b21, 12 threads), signed off the
 partition once its ECO had been run again with its clock drivers sized
 (**SIGNOFF PASS pme_part: 28 passed**, 29 in its release run). The top's
-whole run read **SIGNOFF FAIL pme_top: failed electrical, clocks, macros**:
+whole run read **SIGNOFF FAIL pme_top: 26 passed; failed: macros, clocks,
+electrical** (setup +49.5 ps, hold +8.7 ps, DRC and LVS passed):
 one data pin at 332.5 ps of slew at SS (limit 320), four clock pins at
 60.35 ps at TT (limit 60), and a partition LEF whose M5 and M6
 obstructions differ from the one that the top was laid out with, since the
@@ -103,8 +104,10 @@ signoff run:
 | partition power, static IR drop | measured, 0.4% | 44.94 mW (TT, workload), 0.22% | 44.92 mW, 0.22% |
 | partition mutants | 85% of 30, 70% of 20 in control | 28 / 18 | 28 / 18 |
 | partition mean insertion at SS / FF (views) | at most 260 ps | 224.7 / 148.6 ps | 224.8 / 148.7 ps |
-| top signoff | SIGNOFF PASS | **FAIL**: electrical, clocks, macros (see below) | FAIL, clocks |
-| top setup / hold at signoff | at least +28.6 / +5 ps | slack check PASS (45 of 45 items); the ECO's own extraction read +48.7 / +8.9 ps | +71.1 / +6.6 ps |
+| top signoff | SIGNOFF PASS | **FAIL**, 26 passed; failed: macros, clocks, electrical | FAIL, clocks |
+| top setup / hold at signoff | at least +28.6 / +5 ps | +49.5 / +8.7 ps | +71.1 / +6.6 ps |
+| top port skew, power, static IR drop | 47 ps, not above release 1.1, 2.0% | 28.6 ps, 367.37 mW, 1.28% | 34.0 ps, 367.4 mW, 1.47% |
+| top DRC, LVS, mutants | pass; 85% of 30, 70% of 20 | pass, pass, 29 / 17 | pass, pass, 29 / 17 |
 | top clock pin slew, data slew | 60 ps at TT, 320 ps at SS | **60.35 ps** on 4 pins, **332.5 ps** on 1 pin | **63.6 ps**, within |
 | flat timing, setup | at least +5 ps in every mode | +40.3 ps in func and iso | +34.4 ps |
 | flat timing, hold at SS | at least +5 ps in every mode | func +25.6, iso +30.3, shift +24.4 ps | not timed |
