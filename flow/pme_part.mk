@@ -54,6 +54,9 @@ ECO_CLOCK_SLEW_TARGET ?= 68
 # against 65.3 ps at SS (0.945) after the reroute, which signoff failed; 56
 # keeps such a pin under 60 ps at TT with 5 ps for the reroute's drift.
 PART_ECO_CLOCK_SLEW_RESIZE ?= 56
+# Wide clock wires for pins that sizing leaves over this slew at SS
+# (clock_wide.tcl); the partition signed off without them, so 0.
+PART_ECO_CLOCK_WIDE_SLEW ?= 0
 # Nets that the ECO's design repair makes have no extracted wire in the
 # stage; they are judged at the placement estimate times the largest routed
 # over estimated slew measured on top14 (1.88, flow/scripts/eco_new_nets.tcl),
@@ -63,7 +66,7 @@ ECO_NEW_NET_SLEW_LIMIT  ?= 320
 part-eco:
 	$(PART_MAKE) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(PART_ROOT)/constraints/pme_part.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(PART_ECO_CLOCK_SLEW_RESIZE) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=0 ECO_PORT_HOLD_EXTRA=0 ECO_GLOBAL_ROUTE=incremental
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(PART_ECO_CLOCK_SLEW_RESIZE) ECO_CLOCK_WIDE_SLEW=$(PART_ECO_CLOCK_WIDE_SLEW) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=0 ECO_PORT_HOLD_EXTRA=0 ECO_GLOBAL_ROUTE=incremental
 	$(PART_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 part-final: part-route part-eco

@@ -122,10 +122,16 @@ TOP_ECO_VT_PARTITION_UNCERTAINTY ?= 14
 # and 2 ps to spare.
 TOP_ECO_VT_HOLD_TARGET ?= 8
 # Clock pin slew at SS above which the routed top's clock driver takes a
-# faster flavor: signoff's limit of 60 ps at TT, which read 0.854 of SS on the
-# csr_clk pin (64.1 against 75.1 ps in top14b), is about 70 ps at SS, and 66
-# leaves 4 ps.
-TOP_ECO_VT_CLOCK_SLEW ?= 66
+# faster flavor: signoff's limit of 60 ps at TT read 0.854 of SS on a
+# driver-bound csr_clk pin (64.1 against 75.1 ps in top14b), but 0.919 on the
+# wire-bound leaf of porttap_clk_0 (60.35 against 65.65 ps in run clean14),
+# where 60 ps at TT is 65.3 ps at SS; 64 leaves 1.3 ps, as the stage's
+# extraction is signoff's.
+TOP_ECO_VT_CLOCK_SLEW ?= 64
+# Data pin slew at SS above which the routed top's driver takes a faster
+# flavor: the slow Liberty's 320 ps less 2.5%, as the stage's extraction read
+# _8105_/A at signoff's 332.46 ps in run clean14.
+TOP_ECO_VT_DATA_SLEW ?= 312
 TOP_ECO_HOLD_MARGIN  ?= 18
 # Shift links on the stage's extraction: signoff's 5 ps, the 3.5 ps by which
 # the stage's extraction read hold better than signoff's (pixel inputs of the
@@ -147,6 +153,11 @@ TOP_ECO_CLOCK_SLEW_TARGET ?= 68
 # the same pin of top14b), and the full reroute moved a pin by up to 10.3 ps
 # (clock_resize.tcl): drivers of pins over 60 ps at SS are sized up first.
 TOP_ECO_CLOCK_SLEW_RESIZE ?= 60
+# Clock nets with pins still over this slew at SS once their drivers are
+# sized take wires of twice the width and spacing for the reroute
+# (flow/scripts/clock_wide.tcl): in run clean14 porttap_clk_0, a BUFx24 at
+# 67.4 ps, read 60.35 ps at TT at signoff.
+TOP_ECO_CLOCK_WIDE_SLEW ?= 60
 # Nets that the ECO's design repair makes have no extracted wire in the
 # stage; they are judged at the placement estimate times the largest routed
 # over estimated slew measured on top14 (1.88, flow/scripts/eco_new_nets.tcl),
@@ -157,10 +168,10 @@ top-eco:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)' ECO_TAP_TRIM=1 \
-	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(TOP_ECO_CLOCK_SLEW_RESIZE) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=1 ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) \
+	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(TOP_ECO_CLOCK_SLEW_RESIZE) ECO_CLOCK_WIDE_SLEW=$(TOP_ECO_CLOCK_WIDE_SLEW) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=1 ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) \
 	  ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA) ECO_GLOBAL_ROUTE=whole
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/hold_vt_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_vt \
-	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_VT_HOLD_TARGET=$(TOP_ECO_VT_HOLD_TARGET) ECO_VT_CLOCK_SLEW=$(TOP_ECO_VT_CLOCK_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_VT_HOLD_TARGET=$(TOP_ECO_VT_HOLD_TARGET) ECO_VT_CLOCK_SLEW=$(TOP_ECO_VT_CLOCK_SLEW) ECO_VT_DATA_SLEW=$(TOP_ECO_VT_DATA_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_VT_PARTITION_UNCERTAINTY=$(TOP_ECO_VT_PARTITION_UNCERTAINTY)
 	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -13,7 +13,7 @@
 # outputs keep the setup margin.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_SDC_FILE ECO_VT_HOLD_TARGET ECO_VT_CLOCK_SLEW ECO_SETUP_MARGIN ECO_VT_PARTITION_UNCERTAINTY} {
+foreach name {ECO_SDC_FILE ECO_VT_HOLD_TARGET ECO_VT_CLOCK_SLEW ECO_VT_DATA_SLEW ECO_SETUP_MARGIN ECO_VT_PARTITION_UNCERTAINTY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "ECO: $name is not set"
   }
@@ -62,13 +62,15 @@ puts "ECO: vt swap, before"
 report_worst_slack -max
 report_worst_slack -min
 
+# Only a flavor that the session has a Liberty cell for is taken: the
+# database can hold a layout whose timing the session never read.
 proc flavor {master order} {
   set name [$master getName]
   foreach {from to} $order {
     if {[string match *$from $name]} {
-      set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
-      if {$slower ne "NULL"} {
-        return $slower
+      set other [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$other ne "NULL" && [llength [get_lib_cells -quiet */[$other getName]]]} {
+        return $other
       }
     }
   }
@@ -145,6 +147,79 @@ puts "ECO: vt swap, $faster clock drivers moved to a faster flavor, $left still 
 
 set target $::env(ECO_VT_HOLD_TARGET)
 set setup_floor $::env(ECO_SETUP_MARGIN)
+
+# Data pins over the slew threshold at SS, by driver
+# The reroute can also lengthen a data net: in run clean14,
+# _8105_/A, the only load of the BUFx3_ASAP7_75t_R place2301 about 150 um
+# away, read 332.46 ps at SS both on this stage's extraction and at signoff
+# (limit 320), and 303.9 ps with the driver's LVT flavor in signoff's
+# session. A driver of a pin over the threshold takes a faster flavor that
+# the session has a Liberty cell for, and keeps it only if the pin's slew
+# falls, the hold through its output stays at the target or at its former
+# slack, and the setup at its inputs at the setup margin or its former slack.
+# Partition pins are left out: their timing views carry no slew limit, and
+# signoff judges none there.
+proc over_slew_drivers {threshold} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$worst > $threshold} {
+      lappend drivers [list [$driver getInst] [$net getName] $worst]
+    }
+  }
+  return $drivers
+}
+proc net_worst_slew {name} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set data_threshold $::env(ECO_VT_DATA_SLEW)
+set data_faster 0
+foreach entry [over_slew_drivers $data_threshold] {
+  lassign $entry driver net before
+  set master [$driver getMaster]
+  set quicker [flavor $master {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+  if {$quicker eq "NULL"} {
+    puts [format "ECO: %s (%s) drives %s at %.1f ps at SS and has no faster flavor" [$driver getName] [$master getName] $net $before]
+    continue
+  }
+  set cell [get_cells [$driver getName]]
+  set hold_out [flop_worst $driver output slack_min]
+  set setup_in [flop_worst $driver input slack_max]
+  $driver swapMaster $quicker
+  set after [net_worst_slew $net]
+  set new_hold_out [flop_worst $driver output slack_min]
+  set new_setup_in [flop_worst $driver input slack_max]
+  if {$after < $before && $new_hold_out >= min($hold_out, $target) && $new_setup_in >= min($setup_in, $setup_floor)} {
+    puts [format "ECO: %s %s to %s, %s %.1f to %.1f ps at SS, hold after it %+.2f to %+.2f ps" \
+      [$driver getName] [$master getName] [$quicker getName] $net $before $after $hold_out $new_hold_out]
+    incr data_faster
+  } else {
+    $driver swapMaster $master
+    puts [format "ECO: %s keeps %s: %s %.1f ps at SS, %.1f ps as %s, hold after it %+.2f ps" \
+      [$driver getName] [$master getName] $net $before $after [$quicker getName] $new_hold_out]
+  }
+}
+set data_left [llength [over_slew_drivers $data_threshold]]
+puts "ECO: vt swap, $data_faster data drivers moved to a faster flavor, $data_left still drive pins over $data_threshold ps at SS"
 set swapped 0
 set refused 0
 for {set round 0} {$round < 3} {incr round} {

@@ -12,7 +12,7 @@ proc eco_setting {name} {
   }
   return $::env($name)
 }
-foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET ECO_NEW_NET_SLEW_FACTOR ECO_NEW_NET_SLEW_LIMIT ECO_CLOCK_SLEW_RESIZE} {
+foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET ECO_NEW_NET_SLEW_FACTOR ECO_NEW_NET_SLEW_LIMIT ECO_CLOCK_SLEW_RESIZE ECO_CLOCK_WIDE_SLEW} {
   eco_setting $name
 }
 set results $::env(RESULTS_DIR)
@@ -108,6 +108,12 @@ if {$::env(ECO_CLOCK_SLEW_RESIZE) > 0} {
   source $::env(FLOW_SCRIPTS)/clock_resize.tcl
   resize_clock_drivers $::env(ECO_CLOCK_SLEW_RESIZE)
 }
+# A pin still over the wide-wire target once its driver is sized gets its net
+# a wide rule for the reroute (clock_wide.tcl); 0 leaves every rule.
+if {$::env(ECO_CLOCK_WIDE_SLEW) > 0} {
+  source $::env(FLOW_SCRIPTS)/clock_wide.tcl
+  widen_clock_nets $::env(ECO_CLOCK_WIDE_SLEW)
+}
 set ::env(CLOCK_SLEW_TARGET) $::env(ECO_CLOCK_SLEW_TARGET)
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 fix_clock_slew 1 0 clkslew_eco
@@ -169,7 +175,7 @@ if {[llength $eco_si_pins]} {
 }
 if {$::env(ECO_SHIFT_HOLD)} {
   source $::env(FLOW_SCRIPTS)/shift_hold.tcl
-  shift_hold_repair [expr {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+  shift_hold_repair [expr {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}] $::env(ECO_PORT_HOLD_EXTRA)
 }
 set_dont_use [get_lib_cells */HB*]
 # The port pass below works to the functional margin too, and on trial

@@ -15,7 +15,15 @@
 # and shift for hold, and hold checks one edge, so the shift clock's longer
 # period does not change it. The func holds are set again afterwards for the
 # setup repair.
-proc shift_hold_repair {margin} {
+#
+# The scan inputs' budget counts from the registers' mean clock arrival, which
+# flat timing takes over the partitions' registers too, as for the pixel
+# inputs (port_hold.tcl). In run clean14 this pass left every shift hold
+# path at +10.08 ps or more on the ECO's extraction, and flat timing read
+# scan_in[16] to g_pipe[3].u_feed/part_rst_n at +1.6 ps at FF, its reference
+# clocked at 337.5 ps. So the scan inputs' minimum input delay is moved
+# earlier here by the pixel inputs' extra (ECO_PORT_HOLD_EXTRA).
+proc shift_hold_repair {margin extra} {
   set controls [get_ports {scan_en test_mode}]
   set scan_inputs [get_ports {scan_in[*]}]
   unset_case_analysis $controls
@@ -25,8 +33,9 @@ proc shift_hold_repair {margin} {
   for {set chain 0} {$chain < 17} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
   }
-  set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
-  set_input_delay {*}[at_mean_arrival csr_clk] -min 0 [get_ports {scan_in[17]}]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] $core_inputs
+  set_input_delay {*}[at_mean_arrival csr_clk] -min [expr {-$extra}] [get_ports {scan_in[17]}]
+  puts "ECO: shift-mode hold, scan inputs $extra ps early, margin $margin ps"
 
   puts "ECO: shift-mode hold before repair"
   report_worst_slack -min
