@@ -257,15 +257,174 @@ CI (``.ci/run`` with an empty HOME, in a fresh clone of 0507b21, whose flow,
 RTL and checks equal HEAD's) read ``ci: 14 passed, 0 failed`` from
 14:26:59 to 15:01:46 UTC.
 
+Release 1.4 again from a clean checkout
+=======================================
+
+Run clean15 was a fresh clone of commit bde7aa8 beside the locked-limits
+folder, with an empty build folder, at 12 threads: ``make signoff`` from
+the partition's RTL, so that the top was laid out on the partition's final
+views. Its top ECO carries three changes made after clean14:
+
+* ``clock_wide.tcl``: a clock net whose register pins still read over
+  60 ps at SS once its driver is sized up takes a rule of twice the wire
+  width and spacing on M2 to M7 for the ECO's reroute
+  (``TOP_ECO_CLOCK_WIDE_SLEW``).
+* ``hold_vt_swap.tcl``: after the reroute, the driver of a data pin over
+  312 ps at SS moves to a faster flavor of the same cell where the slew
+  falls and hold and setup keep their floors (``TOP_ECO_VT_DATA_SLEW``);
+  the clock driver bar falls from 66 to 64 ps at SS.
+* ``shift_hold.tcl``: the shift pass takes the scan inputs' minimum input
+  delay 10 ps earlier (``TOP_ECO_PORT_HOLD_EXTRA``).
+
+The partition's steps
+---------------------
+
+The partition's ECO sized the same two clock drivers as part14b's::
+
+  Clock resize: clkbuf_3_3__f__31224__split_9_gclk BUFx8_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_SL, 10 pins, 61.1 -> 55.0 ps at SS (target 56.0)
+  Clock resize: porttap_clk_2 BUFx12_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_SL, 6 pins, 57.6 -> 55.7 ps at SS (target 56.0)
+
+and ended at setup +29.84 ps and hold +10.79 ps on its own extraction.
+Signoff read::
+
+  SIGNOFF PASS pme_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +40.3 ps, hold +10.8 ps and 44.94 mW on the workload, the
+figures of part14b, and its release run read ``SIGNOFF PASS pme_part: 29
+passed``.
+
+The top's steps
+---------------
+
+The top's global route had no overflow and its repair ended at
+-22.617 ps, as in clean14; detailed routing ended with 0 violations. The
+ECO logged::
+
+  Clock resize: porttap_clk_9 BUFx16f_ASAP7_75t_L -> BUFx24_ASAP7_75t_L, 17 pins, 64.2 -> 59.6 ps at SS (target 60.0)
+  Clock resize: porttap_clk_18 BUFx16f_ASAP7_75t_L -> BUFx24_ASAP7_75t_L, 13 pins, 60.9 -> 56.2 ps at SS (target 60.0)
+  Clock resize: porttap_clk_0 BUFx16f_ASAP7_75t_L -> BUFx24_ASAP7_75t_L, 70 pins, 73.2 -> 67.4 ps at SS (target 60.0)
+  Clock wide: porttap_clk_0_net (BUFx24_ASAP7_75t_L), 78 pins, 67.4 ps at SS (target 60.0)
+  ECO: 18 new nets judged at the placement estimate times 1.9, 3 sizings, 0 splits
+  ECO: shift-mode hold, scan inputs 10 ps early, margin 10 ps
+
+and its reroute ended with 0 violations, at setup +45.55 ps and hold
++6.09 ps on its extraction, with one data pin over the limit
+(``_8083_/A``, 323.2 ps at SS). The Vt stage then read::
+
+  ECO: porttap_clk_0 (BUFx24_ASAP7_75t_L) drives clock pins up to 66.2 ps at SS and has no faster flavor
+  ECO: place2298 BUFx3_ASAP7_75t_R to BUFx3_ASAP7_75t_L, net2292 323.2 to 294.8 ps at SS, hold after it +242.68 to +232.25 ps
+  ECO: vt swap, 2 flops moved to a slower flavor, 0 swaps refused
+
+and ended at setup +48.58 ps and hold +9.28 ps. The final net
+``porttap_clk_0_net`` carries the rule ``clock_wide`` (read from
+``6_final.odb``).
+
+How the steps ran
+-----------------
+
+``make signoff`` ran to the end of ``top-final``. It was then stopped at
+the start of ``views``, and its remaining steps were run by hand side by
+side, so that the top's signoff did not wait for the views checks: the
+top's signoff run at 10 threads beside ``views``, ``views-check``,
+``views-top-pins`` and then ``make -k -j 4 own-checks``. The first top
+signoff run read every check up to ``macros`` and was then stopped::
+
+  FAIL  electrical   19 of 20 items passed
+        fail pending/slew/*: nothing fails under the pending row pme_top:electrical:slew/*: remove the row
+  OPEN  clocks       21 of 24 items passed
+        fail slew/func/TT: 61.537 ps (at most 60), g_pipe[5].u_pix_port/carry_word[0][8]$_DFFE_PP_/CLK; 8 of 1780 pins over [open: ...]
+  FAIL  macros       7 of 8 items passed
+        fail pending/lef/pme_part: nothing fails under the pending row pme_top:macros:lef/pme_part: remove the row
+
+The data slew and the partition's LEF now pass, so their pending rows were
+removed (commit 109b5f4) and the top's signoff ran again from the start on
+the same layout, in the clone brought to that commit. The top's release
+run was not made, for the session's time.
+
+Results
+-------
+
+====================  =======  ==================================================================
+step                  seconds  result
+====================  =======  ==================================================================
+part-flow             4,646    the partition from RTL to GDS
+part-eco              3,055    setup +29.84 ps, hold +10.79 ps on the ECO's extraction
+part-views            149
+signoff-part          1,381    ``SIGNOFF PASS pme_part: 28 passed``
+release-part          1,586    ``SIGNOFF PASS pme_part: 29 passed``
+top-route             4,572    global route without overflow, 0 violations after detailed route
+top-eco               2,940    setup +48.58 ps, hold +9.28 ps after the Vt stage
+top-final             146
+views                 419
+views-check           146      **failed**: ``scan_out[0]`` output setup +6.75 ps at SS, +6.05 ps at FF
+views-top-pins        585      **failed** at SS: ``u_part3/rst_n`` +5.69 ps and ``u_part5/rst_n`` +5.15 ps input hold
+signoff-top           828      stopped after ``macros`` (above)
+signoff-top (again)   --       not ended: every check but ``drc`` had ended by 00:37 UTC (below)
+====================  =======  ==================================================================
+
+The second top signoff run started at 00:00:54 UTC. By 00:37 UTC its log
+had every check passed (among them ``electrical`` with 19 of 19 items,
+``slack``, ``macros``, ``lvs``, ``mutants``, ``ir`` and ``power``) but
+``clocks``, open on the one item above, and ``drc`` was still running. The
+machine that the run was on was then replaced, with the build folder on
+it: the run has no verdict line, and its figures (setup, hold, port skew,
+power, drop) and its report were not read and are lost. The setup and hold
+that stand for the top are the ECO's own extraction's, +48.58 ps and
++9.28 ps.
+
+The own checks (``make -k -j 4 own-checks``, from 00:06 UTC) read on the
+final netlists and layouts: ``UPF CHECK PASS`` with 104 checks on the RTL
+and on the top's ``6_final.v``, ``CLAMP CHECK PASS`` on 160 bits, the
+assertion check passed, ``SCAN CHAINS PASS`` with 2 chains of 5,902 flops
+in the partition and 18 chains of 48,990 flops at the top, and flat timing
+met setup and hold at both corners in every mode:
+
+=====  ======  ==============  ================
+mode   corner  setup           hold
+=====  ======  ==============  ================
+func   SS      +40.3 ps        +21.6 ps
+func   FF      +246.4 ps       +9.3 ps
+iso    SS      +40.3 ps        +33.8 ps
+iso    FF      +246.4 ps       +9.3 ps
+shift  SS      +6,436.3 ps     +21.6 ps
+shift  FF      +6,623.6 ps     +9.3 ps
+=====  ======  ==============  ================
+
+The isolated netlist simulation, the design report and the drop table
+(``make ir-table``) had not been read when the build folder was lost.
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of bde7aa8, whose
+flow, RTL and checks equal HEAD's) read ``ci: 14 passed, 0 failed`` from
+21:44:34 to 22:21:10 UTC, beside run clean15 at the lowest priority.
+
+The routed top of run clean15 is runs/pme_top15_final.png (drawn by
+``flow/scripts/top_image.tcl`` from its ``6_final.odb``).
+
+The clock leaf that stays over
+------------------------------
+
+``porttap_clk_0`` is the port tap of pipe 5, a BUFx24 (the largest size)
+on 78 register clock pins. With the wide rule, the ECO's own extraction
+read its pins at 66.2 ps at SS after the reroute, against 67.4 ps before
+it, and signoff read 61.54 ps at TT on 8 pins, against 60.35 ps on 4 pins
+in clean14 without the rule. The scaled-extraction estimate behind the
+rule (half the resistance and a quarter more capacitance, 44.7 ps at TT)
+did not hold on the routed net; whether the router kept the double width
+on every segment was not read. The tap already stands at the centre of its
+registers (``port_taps.tcl``), so the leaf needs its pins split onto a
+second driver; this run did not try it.
+
 What stays open
 ---------------
 
 * Release 1.4 is not signed off at the top, and release 1.2 stays the
-  release. The next run is one ``make signoff`` from a clean checkout at
-  HEAD, whose partition ECO sizes its clock drivers and whose top is then
-  laid out on that partition's views.
-* A repair after the ECO's reroute, for the one data pin or clock leaf that
-  each reroute takes over its limit, was not written.
-* Flat shift hold at FF (+1.6 ps against the job's 5 ps), the views-check
-  and views-top-pins misses above, and the hold census of release 1.4's
-  top, which was not counted.
+  release: the clock pin slew behind ``porttap_clk_0`` (61.54 ps at TT,
+  limit 60) is an open item of signoff.
+* The top's signoff on this layout has no verdict, since its ``drc`` had
+  not ended when its build folder was lost, and its release run was not
+  made.
+* The isolated netlist simulation of this layout was not read.
+* The views-check and views-top-pins misses above (views-check read the
+  same figures in clean14).
+* The hold census of release 1.4's top was not counted (``make census``
+  was not run on clean14 or clean15).

@@ -161,6 +161,8 @@ top14t                 placement    +3.9      0         +18.2      n/a         5
 clean14 partition      routed       +40.3     0         +10.8      0           release 1.4 at b1cd96e from a clean checkout: SIGNOFF FAIL clocks (61.7 ps at TT)
 part14b                routed       +40.3     0         +10.8      0           clean14's partition ECO again with clock drivers sized from 56 ps: SIGNOFF PASS 28
 clean14 top            routed       +49.5     0         +8.7       0           0507b21's ECO on part14b's views: SIGNOFF FAIL 26 (electrical, clocks, macros)
+clean15 partition      routed       +40.3     0         +10.8      0           release 1.4 at bde7aa8 from a clean checkout: SIGNOFF PASS 28, release 29
+clean15 top            routed       +48.58    0         +9.28      0           (2) same run: clocks open (61.54 ps at TT on 8 pins); drc not ended, build lost
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

@@ -12,6 +12,10 @@
 # 12.7 ps. Each net whose register clock pins are still over the target at
 # SS after clock_resize.tcl takes a rule of twice the width and twice the
 # spacing on M2 to M7, which the ECO's reroute that follows routes.
+# In run clean15 the rule went to porttap_clk_0_net alone; its pins read
+# 66.2 ps at SS on the ECO's extraction after the reroute and up to
+# 61.54 ps at TT at signoff (8 pins), so the scaled estimate above did not
+# hold on the routed net.
 
 proc widen_clock_nets {target} {
   set block [ord::get_db_block]

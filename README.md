@@ -20,19 +20,20 @@ hold at the slow corner in flat timing and gives each partition its own
 isolation strategy in the UPF (runs/release_1_4.rst).
 
 **Release 1.4 is not signed off, and release 1.2 stays the release.** The
-clean-checkout run of release 1.4, clean14 (partition from commit b1cd96e,
-top from 55ff968 with its ECO at 0507b21, 12 threads), signed off the
-partition once its ECO had been run again with its clock drivers sized
-(**SIGNOFF PASS pme_part: 28 passed**, 29 in its release run). The top's
-whole run read **SIGNOFF FAIL pme_top: 26 passed; failed: macros, clocks,
-electrical** (setup +49.5 ps, hold +8.7 ps, DRC and LVS passed):
-one data pin at 332.5 ps of slew at SS (limit 320), four clock pins at
-60.35 ps at TT (limit 60), and a partition LEF whose M5 and M6
-obstructions differ from the one that the top was laid out with, since the
-partition's ECO ran again under the routed top. Flat timing met setup and
-hold at both corners in every mode, and the UPF, clamp and scan checks
-passed on the new layouts (runs/release_1_4.rst, "Release 1.4 from a clean
-checkout"). The routed top of that run is runs/pme_top14_final.png.
+clean-checkout run of release 1.4, clean15 (one `make signoff` from a clean
+clone of commit bde7aa8 at 12 threads, its last steps run side by side),
+signed off the partition (**SIGNOFF PASS pme_part: 28 passed**, 29 in its
+release run). The top's whole signoff run on that layout has no verdict:
+every check had ended and passed but `drc`, still running when the machine
+that the run was on was replaced with its build folder, and `clocks`,
+whose one open item is eight clock pins at up to 61.54 ps at TT (limit 60),
+the worst behind the port tap
+`porttap_clk_0` of pipe 5. That tap is a BUFx24, the largest size, and the
+ECO's wide-wire rule on its net did not bring its pins under. Flat timing met setup and hold at
+both corners in every mode (hold at least +9.3 ps), and the UPF, clamp and
+scan checks passed on the new layouts (runs/release_1_4.rst, "Release 1.4
+again from a clean checkout"). The routed top of that run is
+runs/pme_top15_final.png.
 
 **Release 1.2 passes signoff at both levels and every own check, in one
 `make signoff` from a clean checkout** (commit 1232106, runs/release_1_2.rst,
@@ -91,31 +92,33 @@ column is the clean-checkout run of 661fb82.
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
 
-Release 1.4's clean-checkout run (clean14) against release 1.3's (clean13c,
-commit 525980e). The partition's figures are its whole signoff run after
-its ECO was run again (part14b's files), and the top's are its whole
-signoff run:
+Release 1.4's clean-checkout runs, clean15 (commit bde7aa8) and clean14
+(partition from b1cd96e with its ECO run again as part14b, top from 55ff968
+with its ECO at 0507b21), against release 1.3's (clean13c, commit
+525980e). Each figure is the level's whole signoff run or the own check
+on the same layout:
 
-| figure | target | release 1.4 (clean14) | release 1.3 (clean13c) |
-|---|---|---|---|
-| partition signoff | SIGNOFF PASS | **PASS**, 28 passed, 29 in the release run | PASS, 28 and 29 |
-| partition setup / hold at signoff | at least +5.0 / +5 ps | +40.3 / +10.8 ps | +34.4 / +11.0 ps |
-| partition port skew, clock pin slew, data slew | 47 ps, 60 ps, 320 ps | 33.1 ps, 50.5 ps (TT), 271.3 ps (SS) | 30.0 ps, 51.6 ps, n/a |
-| partition power, static IR drop | measured, 0.4% | 44.94 mW (TT, workload), 0.22% | 44.92 mW, 0.22% |
-| partition mutants | 85% of 30, 70% of 20 in control | 28 / 18 | 28 / 18 |
-| partition mean insertion at SS / FF (views) | at most 260 ps | 224.7 / 148.6 ps | 224.8 / 148.7 ps |
-| top signoff | SIGNOFF PASS | **FAIL**, 26 passed; failed: macros, clocks, electrical | FAIL, clocks |
-| top setup / hold at signoff | at least +28.6 / +5 ps | +49.5 / +8.7 ps | +71.1 / +6.6 ps |
-| top port skew, power, static IR drop | 47 ps, not above release 1.1, 2.0% | 28.6 ps, 367.37 mW, 1.28% | 34.0 ps, 367.4 mW, 1.47% |
-| top DRC, LVS, mutants | pass; 85% of 30, 70% of 20 | pass, pass, 29 / 17 | pass, pass, 29 / 17 |
-| top clock pin slew, data slew | 60 ps at TT, 320 ps at SS | **60.35 ps** on 4 pins, **332.5 ps** on 1 pin | **63.6 ps**, within |
-| flat timing, setup | at least +5 ps in every mode | +40.3 ps in func and iso | +34.4 ps |
-| flat timing, hold at SS | at least +5 ps in every mode | func +25.6, iso +30.3, shift +24.4 ps | not timed |
-| flat timing, hold at FF | at least +5 ps in every mode | func +8.9, iso +8.9, **shift +1.6 ps** | +6.6, +6.6, **+2.0 ps** |
-| UPF check | each partition's clamps on their own control | PASS on the RTL and the final netlist (104 checks) | one control named for all eight (not resolved) |
-| clamp check, scan shift | pass | PASS (160 bits), PASS (18 chains, 48,990 flops) | pass |
-| partition Liberty against its netlist | within +5 / -10 ps at every port | **fails**: `scan_out[0]` output setup +6.75 ps (`views-check`) | fails, +6.7 ps |
-| partition pins inside the top | within +5 ps | **fails** at SS: `u_part3/rst_n` and `u_part5/rst_n` input hold +5.71 and +5.15 ps; output setup within +2.47 ps and output hold within 1.28 ps (`views-top-pins`) | fails, +7.0 and +11.3 ps |
+| figure | target | release 1.4 (clean15) | release 1.4 (clean14) | release 1.3 (clean13c) |
+|---|---|---|---|---|
+| partition signoff | SIGNOFF PASS | **PASS**, 28 passed, 29 in the release run | PASS, 28 and 29 | PASS, 28 and 29 |
+| partition setup / hold at signoff | at least +5.0 / +5 ps | +40.3 / +10.8 ps | +40.3 / +10.8 ps | +34.4 / +11.0 ps |
+| partition port skew, clock pin slew, data slew | 47 ps, 60 ps, 320 ps | 33.1 ps, 50.5 ps (TT), 271.3 ps (SS) | the same | 30.0 ps, 51.6 ps, n/a |
+| partition power, static IR drop | measured, 0.4% | 44.94 mW (TT, workload), 0.22% | the same | 44.92 mW, 0.22% |
+| partition mutants | 85% of 30, 70% of 20 in control | 28 / 18 | 28 / 18 | 28 / 18 |
+| partition mean insertion at SS / FF (views) | at most 260 ps | 224.7 / 148.6 ps | 224.7 / 148.6 ps | 224.8 / 148.7 ps |
+| top signoff | SIGNOFF PASS | **no verdict**: `drc` had not ended when the run was lost; every other check passed but `clocks` (open) | FAIL, 26 passed; failed: macros, clocks, electrical | FAIL, clocks |
+| top setup / hold at signoff | at least +28.6 / +5 ps | passed (figures lost); +48.58 / +9.28 ps on the ECO's extraction | +49.5 / +8.7 ps | +71.1 / +6.6 ps |
+| top port skew, power, static IR drop | 47 ps, not above release 1.1, 2.0% | passed (figures lost) | 28.6 ps, 367.37 mW, 1.28% | 34.0 ps, 367.4 mW, 1.47% |
+| top DRC, LVS, mutants | pass; 85% of 30, 70% of 20 | DRC not ended, LVS pass, mutants pass (counts lost) | pass, pass, 29 / 17 | pass, pass, 29 / 17 |
+| top clock pin slew, data slew | 60 ps at TT, 320 ps at SS | **61.54 ps** on 8 pins, data slew passed (figure lost) | **60.35 ps** on 4 pins, **332.5 ps** on 1 pin | **63.6 ps**, within |
+| flat timing, setup | at least +5 ps in every mode | +40.3 ps in func and iso | +40.3 ps in func and iso | +34.4 ps |
+| flat timing, hold at SS | at least +5 ps in every mode | func +21.6, iso +33.8, shift +21.6 ps | func +25.6, iso +30.3, shift +24.4 ps | not timed |
+| flat timing, hold at FF | at least +5 ps in every mode | func +9.3, iso +9.3, shift +9.3 ps | func +8.9, iso +8.9, **shift +1.6 ps** | +6.6, +6.6, **+2.0 ps** |
+| UPF check | each partition's clamps on their own control | PASS on the RTL and the final netlist (104 checks) | the same | one control named for all eight (not resolved) |
+| clamp check, scan shift | pass | PASS (160 bits), PASS (18 chains, 48,990 flops) | the same | pass |
+| isolated netlist simulation | every offset exact with the supply switched | not read (log lost) | not ended | pass |
+| partition Liberty against its netlist | within +5 / -10 ps at every port | **fails**: `scan_out[0]` output setup +6.75 ps (`views-check`) | the same | fails, +6.7 ps |
+| partition pins inside the top | within +5 ps | **fails** at SS: `u_part3/rst_n` and `u_part5/rst_n` input hold +5.69 and +5.15 ps; output setup within +2.46 ps and output hold within 1.27 ps (`views-top-pins`) | fails, +5.71 and +5.15 ps | fails, +7.0 and +11.3 ps |
 
 Release 1.2 against the targets of its own job (runs/release_1_2.rst, "Before
 and after"):
@@ -214,7 +217,8 @@ started from, the trial builds, the clean-checkout runs that led to it and
 the causes that stopped the others, and the before-and-after table of every
 figure of the job. An earlier clean run of the job, clean_e at 3f92014,
 also signed off at both levels but missed the top's mean insertion by
-2.9 ps. Release 1.2 left no item pending. signoff/pending now lists release 1.4's misses (three of the top's signoff items and the two views checks), each with its figure from run clean14.
+2.9 ps. Release 1.2 left no item pending. signoff/pending now lists release 1.4's misses (the top's clock pin slew and
+the two views checks), each with its figure from run clean15.
 
 What release 1.2 changed, with the RTL as released:
 
@@ -249,31 +253,46 @@ What release 1.2 changed, with the RTL as released:
 
 Open, and weaknesses found:
 
-* Release 1.4's top (clean14) fails signoff on three checks. One data pin,
-  `_8105_/A`, reads 332.5 ps of slew at SS: a placement BUFx3 drives it
-  over 150 um from the central channel to the mapper, and the wire came out
-  of the ECO's reroute over the limit that the ECO's design repair had met
-  before it. Four clock pins behind one port tap of pipe 5 read 60.35 ps at
-  TT. And the partition's LEF differs in its M5 and M6 obstructions from
-  the one that the top was laid out with, because the partition's ECO ran
-  again (part14b) after the top had been placed and routed on the first
-  partition's views. The next run is one `make signoff` from a clean
-  checkout at HEAD, which lays the top out on the final partition; the
-  ECO's slew judgment after its reroute remains open.
+* Release 1.4's top (clean15) leaves one signoff item open: eight clock
+  pins behind the port tap `porttap_clk_0` of pipe 5 read up to 61.54 ps at
+  TT (limit 60). The tap is a BUFx24, the largest buffer, at the centre of
+  its 77 registers, and the slew is in the wire: wires of twice the width
+  and spacing took its pins from 67.4 to only 66.2 ps at SS on the ECO's
+  extraction. The top's signoff run of clean15 has no verdict, since its
+  `drc` had not ended when its build folder was lost, and the top's
+  release run was not made.
 * The ECO's reroute moves wires that its repairs judged before it: one data
-  pin in each of the last three top ECOs (350, 339.5 and 332.5 ps), and
-  clock pins by up to 10 ps. The partition's ECO sizes its clock drivers
+  pin in each of three top ECOs before clean15 (350, 339.5 and 332.5 ps),
+  and clock pins by up to 10 ps. Since clean15 the Vt stage after the
+  reroute moves the driver of a data pin over 312 ps at SS to a faster
+  flavor, which took clean15's one pin from 323.2 to 294.8 ps. The partition's ECO sizes its clock drivers
   from 56 ps at SS since a wire-bound leaf read 0.945 of SS at TT, against
   the 0.854 that the split threshold assumes.
-* Flat shift hold reads +1.6 ps at FF (job: 5 ps). Hold cells of release
-  1.4's top were not counted (`make census` was not run on clean14).
 * The 85 ps skew between the QP mapper's leaves (`carry_energy` to
   `pending_energy`) that hold chains fill stays as in release 1.3.
-* `make views-check` fails on the partition at output setup
-  (`scan_out[0]`, +6.75 ps at SS, model optimistic), since the views sweep
-  the output load from 1.44 fF with the outputs unloaded first, and
-  `views-top-pins` at SS on `rst_n` input hold (+5.71 ps), where the
-  feed's INVx1 drives the partition pin directly.
+* `make views-check` fails on the partition at output setup: on the views
+  of clean14 and clean15 `scan_out[0]` read +6.75 ps better through the Liberty than through
+  the routed netlist at SS (arrival 377.61 ps against 384.36 ps). The pin
+  leaves through a BUFx2 in RVT (`scan_out_buffer_0`) into 12.51 fF with
+  14.23 ps of wire delay at SS, and its slew grows from 104.6 to 110.7 ps
+  along that wire; why the model reads that load faster was not found.
+  `views-top-pins` fails at SS on `rst_n` input hold (+5.69 ps on
+  `u_part3/rst_n` in clean15), where the feed's INVx1 drives the partition pin
+  directly.
+* The partition's Liberty gives its input pins no slew limit, so neither
+  level's flow buffers the top's nets into them, and signoff judges no
+  limit there. A probe on clean14's routed top at SS read 1,315 ps of slew
+  at `u_part7/scan_in[0]`, 979 ps at `u_part7/scan_in[1]` (a BUFx10 driving
+  about 7 kOhm and 75 fF) and 314.5 ps at `u_part6/scan_in[1]`. With a
+  320 ps limit set on the whole design, the same probe read nine top output
+  ports over it, up to 636 ps (`scan_out[16]`, `scan_out[4]`), and
+  `csr_rdata[1]`, `csr_rdata[3]` and `csr_ack` at 410 to 489 ps. None of
+  these is mended.
+* Flat shift hold at FF read +1.6 ps on clean14 (job: 5 ps), on the path
+  from `scan_in[16]` to the scan input of `g_pipe[3].u_feed/part_rst_n`.
+  The ECO now takes the scan inputs' minimum input delay 10 ps earlier
+  (`TOP_ECO_PORT_HOLD_EXTRA`), and clean15's flat shift hold read +9.3 ps
+  at FF.
 * The top's broadcast of `pipe_enable` (`u_csr_regs.part_rst_n`) to every
   pixel port's ready and transport registers is the worst path before the
   ECO (+12.9 ps to pipe 5, about 600 um of channel).
@@ -293,17 +312,17 @@ Open, and weaknesses found:
   flavor.
 * The top's port registers stand up to 41.6 ps from the mean at SS
   (`u_qp_map.qp_offset[12]`), against 47.15 ps.
-* The partition's Liberty matches its routed netlist at every port
-  (`make views-check` passes at SS and FF, outputs within 1.9 ps and inputs
-  within 0.22 ps, runs/views_liberty.rst), with two clock-to-output arcs an
-  output told apart by the level of `clk`, since OpenSTA applies no
-  `ocv_derate` group (`make views-arcs`). Inside the routed top
-  (`make views-top-pins`) it still reads input hold up to 5.6 ps better
-  than flat timing at FF, and single outputs up to 12.3 ps (SS) and 21.2 ps
-  (FF) early or late, where a weak output buffer's resistive wire crosses the
-  boundary (a BUFx2 into 22.6 fF at `u_part6/blk_energy[7]`), not fixed. The
-  Vt swap stage's 14 ps on the partitions' clock pins covers the inputs
-  (doc/plan.rst), and flat timing judges the rest.
+* On release 1.2's views the partition's Liberty matched its routed
+  netlist at every port (outputs within 1.9 ps and inputs within 0.22 ps,
+  runs/views_liberty.rst), with two clock-to-output arcs an output told
+  apart by the level of `clk`, since OpenSTA applies no `ocv_derate` group
+  (`make views-arcs`). Inside the routed top (`make views-top-pins`) it
+  still read input hold up to 5.6 ps better than flat timing at FF, and
+  single outputs up to 12.3 ps (SS) and 21.2 ps (FF) early or late, where a
+  weak output buffer's resistive wire crosses the boundary (a BUFx2 into
+  22.6 fF at `u_part6/blk_energy[7]`), not fixed. The Vt swap stage's
+  14 ps on the partitions' clock pins covers the inputs (doc/plan.rst),
+  and flat timing judges the rest.
 * The top's tree stage repairs hold to 10 ps on every path, and its ECO to
   18 ps on functional paths and 10 ps on shift links (doc/plan.rst,
   Clocking); a functional path that drifts more than 10 ps between the tree
