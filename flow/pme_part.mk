@@ -57,6 +57,9 @@ PART_ECO_CLOCK_SLEW_RESIZE ?= 56
 # Wide clock wires for pins that sizing leaves over this slew at SS
 # (clock_wide.tcl); the partition signed off without them, so 0.
 PART_ECO_CLOCK_WIDE_SLEW ?= 0
+# A second driver for leaves that the largest buffer leaves over this slew
+# at SS (clock_clone.tcl); the partition signed off without it, so 0.
+PART_ECO_CLOCK_CLONE_SLEW ?= 0
 # Nets that the ECO's design repair makes have no extracted wire in the
 # stage; they are judged at the placement estimate times the largest routed
 # over estimated slew measured on top14 (1.88, flow/scripts/eco_new_nets.tcl),
@@ -66,7 +69,7 @@ ECO_NEW_NET_SLEW_LIMIT  ?= 320
 part-eco:
 	$(PART_MAKE) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(PART_ROOT)/constraints/pme_part.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(PART_ECO_CLOCK_SLEW_RESIZE) ECO_CLOCK_WIDE_SLEW=$(PART_ECO_CLOCK_WIDE_SLEW) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=0 ECO_PORT_HOLD_EXTRA=0 ECO_GLOBAL_ROUTE=incremental
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLAGS= ECO_TAP_TRIM=0 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(PART_ECO_CLOCK_SLEW_RESIZE) ECO_CLOCK_WIDE_SLEW=$(PART_ECO_CLOCK_WIDE_SLEW) ECO_CLOCK_CLONE_SLEW=$(PART_ECO_CLOCK_CLONE_SLEW) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=0 ECO_PORT_HOLD_EXTRA=0 ECO_GLOBAL_ROUTE=incremental
 	$(PART_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 part-final: part-route part-eco

@@ -76,12 +76,19 @@ elif [ ! -f build/flow/pme_top/results/asap7/pme_top/base/5_route.odb ]; then
 fi
 step top-final make top-final TOP_CORES="$cores"
 
-# hand-off views of both levels, and the partition's models against its netlist
+# hand-off views of both levels
 step views make views
-step views-check make views-check
-# every partition pin of the routed top through the partition's Liberty
-# against flat timing
-step views-top-pins make views-top-pins VIEWS_CORES=4
+# The partition's models against its netlist, and every partition pin of the
+# routed top through the partition's Liberty against flat timing, run beside
+# the top's signoff, which needs neither.
+(
+  failed=()
+  step views-check make views-check
+  step views-top-pins make views-top-pins VIEWS_CORES=4
+  [ ${#failed[@]} -eq 0 ]
+) > build/views_checks.log 2>&1 &
+views_checks=$!
+echo "== views-check and views-top-pins: started beside the top's signoff ($(date -u +%FT%TZ)), log build/views_checks.log"
 
 # The own checks on the final netlists take about 45 minutes (the isolated
 # simulation), single-threaded each, so they run beside the signoff runs.
@@ -99,9 +106,19 @@ else
   failed+=(signoff-part)
 fi
 
-step signoff-top signoff run signoff/pme_top.toml -j "$cores" --record
+# The views checks and the own checks take 8 threads for their first 15
+# minutes, so the top's signoff runs at 2 fewer than the flow.
+top_cores=$(( cores > 4 ? cores - 2 : cores ))
+step signoff-top signoff run signoff/pme_top.toml -j "$top_cores" --record
 if [ "$release" = 1 ]; then
-  step release-top signoff run signoff/pme_top.toml -j "$cores" --release --out build/signoff_release/pme_top
+  step release-top signoff run signoff/pme_top.toml -j "$top_cores" --release --out build/signoff_release/pme_top
+fi
+
+if wait $views_checks; then
+  cat build/views_checks.log
+else
+  cat build/views_checks.log
+  failed+=(views-checks)
 fi
 
 own_start=$SECONDS

@@ -156,8 +156,15 @@ TOP_ECO_CLOCK_SLEW_RESIZE ?= 60
 # Clock nets with pins still over this slew at SS once their drivers are
 # sized take wires of twice the width and spacing for the reroute
 # (flow/scripts/clock_wide.tcl): in run clean14 porttap_clk_0, a BUFx24 at
-# 67.4 ps, read 60.35 ps at TT at signoff.
+# 67.4 ps, read 60.35 ps at TT at signoff. In run clean15 the rule took it
+# to 66.2 ps at SS after the reroute, and signoff read 61.54 ps at TT: the
+# rule did not bring that leaf under the limit.
 TOP_ECO_CLOCK_WIDE_SLEW ?= 60
+# Clock nets with pins still over this slew at SS behind a BUFx24, the
+# largest buffer, once the taps are trimmed, have half their loads moved onto
+# a copy of the driver fed from its input (flow/scripts/clock_clone.tcl): the
+# wide rule left porttap_clk_0 at 61.54 ps at TT in run clean15.
+TOP_ECO_CLOCK_CLONE_SLEW ?= 60
 # Nets that the ECO's design repair makes have no extracted wire in the
 # stage; they are judged at the placement estimate times the largest routed
 # over estimated slew measured on top14 (1.88, flow/scripts/eco_new_nets.tcl),
@@ -168,7 +175,7 @@ top-eco:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  'ECO_SETUP_FLAGS=$(TOP_ECO_SETUP_FLAGS)' ECO_TAP_TRIM=1 \
-	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(TOP_ECO_CLOCK_SLEW_RESIZE) ECO_CLOCK_WIDE_SLEW=$(TOP_ECO_CLOCK_WIDE_SLEW) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=1 ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) \
+	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_TARGET=$(TOP_ECO_CLOCK_SLEW_TARGET) ECO_CLOCK_SLEW_RESIZE=$(TOP_ECO_CLOCK_SLEW_RESIZE) ECO_CLOCK_WIDE_SLEW=$(TOP_ECO_CLOCK_WIDE_SLEW) ECO_CLOCK_CLONE_SLEW=$(TOP_ECO_CLOCK_CLONE_SLEW) ECO_NEW_NET_SLEW_FACTOR=$(ECO_NEW_NET_SLEW_FACTOR) ECO_NEW_NET_SLEW_LIMIT=$(ECO_NEW_NET_SLEW_LIMIT) ECO_SHIFT_HOLD=1 ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) \
 	  ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA) ECO_GLOBAL_ROUTE=whole
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/hold_vt_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_vt \
 	  ECO_SDC_FILE=$(TOP_SDC) TOP_MODE=func ECO_VT_HOLD_TARGET=$(TOP_ECO_VT_HOLD_TARGET) ECO_VT_CLOCK_SLEW=$(TOP_ECO_VT_CLOCK_SLEW) ECO_VT_DATA_SLEW=$(TOP_ECO_VT_DATA_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \

@@ -12,7 +12,7 @@ proc eco_setting {name} {
   }
   return $::env($name)
 }
-foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET ECO_NEW_NET_SLEW_FACTOR ECO_NEW_NET_SLEW_LIMIT ECO_CLOCK_SLEW_RESIZE ECO_CLOCK_WIDE_SLEW} {
+foreach name {ECO_SDC_FILE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TAP_TRIM ECO_REPAIR_DESIGN ECO_SHIFT_HOLD ECO_PORT_HOLD_EXTRA ECO_CLOCK_SLEW_TARGET ECO_NEW_NET_SLEW_FACTOR ECO_NEW_NET_SLEW_LIMIT ECO_CLOCK_SLEW_RESIZE ECO_CLOCK_WIDE_SLEW ECO_CLOCK_CLONE_SLEW} {
   eco_setting $name
 }
 set results $::env(RESULTS_DIR)
@@ -119,6 +119,13 @@ source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 fix_clock_slew 1 0 clkslew_eco
 if {$::env(ECO_TAP_TRIM)} {
   source $::env(FLOW_SCRIPTS)/tap_trim.tcl
+}
+# A pin still over the clone target behind the largest buffer gets half of
+# its net's loads onto a copy of that buffer (clock_clone.tcl), after the tap
+# trim, which moves delay buffers on a tap's own input; 0 copies none.
+if {$::env(ECO_CLOCK_CLONE_SLEW) > 0} {
+  source $::env(FLOW_SCRIPTS)/clock_clone.tcl
+  clone_clock_drivers $::env(ECO_CLOCK_CLONE_SLEW)
 }
 
 # Design repair on the extracted wires. The flow repairs slew on estimated
