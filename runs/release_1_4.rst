@@ -414,17 +414,162 @@ on every segment was not read. The tap already stands at the centre of its
 registers (``port_taps.tcl``), so the leaf needs its pins split onto a
 second driver; this run did not try it.
 
+Release 1.4 with a second driver on the port tap
+================================================
+
+Run clean16 was a fresh clone of commit 109b5f4 beside the locked-limits
+folder, with an empty build folder (the machine had been replaced, so no
+build was left), at 12 threads. The partition's steps and the top's up to
+detailed route ran by script in the order of ``make signoff``; the clone
+was then brought to commit 97be9a6, which adds the clock clone to the top's
+ECO (below) and changes no input of the steps already run, and the top's
+ECO and everything after it ran at that commit.
+
+The clock clone
+---------------
+
+``flow/scripts/clock_clone.tcl`` takes a clock net whose register pins
+still read over 60 ps at SS behind a BUFx24, the largest buffer, once the
+taps are trimmed (``TOP_ECO_CLOCK_CLONE_SLEW``; the partition keeps 0). Its
+loads are cut in two halves along the longer side of their box, the driver
+moves into one half, and a copy of it, fed from the same input net and
+with the same wire rule, drives the other half. Both halves keep the
+driver's input, where a split in series (``clock_slew.tcl``) would put a
+buffer's delay ahead of some port registers. The edits go through the
+timer: on a trial on clean16's routed partition, with a ten-register leaf
+made a BUFx24 and cut, the copy made through the database read 0 ps of
+delay and its registers kept their old slew, and made through the timer
+the two halves read 43.2 and 14.0 ps at SS against 54.7 ps before.
+
+The partition's steps
+---------------------
+
+The partition's ECO logged the same two clock sizings as clean15's and
+ended at setup +29.84 ps and hold +10.79 ps on its own extraction, as
+clean15's did. Its signoff runs, beside the top's ECO, read::
+
+  SIGNOFF PASS pme_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pme_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's steps
+---------------
+
+The top's global route had no overflow and its repair ended at
+-22.617 ps, as in clean14 and clean15; detailed routing ended with 0
+violations. The ECO sized the same three port taps as clean15's, gave
+``porttap_clk_0_net`` the wide rule, and then cut that net::
+
+  Clock clone: porttap_clk_0, 67.3 ps at SS, keeps 38 loads (53.8 ps on its pins) and porttap_clk_0_clone takes 39 (21.5 ps without wire)
+
+The kept half's figure is on its old wire, which the cut leaves whole,
+and the copy's on its pins alone. Design repair made 18 nets and 3
+sizings, the hold passes 16 and 31 buffers, and the reroute ended with 0
+violations, at setup +45.52 ps and hold +6.72 ps on the ECO's extraction,
+with one data pin at 322.49 ps at SS (``_8083_/A``). The Vt stage read::
+
+  ECO: vt swap, 0 clock drivers moved to a faster flavor, 0 still drive pins over 64 ps at SS
+  ECO: place2298 BUFx3_ASAP7_75t_R to BUFx3_ASAP7_75t_L, net2292 322.5 to 294.2 ps at SS, hold after it +242.68 to +232.26 ps
+  ECO: vt swap, 1 flops moved to a slower flavor, 0 swaps refused
+
+and ended at setup +48.96 ps and hold +8.91 ps.
+
+How the steps ran
+-----------------
+
+After ``top-final``, a signoff run of the ``clocks`` group alone
+(``--only clocks``, 4 threads, 293 s) ran beside ``views``. It read every
+clock item passed, the pin slew at 56.614 ps at TT with 0 of 1780 pins
+over (the worst now ``g_pipe[0].u_pix_port/carry_word[1][8]``), and the
+port registers within 28.3 ps of the mean (limit 47.15 ps), and failed
+only on the pending row of the clock pin slew, which no longer had a miss
+under it. That row was removed (commit 596e2da), the clone was brought to
+that commit, and the top's whole signoff run (10 threads) then ran beside
+``views-check``, ``views-top-pins`` and ``make -k -j 4 own-checks``.
+
+Results
+-------
+
+====================  =======  ==================================================================
+step                  seconds  result
+====================  =======  ==================================================================
+part-flow             4,061    the partition from RTL to GDS
+part-eco              2,540    setup +29.84 ps, hold +10.79 ps on the ECO's extraction
+part-views            206
+signoff-part          1,755    ``SIGNOFF PASS pme_part: 28 passed``
+release-part          1,894    ``SIGNOFF PASS pme_part: 29 passed``
+top-route             4,351    global route without overflow, 0 violations after detailed route
+top-eco               3,828    setup +48.96 ps, hold +8.91 ps after the Vt stage
+top-final             160
+views                 363
+clocks only           293      clock items all passed; the stale pending row failed (above)
+signoff-top           4,782    ``SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: drc``
+release-top           --       not run, since the whole run failed
+views-check           158      **failed**: ``scan_out[0]`` output setup +6.75 ps at SS, +6.05 ps at FF
+views-top-pins        720      **failed** at SS: ``u_part3/rst_n`` +5.70 ps and ``u_part5/rst_n`` +5.15 ps input hold
+own checks            4,781    every check passed (below)
+ir-table              1        ``IR TABLE PASS``: every rail within 3% at 1.25 x peak
+====================  =======  ==================================================================
+
+The top's whole signoff run (at 596e2da, 05:23:05 to 06:42:47 UTC) read
+every check passed but ``drc``::
+
+  fail rule/M4.W.3 22 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (5.65, 340.28) in pme_top, (5.21, 340.28) in pme_top, (4.50, 337.07) in pme_top and 19 more
+  fail rule/M5.W.3 4 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (7.79, 336.47) in pme_top, (7.79, 336.13) in pme_top, (5.63, 340.31) in pme_top and 1 more
+  SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +50.985 ps and hold +8.912 ps, 367.39 mW, port
+registers within 28.3 ps of the mean, clock pins within 56.614 ps at TT
+(``g_pipe[0].u_pix_port/carry_word[1][8]``), data pins within 294.2 ps at
+SS (``_8083_/A``), drop 0.96% on VDD_MSK, 1.28% on VDD and 1.06% on VSS,
+mutants 29 of 30 and 17 of 20 in control, LVS passed with 0 shorts and 0
+of 11,072 nets open.
+
+The markers lie at x = 4.5 to 7.8 um, y = 336 to 341 um, about 12 um from
+``porttap_clk_0`` at (6, 348) um. The wide rule (``clock_wide.tcl``)
+doubles the width on M2 to M7 and is the only rule of the flow that widens
+a wire, and ``porttap_clk_0_net`` and its copy's net carry it, so the rule
+is taken as the cause; which net each marker lies on was not read. The
+clone brought the leaf under without it: before the cut, the kept half's
+pins read 53.8 ps at SS on the old wire, routed at the usual width. The
+top's ECO therefore no longer gives the rule (``TOP_ECO_CLOCK_WIDE_SLEW``
+is 0 after this run); no run with that setting was made.
+
+The own checks (``make -k -j 4 own-checks``, 05:23 to 06:42 UTC) read
+``UPF CHECK PASS`` with 104 checks on the RTL and on the top's
+``6_final.v``, ``CLAMP CHECK PASS`` on 160 bits, the assertion check
+passed, ``SCAN CHAINS PASS`` with 2 chains of 5,902 flops in the partition
+and 18 chains of 48,990 flops at the top, ``SCAN PASS`` at both levels,
+``DESIGN REPORT PASS``, and ``ISO PASS`` (the isolated netlist simulation,
+4,600 s, partitions as netlists). Flat timing met setup and hold at both
+corners in every mode:
+
+=====  ======  ==============  ================
+mode   corner  setup           hold
+=====  ======  ==============  ================
+func   SS      +40.3 ps        +19.3 ps
+func   FF      +246.4 ps       +8.9 ps
+iso    SS      +40.3 ps        +34.3 ps
+iso    FF      +246.4 ps       +9.8 ps
+shift  SS      +6,435.6 ps     +19.3 ps
+shift  FF      +6,623.1 ps     +8.9 ps
+=====  ======  ==============  ================
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of 97be9a6) read
+``ci: 14 passed, 0 failed`` from 02:28 to 03:05 UTC, beside run clean16 at
+the lowest priority.
+
+The routed top of run clean16 is runs/pme_top16_final.png (drawn by
+``flow/scripts/top_image.tcl`` from its ``6_final.odb``).
+
 What stays open
 ---------------
 
 * Release 1.4 is not signed off at the top, and release 1.2 stays the
-  release: the clock pin slew behind ``porttap_clk_0`` (61.54 ps at TT,
-  limit 60) is an open item of signoff.
-* The top's signoff on this layout has no verdict, since its ``drc`` had
-  not ended when its build folder was lost, and its release run was not
-  made.
-* The isolated netlist simulation of this layout was not read.
-* The views-check and views-top-pins misses above (views-check read the
-  same figures in clean14).
+  release: the top's DRC fails on the widths of the wide-wire rule
+  (above). HEAD's ECO no longer gives the rule, and no run at HEAD was
+  made; the leaf's slew without the rule is reasoned, not measured.
+* The top's release run was not made on clean15 or clean16.
+* The views-check and views-top-pins misses above, equal in clean14,
+  clean15 and clean16 to within 0.01 ps.
 * The hold census of release 1.4's top was not counted (``make census``
-  was not run on clean14 or clean15).
+  was not run on clean14, clean15 or clean16).

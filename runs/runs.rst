@@ -163,6 +163,8 @@ part14b                routed       +40.3     0         +10.8      0           c
 clean14 top            routed       +49.5     0         +8.7       0           0507b21's ECO on part14b's views: SIGNOFF FAIL 26 (electrical, clocks, macros)
 clean15 partition      routed       +40.3     0         +10.8      0           release 1.4 at bde7aa8 from a clean checkout: SIGNOFF PASS 28, release 29
 clean15 top            routed       +48.58    0         +9.28      0           (2) same run: clocks open (61.54 ps at TT on 8 pins); drc not ended, build lost
+clean16 partition      routed       +40.3     0         +10.8      0           release 1.4 at 109b5f4 from a clean checkout: SIGNOFF PASS 28, release 29
+clean16 top            routed       +51.0     0         +8.9       0           97be9a6's ECO with the clock clone: SIGNOFF FAIL drc (wide-rule widths); clocks pass
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 
 (2) the ECO stage's own figures on its extraction after rerouting. The last

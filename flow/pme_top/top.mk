@@ -158,12 +158,18 @@ TOP_ECO_CLOCK_SLEW_RESIZE ?= 60
 # (flow/scripts/clock_wide.tcl): in run clean14 porttap_clk_0, a BUFx24 at
 # 67.4 ps, read 60.35 ps at TT at signoff. In run clean15 the rule took it
 # to 66.2 ps at SS after the reroute, and signoff read 61.54 ps at TT: the
-# rule did not bring that leaf under the limit.
-TOP_ECO_CLOCK_WIDE_SLEW ?= 60
+# rule did not bring that leaf under the limit. In run clean16 the deck
+# failed 22 M4 and 4 M5 shapes near that tap whose width is twice the
+# minimum (M4.W.3, M5.W.3), which the rule's doubled width draws; the clock
+# clone below brought the leaf under on its own (the kept half read
+# 53.8 ps at SS on its old wire of the usual width), so the rule is off.
+# Runs clean15 and clean16 (commit 97be9a6) used 60.
+TOP_ECO_CLOCK_WIDE_SLEW ?= 0
 # Clock nets with pins still over this slew at SS behind a BUFx24, the
 # largest buffer, once the taps are trimmed, have half their loads moved onto
 # a copy of the driver fed from its input (flow/scripts/clock_clone.tcl): the
-# wide rule left porttap_clk_0 at 61.54 ps at TT in run clean15.
+# wide rule left porttap_clk_0 at 61.54 ps at TT in run clean15, and with the
+# clone the top's clock pins read at most 56.61 ps at TT in run clean16.
 TOP_ECO_CLOCK_CLONE_SLEW ?= 60
 # Nets that the ECO's design repair makes have no extracted wire in the
 # stage; they are judged at the placement estimate times the largest routed

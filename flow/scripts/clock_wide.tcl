@@ -15,7 +15,11 @@
 # In run clean15 the rule went to porttap_clk_0_net alone; its pins read
 # 66.2 ps at SS on the ECO's extraction after the reroute and up to
 # 61.54 ps at TT at signoff (8 pins), so the scaled estimate above did not
-# hold on the routed net.
+# hold on the routed net. In run clean16 the doubled width failed the
+# deck's M4.W.3 and M5.W.3 (a width may not be an even multiple of the
+# minimum) on 26 shapes near that tap, and the top's ECO no longer uses the
+# rule (TOP_ECO_CLOCK_WIDE_SLEW = 0, flow/pme_top/top.mk); runs clean15 and
+# clean16 used it at commit 97be9a6.
 
 proc widen_clock_nets {target} {
   set block [ord::get_db_block]

@@ -19,21 +19,32 @@ block rows 1 to 3 left late or not at all while they came. It also times
 hold at the slow corner in flat timing and gives each partition its own
 isolation strategy in the UPF (runs/release_1_4.rst).
 
-**Release 1.4 is not signed off, and release 1.2 stays the release.** The
-clean-checkout run of release 1.4, clean15 (one `make signoff` from a clean
-clone of commit bde7aa8 at 12 threads, its last steps run side by side),
-signed off the partition (**SIGNOFF PASS pme_part: 28 passed**, 29 in its
-release run). The top's whole signoff run on that layout has no verdict:
-every check had ended and passed but `drc`, still running when the machine
-that the run was on was replaced with its build folder, and `clocks`,
-whose one open item is eight clock pins at up to 61.54 ps at TT (limit 60),
-the worst behind the port tap
-`porttap_clk_0` of pipe 5. That tap is a BUFx24, the largest size, and the
-ECO's wide-wire rule on its net did not bring its pins under. Flat timing met setup and hold at
-both corners in every mode (hold at least +9.3 ps), and the UPF, clamp and
-scan checks passed on the new layouts (runs/release_1_4.rst, "Release 1.4
-again from a clean checkout"). The routed top of that run is
-runs/pme_top15_final.png.
+**Release 1.4 is not signed off, and release 1.2 stays the release.** Run clean16 built it
+from a clean clone at 12 threads: the partition, and the top to detailed
+route, at commit 109b5f4; the top's ECO and every step after it at
+97be9a6, which gives a clock leaf that the largest buffer cannot bring
+under the slew limit a second driver (flow/scripts/clock_clone.tcl); and
+the top's signoff at 596e2da, whose pending list no longer holds the clock
+pin slew. Its runs read **SIGNOFF PASS pme_part: 28 passed** (29 in its
+release run) and **SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: drc**
+(the top's release run was not made). The deck found 22 M4 and 4 M5
+shapes whose width is twice the minimum (rules M4.W.3 and M5.W.3), within
+about 12 um of the port tap of pipe 5. The wide-wire rule that the ECO
+gives that tap's net (flow/scripts/clock_wide.tcl, twice the width on M2
+to M7) draws such widths, and it is the only rule of the flow that widens
+a wire, so it is taken as the cause. The ECO at HEAD no longer gives that
+rule (`TOP_ECO_CLOCK_WIDE_SLEW = 0` in flow/pme_top/top.mk); no run at HEAD
+was made, so that layout is not checked. Every other check of clean16
+passed, with setup +51.0 ps and hold +8.9 ps. The
+port tap of pipe 5 that had kept the top open in clean15 (61.54 ps at TT)
+now drives half its registers, and the worst clock pin of the top reads
+56.61 ps at TT. Flat timing met setup and hold at both corners in every
+mode (hold at least +8.9 ps), and the UPF, clamp and scan checks passed on
+the new layouts; the isolated netlist simulation passed with every offset
+of the eight pipes exact. Two own checks of the partition's views
+still miss by under 2 ps (`views-check`, `views-top-pins`; signoff/pending).
+The record is runs/release_1_4.rst ("Release 1.4 with a second driver on
+the port tap"), and the routed top is runs/pme_top16_final.png.
 
 **Release 1.2 passes signoff at both levels and every own check, in one
 `make signoff` from a clean checkout** (commit 1232106, runs/release_1_2.rst,
@@ -92,33 +103,33 @@ column is the clean-checkout run of 661fb82.
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
 
-Release 1.4's clean-checkout runs, clean15 (commit bde7aa8) and clean14
-(partition from b1cd96e with its ECO run again as part14b, top from 55ff968
-with its ECO at 0507b21), against release 1.3's (clean13c, commit
-525980e). Each figure is the level's whole signoff run or the own check
-on the same layout:
+Release 1.4's clean-checkout runs, clean16 (partition and top route at
+109b5f4, the top's ECO onward at 97be9a6, its signoff at 596e2da) and
+clean15 (commit bde7aa8), against release 1.3's (clean13c, commit 525980e).
+Each figure is the level's whole signoff run or the own check on the same
+layout; clean14's are in runs/release_1_4.rst:
 
-| figure | target | release 1.4 (clean15) | release 1.4 (clean14) | release 1.3 (clean13c) |
+| figure | target | release 1.4 (clean16) | release 1.4 (clean15) | release 1.3 (clean13c) |
 |---|---|---|---|---|
 | partition signoff | SIGNOFF PASS | **PASS**, 28 passed, 29 in the release run | PASS, 28 and 29 | PASS, 28 and 29 |
-| partition setup / hold at signoff | at least +5.0 / +5 ps | +40.3 / +10.8 ps | +40.3 / +10.8 ps | +34.4 / +11.0 ps |
+| partition setup / hold at signoff | at least +5.0 / +5 ps | +40.3 / +10.8 ps | the same | +34.4 / +11.0 ps |
 | partition port skew, clock pin slew, data slew | 47 ps, 60 ps, 320 ps | 33.1 ps, 50.5 ps (TT), 271.3 ps (SS) | the same | 30.0 ps, 51.6 ps, n/a |
 | partition power, static IR drop | measured, 0.4% | 44.94 mW (TT, workload), 0.22% | the same | 44.92 mW, 0.22% |
 | partition mutants | 85% of 30, 70% of 20 in control | 28 / 18 | 28 / 18 | 28 / 18 |
-| partition mean insertion at SS / FF (views) | at most 260 ps | 224.7 / 148.6 ps | 224.7 / 148.6 ps | 224.8 / 148.7 ps |
-| top signoff | SIGNOFF PASS | **no verdict**: `drc` had not ended when the run was lost; every other check passed but `clocks` (open) | FAIL, 26 passed; failed: macros, clocks, electrical | FAIL, clocks |
-| top setup / hold at signoff | at least +28.6 / +5 ps | passed (figures lost); +48.58 / +9.28 ps on the ECO's extraction | +49.5 / +8.7 ps | +71.1 / +6.6 ps |
-| top port skew, power, static IR drop | 47 ps, not above release 1.1, 2.0% | passed (figures lost) | 28.6 ps, 367.37 mW, 1.28% | 34.0 ps, 367.4 mW, 1.47% |
-| top DRC, LVS, mutants | pass; 85% of 30, 70% of 20 | DRC not ended, LVS pass, mutants pass (counts lost) | pass, pass, 29 / 17 | pass, pass, 29 / 17 |
-| top clock pin slew, data slew | 60 ps at TT, 320 ps at SS | **61.54 ps** on 8 pins, data slew passed (figure lost) | **60.35 ps** on 4 pins, **332.5 ps** on 1 pin | **63.6 ps**, within |
-| flat timing, setup | at least +5 ps in every mode | +40.3 ps in func and iso | +40.3 ps in func and iso | +34.4 ps |
-| flat timing, hold at SS | at least +5 ps in every mode | func +21.6, iso +33.8, shift +21.6 ps | func +25.6, iso +30.3, shift +24.4 ps | not timed |
-| flat timing, hold at FF | at least +5 ps in every mode | func +9.3, iso +9.3, shift +9.3 ps | func +8.9, iso +8.9, **shift +1.6 ps** | +6.6, +6.6, **+2.0 ps** |
-| UPF check | each partition's clamps on their own control | PASS on the RTL and the final netlist (104 checks) | the same | one control named for all eight (not resolved) |
-| clamp check, scan shift | pass | PASS (160 bits), PASS (18 chains, 48,990 flops) | the same | pass |
-| isolated netlist simulation | every offset exact with the supply switched | not read (log lost) | not ended | pass |
-| partition Liberty against its netlist | within +5 / -10 ps at every port | **fails**: `scan_out[0]` output setup +6.75 ps (`views-check`) | the same | fails, +6.7 ps |
-| partition pins inside the top | within +5 ps | **fails** at SS: `u_part3/rst_n` and `u_part5/rst_n` input hold +5.69 and +5.15 ps; output setup within +2.46 ps and output hold within 1.27 ps (`views-top-pins`) | fails, +5.71 and +5.15 ps | fails, +7.0 and +11.3 ps |
+| partition mean insertion at SS / FF (views) | at most 260 ps | 224.7 / 148.6 ps | the same | 224.8 / 148.7 ps |
+| top signoff | SIGNOFF PASS | **FAIL**, 28 passed; failed: `drc` (M4.W.3, M5.W.3 at the wide-wire net) | no verdict (`drc` not ended, build lost); `clocks` open | FAIL, clocks |
+| top setup / hold at signoff | at least +28.6 / +5 ps | +51.0 / +8.9 ps | passed (figures lost) | +71.1 / +6.6 ps |
+| top port skew, power, static IR drop | 47 ps, not above release 1.1, 2.0% | 28.3 ps, 367.39 mW, 1.28% | passed (figures lost) | 34.0 ps, 367.4 mW, 1.47% |
+| top DRC, LVS, mutants | pass; 85% of 30, 70% of 20 | **DRC fails** (26 shapes), LVS pass, 29 / 17 | DRC not ended, LVS pass, mutants pass | pass, pass, 29 / 17 |
+| top clock pin slew, data slew | 60 ps at TT, 320 ps at SS | 56.61 ps (TT), 294.2 ps (SS) | **61.54 ps** on 8 pins, passed | **63.6 ps**, within |
+| flat timing, setup | at least +5 ps in every mode | +40.3 ps in func and iso | +40.3 ps | +34.4 ps |
+| flat timing, hold at SS | at least +5 ps in every mode | func +19.3, iso +34.3, shift +19.3 ps | func +21.6, iso +33.8, shift +21.6 ps | not timed |
+| flat timing, hold at FF | at least +5 ps in every mode | func +8.9, iso +9.8, shift +8.9 ps | func +9.3, iso +9.3, shift +9.3 ps | +6.6, +6.6, **+2.0 ps** |
+| UPF check | each partition's clamps on their own control | PASS on the RTL and the final netlist (104 checks) | PASS (104 checks) | one control named for all eight (not resolved) |
+| clamp check, scan shift | pass | PASS (160 bits), PASS (18 chains, 48,990 flops) | PASS, PASS | pass |
+| isolated netlist simulation | every offset exact with the supply switched | PASS, every offset exact | not read (log lost) | pass |
+| partition Liberty against its netlist | within +5 / -10 ps at every port | **fails**: `scan_out[0]` output setup +6.75 ps at SS, +6.05 ps at FF (`views-check`) | the same | fails, +6.7 ps |
+| partition pins inside the top | within +5 ps | **fails** at SS: `u_part3/rst_n` and `u_part5/rst_n` input hold +5.70 and +5.15 ps; FF passes (`views-top-pins`) | fails, +5.69 and +5.15 ps | fails, +7.0 and +11.3 ps |
 
 Release 1.2 against the targets of its own job (runs/release_1_2.rst, "Before
 and after"):
@@ -217,8 +228,8 @@ started from, the trial builds, the clean-checkout runs that led to it and
 the causes that stopped the others, and the before-and-after table of every
 figure of the job. An earlier clean run of the job, clean_e at 3f92014,
 also signed off at both levels but missed the top's mean insertion by
-2.9 ps. Release 1.2 left no item pending. signoff/pending now lists release 1.4's misses (the top's clock pin slew and
-the two views checks), each with its figure from run clean15.
+2.9 ps. Release 1.2 left no item pending. signoff/pending now lists release 1.4's misses, the two views checks,
+each with its figure from run clean16.
 
 What release 1.2 changed, with the RTL as released:
 
@@ -253,31 +264,38 @@ What release 1.2 changed, with the RTL as released:
 
 Open, and weaknesses found:
 
-* Release 1.4's top (clean15) leaves one signoff item open: eight clock
-  pins behind the port tap `porttap_clk_0` of pipe 5 read up to 61.54 ps at
-  TT (limit 60). The tap is a BUFx24, the largest buffer, at the centre of
-  its 77 registers, and the slew is in the wire: wires of twice the width
-  and spacing took its pins from 67.4 to only 66.2 ps at SS on the ECO's
-  extraction. The top's signoff run of clean15 has no verdict, since its
-  `drc` had not ended when its build folder was lost, and the top's
-  release run was not made.
+* Release 1.4's top (clean16) fails signoff on `drc` only: 22 M4 and 4 M5
+  shapes at twice the minimum width (M4.W.3, M5.W.3) near the port tap of
+  pipe 5, where the ECO's wide-wire rule ran. HEAD's ECO drops that rule;
+  whether the clone alone keeps that leaf under 60 ps at TT once routed at
+  the usual width is reasoned from the kept half's 53.8 ps at SS on its
+  old wire, not measured, and no whole run at HEAD was made. The top's
+  release run of release 1.4 was not made.
+* The clock clone is judged in the ECO on half-known wires: the kept half
+  on its old wire, which the cut leaves whole, and the copy's half on its
+  pins alone, until the Vt stage's extraction after the reroute. In
+  clean16 it cut one net, `porttap_clk_0_net`, and signoff read the top's
+  clock pins within 56.61 ps at TT and its port registers within 28.3 ps
+  of the mean; the halves' own figures after the reroute were not read
+  apart from the Vt stage's finding that no clock pin was over 64 ps at SS.
 * The ECO's reroute moves wires that its repairs judged before it: one data
   pin in each of three top ECOs before clean15 (350, 339.5 and 332.5 ps),
   and clock pins by up to 10 ps. Since clean15 the Vt stage after the
   reroute moves the driver of a data pin over 312 ps at SS to a faster
-  flavor, which took clean15's one pin from 323.2 to 294.8 ps. The partition's ECO sizes its clock drivers
+  flavor, which took the one pin of clean15 and of clean16 from about 323 to
+  294 ps. The partition's ECO sizes its clock drivers
   from 56 ps at SS since a wire-bound leaf read 0.945 of SS at TT, against
   the 0.854 that the split threshold assumes.
 * The 85 ps skew between the QP mapper's leaves (`carry_energy` to
   `pending_energy`) that hold chains fill stays as in release 1.3.
 * `make views-check` fails on the partition at output setup: on the views
-  of clean14 and clean15 `scan_out[0]` read +6.75 ps better through the Liberty than through
+  of clean14, clean15 and clean16 `scan_out[0]` read +6.75 ps better through the Liberty than through
   the routed netlist at SS (arrival 377.61 ps against 384.36 ps). The pin
   leaves through a BUFx2 in RVT (`scan_out_buffer_0`) into 12.51 fF with
   14.23 ps of wire delay at SS, and its slew grows from 104.6 to 110.7 ps
   along that wire; why the model reads that load faster was not found.
   `views-top-pins` fails at SS on `rst_n` input hold (+5.69 ps on
-  `u_part3/rst_n` in clean15), where the feed's INVx1 drives the partition pin
+  `u_part3/rst_n` in clean16), where the feed's INVx1 drives the partition pin
   directly.
 * The partition's Liberty gives its input pins no slew limit, so neither
   level's flow buffers the top's nets into them, and signoff judges no
@@ -291,8 +309,8 @@ Open, and weaknesses found:
 * Flat shift hold at FF read +1.6 ps on clean14 (job: 5 ps), on the path
   from `scan_in[16]` to the scan input of `g_pipe[3].u_feed/part_rst_n`.
   The ECO now takes the scan inputs' minimum input delay 10 ps earlier
-  (`TOP_ECO_PORT_HOLD_EXTRA`), and clean15's flat shift hold read +9.3 ps
-  at FF.
+  (`TOP_ECO_PORT_HOLD_EXTRA`), and flat shift hold read +9.3 ps at FF in
+  clean15 and +8.9 ps in clean16.
 * The top's broadcast of `pipe_enable` (`u_csr_regs.part_rst_n`) to every
   pixel port's ready and transport registers is the worst path before the
   ECO (+12.9 ps to pipe 5, about 600 um of channel).
