@@ -525,12 +525,15 @@ mutants 29 of 30 and 17 of 20 in control, LVS passed with 0 shorts and 0
 of 11,072 nets open.
 
 The markers lie at x = 4.5 to 7.8 um, y = 336 to 341 um, about 12 um from
-``porttap_clk_0`` at (6, 348) um. The wide rule (``clock_wide.tcl``)
-doubles the width on M2 to M7 and is the only rule of the flow that widens
-a wire, and ``porttap_clk_0_net`` and its copy's net carry it, so the rule
-is taken as the cause; which net each marker lies on was not read. The
-clone brought the leaf under without it: before the cut, the kept half's
-pins read 53.8 ps at SS on the old wire, routed at the usual width. The
+``porttap_clk_0`` at (6, 348) um. A DEF written from the final database
+gives the rule ``clock_wide`` (``clock_wide.tcl``) a width of 48 nm on M4
+and M5, twice the 24 nm that the tree's own rules keep, and it is carried
+only by ``porttap_clk_0_net`` and ``porttap_clk_0_clone_net4024``; the
+centre of each of the 26 markers lies on a wire of one of those two nets on
+the marker's layer (within 60 nm of a segment's path). Without the
+rule the clone is expected to keep the leaf under the limit, since the
+kept half's pins read 53.8 ps at SS on the old wire, routed at the usual
+width, before the reroute; that was not measured on a rerouted leaf. The
 top's ECO therefore no longer gives the rule (``TOP_ECO_CLOCK_WIDE_SLEW``
 is 0 after this run); no run with that setting was made.
 

@@ -29,10 +29,10 @@ pin slew. Its runs read **SIGNOFF PASS pme_part: 28 passed** (29 in its
 release run) and **SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: drc**
 (the top's release run was not made). The deck found 22 M4 and 4 M5
 shapes whose width is twice the minimum (rules M4.W.3 and M5.W.3), within
-about 12 um of the port tap of pipe 5. The wide-wire rule that the ECO
-gives that tap's net (flow/scripts/clock_wide.tcl, twice the width on M2
-to M7) draws such widths, and it is the only rule of the flow that widens
-a wire, so it is taken as the cause. The ECO at HEAD no longer gives that
+about 12 um of the port tap of pipe 5. All 26 lie on wires of that tap's
+two nets, which the ECO's wide-wire rule (flow/scripts/clock_wide.tcl)
+draws 48 nm wide on M4 and M5, twice the 24 nm minimum (read from a DEF
+written from the final database). The ECO at HEAD no longer gives that
 rule (`TOP_ECO_CLOCK_WIDE_SLEW = 0` in flow/pme_top/top.mk); no run at HEAD
 was made, so that layout is not checked. Every other check of clean16
 passed, with setup +51.0 ps and hold +8.9 ps. The
