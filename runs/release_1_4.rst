@@ -533,7 +533,7 @@ centre of each of the 26 markers lies on a wire of one of those two nets on
 the marker's layer (within 60 nm of a segment's path). Without the
 rule the clone is expected to keep the leaf under the limit, since the
 kept half's pins read 53.8 ps at SS on the old wire, routed at the usual
-width, before the reroute; that was not measured on a rerouted leaf. The
+width, before the reroute; the trial below measured it after one. The
 top's ECO therefore no longer gives the rule (``TOP_ECO_CLOCK_WIDE_SLEW``
 is 0 after this run); no run with that setting was made.
 
@@ -564,13 +564,32 @@ the lowest priority.
 The routed top of run clean16 is runs/pme_top16_final.png (drawn by
 ``flow/scripts/top_image.tcl`` from its ``6_final.odb``).
 
+HEAD's ECO on clean16's routed top
+----------------------------------
+
+After this record landed, the top's ECO at commit 68bb02a (no wide rule)
+ran again on clean16's routed top, from the flow's saved database, with
+``make top-eco`` and ``make top-final`` at 12 threads (3,801 and 203 s). The
+ECO cut the same net as before (``Clock clone: porttap_clk_0, 67.3 ps at
+SS, keeps 38 loads (53.8 ps on its pins) and porttap_clk_0_clone takes
+39``), its reroute ended with 0 violations, and its Vt stage found no clock
+pin over 64 ps at SS and ended at setup +44.86 ps and hold +9.18 ps. A
+signoff run of ``clocks``, ``electrical`` and ``slack`` alone (``--only``,
+4 threads, 294 s) read ``SIGNOFF PARTIAL pme_top (not signed off): 3
+passed``: clock pins within 56.092 ps at TT with 0 of 1,780 over (the worst
+``g_pipe[0].u_pix_port/part_ready``), port registers within 27.5 ps of the
+mean, data pins within 293.8 ps at SS, setup +44.6 ps and hold +9.2 ps.
+Its ``drc`` run (``--only drc``, 10 threads) had not ended when this record
+was written, and no other check ran on that layout.
+
 What stays open
 ---------------
 
 * Release 1.4 is not signed off at the top, and release 1.2 stays the
   release: the top's DRC fails on the widths of the wide-wire rule
-  (above). HEAD's ECO no longer gives the rule, and no run at HEAD was
-  made; the leaf's slew without the rule is reasoned, not measured.
+  (above). HEAD's ECO no longer gives the rule; on clean16's routed top it
+  passed ``clocks``, ``electrical`` and ``slack`` (above), and its DRC and
+  every other check, and a whole run at HEAD, are still to be made.
 * The top's release run was not made on clean15 or clean16.
 * The views-check and views-top-pins misses above, equal in clean14,
   clean15 and clean16 to within 0.01 ps.

@@ -33,8 +33,9 @@ about 12 um of the port tap of pipe 5. All 26 lie on wires of that tap's
 two nets, which the ECO's wide-wire rule (flow/scripts/clock_wide.tcl)
 draws 48 nm wide on M4 and M5, twice the 24 nm minimum (read from a DEF
 written from the final database). The ECO at HEAD no longer gives that
-rule (`TOP_ECO_CLOCK_WIDE_SLEW = 0` in flow/pme_top/top.mk); no run at HEAD
-was made, so that layout is not checked. Every other check of clean16
+rule (`TOP_ECO_CLOCK_WIDE_SLEW = 0` in flow/pme_top/top.mk); on clean16's
+routed top it passed signoff's clocks, electrical and slack checks, and its
+DRC and other checks were not made. Every other check of clean16
 passed, with setup +51.0 ps and hold +8.9 ps. The
 port tap of pipe 5 that had kept the top open in clean15 (61.54 ps at TT)
 now drives half its registers, and the worst clock pin of the top reads
@@ -266,11 +267,12 @@ Open, and weaknesses found:
 
 * Release 1.4's top (clean16) fails signoff on `drc` only: 22 M4 and 4 M5
   shapes at twice the minimum width (M4.W.3, M5.W.3) near the port tap of
-  pipe 5, where the ECO's wide-wire rule ran. HEAD's ECO drops that rule;
-  whether the clone alone keeps that leaf under 60 ps at TT once routed at
-  the usual width is reasoned from the kept half's 53.8 ps at SS on its
-  old wire, not measured, and no whole run at HEAD was made. The top's
-  release run of release 1.4 was not made.
+  pipe 5, where the ECO's wide-wire rule ran. HEAD's ECO drops that rule.
+  Run again on clean16's routed top, it passed signoff's `clocks`,
+  `electrical` and `slack` alone (clock pins within 56.09 ps at TT, setup
+  +44.6 ps, hold +9.2 ps; runs/release_1_4.rst, "HEAD's ECO on clean16's
+  routed top"); its DRC and the other checks, and a whole run at HEAD,
+  were not made. The top's release run of release 1.4 was not made.
 * The clock clone is judged in the ECO on half-known wires: the kept half
   on its old wire, which the cut leaves whole, and the copy's half on its
   pins alone, until the Vt stage's extraction after the reroute. In
