@@ -9,7 +9,7 @@ block energy to a signed 6-bit QP offset for the pipe's rate control, and
 holds a four-phase register port. The target is ASAP7 at 1.06 GHz (943 ps) at
 the slow corner, with six SRAMs in each partition.
 
-![routed top of release 1.2 with its eight partitions](runs/pme_top_final.png)
+![routed top of release 1.4 with its eight partitions](runs/pme_top17_final.png)
 
 Release 1.4 mends two faults of the RTL that releases 1.2 and 1.3 carry:
 after either reset the register port could answer the master's next
@@ -19,35 +19,35 @@ block rows 1 to 3 left late or not at all while they came. It also times
 hold at the slow corner in flat timing and gives each partition its own
 isolation strategy in the UPF (runs/release_1_4.rst).
 
-**Release 1.4 is not signed off, and release 1.2 stays the release.** Run clean16 built it
-from a clean clone at 12 threads: the partition, and the top to detailed
-route, at commit 109b5f4; the top's ECO and every step after it at
-97be9a6, which gives a clock leaf that the largest buffer cannot bring
-under the slew limit a second driver (flow/scripts/clock_clone.tcl); and
-the top's signoff at 596e2da, whose pending list no longer holds the clock
-pin slew. Its runs read **SIGNOFF PASS pme_part: 28 passed** (29 in its
-release run) and **SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: drc**
-(the top's release run was not made). The deck found 22 M4 and 4 M5
-shapes whose width is twice the minimum (rules M4.W.3 and M5.W.3), within
-about 12 um of the port tap of pipe 5. All 26 lie on wires of that tap's
-two nets, which the ECO's wide-wire rule (flow/scripts/clock_wide.tcl)
-draws 48 nm wide on M4 and M5, twice the 24 nm minimum (read from a DEF
-written from the final database). The ECO at HEAD no longer gives that
-rule (`TOP_ECO_CLOCK_WIDE_SLEW = 0` in flow/pme_top/top.mk); on clean16's
-routed top it passed signoff's clocks, electrical and slack checks, and its
-DRC and other checks were not made. Every other check of clean16
-passed, with setup +51.0 ps and hold +8.9 ps. The
-port tap of pipe 5 that had kept the top open in clean15 (61.54 ps at TT)
-now drives half its registers, and the worst clock pin of the top reads
-56.61 ps at TT. Flat timing met setup and hold at both corners in every
-mode (hold at least +8.9 ps), and the UPF, clamp and scan checks passed on
-the new layouts; the isolated netlist simulation passed with every offset
-of the eight pipes exact. Two own checks of the partition's views
-still miss by under 2 ps (`views-check`, `views-top-pins`; signoff/pending).
-The record is runs/release_1_4.rst ("Release 1.4 with a second driver on
-the port tap"), and the routed top is runs/pme_top16_final.png.
+**Release 1.4 is the release: it passes signoff at both levels.** Run
+clean17 (runs/release_1_4.rst, "Release 1.4 signed off") read **SIGNOFF
+PASS pme_part: 28 passed** in the partition's whole run and 29 in its
+release run, and **SIGNOFF PASS pme_top: 29 passed** in the top's whole run
+and 30 in its release run, each comparing the locked limits, with the top
+at setup +44.6 ps and hold +9.2 ps, clock pins within 56.09 ps at TT and
+367.39 mW. Its layout was built in steps on one build folder, at 12
+threads: the partition, and the top to detailed route, at commit 109b5f4
+(run clean16, from a clean clone); the top's ECO, with a second driver for
+a clock leaf that the largest buffer cannot bring under the slew limit
+(flow/scripts/clock_clone.tcl) and no wide-wire rule, and its final stage
+at 68bb02a; and `make signoff SIGNOFF_FROM=top-final` at 6f4a096. The
+flow's inputs differ between those commits only in comments and in
+settings that are off for the steps already run. No single `make signoff`
+from an empty build folder was made at 6f4a096. Flat timing met setup and
+hold at both corners in every mode (hold +20.1 ps at SS, +9.2 ps at FF),
+and the UPF, clamp, scan and isolated-simulation checks passed on the
+final netlists. Two own checks of the partition's views still miss by
+under 2 ps (`views-check`, `views-top-pins`; signoff/pending), so `make
+signoff` ends with exit status 2.
 
-**Release 1.2 passes signoff at both levels and every own check, in one
+Run clean16 (runs/release_1_4.rst, "Release 1.4 with a second driver on
+the port tap") failed the top's DRC on 26 shapes of twice the minimum width
+on M4 and M5 (rules M4.W.3, M5.W.3), all on the two nets to which its ECO
+gave the wide-wire rule (flow/scripts/clock_wide.tcl). That script stays
+in the ECO and is off (`TOP_ECO_CLOCK_WIDE_SLEW = 0` in
+flow/pme_top/top.mk); clean16 ran it at commit 97be9a6 with 60 ps.
+
+**Release 1.2, the release before 1.4, passed signoff at both levels and every own check, in one
 `make signoff` from a clean checkout** (commit 1232106, runs/release_1_2.rst,
 section "Release 1.2 from a clean checkout"). That run read **SIGNOFF PASS
 pme_part: 28 passed** in the partition's whole run and 29 in its release
@@ -70,7 +70,8 @@ partition and failed the top's signoff on clock pin slew (63.6 ps at TT on
 Figures come from the clean-checkout run of release 1.2 (commit 1232106):
 signoff's whole run of each level, its release run, and the own checks on
 the same layouts, except where a row names another run. The release 1.1
-column is the clean-checkout run of 661fb82.
+column is the clean-checkout run of 661fb82. Release 1.4's figures are in
+the second table.
 
 | target | specification | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
@@ -104,33 +105,34 @@ column is the clean-checkout run of 661fb82.
 Figures before routing are estimates; the SRAM views are typical only (218 ps
 clock-to-output, derated by 10%).
 
-Release 1.4's clean-checkout runs, clean16 (partition and top route at
-109b5f4, the top's ECO onward at 97be9a6, its signoff at 596e2da) and
-clean15 (commit bde7aa8), against release 1.3's (clean13c, commit 525980e).
+Release 1.4's signoff run clean17 (the partition and the top to detailed
+route of clean16 at 109b5f4, the top's ECO at 68bb02a, signoff at 6f4a096)
+and clean16 (the top's ECO at 97be9a6, with the wide-wire rule, its
+signoff at 596e2da), against release 1.3's (clean13c, commit 525980e).
 Each figure is the level's whole signoff run or the own check on the same
-layout; clean14's are in runs/release_1_4.rst:
+layout; clean14's and clean15's are in runs/release_1_4.rst:
 
-| figure | target | release 1.4 (clean16) | release 1.4 (clean15) | release 1.3 (clean13c) |
-|---|---|---|---|---|
-| partition signoff | SIGNOFF PASS | **PASS**, 28 passed, 29 in the release run | PASS, 28 and 29 | PASS, 28 and 29 |
-| partition setup / hold at signoff | at least +5.0 / +5 ps | +40.3 / +10.8 ps | the same | +34.4 / +11.0 ps |
-| partition port skew, clock pin slew, data slew | 47 ps, 60 ps, 320 ps | 33.1 ps, 50.5 ps (TT), 271.3 ps (SS) | the same | 30.0 ps, 51.6 ps, n/a |
-| partition power, static IR drop | measured, 0.4% | 44.94 mW (TT, workload), 0.22% | the same | 44.92 mW, 0.22% |
+| figure | target | release 1.4 (clean17) | release 1.4 (clean16) | release 1.3 (clean13c) |
+| --- | --- | --- | --- | --- |
+| partition signoff | SIGNOFF PASS | **PASS**, 28 passed, 29 in the release run | **PASS**, 28 passed, 29 in the release run | PASS, 28 and 29 |
+| partition setup / hold at signoff | at least +5.0 / +5 ps | +40.3 / +10.8 ps | +40.3 / +10.8 ps | +34.4 / +11.0 ps |
+| partition port skew, clock pin slew, data slew | 47 ps, 60 ps, 320 ps | 33.1 ps, 50.5 ps (TT), 271.3 ps (SS) | 33.1 ps, 50.5 ps (TT), 271.3 ps (SS) | 30.0 ps, 51.6 ps, n/a |
+| partition power, static IR drop | measured, 0.4% | 44.94 mW (TT, workload), 0.22% | 44.94 mW (TT, workload), 0.22% | 44.92 mW, 0.22% |
 | partition mutants | 85% of 30, 70% of 20 in control | 28 / 18 | 28 / 18 | 28 / 18 |
-| partition mean insertion at SS / FF (views) | at most 260 ps | 224.7 / 148.6 ps | the same | 224.8 / 148.7 ps |
-| top signoff | SIGNOFF PASS | **FAIL**, 28 passed; failed: `drc` (M4.W.3, M5.W.3 at the wide-wire net) | no verdict (`drc` not ended, build lost); `clocks` open | FAIL, clocks |
-| top setup / hold at signoff | at least +28.6 / +5 ps | +51.0 / +8.9 ps | passed (figures lost) | +71.1 / +6.6 ps |
-| top port skew, power, static IR drop | 47 ps, not above release 1.1, 2.0% | 28.3 ps, 367.39 mW, 1.28% | passed (figures lost) | 34.0 ps, 367.4 mW, 1.47% |
-| top DRC, LVS, mutants | pass; 85% of 30, 70% of 20 | **DRC fails** (26 shapes), LVS pass, 29 / 17 | DRC not ended, LVS pass, mutants pass | pass, pass, 29 / 17 |
-| top clock pin slew, data slew | 60 ps at TT, 320 ps at SS | 56.61 ps (TT), 294.2 ps (SS) | **61.54 ps** on 8 pins, passed | **63.6 ps**, within |
-| flat timing, setup | at least +5 ps in every mode | +40.3 ps in func and iso | +40.3 ps | +34.4 ps |
-| flat timing, hold at SS | at least +5 ps in every mode | func +19.3, iso +34.3, shift +19.3 ps | func +21.6, iso +33.8, shift +21.6 ps | not timed |
-| flat timing, hold at FF | at least +5 ps in every mode | func +8.9, iso +9.8, shift +8.9 ps | func +9.3, iso +9.3, shift +9.3 ps | +6.6, +6.6, **+2.0 ps** |
-| UPF check | each partition's clamps on their own control | PASS on the RTL and the final netlist (104 checks) | PASS (104 checks) | one control named for all eight (not resolved) |
-| clamp check, scan shift | pass | PASS (160 bits), PASS (18 chains, 48,990 flops) | PASS, PASS | pass |
-| isolated netlist simulation | every offset exact with the supply switched | PASS, every offset exact | not read (log lost) | pass |
-| partition Liberty against its netlist | within +5 / -10 ps at every port | **fails**: `scan_out[0]` output setup +6.75 ps at SS, +6.05 ps at FF (`views-check`) | the same | fails, +6.7 ps |
-| partition pins inside the top | within +5 ps | **fails** at SS: `u_part3/rst_n` and `u_part5/rst_n` input hold +5.70 and +5.15 ps; FF passes (`views-top-pins`) | fails, +5.69 and +5.15 ps | fails, +7.0 and +11.3 ps |
+| partition mean insertion at SS / FF (views) | at most 260 ps | 224.7 / 148.6 ps | 224.7 / 148.6 ps | 224.8 / 148.7 ps |
+| top signoff | SIGNOFF PASS | **PASS**, 29 passed, 30 in the release run | **FAIL**, 28 passed; failed: `drc` (M4.W.3, M5.W.3 at the wide-wire net) | FAIL, clocks |
+| top setup / hold at signoff | at least +28.6 / +5 ps | +44.6 / +9.2 ps | +51.0 / +8.9 ps | +71.1 / +6.6 ps |
+| top port skew, power, static IR drop | 47 ps, not above release 1.1, 2.0% | 27.5 ps, 367.39 mW, 1.28% | 28.3 ps, 367.39 mW, 1.28% | 34.0 ps, 367.4 mW, 1.47% |
+| top DRC, LVS, mutants | pass; 85% of 30, 70% of 20 | DRC pass (581 of 2,904 windows), LVS pass, 29 / 17 | **DRC fails** (26 shapes), LVS pass, 29 / 17 | pass, pass, 29 / 17 |
+| top clock pin slew, data slew | 60 ps at TT, 320 ps at SS | 56.09 ps (TT), 293.8 ps (SS) | 56.61 ps (TT), 294.2 ps (SS) | **63.6 ps**, within |
+| flat timing, setup | at least +5 ps in every mode | +40.3 ps in func and iso | +40.3 ps in func and iso | +34.4 ps |
+| flat timing, hold at SS | at least +5 ps in every mode | func +20.1, iso +34.3, shift +20.1 ps | func +19.3, iso +34.3, shift +19.3 ps | not timed |
+| flat timing, hold at FF | at least +5 ps in every mode | func +9.2, iso +9.2, shift +9.2 ps | func +8.9, iso +9.8, shift +8.9 ps | +6.6, +6.6, **+2.0 ps** |
+| UPF check | each partition's clamps on their own control | PASS on the RTL and the final netlist (104 checks) | PASS on the RTL and the final netlist (104 checks) | one control named for all eight (not resolved) |
+| clamp check, scan shift | pass | PASS (160 bits), PASS (18 chains, 48,990 flops) | PASS (160 bits), PASS (18 chains, 48,990 flops) | pass |
+| isolated netlist simulation | every offset exact with the supply switched | PASS, every offset exact | PASS, every offset exact | pass |
+| partition Liberty against its netlist | within +5 / -10 ps at every port | **fails**: `scan_out[0]` output setup +6.75 ps at SS, +6.05 ps at FF (`views-check`) | **fails**: `scan_out[0]` output setup +6.75 ps at SS, +6.05 ps at FF (`views-check`) | fails, +6.7 ps |
+| partition pins inside the top | within +5 ps | **fails** at SS: `u_part3/rst_n` and `u_part5/rst_n` input hold +5.69 and +5.15 ps; FF passes (`views-top-pins`) | **fails** at SS: `u_part3/rst_n` and `u_part5/rst_n` input hold +5.70 and +5.15 ps; FF passes (`views-top-pins`) | fails, +7.0 and +11.3 ps |
 
 Release 1.2 against the targets of its own job (runs/release_1_2.rst, "Before
 and after"):
@@ -223,14 +225,19 @@ found in the register port (`pme_csr_port`) and the ingress
 
 ## Status
 
-Release 1.2 is the release, built at commit 1232106. Its record
-(runs/release_1_2.rst) holds the measurements of release 1.1 that it
-started from, the trial builds, the clean-checkout runs that led to it and
-the causes that stopped the others, and the before-and-after table of every
-figure of the job. An earlier clean run of the job, clean_e at 3f92014,
-also signed off at both levels but missed the top's mean insertion by
-2.9 ps. Release 1.2 left no item pending. signoff/pending now lists release 1.4's misses, the two views checks,
-each with its figure from run clean16.
+Release 1.4 is the release, signed off by run clean17 at commit 6f4a096
+(runs/release_1_4.rst, "Release 1.4 signed off"); its record also holds
+the runs clean14 to clean16 that led to it and the causes that stopped
+them. signoff/pending lists its two open own checks, the views checks,
+each with its figure from run clean17.
+
+Release 1.2, built at commit 1232106, was the release before it. Its
+record (runs/release_1_2.rst) holds the measurements of release 1.1 that
+it started from, the trial builds, the clean-checkout runs that led to it
+and the causes that stopped the others, and the before-and-after table of
+every figure of the job. An earlier clean run of the job, clean_e at
+3f92014, also signed off at both levels but missed the top's mean
+insertion by 2.9 ps. Release 1.2 left no item pending.
 
 What release 1.2 changed, with the RTL as released:
 
@@ -265,20 +272,15 @@ What release 1.2 changed, with the RTL as released:
 
 Open, and weaknesses found:
 
-* Release 1.4's top (clean16) fails signoff on `drc` only: 22 M4 and 4 M5
-  shapes at twice the minimum width (M4.W.3, M5.W.3) near the port tap of
-  pipe 5, where the ECO's wide-wire rule ran. HEAD's ECO drops that rule.
-  Run again on clean16's routed top, it passed signoff's `clocks`,
-  `electrical` and `slack` alone (clock pins within 56.09 ps at TT, setup
-  +44.6 ps, hold +9.2 ps; runs/release_1_4.rst, "HEAD's ECO on clean16's
-  routed top"); its DRC and the other checks, and a whole run at HEAD,
-  were not made. The top's release run of release 1.4 was not made.
+* Release 1.4's layout was built in steps at three commits on one build
+  folder (commits 109b5f4, 68bb02a and 6f4a096, above); no single `make
+  signoff` from an empty build folder was made at 6f4a096.
 * The clock clone is judged in the ECO on half-known wires: the kept half
   on its old wire, which the cut leaves whole, and the copy's half on its
   pins alone, until the Vt stage's extraction after the reroute. In
-  clean16 it cut one net, `porttap_clk_0_net`, and signoff read the top's
-  clock pins within 56.61 ps at TT and its port registers within 28.3 ps
-  of the mean; the halves' own figures after the reroute were not read
+  clean16 and clean17 it cut one net, `porttap_clk_0_net`, and clean17's
+  signoff read the top's clock pins within 56.09 ps at TT and its port
+  registers within 27.5 ps of the mean; the halves' own figures after the reroute were not read
   apart from the Vt stage's finding that no clock pin was over 64 ps at SS.
 * The ECO's reroute moves wires that its repairs judged before it: one data
   pin in each of three top ECOs before clean15 (350, 339.5 and 332.5 ps),
@@ -291,13 +293,13 @@ Open, and weaknesses found:
 * The 85 ps skew between the QP mapper's leaves (`carry_energy` to
   `pending_energy`) that hold chains fill stays as in release 1.3.
 * `make views-check` fails on the partition at output setup: on the views
-  of clean14, clean15 and clean16 `scan_out[0]` read +6.75 ps better through the Liberty than through
+  of clean14 to clean17 `scan_out[0]` read +6.75 ps better through the Liberty than through
   the routed netlist at SS (arrival 377.61 ps against 384.36 ps). The pin
   leaves through a BUFx2 in RVT (`scan_out_buffer_0`) into 12.51 fF with
   14.23 ps of wire delay at SS, and its slew grows from 104.6 to 110.7 ps
   along that wire; why the model reads that load faster was not found.
   `views-top-pins` fails at SS on `rst_n` input hold (+5.69 ps on
-  `u_part3/rst_n` in clean16), where the feed's INVx1 drives the partition pin
+  `u_part3/rst_n` in clean17), where the feed's INVx1 drives the partition pin
   directly.
 * The partition's Liberty gives its input pins no slew limit, so neither
   level's flow buffers the top's nets into them, and signoff judges no
@@ -312,7 +314,7 @@ Open, and weaknesses found:
   from `scan_in[16]` to the scan input of `g_pipe[3].u_feed/part_rst_n`.
   The ECO now takes the scan inputs' minimum input delay 10 ps earlier
   (`TOP_ECO_PORT_HOLD_EXTRA`), and flat shift hold read +9.3 ps at FF in
-  clean15 and +8.9 ps in clean16.
+  clean15, +8.9 ps in clean16 and +9.2 ps in clean17.
 * The top's broadcast of `pipe_enable` (`u_csr_regs.part_rst_n`) to every
   pixel port's ready and transport registers is the worst path before the
   ECO (+12.9 ps to pipe 5, about 600 um of channel).
