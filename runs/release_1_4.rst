@@ -678,6 +678,10 @@ top's ``clk`` reaches its registers at a mean of 575.1 ps at SS and
 365.6 ps at FF, 490.3 ps of it in the root and trunk, and its tree draws
 4.621 mW of the 367.39 mW at TT (the partition's 4.202 of 44.94 mW).
 
+CI (``.ci/run`` with an empty HOME, in a fresh clone of 1268a30, the
+commit that records this run) read ``ci: 14 passed, 0 failed`` from 14:50
+to 15:36 UTC, at low priority.
+
 The whole runs wrote runs/signoff.csv. The routed top of run clean17 is
 runs/pme_top17_final.png (drawn by ``flow/scripts/top_image.tcl`` from its
 ``6_final.odb``).
