@@ -532,8 +532,9 @@ The figures of the released layouts of release 1.2, from its clean-checkout
 run (commit 1232106, runs/release_1_2.rst): signoff's whole runs of each
 level, the views (``make views``), the census (``make census``) and the own
 checks. Release 1.1's are in runs/clean_run.rst. Release 1.4, the
-release since run clean17, has its signoff figures in runs/release_1_4.rst
-("Release 1.4 signed off"); this table was not remade for it.
+release, not signed off, has the signoff figures of its best routed
+database in runs/release_1_4.rst ("Release 1.4 on its best routed
+database, not signed off"); this table was not remade for it.
 
 ================================  ====================================================  ===========================
 figure                            as built                                              from
@@ -1329,7 +1330,7 @@ timing view at the top. Flat timing across both levels is checked by the
 project's own script, which reads the final netlist and parasitics of each
 level (the partition's once for each of the eight instances) and times setup
 and hold in ``func``, ``iso`` and ``shift`` at both corners. On release 1.4's
-signed-off layouts (run clean17) hold read +20.1 ps at SS and +9.2 ps at
+best routed layouts (run clean17) hold read +20.1 ps at SS and +9.2 ps at
 FF in ``func`` and ``shift``, and +34.3 and +9.2 ps in ``iso``; on the
 earlier layouts of run clean14 ``shift`` hold at FF read +1.6 ps, before
 the top's ECO took the scan inputs' minimum input delay 10 ps earlier. Hold inside a partition can

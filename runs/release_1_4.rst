@@ -582,8 +582,17 @@ mean, data pins within 293.8 ps at SS, setup +44.6 ps and hold +9.2 ps.
 Its ``drc`` run (``--only drc``, 10 threads) had not ended when this record
 was written, and no other check ran on that layout.
 
-Release 1.4 signed off (run clean17)
-====================================
+Release 1.4 on its best routed database, not signed off (run clean17)
+=====================================================================
+
+Release 1.4 is not signed off by the statement of work's rule
+(Verification and sign-off): its
+database was made in steps at three commits on one build folder, with no
+``make signoff`` from a clean checkout at the release commit, and ``make
+signoff`` on it ended with exit status 2 on the two views checks below. On
+that database, release 1.4's best routed one, each level's signoff read
+SIGNOFF PASS, and the clamp check, the isolated netlist simulation, the
+scan shift and flat timing passed.
 
 Run clean17 is ``make signoff SIGNOFF_FROM=top-final`` at 12 threads, in a
 fresh clone of commit 6f4a096 whose build folder is the one of run clean16,

@@ -165,7 +165,7 @@ clean15 partition      routed       +40.3     0         +10.8      0           r
 clean15 top            routed       +48.58    0         +9.28      0           (2) same run: clocks open (61.54 ps at TT on 8 pins); drc not ended, build lost
 clean16 partition      routed       +40.3     0         +10.8      0           release 1.4 at 109b5f4 from a clean checkout: SIGNOFF PASS 28, release 29
 clean16 top            routed       +51.0     0         +8.9       0           97be9a6's ECO with the clock clone: SIGNOFF FAIL drc (wide-rule widths); clocks pass
-clean17 partition      routed       +40.3     0         +10.8      0           clean16's partition, signed off again at 6f4a096: SIGNOFF PASS 28, release 29
+clean17 partition      routed       +40.3     0         +10.8      0           clean16's partition, signoff run again at 6f4a096: SIGNOFF PASS 28, release 29
 clean17 top            routed       +44.6     0         +9.2       0           68bb02a's ECO (clock clone, no wide rule) on clean16's routed top: SIGNOFF PASS 29, release 30
 =====================  ===========  ========  ========  =========  ==========  ===========================================
 

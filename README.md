@@ -16,39 +16,41 @@ after either reset the register port could answer the master's next
 request with the acknowledge of a repeated access and leave that request
 undone, and stray pixels right behind a tile held back its flush, so that
 block rows 1 to 3 left late or not at all while they came. It also times
-hold at the slow corner in flat timing and gives each partition its own
-isolation strategy in the UPF (runs/release_1_4.rst).
+hold at the slow corner in flat timing, gives each partition its own
+isolation strategy in the UPF, and in the top's ECO gives a clock leaf that
+the largest buffer cannot bring under the slew limit a second driver
+(flow/scripts/clock_clone.tcl); runs/release_1_4.rst holds each mend.
 
-**Release 1.4 is the release: it passes signoff at both levels.** Run
-clean17 (runs/release_1_4.rst, "Release 1.4 signed off") read **SIGNOFF
-PASS pme_part: 28 passed** in the partition's whole run and 29 in its
-release run, and **SIGNOFF PASS pme_top: 29 passed** in the top's whole run
-and 30 in its release run, each comparing the locked limits, with the top
-at setup +44.6 ps and hold +9.2 ps, clock pins within 56.09 ps at TT and
-367.39 mW. Its layout was built in steps on one build folder, at 12
-threads: the partition, and the top to detailed route, at commit 109b5f4
-(run clean16, from a clean clone); the top's ECO, with a second driver for
-a clock leaf that the largest buffer cannot bring under the slew limit
-(flow/scripts/clock_clone.tcl) and no wide-wire rule, and its final stage
-at 68bb02a; and `make signoff SIGNOFF_FROM=top-final` at 6f4a096. The
-flow's inputs differ between those commits only in comments and in
-settings that are off for the steps already run. No single `make signoff`
-from an empty build folder was made at 6f4a096. Flat timing met setup and
-hold at both corners in every mode (hold +20.1 ps at SS, +9.2 ps at FF),
-and the UPF, clamp, scan and isolated-simulation checks passed on the
-final netlists. Two own checks of the partition's views still miss by
-under 2 ps (`views-check`, `views-top-pins`; signoff/pending), so `make
-signoff` ends with exit status 2.
+**Release 1.4 is the release, and it is not signed off.** It is taken
+from its best routed database, on which each level's signoff reads SIGNOFF
+PASS, comparing the locked limits (**SIGNOFF PASS pme_part: 28 passed**, 29
+in its release run; **SIGNOFF PASS pme_top: 29 passed**, 30 in its release
+run), and the clamp check, the isolated netlist simulation, the scan shift
+and flat timing pass (run clean17, runs/release_1_4.rst, "Release 1.4 on
+its best routed database, not signed off"). There the top reads setup
++44.6 ps and hold +9.2 ps, clock pins within 56.09 ps at TT and 367.39 mW,
+and flat timing meets setup and hold at both corners in every mode (hold
++20.1 ps at SS, +9.2 ps at FF). By the statement of work's rule for
+sign-off (Verification and sign-off) it is not signed off, for two
+reasons:
 
-Run clean16 (runs/release_1_4.rst, "Release 1.4 with a second driver on
-the port tap") failed the top's DRC on 26 shapes of twice the minimum width
-on M4 and M5 (rules M4.W.3, M5.W.3), all on the two nets to which its ECO
-gave the wide-wire rule (flow/scripts/clock_wide.tcl). That script stays
-in the ECO and is off (`TOP_ECO_CLOCK_WIDE_SLEW = 0` in
-flow/pme_top/top.mk); clean16 ran it at commit 97be9a6 with 60 ps.
+* that database was made in steps at three commits on one build folder
+  (109b5f4, 68bb02a and 6f4a096), and no `make signoff` from a clean
+  checkout was made at the release commit;
+* `make signoff` on it ends with exit status 2, since two own checks of
+  the partition's views miss by under 2 ps (`views-check`,
+  `views-top-pins`), which signoff/pending lists with their figures.
 
-**Release 1.2, the release before 1.4, passed signoff at both levels and every own check, in one
-`make signoff` from a clean checkout** (commit 1232106, runs/release_1_2.rst,
+The ECO's wide-wire rule (flow/scripts/clock_wide.tcl) stays in the ECO
+and is off (`TOP_ECO_CLOCK_WIDE_SLEW = 0` in flow/pme_top/top.mk): with it
+at 60 ps, run clean16 (commit 97be9a6; runs/release_1_4.rst, "Release 1.4
+with a second driver on the port tap") failed the top's DRC on 26 shapes of
+twice the minimum width on M4 and M5 (rules M4.W.3, M5.W.3), all on the two
+nets that it widened.
+
+**Release 1.2, the release before 1.4, is signed off: it passed signoff
+at both levels and every own check, in one `make signoff` from a clean
+checkout** (commit 1232106, runs/release_1_2.rst,
 section "Release 1.2 from a clean checkout"). That run read **SIGNOFF PASS
 pme_part: 28 passed** in the partition's whole run and 29 in its release
 run, and **SIGNOFF PASS pme_top: 29 passed** in the top's whole run and 30
@@ -225,11 +227,15 @@ found in the register port (`pme_csr_port`) and the ingress
 
 ## Status
 
-Release 1.4 is the release, signed off by run clean17 at commit 6f4a096
-(runs/release_1_4.rst, "Release 1.4 signed off"); its record also holds
-the runs clean14 to clean16 that led to it and the causes that stopped
-them. signoff/pending lists its two open own checks, the views checks,
-each with its figure from run clean17.
+Release 1.4 is the release and is not signed off, for the two reasons
+given at the top of this file: its database was not made by one `make
+signoff` from a clean checkout, and `make signoff` ends with exit status 2
+on the two views checks that signoff/pending lists with their figures from
+run clean17. On that database, its best routed one, each level's signoff
+reads SIGNOFF PASS and the clamp check, the isolated netlist simulation,
+the scan shift and flat timing pass (runs/release_1_4.rst, "Release 1.4 on
+its best routed database, not signed off"); that record also holds the
+runs clean14 to clean16 that led to it and the causes that stopped them.
 
 Release 1.2, built at commit 1232106, was the release before it. Its
 record (runs/release_1_2.rst) holds the measurements of release 1.1 that
